@@ -1,0 +1,872 @@
+=======================
+Interface specification
+=======================
+
+Ricaurte-BFW takes two streams from the fronthaul processor on ``fh_clk`` and
+returns one stream to the beamformer on ``core_clk``. The CSI stream carries the
+reconstructed precoding vectors of up to 16 UE-layers in 18 subbands. The group
+stream carries the group decisions, one for each subband that is to be computed,
+and the configuration packets that load the regularization and power tables. For
+every accepted decision the block returns 64 beats of normalized weights.
+
+This document gives what is seen at the ports of the top and of the two
+partitions, and the registers whose contents decide what is seen there. The
+number formats of the vectors, the table entries and the weights, and the
+arithmetic that connects them, are defined in *Arithmetic* and in the reference
+model. The function and the budgets are in *Design specification*.
+
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 850 MHz
+   * - ``fh_clk``
+     - in
+     - 1
+     -
+     - Fronthaul clock, 491.52 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fh_rst_n``
+     - in
+     - 1
+     - async
+     - Fronthaul reset, active low
+   * - ``csi_valid``
+     - in
+     - 1
+     - ``fh_clk``
+     - A CSI beat is offered
+   * - ``csi_data``
+     - in
+     - 128
+     - ``fh_clk``
+     - Four elements of one vector
+   * - ``csi_tag``
+     - in
+     - 12
+     - ``fh_clk``
+     - Subband, UE-layer and word of the beat
+   * - ``csi_ready``
+     - out
+     - 1
+     - ``fh_clk``
+     - The CSI FIFO takes a beat
+   * - ``grp_valid``
+     - in
+     - 1
+     - ``fh_clk``
+     - A group word is offered
+   * - ``grp_data``
+     - in
+     - 64
+     - ``fh_clk``
+     - Group decision or configuration word
+   * - ``grp_ready``
+     - out
+     - 1
+     - ``fh_clk``
+     - The group FIFO takes a word
+   * - ``wgt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - A weight beat is offered
+   * - ``wgt_data``
+     - out
+     - 128
+     - ``core_clk``
+     - Four weights of one port
+   * - ``wgt_header``
+     - out
+     - 12
+     - ``core_clk``
+     - Subband, beat number and last flag
+   * - ``wgt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - The beamformer takes a beat
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 32
+     - chain
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - chain
+     - Scan chain outputs
+
+The flops that drive ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are cleared
+asynchronously by either reset port. Pin sides and timing budgets are given in
+*Integration notes*.
+
+Handshakes
+----------
+
+All three streams use valid and ready. A beat is transferred at a rising edge
+of its clock where both are high. The block never relies on a sender holding
+``csi_valid`` or ``grp_valid``, and it takes exactly the beats for which both
+signals were high. ``csi_ready`` and ``grp_ready`` may fall and rise at any time.
+They fall when their FIFO is full and while either reset is in effect.
+
+Once ``wgt_valid`` is high, ``wgt_data`` and ``wgt_header`` hold their value
+until the beat is transferred, and ``wgt_valid`` stays high. The only exception is
+a reset, which clears ``wgt_valid`` at once (see `Resets`_). ``wgt_ready`` may
+change in any cycle, and the block loses no beat when it does.
+
+
+CSI vectors
+===========
+
+A vector is one UE-layer's precoding vector for one subband, 32 ports of one
+complex element each. It is sent as eight beats, ``word`` 0 to 7 in order. Each
+beat carries four ports.
+
+.. list-table:: ``csi_tag``
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:7]
+     - subband
+     - 0 to 17. Higher values are dropped.
+   * - [6:3]
+     - ue_layer
+     - 0 to 15
+   * - [2:0]
+     - word
+     - Word ``w`` carries ports 4w to 4w+3
+
+Element ``i`` (0 to 3) of a beat is ``csi_data[32i+31:32i]`` and belongs to port
+``4*word + i``. An element is ``{I[15:0], Q[15:0]}`` with I in the upper half,
+both two's complement. The fixed-point format of I and Q is given in
+*Arithmetic*. For example, the beat with ``csi_tag = {5'd4, 4'd3, 3'd2}``
+carries ports 8 to 11 of UE-layer 3 in subband 4, with port 8 in bits [31:0].
+
+Vector assembly
+---------------
+
+The block assembles vectors from the beats in the order they are accepted.
+
+* A beat with ``word = 0`` opens a vector. A vector that was open is dropped.
+* A beat that continues the open vector (next word, same subband and UE-layer)
+  is added to it.
+* A beat that does not continue the open vector drops the open vector. The
+  beat itself is dropped too, unless its word is 0, in which case it opens a new
+  vector.
+* The beat with ``word = 7`` completes the vector. A complete vector with a
+  subband above 17 is dropped, and any other complete vector is stored.
+
+A stored vector replaces the UE-layer's previous vector for that subband, and
+all eight words are written together, so a subband is never built from a
+mixture of two reports. A dropped vector leaves the stored one unchanged.
+
+Vector counts
+-------------
+
+The fronthaul side counts every accepted beat with ``word = 7``, whether its
+vector is stored or dropped. This 16-bit count wraps and is called the vector
+count. The vector partition counts the same beats as it retires them (stores or
+drops them), in ``retired_count``. Both counts start at 0 after every FIFO clear.
+The decision stamp in `Jobs`_ compares the two.
+
+Complete bits
+-------------
+
+The vector partition keeps one complete bit for each subband and UE-layer
+(18 x 16 bits). A bit is set when that vector is stored. Only a core reset
+clears the bits. A decision that names a UE-layer whose bit is clear is dropped
+(see `Jobs`_).
+
+
+Group and configuration words
+=============================
+
+Every ``grp_data`` word carries its type in bits [63:60]. A word of one type can
+never be taken for another, which keeps the decoder in step after a dropped word
+or a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Type
+     - Word
+     - Fields
+   * - 4'h1
+     - Group decision
+     - [59:55] subband, [54:51] n, [31:0] layer slots. Slot ``i`` is
+       [4i+3:4i] and holds a UE-layer. Slots ``i >= n`` are ignored.
+   * - 4'h2
+     - Configuration header
+     - [6:0] count of payload words that follow, 1 to 64
+   * - 4'h3
+     - Configuration payload
+     - [53:48] table index, [15:0] value
+   * - any other
+     - none
+     - Discarded
+
+Bits not listed are ignored. As an example, ``64'h1220_0000_0000_7250``
+is a decision for subband 4 with n = 4 and slots 0 to 3 holding UE-layers 0, 5,
+2 and 7.
+
+Group decisions
+---------------
+
+A decision asks for the weights of n UE-layers (1 to 8) in one subband. Slot
+``l`` of the decision becomes layer ``l`` of the weights. A decision is dropped if
+its subband is above 17, if n is 0 or above 8, or if two of its first n slots
+name the same UE-layer. A dropped decision gives no output, takes no job and
+never stalls the block. Every other decision is accepted, stamped with the vector
+count at the fronthaul clock edge that accepted it, and queued as a job. A
+``word = 7`` beat accepted at the same edge is included in the stamp.
+
+Configuration packets
+---------------------
+
+A configuration packet is a header followed by ``count`` payload words, each of
+which writes one table entry. The decoder follows these rules:
+
+* A header opens a packet. A packet that was open is dropped.
+* A header with a count of 0 or above 64 opens no packet.
+* A payload word while no packet is open is discarded.
+* Any word other than a payload word (a decision, a header or a word of another
+  type) drops an open packet and is then handled as if no packet had been open.
+* When ``count`` payload words have arrived, the packet is complete. The
+  decoder stops reading the group FIFO until no job is in flight, and then
+  commits the packet in one cycle.
+
+A commit changes only the entries that the packet wrote. If a packet writes one
+index twice, the later value is kept. A dropped packet changes no entry, neither
+at once nor at a later commit. Because a packet commits only while no job is in
+flight, every job uses one set of tables from its decision to its last weight
+beat. Jobs accepted before the packet's last payload word use the old tables,
+and jobs accepted after it use the new ones.
+
+While the decoder waits to commit, words collect in the group FIFO and
+``grp_ready`` falls once it is full.
+
+Configuration tables
+--------------------
+
+The tables hold 64 entries of 16 bits, each unsigned. The value format, the
+legal range and the reset value of each table are given in *Arithmetic*. The
+ranges of the layer power and PA limit keep every weight inside the 16-bit
+output, so a weight is never clipped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Index
+     - Entry
+     - Meaning
+   * - 0 to 15
+     - ``lambda[u]``
+     - Regularization of UE-layer ``u``
+   * - 16 to 31
+     - ``P[u]``
+     - Layer power of UE-layer ``u``
+   * - 32 to 63
+     - ``PA[p]``
+     - PA limit of port ``p``
+
+A core reset loads the reset values into the active tables and clears the
+staging copy. A fronthaul reset changes neither.
+
+
+Jobs
+====
+
+The top's dispatcher gives every accepted decision a job id from a pool of 18
+(0 to 17). When no id is free, the decoder stops reading the group FIFO. An id
+returns to the pool when the job's last weight beat is transferred at the top's
+``wgt_`` port, or when the job is dropped. A job is *in flight* for that whole
+time.
+
+The job table in the vector partition holds every job with its id, subband, n,
+layer slots and stamp. Jobs are stacked in the order they were accepted. The job
+at the head of the table becomes ready for stacking when both of these hold:
+
+* ``retired_count - stamp`` is zero or positive, taken as a signed 16-bit
+  difference, so every vector that ended before the decision has been retired.
+* No earlier job for the same subband is still in the table, so the earlier job
+  has sent its last weight beat or been dropped.
+
+When it becomes ready, the complete bits of its n UE-layers are checked. If one
+is clear, the job is dropped (``job_drop``) and gives no output. Otherwise the
+stacker reads its vectors and feeds them to a slice.
+
+.. list-table:: Job table entry
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - id
+     - 5
+     - Job id, 0 to 17
+   * - subband
+     - 5
+     - 0 to 17
+   * - n
+     - 4
+     - Layers, 1 to 8
+   * - layers
+     - 32
+     - Layer slots as in the decision
+   * - stamp
+     - 16
+     - Vector count at acceptance
+   * - state
+     -
+     - Waiting, stacked, or returned
+
+After a core reset the table is empty and all 18 ids are free.
+
+
+Weights out
+===========
+
+A job's weights leave as 64 beats, two for each port. Beat ``2p`` carries layers
+0 to 3 of port ``p`` and beat ``2p+1`` carries layers 4 to 7. Weight ``i`` of a
+beat is ``wgt_data[32i+31:32i]``, as ``{I[15:0], Q[15:0]}``. Layers at or above n
+are zero. No exponent leaves the block: the weights are at the fixed output
+scale given in *Arithmetic*.
+
+.. list-table:: ``wgt_header``
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:7]
+     - subband
+     - Subband of the job
+   * - [6:1]
+     - beat
+     - 0 to 63
+   * - [0]
+     - last
+     - 1 on beat 63
+
+The 64 beats of a job leave in beat order, and no beat of another job comes
+between them. ``wgt_valid`` may be low between two beats of a job. Jobs leave in
+the order in which they finish, which is not the order of their decisions. A
+job with n = 2 can overtake an earlier job with n = 8. Two jobs for the same
+subband never overtake each other (see `Requests that meet`_).
+
+Each weight column ``l`` is first scaled to the layer power ``P`` of the UE-layer
+in slot ``l``, and a zero column stays zero. The whole job is then scaled by one
+factor so that no port exceeds its PA limit, and ports whose weights are all zero
+are left out of that step. *Arithmetic* defines both steps exactly.
+
+
+Partition ports
+===============
+
+Every functional partition port is registered inside its partition. The clock,
+``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are not registered. A
+partition's ``core_rst_n`` is a synchronous, active-low reset that the top has
+already synchronized and pipelined, and no partition has an asynchronous reset.
+
+QR slice (``u_slice0`` to ``u_slice3``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 65
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - Scan chains (``SLICE_SCAN_CHAINS``)
+   * - ``feed_valid``
+     - in
+     - 1
+     - A feed beat is on ``feed_data``
+   * - ``feed_data``
+     - in
+     - 128
+     - Feed beat
+   * - ``feed_free``
+     - out
+     - 1
+     - One-cycle pulse: a matrix bank has become free
+   * - ``ret_req``
+     - out
+     - 1
+     - Level: a finished job waits for a return grant
+   * - ``ret_grant``
+     - in
+     - 1
+     - One-cycle pulse from ``output_merge``
+   * - ``ret_valid``
+     - out
+     - 1
+     - A return beat is on ``ret_data``
+   * - ``ret_data``
+     - out
+     - 128
+     - Return beat
+
+A slice has two matrix banks and starts with both free. The dispatcher counts
+free banks and feeds a slice only when it has one, so the feed has no ready. A
+feed is 82 beats. Gaps (``feed_valid`` low) may occur between beats, but the
+beats of two jobs never interleave.
+
+.. list-table:: Feed beats
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - Contents
+   * - 0
+     - Header: [4:0] job, [12:8] subband, [19:16] n, other bits 0
+   * - 1
+     - Lambda of slots 0 to 7, slot ``l`` in [16l+15:16l], 0 for ``l >= n``
+   * - 2 to 81
+     - The 40 x 8 matrix, column-major. Matrix beat ``b = beat - 2`` holds
+       column ``b / 10``, rows ``4*(b % 10)`` to ``4*(b % 10) + 3``, row
+       ``4*(b % 10) + i`` in [32i+31:32i]
+
+Rows 0 to 7 are the regularization rows. They carry I = 16'h4000 on the diagonal
+(row equal to column) and zero elsewhere, with a regularization exponent of +1,
+so the diagonal element is 1.0. Rows 8 to 39 carry port ``row - 8`` of the vector
+of slot ``c`` with exponent 0. Columns at or above n are all zero.
+
+A slice raises ``ret_req`` when a job has finished and holds it until
+``ret_grant``. The return then follows as 65 contiguous beats (``ret_valid`` high
+for 65 cycles), starting 1 to 4 cycles after ``ret_grant`` reaches the slice's
+input register. After the return, the job's bank is free and ``feed_free`` pulses
+once.
+
+.. list-table:: Return beats
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - Contents
+   * - 0
+     - Header: [4:0] job, [12:8] subband, [19:16] n, [31:24] zero-column flags
+       (bit ``k`` set when column ``k`` had zero norm), and in [32+8l+7:32+8l]
+       the signed exponent of weight column ``l``
+   * - 1 to 64
+     - Weight beat ``q = beat - 1``: port ``q / 2``, layers ``4*(q % 2)`` to
+       ``4*(q % 2) + 3``, layer ``4*(q % 2) + i`` in [32i+31:32i]
+
+A returned weight is its 16-bit mantissa times 2^(exp - 15), where exp is its
+column's exponent.
+
+Vector partition (``u_vector``)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 7 61
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains (``VECTOR_SCAN_CHAINS``)
+   * - ``csi_valid``
+     - in
+     - 1
+     - A beat from the CSI FIFO's read side
+   * - ``csi_data``
+     - in
+     - 128
+     - CSI beat
+   * - ``csi_tag``
+     - in
+     - 12
+     - CSI tag
+   * - ``csi_ready``
+     - out
+     - 1
+     - Registered. Every beat popped while it was high fits the skid buffer.
+   * - ``csi_flush``
+     - in
+     - 1
+     - Pulse: the CSI FIFO was cleared by a fronthaul reset
+   * - ``cfg_valid``
+     - in
+     - 1
+     - Staging write of one table entry
+   * - ``cfg_index``
+     - in
+     - 6
+     - Table index
+   * - ``cfg_value``
+     - in
+     - 16
+     - Table value
+   * - ``cfg_commit``
+     - in
+     - 1
+     - Pulse: staged entries become active
+   * - ``job_valid``
+     - in
+     - 1
+     - A new job (no ready)
+   * - ``job_id``
+     - in
+     - 5
+     - Job id
+   * - ``job_subband``
+     - in
+     - 5
+     - Subband
+   * - ``job_n``
+     - in
+     - 4
+     - n
+   * - ``job_layers``
+     - in
+     - 32
+     - Layer slots
+   * - ``job_stamp``
+     - in
+     - 16
+     - Stamp
+   * - ``job_drop``
+     - out
+     - 1
+     - Pulse: the job in ``job_drop_id`` was dropped
+   * - ``job_drop_id``
+     - out
+     - 5
+     - Dropped job id
+   * - ``feed_req``
+     - out
+     - 1
+     - Pulse: the head job is ready and wants a slice
+   * - ``feed_grant``
+     - in
+     - 1
+     - Pulse: slice ``feed_grant_slice`` is granted
+   * - ``feed_grant_slice``
+     - in
+     - 2
+     - Granted slice
+   * - ``feed_valid``
+     - out
+     - 4
+     - One bit for each slice
+   * - ``feed_data``
+     - out
+     - 128
+     - Feed beat, shared by the four slices
+   * - ``ret_valid``
+     - in
+     - 1
+     - A beat of the merged return bus
+   * - ``ret_data``
+     - in
+     - 128
+     - Return beat
+   * - ``ret_free``
+     - out
+     - 1
+     - Pulse: a normalizer buffer has become free
+   * - ``wgt_valid``
+     - out
+     - 1
+     - A normalized weight beat is offered
+   * - ``wgt_data``
+     - out
+     - 128
+     - Weight beat
+   * - ``wgt_header``
+     - out
+     - 12
+     - As at the top
+   * - ``wgt_job``
+     - out
+     - 5
+     - Job id of the beat
+   * - ``wgt_ready``
+     - in
+     - 1
+     - From the top's output skid buffer
+
+The dispatcher counts ``feed_req`` pulses and answers each with one
+``feed_grant`` for the slice with the most free banks. On a tie it picks the
+lowest index, so a burst of four jobs starts all four slices. ``output_merge``
+starts with two credits, one for each normalizer buffer. It grants a return only
+while it holds a credit, takes one at the grant, and gets one back with each
+``ret_free`` pulse. The top's weight output has a skid buffer of at least six
+entries. It drives the partition's ``wgt_ready`` from its free space, counting
+the round trip through the top's flop and the partition's input and output
+flops, so every beat sent while ``wgt_ready`` was seen high has a place.
+
+
+Requests that meet
+==================
+
+The cases below are those in which two requests can meet on one address or
+resource. Each gives the outcome, or states that the order is free.
+
+CSI write and stacker read on one macro
+   A vector store macro is single-ported and holds a subband pair. A vector is
+   written in eight consecutive cycles once all its words are held, and the
+   stacker starts reading only between two vector writes. While the stacker
+   reads a macro, a vector for that macro waits in the skid buffer and the CSI
+   FIFO, and ``csi_ready`` falls when they are full. Between a vector and a feed
+   for the other subband of the pair, the order is free and the results do not
+   depend on it.
+
+A decision and the CSI before it
+   A job uses exactly the vectors whose ``word = 7`` beat was accepted at the
+   same ``fh_clk`` edge as the decision or earlier, with the latest of them for
+   each UE-layer. A vector of the job's subband that ends later waits, while
+   the job is ready but not yet stacked, and is stored after the stacker has
+   read the subband. Vectors for other subbands are not held back.
+
+A decision in the middle of a vector of its own subband
+   For example, words 0 to 2 of UE-layer 3 in subband 4 are accepted, then a
+   decision for subband 4, then words 3 to 7. The stamp does not count the open
+   vector, so the job uses the UE-layer's previous vector, or is dropped if
+   there is none. The new vector is stored after the job is stacked. The block
+   does not stall.
+
+A configuration packet and jobs in flight
+   A complete packet waits until no job is in flight and then commits in one
+   cycle (see `Configuration packets`_). A job never sees two table sets.
+
+Two slices returning at once
+   ``output_merge`` grants one whole return at a time. Between two slices that
+   request together, the order is free, so the testbench must accept either.
+   Weights leave in the order of the grants.
+
+The two normalizer buffers
+   One buffer takes a return while the other is normalized and sent. A return
+   is granted only into a free buffer (credit), so a buffer is never written
+   before its previous job's last weight beat has left it. Jobs leave the
+   partition in the order of their returns.
+
+Duplicate or out-of-range decisions
+   A decision with a subband above 17, n of 0 or above 8, or a repeated
+   UE-layer in its first n slots is dropped as described in
+   `Group decisions`_. A decision naming a UE-layer without a stored vector is
+   dropped when it becomes ready. Neither stalls the block or changes a later
+   job.
+
+Two decisions for one subband
+   Both are computed, in the order of their decisions. The later job is not
+   stacked until the earlier one has sent its last weight beat, so the later
+   job's 64 beats always leave after the earlier job's, and the beamformer keeps
+   the latest. Meanwhile the later job and the jobs behind it wait in the job
+   table, and CSI for the subband that ends after the later stamp waits in the
+   CSI FIFO.
+
+
+Resets
+======
+
+Each reset port goes to a reset synchronizer in its own clock domain. The
+synchronized core reset is pipelined to every partition. Both clocks must run
+while either reset is asserted, because the FIFO clear needs edges of both.
+
+Either reset clears both sides of both input FIFOs by request and acknowledge.
+The read side stays empty until it has seen the cleared write pointer, so no
+entry is read twice and no stale entry is read. Each clear also zeroes the
+vector count on the fronthaul side.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - State
+     - ``core_rst_n`` alone
+     - ``fh_rst_n`` alone
+   * - FIFO contents and vector count
+     - Cleared
+     - Cleared
+   * - Partly assembled vector
+     - Dropped
+     - Dropped (``csi_flush``)
+   * - Stored vectors and complete bits
+     - Bits cleared, so stored vectors are never used
+     - Kept
+   * - ``retired_count``
+     - Zeroed
+     - Zeroed (``csi_flush``)
+   * - Open configuration packet
+     - Dropped
+     - Dropped
+   * - Complete packet waiting to commit
+     - Dropped
+     - Kept, commits as usual
+   * - Active tables
+     - Reset values
+     - Kept
+   * - Jobs in the table and in slices
+     - Dropped without output
+     - Kept. Waiting stamps are marked satisfied.
+   * - Job in the middle of its weight output
+     - Stops without its last beat
+     - Continues, see below
+
+A core reset ends every job at once. If it arrives during a job's weight output,
+the beamformer sees fewer than 64 beats and no beat with ``last`` set, and must
+discard that subband.
+
+A fronthaul reset alone keeps the core's work. Because its FIFO clear also
+erases CSI beats that were accepted but not yet retired, every job that is still
+waiting for its stamp is marked as satisfied. It is then stacked from the vectors
+already stored, or dropped if one is missing. A decision that the decoder has
+read before the clear reaches the job table no later than the ``csi_flush`` of
+that clear, so the flush covers it. New decisions are stamped with the restarted
+vector count and so wait only for CSI sent after the reset.
+
+Ports during and after reset
+----------------------------
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+``csi_ready`` and ``grp_ready`` fall as soon as either reset port is asserted,
+and rise again only after both resets have ended and the FIFO clear has
+finished. ``wgt_valid`` falls as soon as either reset port is asserted. After a
+fronthaul reset alone, the weight beat that was offered is offered again once
+``wgt_valid`` returns, and the job continues from it. A sender that holds
+``csi_valid`` or ``grp_valid`` high through a reset has its beat accepted once,
+at the first edge where ready is high again.
+
+Minimum reset lengths
+---------------------
+
+Each reset must stay asserted until its own domain's flops and the partitions
+have seen it and the FIFO clear has made a full round trip. The table counts the
+plan's stages: a two-stage synchronizer in each domain, two pipeline registers
+from the core synchronizer to the partitions' flops, and a request and
+acknowledge that each pass through a two-stage synchronizer and one register.
+One period of each clock is added for the unknown phase of the asynchronous
+assertion. These figures are the plan's estimate and are to be confirmed
+against the top's design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Reset
+     - Path that it must clear
+     - Minimum
+   * - ``core_rst_n``
+     - 3 core cycles to the partitions, in parallel with 3 ``fh_clk`` cycles of
+       request and 3 core cycles of acknowledge, plus one period of each clock
+     - 4 x 2.034 + 4 x 1.176 = 12.8 ns
+   * - ``fh_rst_n``
+     - 1 ``fh_clk`` cycle, 3 core cycles of request, 2 core cycles for
+       ``csi_flush``, 3 ``fh_clk`` cycles of acknowledge, plus one period of each
+       clock
+     - 5 x 2.034 + 4 x 1.176 = 14.9 ns
+
+Until the top's figures replace them, the testbench applies each reset for
+16 ``fh_clk`` cycles (32.5 ns), which covers both.
+
+
+Test mode and scan
+==================
+
+In test mode the reset synchronizers are bypassed. The SRAM chip enables are
+held low during scan shift. When ``test_mode`` falls, both resets must be
+applied before functional use, and the contents of every SRAM are undefined.
+
+.. list-table:: Scan chains at the top ports
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bits of ``scan_in``, ``scan_out``
+     - Clock
+     - Chains of
+   * - [5:0]
+     - ``core_clk``
+     - ``u_slice0``
+   * - [11:6]
+     - ``core_clk``
+     - ``u_slice1``
+   * - [17:12]
+     - ``core_clk``
+     - ``u_slice2``
+   * - [23:18]
+     - ``core_clk``
+     - ``u_slice3``
+   * - [27:24]
+     - ``core_clk``
+     - ``u_vector``
+   * - [29:28]
+     - ``core_clk``
+     - Top
+   * - [31:30]
+     - ``fh_clk``
+     - Top
+
+A chain stays within one clock domain and one level and holds at most 1,600
+flops. ASAP7's scan flop has only an inverted output, so a chain inverts its
+data an odd or even number of times, and the shift test expects each chain's own
+parity.
