@@ -1,0 +1,298 @@
+Arithmetic
+==========
+
+This chapter defines every number format of the block and every operation that
+rounds or shifts, bit for bit. The QR slice and the normalizer implement it
+exactly, and the reference model in ``model/`` is the executable form of the same
+text (``model/fixed.py`` for the shared operations, ``model/qr_slice.py`` for the
+slice, ``model/normalizer.py`` for the normalizer). Where this text and the model
+disagree, the model is right and the text gets fixed.
+
+All arithmetic is on two's complement integers. An integer ``x`` at *scale*
+``s`` stands for ``x * 2^s``. A stored column part has a *block exponent*
+``E`` instead, with ``value = mantissa * 2^(E - 15)``, so the scale of its
+mantissas is ``E - 15``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Quantity
+     - Format
+     - Value
+   * - CSI element, I and Q
+     - 16-bit signed
+     - ``m * 2^-15`` (Q1.15), -32768 allowed
+   * - Working matrix element, I and Q
+     - 16-bit signed
+     - ``m * 2^(E - 15)`` with the block exponent of the column part
+   * - Block exponent (slice internal)
+     - 10-bit signed
+     - Two per column: regularization rows and vector rows
+   * - Returned weight, I and Q
+     - 16-bit signed
+     - ``m * 2^(F - 15)`` with the column exponent ``F`` of the return header
+   * - Return column exponent ``F``
+     - 8-bit signed
+     - Saturated to -128 .. 127
+   * - Output weight, I and Q
+     - 16-bit signed
+     - ``m * 2^-15`` (Q1.15), never outside -32767 .. 32767
+   * - ``lambda[u]``
+     - 16-bit unsigned
+     - ``L * 2^-12`` (U4.12), 0 to 15.99976
+   * - ``P[u]``
+     - 16-bit unsigned
+     - Layer power ``P * 2^-16`` of output full scale squared
+   * - ``PA[p]``
+     - 16-bit unsigned
+     - Port power limit ``PA * 2^-16`` of output full scale squared
+
+The CSI vectors are expected near unit norm (``sum |v_p|^2`` about 1, each
+element about 0.18), which is what the lambda format is scaled for. Larger
+vectors work as well, with lambda scaled along.
+
+Shared operations
+-----------------
+
+Only a few operations round or shift. Every other step is exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Name
+     - Definition
+   * - shift(x, a)
+     - ``x * 2^a``: a left shift when ``a >= 0`` (exact), an arithmetic right
+       shift when ``a < 0`` (floor)
+   * - round(x, a)
+     - ``floor((x + 2^(a-1)) / 2^a)`` for ``a > 0`` (round half up), and an exact
+       left shift by ``-a`` for ``a <= 0``
+   * - round16(block)
+     - One shift ``a >= 0`` for a whole complex block: ``a = max(0,
+       bitlen(peak) - 15)``, plus one when ``round(peak, a)`` exceeds 32767.
+       Every component is then ``round(x, a)``. ``peak`` is the largest
+       ``|I|`` or ``|Q|`` of the block
+   * - fit(B, limit)
+     - Smallest integer ``u`` of either sign with ``B <= limit * 2^u``, for
+       ``B >= 1``. It is ``bitlen(B) - bitlen(limit)`` or one more
+   * - combine(parts)
+     - Adds exact sums that stand at different scales. Parts equal to zero are
+       ignored. With ``top = scale + bitlen(peak)`` of each part, the result
+       scale is ``q = max(top) - 22``. Each part is shift()ed to scale ``q`` and
+       the parts are added, so every component of the result lies in
+       ``-2^23 .. 2^23 - 1``
+   * - rsqrt(N, q)
+     - Reciprocal square root of ``N * 2^q`` for ``N > 0`` (see `Reciprocal
+       square root`_)
+
+Because round half up is ``floor(x + 1/2)``, a negative value never rounds to a
+larger magnitude than the positive value of the same size, so checking the
+positive ``peak`` is enough in round16.
+
+QR slice
+--------
+
+The slice factors the 40x8 augmented matrix ``A`` by modified Gram-Schmidt. Rows
+0 to 7 are the regularization rows and rows 8 to 39 the vector rows. The inner
+product weights regularization row ``l`` by ``lambda_l``, so the Gram matrix is
+``V^H V + Lambda``. Columns stay unnormalized. With ``c_k = 1 / <a_k, a_k>`` the
+weights are
+
+``W[p][l] = sum over k >= l of c_k * a_vec_k[p] * conj(a_reg_k[l])``,
+
+which equals ``V (V^H V + Lambda)^-1``. The regularization part of every column
+is upper triangular (``a_reg_k[l] = 0`` for ``l > k``) and its diagonal stays
+1.0. Columns ``n`` to 7 are skipped and return zero weights.
+
+Intake
+~~~~~~
+
+The feed's regularization rows (``16'h4000`` on the diagonal) take block
+exponent +1 and its vector rows block exponent 0, so the matrix enters exactly.
+Every column keeps the peak (largest ``|I|`` or ``|Q|``) of each of its two
+parts. It is taken from the feed for the first pass and from the written values
+after every update. A CSI element of -32768 gives a peak of 32768, and every
+value that the slice writes lies within -32767 .. 32767.
+
+Step k
+~~~~~~
+
+Step ``k`` runs for ``k = 0 .. n-1`` with pivot column ``a_k``. It updates every
+column ``j`` with ``k < j < n``, and the columns are independent of each other
+within a step, so their order does not change any result. The slice takes them
+from 7 down to ``k + 1``, so that the next pivot is written last.
+
+1. **Weighted pivot.** The regularization rows of the pivot are weighted by the
+   slot lambdas, ``z_l = L_l * a_k[l]`` (exact, 32-bit signed components), and
+   rounded as one block: ``b = round16(z)`` with shift ``a_b``. The scale of
+   ``b`` is ``a_b - 12 + E_reg[k] - 15``. Only the inner products use ``b``.
+   The update uses the pivot itself.
+
+2. **Norm.** Two exact sums: ``S_vec = sum |a_k[p]|^2`` over the vector rows at
+   scale ``2*E_vec[k] - 30``, and ``S_reg = sum Re(conj(b_l) a_k[l])`` over the
+   regularization rows at scale ``scale(b) + E_reg[k] - 15``. Both are
+   non-negative, because ``b`` keeps the sign of the pivot component in every
+   part. ``N = combine(S_vec, S_reg)`` is a 23-bit unsigned value with scale
+   ``q_N``.
+
+3. **Reciprocal.** For ``N = 0`` the column has zero norm, ``C_k = 0`` and the
+   column's zero flag is set. Otherwise ``(Y, y) = rsqrt(N, q_N)`` and
+   ``C_k = floor(Y^2 / 2^24)`` (at most 2^24) with scale ``2y + 24``, so that
+   ``c_k = C_k * 2^(2y + 24)``.
+
+4. **Projection.** For each column ``j``, two exact complex sums of
+   ``conj(x) * y``: the pivot's vector rows against column ``j``'s vector rows
+   (32 terms, scale ``E_vec[k] + E_vec[j] - 30``), and ``b`` against column
+   ``j``'s regularization rows (8 terms, scale ``scale(b) + E_reg[j] - 15``).
+   ``R = combine(both)`` is a complex value with 24-bit signed components and
+   scale ``q_R``.
+
+5. **Coefficient.** ``t = round16(R * C_k)`` (exact 48-bit product, then one
+   rounding) with scale ``q_R + scale(c_k) + a_t``, where ``a_t`` is the
+   round16 shift. A zero-norm pivot gives ``t = 0``.
+
+6. **Growth bound.** For each of the two parts of column ``j`` separately,
+   with peaks ``M_j`` of the column and ``M_k`` of the pivot:
+
+   * ``term1 = M_j`` at scale ``E_j - 15``,
+   * ``term2 = (|t_I| + |t_Q|) * M_k`` at scale ``scale(t) + E_k - 15``.
+
+   The term at the smaller scale is shifted to the larger scale ``S`` and
+   rounded up (ceiling), the two are added to ``B``, and the new block exponent
+   is ``E'_j = fit(B, 32766) + S + 15``. A term that is zero is left out, and
+   when both are zero the exponent stays. ``E'_j`` can be lower than ``E_j``,
+   for example after a cancellation, and then the old mantissas are shifted left
+   (exactly) on the next read. There is no cap on the change: the shifter covers
+   the whole computed range.
+
+7. **Update.** Every element of both parts of column ``j`` is rewritten as
+   ``a_j = a_j - t * a_k``. The product ``P = t * a_k`` is exact (16 x 16
+   complex). The old mantissa and ``P`` are both aligned to 4 bits below the
+   new ulp by shift() (floor), subtracted, and rounded half up:
+
+   ``m' = round(shift(m, E_j - E'_j + 4) - shift(P, scale(t) + E_k - E'_j + 4), 4)``
+
+   The bound is taken against 32766 rather than 32767 to cover the two floor
+   errors of the alignment, so every written value stays within -32767 ..
+   32767 and no mantissa ever saturates. The update also runs when ``t = 0``,
+   and then only renormalizes the column.
+
+Every column ``j`` with ``k < j < n`` is updated in every step, so the
+exponents and therefore the results do not depend on how the RTL schedules
+the passes.
+
+Weight product
+~~~~~~~~~~~~~~
+
+After step ``n - 1`` the slice forms the weights column by column.
+
+1. For every ``k`` from ``l`` to ``n - 1`` with ``C_k != 0`` and a nonzero
+   vector part, ``G_kl = C_k * conj(a_reg_k[l])`` is exact (25 x 16 bits). The
+   vector rows of column ``k`` are normalized for this pass by an exact left
+   shift of ``lift_k = max(0, 15 - bitlen(M_vec[k]))``. The term's product scale
+   is ``phi_kl = scale(c_k) + E_reg[k] - 15 + E_vec[k] - lift_k - 15``, and
+   ``a_kl`` is the shift that round16 would give ``G_kl`` on its own.
+
+2. The column's product scale is ``Phi_l = max over k of (phi_kl + a_kl)``. Each
+   ``G_kl`` is rounded to 16 bits at it, ``g_kl = round(G_kl, Phi_l - phi_kl)``,
+   so the largest term keeps full precision and all terms line up.
+
+3. ``acc[p] = sum over k of g_kl * (a_vec_k[p] << lift_k)`` is exact (at most 8
+   terms, 36-bit signed components).
+
+4. The bound ``B_l = sum over k of (|g_I| + |g_Q|) * (M_vec[k] << lift_k)`` gives
+   the output shift ``s_l = fit(B_l, 32767)``, and the returned mantissas are
+   ``round(acc[p], s_l)``. The column exponent is ``F_l = Phi_l + s_l + 15``,
+   saturated to the 8-bit field of the header. A column with ``B_l = 0`` is
+   returned as zero with ``F_l = 0``.
+
+The bound costs up to about two bits of the returned mantissa against the
+true column peak. That is below the resolution of the output weights, because
+the normalizer scales every column to a power of at most one full scale
+shared over 32 ports. A saturated ``F_l`` changes only the return, never the
+output, because the normalizer uses the mantissas alone (see `Normalizer`_).
+
+Widths in the slice
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Signal
+     - Width
+     - Note
+   * - Lane product ``conj(x) * y`` or ``x * y``, per component
+     - 33 signed
+     - exact
+   * - Vector-row accumulator, per component
+     - 38 signed
+     - 32 terms, exact
+   * - Regularization-row accumulator, per component
+     - 36 signed
+     - 8 terms, exact
+   * - Weighted pivot ``z = L * m``
+     - 32 signed
+     - exact, then round16
+   * - combine() result ``N`` or ``R``
+     - 24 signed
+     - N is 23 unsigned
+   * - ``Y`` and ``C_k``
+     - 25 unsigned
+     - at most 2^24
+   * - ``R * C_k``, per component
+     - 48 signed
+     - exact, then round16
+   * - Growth bound ``B``
+     - 32 unsigned
+     - ``term2`` 31 bits
+   * - Update adder
+     - 20 signed
+     - 4 guard bits
+   * - ``G_kl``, per component
+     - 41 signed
+     - exact
+   * - Weight accumulator ``acc``, per component
+     - 36 signed
+     - at most 8 terms, exact
+
+Every sum that the lanes build is exact, so the two lanes can split the rows of
+a pass in any way and add their partial sums in any order. The lanes need only
+one operation, a 16 x 16 complex multiply with an optional conjugate on the
+first operand, followed by an exact accumulate. The weighted pivot and the
+regularization rows of a projection can be taken last in a pass, so that ``b``
+is formed while the vector rows run.
+
+Reciprocal square root
+----------------------
+
+One definition serves the slice and the normalizer. For an integer ``N > 0`` at
+scale ``q``:
+
+1. **Normalize.** ``d = 24 - bitlen(N)``, less one when ``q - d`` is odd.
+   ``X = shift(N, d)`` lies in ``2^22 .. 2^24 - 1``, so ``x = X * 2^-22`` lies in
+   ``[1, 4)``, and ``h = (q - d + 22) / 2`` is an integer. In the slice ``N`` has
+   at most 23 bits and the shift is always exact. Larger inputs (in the
+   normalizer) are truncated here.
+
+2. **Table.** ``i = X >> 18`` (16 .. 63) selects a 10-bit entry
+   ``T[i] = round(1024 / sqrt((i + 0.5) / 16))`` (1008 down to 514), and
+   ``Y0 = T[i] << 14``.
+
+3. **Two Newton steps**, each with three truncated products:
+
+   * ``Q = floor(Y^2 / 2^24)``
+   * ``Z = floor(X * Q / 2^22)``
+   * ``Y = floor(Y * (3 * 2^24 - Z) / 2^25)``
+
+4. **Result.** ``Y`` has 24 fraction bits and scale ``-24 - h``, so
+   ``1 / sqrt(N * 2^q)`` is close to ``Y * 2^(-24 - h)``.
+
+Over every ``X`` from 2^22 to 2^24 - 1 the relative error of ``Y`` is below
+2.46e-7 (2^-21.9), at most 1.47e-7 above the exact value, and ``Y`` never
+exceeds 2^24. The check runs with ``python3 model/fixed.py``.
