@@ -1,0 +1,710 @@
+====================
+Design specification
+====================
+
+Ricaurte-BFW computes regularized zero-forcing beamforming weights for one
+50 MHz carrier of the 32-port FDD radio unit, and the radio ASIC carries two
+instances. It takes reconstructed Type II precoding vectors and group decisions
+from the fronthaul processor, and hands normalized weights to the beamformer. It
+replaces the weight engine that ran on an FPGA in the previous radio. We build it
+in ASAP7 at 850 MHz as a strip-shaped top that holds one vector partition and
+four copies of one QR slice partition.
+
+The ports, formats and ordering rules are in *Interface specification*. The
+number formats, rounding and the exact arithmetic of every step are in
+*Arithmetic* and in the reference model. The placement, supply and timing
+requirements that the chip must meet are in *Integration notes*.
+
+
+Function
+========
+
+The zero-forcing problem
+------------------------
+
+For each subband a group decision names n UE-layers, n from 1 to 8. Let V be the
+32 x n matrix whose column ``l`` is the precoding vector of the UE-layer in slot
+``l``, and let Lambda be the diagonal matrix of the layers' regularizations
+``lambda_l`` from the table. The weights are
+
+.. math::
+
+   W = V \, (V^H V + \Lambda)^{-1}
+
+a 32 x n matrix, one column for each layer and one row for each port.
+
+The augmented matrix
+--------------------
+
+The vector partition builds a 40 x 8 matrix A for the subband. Rows 0 to 7 are
+the regularization rows and start as the identity. Rows 8 to 39 hold the chosen
+vectors, column ``l`` holding ``v_l``. Columns n to 7 are zero and give zero
+weights.
+
+A QR slice runs modified Gram-Schmidt on A with an inner product that weights
+regularization row ``l`` by ``lambda_l`` and every vector row by 1:
+
+.. math::
+
+   \langle x, y \rangle = \sum_{r=0}^{7} \lambda_r \, x_r^* \, y_r
+                        + \sum_{r=8}^{39} x_r^* \, y_r
+
+The Gram matrix of A under this product is exactly ``V^H V + Lambda``. With
+``A = QR``, the regularization block of Q is ``R^-1`` and the vector block is
+``V R^-1``, so
+
+.. math::
+
+   Q_{vec} \, Q_{reg}^H = V R^{-1} R^{-H} = V \, (V^H V + \Lambda)^{-1} = W
+
+for every ``lambda >= 0``, and no back-substitution is needed. Because the
+regularization rows start as the identity rather than as ``sqrt(lambda_l)``, the
+precision is the same at every lambda, and ``lambda = 0`` (plain zero forcing) is
+allowed.
+
+Unnormalized columns
+--------------------
+
+The slice does not normalize columns during the loop. Step ``k`` takes the
+column ``a_k``, its norm and ``c_k = 1/||a_k||^2``, and for each later column
+``j``
+
+.. math::
+
+   r_{kj} = \langle a_k, a_j \rangle, \qquad
+   a_j \leftarrow a_j - c_k \, r_{kj} \, a_k
+
+``c_k`` comes from the slice's shared reciprocal square root, squared. A column
+whose norm is zero (a zero vector, or ``lambda = 0`` with dependent vectors)
+gets ``c_k = 0``. Its weights are zero and the return header flags it.
+
+Block floating point
+--------------------
+
+Mantissas are 16-bit I and Q in memory. Every column has two block exponents,
+one for its eight regularization rows and one for its 32 vector rows. Before each
+update pass, both exponents of the column that is updated are raised by the
+growth bound, which is computed in full from ``r_kj``, ``c_k`` and the column
+maxima. The bound has no cap, and the shifter covers the whole range that it can
+take. Mantissas are renormalized on the next read.
+
+Regularization rows need their own exponent because they can grow far beyond
+the vector rows. As an example, take ``lambda = 0``, ``v_0 = 1/64`` on all 32
+ports, and ``v_1 = +1`` on 24 ports and -1 on 8. Then ``r_01 = 1/4`` and
+``c_0 = 128``, so regularization row 0 of column 1 moves from 0 to -32 in one
+update while the column's largest vector element stays at 1. That is five bits of
+growth. With one exponent per column the vector rows would lose those five bits.
+
+Accumulators of inner products and norms are at least 38 bits wide, and use a
+prefix or carry-save adder so that a projection's complex accumulation closes in
+one cycle. A complex multiply takes at most three pipeline stages. *Arithmetic*
+defines the growth bound, the renormalization and every rounding point exactly.
+
+Weight product
+--------------
+
+The weights are summed directly from the orthogonal columns:
+
+.. math::
+
+   W[p][l] = \sum_{k \ge l} c_k \; a_{vec,k}[p] \; a_{reg,k}[l]^*
+
+The sum starts at ``k = l`` because the regularization block is upper
+triangular. For n = 8 this is 36 terms for each port. The slice returns W as
+16-bit I/Q mantissas with one exponent for each column.
+
+Normalization
+-------------
+
+The vector partition normalizes the returned weights in two steps. First each
+column ``l`` is scaled to the layer power ``P_l`` of its UE-layer, and a zero
+column stays zero. Then the whole subband is scaled by
+
+.. math::
+
+   s = \min\Bigl(1, \; \min_p \sqrt{PA_p \, / \, \textstyle\sum_l |w_{pl}|^2}\Bigr)
+
+so that no port exceeds its PA limit. Ports whose power is zero are left out of
+the minimum. The table ranges of ``P_l`` and ``PA_p`` keep every weight inside the
+16-bit output, so nothing is clipped.
+
+
+Levels and units
+================
+
+The design has three levels. The top contains one vector partition and four QR
+slices, and every partition is hardened once and placed as a block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 40 28
+
+   * - Level
+     - Instances
+     - Units
+     - Cells (plan's estimate)
+   * - ``bfw_top``
+     - 1
+     - CSI and group asynchronous FIFOs, ``cfg_decoder``, ``dispatcher``,
+       ``output_merge``, reset synchronizers, bus repeaters
+     - 9,000
+   * - ``vector_partition``
+     - ``u_vector``
+     - ``vector_store``, ``stacker``, ``job_table``, ``table_regs``,
+       ``normalizer``, feed and return interfaces
+     - 19,000
+   * - ``qr_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - ``qr_lane`` (``MAC_LANES`` copies), ``qr_rsqrt``, ``qr_sequencer``,
+       ``qr_matrix_store``, ``qr_feed_rx``, ``qr_return_tx``
+     - 26,000 each
+
+The total is about 132,000 placed cells and 27 SRAMs. ``MAC_LANES`` (2 or 3) is
+set in the package ``bfw_pkg`` after the first synthesis, to the value that
+brings the slice nearest 26,000 cells, and no partition is instantiated with a
+parameter override. Every SRAM, clock gate and synchronizer sits behind its own
+wrapper (``sram_sp_256x128``, ``sram_sp_64x256``, ``sram_2p_128x64``,
+``clock_gate``, ``sync_cell``).
+
+Top units
+---------
+
+The CSI FIFO is about eight entries deep and carries the 128-bit beat with its
+tag. The group FIFO carries each 64-bit word with the 16-bit vector count at its
+acceptance. ``cfg_decoder`` reads the group FIFO, drops malformed decisions,
+assembles configuration packets and holds a complete packet until no job is in
+flight. ``dispatcher`` keeps the pool of 18 job ids and a count of free matrix
+banks for each slice, and grants each feed request to the slice with the most
+free banks, the lowest index on a tie. ``output_merge`` grants whole returns
+onto the merged return bus, one at a time and only against a normalizer buffer
+credit, and holds the weight output's skid buffer of at least six entries.
+
+Vector partition units
+----------------------
+
+``vector_store`` assembles CSI beats into vectors, writes each vector to its
+subband pair's macro in eight consecutive cycles, and keeps the complete bits and
+``retired_count``. ``job_table`` holds the jobs in order and decides when the
+head job is ready. ``stacker`` reads the job's n vectors, adds the regularization
+rows and the lambdas, and drives the feed bus. ``table_regs`` holds the active
+tables and the staging copy. ``normalizer`` takes each return into one of its two
+buffers, computes the column and port scales and sends the weights.
+
+QR slice units
+--------------
+
+``qr_feed_rx`` writes the feed into the loading bank. ``qr_sequencer`` runs the
+steps of the loop over the computing bank. Each ``qr_lane`` does one complex MAC
+a cycle, for projections, norms, updates and the weight product. ``qr_rsqrt`` is
+shared by the lanes and gives ``c_k`` for each column. ``qr_return_tx`` requests
+a return grant and sends the header and the 64 weight beats.
+
+
+Slice pipeline
+==============
+
+A slice holds two subbands, one in each bank. While one bank computes, the other
+is loaded by the next feed or sends its return. A computing bank runs the steps
+``k = 0`` to ``n - 1``. Each step projects the later columns onto ``a_k``,
+computes their growth bounds and updates them, and the norm of each column is
+accumulated during its last update. After the last step the lanes sum the weight
+product into the return.
+
+The column that is being projected is held in a register buffer. It is captured
+as its last update is written, so projections read only the other column from
+the bank. The sequencer updates the columns of step ``k`` from 7 down to
+``k + 1``, so the last update of each step is the next step's column and the
+buffer never holds a mixture of two columns. (A doubled buffer with ascending
+order would serve equally.)
+
+Orthogonalization loop
+----------------------
+
+The loop runs from a column's last update to the first projection that uses it
+as the next unit column. It is at most 13 cycles, and the accumulator of each
+projection closes in one cycle. The table shows one allocation that fits, with a
+cycle to spare. The slice may arrange its stages differently as long as the loop
+stays within 13 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Update multiply ``c_k r_kj a_k``
+     - 3
+   * - Subtract and round to 16 bits
+     - 1
+   * - Write to the bank and capture into the projection buffer
+     - 1
+   * - Read of the other column and renormalization shift
+     - 2
+   * - Lambda weighting of a regularization operand
+     - 1
+   * - Projection multiply
+     - 3
+   * - Accumulate
+     - 1
+   * - Total
+     - 12
+
+Cycles of a subband
+-------------------
+
+A lane does one complex MAC a cycle. For n = 8 the QR needs 28 column pairs of 40
+projection and 40 update MACs (2,240), the norms need 8 x 40 (320), and the
+weight product needs 32 ports x 36 terms (1,152). At two lanes that is about
+1,860 busy cycles. The loop adds up to 13 cycles at each of the 8 steps, and the
+plan budgets the slice at 2,400 cycles a subband (see `Cycle budget`_). The
+requirement estimates about 2,000 cycles at three lanes. The workload run of the
+testbench measures the real figure (``bench_subband_cycles``), and until it
+exists these are the plan's estimates.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 19 8 42 15
+
+   * - Use
+     - ASAP7 macro
+     - Count
+     - Organization
+     - Power (given)
+   * - Vector store
+     - ``fakeram_256x128``
+     - 9
+     - One per subband pair, 16 UE-layers x 8 words of 128 bits for each
+       subband
+     - 3.0 mW each
+   * - Weight buffers
+     - ``fakeram7_64x256``
+     - 2
+     - Ping-pong, one subband each, one port's four layers in each 256-bit
+       word
+     - 2.5 mW each
+   * - Working matrix
+     - ``fakeregfile_128x64``
+     - 4 per slice
+     - Two banks of two macros, one bank loads while the other computes
+     - 1.5 mW each
+
+Vector store
+------------
+
+Subband ``s`` lives in macro ``s >> 1`` at address
+``{s[0], ue_layer[3:0], word[2:0]}``, so each macro holds its pair of subbands
+in 256 words. The macro is single-ported. A vector is written in eight
+consecutive cycles, and the stacker reads only between two vector writes. A
+vector that arrives for a macro that the stacker is reading waits in the
+partition's skid buffer and then in the CSI FIFO.
+
+Working matrix
+--------------
+
+A working word holds two complex elements of adjacent rows of one column. A feed
+beat of four rows is two words, written to the two macros of the loading bank in
+the same cycle, so the row pairs of a column alternate between the bank's two
+macros and each column takes 10 words in each. With two lanes, each cycle needs
+one read and one write of the bank. With three lanes the row pairs are read from
+both macros in turn, and a small realignment buffer feeds three elements a
+cycle.
+
+Simulation models
+-----------------
+
+None of the shipped SRAM simulation models is usable. The ``fakeram_256x128``
+model ORs each write into the old word, and the other two have no model or the
+wrong ports. The project writes its own model for each wrapper with the LEF's
+pins. All three macros have typical timing views only, so their cells take a
+derate of 10% at the slow and fast corners, and every timing figure through
+them is an estimate.
+
+
+Data flow
+=========
+
+Vectors arrive on the CSI port, tagged by subband, UE-layer and word, and pass
+through the CSI FIFO into ``vector_store``. Decisions and configuration words
+arrive on the group port, are stamped with the vector count, and pass through the
+group FIFO to ``cfg_decoder``. Every accepted decision gets a job id and enters
+``job_table``.
+
+A job becomes ready when every vector that ended before its decision has been
+retired and no earlier job for its subband is still in the table. The stacker
+then requests a slice, and the dispatcher grants one. The stacker sends the
+82-beat feed (header, lambdas and the 80 matrix beats) on the feed bus, which has
+no ready, because a slice is fed only into a bank that it has announced free.
+
+When the slice has finished, it requests a return. ``output_merge`` grants it once
+a normalizer buffer is free, and the slice sends its 65 beats on the return bus,
+again without a ready. The normalizer scales the weights and sends them through
+the top's skid buffer to the weight port. The last weight beat frees the job id.
+
+Every other valid and ready that crosses a registered partition boundary has a
+skid buffer or credits sized from the counted round trip. The exact rules are in
+*Interface specification*.
+
+Cycle budget
+------------
+
+The requirement is that all 18 subbands finish within 14,000 cycles (16.5 us) of
+the last group decision, and that a slice takes at most 2,800 cycles a subband.
+With 18 subbands on four slices, two slices run five subbands, and five at 2,800
+would leave nothing for the feed and the tail. The plan therefore budgets the
+slice at 2,400 cycles a subband.
+
+The worst slice is ``u_slice1``. It gets five subbands, like ``u_slice0``, but its
+first feed follows ``u_slice0``'s on the shared feed bus. Later feeds load the
+idle bank while the other computes, so they cost nothing. At the end, the
+normalizer handles the last subbands of ``u_slice0`` and ``u_slice1`` one after
+the other, at up to 400 cycles each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - FIFO, decoder and dispatch of the first decision
+     - 30
+   * - Feeds of ``u_slice0`` and then ``u_slice1``, 82 beats each
+     - 164
+   * - Five subbands on ``u_slice1`` at 2,400
+     - 12,000
+   * - Last return, 65 beats
+     - 65
+   * - Normalization of the last two subbands, 400 each
+     - 800
+   * - Total
+     - 13,059
+
+The total of about 13,100 cycles leaves a margin of about 900 against 14,000.
+These are the plan's estimates. The workload run of the testbench measures the
+burst (``bench_burst_cycles``). The normalizer is budgeted at 400 cycles of its
+own work for each subband, from the start of its work on a buffer to the last
+weight beat, with ``wgt_ready`` held high. It reads each buffer three times (the
+column powers, the port powers after column scaling, and the scaled output), which
+is 192 cycles, and the rest covers the reciprocal square roots of the column and
+port scales.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - Name
+     - Kind
+     - Value
+     - Reaches
+   * - ``core_clk``
+     - Clock port
+     - 1.176 ns (850 MHz)
+     - Everything but the FIFO write sides
+   * - ``fh_clk``
+     - Clock port
+     - 2.034 ns (491.52 MHz), asynchronous
+     - Input registers and FIFO write sides
+   * - ``core_rst_n``
+     - Reset port, active low
+     -
+     - Core domain
+   * - ``fh_rst_n``
+     - Reset port, active low
+     -
+     - Fronthaul domain
+   * - func
+     - Mode
+     - ``scan_en = 0``, ``test_mode = 0``
+     -
+   * - shift
+     - Mode
+     - Both clocks at 10 ns, ``scan_en = 1``, ``test_mode = 1``
+     -
+
+The two clocks are asynchronous in both modes. The design has full scan and clock
+gating.
+
+ASAP7's scan flops (SDFH) have no asynchronous reset, so every scan flop has a
+synchronous reset or none. Each reset port drives a synchronizer in its own
+domain. The synchronized core reset is pipelined through registers to every
+partition, where it arrives as a synchronous reset. In test mode the
+synchronizers are bypassed. The synchronizers and the flops that drive
+``csi_ready``, ``grp_ready`` and ``wgt_valid`` are non-scan flops that either
+reset port clears asynchronously, so no port takes or offers a transfer from the
+moment a reset pin is asserted. Every hand-instantiated clock gate is enabled
+during reset, so that the flops behind it see the reset.
+
+Either reset clears both sides of both input FIFOs by request and acknowledge,
+and the read side stays empty until it sees the cleared write pointer. Both clocks
+must therefore run during a reset. A fronthaul reset alone drops a partly received
+vector or configuration packet and keeps the rest of the core's state. After
+``test_mode`` falls, both resets must be applied, and the SRAM contents are
+undefined. *Interface specification* gives what each reset does at the ports and
+each reset's minimum length.
+
+
+Scan
+====
+
+Every flop except the synchronizers and the asynchronously cleared handshake flops
+is a scan flop. Chains stay within one clock domain and one level and hold at
+most 1,600 flops. No chain ends on a synchronizer's first stage. Each partition
+brings its chains to its ports and the top wires them to its own scan ports. There are six
+chains in each slice, four in the vector partition, and two for each clock in the
+top, 32 in all. ASAP7's SDFH has only an inverted output, so chains invert, and
+the shift simulation expects each chain's parity.
+
+Clock gates are ICG cells with SE tied to ``scan_en``. ``scan_en`` is a buffered
+tree and is never registered. The flow's constraints leave ``scan_en`` and
+``test_mode`` free, so that shift paths behind clock gates get hold repair, and
+the sign-off modes hold them by case analysis.
+
+
+Floorplan
+=========
+
+The top is a strip between the fronthaul processor on the north side and the
+beamformer on the south side. From west to east it holds ``u_slice0``,
+``u_slice1``, ``u_vector``, ``u_slice2`` and ``u_slice3`` in one row of equal
+height, with channels of 8 um between them (12 um at most). A band of top-level
+logic runs along the north edge and another along the south edge. The vector
+partition sits mid-strip because every feed starts there and every return ends
+there, which halves the longest bus.
+
+.. list-table:: Outlines (plan's estimate)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Level
+     - Core (um)
+     - Set by
+   * - ``qr_slice``
+     - 80 x 100
+     - Row height, two macro columns, logic at 54%
+   * - ``vector_partition``
+     - 260 x 100
+     - Macro packing, logic at 52%
+   * - ``bfw_top``
+     - 630 x 128
+     - Five partitions, channels, north and south bands
+
+Row height
+----------
+
+The row of partitions is about 100 um tall. It is set by the 84 um height of
+``fakeram_256x128``, plus rows of cells above and below the macros for the
+stacker's mux groups and the partition's own supply rings. Every partition takes
+the same height so that the bands run straight.
+
+QR slice
+--------
+
+The four ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand as two columns of
+two, 67.2 um tall, one bank in each column. A single column of four would be
+134.4 um, far above the row. The columns stand on either side of the lanes with
+their pins facing them, flush with a core edge, and leave room for about five
+hold buffers on each input pin.
+
+The four macros cover 4 x 8.36 x 33.6 = 1,124 um^2 of the 8,000 um^2 core. With
+a halo of 2 um around each column, about 1,760 um^2 is taken, which leaves about
+6,240 um^2 for cells. At 54% that is about 3,370 um^2 of routed cell area. Cell
+area grows by 8 to 24% from the scan netlist to the routed database (buffers,
+hold repair, resizing), so the outline allows a scan netlist of 2,720 um^2 at the
+worst growth. The first synthesis must come in under this figure, or the outline
+grows in rows.
+
+Vector partition
+----------------
+
+The nine ``fakeram_256x128`` macros (16.72 x 84 um) stand upright in a row. Eight
+of them form back-to-back pairs whose pin edges face a shared channel, and the
+ninth faces the logic region. The two ``fakeram7_64x256`` buffers
+(33.25 x 46.8 um) stand stacked in a column of their own, 93.6 um tall, beside
+the normalizer. A channel in which cells sit is at least 14 um wide, because rows
+narrower than that beside a macro get no taps. A narrower channel carries a
+placement blockage. The stacker's 9-to-1 read mux is split into three 3-to-1
+groups near the macro pins, a register stage, and a final 3-to-1 near the centre.
+
+The macros take 9 x 16.72 + 33.25 = 183.7 um of width, and with four 14 um
+channels and spacing about 244 um. The outline is 260 um wide, so the logic region
+is the strips above and below the macro row, the channels and a region of about
+16 um beside the buffers. The macro area is 9 x 1,404.5 + 2 x 1,556.1 =
+15,752 um^2 of the 26,000 um^2 core. After halos and blockages about 8,500 um^2
+is left for cells, which at 52% is about 4,420 um^2 of routed cell area and allows
+a scan netlist of about 3,560 um^2 at the worst growth.
+
+Utilization in both partitions is standard-cell area (taps included, fill and
+decap excluded) over core area less the area under macros, their halos and
+placement blockages, measured on the routed database.
+
+Top
+---
+
+The strip width is four slices of 80 um, the vector partition's 260 um and four
+channels of 8 um, 612 um, plus the die margins, about 630 um. The height is the
+100 um row, a north band of 12 um and a south band of 16 um, about 128 um, which
+keeps the strip near 5:1.
+
+The north band holds the FIFOs, ``cfg_decoder`` and ``dispatcher`` above the
+vector partition, and the feed bus with its repeaters out to the slices. The
+south band holds ``output_merge`` below the vector partition and the return
+buses. The south band is the wider one because it carries the return wires of two
+slices on each side of ``output_merge``, about 290 wires. On the horizontal
+layers M4 and M6 a 16 um band has about 330 + 250 tracks, of which the band's own
+grid takes about a fifth, so the return wires fill about 60%. A 12 um band would
+be filled to about 80%.
+
+Input pins cluster on the north edge above the FIFOs and weight pins on the south
+edge above ``output_merge``. Feed pins of the partitions face the north band and
+return pins the south band. The slices west of the vector partition are mirrored
+so that their pins sit nearest it. Clocks are on the west edge, scan and test
+ports on the short edges, and the resets on the north edge beside their
+synchronizers.
+
+Layers and power grid
+---------------------
+
+Partitions route on M1 to M6 and bring their power pins up on M6. The top routes
+signals up to M7 and carries power on M8 and M9, joined to the partitions' M6
+pins. Each band has its own rails and straps up to M9.
+
+Static IR drop is limited to 3% on each rail. The drops of the levels add,
+because a cell in a slice sees the drop of the top's grid at its partition's pins
+plus the drop inside the partition. We give 2.5% to the top and 0.5% to each partition. The
+top takes the larger share because its M9 carries the current of every level
+from supply points 50 um apart, while a partition's own drop has been about 0.2%
+on blocks of this kind. The first power estimate is 150 mW, of which 56 mW is
+the given SRAM power (9 x 3.0 + 2 x 2.5 + 16 x 1.5). *Integration notes* states
+the supply points as a requirement on the chip.
+
+
+Timing
+======
+
+Setup is signed off at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV. Setup
+uncertainty is 35 ps and hold uncertainty 5 ps in A0 (10 ps in B0). Maximum
+transition is 160 ps on data nets in A0 (110 ps in B0) and 80 ps on clock nets.
+At most 25% of cells are SLVT.
+
+Partition boundaries
+--------------------
+
+Every functional partition port is registered inside its partition, so a path
+between two partitions runs from an output register to an input register across
+the top's wires. The 1,176 ps period less 35 ps of uncertainty is shared as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the path
+     - Budget (ps)
+     - Constraint
+   * - Sending partition, clock pin to output port
+     - 341
+     - Output delay 800
+   * - Top wires and repeaters, including skew between partitions
+     - 459
+     -
+   * - Receiving partition, input port to register setup
+     - 341
+     - Input delay 800
+
+The longest top wires are the feed and return buses to the outer slices, up to
+250 um along a band. A repeated wire of that length costs about 250 ps, which fits
+the top's share with room for the clock skew between partitions. The top's clock
+tree balances the partitions' clock pins against their internal insertion delay,
+and the project's flat timing script checks the paths across the hierarchy.
+
+The other known long paths are the projection accumulator, and the stacker mux
+from nine macros, with about 250 ps of SRAM clock-to-output before the first mux
+group.
+
+Clock domain crossings
+----------------------
+
+Paths between ``core_clk`` and ``fh_clk``, and from the reset inputs, are bounded
+by a maximum delay of 0.588 ns, half the core period, so that the bits of a
+Gray-coded pointer never skew by a whole period.
+
+Port registers
+--------------
+
+The clock ports are on the west edge, and the port registers sit mid-strip in the
+bands. The clock latency to those registers adds to the output delay and to the
+hold requirement of the inputs. For the weight output, data must reach the south
+pins 1,176 - 590 - 35 = 551 ps after the clock edge at the port. If the output
+registers took the latency of the balanced tree out to ``u_slice3`` (about 540 um
+from the port), little of that would be left. The plan has no latency budget for
+these registers yet. The proposed fix is to clock the weight output and
+``wgt_ready`` registers from an early tap near mid-strip, count that latency in
+the port budget, and time the paths between these registers and the balanced core
+as ordinary paths. The latency of ``fh_clk`` to the input registers above the
+vector partition (about 300 um from the port) works the other way, against the
+minimum input delay of zero, and must be covered by hold repair on the input
+paths. Both stay open until the top's clock tree is built (see *Design review*).
+
+
+Late change B0
+==============
+
+Silicon correlation on the previous 7 nm radio ASIC showed fast-corner hold
+fallout and slew-sensitive delay, so the B0 stepping takes 10 ps of hold
+uncertainty and a maximum transition of 110 ps on data nets. A0 signs off on the
+base figures and both are delivered.
+
+B0 is one ECO script for each level on the routed A0 database. It uses buffers and
+resizing only, with no logic change. The clock tree, macros, pins and outlines are
+frozen. The ECOs run the partitions first, then the top with the partitions' B0
+views, then flat timing. Setup at 850 MHz must still close within the SLVT cap.
+
+.. list-table:: B0 caps
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Cells (estimate)
+     - Added at most
+     - Moved at most
+   * - ``qr_slice``
+     - 26,000
+     - 4%, 1,040
+     - 3%, 780
+   * - ``vector_partition``
+     - 19,000
+     - 4%, 760
+     - 3%, 570
+   * - ``bfw_top``
+     - 9,000
+     - 10%, 900
+     - 3%, 270
+
+Hold buffers stay at most 8% of cell area at every level after the ECO (10% in
+the vector partition).
+
+What A0 does for B0
+-------------------
+
+The SRAM inputs are the largest hold risk at FF. The vector partition has
+9 x 138 + 2 x 264 = 1,770 of them and a slice 4 x 144 = 576. If A0 repaired them
+to zero slack, about half would fail B0's extra 5 ps, some 885 cells in the
+vector partition against a cap of 760. A0 therefore does the following:
+
+* The SRAMs are clocked about 30 ps ahead of their launching registers, with their
+  clock pins on the register tree rather than on a tree of their own.
+* A0's hold repair keeps a margin of 5 ps, and may use HB delay cells.
+* Write data that goes to several SRAMs comes from one register, with any hold
+  delay on the shared trunk.
+* The top's long buses are repeated for 110 ps slew in A0. A BUFx4 on M4 meets
+  160 ps at about 137 um spacing and 110 ps at about 109 um, and one repeater more
+  on each of several hundred long wires would take most of the top's 900 cells.
+* A0 keeps hold buffers under 5% of cell area and placement density under 70% in
+  every bin, so that the ECO has room.
