@@ -170,8 +170,9 @@ beat carries four ports.
 Element ``i`` (0 to 3) of a beat is ``csi_data[32i+31:32i]`` and belongs to port
 ``4*word + i``. An element is ``{I[15:0], Q[15:0]}`` with I in the upper half,
 both two's complement. The fixed-point format of I and Q is given in
-*Arithmetic*. For example, the beat with ``csi_tag = {5'd4, 4'd3, 3'd2}``
-carries ports 8 to 11 of UE-layer 3 in subband 4, with port 8 in bits [31:0].
+*Arithmetic*, section Number formats. For example, the beat with
+``csi_tag = {5'd4, 4'd3, 3'd2}`` carries ports 8 to 11 of UE-layer 3 in
+subband 4, with port 8 in bits [31:0].
 
 Vector assembly
 ---------------
@@ -281,7 +282,8 @@ Configuration tables
 --------------------
 
 The tables hold 64 entries of 16 bits, each unsigned. The value format, the
-legal range and the reset value of each table are given in *Arithmetic*. The
+legal range and the reset value of each table are given in *Arithmetic*,
+section Number formats. The
 ranges of the layer power and PA limit keep every weight inside the 16-bit
 output, so a weight is never clipped.
 
@@ -364,7 +366,7 @@ A job's weights leave as 64 beats, two for each port. Beat ``2p`` carries layers
 0 to 3 of port ``p`` and beat ``2p+1`` carries layers 4 to 7. Weight ``i`` of a
 beat is ``wgt_data[32i+31:32i]``, as ``{I[15:0], Q[15:0]}``. Layers at or above n
 are zero. No exponent leaves the block: the weights are at the fixed output
-scale given in *Arithmetic*.
+scale given in *Arithmetic*, section Number formats.
 
 .. list-table:: ``wgt_header``
    :header-rows: 1
@@ -392,7 +394,8 @@ subband never overtake each other (see `Requests that meet`_).
 Each weight column ``l`` is first scaled to the layer power ``P`` of the UE-layer
 in slot ``l``, and a zero column stays zero. The whole job is then scaled by one
 factor so that no port exceeds its PA limit, and ports whose weights are all zero
-are left out of that step. *Arithmetic* defines both steps exactly.
+are left out of that step. *Arithmetic*, section Normalizer, defines both steps
+exactly.
 
 
 Partition ports

@@ -97,8 +97,8 @@ growth. With one exponent per column the vector rows would lose those five bits.
 
 Accumulators of inner products and norms are at least 38 bits wide, and use a
 prefix or carry-save adder so that a projection's complex accumulation closes in
-one cycle. A complex multiply takes at most three pipeline stages. *Arithmetic*
-defines the growth bound, the renormalization and every rounding point exactly.
+one cycle. A complex multiply takes at most three pipeline stages. *Arithmetic*,
+section QR slice, defines the growth bound, the renormalization and every rounding point exactly.
 
 Weight product
 --------------
@@ -205,10 +205,12 @@ Slice pipeline
 
 A slice holds two subbands, one in each bank. While one bank computes, the other
 is loaded by the next feed or sends its return. A computing bank runs the steps
-``k = 0`` to ``n - 1``. Each step projects the later columns onto ``a_k``,
-computes their growth bounds and updates them, and the norm of each column is
-accumulated during its last update. After the last step the lanes sum the weight
-product into the return.
+``k = 0`` to ``n - 1``. Each step weights the pivot's regularization rows by the
+lambdas, sums the pivot's norm and takes ``c_k`` from the reciprocal square root.
+It then projects every later column onto the pivot, computes its coefficient and
+growth bound, and updates it. After the last step the lanes sum the weight
+product into the return. *Arithmetic*, section QR slice, gives each step bit
+for bit.
 
 The column that is being projected is held in a register buffer. It is captured
 as its last update is written, so projections read only the other column from
@@ -222,9 +224,10 @@ Orthogonalization loop
 
 The loop runs from a column's last update to the first projection that uses it
 as the next unit column. It is at most 13 cycles, and the accumulator of each
-projection closes in one cycle. The table shows one allocation that fits, with a
-cycle to spare. The slice may arrange its stages differently as long as the loop
-stays within 13 cycles.
+projection closes in one cycle. The table shows one allocation that fits, with
+two cycles to spare. The weighted pivot is formed while the vector rows of the
+first projection run, so it stays out of the loop. The slice may arrange its
+stages differently as long as the loop stays within 13 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -232,22 +235,20 @@ stays within 13 cycles.
 
    * - Stage
      - Cycles
-   * - Update multiply ``c_k r_kj a_k``
+   * - Update multiply ``t a_k``
      - 3
-   * - Subtract and round to 16 bits
+   * - Align, subtract and round to 16 bits
      - 1
    * - Write to the bank and capture into the projection buffer
      - 1
    * - Read of the other column and renormalization shift
      - 2
-   * - Lambda weighting of a regularization operand
-     - 1
    * - Projection multiply
      - 3
    * - Accumulate
      - 1
    * - Total
-     - 12
+     - 11
 
 Cycles of a subband
 -------------------
