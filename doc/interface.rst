@@ -573,6 +573,10 @@ Vector partition (``u_vector``)
      - in
      - 1
      - Pulse: staged entries become active
+   * - ``cfg_discard``
+     - in
+     - 1
+     - Pulse: every staged entry is discarded
    * - ``job_valid``
      - in
      - 1
@@ -657,6 +661,10 @@ Vector partition (``u_vector``)
      - in
      - 1
      - From the top's output skid buffer
+
+The decoder pulses ``cfg_discard`` at every configuration header, at every word
+that drops an open packet, and when a fronthaul reset drops one. A commit
+therefore makes active only the entries of its own packet.
 
 The dispatcher counts ``feed_req`` pulses and answers each with one
 ``feed_grant`` for the slice with the most free banks. On a tie it picks the
