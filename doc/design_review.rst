@@ -1,0 +1,337 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements by
+engineers who had no part in it. They worked concrete cases through the plan and
+recomputed its budgets, and each finding below comes with the case that fails.
+The plan was then fixed, and *Design specification* and *Interface
+specification* hold the result. Findings R1 to R29 came from that review. S1 to
+S6 are further cases found later by reading the plan, and were handled in the
+same way.
+
+The last column names the testbench test or flow run that shows each case. Where
+that run does not exist yet, it says "planned". Severity is serious where the
+block would give wrong weights, lose data, hang or miss a requirement, and minor
+otherwise.
+
+
+Ordinary operation
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Words 0 to 3 of a new vector for subband 4 are stored, the stacker then
+       takes the macro, and the subband is built from half the new and half the
+       old report. A decision can also overtake its vectors in the CSI FIFO.
+     - Serious
+     - Vectors are written whole, complete bits, each decision stamped with the
+       vector count, and CSI for a subband with an unstacked job waits.
+     - Planned: bench test of a report straddling the feed start in each cycle,
+       and random interleaving against the model
+   * - R2
+     - ``wgt_ready`` falls for one cycle while the normalizer still sees the
+       registered high and sends the next beat, so a beat is lost. CSI beats
+       popped toward a macro that the stacker has just taken have nowhere to
+       wait.
+     - Serious
+     - A weight skid buffer of at least six entries, and credits or skid buffers
+       sized from the counted round trip on every registered valid and ready.
+     - Planned: bench test with ``wgt_ready`` dropped for single cycles and
+       random runs, every beat checked once and in order
+   * - R3
+     - Jobs finish out of order (an n = 2 job overtakes an n = 8 one), so pairing
+       returns with jobs in dispatch order applies the wrong powers and header.
+     - Serious
+     - A feed header with job, subband and n, echoed on the return, and the job
+       table in the vector partition.
+     - Planned: bench test of a burst with mixed n
+   * - R4
+     - The shipped ``fakeram_256x128`` model ORs a write into the old word, and
+       the other two SRAMs have no usable model.
+     - Serious
+     - The project's own model for every SRAM wrapper.
+     - Unit test of both single-port wrappers (write, overwrite, read, chip
+       enable low). Planned: the same for the two-port wrapper
+   * - R5
+     - Three lanes would need three reads and three writes of a bank that has
+       two of each.
+     - Serious
+     - One complex MAC a lane, two elements a word, and at three lanes row pairs
+       alternate between the two macros with a realignment buffer.
+     - Planned: workload cycle count, and synthesis at both lane counts
+   * - R6
+     - "First slice with a free bank" gives ``u_slice0`` both banks, and a burst
+       of four jobs leaves two slices idle.
+     - Minor
+     - Grant the slice with the most free banks, the lowest index on a tie.
+     - Planned: bench test that a four-job burst starts every slice
+   * - R7
+     - With one projection buffer and ascending columns, capturing the next pivot
+       while the current one is still in use updates a column with the wrong
+       pivot.
+     - Minor
+     - Update columns from 7 down to ``k + 1``, so the next pivot is written
+       last.
+     - Planned: bit-exact comparison of the slice with the model
+
+
+Limits, errors and mode changes
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - With ``fh_rst_n`` alone the read side clears first and still sees the old
+       write pointer, so it pops about four stale entries. A short pulse or a
+       stopped clock lets entries be read twice.
+     - Serious
+     - Both FIFO sides cleared by request and acknowledge, the read side empty
+       until it sees the cleared pointer, both clocks running during reset, and
+       minimum lengths that cover the handshake.
+     - Planned: bench tests of each reset alone and both together, at the
+       minimum length, in mid-traffic and in each cycle of a crossing
+   * - R9
+     - With synchronous resets only, the ready and valid outputs stay live for
+       several edges after a reset pin falls, and are random from a random
+       start.
+     - Serious
+     - The flops behind ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are cleared
+       asynchronously by either reset.
+     - Planned: bench test with a reset in each cycle of a burst, from a random
+       start
+   * - R10
+     - A core reset inside a configuration packet lets the decoder take the next
+       payload word for a header or a decision.
+     - Serious
+     - A type field in every group word, payload discarded while no packet is
+       open, and an atomic commit from a staging copy.
+     - Planned: bench test with a reset in each word of a packet
+   * - R11
+     - With ``lambda = 0`` a ``sqrt(lambda)`` row is zero and the normalizer divides
+       by zero. A small lambda loses precision (5% at 1e-5).
+     - Serious
+     - Identity regularization rows with a lambda-weighted inner product, zero
+       columns give zero weights and are flagged, zero-power ports are left out.
+     - Planned: bench tests at both ends of the lambda range, zero and dependent
+       vectors, n from 1 to 8, against the model
+   * - R12
+     - An update can reach 1.94 times full scale (a flat vector against the same
+       vector with port 31 negated), and 40% of updates on random sets raise a
+       column's peak.
+     - Serious
+     - The block exponent is raised by the growth bound before each update pass,
+       and mantissas are renormalized on the next read.
+     - Planned: the constructed worst cases against the model
+   * - R13
+     - A subband of 18 to 31 selects a macro that does not exist, and n = 0 can
+       leave a bank that never finishes, which blocks a waiting configuration
+       packet for good.
+     - Serious
+     - The decoder drops every such decision with a defined outcome.
+     - Planned: directed bench tests of each case, and random group words
+   * - R14
+     - The decoder cannot hold ``grp_ready`` low, since ready comes from the
+       FIFO's write side, and a job is still using the tables until its last
+       weight beat.
+     - Minor
+     - The decoder stops reading, ready falls when the FIFO is full, and a job is
+       in flight until its last weight beat.
+     - Planned: bench test of a packet arriving in each phase of a job
+   * - R15
+     - A flop behind a clock gate whose enable is low during reset never resets.
+     - Minor
+     - Every hand-instantiated clock gate is enabled during reset.
+     - Planned: four-state reset simulation
+   * - R16
+     - Shift mode had no port budgets, a registered ``scan_en`` captures instead
+       of shifting, and leaving test mode leaves garbage in the synchronizers and
+       pointers.
+     - Minor
+     - Budgets for every port in both modes, scan and test ports never
+       registered, both resets after ``test_mode`` falls, and chain parity in the
+       shift test.
+     - Planned: scan shift simulation of every chain, and the four-state reset
+       simulation
+   * - R17
+     - A weight could clip at the 16-bit output and rotate.
+     - Minor
+     - The ranges of the layer power and PA limit keep every weight inside full
+       scale.
+     - Planned: bench test with the largest layer power and the smallest PA
+       limit
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Four 128x64 SRAMs in one column are 134.4 um tall against a 100 um row.
+     - Serious
+     - Two columns of two, one bank in each.
+     - Planned: the slice floorplan and the floorplan check in CI
+   * - R19
+     - The vector partition cannot reach 52% as drawn. Its macros need about
+       244 um of width, 10 um channels get no taps, and the logic is left at 26
+       to 31%.
+     - Serious
+     - An outline from the macro packing plus a logic region, channels of at
+       least 14 um where cells sit, and utilization over the area outside macros,
+       halos and blockages.
+     - Planned: the utilization script on the routed vector partition
+   * - R20
+     - About 1,770 SRAM inputs in the vector partition need hold repair at FF,
+       and half of what A0 repairs to zero slack fails B0's extra 5 ps, about 885
+       cells against a cap of 760 (estimate).
+     - Serious
+     - SRAMs clocked about 30 ps early from the register tree, a 5 ps hold
+       margin in A0, shared write data from one register, HB delay cells, and the
+       ECOs run partitions first.
+     - Planned: A0 hold-buffer share, and B0 added and moved counts at every
+       level
+   * - R21
+     - The normalizer serializes the last subbands of the two five-subband
+       slices, so the tail was under-counted.
+     - Minor
+     - The normalizer is budgeted at 400 cycles a subband and the budget is
+       restated at about 13,100 cycles, a margin of about 900.
+     - Planned: workload run, ``bench_burst_cycles``
+   * - R22
+     - The reset pins were on a short edge, which carries only clock and test.
+     - Minor
+     - Resets on the north edge beside their synchronizers.
+     - Planned: pin-side check in CI
+   * - R23
+     - A maximum delay of 1.176 ns lets Gray-coded pointer bits skew by a whole
+       core period.
+     - Minor
+     - 0.588 ns.
+     - Planned: sign-off timing of the top
+   * - R24
+     - Outlines sized from synthesized area at 54% route at 58 to 67%, because
+       cell area grows 8 to 24% from the scan netlist to routing, and B0 loses its
+       density headroom.
+     - Serious
+     - Outlines allow for the growth, and utilization is checked on the routed
+       database.
+     - Planned: the utilization script on each routed level
+   * - R25
+     - B0's 110 ps slew needs one repeater more on each long feed and return
+       wire, which takes most of the top's 10% allowance (estimate).
+     - Serious
+     - The top's long buses are repeated for 110 ps in A0.
+     - Planned: the top's slew report on the routed A0 database
+   * - R26
+     - Both return paths of the west side, about 290 wires, fill a 12 um south
+       band to about 80% once its grid is in.
+     - Minor
+     - A 16 um south band, 128-bit returns, and a grid of its own in each band.
+     - Planned: global-route congestion of the top
+   * - R27
+     - A 40-bit ripple accumulator misses by about 336 ps at SS, and a one-stage
+       16 x 16 multiply takes about 1.9 ns.
+     - Minor
+     - A prefix or carry-save accumulator and at most three multiply stages,
+       inside the 13-cycle loop.
+     - Planned: placed timing of the slice
+   * - R28
+     - With ``scan_en`` held at 1 in the flow, clock gates pass no edge in the
+       timer, so gated flops get no shift hold repair although sign-off times
+       them.
+     - Minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+     - Planned: sign-off timing in shift mode
+   * - R29
+     - A 0.75% share for each partition is generous, while the top's M9 fed every
+       50 um is the larger risk.
+     - Minor
+     - 2.5% for the top and 0.5% for each partition.
+     - Planned: the IR check at every level
+
+
+Further cases
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``lambda = 0``, ``v_0 = 1/64`` on all ports and ``v_1 = +1`` on 24
+       ports and -1 on 8, regularization row 0 of column 1 grows from 0 to -32,
+       five bits against the three that the plan allowed.
+     - Serious
+     - Two block exponents a column (regularization and vector rows), and a
+       growth bound computed in full with no cap.
+     - Planned: the constructed case against the model
+   * - S2
+     - Words 0 to 2 of a vector for subband 4, then a decision for subband 4,
+       then words 3 to 7. The stamp waits for the open vector, which waits for
+       the job, and the block deadlocks.
+     - Serious
+     - Stamps count complete vectors only, so the job uses the previous vector
+       and the new one is stored after the feed.
+     - Planned: bench test of a decision in each word of its own subband's
+       vector
+   * - S3
+     - Two decisions for subband 3 (n = 8, then n = 1) go to two slices, the
+       second finishes first, and the beamformer keeps the older weights.
+     - Serious
+     - A job is not stacked while an earlier job for its subband is in the
+       table, so the latest decision always leaves last.
+     - Planned: bench test of two and three decisions for one subband
+   * - S4
+     - A fronthaul reset alone clears ``wgt_valid`` while a beat is offered. If
+       ``wgt_ready`` is high near a core edge, the block and the beamformer can
+       disagree on whether the beat was taken.
+     - Serious
+     - Open. The beat is offered again after the reset. Clearing ``wgt_valid``
+       from the core reset only would remove the race.
+     - Planned: bench test of a fronthaul reset in each cycle of a weight
+       output
+   * - S5
+     - After a fronthaul reset, a queued job waits for CSI words that the FIFO
+       clear erased, and a new decision's restarted stamp passes at once.
+     - Serious
+     - Every FIFO clear zeroes both vector counts, and ``csi_flush`` marks every
+       waiting stamp satisfied, so a job is stacked from the stored vectors or
+       dropped.
+     - Planned: bench test of a fronthaul reset with jobs waiting for their
+       stamps
+   * - S6
+     - The weight data must reach the pins 551 ps after the clock edge at the
+       port, but the balanced tree out to ``u_slice3`` costs about 540 ps, so the
+       output budget is used up by latency.
+     - Serious
+     - Open. Clock the weight output and ``wgt_ready`` registers from an early
+       tap at mid-strip and count that latency in the port budget.
+     - Planned: port timing of the top after clock tree synthesis
