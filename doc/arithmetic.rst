@@ -296,3 +296,147 @@ scale ``q``:
 Over every ``X`` from 2^22 to 2^24 - 1 the relative error of ``Y`` is below
 2.46e-7 (2^-21.9), at most 1.47e-7 above the exact value, and ``Y`` never
 exceeds 2^24. The check runs with ``python3 model/fixed.py``.
+
+Normalizer
+----------
+
+The normalizer works on the 16-bit mantissas of a return and never reads the
+column exponents. Scaling a column to a power of its own removes any factor
+common to the column, so the exponents drop out exactly. It uses one more
+shared operation, built on the reciprocal square root:
+
+``ratio(A, X, q) = sqrt(A / (X * 2^q))``, computed as ``A * rsqrt(A * X, q)``.
+The product ``A * X`` is exact, the rsqrt input step truncates it to 24 bits,
+and ``A * Y`` is rounded to a 24-bit unsigned mantissa by the round16 rule
+widened to 24 bits. ``ratio(0, X, q)`` is 0.
+
+Output units
+~~~~~~~~~~~~
+
+An output weight is a Q1.15 mantissa ``o`` (value ``o * 2^-15``). A power of
+``P * 2^-16`` full scale squared is ``P * 2^14`` in units of ``o^2``. The
+column step works with ``LIMIT_FRAC = 8`` fraction bits below the output ulp.
+
+Column step
+~~~~~~~~~~~
+
+For every column ``l``:
+
+1. ``S_l = sum over ports of (I^2 + Q^2)`` is exact (37 bits). A column with
+   ``S_l = 0`` stays zero, whatever its zero flag says.
+2. ``P'_l = min(P_l, 0xFFF0)`` is the layer power of the slot's UE-layer.
+3. ``(f_l, phi_l) = ratio(P'_l, S_l, -14)``, so ``f_l * 2^phi_l`` is close to
+   ``sqrt(P'_l * 2^14 / S_l)``.
+4. Every weight of the column becomes
+   ``u = round(w * f_l, -8 - phi_l)``, a 24-bit signed value in units of
+   ``2^-8`` output ulp.
+
+Port step
+~~~~~~~~~
+
+1. ``Q_p = sum over l of |u_pl|^2`` is exact (51 bits). Ports with ``Q_p = 0``
+   are left out.
+2. The port ``p*`` with the smallest ``PA_p / Q_p`` is found by exact cross
+   products (``PA_p * Q_q < PA_q * Q_p``, 67 bits), lowest port on a tie.
+3. When no port is left, or ``Q_p* <= PA_p* * 2^30``, the factor is 1 and the
+   output is ``o = round(u, 8)``.
+4. Otherwise ``(s, sigma) = ratio(PA_p*, Q_p*, -30)`` and
+   ``o = round(u * s, 8 - sigma)``. A limit of ``PA = 0`` on a port that has
+   power gives ``s = 0`` and an all-zero job.
+
+The comparison in step 3 is exact, so a job whose ports are all within their
+limits leaves the column step unchanged apart from the final rounding.
+
+No weight clips
+~~~~~~~~~~~~~~~
+
+Take a column with ``S_l > 0``. Each component of a weight is at most its
+magnitude, and ``|w_pl|^2 <= S_l``, so the exact column-scaled weight has
+components of at most ``sqrt(P'_l * 2^14) = 128 * sqrt(P'_l)``, which is at most
+``128 * sqrt(65520) = 32763.999`` output ulps. The computed ``f_l`` exceeds the
+exact factor by at most a relative 2.7e-7: 1.47e-7 from the rsqrt, 6e-8 from
+the input truncation and 6e-8 from the rounding of ``A * Y``. The rounding of
+``u`` adds 2^-9 ulp. The port factor ``s`` is computed only when the exact
+factor is below 1, and it exceeds that by at most the same 2.7e-7. So
+
+``|o| <= (32764 * (1 + 2.7e-7) + 2^-9) * (1 + 2.7e-7) + 0.5 < 32764.6``,
+
+and the output rounding gives ``|o| <= 32764``. No output ever reaches
+-32768 or 32767, for any table contents, because ``P'_l`` is limited to
+0xFFF0 and ``s`` never exceeds 1 by more than that margin. A column with all
+its power on one port at ``P = 0xFFF0`` reaches 32764 (case ``power_limits``).
+
+Widths in the normalizer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Signal
+     - Width
+     - Note
+   * - Column power ``S_l``
+     - 37 unsigned
+     - exact
+   * - ``f_l`` and ``s`` mantissas
+     - 24 unsigned
+     - from ratio()
+   * - ``w * f_l``, per component
+     - 40 signed
+     - exact, then rounded to ``u``
+   * - ``u``, per component
+     - 24 signed
+     - 8 fraction bits
+   * - Port power ``Q_p``
+     - 51 unsigned
+     - exact
+   * - Cross products ``PA * Q``
+     - 67 unsigned
+     - exact
+   * - ``u * s``, per component
+     - 48 signed
+     - exact, then rounded to ``o``
+
+The work after the last return beat is 8 column ratios, one pass over the 256
+weights for ``u`` and ``Q_p`` (the minimum search runs along with it), one
+ratio for ``s`` and the output pass of 64 beats, which fits the 400 cycles of
+the specification with a rsqrt that takes about 10 cycles and four complex
+lanes of 16 x 24 bits.
+
+Configuration tables
+--------------------
+
+Every entry is 16 bits, unsigned. Every value is legal. The ranges below say
+what a value does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 24 26
+
+   * - Entry
+     - Index
+     - Format
+     - Range
+     - Reset value
+   * - ``lambda[u]``
+     - 0 to 15
+     - U4.12
+     - 0 to 65535 (0 to 15.99976)
+     - 0x0000 (no regularization)
+   * - ``P[u]``
+     - 16 to 31
+     - ``P * 2^-16`` full scale squared
+     - 0 to 0xFFF0, larger values act as 0xFFF0
+     - 0x2000 (1/8, eight layers share full scale)
+   * - ``PA[p]``
+     - 32 to 63
+     - ``PA * 2^-16`` full scale squared
+     - 0 to 65535
+     - 0xFFFF (a port may carry about full scale)
+
+A lambda of 0 gives plain zero forcing, and then a zero vector or dependent
+vectors give zero-norm columns and zero weights (see `Step k`_). A layer power
+of 0 gives a zero column. The slice receives the lambda of each slot in the
+feed, and the normalizer uses ``P`` of each slot's UE-layer and ``PA`` of every
+port as they stood when the job's decision was accepted.

@@ -54,12 +54,17 @@ def component_max(*arrays):
     return peak
 
 
-def round16_amount(peak):
-    """Smallest right shift s >= 0 after which peak rounds to at most MANT_MAX."""
-    amount = max(0, bitlen(peak) - 15)
-    if round_shift(peak, amount) > MANT_MAX:
+def round_amount(peak, bits):
+    """Smallest right shift s >= 0 after which peak rounds to fewer than bits - 1 bits."""
+    amount = max(0, bitlen(peak) - (bits - 1))
+    if round_shift(peak, amount) >= (1 << (bits - 1)):
         amount += 1
     return amount
+
+
+def round16_amount(peak):
+    """Smallest right shift s >= 0 after which peak rounds to at most MANT_MAX."""
+    return round_amount(peak, 16)
 
 
 def round16(re, im):
@@ -133,6 +138,20 @@ def rsqrt(value, scale):
     x = shift(value, amount)
     half = (scale - amount + RSQRT_IN_FRAC) // 2
     return rsqrt_mantissa(x), -RSQRT_OUT_FRAC - half
+
+
+def ratio(numerator, denominator, scale):
+    """sqrt(numerator / (denominator * 2**scale)) as numerator * rsqrt(numerator * denominator).
+
+    Both inputs are non-negative integers. Returns (mantissa, scale) with a
+    mantissa of at most 24 bits, or (0, 0) when the numerator is zero.
+    """
+    if numerator == 0:
+        return 0, 0
+    y, y_scale = rsqrt(numerator * denominator, scale)
+    product = numerator * y
+    amount = round_amount(product, 25)
+    return round_shift(product, amount), y_scale + amount
 
 
 def rsqrt_vector(x):
