@@ -354,12 +354,12 @@ Take a column with ``S_l > 0``. Each component of a weight is at most its
 magnitude, and ``|w_pl|^2 <= S_l``, so the exact column-scaled weight has
 components of at most ``sqrt(P'_l * 2^14) = 128 * sqrt(P'_l)``, which is at most
 ``128 * sqrt(65520) = 32763.999`` output ulps. The computed ``f_l`` exceeds the
-exact factor by at most a relative 2.7e-7: 1.47e-7 from the rsqrt, 6e-8 from
-the input truncation and 6e-8 from the rounding of ``A * Y``. The rounding of
-``u`` adds 2^-9 ulp. The port factor ``s`` is computed only when the exact
-factor is below 1, and it exceeds that by at most the same 2.7e-7. So
+exact factor by at most a relative 3.3e-7: 1.47e-7 from the rsqrt, 1.2e-7 from
+the truncation of its input to 24 bits and 6e-8 from the rounding of ``A * Y``.
+The rounding of ``u`` adds 2^-9 ulp. The port factor ``s`` is computed only when
+the exact factor is below 1, and it exceeds that by at most the same 3.3e-7. So
 
-``|o| <= (32764 * (1 + 2.7e-7) + 2^-9) * (1 + 2.7e-7) + 0.5 < 32764.6``,
+``|o| <= (32764 * (1 + 3.3e-7) + 2^-9) * (1 + 3.3e-7) + 0.5 < 32764.6``,
 
 and the output rounding gives ``|o| <= 32764``. No output ever reaches
 -32768 or 32767, for any table contents, because ``P'_l`` is limited to
