@@ -1,0 +1,181 @@
+=================
+Integration notes
+=================
+
+Ricaurte-BFW is a hard block of about 630 x 128 um (plan's estimate) that serves
+one 50 MHz carrier, and the radio ASIC places two of them. Each instance sits
+between the fronthaul processor on its north side and the beamformer on its south
+side. This page lists what the chip must provide and what it gets. The ports and
+their behaviour are in *Interface specification*, and the outline and budgets
+are derived in *Design specification*.
+
+
+Clocks and resets
+=================
+
+The block needs two clocks, ``core_clk`` at 850 MHz and ``fh_clk`` at
+491.52 MHz, asynchronous to each other. Both clocks must run while either reset
+is asserted. Each reset clears the input FIFOs by a handshake between the two
+clock domains, and a reset applied with one clock stopped leaves entries that can
+be read twice once the clock returns.
+
+Both resets are active low and asynchronous at the pins, and each is
+synchronized inside the block. Each must be held for at least its minimum
+length, given in *Interface specification*, section Resets. The two resets may be
+asserted and released in any order.
+
+When ``test_mode`` falls, both resets must be applied before the block is used,
+because the synchronizers, FIFO pointers and every other flop hold scan data. The
+contents of every SRAM are undefined after test mode, and the fronthaul processor
+must send the CSI vectors and configuration again.
+
+A core reset during a weight output stops the output part-way through a
+subband. The beamformer sees fewer than 64 beats and no beat with ``last`` set,
+and must discard that subband. A fronthaul reset alone keeps the subbands in
+flight, and their weights continue to the beamformer.
+
+
+Supply
+======
+
+The block carries its power on M8 and M9, and uses M1 to M7 for signals. The
+chip's supply must land on the top's M9 straps at least every 50 um along each
+strap. The block's static IR budget of 3% on each rail is shared as 2.5% for the
+top's grid and 0.5% inside each partition, and the top's share holds only with
+supply points at that spacing. A first estimate of the block's power is 150 mW,
+of which 56 mW is SRAM.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Ports
+   * - North
+     - ``csi_valid``, ``csi_data``, ``csi_tag``, ``csi_ready``, ``grp_valid``,
+       ``grp_data``, ``grp_ready``, clustered above the input FIFOs at mid-strip,
+       and ``core_rst_n`` and ``fh_rst_n`` beside their synchronizers
+   * - South
+     - ``wgt_valid``, ``wgt_data``, ``wgt_header``, ``wgt_ready``, clustered above
+       the output merge at mid-strip
+   * - West
+     - ``core_clk``, ``fh_clk``
+   * - West and east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The short edges carry only clock and test ports. The exact pin positions are in
+the block's LEF.
+
+
+Port budgets
+============
+
+The budgets are external delays against the clock at the block's pin. Every
+input is assumed to be driven by a BUFx2 and every output to drive 10 fF, in both
+modes. Each ready output takes the same external budget as the inputs of its
+interface.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``csi_valid``, ``csi_data``, ``csi_tag``
+     - ``fh_clk``
+     - 0.900
+     -
+   * - ``csi_ready``
+     - ``fh_clk``
+     -
+     - 0.900
+   * - ``grp_valid``, ``grp_data``
+     - ``fh_clk``
+     - 0.810
+     -
+   * - ``grp_ready``
+     - ``fh_clk``
+     -
+     - 0.810
+   * - ``wgt_valid``, ``wgt_data``, ``wgt_header``
+     - ``core_clk``
+     -
+     - 0.590
+   * - ``wgt_ready``
+     - ``core_clk``
+     - 0.530
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - chain's clock
+     - 40% of the period
+     - 40% of the period
+
+The minimum external delay is zero on every port. ``test_mode`` is held low in
+functional mode. In shift mode both clocks run
+at 10 ns (100 MHz), ``scan_en`` and ``test_mode`` are high, and every port takes
+40% of the period. The resets are asynchronous and need no budget at the chip
+level. Inside the block their paths to the synchronizers are bounded like the
+clock domain crossings.
+
+
+Scan
+====
+
+The block has full scan and 32 chains, brought out on ``scan_in[31:0]`` and
+``scan_out[31:0]``. Chains 0 to 29 are on ``core_clk`` and chains 30 and 31 on
+``fh_clk``. Each chain holds at most 1,600 flops, and a chain may invert its
+data, because ASAP7's scan flop has only an inverted output. ``scan_en`` is
+not registered inside the block and must reach it as a level. In shift mode the
+block holds its SRAM chip enables low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Chains of
+   * - [23:0]
+     - ``u_slice0`` to ``u_slice3``, six each, in that order
+   * - [27:24]
+     - ``u_vector``
+   * - [29:28]
+     - Top, ``core_clk``
+   * - [31:30]
+     - Top, ``fh_clk``
+
+
+Delivered views
+===============
+
+Every level is delivered in two revisions, A0 on the base targets and B0 after
+the hold and transition ECO. The chip uses the top's views. The partitions' views
+are delivered for flat timing and for debug.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of the level, with the partitions merged in for the top
+   * - LEF
+     - Abstract with pins, obstructions and the M9 straps
+   * - Liberty
+     - Timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+   * - Netlist
+     - Verilog netlist after the ECO of its revision, with scan
+   * - SPEF
+     - Extracted parasitics at each corner
+   * - SDC
+     - Constraints for the functional and shift modes
+
+The views are rebuilt from a clean checkout by the project's Makefile. The SRAM
+macros have typical timing views only, so every timing figure through them is an
+estimate with a 10% derate at the slow and fast corners.
