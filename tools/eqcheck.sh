@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Proof of a layout netlist against the RTL: eqcheck.sh LEVEL BUILD NETLIST FILELIST "MACRO_LIBS" CLOCKS
+set -euo pipefail
+level=$1 build=$(realpath "$2") netlist=$3 file_list=$4 macro_libs=$5 clocks=$6
+lib_dir=$PLATFORM_DIR/lib/NLDM
+work=$build/eqcheck
+rm -rf "$work"
+mkdir -p "$work/in"
+
+libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* | sort -u)
+lib_flags=$(for lib in $libs $macro_libs; do printf -- '--lib %s ' "$lib"; done)
+
+# Reference without the scan outputs, which only the layout drives
+gatesyn ref --top "$level" $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
+  -o "$work/in/ref.v" $(grep -v '^#' "$file_list") > "$work/ref.log" 2>&1
+
+# Netlist copy without scan outputs and physical cells
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
+text = re.sub(r"\(\s*scan_out\s*,", "(", text, count=1)
+text = re.sub(r",\s*scan_out\s*,", ",", text, count=1)
+text = re.sub(r"^\s*output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
+text = re.sub(r"^\s*assign scan_out\[\d+\] = .*;\n", "", text, flags=re.M)
+text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \(\);\n", "", text, flags=re.M)
+text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \([^;]*\);\n", "", text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PYTHON
+
+cp -r "$build/stages" "$work/in/stages"
+quote() { printf "'%s'" "$1"; }
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: [$(for lib in $libs $macro_libs; do quote "$lib"; echo -n ', '; done | sed 's/, $//')]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: [$(for clock in $clocks; do quote "$clock"; echo -n ', '; done | sed 's/, $//')]"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['in/stages']"
+  echo "budget_wall_s: 900"
+  echo "threads: ${THREADS:-8}"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  [ "$(echo $clocks | wc -w)" -gt 1 ] && echo "control_rule: off"
+  true
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml
