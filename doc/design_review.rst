@@ -171,10 +171,9 @@ Limits, errors and mode changes
    * - R17
      - A weight could clip at the 16-bit output and rotate.
      - Minor
-     - The ranges of the layer power and PA limit keep every weight inside full
-       scale.
-     - Planned: bench test with the largest layer power and the smallest PA
-       limit
+     - The layer power saturates just below full scale and the port factor
+       never exceeds 1, which bounds every output weight at 32764.
+     - Planned: bench run of the model's case ``power_limits``
 
 
 Budgets

@@ -281,11 +281,10 @@ While the decoder waits to commit, words collect in the group FIFO and
 Configuration tables
 --------------------
 
-The tables hold 64 entries of 16 bits, each unsigned. The value format, the
-legal range and the reset value of each table are given in *Arithmetic*,
-section Number formats. The
-ranges of the layer power and PA limit keep every weight inside the 16-bit
-output, so a weight is never clipped.
+The tables hold 64 entries of 16 bits, each unsigned, and every value is legal.
+The value format, the range and the reset value of each table are given in
+*Arithmetic*, section Configuration tables. No output weight clips for any table
+contents.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +303,8 @@ output, so a weight is never clipped.
      - ``PA[p]``
      - PA limit of port ``p``
 
-A core reset loads the reset values into the active tables and clears the
-staging copy. A fronthaul reset changes neither.
+A core reset loads the reset values into the active tables and discards every
+staged entry. A fronthaul reset changes neither.
 
 
 Jobs

@@ -125,8 +125,9 @@ column stays zero. Then the whole subband is scaled by
    s = \min\Bigl(1, \; \min_p \sqrt{PA_p \, / \, \textstyle\sum_l |w_{pl}|^2}\Bigr)
 
 so that no port exceeds its PA limit. Ports whose power is zero are left out of
-the minimum. The table ranges of ``P_l`` and ``PA_p`` keep every weight inside the
-16-bit output, so nothing is clipped.
+the minimum. The layer power is limited to just below full scale and the factor
+``s`` never exceeds 1, so no output weight clips for any table contents.
+*Arithmetic*, section Normalizer, gives both steps and the proof.
 
 
 Levels and units
@@ -387,10 +388,12 @@ The total of about 13,100 cycles leaves a margin of about 900 against 14,000.
 These are the plan's estimates. The workload run of the testbench measures the
 burst (``bench_burst_cycles``). The normalizer is budgeted at 400 cycles of its
 own work for each subband, from the start of its work on a buffer to the last
-weight beat, with ``wgt_ready`` held high. It reads each buffer three times (the
-column powers, the port powers after column scaling, and the scaled output), which
-is 192 cycles, and the rest covers the reciprocal square roots of the column and
-port scales.
+weight beat, with ``wgt_ready`` held high. The column powers are summed as the
+return arrives. The work after it is eight column ratios, one pass over the 256
+weights for the column scaling and the port powers, one ratio for the port
+factor, and the output pass of 64 beats. With a reciprocal square root of about
+10 cycles and four lanes this fits in 400 cycles (*Arithmetic*, section
+Normalizer).
 
 
 Clocks, resets and modes
