@@ -1,0 +1,124 @@
+# Ricaurte-BFW build: synthesis, floorplan, scan and placement of each level
+
+LEVEL ?= qr_slice
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+export TMPDIR := /tmp
+
+include tools/tools.mk
+
+BUILD := build/$(LEVEL)
+FLOW_SDC := constraints/$(LEVEL).sdc
+SETUP := flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+
+# RTL of each level, package first
+PACKAGE := rtl/common/bfw_pkg.sv
+RTL_qr_slice := $(PACKAGE) rtl/common/sram_2p_128x64.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/qr_slice/*.sv))
+RTL_vector_partition := $(PACKAGE) rtl/common/sram_sp_256x128.sv rtl/common/sram_sp_64x256.sv rtl/common/clock_gate.sv \
+	$(sort $(wildcard rtl/vector/*.sv))
+RTL_bfw_top := $(PACKAGE) rtl/common/clock_gate.sv rtl/common/sync_cell.sv $(sort $(wildcard rtl/top/*.sv)) \
+	rtl/qr_slice/qr_slice.sv rtl/vector/vector_partition.sv
+RTL := $(filter $(wildcard $(RTL_$(LEVEL))),$(RTL_$(LEVEL)))
+
+MACRO_LIBS_qr_slice := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LIBS_vector_partition := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+BLACK_BOXES_bfw_top := qr_slice vector_partition
+CLOCKS_qr_slice := core_clk
+CLOCKS_vector_partition := core_clk
+CLOCKS_bfw_top := core_clk fh_clk
+
+
+.PHONY: all synth floorplan place picture check-floorplan ci ci-flow ci-eqcheck early clean-level FORCE
+all: place
+
+# A stage is redone when the sum of its inputs changes, not their dates.
+# $(call inputs_sum,SUMFILE,FILES)
+define inputs_sum
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@echo "$(LEVEL) $(THREADS)" >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Synthesis
+$(BUILD)/synth.sum: FORCE
+	$(call inputs_sum,$@,$(RTL) tools/synth.tcl $(FLOW_SDC) $(MACRO_LIBS_$(LEVEL)))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	@printf '%s\n' $(RTL) > $(BUILD)/rtl.f
+	@rm -rf $(BUILD)/stages
+	$(call synthesize,$(LEVEL),$(BUILD)/rtl.f,$(FLOW_SDC),$(BUILD),$(MACRO_LIBS_$(LEVEL)),$(BLACK_BOXES_$(LEVEL)))
+	$(PYTHON) scripts/vt_share.py $@ 25
+
+synth: $(BUILD)/synth.v
+
+# Layout stages, each from the checkpoint of the one before
+define stage_rule
+$(BUILD)/$(2).sum: $(BUILD)/$(1) FORCE
+	$$(call inputs_sum,$$@,flow/$(2).tcl $(SETUP) $(FLOW_SDC) $(BUILD)/$(1))
+
+$(BUILD)/$(2).odb: $(BUILD)/$(2).sum
+	$$(call layout,flow/$(2).tcl,$(BUILD)/$(1),$(BUILD)/$(2))
+endef
+
+$(eval $(call stage_rule,synth.v,floorplan))
+$(eval $(call stage_rule,floorplan.odb,macros))
+$(eval $(call stage_rule,macros.odb,pins))
+$(eval $(call stage_rule,pins.odb,power))
+$(eval $(call stage_rule,power.odb,scan_swap))
+$(eval $(call stage_rule,scan_swap.odb,global_place))
+$(eval $(call stage_rule,global_place.odb,scan_stitch))
+$(eval $(call stage_rule,scan_stitch.odb,global))
+$(eval $(call stage_rule,global.odb,detail))
+
+floorplan: $(BUILD)/power.odb
+place: $(BUILD)/detail.odb
+
+# Pictures and checks
+$(BUILD)/%.png: $(BUILD)/%.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
+	DEF=$(BUILD)/$*.def PNG=$@ RESOLUTION=0.12 $(OPENROAD) -exit flow/picture.tcl > $@.log 2>&1
+
+picture: $(BUILD)/detail.png
+
+MACRO_LEFS_qr_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_vector_partition := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MACRO_LEFS_bfw_top := build/qr_slice/abstract.lef build/vector_partition/abstract.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Flow checks: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
+$(BUILD)/%.checks: $(BUILD)/%.odb
+	$(call layout_check,flow/checks.tcl,$<,$@)
+
+# Floorplan and scan targets on a placed stage
+$(BUILD)/%.floorplan: $(BUILD)/%.odb $(BUILD)/scan_stitch.odb scripts/check_floorplan.py flow/$(LEVEL)/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD)/$*.def $(BUILD)/scan_stitch.chains \
+		--settings flow/$(LEVEL)/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_$(LEVEL)) > $@.log
+	cp $@.log $@
+
+check-floorplan: $(BUILD)/detail.floorplan
+
+# CI: the slice through global placement, its checks, and the proof of its last netlist
+ci-flow:
+	$(MAKE) LEVEL=qr_slice build/qr_slice/global.checks build/qr_slice/global.floorplan
+
+ci-eqcheck: ci-flow
+	$(MAKE) LEVEL=qr_slice build/qr_slice/eqcheck.pass
+
+$(BUILD)/eqcheck.pass: $(BUILD)/global.odb
+	$(call prove_equal,$(BUILD),global.v)
+	touch $@
+
+# What the early sign-off reads: the slice's placed DEF and the other levels' netlists
+early: ci-flow
+	cp build/qr_slice/global.def build/qr_slice/early.def
+	$(MAKE) LEVEL=vector_partition synth
+	$(MAKE) LEVEL=bfw_top synth
+
+ci: ci-flow ci-eqcheck early
+
+clean-level:
+	rm -rf $(BUILD)

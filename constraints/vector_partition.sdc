@@ -1,0 +1,69 @@
+# Vector partition: times in ps, loads in fF
+if {![info exists mode]} { set mode flow }
+
+# Clocks
+set core_period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# Test control
+# The flow leaves scan_en and test_mode free so that shift paths behind the clock gates get hold repair.
+if {$mode eq "func"} {
+  # Functional mode: no shift and no SRAM enable override.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: SRAM chip enables follow the logic.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: every scan flop takes its scan input.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: SRAM chip enables held low.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have typical views only, so they take twice the derate.
+set sram_views [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_views
+set_timing_derate -late -cell_delay 1.10 $sram_views
+
+# Design rules
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set test_ports [get_ports {scan_en test_mode scan_in*}]
+set csi_inputs [get_ports {csi_valid csi_data* csi_tag* csi_flush}]
+set cfg_inputs [get_ports {cfg_valid cfg_index* cfg_value* cfg_commit}]
+set job_inputs [get_ports {job_valid job_id* job_subband* job_n* job_layers* job_stamp*}]
+set feed_inputs [get_ports {feed_grant feed_grant_slice*}]
+set return_inputs [get_ports {ret_valid ret_data*}]
+set functional_inputs [concat [get_ports {core_rst_n wgt_ready}] $csi_inputs $cfg_inputs $job_inputs $feed_inputs $return_inputs]
+set functional_outputs [get_ports {csi_ready job_drop job_drop_id* feed_req feed_valid* feed_data* ret_free wgt_valid wgt_data* wgt_header* wgt_job*}]
+
+# Every functional port is registered inside, so the top's wires get most of the cycle.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_edge -max 4000 [concat $functional_inputs $test_ports]
+  set_input_delay {*}$core_edge -min 0 [concat $functional_inputs $test_ports]
+  set_output_delay {*}$core_edge -max 4000 [concat $functional_outputs [get_ports scan_out*]]
+  set_output_delay {*}$core_edge -min 0 [concat $functional_outputs [get_ports scan_out*]]
+} else {
+  set_input_delay {*}$core_edge -max 800 $functional_inputs
+  set_input_delay {*}$core_edge -min 0 $functional_inputs
+  set_output_delay {*}$core_edge -max 800 $functional_outputs
+  set_output_delay {*}$core_edge -min 0 $functional_outputs
+
+  # Scan and test ports at 40% of the period.
+  set_input_delay {*}$core_edge -max 470.4 $test_ports
+  set_input_delay {*}$core_edge -min 0 $test_ports
+  set_output_delay {*}$core_edge -max 470.4 [get_ports scan_out*]
+  set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+}

@@ -1,0 +1,19 @@
+# Electrical repair and legal placement
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(IN)
+read_constraints
+
+# The half-empty strips at the SRAM pins only steer global placement, since the legality check refuses the taps under them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+connect_supplies
+check_placement
+estimate_parasitics -placement
+report_timing_to $::env(OUT).rpt
+report_design_area
+save_stage $::env(OUT)

@@ -1,0 +1,16 @@
+# Pin placement by side, from the level's own pin plan
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(IN)
+read_constraints
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns { foreach port [get_ports $pattern] { lappend names [get_name $port] } }
+  return $names
+}
+
+source [file join [file dirname [info script]] $level pins.tcl]
+
+place_pins -hor_layers [dict get $pin_layers horizontal] -ver_layers [dict get $pin_layers vertical] \
+  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+save_stage $::env(OUT)

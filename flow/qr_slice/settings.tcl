@@ -1,0 +1,17 @@
+# QR slice outline and targets
+
+# Outline in rows (0.27 um) and sites (0.054 um); die margin of two rows on every side
+set core_rows 370
+set core_sites 1482
+set core_margin 0.54
+set routing_layers M2-M6
+set pin_layers {horizontal M4 vertical M5}
+
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+set placement_density 0.62
+set scan_ports {core_clk {0 1 2 3 4 5}}
+set test_edge left
+set grid_script partition_grid.tcl
+set non_scan_patterns {}

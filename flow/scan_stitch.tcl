@@ -1,0 +1,82 @@
+# Scan chains stitched by location, one clock domain at a time
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(IN)
+read_constraints
+
+set block [ord::get_db_block]
+set band_height 5.4
+set chain_limit 1600
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order: bands of the core from south to north, east and west in turn.
+proc serpentine {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set band [expr {int($y / $::band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -real -index 1 [lsort -integer -index 0 [lsort -real -index 1 $keyed]]] { lindex $entry 2 }
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { error "no port $name" }
+  return $bterm
+}
+
+set chain_file [open $::env(OUT).chains w]
+puts $chain_file "# chain scan_in scan_out clock length, then the flops from scan_in to scan_out"
+dict for {clock indexes} $scan_ports {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  set ordered [serpentine $flops]
+  set count [llength $indexes]
+  set total [llength $ordered]
+  if {$total == 0} { error "no scan flops on $clock" }
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set members [lrange $ordered $first $last]
+    if {[llength $members] > $chain_limit} { error "chain of $clock has [llength $members] flops, over $chain_limit" }
+    set index [lindex $indexes $chain]
+
+    # scan_in to the first flop, each QN to the next SI
+    set source [[port_net scan_in\[$index\]] getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block scan_in\[$index\]]
+      [port_net scan_in\[$index\]] connect $source
+    }
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $source
+      set source [[$inst findITerm QN] getNet]
+    }
+
+    # Last QN to scan_out, in place of the constant that synthesis left there
+    set out_port [port_net scan_out\[$index\]]
+    set old [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $source
+    if {$old ne "NULL"} {
+      foreach iterm [$old getITerms] {
+        set driver [$iterm getInst]
+        if {[string match TIE* [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} { odb::dbInst_destroy $driver }
+      }
+      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    }
+
+    puts $chain_file "chain $chain scan_in\[$index\] scan_out\[$index\] $clock [llength $members]"
+    foreach inst $members { puts $chain_file "  [$inst getName]" }
+  }
+}
+close $chain_file
+save_stage $::env(OUT)

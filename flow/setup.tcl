@@ -1,0 +1,71 @@
+# Technology, cells and views of one level
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] $level settings.tcl]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach lef $macro_lefs { read_lef $lef }
+
+# Slow corner: LVT first for its units, SLVT, the RVT port driver, then the macros
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*] { read_liberty $lib }
+}
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+foreach lib $macro_libs { read_liberty $lib }
+
+proc load_stage {path} {
+  if {[file extension $path] eq ".odb"} {
+    read_db $path
+  } else {
+    read_verilog $path
+    link_design $::level
+  }
+}
+
+proc save_stage {path} {
+  write_db $path.odb
+  write_def $path.def
+  write_verilog $path.v
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* ICG*}
+  set top [lindex [split $::routing_layers -] 1]
+  set_routing_layers -signal $::routing_layers -clock M4-$top
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} { string compare [$a getName] [$b getName] }
+
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+proc core_box {} {
+  set box [[ord::get_db_block] getCoreArea]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+proc report_timing_to {path} {
+  set channel [open $path w]
+  puts $channel "wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $path
+  report_checks -path_delay min -group_path_count 2 -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -violators -digits 1 >> $path
+}
