@@ -304,7 +304,8 @@ contents.
      - PA limit of port ``p``
 
 A core reset loads the reset values into the active tables and discards every
-staged entry. A fronthaul reset changes neither.
+staged entry. A fronthaul reset leaves the active tables unchanged, and discards
+the staged entries only of a packet that is still open.
 
 
 Jobs
