@@ -440,3 +440,40 @@ vectors give zero-norm columns and zero weights (see `Step k`_). A layer power
 of 0 gives a zero column. The slice receives the lambda of each slot in the
 feed, and the normalizer uses ``P`` of each slot's UE-layer and ``PA`` of every
 port as they stood when the job's decision was accepted.
+
+Accuracy
+--------
+
+The accuracy figure compares the model with ``V (V^H V + Lambda)^-1`` in
+double precision on the same quantized vectors, for 1000 jobs with n from 1
+to 8, random complex Gaussian vectors of about unit norm and lambdas drawn
+log-uniform over the whole U4.12 range (one in ten is 0). The normalized
+weights are compared with the double-precision result of the same two
+normalization steps and tables. The error of a job is the Frobenius norm of the
+difference over the norm of the reference. It is made by
+
+``python3 model/accuracy.py``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Weights
+     - Worst
+     - Median
+   * - Returned by the slice (mantissa and column exponent)
+     - -74.9 dB
+     - -81.1 dB
+   * - Normalized output (Q1.15)
+     - -56.8 dB
+     - -70.1 dB
+   * - Reference rounded to Q1.15
+     - -62.9 dB
+     - -71.3 dB
+
+The normalized output stays within a few dB of the reference rounded to the
+output format, which no implementation can beat. The worst jobs have a weak
+column at a small layer power, where the output carries only about ten
+significant bits. With lambda 0 the error grows with the condition number of
+``V^H V``, and exactly dependent vectors give zero-norm columns instead (case
+``dependent``).
