@@ -105,7 +105,10 @@ weights are
 
 ``W[p][l] = sum over k >= l of c_k * a_vec_k[p] * conj(a_reg_k[l])``,
 
-which equals ``V (V^H V + Lambda)^-1``. The regularization part of every column
+which equals ``V (V^H V + Lambda)^-1``. A column whose norm counts as zero has
+``c_k = 0``, so it leaves every later column as it is and adds nothing to any
+weight. Its own weight column is zero, and the others are the weights of the
+remaining layers alone. The regularization part of every column
 is upper triangular (``a_reg_k[l] = 0`` for ``l > k``) and its diagonal stays
 1.0. Columns ``n`` to 7 are skipped and return zero weights.
 
@@ -117,7 +120,8 @@ exponent +1 and its vector rows block exponent 0, so the matrix enters exactly.
 Every column keeps the peak (largest ``|I|`` or ``|Q|``) of each of its two
 parts. It is taken from the feed for the first pass and from the written values
 after every update. A CSI element of -32768 gives a peak of 32768, and every
-value that the slice writes lies within -32767 .. 32767.
+value that the slice writes lies within -32767 .. 32767. The peak of the fed
+vector rows is also kept unchanged as the column's *fed peak* ``P0_k``.
 
 Step k
 ~~~~~~
@@ -140,10 +144,22 @@ from 7 down to ``k + 1``, so that the next pivot is written last.
    part. ``N = combine(S_vec, S_reg)`` is a 23-bit unsigned value with scale
    ``q_N``.
 
-3. **Reciprocal.** For ``N = 0`` the column has zero norm, ``C_k = 0`` and the
-   column's zero flag is set. Otherwise ``(Y, y) = rsqrt(N, q_N)`` and
-   ``C_k = floor(Y^2 / 2^24)`` (at most 2^24) with scale ``2y + 24``, so that
-   ``c_k = C_k * 2^(2y + 24)``.
+3. **Reciprocal.** The norm counts as zero when
+   ``N * 2^q_N <= P0_k^2 * 2^-50``, that is at or below 2^-20 of the fed peak
+   squared (an exact comparison of ``N`` shifted by ``q_N + 50`` with
+   ``P0_k^2``). Then ``C_k = 0`` and the column's zero flag is set. Otherwise
+   ``(Y, y) = rsqrt(N, q_N)`` and ``C_k = floor(Y^2 / 2^24)`` (at most 2^24)
+   with scale ``2y + 24``, so that ``c_k = C_k * 2^(2y + 24)``.
+
+   The threshold is needed for lambda 0. A column that is a combination of
+   earlier ones keeps only rounding noise after their projections are removed,
+   up to about 2^-21.3 of its fed peak squared in our trials, and without the
+   threshold that noise would be scaled up into large weights for this and
+   every earlier layer. A column that is merely close to the earlier ones, with
+   a residual of 2^-10 of its size, stays above 2^-18.6 and is kept. Any
+   lambda of at least 1 puts the norm at 2^-12 or more, so a regularized column
+   is never taken as zero. A zero vector with lambda 0 has ``N = 0`` and
+   ``P0_k = 0`` and is flagged as well.
 
 4. **Projection.** For each column ``j``, two exact complex sums of
    ``conj(x) * y``: the pivot's vector rows against column ``j``'s vector rows

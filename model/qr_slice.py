@@ -21,6 +21,7 @@ COLUMNS = 8
 PORTS = 32
 LAMBDA_FRAC = 12
 UPDATE_GUARD = 4
+RANK_THRESHOLD = 20
 INTERNAL_EXP_LIMIT = 511
 
 
@@ -62,6 +63,7 @@ class Column:
         self.re = re.copy()
         self.im = im.copy()
         self.exp = {"reg": 1, "vec": 0}
+        self.fed_peak = self.peak("vec")
 
     def rows(self, part):
         return slice(0, REG_ROWS) if part == "reg" else slice(REG_ROWS, ROWS)
@@ -152,6 +154,18 @@ def norm(pivot, b):
     return value, scale
 
 
+def counts_as_zero(value, scale, fed_peak):
+    """Norm at or below 2**-RANK_THRESHOLD of the fed peak squared.
+
+    A column that lambda does not hold up and that the earlier columns cancel
+    keeps only rounding noise, about 2**-22 of its fed peak squared. Taking it
+    as zero gives the weights of the remaining columns instead of noise.
+    """
+    limit = fed_peak * fed_peak
+    offset = scale + 30 + RANK_THRESHOLD
+    return (value << offset if offset >= 0 else value) <= (limit if offset >= 0 else limit << -offset)
+
+
 def factorize(lambdas, n, re, im):
     """Modified Gram-Schmidt. Returns the columns and (C_k, scale_k) per column."""
     columns = [Column(re[:, c], im[:, c]) for c in range(COLUMNS)]
@@ -162,7 +176,7 @@ def factorize(lambdas, n, re, im):
 
         # c_k = rsqrt(norm)^2, truncated to 24 fraction bits
         value, scale = norm(pivot, b)
-        if value == 0:
+        if counts_as_zero(value, scale, pivot.fed_peak):
             c_value, c_scale = 0, 0
         else:
             y, y_scale = rsqrt(value, scale)
