@@ -1,12 +1,16 @@
 Arithmetic
 ==========
 
-This chapter defines every number format of the block and every operation that
-rounds or shifts, bit for bit. The QR slice and the normalizer implement it
-exactly, and the reference model in ``model/`` is the executable form of the same
-text (``model/fixed.py`` for the shared operations, ``model/qr_slice.py`` for the
-slice, ``model/normalizer.py`` for the normalizer). Where this text and the model
-disagree, the model is right and the text gets fixed.
+The block computes its weights on integers only. The QR slice keeps 16-bit
+mantissas with two block exponents per column, sums every inner product exactly
+and rounds at a handful of points, and the normalizer scales the returned
+mantissas to fixed-point output weights. This chapter gives every format and
+every rounding or shift bit for bit. The QR slice and the normalizer implement
+it exactly, and the reference model in ``model/`` is its executable form
+(``model/fixed.py`` for the shared operations, ``model/qr_slice.py`` for the
+slice, ``model/normalizer.py`` for the normalizer, ``model/bfw.py`` for the
+whole block). Where this text and the model disagree, the model is right and
+the text gets fixed.
 
 All arithmetic is on two's complement integers. An integer ``x`` at *scale*
 ``s`` stands for ``x * 2^s``. A stored column part has a *block exponent*
@@ -201,6 +205,15 @@ from 7 down to ``k + 1``, so that the next pivot is written last.
 Every column ``j`` with ``k < j < n`` is updated in every step, so the
 exponents and therefore the results do not depend on how the RTL schedules
 the passes.
+
+As an example take lambda 0, ``v_0 = 1/64`` (512) on every port and ``v_1`` at
+32767 on 24 ports and -32767 on 8. Step 0 gives ``t`` close to 32. For the
+regularization part of column 1 the bound is ``1.0 + 32 * 1.0 = 33``, so its
+exponent goes from +1 to +6, and rows 0 and 1 become -16383 (-32.0) and 512
+(the diagonal 1.0). For the vector part the bound is ``1.0 + 32 / 64 = 1.5``,
+so its exponent goes from 0 to +1 and the rows become 8192 (0.5) and -24575
+(-1.5). Weight column 0 returns 5461 and 16384 at exponent +3 (1.333 and
+4.0), as the exact result has it (case ``growth``).
 
 Weight product
 ~~~~~~~~~~~~~~
