@@ -202,6 +202,12 @@ from 7 down to ``k + 1``, so that the next pivot is written last.
    32767 and no mantissa ever saturates. The update also runs when ``t = 0``,
    and then only renormalizes the column.
 
+   Both alignment shifts are at most 18 to the left, because the bound holds
+   every nonzero operand within ``32766 * 2^4`` after alignment. To the right, a
+   shift of 16 or more leaves only the sign of the old mantissa (0 or -1), and
+   one of 32 or more only the sign of the product, so the shifters can
+   saturate their amounts there.
+
 Every column ``j`` with ``k < j < n`` is updated in every step, so the
 exponents and therefore the results do not depend on how the RTL schedules
 the passes.
