@@ -36,10 +36,20 @@ set read_options [list -top $top]
 foreach box $black_boxes { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$sources
 
+# Synchronizers stay modules of their own, so that the layout can keep their flops out of the scan chains.
+set_keep_hierarchy sync_cell*
+
 # Hand-instantiated clock gates stay, also where the enable is constant.
 link_design $top
 set gates [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
 if {[llength $gates]} { set_dont_touch $gates }
+
+# Instance paths of the synchronizers, for the scan swap
+set channel [open $out_dir/non_scan.txt w]
+foreach cell [get_cells -hierarchical -filter {ref_name =~ sync_cell*} *] {
+  puts $channel [get_full_name $cell]
+}
+close $channel
 
 read_sdc -read_dir /opt/signoff $sdc
 
