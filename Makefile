@@ -31,7 +31,7 @@ CLOCKS_vector_partition := core_clk
 CLOCKS_bfw_top := core_clk fh_clk
 
 
-.PHONY: all synth floorplan place picture check-floorplan ci ci-flow ci-eqcheck early clean-level FORCE
+.PHONY: all synth abstract floorplan place picture check-floorplan ci ci-flow ci-eqcheck early clean-level FORCE
 all: place
 
 # A stage is redone when the sum of its inputs changes, not their dates.
@@ -74,6 +74,15 @@ $(eval $(call stage_rule,global_place.odb,scan_stitch))
 $(eval $(call stage_rule,scan_stitch.odb,global))
 $(eval $(call stage_rule,global.odb,detail))
 
+# Views of a placed partition for the top
+$(BUILD)/abstract.sum: $(BUILD)/detail.odb FORCE
+	$(call inputs_sum,$@,flow/abstract.tcl $(SETUP) $(FLOW_SDC) $(BUILD)/detail.odb)
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.sum
+	$(call layout,flow/abstract.tcl,$(BUILD)/detail.odb,$(BUILD)/abstract)
+
+abstract: $(BUILD)/$(LEVEL).lef
+
 floorplan: $(BUILD)/power.odb
 place: $(BUILD)/detail.odb
 
@@ -86,7 +95,7 @@ picture: $(BUILD)/detail.png
 
 MACRO_LEFS_qr_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_vector_partition := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
-MACRO_LEFS_bfw_top := build/qr_slice/abstract.lef build/vector_partition/abstract.lef
+MACRO_LEFS_bfw_top := build/qr_slice/qr_slice.lef build/vector_partition/vector_partition.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # Flow checks: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
@@ -118,7 +127,9 @@ early: ci-flow
 	$(MAKE) LEVEL=vector_partition synth
 	$(MAKE) LEVEL=bfw_top synth
 
-ci: ci-flow ci-eqcheck early
+include ci.mk
+
+ci: ci-signoff ci-flow ci-eqcheck ci-early
 
 clean-level:
 	rm -rf $(BUILD)

@@ -1,4 +1,5 @@
 # QR slice partition: times in ps, loads in fF
+# mode: flow (scan_en and test_mode free), func, shift, or views for the partition's timing views
 if {![info exists mode]} { set mode flow }
 
 # Clocks
@@ -22,7 +23,10 @@ if {$mode eq "func"} {
 }
 
 # Port electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the input driver, which would otherwise count into every arc.
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates

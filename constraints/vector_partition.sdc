@@ -1,4 +1,5 @@
 # Vector partition: times in ps, loads in fF
+# mode: flow (scan_en and test_mode free), func, shift, or views for the partition's timing views
 if {![info exists mode]} { set mode flow }
 
 # Clocks
@@ -22,7 +23,10 @@ if {$mode eq "func"} {
 }
 
 # Port electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the input driver, which would otherwise count into every arc.
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates
@@ -42,7 +46,7 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set test_ports [get_ports {scan_en test_mode scan_in*}]
 set csi_inputs [get_ports {csi_valid csi_data* csi_tag* csi_flush}]
-set cfg_inputs [get_ports {cfg_valid cfg_index* cfg_value* cfg_commit}]
+set cfg_inputs [get_ports cfg_*]
 set job_inputs [get_ports {job_valid job_id* job_subband* job_n* job_layers* job_stamp*}]
 set feed_inputs [get_ports {feed_grant feed_grant_slice*}]
 set return_inputs [get_ports {ret_valid ret_data*}]

@@ -22,7 +22,9 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 
 # Every endpoint timed
 set unconstrained [with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops }]
-if {[string trim $text] ne ""} { lappend findings "check_setup: [string trim $text]" }
+foreach line [split $text \n] {
+  if {[regexp {There (is|are) [0-9]+ } $line]} { lappend findings "check_setup: [string trim $line]" }
+}
 
 # Macros placed and fixed inside the core, apart from each other
 set block [ord::get_db_block]

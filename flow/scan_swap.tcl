@@ -7,6 +7,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet [get_name [get_nets -of_objects [get_ports scan_en]]]]
 
+# Synchronizer flops, listed by synthesis, stay plain.
+set synchronizers {}
+set listing [file join [file dirname $::env(IN)] non_scan.txt]
+if {[file exists $listing]} {
+  set channel [open $listing]
+  set synchronizers [split [string trim [read $channel]] \n]
+  close $channel
+}
+
 # Every DFFHQN has an SDFH twin of the same drive and Vt, with SE and SI added.
 set swapped 0
 set kept {}
@@ -15,7 +24,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(L|SL)$} $master -> drive vt]} continue
   set name [$inst getName]
   set keep 0
-  foreach pattern $non_scan_patterns { if {[string match $pattern $name]} { set keep 1 } }
+  foreach path $synchronizers {
+    if {$path ne "" && [string equal -length [string length $path/] $path/ $name]} { set keep 1 }
+  }
   if {$keep} { lappend kept $name; continue }
   set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
   set nets {}

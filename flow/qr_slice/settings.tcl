@@ -14,4 +14,3 @@ set placement_density 0.62
 set scan_ports {core_clk {0 1 2 3 4 5}}
 set test_edge left
 set grid_script partition_grid.tcl
-set non_scan_patterns {}

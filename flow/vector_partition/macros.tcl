@@ -1,0 +1,34 @@
+# Vector store SRAMs upright along the south edge in back-to-back pairs, weight buffers in the east column
+set macro_halo 1.08
+set store_width 16.72
+set buffer_width 33.25
+set buffer_height 46.8
+set channel_width 16.2
+lassign [core_box] core_left core_bottom core_right core_top
+
+set stores [macros_of fakeram_256x128]
+set buffers [macros_of fakeram7_64x256]
+if {[llength $stores] != 9 || [llength $buffers] != 2} {
+  error "vector_partition needs nine fakeram_256x128 and two fakeram7_64x256"
+}
+
+# The first store stands alone at the west edge with its pins east (MY); the other eight follow as
+# back-to-back pairs, so that each channel between pairs is shared by two pin edges.
+set x $core_left
+place_macro -macro_name [[lindex $stores 0] getName] -orientation MY -exact -location [list $x $core_bottom]
+set x [expr {$x + $store_width}]
+foreach {west east} [lrange $stores 1 end] {
+  set x [expr {$x + $channel_width}]
+  place_macro -macro_name [$west getName] -orientation R0 -exact -location [list $x $core_bottom]
+  set x [expr {$x + $store_width}]
+  place_macro -macro_name [$east getName] -orientation MY -exact -location [list $x $core_bottom]
+  set x [expr {$x + $store_width}]
+}
+
+# Weight buffers stacked against the east edge, pins west towards the normalizer
+set buffer_x [expr {$core_right - $buffer_width}]
+foreach inst $buffers index {0 1} {
+  place_macro -macro_name [$inst getName] -orientation R0 -exact \
+    -location [list $buffer_x [expr {$core_bottom + $index * $buffer_height}]]
+}
+foreach inst [concat $stores $buffers] { $inst setPlacementStatus FIRM }
