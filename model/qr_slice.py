@@ -166,8 +166,11 @@ def counts_as_zero(value, scale, fed_peak):
     return (value << offset if offset >= 0 else value) <= (limit if offset >= 0 else limit << -offset)
 
 
-def factorize(lambdas, n, re, im):
-    """Modified Gram-Schmidt. Returns the columns and (C_k, scale_k) per column."""
+def factorize(lambdas, n, re, im, trace=None):
+    """Modified Gram-Schmidt. Returns the columns and (C_k, scale_k) per column.
+
+    When trace is a list, every scalar of every step is appended to it.
+    """
     columns = [Column(re[:, c], im[:, c]) for c in range(COLUMNS)]
     factors = []
     for k in range(n):
@@ -182,6 +185,9 @@ def factorize(lambdas, n, re, im):
             y, y_scale = rsqrt(value, scale)
             c_value, c_scale = (y * y) >> 24, 2 * y_scale + 24
         factors.append((c_value, c_scale))
+        if trace is not None:
+            trace.append(f"step {k}: b at 2^{b[2]}  norm {value} at 2^{scale}  "
+                         f"C {c_value} at 2^{c_scale}")
 
         for j in range(n - 1, k, -1):
             column = columns[j]
@@ -193,6 +199,11 @@ def factorize(lambdas, n, re, im):
 
             update_part(column, pivot, "reg", t_re, t_im, t_scale)
             update_part(column, pivot, "vec", t_re, t_im, t_scale)
+            if trace is not None:
+                trace.append(f"  column {j}: r ({r_re}, {r_im}) at 2^{r_scale}  "
+                             f"t ({t_re}, {t_im}) at 2^{t_scale}  "
+                             f"exponents reg {column.exp['reg']} vec {column.exp['vec']}  "
+                             f"peaks reg {column.peak('reg')} vec {column.peak('vec')}")
     return columns, factors
 
 
@@ -320,3 +331,23 @@ def decode_return(beats):
     fields = {"job": header & 0x1F, "subband": (header >> 8) & 0x1F,
               "n": (header >> 16) & 0xF, "flags": (header >> 24) & 0xFF, "exponents": exponents}
     return fields, weights
+
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+if __name__ == "__main__":
+    # trace one job of a case: python3 model/qr_slice.py tests/cases/growth/feed.hex 1
+    import sys
+    job_index = int(sys.argv[2]) if len(sys.argv) > 2 else 0
+    feed = read_hex(sys.argv[1])[82 * job_index:82 * (job_index + 1)]
+    job, subband, n, lambdas, re, im = parse_feed(feed)
+    print(f"job {job} subband {subband} n {n} lambdas {lambdas[:n]}")
+    steps = []
+    columns, factors = factorize(lambdas, n, re, im, steps)
+    print("\n".join(steps))
+    w_re, w_im, exponents = weight_product(columns, factors, n)
+    flags = sum(1 << k for k in range(n) if factors[k][0] == 0)
+    print(f"weight exponents {exponents[:n]}  zero flags {flags:02x}")
