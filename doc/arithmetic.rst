@@ -349,8 +349,7 @@ Output units
 ~~~~~~~~~~~~
 
 An output weight is a Q1.15 mantissa ``o`` (value ``o * 2^-15``). A power of
-``P * 2^-16`` full scale squared is ``P * 2^14`` in units of ``o^2``. The
-column step works with ``LIMIT_FRAC = 8`` fraction bits below the output ulp.
+``P * 2^-16`` full scale squared is ``P * 2^14`` in units of ``o^2``.
 
 Column step
 ~~~~~~~~~~~
@@ -361,26 +360,30 @@ For every column ``l``:
    ``S_l = 0`` stays zero, whatever its zero flag says.
 2. ``P'_l = min(P_l, 0xFFF0)`` is the layer power of the slot's UE-layer.
 3. ``(f_l, phi_l) = ratio(P'_l, S_l, -14)``, so ``f_l * 2^phi_l`` is close to
-   ``sqrt(P'_l * 2^14 / S_l)``.
-4. Every weight of the column becomes
-   ``u = round(w * f_l, -8 - phi_l)``, a 24-bit signed value in units of
-   ``2^-8`` output ulp.
+   ``sqrt(P'_l * 2^14 / S_l)``. A zero column or ``P'_l = 0`` gives ``f_l = 0``.
 
 Port step
 ~~~~~~~~~
 
-1. ``Q_p = sum over l of |u_pl|^2`` is exact (51 bits). Ports with ``Q_p = 0``
+1. Every weight is scaled by its column factor and rounded half up to the
+   output ulp, ``u_pl = round(w_pl * f_l, -phi_l)`` (16 bits, see `No weight
+   clips`_).
+2. ``Q_p = sum over l of |u_pl|^2`` is exact (35 bits). Ports with ``Q_p = 0``
    are left out.
-2. The port ``p*`` with the smallest ``PA_p / Q_p`` is found by exact cross
-   products (``PA_p * Q_q < PA_q * Q_p``, 67 bits), lowest port on a tie.
-3. When no port is left, or ``Q_p* <= PA_p* * 2^30``, the factor is 1 and the
-   output is ``o = round(u, 8)``.
-4. Otherwise ``(s, sigma) = ratio(PA_p*, Q_p*, -30)`` and
-   ``o = round(u * s, 8 - sigma)``. A limit of ``PA = 0`` on a port that has
-   power gives ``s = 0`` and an all-zero job.
+3. The port ``p*`` with the smallest ``PA_p / Q_p`` is found by exact cross
+   products (``PA_p * Q_q < PA_q * Q_p``, 51 bits), lowest port on a tie.
+4. When no port is left, or ``Q_p* <= PA_p* * 2^14``, the factor is 1 and the
+   output is ``o = u``.
+5. Otherwise ``(s, sigma) = ratio(PA_p*, Q_p*, -14)``. Every column gets one
+   factor ``h_l = f_l * s``, rounded to 24 bits by the round16 rule widened to
+   24 bits (scale ``phi_l + sigma`` plus the rounding shift), and the output is
+   ``o = round(w * h_l, -scale(h_l))``. A limit of ``PA = 0`` on a port that
+   has power gives ``s = 0`` and an all-zero job.
 
-The comparison in step 3 is exact, so a job whose ports are all within their
-limits leaves the column step unchanged apart from the final rounding.
+The comparison in step 4 is exact, so a job whose ports are all within their
+limits is rounded only once, and so is a job that the port step scales. Because
+``Q_p`` is taken from the rounded ``u``, a port can end above its limit by the
+output rounding, at most about one output ulp per weight.
 
 No weight clips
 ~~~~~~~~~~~~~~~
@@ -391,15 +394,17 @@ components of at most ``sqrt(P'_l * 2^14) = 128 * sqrt(P'_l)``, which is at most
 ``128 * sqrt(65520) = 32763.999`` output ulps. The computed ``f_l`` exceeds the
 exact factor by at most a relative 3.3e-7: 1.47e-7 from the rsqrt, 1.2e-7 from
 the truncation of its input to 24 bits and 6e-8 from the rounding of ``A * Y``.
-The rounding of ``u`` adds 2^-9 ulp. The port factor ``s`` is computed only when
-the exact factor is below 1, and it exceeds that by at most the same 3.3e-7. So
+So ``|u| <= 32764 * (1 + 3.3e-7) + 0.5 < 32764.6`` and the rounding gives
+``|u| <= 32764``. The port factor ``s`` is computed only when the exact ratio
+is below 1, so it exceeds 1 by at most the same 3.3e-7, and the rounding of
+``h_l`` adds 6e-8. So
 
-``|o| <= (32764 * (1 + 3.3e-7) + 2^-9) * (1 + 3.3e-7) + 0.5 < 32764.6``,
+``|o| <= 32764 * (1 + 3.3e-7)^2 * (1 + 6e-8) + 0.5 < 32764.6``,
 
-and the output rounding gives ``|o| <= 32764``. No output ever reaches
--32768 or 32767, for any table contents, because ``P'_l`` is limited to
-0xFFF0 and ``s`` never exceeds 1 by more than that margin. A column with all
-its power on one port at ``P = 0xFFF0`` reaches 32764 (case ``power_limits``).
+and ``|o| <= 32764``. No output ever reaches -32768 or 32767, for any table
+contents, because ``P'_l`` is limited to 0xFFF0 and ``s`` never exceeds 1 by
+more than that margin. A column with all its power on one port at
+``P = 0xFFF0`` reaches 32764 (case ``power_limits``).
 
 Widths in the normalizer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,30 +419,28 @@ Widths in the normalizer
    * - Column power ``S_l``
      - 37 unsigned
      - exact
-   * - ``f_l`` and ``s`` mantissas
+   * - ``f_l``, ``s`` and ``h_l`` mantissas
      - 24 unsigned
-     - from ratio()
-   * - ``w * f_l``, per component
+     - from ratio() and the product ``f_l * s``
+   * - ``w * f_l`` or ``w * h_l``, per component
      - 40 signed
-     - exact, then rounded to ``u``
-   * - ``u``, per component
-     - 24 signed
-     - 8 fraction bits
+     - exact, then rounded to ``u`` or ``o``
+   * - ``u`` and ``o``, per component
+     - 16 signed
+     - at most 32764 in magnitude
    * - Port power ``Q_p``
-     - 51 unsigned
+     - 35 unsigned
      - exact
    * - Cross products ``PA * Q``
-     - 67 unsigned
+     - 51 unsigned
      - exact
-   * - ``u * s``, per component
-     - 48 signed
-     - exact, then rounded to ``o``
 
-The work after the last return beat is 8 column ratios, one pass over the 256
-weights for ``u`` and ``Q_p`` (the minimum search runs along with it), one
-ratio for ``s`` and the output pass of 64 beats, which fits the 400 cycles of
-the specification with a rsqrt that takes about 10 cycles and four complex
-lanes of 16 x 24 bits.
+After the last return beat the normalizer needs 8 column ratios, one pass over
+the 256 weights for ``u`` and ``Q_p`` (the minimum search runs along with it),
+one ratio for ``s`` with 8 products for ``h_l``, and the output pass of 64
+beats. Both passes use the same 16 x 24 multipliers, and ``I^2 + Q^2`` of 16-bit
+values serves ``S_l`` during the return and ``Q_p`` in the first pass. With a
+rsqrt of about 10 cycles this fits the 400 cycles of the specification.
 
 Configuration tables
 --------------------
@@ -501,14 +504,17 @@ difference over the norm of the reference. It is made by
      - -81.1 dB
    * - Normalized output (Q1.15)
      - -56.8 dB
-     - -70.1 dB
+     - -70.0 dB
    * - Reference rounded to Q1.15
      - -62.9 dB
      - -71.3 dB
 
-The normalized output stays within a few dB of the reference rounded to the
-output format, which no implementation can beat. The worst jobs have a weak
-column at a small layer power, where the output carries only about ten
-significant bits. With lambda 0 the error grows with the condition number of
-``V^H V``, and exactly dependent vectors give zero-norm columns instead (case
-``dependent``).
+The median of the normalized output is within about 1 dB of the reference
+rounded to the output format, which no implementation can beat. The worst jobs
+have one layer with a lambda near the top of the range and the others near the
+bottom. That layer's weight column is built from regularization entries of
+about ``1 / lambda`` in the other columns, which share their block exponent
+with the diagonal 1.0 and keep about 8 bits, so that one column has an error of
+about -50 dB while the others stay near -75 dB. With lambda 0 the error grows
+with the condition number of ``V^H V``, and dependent vectors give zero-norm
+columns instead (case ``dependent``).
