@@ -391,9 +391,9 @@ own work for each subband, from the start of its work on a buffer to the last
 weight beat, with ``wgt_ready`` held high. The column powers are summed as the
 return arrives. The work after it is eight column ratios, one pass over the 256
 weights for the column scaling and the port powers, one ratio for the port
-factor, and the output pass of 64 beats. With a reciprocal square root of about
-10 cycles and four lanes this fits in 400 cycles (*Arithmetic*, section
-Normalizer).
+factor with the eight final column factors, and the output pass of 64 beats.
+With a reciprocal square root of about 10 cycles this fits in 400 cycles
+(*Arithmetic*, section Normalizer).
 
 
 Clocks, resets and modes
