@@ -75,8 +75,11 @@ column ``a_k``, its norm and ``c_k = 1/||a_k||^2``, and for each later column
    a_j \leftarrow a_j - c_k \, r_{kj} \, a_k
 
 ``c_k`` comes from the slice's shared reciprocal square root, squared. A column
-whose norm is zero (a zero vector, or ``lambda = 0`` with dependent vectors)
-gets ``c_k = 0``. Its weights are zero and the return header flags it.
+whose norm counts as zero (a zero vector, or ``lambda = 0`` with dependent
+vectors) gets ``c_k = 0``. Its weights are zero and the return header flags it.
+The norm counts as zero at or below a small fraction of the column's fed peak
+squared, so that rounding noise left by a dependent vector is not amplified
+(*Arithmetic*, section QR slice).
 
 Block floating point
 --------------------
