@@ -226,8 +226,9 @@ Weight product
 
 After step ``n - 1`` the slice forms the weights column by column.
 
-1. For every ``k`` from ``l`` to ``n - 1`` with ``C_k != 0`` and a nonzero
-   vector part, ``G_kl = C_k * conj(a_reg_k[l])`` is exact (25 x 16 bits). The
+1. For every ``k`` from ``l`` to ``n - 1``, ``G_kl = C_k * conj(a_reg_k[l])``
+   is exact (25 x 16 bits). Terms with ``G_kl = 0`` or a zero vector part are
+   left out of every step below, also from the choice of ``Phi_l``. The
    vector rows of column ``k`` are normalized for this pass by an exact left
    shift of ``lift_k = max(0, 15 - bitlen(M_vec[k]))``. The term's product scale
    is ``phi_kl = scale(c_k) + E_reg[k] - 15 + E_vec[k] - lift_k - 15``, and
