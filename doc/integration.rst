@@ -63,12 +63,15 @@ Pins
      - ``wgt_valid``, ``wgt_data``, ``wgt_header``, ``wgt_ready``, clustered above
        the output merge at mid-strip
    * - West
-     - ``core_clk``, ``fh_clk``
-   * - West and east
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``, ``fh_clk``, ``scan_en``, ``test_mode``, and ``scan_in`` and
+       ``scan_out`` bits 0 to 11 and 24 to 31
+   * - East
+     - ``scan_in`` and ``scan_out`` bits 12 to 23 (the chains of ``u_slice2`` and
+       ``u_slice3``)
 
-The short edges carry only clock and test ports. The exact pin positions are in
-the block's LEF.
+The short edges carry only clock and test ports. The input pins sit within
+120 um of the middle of the north edge and the weight pins within 80 um of the
+middle of the south edge. The exact pin positions are in the block's LEF.
 
 
 Port budgets

@@ -501,7 +501,7 @@ once.
      - Contents
    * - 0
      - Header: [4:0] job, [12:8] subband, [19:16] n, [31:24] zero-column flags
-       (bit ``k`` set when column ``k`` had zero norm), and in [32+8l+7:32+8l]
+       (bit ``k`` set when the norm of column ``k`` counted as zero), and in [32+8l+7:32+8l]
        the signed exponent of weight column ``l``
    * - 1 to 64
      - Weight beat ``q = beat - 1``: port ``q / 2``, layers ``4*(q % 2)`` to
