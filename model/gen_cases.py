@@ -315,6 +315,26 @@ def csi_rules():
     return case
 
 
+def held_decisions():
+    case = Case("held_decisions", 114)
+    for subband in range(18):
+        for layer in range(8):
+            case.vector(subband, layer, case.random_vector())
+    case.decision(0, 8, list(range(8)))
+    case.packet(all_lambdas(0x0200))
+    case.decision(1, 4, [0, 1, 2, 3])
+    case.vector(1, 0, case.random_vector())
+    case.vector(1, 1, case.random_vector())
+    case.decision(1, 2, [1, 0])
+    for subband in range(2, 18):
+        case.decision(subband, 8, list(range(8)))
+    case.decision(17, 3, [2, 1, 0])
+    case.vector(17, 2, case.random_vector())
+    case.vector(17, 1, case.random_vector())
+    case.decision(17, 3, [2, 1, 0])
+    return case
+
+
 def random_case():
     case = Case("random", 113)
     for subband in range(4):
@@ -334,7 +354,7 @@ def random_case():
 
 
 CASES = [burst, layers, lambda_zero, lambda_range, zero_vector, dependent, growth, bad_decisions,
-         power_limits, config, mid_vector, same_subband, csi_rules, random_case]
+         power_limits, config, mid_vector, same_subband, csi_rules, held_decisions, random_case]
 
 
 def write(path, width, values):
