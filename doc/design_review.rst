@@ -331,6 +331,8 @@ Further cases
        port, but the balanced tree out to ``u_slice3`` costs about 540 ps, so the
        output budget is used up by latency.
      - Serious
-     - Open. Clock the weight output and ``wgt_ready`` registers from an early
-       tap at mid-strip and count that latency in the port budget.
-     - Planned: port timing of the top after clock tree synthesis
+     - Port budgets count from the mean clock arrival at the port registers,
+       which are kept within the skew window of their mean, and the chip
+       balances against that insertion delay.
+     - Planned: sign-off timing of the top (port budgets and skew at the port
+       registers)

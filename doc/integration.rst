@@ -77,8 +77,11 @@ middle of the south edge. The exact pin positions are in the block's LEF.
 Port budgets
 ============
 
-The budgets are external delays against the clock at the block's pin. Every
-input is assumed to be driven by a BUFx2 and every output to drive 10 fF, in both
+The budgets are external delays counted from the mean arrival of the clock at
+the block's port registers, not from the clock pin. The block's Liberty view gives
+that insertion delay for each clock, and the chip's clock tree must balance the
+fronthaul processor's and the beamformer's registers on these interfaces against
+it. Every input is assumed to be driven by a BUFx2 and every output to drive 10 fF, in both
 modes. Each ready output takes the same external budget as the inputs of its
 interface.
 

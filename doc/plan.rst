@@ -645,19 +645,18 @@ Gray-coded pointer never skew by a whole period.
 Port registers
 --------------
 
-The clock ports are on the west edge, and the port registers sit mid-strip in the
-bands. The clock latency to those registers adds to the output delay and to the
-hold requirement of the inputs. For the weight output, data must reach the south
-pins 1,176 - 590 - 35 = 551 ps after the clock edge at the port. If the output
-registers took the latency of the balanced tree out to ``u_slice3`` (about 540 um
-from the port), little of that would be left. The plan has no latency budget for
-these registers yet. The proposed fix is to clock the weight output and
-``wgt_ready`` registers from an early tap near mid-strip, count that latency in
-the port budget, and time the paths between these registers and the balanced core
-as ordinary paths. The latency of ``fh_clk`` to the input registers above the
-vector partition (about 300 um from the port) works the other way, against the
-minimum input delay of zero, and must be covered by hold repair on the input
-paths. Both stay open until the top's clock tree is built (see *Design review*).
+The clock ports are on the west edge and the port registers sit mid-strip in the
+bands, about 300 um away, and the balanced core tree reaches ``u_slice3`` about
+540 um from the port. Measured from the clock pin, that latency would use up the
+weight output's 551 ps (1,176 - 590 - 35) and turn the zero minimum input delay
+into a hold problem of several hundred picoseconds. The port budgets are
+therefore counted from the mean clock arrival at the port registers, and the
+chip balances its own clock against that insertion delay, which the Liberty view
+gives. For this to hold, the port registers of each clock stay within the
+sign-off's skew window of their mean arrival, 5% of the period or 30 ps in ASAP7.
+The top keeps them on one branch of its tree, the weight output and
+``wgt_ready`` registers together below the vector partition and the input
+registers together above it. *Integration notes* states the chip's side.
 
 
 Late change B0
