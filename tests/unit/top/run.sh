@@ -9,7 +9,7 @@ benches=${*:-"fifo_clear_tb cfg_decoder_tb dispatcher_tb output_merge_tb"}
 status=0
 mkdir -p "$out"
 for bench in $benches; do
-  verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+  verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
     --x-assign unique --x-initial unique --top-module "$bench" --Mdir "$out/$bench" -o sim \
     $rtl -v "$cells" "$root/tests/unit/top/$bench.sv" > "$out/$bench.build.log" 2>&1 || { echo "$bench: build failed"; status=1; continue; }
   for seed in 1 2 3; do
