@@ -10,10 +10,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 connect_supplies
 check_placement
 estimate_parasitics -placement
 report_timing_to $::env(OUT).rpt
 report_design_area
+
+# Congestion from a trial global route, which the database does not keep
+global_route -allow_congestion -verbose -congestion_report_file $::env(OUT).congestion.rpt
 save_stage $::env(OUT)

@@ -62,8 +62,16 @@ proc core_box {} {
 }
 
 proc report_timing_to {path} {
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
   set channel [open $path w]
-  puts $channel "wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+  puts $channel "wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] hold [sta::format_time [sta::worst_slack_cmd min] 1] cells $cells area [format %.0f $area]"
   close $channel
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $path
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $path

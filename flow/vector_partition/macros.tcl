@@ -32,3 +32,17 @@ foreach inst $buffers index {0 1} {
     -location [list $buffer_x [expr {$core_bottom + $index * $buffer_height}]]
 }
 foreach inst [concat $stores $buffers] { $inst setPlacementStatus FIRM }
+
+# Hold buffer room: a 4 um strip along each store's pin edge is kept half empty.
+foreach inst $stores {
+  set box [$inst getBBox]
+  set bottom [microns [$box yMin]]
+  set top [microns [$box yMax]]
+  if {[$inst getOrient] eq "MY"} {
+    set edge [expr {[microns [$box xMax]] + $macro_halo}]
+    create_blockage -region [list $edge $bottom [expr {$edge + 4.0}] $top] -max_density 50
+  } else {
+    set edge [expr {[microns [$box xMin]] - $macro_halo}]
+    create_blockage -region [list [expr {$edge - 4.0}] $bottom $edge $top] -max_density 50
+  }
+}
