@@ -1,15 +1,4 @@
-"""Accuracy of the bit-accurate weights against double precision.
-
-Run from the repository root: python3 model/accuracy.py [jobs]
-
-Each job takes n (1 to 8) random complex Gaussian vectors of about unit norm,
-quantized to Q1.15, and lambdas drawn log-uniform over the whole U4.12 range
-(one in ten is 0). The reference is V (V^H V + Lambda)^-1 in double precision on
-the same quantized vectors, before and after the two normalization steps with
-the same tables. The last line gives the error of the reference itself
-rounded to the Q1.15 output, which no implementation can beat. The error of a job is the Frobenius norm of the difference
-over the norm of the reference.
-"""
+"""Error of the bit-accurate weights against double precision: python3 model/accuracy.py [jobs]"""
 
 import os
 import sys

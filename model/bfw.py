@@ -1,11 +1,4 @@
-"""Stream-level model of the whole block.
-
-It takes the CSI beats and the group words in the order in which the block
-accepts them and gives every job that produces weights, in the order of the
-decisions, with its feed, its return and its 64 output beats. The order of
-jobs for different subbands at the output depends on timing and is not part of
-the result; jobs for one subband leave in decision order.
-"""
+"""Stream-level model of the block: accepted CSI beats and group words to the jobs' weights."""
 
 from normalizer import RESET_LAMBDA, RESET_PA, RESET_POWER, normalize_return
 from qr_slice import element, feed_beats, slice_return

@@ -1,8 +1,4 @@
-"""Integer operations shared by the slice and the normalizer.
-
-Every function works on Python integers or on numpy int64 arrays, never on
-floating point. A "scale" s means that an integer x stands for x * 2**s.
-"""
+"""Integer operations shared by the slice and the normalizer (x at scale s stands for x * 2**s)."""
 
 import numpy as np
 

@@ -1,7 +1,4 @@
-"""Write the test cases in tests/cases/ from the reference model.
-
-Run from the repository root: python3 model/gen_cases.py
-"""
+"""Write the test cases in tests/cases/ from the reference model: python3 model/gen_cases.py"""
 
 import os
 import sys
@@ -170,9 +167,14 @@ def growth():
     case.vector(4, 0, small)
     case.vector(4, 1, signs)
     case.vector(4, 2, full)
+    corner = [(-32768, -32768)] * 32
+    case.vector(5, 0, corner)
+    case.vector(5, 1, [(-32768, 32767)] * 16 + [(32767, -32768)] * 16)
+    case.vector(5, 2, corner[:31] + [(32767, 32767)])
     case.decision(3, 2, [0, 1])
     case.decision(4, 2, [0, 1])
     case.decision(4, 2, [0, 2])
+    case.decision(5, 3, [0, 1, 2])
     case.packet(all_lambdas(0x1000))
     case.decision(3, 2, [1, 0])
     case.decision(4, 3, [0, 1, 2])

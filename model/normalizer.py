@@ -1,11 +1,4 @@
-"""Bit-accurate model of the normalizer in the vector partition.
-
-It takes one 65-beat return and the job's tables and gives the 64 output
-weight beats. Every column is scaled to its layer power, then the whole job by
-one factor so that no port exceeds its PA limit. Only the returned mantissas
-are used: the column exponents drop out, because every column is scaled to a
-power of its own.
-"""
+"""Bit-accurate model of the normalizer: one return and the job's tables to 64 weight beats."""
 
 import numpy as np
 

@@ -4,10 +4,10 @@ The slice runs modified Gram-Schmidt on the 40x8 augmented matrix with an
 inner product that weights regularization row l by lambda_l, keeps the
 columns unnormalized, and forms the weights as the product of the two Q
 blocks. Every column has two block exponents, one for its eight
-regularization rows and one for its 32 vector rows, and a column exponent
-(value = mantissa * 2**(exponent - 15)) is chosen afresh from a growth bound
-before every update. All arithmetic is on integers; the rounding points are
-marked in the code and listed in the arithmetic chapter of the specification.
+regularization rows and one for its 32 vector rows (value = mantissa *
+2**(exponent - 15)), and both are chosen afresh from a growth bound before
+every update. All arithmetic is on integers, and every rounding point is
+marked below.
 """
 
 import numpy as np
