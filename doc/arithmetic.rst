@@ -152,7 +152,7 @@ from 7 down to ``k + 1``, so that the next pivot is written last.
    ``N * 2^q_N <= P0_k^2 * 2^-50``, that is at or below 2^-20 of the fed peak
    squared (an exact comparison of ``N`` shifted by ``q_N + 50`` with
    ``P0_k^2``). Then ``C_k = 0`` and the column's zero flag is set. Otherwise
-   ``(Y, y) = rsqrt(N, q_N)`` and ``C_k = floor(Y^2 / 2^24)`` (at most 2^24)
+   ``(Y, y) = rsqrt(N, q_N)`` and ``C_k = floor(Y^2 / 2^24)`` (below 2^24)
    with scale ``2y + 24``, so that ``c_k = C_k * 2^(2y + 24)``.
 
    The threshold is needed for lambda 0. A column that is a combination of
@@ -227,7 +227,7 @@ Weight product
 After step ``n - 1`` the slice forms the weights column by column.
 
 1. For every ``k`` from ``l`` to ``n - 1``, ``G_kl = C_k * conj(a_reg_k[l])``
-   is exact (25 x 16 bits). Terms with ``G_kl = 0`` or a zero vector part are
+   is exact (24 x 16 bits). Terms with ``G_kl = 0`` or a zero vector part are
    left out of every step below, also from the choice of ``Phi_l``. The
    vector rows of column ``k`` are normalized for this pass by an exact left
    shift of ``lift_k = max(0, 15 - bitlen(M_vec[k]))``. The term's product scale
@@ -279,8 +279,8 @@ Widths in the slice
      - 24 signed
      - N is 23 unsigned
    * - ``Y`` and ``C_k``
-     - 25 unsigned
-     - at most 2^24
+     - 24 unsigned
+     - ``Y`` stays below 2^24
    * - ``R * C_k``, per component
      - 48 signed
      - exact, then round16
@@ -291,7 +291,7 @@ Widths in the slice
      - 20 signed
      - 4 guard bits
    * - ``G_kl``, per component
-     - 41 signed
+     - 40 signed
      - exact
    * - Weight accumulator ``acc``, per component
      - 36 signed
@@ -326,12 +326,16 @@ scale ``q``:
    * ``Z = floor(X * Q / 2^22)``
    * ``Y = floor(Y * (3 * 2^24 - Z) / 2^25)``
 
+   ``Z`` stays close to 2^24, so no product is wider than 24 x 26 bits.
+
 4. **Result.** ``Y`` has 24 fraction bits and scale ``-24 - h``, so
    ``1 / sqrt(N * 2^q)`` is close to ``Y * 2^(-24 - h)``.
 
 Over every ``X`` from 2^22 to 2^24 - 1 the relative error of ``Y`` is below
 2.46e-7 (2^-21.9), at most 1.47e-7 above the exact value, and ``Y`` never
-exceeds 2^24. The check runs with ``python3 model/fixed.py``.
+reaches 2^24, so ``Y`` fits 24 bits. The check runs with ``python3
+model/fixed.py``, and ``tests/cases/rsqrt/`` holds input and output pairs for a
+unit test.
 
 Normalizer
 ----------

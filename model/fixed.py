@@ -124,7 +124,7 @@ def rsqrt_mantissa(x):
 def rsqrt(value, scale):
     """Reciprocal square root of value * 2**scale for an integer value > 0.
 
-    Returns (y, y_scale) with y < 2**24 + 1 and 1/sqrt(value * 2**scale)
+    Returns (y, y_scale) with y < 2**24 and 1/sqrt(value * 2**scale)
     close to y * 2**y_scale.
     """
     assert value > 0
