@@ -7,7 +7,7 @@ work=$build/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
 
-libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* | sort -u)
+libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib* | sort -u)
 lib_flags=$(for lib in $libs $macro_libs; do printf -- '--lib %s ' "$lib"; done)
 
 # Reference without the scan outputs, which only the layout drives

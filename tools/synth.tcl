@@ -8,8 +8,8 @@ foreach vt {LVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*]
 }
 
-# RVT only for the port driver that the constraints name
-read_liberty -dont_use {*_ASAP7_75t_R} [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+# RVT only for the port driver that the constraints name and for cells that the RTL instantiates
+read_liberty -dont_use {*_ASAP7_75t_R} [glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib*]
 
 # SRAMs and hardened partitions last
 foreach lib $macro_libs { read_liberty $lib }
