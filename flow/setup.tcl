@@ -4,15 +4,15 @@ set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] $level settings.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $macro_lefs { read_lef $lef }
 
-# Slow corner: LVT first for its units, SLVT, the RVT port driver, then the macros
+# Slow corner: LVT first for its units, SLVT, RVT for the port driver and instantiated cells, then the macros
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT SLVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*] { read_liberty $lib }
 }
-read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
+foreach lib [glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib*] { read_liberty $lib }
 foreach lib $macro_libs { read_liberty $lib }
 
 proc load_stage {path} {
