@@ -89,7 +89,7 @@ Only a few operations round or shift. Every other step is exact.
        ignored. With ``top = scale + bitlen(peak)`` of each part, the result
        scale is ``q = max(top) - 22``. Each part is shift()ed to scale ``q`` and
        the parts are added, so every component of the result lies in
-       ``-2^23 .. 2^23 - 1``
+       ``-2^23 .. 2^23 - 1``. When every part is zero, the result is 0
    * - rsqrt(N, q)
      - Reciprocal square root of ``N * 2^q`` for ``N > 0`` (see `Reciprocal
        square root`_)
@@ -114,7 +114,8 @@ which equals ``V (V^H V + Lambda)^-1``. A column whose norm counts as zero has
 weight. Its own weight column is zero, and the others are the weights of the
 remaining layers alone. The regularization part of every column
 is upper triangular (``a_reg_k[l] = 0`` for ``l > k``) and its diagonal stays
-1.0. Columns ``n`` to 7 are skipped and return zero weights.
+1.0. Columns ``n`` to 7 are skipped and return zero weights with a zero flag
+of 0 and an exponent of 0.
 
 Intake
 ~~~~~~
@@ -133,7 +134,7 @@ Step k
 Step ``k`` runs for ``k = 0 .. n-1`` with pivot column ``a_k``. It updates every
 column ``j`` with ``k < j < n``, and the columns are independent of each other
 within a step, so their order does not change any result. The slice takes them
-from 7 down to ``k + 1``, so that the next pivot is written last.
+from ``n - 1`` down to ``k + 1``, so that the next pivot is written last.
 
 1. **Weighted pivot.** The regularization rows of the pivot are weighted by the
    slot lambdas, ``z_l = L_l * a_k[l]`` (exact, 32-bit signed components), and
