@@ -521,6 +521,8 @@ have one layer with a lambda near the top of the range and the others near the
 bottom. That layer's weight column is built from regularization entries of
 about ``1 / lambda`` in the other columns, which share their block exponent
 with the diagonal 1.0 and keep about 8 bits, so that one column has an error of
-about -50 dB while the others stay near -75 dB. With lambda 0 the error grows
-with the condition number of ``V^H V``, and dependent vectors give zero-norm
-columns instead (case ``dependent``).
+about -50 dB while the others stay near -75 dB. Outside random channels the
+error grows with the condition number of ``V^H V + Lambda``. Dependent vectors
+with lambda 1 (condition number about 4000) give about -20 dB, and with lambda 0
+they give zero-norm columns instead (case ``dependent``). The generator prints
+the worst slice error of every case against double precision.
