@@ -157,11 +157,12 @@ from ``n - 1`` down to ``k + 1``, so that the next pivot is written last.
    with scale ``2y + 24``, so that ``c_k = C_k * 2^(2y + 24)``.
 
    The threshold is needed for lambda 0. A column that is a combination of
-   earlier ones keeps only rounding noise after their projections are removed,
-   up to about 2^-21.3 of its fed peak squared in our trials, and without the
+   earlier ones keeps only rounding noise of a few ulps per element after their
+   projections are removed, about 2^-22 of its fed peak squared, and without the
    threshold that noise would be scaled up into large weights for this and
    every earlier layer. A column that is merely close to the earlier ones, with
-   a residual of 2^-10 of its size, stays above 2^-18.6 and is kept. Any
+   a residual of 2^-10 of its size, has a norm of about 2^-18 of its fed peak
+   squared and is kept. Any
    lambda of at least 1 puts the norm at 2^-12 or more, so a regularized column
    is never taken as zero. A zero vector with lambda 0 has ``N = 0`` and
    ``P0_k = 0`` and is flagged as well.
