@@ -685,12 +685,14 @@ resource. Each gives the outcome, or states that the order is free.
 
 CSI write and stacker read on one macro
    A vector store macro is single-ported and holds a subband pair. A vector is
-   written in eight consecutive cycles once all its words are held, and the
-   stacker starts reading only between two vector writes. While the stacker
-   reads a macro, a vector for that macro waits in the skid buffer and the CSI
-   FIFO, and ``csi_ready`` falls when they are full. Between a vector and a feed
-   for the other subband of the pair, the order is free and the results do not
-   depend on it.
+   written in eight consecutive cycles once all its words are held, and no
+   stacker read falls inside a vector write. Between two vector writes the port
+   belongs to the stacker. A vector that the job being stacked does not use
+   (another subband, including the other subband of the pair) may be written
+   between the stacker's reads, and the feed then has a gap. The order of such a
+   write and the reads is free, and the results do not depend on it. A vector
+   that waits holds the CSI path behind it, and ``csi_ready`` falls when the
+   skid buffer and the CSI FIFO are full.
 
 A decision and the CSI before it
    A job uses exactly the vectors whose ``word = 7`` beat was accepted at the

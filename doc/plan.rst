@@ -303,8 +303,9 @@ Vector store
 Subband ``s`` lives in macro ``s >> 1`` at address
 ``{s[0], ue_layer[3:0], word[2:0]}``, so each macro holds its pair of subbands
 in 256 words. The macro is single-ported. A vector is written in eight
-consecutive cycles, and the stacker reads only between two vector writes. A
-vector that arrives for a macro that the stacker is reading waits in the
+consecutive cycles once its eight words are held, and between vector writes the
+port belongs to the stacker, which reads one macro at a time. A vector for the
+subband that a job is about to use waits until the job is stacked, in the
 partition's skid buffer and then in the CSI FIFO.
 
 Working matrix
