@@ -1,0 +1,24 @@
+// Two-port 128x64 working-matrix SRAM
+module sram_2p_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .waddr_in  (waddr),
+    .raddr_in  (raddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (rdata)
+  );
+
+endmodule
