@@ -1,0 +1,38 @@
+// Signed multiply reduced to carry-save form (modified Baugh-Wooley rows)
+// The two outputs add, modulo 2^(A_W+B_W), to the exact two's-complement product.
+module qr_multiply_rows #(
+  parameter int A_W = 16,
+  parameter int B_W = 16
+) (
+  input  logic [A_W-1:0]     a,
+  input  logic [B_W-1:0]     b,
+  output logic [A_W+B_W-1:0] sum,
+  output logic [A_W+B_W-1:0] carry
+);
+
+  localparam int W = A_W + B_W;
+  localparam logic [W-1:0] CORRECTION = (W'(1) << (W - 1)) + (W'(1) << (B_W - 1)) + (W'(1) << (A_W - 1));
+
+  logic [B_W:0][W-1:0] rows;
+
+  // partial products
+  always_comb begin
+    for (int i = 0; i < B_W; i++) begin
+      rows[i] = '0;
+      for (int j = 0; j < A_W; j++) begin
+        if ((i == B_W - 1) != (j == A_W - 1))
+          rows[i][i+j] = ~(a[j] & b[i]);
+        else
+          rows[i][i+j] = a[j] & b[i];
+      end
+    end
+    rows[B_W] = CORRECTION;
+  end
+
+  qr_csa_tree #(.ROWS(B_W + 1), .W(W)) u_tree (
+    .rows  (rows),
+    .sum   (sum),
+    .carry (carry)
+  );
+
+endmodule
