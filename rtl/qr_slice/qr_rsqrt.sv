@@ -1,8 +1,9 @@
 // Shared reciprocal square root of a column norm, squared into c_k
-// The norm N at scale q is normalized to X in [2^22, 2^24) with an even exponent,
-// a 48-entry table seeds Y, and two Newton steps refine it. Each step takes three
-// truncated products through one two-stage multiplier, and a seventh product
-// squares Y into C, so c_k = C * 2^scale.
+// A norm at or below 2^-20 of the column's fed peak squared counts as zero. Otherwise
+// N at scale q is normalized to X in [2^22, 2^24) with an even exponent, a 48-entry
+// table seeds Y, and two Newton steps refine it. Each step takes three truncated
+// products through one two-stage multiplier, and a seventh product squares Y into
+// C, so c_k = C * 2^scale. The same multiplier squares the fed peak first.
 module qr_rsqrt (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +11,7 @@ module qr_rsqrt (
   input  logic [22:0] value,
   input  logic [13:0] scale,
   input  logic [2:0]  tag,
+  input  logic [15:0] fed_peak,
   output logic        done,
   output logic [24:0] c_value,
   output logic [13:0] c_scale,
@@ -17,10 +19,11 @@ module qr_rsqrt (
   output logic [2:0]  done_tag
 );
 
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] NORMALIZE = 2'd1;
-  localparam logic [1:0] SEED = 2'd2;
-  localparam logic [1:0] ITERATE = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] THRESHOLD = 3'd1;
+  localparam logic [2:0] NORMALIZE = 3'd2;
+  localparam logic [2:0] SEED = 3'd3;
+  localparam logic [2:0] ITERATE = 3'd4;
 
   function automatic logic [4:0] bit_length(logic [22:0] x);
     logic [4:0] length;
@@ -88,7 +91,7 @@ module qr_rsqrt (
     return entry;
   endfunction
 
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic [22:0] norm_q;
   logic [13:0] scale_q;
   logic [2:0]  tag_q;
@@ -114,6 +117,21 @@ module qr_rsqrt (
     .product (product)
   );
 
+  // zero test against the fed peak squared: N * 2^(q + 50) <= peak^2, with both
+  // shifts clamped where the outcome no longer changes
+  logic signed [14:0] offset;
+  logic [5:0]         norm_shift;
+  logic [5:0]         limit_shift;
+  logic [55:0]        norm_wide;
+  logic [55:0]        limit_wide;
+  logic               below_threshold;
+  assign offset = 15'(signed'(scale_q)) + 15'sd50;
+  assign norm_shift = (offset > 15'sd32) ? 6'd32 : (offset > 15'sd0) ? 6'(offset) : 6'd0;
+  assign limit_shift = (offset < -15'sd24) ? 6'd24 : (offset < 15'sd0) ? 6'(-offset) : 6'd0;
+  assign norm_wide = 56'(norm_q) << norm_shift;
+  assign limit_wide = 56'(product[31:0]) << limit_shift;
+  assign below_threshold = norm_wide <= limit_wide;
+
   // next operands from the finished product
   logic [23:0] square;
   logic [24:0] scaled;
@@ -132,8 +150,13 @@ module qr_rsqrt (
       done <= 1'b0;
       case (state)
         IDLE: begin
-          if (start) begin
-            if (value == 23'd0) begin
+          if (start)
+            state <= THRESHOLD;
+        end
+        THRESHOLD: begin
+          if (phase == 2'd2) begin
+            if (below_threshold) begin
+              state <= IDLE;
               done <= 1'b1;
             end else begin
               state <= NORMALIZE;
@@ -169,6 +192,12 @@ module qr_rsqrt (
         c_value <= '0;
         c_scale <= '0;
         done_tag <= tag;
+        operand_a <= {9'd0, fed_peak};
+        operand_b <= {11'd0, fed_peak};
+        phase <= 2'd0;
+      end
+      THRESHOLD: begin
+        phase <= phase + 2'd1;
       end
       NORMALIZE: begin
         x_q <= 24'(norm_q) << left_shift;

@@ -78,6 +78,7 @@ module qr_sequencer
   logic [7:0][15:0]      lambda;
   logic [7:0][1:0][9:0]  column_exp;
   logic [7:0][1:0][15:0] column_peak;
+  logic [7:0][15:0]      fed_peak;
   logic [7:0][24:0]      c_value;
   logic [7:0][13:0]      c_scale;
   logic [7:0]            c_done;
@@ -623,6 +624,7 @@ module qr_sequencer
     .value    (combine_re[22:0]),
     .scale    (combine_scale),
     .tag      (combine_pivot_qq),
+    .fed_peak (fed_peak[combine_pivot_qq]),
     .done     (rsqrt_done),
     .c_value  (rsqrt_value),
     .c_scale  (rsqrt_scale),
@@ -957,6 +959,7 @@ module qr_sequencer
         column_exp[c][REG] <= 10'sd1;
         column_exp[c][VEC] <= 10'sd0;
         column_peak[c] <= feed_peak[c];
+        fed_peak[c] <= feed_peak[c][VEC];
       end
       c_done <= '0;
       zero_flag <= '0;
