@@ -118,20 +118,24 @@ module async_fifo #(
     end
   end
 
-  // Checks
+  // Checks, from the first clear on (the pointer pair is consistent from then)
   logic [PTR_W-1:0] write_gray_step;
   logic [PTR_W-1:0] read_gray_step;
+  logic             write_consistent;
+  logic             read_consistent;
 
   assign write_gray_step = write_gray ^ (write_binary_next ^ (write_binary_next >> 1));
   assign read_gray_step = read_gray ^ (read_binary_next ^ (read_binary_next >> 1));
+  assign write_consistent = write_gray == (write_binary ^ (write_binary >> 1));
+  assign read_consistent = read_gray == (read_binary ^ (read_binary >> 1));
 
   write_when_full: assert property (@(posedge write_clk) disable iff (write_clear)
-    write_enable |-> (write_binary - read_synced_binary) < PTR_W'(DEPTH));
+    (write_enable & write_consistent) |-> (write_binary - read_synced_binary) < PTR_W'(DEPTH));
   write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_clear)
-    write_enable |-> (write_gray_step & (write_gray_step - 1'b1)) == '0);
+    write_consistent |-> (write_gray_step & (write_gray_step - 1'b1)) == '0);
   read_when_empty: assert property (@(posedge read_clk) disable iff (read_clear)
     read_pop |-> read_valid);
   read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_clear)
-    read_pop |-> (read_gray_step & (read_gray_step - 1'b1)) == '0);
+    read_consistent |-> (read_gray_step & (read_gray_step - 1'b1)) == '0);
 
 endmodule

@@ -122,6 +122,9 @@ module bfw_top
   // CSI FIFO
   logic                   csi_fifo_valid;
   logic [CSI_ENTRY_W-1:0] csi_fifo_entry;
+  logic                   csi_fifo_pop;
+  logic                   csi_head_valid;
+  logic [CSI_ENTRY_W-1:0] csi_head_entry;
   logic                   csi_pop;
   logic                   vector_csi_ready;
 
@@ -134,14 +137,27 @@ module bfw_top
     .read_pointer_zero  (csi_read_pointer_zero),
     .read_clk           (core_clk),
     .read_clear         (read_clear),
-    .read_pop           (csi_pop),
+    .read_pop           (csi_fifo_pop),
     .read_valid         (csi_fifo_valid),
     .read_data          (csi_fifo_entry),
     .write_pointer_zero (csi_write_pointer_zero),
     .scan_en            (scan_en)
   );
 
-  assign csi_pop = csi_fifo_valid & ~read_hold & vector_csi_ready;
+  fifo_head #(.WIDTH(CSI_ENTRY_W)) u_csi_head (
+    .clk        (core_clk),
+    .reset      (top_reset),
+    .clear      (read_clear),
+    .hold       (read_hold),
+    .fifo_valid (csi_fifo_valid),
+    .fifo_data  (csi_fifo_entry),
+    .fifo_pop   (csi_fifo_pop),
+    .head_valid (csi_head_valid),
+    .head_data  (csi_head_entry),
+    .head_pop   (csi_pop)
+  );
+
+  assign csi_pop = csi_head_valid & vector_csi_ready;
 
   // Group FIFO
   logic                   grp_fifo_valid;
@@ -303,8 +319,8 @@ module bfw_top
     .scan_in          (scan_in[27:24]),
     .scan_out         (scan_out[27:24]),
     .csi_valid        (csi_pop),
-    .csi_data         (csi_fifo_entry[BEAT_W-1:0]),
-    .csi_tag          (csi_fifo_entry[CSI_ENTRY_W-1:BEAT_W]),
+    .csi_data         (csi_head_entry[BEAT_W-1:0]),
+    .csi_tag          (csi_head_entry[CSI_ENTRY_W-1:BEAT_W]),
     .csi_ready        (vector_csi_ready),
     .csi_flush        (csi_flush),
     .cfg_valid        (cfg_valid),

@@ -1,5 +1,5 @@
-// Decoder of the group stream. It holds one word at a time, checks decisions
-// as the word is loaded, hands valid decisions to the dispatcher and stages
+// Decoder of the group stream. It holds one word at a time, checks a held
+// decision, hands valid decisions to the dispatcher and stages
 // configuration payload in the vector partition. A complete packet stops the
 // decoder until no job is in flight, and is then committed in one cycle.
 module cfg_decoder
@@ -34,7 +34,6 @@ module cfg_decoder
   logic [STAMP_W-1:0] word_stamp;
   logic               word_valid;
   logic               word_decision_ok;
-  logic               entry_decision_ok;
   logic               packet_open;
   logic [6:0]         packet_remaining;
   logic               commit_wait;
@@ -48,31 +47,29 @@ module cfg_decoder
   logic               header_opens;
   logic [6:0]         header_count;
 
-  // Decision check on the incoming word
-  logic [GRP_W-1:0]     entry_word;
-  logic [SUBBAND_W-1:0] entry_subband;
-  logic [N_W-1:0]       entry_n;
-  logic                 entry_repeat;
+  // Decision check on the held word
+  logic [SUBBAND_W-1:0] word_subband;
+  logic [N_W-1:0]       word_n;
+  logic                 word_repeat;
 
-  assign entry_word = grp_entry[GRP_W-1:0];
-  assign entry_subband = entry_word[59:55];
-  assign entry_n = entry_word[54:51];
+  assign word_subband = word[59:55];
+  assign word_n = word[54:51];
 
   always_comb begin
-    entry_repeat = 1'b0;
+    word_repeat = 1'b0;
     for (int j = 1; j < MAX_LAYERS; j++) begin
       for (int i = 0; i < j; i++) begin
-        if ((N_W'(j) < entry_n) && (entry_word[4*i +: 4] == entry_word[4*j +: 4])) begin
-          entry_repeat = 1'b1;
+        if ((N_W'(j) < word_n) && (word[4*i +: 4] == word[4*j +: 4])) begin
+          word_repeat = 1'b1;
         end
       end
     end
   end
 
-  assign entry_decision_ok = (entry_subband < SUBBAND_W'(SUBBANDS))
-                           & (entry_n != '0)
-                           & (entry_n <= N_W'(MAX_LAYERS))
-                           & ~entry_repeat;
+  assign word_decision_ok = (word_subband < SUBBAND_W'(SUBBANDS))
+                          & (word_n != '0)
+                          & (word_n <= N_W'(MAX_LAYERS))
+                          & ~word_repeat;
 
   // Held word
   assign is_decision = word[63:60] == GRP_DECISION;
@@ -94,13 +91,14 @@ module cfg_decoder
     end
   end
 
-  // A flush zeroes the held stamp, since the vector count it refers to has
-  // been cleared and the vector partition marks every pending stamp as met.
+  // The group FIFO's entries are written on fh_clk, so nothing but the read
+  // mux lies between them and these flops. A flush zeroes the held stamp,
+  // since the vector count it refers to has been cleared and the vector
+  // partition marks every pending stamp as met.
   always_ff @(posedge core_clk) begin
     if (grp_pop) begin
-      word <= entry_word;
+      word <= grp_entry[GRP_W-1:0];
       word_stamp <= grp_entry[STAMP_W+GRP_W-1:GRP_W];
-      word_decision_ok <= entry_decision_ok;
     end else if (flush) begin
       word_stamp <= '0;
     end

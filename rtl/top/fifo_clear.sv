@@ -55,6 +55,10 @@ module fifo_clear (
     .q       ({core_request_synced, core_ack_synced})
   );
 
+  // The holds start from the request flops, one edge after the synchronized
+  // reset, which keeps the reset pins off the pointer paths. The ready flops
+  // are cleared by the pins themselves in the meantime.
+
   // Fronthaul reset handshake, requesting side
   always_ff @(posedge fh_clk) begin
     if (fh_reset) begin
@@ -74,7 +78,7 @@ module fifo_clear (
   end
 
   assign write_clear = (fh_request & core_ack_synced) | fh_release | core_request_synced | fh_ack;
-  assign write_hold = fh_reset | fh_request | fh_release | core_request_synced | fh_ack;
+  assign write_hold = fh_request | fh_release | core_request_synced | fh_ack;
 
   // Core reset handshake, requesting side
   always_ff @(posedge core_clk) begin
@@ -95,7 +99,7 @@ module fifo_clear (
   end
 
   assign read_clear = (core_request & fh_ack_synced) | core_release | fh_request_synced | core_ack;
-  assign read_hold = core_reset | core_request | core_release | fh_request_synced | core_ack;
+  assign read_hold = core_request | core_release | fh_request_synced | core_ack;
   assign flush = fh_request_synced & ~core_ack;
 
 endmodule

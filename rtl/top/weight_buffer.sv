@@ -68,7 +68,13 @@ module weight_buffer
     assign storage[entry] = value;
   end
 
-  assign head_entry = storage[read_index];
+  // Head of the store as an AND-OR mux, since six entries leave index codes unused
+  always_comb begin
+    head_entry = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_entry = head_entry | (storage[entry] & {ENTRY_W{read_index == INDEX_W'(entry)}});
+    end
+  end
 
   // Pointers and occupancy
   assign transfer = wgt_valid & wgt_ready;

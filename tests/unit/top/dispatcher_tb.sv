@@ -79,11 +79,24 @@ module dispatcher_tb;
     return best;
   endfunction
 
-  // Checks on each edge, against the model state before the edge
+  // Checks on each edge, against the model state before the edge, then the
+  // model update with this edge's inputs
   always @(posedge core_clk) begin
     if (!reset) begin
       bit any_free;
       bit all_free;
+      if (u_dut.grant) begin
+        int best;
+        best = best_slice();
+        if (pending_requests == 0) fail("grant with no request");
+        if (best < 0) fail("grant with no free bank");
+        else if (best != int'(u_dut.grant_slice)) fail($sformatf("grant to slice %0d, model chose %0d", u_dut.grant_slice, best));
+        if (best >= 0) banks[best]--;
+        pending_requests--;
+      end else if (pending_requests > 0 && best_slice() >= 0) begin
+        fail("request left waiting while a bank is free");
+      end
+
       any_free = 1'b0;
       all_free = 1'b1;
       for (int i = 0; i < JOBS; i++) begin
@@ -122,23 +135,6 @@ module dispatcher_tb;
       if (feed_req) pending_requests++;
       for (int s = 0; s < SLICES; s++) begin
         if (feed_free[s]) banks[s]++;
-      end
-    end
-  end
-
-  // The grant chosen in a cycle is visible one cycle later; check the choice
-  always @(posedge core_clk) begin
-    if (!reset) begin
-      if (u_dut.grant) begin
-        int best;
-        best = best_slice();
-        if (pending_requests == 0) fail("grant with no request");
-        if (best < 0) fail("grant with no free bank");
-        else if (best != int'(u_dut.grant_slice)) fail($sformatf("grant to slice %0d, model chose %0d", u_dut.grant_slice, best));
-        if (best >= 0) banks[best]--;
-        pending_requests--;
-      end else if (pending_requests > 0 && best_slice() >= 0) begin
-        fail("request left waiting while a bank is free");
       end
     end
   end
