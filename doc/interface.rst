@@ -201,6 +201,26 @@ count. The vector partition counts the same beats as it retires them (stores or
 drops them), in ``retired_count``. Both counts start at 0 after every FIFO clear.
 The decision stamp in `Jobs`_ compares the two.
 
+The order also runs the other way. Every CSI beat carries through the CSI FIFO
+the number of group words accepted at the fronthaul side in cycles before its
+own (``csi_order``, 16 bits, wrapping). The decoder pulses ``grp_done`` once for
+every group word that it has finished, and the vector partition counts these
+pulses in ``done_count``. A vector is retired only when every group word accepted
+before its ``word = 7`` beat has been finished, that is when
+``order - done_count`` is zero or negative as a signed 16-bit difference. A group
+word is finished as follows:
+
+* a decision in the cycle of its ``job_valid`` or later,
+* a dropped decision, a configuration word or an ignored word when it is
+  discarded or applied,
+* the word that completes a configuration packet when the packet is committed.
+
+Both ``csi_order`` and ``done_count`` start at 0 after every FIFO clear.
+``grp_done`` counts only group words accepted since the last clear, so a word
+that the decoder read before a fronthaul clear is either finished before that
+clear's ``csi_flush`` or gives no ``grp_done`` (to be confirmed against the top's
+design).
+
 Complete bits
 -------------
 
@@ -549,6 +569,10 @@ Vector partition (``u_vector``)
      - in
      - 12
      - CSI tag
+   * - ``csi_order``
+     - in
+     - 16
+     - Group words accepted before the beat
    * - ``csi_ready``
      - out
      - 1
@@ -557,6 +581,10 @@ Vector partition (``u_vector``)
      - in
      - 1
      - Pulse: the CSI FIFO was cleared by a fronthaul reset
+   * - ``grp_done``
+     - in
+     - 1
+     - Pulse: the decoder has finished one group word
    * - ``cfg_valid``
      - in
      - 1
@@ -699,7 +727,17 @@ A decision and the CSI before it
    same ``fh_clk`` edge as the decision or earlier, with the latest of them for
    each UE-layer. A vector of the job's subband that ends later waits, while
    the job is ready but not yet stacked, and is stored after the stacker has
-   read the subband. Vectors for other subbands are not held back.
+   read the subband. Vectors for other subbands are not held back by the job.
+
+A decision still in the group FIFO
+   A decision can wait in the group FIFO behind a packet that waits to commit,
+   for a free job id, or only because the two FIFOs' pointers cross a cycle
+   apart. A CSI vector that ends after such a decision is not retired until the
+   decoder has finished the decision, so the job never sees it. While a complete
+   packet waits for its commit, every vector that ends after the packet waits
+   too, and the CSI FIFO fills. This cannot deadlock, because a vector waits
+   only for group words before it, and those wait only for jobs whose vectors
+   came earlier still.
 
 A decision in the middle of a vector of its own subband
    For example, words 0 to 2 of UE-layer 3 in subband 4 are accepted, then a
@@ -758,7 +796,7 @@ vector count on the fronthaul side.
    * - State
      - ``core_rst_n`` alone
      - ``fh_rst_n`` alone
-   * - FIFO contents and vector count
+   * - FIFO contents, vector count and ``csi_order``
      - Cleared
      - Cleared
    * - Partly assembled vector
@@ -767,7 +805,7 @@ vector count on the fronthaul side.
    * - Stored vectors and complete bits
      - Bits cleared, so stored vectors are never used
      - Kept
-   * - ``retired_count``
+   * - ``retired_count`` and ``done_count``
      - Zeroed
      - Zeroed (``csi_flush``)
    * - Open configuration packet

@@ -174,8 +174,9 @@ Top units
 ---------
 
 The CSI FIFO is about eight entries deep and carries the 128-bit beat with its
-tag. The group FIFO carries each 64-bit word with the 16-bit vector count at its
-acceptance. ``cfg_decoder`` reads the group FIFO, drops malformed decisions,
+tag and the 16-bit count of group words accepted before it. The group FIFO
+carries each 64-bit word with the 16-bit vector count at its acceptance. The two
+counts order the streams against each other, as below. ``cfg_decoder`` reads the group FIFO, drops malformed decisions,
 assembles configuration packets and holds a complete packet until no job is in
 flight. ``dispatcher`` keeps the pool of 18 job ids and a count of free matrix
 banks for each slice, and grants each feed request to the slice with the most
@@ -338,6 +339,14 @@ through the CSI FIFO into ``vector_store``. Decisions and configuration words
 arrive on the group port, are stamped with the vector count, and pass through the
 group FIFO to ``cfg_decoder``. Every accepted decision gets a job id and enters
 ``job_table``.
+
+The two streams are independent, so the block orders them by counting at the
+fronthaul side. A decision is stamped with the number of vectors that ended
+before it, and its job waits until that many have been retired. A CSI beat is
+stamped with the number of group words before it, and its vector is retired only
+after the decoder has finished those words. So a job is built from exactly the
+vectors that preceded its decision, whether the decision or the vectors were
+held up on the way.
 
 A job becomes ready when every vector that ended before its decision has been
 retired and no earlier job for its subband is still in the table. The stacker
