@@ -7,8 +7,8 @@ engineers who had no part in it. They worked concrete cases through the plan and
 recomputed its budgets, and each finding below comes with the case that fails.
 The plan was then fixed, and *Design specification* and *Interface
 specification* hold the result. Findings R1 to R29 came from that review. S1 to
-S6 are further cases found later by reading the plan, and were handled in the
-same way.
+S6 are further cases found later by reading the plan, and S7 was found while the
+top was designed. They were handled in the same way.
 
 The last column names the testbench test or flow run that shows each case. Where
 that run does not exist yet, it says "planned". Severity is serious where the
@@ -336,3 +336,11 @@ Further cases
        balances against that insertion delay.
      - Planned: sign-off timing of the top (port budgets and skew at the port
        registers)
+   * - S7
+     - A decision waits in the group FIFO behind a packet that waits to commit,
+       so it is not yet in the job table, and a later vector for its subband is
+       stored first. The job is built from the newer vector.
+     - Serious
+     - Every CSI beat carries the count of group words before it, and a vector
+       is retired only after the decoder has finished those words.
+     - Planned: bench run of the model's case ``held_decisions``
