@@ -105,7 +105,8 @@ $(BUILD)/%.checks: $(BUILD)/%.odb
 # Floorplan and scan targets on a placed stage
 $(BUILD)/%.floorplan: $(BUILD)/%.odb $(BUILD)/scan_stitch.odb scripts/check_floorplan.py flow/$(LEVEL)/settings.tcl
 	$(PYTHON) scripts/check_floorplan.py $(LEVEL) $(BUILD)/$*.def $(BUILD)/scan_stitch.chains \
-		--settings flow/$(LEVEL)/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_$(LEVEL)) > $@.log
+		--settings flow/$(LEVEL)/settings.tcl --lef $(CELL_LEFS) $(MACRO_LEFS_$(LEVEL)) \
+		$(if $(filter global,$*),--global-placement) > $@.log
 	cp $@.log $@
 
 check-floorplan: $(BUILD)/detail.floorplan

@@ -59,15 +59,17 @@ set fh_edge [at_mean_arrival fh_clk]
 set csi_inputs [get_ports {csi_valid csi_data* csi_tag*}]
 set grp_inputs [get_ports {grp_valid grp_data*}]
 set wgt_outputs [get_ports {wgt_valid wgt_data* wgt_header*}]
-# Chains 0 to 29 run on core_clk (partitions and the top's own), 30 and 31 on fh_clk.
+# The last two chains run on fh_clk; the partitions' chains and the top's first two on core_clk.
+set chains [llength [get_ports scan_in*]]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 30} {incr chain} {
-  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
-  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+set fh_scan_in {}
+set fh_scan_out {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set domain [expr {$chain < $chains - 2 ? "core" : "fh"}]
+  lappend ${domain}_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend ${domain}_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set fh_scan_in [get_ports {scan_in[30] scan_in[31]}]
-set fh_scan_out [get_ports {scan_out[30] scan_out[31]}]
 set test_inputs [get_ports {scan_en test_mode}]
 
 if {$mode eq "shift"} {

@@ -29,9 +29,17 @@ proc port_net {name} {
   return $bterm
 }
 
+# Chain indexes count from the scan port's width; negative ones from its end.
+set width [llength [get_ports scan_in*]]
 set chain_file [open $::env(OUT).chains w]
 puts $chain_file "# chain scan_in scan_out clock length, then the flops from scan_in to scan_out"
-dict for {clock indexes} $scan_ports {
+dict for {clock wanted} $scan_ports {
+  if {$wanted eq "all"} {
+    set indexes {}
+    for {set index 0} {$index < $width} {incr index} { lappend indexes $index }
+  } else {
+    set indexes [lmap index $wanted { expr {$index < 0 ? $width + $index : $index} }]
+  }
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
@@ -45,7 +53,8 @@ dict for {clock indexes} $scan_ports {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]
-    if {[llength $members] > $chain_limit} { error "chain of $clock has [llength $members] flops, over $chain_limit" }
+    # The floorplan check fails a chain over the limit; the stitch still writes it, so that the rest can be judged.
+    if {[llength $members] > $chain_limit} { puts "scan stitch: chain $chain of $clock has [llength $members] flops, over $chain_limit" }
     set index [lindex $indexes $chain]
 
     # scan_in to the first flop, each QN to the next SI

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed level and the flow's settings to the floorplan and scan targets.
 
-usage: check_floorplan.py LEVEL DEF CHAINS [--settings flow/LEVEL/settings.tcl] [--lef FILE ...]
+usage: check_floorplan.py LEVEL DEF CHAINS [--settings flow/LEVEL/settings.tcl] [--lef FILE ...] [--global-placement]
 """
 import argparse
 import re
@@ -13,7 +13,7 @@ TARGETS = {
         "utilization": 54.0,
         "top_layer": "M6",
         "supply_pin_layer": "M6",
-        "chains": {"core_clk": 6},
+        "chains": {"core_clk": "all"},
         "sides": {
             r"feed_valid|feed_data\[\d+\]|feed_free|core_rst_n": "north",
             r"ret_req|ret_grant|ret_valid|ret_data\[\d+\]": "south",
@@ -25,7 +25,7 @@ TARGETS = {
         "utilization": 52.0,
         "top_layer": "M6",
         "supply_pin_layer": "M6",
-        "chains": {"core_clk": 4},
+        "chains": {"core_clk": "all"},
         "sides": {
             r"csi_.*|cfg_.*|job_.*|feed_req|feed_grant.*|core_rst_n": "north",
             r"feed_valid\[\d+\]|feed_data\[\d+\]": "north",
@@ -153,6 +153,8 @@ def main():
     parser.add_argument("chains")
     parser.add_argument("--settings")
     parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legal yet, so keep-outs and channels are judged after detailed placement")
     arguments = parser.parse_args()
     target = TARGETS[arguments.level]
     failures = []
@@ -233,6 +235,8 @@ def main():
                 failures.append(f"SRAM {name} is neither flush with a core edge nor backed by another SRAM")
         keep_out = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
         for cell, (cell_master, _, x, y, _) in components.items():
+            if arguments.global_placement:
+                break
             if cell in macros or cell_master.startswith(PHYSICAL):
                 continue
             width, height = sizes.get(cell_master, (0.054, 0.27))
@@ -242,7 +246,7 @@ def main():
 
     # Narrow channels beside macros carry no logic
     for x, y, length, count in rows:
-        if length >= 14.0:
+        if length >= 14.0 or arguments.global_placement:
             continue
         beside = any(abs(box[2] + HALO - x) < 1.2 or abs(box[0] - HALO - (x + length)) < 1.2 for _, _, box, _ in macros.values())
         if not beside:
@@ -296,7 +300,9 @@ def main():
     chains = read_chains(arguments.chains)
     scan_flops = {name for name, value in components.items() if value[0].startswith("SDFH")}
     chained = set()
+    scan_ports = sum(1 for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name))
     for clock, count in target["chains"].items():
+        count = scan_ports if count == "all" else count
         found = [chain for chain in chains if chain["clock"] == clock]
         if len(found) != count:
             failures.append(f"{len(found)} chains on {clock}, wanted {count}")

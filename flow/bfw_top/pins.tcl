@@ -6,13 +6,20 @@ set weights [port_names {wgt_*}]
 set_io_pin_constraint -pin_names $inputs -region top:[expr {$middle - 120}]-[expr {$middle + 120}]
 set_io_pin_constraint -pin_names $weights -region bottom:[expr {$middle - 80}]-[expr {$middle + 80}]
 
-# The clocks enter from the west; the scan ports of the east half leave from the east.
+# The clocks enter from the west. Scan ports leave on the side of the partition that they serve,
+# so the chains of u_slice2 and u_slice3 leave from the east.
 set_io_pin_constraint -pin_names [port_names {core_clk fh_clk scan_en test_mode}] -region left:*
 set west_scan {}
 set east_scan {}
-for {set chain 0} {$chain < 32} {incr chain} {
-  set side [expr {$chain < 12 || $chain >= 24 ? "west_scan" : "east_scan"}]
-  lappend $side scan_in\[$chain\] scan_out\[$chain\]
+foreach name [port_names {scan_in* scan_out*}] {
+  set side west_scan
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in {u_slice2 u_slice3}} { set side east_scan }
+    }
+  }
+  lappend $side $name
 }
 set_io_pin_constraint -pin_names $west_scan -region left:*
 set_io_pin_constraint -pin_names $east_scan -region right:*

@@ -11,6 +11,6 @@ set macro_lefs [list build/qr_slice/qr_slice.lef build/vector_partition/vector_p
 set macro_libs [list build/qr_slice/qr_slice.lib build/vector_partition/vector_partition.lib]
 
 set placement_density 0.55
-set scan_ports {core_clk {28 29} fh_clk {30 31}}
+set scan_ports {core_clk {-4 -3} fh_clk {-2 -1}}
 set test_edge left
 set grid_script bfw_top/grid.tcl

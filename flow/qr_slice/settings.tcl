@@ -1,8 +1,11 @@
 # QR slice outline and targets
 
-# Outline in rows (0.27 um) and sites (0.054 um); die margin of two rows on every side
-set core_rows 370
-set core_sites 1482
+# Core of 156.17 x 146.07 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
+# The height is the strip's partition row; the width gives 54% of the free area to the cell area of the
+# scan netlist (9,136 um2) grown by 24% to routing, with 2% for the RTL still to come and the four SRAMs
+# and their halos on top.
+set core_rows 541
+set core_sites 2892
 set core_margin 0.54
 set routing_layers M2-M6
 set pin_layers {horizontal M4 vertical M5}
@@ -11,6 +14,6 @@ set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
 set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 
 set placement_density 0.62
-set scan_ports {core_clk {0 1 2 3 4 5}}
+set scan_ports {core_clk all}
 set test_edge left
 set grid_script partition_grid.tcl

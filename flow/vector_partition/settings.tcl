@@ -1,8 +1,10 @@
 # Vector partition outline and targets
 
-# Outline in rows (0.27 um) and sites (0.054 um); die margin of two rows on every side
-set core_rows 370
-set core_sites 4815
+# Core of 264.76 x 146.07 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
+# The width is the macro packing (nine stores, the buffer column and five 16.2 um channels); the height is
+# the slices', which leaves a 61 um band above the stores for most of the logic.
+set core_rows 541
+set core_sites 4903
 set core_margin 0.54
 set routing_layers M2-M6
 set pin_layers {horizontal M4 vertical M5}
@@ -11,6 +13,6 @@ set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib]
 
 set placement_density 0.60
-set scan_ports {core_clk {0 1 2 3}}
+set scan_ports {core_clk all}
 set test_edge left
 set grid_script partition_grid.tcl
