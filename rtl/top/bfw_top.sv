@@ -29,7 +29,7 @@ module bfw_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int CSI_ENTRY_W = TAG_W + BEAT_W;
+  localparam int CSI_ENTRY_W = STAMP_W + TAG_W + BEAT_W;
   localparam int GRP_ENTRY_W = STAMP_W + GRP_W;
   localparam int FIFO_ADDR_W = 3;
   localparam int RESET_OUTPUTS = SLICES + 2;
@@ -204,6 +204,7 @@ module bfw_top
   logic [CFG_VALUE_W-1:0]  cfg_value;
   logic                    cfg_commit;
   logic                    cfg_discard;
+  logic                    grp_done;
 
   cfg_decoder u_cfg_decoder (
     .core_clk         (core_clk),
@@ -223,7 +224,8 @@ module bfw_top
     .cfg_index        (cfg_index),
     .cfg_value        (cfg_value),
     .cfg_commit       (cfg_commit),
-    .cfg_discard      (cfg_discard)
+    .cfg_discard      (cfg_discard),
+    .grp_done         (grp_done)
   );
 
   // Dispatcher
@@ -320,7 +322,8 @@ module bfw_top
     .scan_out         (scan_out[27:24]),
     .csi_valid        (csi_pop),
     .csi_data         (csi_head_entry[BEAT_W-1:0]),
-    .csi_tag          (csi_head_entry[CSI_ENTRY_W-1:BEAT_W]),
+    .csi_tag          (csi_head_entry[TAG_W+BEAT_W-1:BEAT_W]),
+    .csi_order        (csi_head_entry[CSI_ENTRY_W-1:TAG_W+BEAT_W]),
     .csi_ready        (vector_csi_ready),
     .csi_flush        (csi_flush),
     .cfg_valid        (cfg_valid),
@@ -328,6 +331,7 @@ module bfw_top
     .cfg_value        (cfg_value),
     .cfg_commit       (cfg_commit),
     .cfg_discard      (cfg_discard),
+    .grp_done         (grp_done),
     .job_valid        (job_valid),
     .job_id           (job_id),
     .job_subband      (job_subband),

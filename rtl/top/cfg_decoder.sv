@@ -25,7 +25,8 @@ module cfg_decoder
   output logic [CFG_INDEX_W-1:0] cfg_index,
   output logic [CFG_VALUE_W-1:0] cfg_value,
   output logic                   cfg_commit,
-  output logic                   cfg_discard
+  output logic                   cfg_discard,
+  output logic                   grp_done
 );
 
   localparam int MAX_COUNT = 64;
@@ -46,6 +47,8 @@ module cfg_decoder
   logic               packet_done;
   logic               header_opens;
   logic [6:0]         header_count;
+  logic               word_counted;
+  logic               commit_done_owed;
 
   // Decision check on the held word
   logic [SUBBAND_W-1:0] word_subband;
@@ -136,6 +139,31 @@ module cfg_decoder
       if (commit_wait & pool_empty) begin
         commit_wait <= 1'b0;
       end
+    end
+  end
+
+  // Finished words. A word read before a flush belongs to the cleared group
+  // count, so it gives no grp_done once the flush has zeroed the partition's.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      word_counted <= 1'b0;
+      commit_done_owed <= 1'b0;
+      grp_done <= 1'b0;
+    end else begin
+      if (grp_pop) begin
+        word_counted <= 1'b1;
+      end else if (flush) begin
+        word_counted <= 1'b0;
+      end
+
+      if (packet_done) begin
+        commit_done_owed <= word_counted & ~flush;
+      end else if (flush | (commit_wait & pool_empty)) begin
+        commit_done_owed <= 1'b0;
+      end
+
+      grp_done <= ~flush & ((consume & word_counted & ~packet_done)
+                          | (commit_wait & pool_empty & commit_done_owed));
     end
   end
 

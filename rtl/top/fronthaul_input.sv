@@ -1,5 +1,6 @@
-// Fronthaul side of both input FIFOs: the ready flops, the write strobes and
-// the vector count that stamps every accepted group word.
+// Fronthaul side of both input FIFOs: the ready flops, the write strobes, the
+// vector count that stamps every accepted group word, and the group count that
+// orders every accepted CSI beat after the group words before it.
 module fronthaul_input
   import bfw_pkg::*;
 (
@@ -19,7 +20,7 @@ module fronthaul_input
 
   input  logic                 csi_space,
   output logic                 csi_write,
-  output logic [TAG_W+BEAT_W-1:0] csi_entry,
+  output logic [STAMP_W+TAG_W+BEAT_W-1:0] csi_entry,
 
   input  logic                 grp_space,
   output logic                 grp_write,
@@ -29,6 +30,7 @@ module fronthaul_input
   logic                 vector_end;
   logic [STAMP_W-1:0]   vector_count;
   logic [STAMP_W-1:0]   stamp;
+  logic [STAMP_W-1:0]   group_count;
 
   // Ready flops, cleared at once by either reset pin
   always_ff @(posedge fh_clk or negedge port_clear_n) begin
@@ -44,7 +46,7 @@ module fronthaul_input
   // Write strobes
   assign csi_write = csi_valid & csi_ready;
   assign grp_write = grp_valid & grp_ready;
-  assign csi_entry = {csi_tag, csi_data};
+  assign csi_entry = {group_count, csi_tag, csi_data};
 
   // Vector count and stamp. A word-7 beat accepted in the same cycle as a
   // group word is already counted in that word's stamp.
@@ -60,5 +62,14 @@ module fronthaul_input
   end
 
   assign grp_entry = {stamp, grp_data};
+
+  // Group count. A CSI beat's order counts the group words of earlier cycles only.
+  always_ff @(posedge fh_clk) begin
+    if (write_clear) begin
+      group_count <= '0;
+    end else begin
+      group_count <= group_count + {{(STAMP_W-1){1'b0}}, grp_write};
+    end
+  end
 
 endmodule

@@ -25,6 +25,7 @@ module cfg_decoder_tb;
   logic [CFG_VALUE_W-1:0]  cfg_value;
   logic                    cfg_commit;
   logic                    cfg_discard;
+  logic                    grp_done;
 
   cfg_decoder u_dut (
     .core_clk (core_clk), .reset (reset),
@@ -33,7 +34,7 @@ module cfg_decoder_tb;
     .decision_valid (decision_valid), .decision_subband (decision_subband), .decision_n (decision_n),
     .decision_layers (decision_layers), .decision_stamp (decision_stamp),
     .cfg_valid (cfg_valid), .cfg_index (cfg_index), .cfg_value (cfg_value),
-    .cfg_commit (cfg_commit), .cfg_discard (cfg_discard)
+    .cfg_commit (cfg_commit), .cfg_discard (cfg_discard), .grp_done (grp_done)
   );
 
   // Events are strings compared in order: D decision, W write, X discard, C commit
@@ -45,6 +46,8 @@ module cfg_decoder_tb;
   int writes = 0;
   int commits = 0;
   int discards = 0;
+  int popped = 0;
+  int done_pulses = 0;
   int stall_percent = 20;
   int busy_percent = 50;
 
@@ -124,6 +127,7 @@ module cfg_decoder_tb;
   always @(posedge core_clk) begin
     if (grp_valid && grp_pop) begin
       if (use_reference) reference(words[0]);
+      popped++;
       void'(words.pop_front());
     end
   end
@@ -138,6 +142,13 @@ module cfg_decoder_tb;
     id_available <= ($urandom % 100) >= stall_percent;
     pool_empty <= ($urandom % 100) >= busy_percent;
   end
+
+  bit job_valid_model = 1'b0;
+
+  task automatic fail_now(string what);
+    errors++;
+    if (errors < 10) $display("ERROR %0t: %s", $time, what);
+  endtask
 
   // Observed events, in the cycle order in which they reach the vector partition
   logic                    decision_seen = 1'b0;
@@ -163,6 +174,10 @@ module cfg_decoder_tb;
       if (cfg_commit) commits++;
       if (cfg_discard) discards++;
       if (decision_valid) decisions++;
+      if (grp_done) done_pulses++;
+      if (job_valid_model && !grp_done) fail_now("decision not finished in the cycle of its job");
+      if (done_pulses > popped) fail_now("more finished words than words read");
+      job_valid_model = decision_valid && u_dut.word_counted && !flush;
     end
   end
 
@@ -220,6 +235,7 @@ module cfg_decoder_tb;
       if (words.size() > 6) @(posedge core_clk);
     end
     settle();
+    if (done_pulses != popped) fail_now($sformatf("%0d words read, %0d finished", popped, done_pulses));
     stall_percent = 0;
     busy_percent = 0;
 
@@ -261,7 +277,10 @@ module cfg_decoder_tb;
     stall_percent = 0;
     settle();
 
-    $display("decisions %0d, writes %0d, commits %0d, discards %0d", decisions, writes, commits, discards);
+    // The flush lands on a held word in two of the directed cases (the packet
+    // waiting to commit and the decision waiting for an id), whose finish is then dropped
+    if (done_pulses != popped - 2) fail_now($sformatf("%0d words read, %0d finished after the flush cases", popped, done_pulses));
+    $display("decisions %0d, writes %0d, commits %0d, discards %0d, finished words %0d", decisions, writes, commits, discards, done_pulses);
     if (decisions < 300 || writes < 200 || commits < 40) begin
       errors++;
       $display("ERROR: too few events");

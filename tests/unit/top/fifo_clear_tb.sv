@@ -3,7 +3,7 @@
 module fifo_clear_tb;
   import bfw_pkg::*;
 
-  localparam int CSI_ENTRY_W = TAG_W + BEAT_W;
+  localparam int CSI_ENTRY_W = STAMP_W + TAG_W + BEAT_W;
   localparam int GRP_ENTRY_W = STAMP_W + GRP_W;
 
   // Clocks with a random phase between them
@@ -129,6 +129,7 @@ module fifo_clear_tb;
   int grp_reads = 0;
   int csi_gaps = 0;
   int vector_count = 0;
+  int group_count = 0;
   int flushes = 0;
   int fh_resets = 0;
   int fh_pulses = 0;
@@ -151,11 +152,16 @@ module fifo_clear_tb;
     end
     if ((csi_valid & csi_ready) != csi_write) fail("bench and design disagree on a CSI accept");
     if ((csi_valid & csi_ready) && csi_data[31:0] != 32'(csi_next_seq - 1)) fail($sformatf("sender data %0d at accept %0d", csi_data[31:0], csi_next_seq - 1));
+    if (csi_write && csi_entry[TAG_W+BEAT_W +: STAMP_W] != STAMP_W'(group_count)) fail("CSI order differs from the group words accepted before it");
     if (grp_valid & grp_ready) begin
       if (!core_rst_n || !fh_rst_n) fail("group word accepted while a reset pin is low");
       grp_next_seq = grp_next_seq + 1;
+      group_count = group_count + 1;
     end
-    if (write_clear) vector_count = 0;
+    if (write_clear) begin
+      vector_count = 0;
+      group_count = 0;
+    end
   end
 
   // The stamp model sits on the accepting edge, so it must see this edge's CSI beat

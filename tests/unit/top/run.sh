@@ -8,10 +8,17 @@ rtl="$root/rtl/common/bfw_pkg.sv $root/rtl/common/sync_cell.sv $root/rtl/common/
 benches=${*:-"fifo_clear_tb cfg_decoder_tb dispatcher_tb output_merge_tb"}
 status=0
 mkdir -p "$out"
+
+# The design uses the LVT clock gate; the kit's Verilog holds only the RVT cell, which behaves alike.
+cat > "$out/icg_lvt.v" <<'CELL'
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R u_cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+CELL
 for bench in $benches; do
   verilator --binary --timing --assert -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
     --x-assign unique --x-initial unique --top-module "$bench" --Mdir "$out/$bench" -o sim \
-    $rtl -v "$cells" "$root/tests/unit/top/$bench.sv" > "$out/$bench.build.log" 2>&1 || { echo "$bench: build failed"; status=1; continue; }
+    $rtl "$out/icg_lvt.v" -v "$cells" "$root/tests/unit/top/$bench.sv" > "$out/$bench.build.log" 2>&1 || { echo "$bench: build failed"; status=1; continue; }
   for seed in 1 2 3; do
     "$out/$bench/sim" +seed=$seed +verilator+seed+$seed +verilator+rand+reset+2 > "$out/$bench.$seed.log" 2>&1 || true
     if tail -n 5 "$out/$bench.$seed.log" | grep -q "^BENCH PASS"; then
