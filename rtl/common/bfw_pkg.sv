@@ -4,8 +4,8 @@ package bfw_pkg;
   localparam int MAC_LANES = 2;
 
   // Scan chains per level
-  localparam int SLICE_SCAN_CHAINS = 6;
-  localparam int VECTOR_SCAN_CHAINS = 4;
+  localparam int SLICE_SCAN_CHAINS = 8;
+  localparam int VECTOR_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + VECTOR_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
