@@ -1,7 +1,8 @@
 // Sequencer of the computing bank: modified Gram-Schmidt steps, then the weight product
 // Each step projects the pivot on itself (its norm) and on every later column, then
-// updates those columns from 7 down to k + 1, interleaving the projection of one
-// column with the update of the one before so that the coefficient is ready in time.
+// updates those columns from 7 down to k + 1. Projections run up to three columns
+// ahead of the updates, so the reciprocal square root and the coefficient are ready
+// when each update starts.
 // Passes issue back to back, one row pair a cycle, and the last update of a step
 // refills the projection buffer with the next pivot. The product runs one weight
 // column at a time and writes each port pair into the slot that it has just read.
@@ -56,12 +57,10 @@ module qr_sequencer
   localparam logic [3:0] S_PRODUCT = 4'd7;
   localparam logic [3:0] S_DRAIN = 4'd8;
   localparam logic [3:0] S_WRITE_HEADER = 4'd9;
+  localparam logic [3:0] S_GAP = 4'd10;
 
-  // step phases
-  localparam logic [1:0] PHASE_NORM = 2'd0;
-  localparam logic [1:0] PHASE_FIRST = 2'd1;
-  localparam logic [1:0] PHASE_PROJECT = 2'd2;
-  localparam logic [1:0] PHASE_UPDATE = 2'd3;
+  // projections ahead of updates within a step
+  localparam logic [2:0] LEAD = 3'd3;
 
   function automatic logic [6:0] word_address(logic [2:0] column, logic [4:0] row_pair);
     return 7'(column) * 7'd10 + 7'(row_pair[4:1]);
@@ -87,7 +86,7 @@ module qr_sequencer
 
   // step plan
   logic [2:0]            step;
-  logic [1:0]            phase;
+  logic                  step_norm;
   logic [2:0]            project_next;
   logic [2:0]            update_next;
   logic [2:0]            layer;
@@ -102,7 +101,7 @@ module qr_sequencer
   logic [2:0]            pass_pivot;
   logic                  pass_norm;
   logic                  pass_refill;
-  logic                  pass_entry;
+  logic [1:0]            pass_entry;
   logic [4:0]            element;
   logic [3:0]            pair;
   logic [2:0]            term_k;
@@ -117,13 +116,13 @@ module qr_sequencer
   logic                  weighted_ok;
   logic [7:0][31:0]      pivot_reg_rows;
 
-  // update coefficients, one entry per column parity
-  logic [1:0]            entry_valid;
-  logic [1:0][2:0]       entry_column;
-  logic [1:0][15:0]      entry_t_re;
-  logic [1:0][15:0]      entry_t_im;
-  logic [1:0][1:0][5:0]  entry_old_shift;
-  logic [1:0][1:0][5:0]  entry_product_shift;
+  // update coefficients, indexed by the low column bits
+  logic [3:0]            entry_valid;
+  logic [3:0][2:0]       entry_column;
+  logic [3:0][15:0]      entry_t_re;
+  logic [3:0][15:0]      entry_t_im;
+  logic [3:0][1:0][5:0]  entry_old_shift;
+  logic [3:0][1:0][5:0]  entry_product_shift;
 
   // ---------------------------------------------------------------------------
   // element issue
@@ -204,33 +203,18 @@ module qr_sequencer
     next_refill = 1'b0;
     next_ready = 1'b1;
     if (state == S_STEP) begin
-      case (phase)
-        PHASE_NORM: begin
-          next_valid = 1'b1;
-          next_norm = 1'b1;
-        end
-        PHASE_FIRST: begin
-          next_valid = 4'(step) != layers - 4'd1;
-          next_column = 3'(layers - 4'd1);
-        end
-        PHASE_PROJECT: begin
-          next_valid = 1'b1;
-          if (project_next > step) begin
-            next_column = project_next;
-          end else begin
-            next_kind = PASS_UPDATE;
-            next_column = update_next;
-            next_refill = update_next == step + 3'd1;
-          end
-        end
-        default: begin
-          next_valid = 1'b1;
-          next_kind = PASS_UPDATE;
-          next_column = update_next;
-        end
-      endcase
+      next_valid = 1'b1;
+      if (step_norm) begin
+        next_norm = 1'b1;
+      end else if (project_next > step && update_next - project_next < LEAD) begin
+        next_column = project_next;
+      end else begin
+        next_kind = PASS_UPDATE;
+        next_column = update_next;
+        next_refill = update_next == step + 3'd1;
+      end
       if (next_kind == PASS_UPDATE)
-        next_ready = entry_valid[next_column[0]] && entry_column[next_column[0]] == next_column;
+        next_ready = entry_valid[next_column[1:0]] && entry_column[next_column[1:0]] == next_column;
     end
   end
 
@@ -255,7 +239,7 @@ module qr_sequencer
     logic [2:0] term_k;
     logic       norm;
     logic       refill;
-    logic       entry;
+    logic [1:0] entry;
     logic [6:0] waddr;
     logic       wmacro;
   } issue_t;
@@ -303,14 +287,26 @@ module qr_sequencer
   // bank reads
 
   logic                  scale_start;
+  logic [2:0]            scale_layer;
   logic                  scale_done;
+  logic                  scale_ready;
   logic                  scale_read_valid;
-  logic [2:0]            scale_read_column;
+  logic                  scale_read_macro;
+  logic [6:0]            scale_read_address;
+  logic                  scale_read_grant;
+  logic [7:0][31:0]      scale_term;
+  logic [7:0][3:0]       scale_lift;
+  logic [5:0]            scale_round_shift;
+  logic [20:0]           scale_round_start;
+  logic [7:0]            scale_exponent;
   logic [7:0][31:0]      term;
   logic [7:0][3:0]       lift;
   logic [5:0]            round_shift;
   logic [20:0]           round_start;
-  logic [7:0]            scale_exponent;
+
+  // The weight scale of the next column reads beside a product pass, on the macro
+  // that the pass leaves free in that cycle.
+  assign scale_read_grant = scale_read_valid && !(issue_now && issue_read && row_pair[0] == scale_read_macro);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,10 +316,12 @@ module qr_sequencer
       if (issue_now && issue_read) begin
         compute_ren[row_pair[0]] <= 1'b1;
         compute_raddr[row_pair[0]] <= word_address(read_column, row_pair);
-      end else if (scale_read_valid) begin
-        compute_ren[layer[1]] <= 1'b1;
-        compute_raddr[layer[1]] <= 7'(scale_read_column) * 7'd10 + 7'(layer[2]);
-      end else if (state == S_HEADER && header_count == 4'd0) begin
+      end
+      if (scale_read_grant) begin
+        compute_ren[scale_read_macro] <= 1'b1;
+        compute_raddr[scale_read_macro] <= scale_read_address;
+      end
+      if (state == S_HEADER && header_count == 4'd0) begin
         compute_ren <= 2'b11;
         compute_raddr[0] <= LAMBDA_ADDR;
         compute_raddr[1] <= LAMBDA_ADDR;
@@ -711,22 +709,22 @@ module qr_sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
+      entry_valid <= 4'b0000;
     end else begin
       if (take_next && next_kind == PASS_UPDATE)
-        entry_valid[next_column[0]] <= 1'b0;
+        entry_valid[next_column[1:0]] <= 1'b0;
       if (coefficient_done)
-        entry_valid[coefficient_column[0]] <= 1'b1;
+        entry_valid[coefficient_column[1:0]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (coefficient_done) begin
-      entry_column[coefficient_column[0]] <= coefficient_column;
-      entry_t_re[coefficient_column[0]] <= coefficient_t_re;
-      entry_t_im[coefficient_column[0]] <= coefficient_t_im;
-      entry_old_shift[coefficient_column[0]] <= coefficient_old_shift;
-      entry_product_shift[coefficient_column[0]] <= coefficient_product_shift;
+      entry_column[coefficient_column[1:0]] <= coefficient_column;
+      entry_t_re[coefficient_column[1:0]] <= coefficient_t_re;
+      entry_t_im[coefficient_column[1:0]] <= coefficient_t_im;
+      entry_old_shift[coefficient_column[1:0]] <= coefficient_old_shift;
+      entry_product_shift[coefficient_column[1:0]] <= coefficient_product_shift;
     end
   end
 
@@ -737,7 +735,7 @@ module qr_sequencer
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (scale_start),
-    .layer        (layer),
+    .layer        (scale_layer),
     .layers       (layers),
     .c_value      (c_value),
     .c_scale      (c_scale),
@@ -748,15 +746,37 @@ module qr_sequencer
     .vec_peak     ({column_peak[7][VEC], column_peak[6][VEC], column_peak[5][VEC], column_peak[4][VEC],
                     column_peak[3][VEC], column_peak[2][VEC], column_peak[1][VEC], column_peak[0][VEC]}),
     .read_valid   (scale_read_valid),
-    .read_column  (scale_read_column),
-    .read_element (compute_rdata[layer[1]][32*layer[0] +: 32]),
+    .read_macro   (scale_read_macro),
+    .read_address (scale_read_address),
+    .read_grant   (scale_read_grant),
+    .read_words   (compute_rdata),
     .done         (scale_done),
-    .term         (term),
-    .lift         (lift),
-    .round_shift  (round_shift),
-    .round_start  (round_start),
+    .term         (scale_term),
+    .lift         (scale_lift),
+    .round_shift  (scale_round_shift),
+    .round_start  (scale_round_start),
     .exponent     (scale_exponent)
   );
+
+  // terms of the column under its product pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_ready <= 1'b0;
+    end else if (scale_done) begin
+      scale_ready <= 1'b1;
+    end else if (state == S_SCALE_WAIT) begin
+      scale_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_SCALE_WAIT && scale_ready) begin
+      term <= scale_term;
+      lift <= scale_lift;
+      round_shift <= scale_round_shift;
+      round_start <= scale_round_start;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // return header
@@ -769,7 +789,9 @@ module qr_sequencer
   // control
 
   assign compute_bank = bank_q;
-  assign scale_start = state == S_SCALE && 4'(layer) < layers;
+  assign scale_start = (state == S_SCALE && 4'(layer) < layers)
+                    || (state == S_SCALE_WAIT && scale_ready && 4'(layer) + 4'd1 < layers);
+  assign scale_layer = (state == S_SCALE) ? layer : layer + 3'd1;
   assign write_header = state == S_WRITE_HEADER;
 
   always_ff @(posedge clk) begin
@@ -813,7 +835,7 @@ module qr_sequencer
         pass_pivot <= step;
         pass_norm <= next_norm;
         pass_refill <= next_refill;
-        pass_entry <= next_column[0];
+        pass_entry <= next_column[1:0];
         element <= '0;
       end
 
@@ -844,39 +866,26 @@ module qr_sequencer
         S_LOAD: begin
           if (issue_now && issue_last) begin
             state <= S_STEP;
-            phase <= PHASE_NORM;
+            step_norm <= 1'b1;
           end
         end
 
         S_STEP: begin
           if (take_next) begin
-            case (phase)
-              PHASE_NORM: begin
-                phase <= PHASE_FIRST;
-              end
-              PHASE_FIRST: begin
-                project_next <= 3'(layers - 4'd2);
-                update_next <= 3'(layers - 4'd1);
-                phase <= PHASE_PROJECT;
-              end
-              PHASE_PROJECT: begin
-                if (project_next > step) begin
-                  project_next <= project_next - 3'd1;
-                  phase <= PHASE_UPDATE;
-                end else if (update_next == step + 3'd1) begin
-                  step <= step + 3'd1;
-                  phase <= PHASE_NORM;
-                end else begin
-                  update_next <= update_next - 3'd1;
-                end
-              end
-              default: begin
-                update_next <= update_next - 3'd1;
-                phase <= PHASE_PROJECT;
-              end
-            endcase
-          end else if (phase == PHASE_FIRST && !next_valid) begin
-            state <= S_LAST_NORM;
+            if (step_norm) begin
+              step_norm <= 1'b0;
+              project_next <= 3'(layers - 4'd1);
+              update_next <= 3'(layers - 4'd1);
+              if (4'(step) == layers - 4'd1)
+                state <= S_LAST_NORM;
+            end else if (next_kind == PASS_PROJECT) begin
+              project_next <= project_next - 3'd1;
+            end else if (next_refill) begin
+              step <= step + 3'd1;
+              step_norm <= 1'b1;
+            end else begin
+              update_next <= update_next - 3'd1;
+            end
           end
         end
 
@@ -900,7 +909,7 @@ module qr_sequencer
         end
 
         S_SCALE_WAIT: begin
-          if (scale_done) begin
+          if (scale_ready) begin
             state <= S_PRODUCT;
             pass_active <= 1'b1;
             pass_kind <= PASS_PRODUCT;
@@ -916,8 +925,21 @@ module qr_sequencer
               state <= S_DRAIN;
             end else begin
               layer <= layer + 3'd1;
-              state <= S_SCALE;
+              state <= S_GAP;
             end
+          end
+        end
+
+        // The last element of the pass before still takes its terms at stage 2.
+        S_GAP: begin
+          if (4'(layer) < layers) begin
+            state <= S_SCALE_WAIT;
+          end else begin
+            state <= S_PRODUCT;
+            pass_active <= 1'b1;
+            pass_kind <= PASS_ZERO;
+            pass_column <= layer;
+            pair <= '0;
           end
         end
 
@@ -975,12 +997,15 @@ module qr_sequencer
         c_scale[rsqrt_tag] <= rsqrt_scale;
         zero_flag[rsqrt_tag] <= rsqrt_zero;
       end
-      if (state == S_SCALE_WAIT && scale_done)
+      if (state == S_SCALE_WAIT && scale_ready)
         weight_exp[layer] <= scale_exponent;
     end
   end
 
   // a new coefficient never overwrites one that its update has not taken
-  assert property (@(posedge clk) disable iff (!rst_n) coefficient_done |-> !entry_valid[coefficient_column[0]]);
+  assert property (@(posedge clk) disable iff (!rst_n) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);
+
+  // the coefficient queue never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) combine_done && !combine_norm_qq |-> !queue_valid[queue_tail]);
 
 endmodule

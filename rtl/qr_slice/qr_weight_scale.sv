@@ -2,7 +2,8 @@
 // A first sweep over k = l .. n-1 forms G = C_k * conj(a_reg_k[l]) and finds the
 // column's product scale from the largest rounded term. A second sweep forms G
 // again, rounds every term to 16 bits at that scale and sums the output bound,
-// which gives the column's output shift and exponent.
+// which gives the column's output shift and exponent. Reads wait for a grant, so the
+// unit can run beside the previous column's product pass.
 module qr_weight_scale (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,8 +16,10 @@ module qr_weight_scale (
   input  logic [7:0][9:0]  vec_exp,
   input  logic [7:0][15:0] vec_peak,
   output logic        read_valid,
-  output logic [2:0]  read_column,
-  input  logic [31:0] read_element,
+  output logic        read_macro,
+  output logic [6:0]  read_address,
+  input  logic        read_grant,
+  input  logic [1:0][63:0] read_words,
   output logic        done,
   output logic [7:0][31:0] term,
   output logic [7:0][3:0]  lift,
@@ -26,6 +29,8 @@ module qr_weight_scale (
 );
 
   localparam int READ_LATENCY = 2;
+  localparam logic [3:0] FIRST_DRAIN = 4'd3;
+  localparam logic [3:0] SECOND_DRAIN = 4'd11;
 
   function automatic logic [5:0] bit_length(logic [41:0] x);
     logic [5:0] length;
@@ -66,6 +71,8 @@ module qr_weight_scale (
   logic [3:0]  layers_q;
   logic        finishing;
   logic [3:0]  drain;
+  logic        granted;
+  logic [3:0]  drain_end;
 
   // per-stage valid and k
   logic [READ_LATENCY:0] read_pending;
@@ -82,6 +89,7 @@ module qr_weight_scale (
   logic        s7_valid;
   logic        s8_valid;
   logic        s9_valid;
+  logic [9:0]  sweep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,6 +98,7 @@ module qr_weight_scale (
       second <= 1'b0;
       done <= 1'b0;
       read_pending <= '0;
+      sweep <= '0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
@@ -100,7 +109,8 @@ module qr_weight_scale (
       s9_valid <= 1'b0;
     end else begin
       done <= 1'b0;
-      read_pending <= {read_pending[READ_LATENCY-1:0], read_valid};
+      read_pending <= {read_pending[READ_LATENCY-1:0], granted};
+      sweep <= {sweep[8:0], second};
       s2_valid <= read_pending[READ_LATENCY-1];
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
@@ -113,10 +123,10 @@ module qr_weight_scale (
         issuing <= 1'b1;
         second <= 1'b0;
         finishing <= 1'b0;
-      end else if (issuing && 4'(issue_k) == layers_q - 4'd1) begin
+      end else if (granted && 4'(issue_k) == layers_q - 4'd1) begin
         issuing <= 1'b0;
         finishing <= 1'b1;
-      end else if (finishing && drain == 4'd13) begin
+      end else if (finishing && drain == drain_end) begin
         finishing <= 1'b0;
         if (!second) begin
           second <= 1'b1;
@@ -133,9 +143,9 @@ module qr_weight_scale (
       layer_q <= layer;
       layers_q <= layers;
       issue_k <= layer;
-    end else if (issuing) begin
+    end else if (granted) begin
       issue_k <= issue_k + 3'd1;
-    end else if (finishing && drain == 4'd13) begin
+    end else if (finishing && drain == drain_end) begin
       issue_k <= layer_q;
     end
     if (!finishing)
@@ -144,8 +154,15 @@ module qr_weight_scale (
       drain <= drain + 4'd1;
   end
 
+  // a_reg_k[l] is element l % 2 of row pair l / 2
+  assign drain_end = second ? SECOND_DRAIN : FIRST_DRAIN;
   assign read_valid = issuing;
-  assign read_column = issue_k;
+  assign granted = issuing && read_grant;
+  assign read_macro = layer_q[1];
+  assign read_address = 7'(issue_k) * 7'd10 + 7'(layer_q[2]);
+
+  logic [31:0] read_element;
+  assign read_element = read_words[layer_q[1]][32*layer_q[0] +: 32];
 
   always_ff @(posedge clk) begin
     read_k <= {read_k[READ_LATENCY-1:0], issue_k};
@@ -241,7 +258,7 @@ module qr_weight_scale (
     if (start) begin
       column_any <= 1'b0;
       column_scale <= '0;
-    end else if (!second && s7_valid && s7_term) begin
+    end else if (!sweep[7] && s7_valid && s7_term) begin
       column_any <= 1'b1;
       if (!column_any || s7_phi + 14'(s7_amount) > column_scale)
         column_scale <= s7_phi + 14'(s7_amount);
@@ -269,7 +286,7 @@ module qr_weight_scale (
   end
 
   always_ff @(posedge clk) begin
-    if (second && s6_valid) begin
+    if (sweep[6] && s6_valid) begin
       term[s6_k] <= {s6_g_re, s6_g_im};
       lift[s6_k] <= s6_lift;
     end
@@ -295,7 +312,7 @@ module qr_weight_scale (
   always_ff @(posedge clk) begin
     if (start)
       bound <= '0;
-    else if (second && s9_valid)
+    else if (sweep[9] && s9_valid)
       bound <= bound + 35'(bound_product);
   end
 
@@ -326,7 +343,7 @@ module qr_weight_scale (
   end
 
   always_ff @(posedge clk) begin
-    if (second && finishing && drain == 4'd13) begin
+    if (second && finishing && drain == SECOND_DRAIN) begin
       if (bound == 35'd0) begin
         round_shift <= 6'd15;
         round_start <= '0;

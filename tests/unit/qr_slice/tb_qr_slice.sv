@@ -151,6 +151,8 @@ module tb_qr_slice;
 
   // internal events, for debugging against the model
   always @(posedge core_clk) if (trace) begin
+    if (dut.u_sequencer.state != $past(dut.u_sequencer.state))
+      $display("%0d state %0d", cycle, dut.u_sequencer.state);
     if (dut.u_sequencer.combine_start)
       $display("%0d sums vec=%0d,%0d reg=%0d,%0d scales %0d %0d", cycle, $signed(dut.u_sequencer.vec_sum_re), $signed(dut.u_sequencer.vec_sum_im),
         $signed(dut.u_sequencer.reg_sum_re), $signed(dut.u_sequencer.reg_sum_im),
