@@ -231,13 +231,22 @@ module fifo_clear_tb;
     if ((!core_rst_n || !fh_rst_n) && (csi_ready || grp_ready)) fail("ready high while a reset pin is low");
   end
 
-  // Reset sequences
+  // Reset sequences, with the minimum lengths rounded up to whole cycles
+  localparam real FH_MIN_NS = 16.3;
+  localparam real CORE_MIN_NS = 14.1;
+
   task automatic reset_pulse(bit core, bit fh, real length);
     if (core) core_rst_n = 1'b0;
     if (fh) fh_rst_n = 1'b0;
     if (fh && !u_fifo_clear.core_ack) fh_resets++;
     if (fh) fh_pulses++;
     #(length);
+    // A pulse of the minimum length has cleared both sides before it ends
+    if (length >= (fh ? FH_MIN_NS : CORE_MIN_NS)) begin
+      if (u_csi_fifo.write_binary != 0 || u_csi_fifo.read_binary != 0 || u_grp_fifo.write_binary != 0 || u_grp_fifo.read_binary != 0)
+        fail("FIFO pointers not clear at the end of a minimum-length reset");
+      if (u_fronthaul_input.vector_count != 0 || u_fronthaul_input.group_count != 0) fail("counts not clear at the end of a minimum-length reset");
+    end
     core_rst_n = 1'b1;
     fh_rst_n = 1'b1;
   endtask
@@ -264,8 +273,6 @@ module fifo_clear_tb;
     read_percent = 70;
   endtask
 
-  localparam real FH_MIN_NS = 16.3;
-  localparam real CORE_MIN_NS = 14.1;
 
   initial begin
     int reopen;
