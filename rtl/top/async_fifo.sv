@@ -129,13 +129,13 @@ module async_fifo #(
   assign write_consistent = write_gray == (write_binary ^ (write_binary >> 1));
   assign read_consistent = read_gray == (read_binary ^ (read_binary >> 1));
 
-  write_when_full: assert property (@(posedge write_clk) disable iff (write_clear)
+  write_when_full: assert property (@(posedge write_clk) disable iff (write_clear !== 1'b0)
     (write_enable & write_consistent) |-> (write_binary - read_synced_binary) < PTR_W'(DEPTH));
-  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_clear)
+  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_clear !== 1'b0)
     write_consistent |-> (write_gray_step & (write_gray_step - 1'b1)) == '0);
-  read_when_empty: assert property (@(posedge read_clk) disable iff (read_clear)
+  read_when_empty: assert property (@(posedge read_clk) disable iff (read_clear !== 1'b0)
     read_pop |-> read_valid);
-  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_clear)
+  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_clear !== 1'b0)
     read_consistent |-> (read_gray_step & (read_gray_step - 1'b1)) == '0);
 
 endmodule

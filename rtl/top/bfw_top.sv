@@ -35,6 +35,8 @@ module bfw_top
   localparam int RESET_OUTPUTS = SLICES + 2;
   localparam int TOP_RESET = SLICES + 1;
   localparam int VECTOR_RESET = SLICES;
+  localparam int VECTOR_SCAN_BASE = SLICES * SLICE_SCAN_CHAINS;
+  localparam int TOP_SCAN_BASE = VECTOR_SCAN_BASE + VECTOR_SCAN_CHAINS;
 
   // Resets
   logic                     fh_rst_sync_n;
@@ -318,8 +320,8 @@ module bfw_top
     .core_rst_n       (partition_rst_n[VECTOR_RESET]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[27:24]),
-    .scan_out         (scan_out[27:24]),
+    .scan_in          (scan_in[VECTOR_SCAN_BASE +: VECTOR_SCAN_CHAINS]),
+    .scan_out         (scan_out[VECTOR_SCAN_BASE +: VECTOR_SCAN_CHAINS]),
     .csi_valid        (csi_pop),
     .csi_data         (csi_head_entry[BEAT_W-1:0]),
     .csi_tag          (csi_head_entry[TAG_W+BEAT_W-1:BEAT_W]),
@@ -361,8 +363,8 @@ module bfw_top
     .core_rst_n (partition_rst_n[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[5:0]),
-    .scan_out   (scan_out[5:0]),
+    .scan_in    (scan_in[0 +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[0 +: SLICE_SCAN_CHAINS]),
     .feed_valid (feed_valid[0]),
     .feed_data  (feed_data),
     .feed_free  (feed_free[0]),
@@ -377,8 +379,8 @@ module bfw_top
     .core_rst_n (partition_rst_n[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[11:6]),
-    .scan_out   (scan_out[11:6]),
+    .scan_in    (scan_in[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .feed_valid (feed_valid[1]),
     .feed_data  (feed_data),
     .feed_free  (feed_free[1]),
@@ -393,8 +395,8 @@ module bfw_top
     .core_rst_n (partition_rst_n[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[17:12]),
-    .scan_out   (scan_out[17:12]),
+    .scan_in    (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .feed_valid (feed_valid[2]),
     .feed_data  (feed_data),
     .feed_free  (feed_free[2]),
@@ -409,8 +411,8 @@ module bfw_top
     .core_rst_n (partition_rst_n[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (scan_in[23:18]),
-    .scan_out   (scan_out[23:18]),
+    .scan_in    (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out   (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .feed_valid (feed_valid[3]),
     .feed_data  (feed_data),
     .feed_free  (feed_free[3]),
@@ -421,6 +423,6 @@ module bfw_top
   );
 
   // The top's own chains are stitched by the layout flow.
-  assign scan_out[31:28] = '0;
+  assign scan_out[TOP_SCAN_BASE +: TOP_SCAN_CHAINS] = '0;
 
 endmodule

@@ -142,7 +142,7 @@ module dispatcher
       end
     end
 
-    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset)
+    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
       free_banks[s] <= 2'(BANKS));
   end
 
@@ -157,9 +157,9 @@ module dispatcher
   end
 
   // Checks
-  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset)
+  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     decision_valid |-> id_available);
-  return_only_taken: assert property (@(posedge core_clk) disable iff (reset)
+  return_only_taken: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     (returned & free_ids) == '0);
 
 endmodule

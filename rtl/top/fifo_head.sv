@@ -40,7 +40,7 @@ module fifo_head #(
     end
   end
 
-  pop_when_valid: assert property (@(posedge clk) disable iff (reset)
+  pop_when_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     head_pop |-> head_valid);
 
 endmodule

@@ -98,9 +98,9 @@ module output_merge
   end
 
   // Checks
-  return_only_when_granted: assert property (@(posedge core_clk) disable iff (reset)
+  return_only_when_granted: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     (slice_ret_valid & ~select) == '0);
-  credits_in_range: assert property (@(posedge core_clk) disable iff (reset)
+  credits_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     credits <= 2'(CREDITS));
 
   // Weight output

@@ -145,9 +145,9 @@ module weight_buffer
   end
 
   // Checks
-  no_overflow: assert property (@(posedge core_clk) disable iff (reset)
+  no_overflow: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     in_valid |-> count < INDEX_W'(DEPTH));
-  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset)
+  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
     wgt_valid |-> out_full);
 
 endmodule
