@@ -3,7 +3,8 @@
 // the column's two parts the growth bound (old peak plus |t| times the pivot peak,
 // the smaller term rounded up at the larger scale) gives the new block exponent,
 // and with it the right shifts that the lanes apply to the old mantissa and to
-// t * a_k. One two-stage multiplier serves all four products in turn.
+// t * a_k. The products go through the slice's shared scalar multiplier, and the
+// two components and the two parts take turns through one rounding and one bound path.
 module qr_coefficient (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,9 @@ module qr_coefficient (
   input  logic [1:0][9:0]  column_exp,
   input  logic [1:0][15:0] pivot_peak,
   input  logic [1:0][9:0]  pivot_exp,
+  output logic [24:0] multiply_a,
+  output logic [26:0] multiply_b,
+  input  logic [51:0] product,
   output logic        done,
   output logic [2:0]  done_column,
   output logic [15:0] t_re,
@@ -49,20 +53,6 @@ module qr_coefficient (
     return length;
   endfunction
 
-  // value * 2^-right rounded up, for a non-negative value
-  function automatic logic [32:0] ceil_right(logic [31:0] value, logic signed [13:0] right);
-    logic [63:0] wide;
-    logic [31:0] kept;
-    logic [31:0] lost;
-    if (right > 14'sd32) begin
-      return {32'd0, value != 32'd0};
-    end
-    wide = {value, 32'd0} >> right;
-    kept = wide[63:32];
-    lost = wide[31:0];
-    return 33'(kept) + 33'(lost != 32'd0);
-  endfunction
-
   function automatic logic [5:0] clamp_shift(logic signed [13:0] amount);
     if (amount < 14'sd0)
       return 6'd0;
@@ -85,17 +75,6 @@ module qr_coefficient (
   logic [1:0][15:0] pivot_peak_q;
   logic [1:0][9:0]  pivot_exp_q;
 
-  logic [23:0] operand_a;
-  logic [25:0] operand_b;
-  logic [49:0] product;
-
-  qr_scalar_multiply #(.A_W(24), .B_W(26)) u_multiply (
-    .clk     (clk),
-    .a       (operand_a),
-    .b       (operand_b),
-    .product (product)
-  );
-
   logic [47:0] wide_re;
   logic [47:0] wide_im;
   logic [47:0] peak;
@@ -103,91 +82,6 @@ module qr_coefficient (
   logic [13:0] t_scale;
   logic [16:0] t_magnitude;
   logic [1:0][31:0] growth;
-
-  // round16 shift of the coefficient block
-  logic [47:0] magnitude_re;
-  logic [47:0] magnitude_im;
-  logic [5:0]  peak_length;
-  logic [5:0]  base_amount;
-  logic [47:0] peak_top;
-  assign magnitude_re = wide_re[47] ? 48'(-wide_re) : wide_re;
-  assign magnitude_im = wide_im[47] ? 48'(-wide_im) : wide_im;
-  assign peak_length = length48(peak);
-  assign base_amount = (peak_length > 6'd15) ? peak_length - 6'd15 : 6'd0;
-  assign peak_top = (base_amount == 6'd0) ? 48'd0 : peak >> (base_amount - 6'd1);
-
-  // coefficient rounded half up
-  logic [47:0] half;
-  logic [47:0] rounded_re;
-  logic [47:0] rounded_im;
-  assign half = (round_amount == 6'd0) ? 48'd0 : (48'd1 << (round_amount - 6'd1));
-  assign rounded_re = 48'($signed(wide_re + half) >>> round_amount);
-  assign rounded_im = 48'($signed(wide_im + half) >>> round_amount);
-
-  // growth bound per part
-  logic [1:0][32:0]        bound;
-  logic [1:0][13:0]        top_scale;
-  logic [1:0]              keep_exp;
-  logic [1:0][32:0]        bound_q;
-  logic [1:0][13:0]        top_scale_q;
-  logic [1:0]              keep_exp_q;
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      logic signed [13:0] scale1;
-      logic signed [13:0] scale2;
-      logic               present1;
-      logic               present2;
-      scale1 = 14'(signed'(column_exp_q[part])) - LIMIT_WIDTH;
-      scale2 = signed'(t_scale) + 14'(signed'(pivot_exp_q[part])) - LIMIT_WIDTH;
-      present1 = column_peak_q[part] != 16'd0;
-      present2 = growth[part] != 32'd0;
-      keep_exp[part] = !present1 && !present2;
-      if (present1 && present2)
-        top_scale[part] = (scale1 > scale2) ? scale1 : scale2;
-      else if (present1)
-        top_scale[part] = scale1;
-      else
-        top_scale[part] = scale2;
-      bound[part] = '0;
-      if (present1)
-        bound[part] = bound[part] + ceil_right(32'(column_peak_q[part]), signed'(top_scale[part]) - scale1);
-      if (present2)
-        bound[part] = bound[part] + ceil_right(growth[part], signed'(top_scale[part]) - scale2);
-    end
-  end
-
-  // smallest exponent that keeps the bound within 32766
-  logic [1:0][9:0] exp_next;
-  logic [1:0][5:0] old_next;
-  logic [1:0][5:0] product_next;
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      logic [5:0]         length;
-      logic signed [13:0] fit;
-      logic [32:0]        normalized;
-      logic               sticky;
-      logic signed [13:0] exponent;
-      length = length33(bound_q[part]);
-      fit = 14'(length) - LIMIT_WIDTH;
-      if (length >= 6'd15) begin
-        normalized = bound_q[part] >> (length - 6'd15);
-        sticky = (bound_q[part] & ((33'd1 << (length - 6'd15)) - 33'd1)) != 33'd0;
-      end else begin
-        normalized = bound_q[part] << (6'd15 - length);
-        sticky = 1'b0;
-      end
-      if (normalized == 33'd32767 || (normalized == 33'd32766 && sticky))
-        fit = fit + 14'sd1;
-      exponent = fit + signed'(top_scale_q[part]) + LIMIT_WIDTH;
-      if (keep_exp_q[part])
-        exponent = 14'(signed'(column_exp_q[part]));
-      exp_next[part] = exponent[9:0];
-      old_next[part] = clamp_shift(14'sd16 - 14'(signed'(column_exp_q[part])) + exponent);
-      product_next[part] = clamp_shift(14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[part])) + exponent);
-    end
-  end
 
   // sequence
   always_ff @(posedge clk) begin
@@ -202,12 +96,127 @@ module qr_coefficient (
         count <= '0;
       end else if (busy) begin
         count <= count + 5'd1;
-        if (count == 5'd14) begin
+        if (count == 5'd16) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
       end
     end
+  end
+
+  // multiplier operands, zero while unused: R * C at the start and count 0, |t| * peaks
+  // at counts 9 and 10; each product is back three cycles later
+  always_ff @(posedge clk) begin
+    multiply_a <= '0;
+    multiply_b <= '0;
+    if (start && !busy) begin
+      multiply_a <= {r_re[23], r_re};
+      multiply_b <= {2'b00, c_value};
+    end else if (busy) begin
+      case (count)
+        5'd0: begin
+          multiply_a <= {r_im_q[23], r_im_q};
+          multiply_b <= {2'b00, c_value_q};
+        end
+        5'd9: begin
+          multiply_a <= 25'(t_magnitude);
+          multiply_b <= 27'(pivot_peak_q[0]);
+        end
+        5'd10: begin
+          multiply_a <= 25'(t_magnitude);
+          multiply_b <= 27'(pivot_peak_q[1]);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // round16 shift of the coefficient block
+  logic [47:0] magnitude_re;
+  logic [47:0] magnitude_im;
+  logic [5:0]  peak_length;
+  logic [5:0]  base_amount;
+  logic [47:0] peak_top;
+  assign magnitude_re = wide_re[47] ? 48'(-wide_re) : wide_re;
+  assign magnitude_im = wide_im[47] ? 48'(-wide_im) : wide_im;
+  assign peak_length = length48(peak);
+  assign base_amount = (peak_length > 6'd15) ? peak_length - 6'd15 : 6'd0;
+  assign peak_top = (base_amount == 6'd0) ? 48'd0 : peak >> (base_amount - 6'd1);
+
+  // coefficient rounded half up, one component a cycle
+  logic [47:0] half;
+  logic [47:0] round_in;
+  logic [47:0] rounded;
+  assign half = (round_amount == 6'd0) ? 48'd0 : (48'd1 << (round_amount - 6'd1));
+  assign round_in = (count == 5'd7) ? wide_im : wide_re;
+  assign rounded = 48'($signed(round_in + half) >>> round_amount);
+
+  // growth bound of one part a cycle pair: part 0 at counts 13 and 14, part 1 at 15 and 16
+  logic               part;
+  logic signed [13:0] scale1;
+  logic signed [13:0] scale2;
+  logic               present1;
+  logic               present2;
+  logic [31:0]        term1;
+  logic [31:0]        term2;
+  logic               second_larger;
+  logic signed [13:0] top_scale;
+  logic signed [13:0] distance;
+  logic [31:0]        smaller;
+  logic [31:0]        larger;
+  logic [63:0]        smaller_wide;
+  logic [32:0]        smaller_ceiling;
+  logic [32:0]        bound;
+
+  assign part = count >= 5'd15;
+  assign scale1 = 14'(signed'(column_exp_q[part])) - LIMIT_WIDTH;
+  assign scale2 = signed'(t_scale) + 14'(signed'(pivot_exp_q[part])) - LIMIT_WIDTH;
+  assign term1 = 32'(column_peak_q[part]);
+  assign term2 = growth[part];
+  assign present1 = term1 != 32'd0;
+  assign present2 = term2 != 32'd0;
+
+  always_comb begin
+    second_larger = present2 && (!present1 || scale2 > scale1);
+    top_scale = second_larger ? scale2 : scale1;
+    distance = second_larger ? scale2 - scale1 : scale1 - scale2;
+    smaller = second_larger ? (present1 ? term1 : 32'd0) : (present2 ? term2 : 32'd0);
+    larger = second_larger ? term2 : term1;
+    smaller_wide = {smaller, 32'd0} >> ((distance > 14'sd32) ? 6'd32 : 6'(distance));
+    if (distance > 14'sd32)
+      smaller_ceiling = {32'd0, smaller != 32'd0};
+    else
+      smaller_ceiling = 33'(smaller_wide[63:32]) + 33'(smaller_wide[31:0] != 32'd0);
+    bound = 33'(larger) + smaller_ceiling;
+  end
+
+  logic [32:0]        bound_q;
+  logic signed [13:0] top_scale_q;
+  logic               keep_exp_q;
+
+  // smallest exponent that keeps the bound within 32766
+  logic [5:0]         length;
+  logic signed [13:0] fit;
+  logic [32:0]        normalized;
+  logic               sticky;
+  logic signed [13:0] exponent;
+
+  always_comb begin
+    length = length33(bound_q);
+    fit = 14'(length) - LIMIT_WIDTH;
+    if (length >= 6'd15) begin
+      normalized = bound_q >> (length - 6'd15);
+      sticky = (bound_q & ((33'd1 << (length - 6'd15)) - 33'd1)) != 33'd0;
+    end else begin
+      normalized = bound_q << (6'd15 - length);
+      sticky = 1'b0;
+    end
+    if (normalized == 33'd32767 || (normalized == 33'd32766 && sticky))
+      fit = fit + 14'sd1;
+    exponent = fit + top_scale_q + LIMIT_WIDTH;
+    if (keep_exp_q)
+      exponent = 14'(signed'(column_exp_q[part]));
   end
 
   always_ff @(posedge clk) begin
@@ -222,15 +231,10 @@ module qr_coefficient (
       column_exp_q <= column_exp;
       pivot_peak_q <= pivot_peak;
       pivot_exp_q <= pivot_exp;
-      operand_a <= r_re;
-      operand_b <= {1'b0, c_value};
     end
 
     if (busy) begin
       case (count)
-        5'd0: begin
-          operand_a <= r_im_q;
-        end
         5'd2: begin
           wide_re <= product[47:0];
         end
@@ -244,40 +248,35 @@ module qr_coefficient (
           round_amount <= base_amount + 6'(peak_top[15:0] == 16'hFFFF);
         end
         5'd6: begin
-          t_re <= rounded_re[15:0];
-          t_im <= rounded_im[15:0];
-          t_scale <= r_scale_q + c_scale_q + 14'(round_amount);
+          t_re <= rounded[15:0];
         end
         5'd7: begin
-          t_magnitude <= 17'(t_re[15] ? 16'(-t_re) : t_re) + 17'(t_im[15] ? 16'(-t_im) : t_im);
+          t_im <= rounded[15:0];
+          t_scale <= r_scale_q + c_scale_q + 14'(round_amount);
         end
         5'd8: begin
-          operand_a <= 24'(t_magnitude);
-          operand_b <= 26'(pivot_peak_q[0]);
-        end
-        5'd9: begin
-          operand_b <= 26'(pivot_peak_q[1]);
-        end
-        5'd11: begin
-          growth[0] <= product[31:0];
+          t_magnitude <= 17'(t_re[15] ? 16'(-t_re) : t_re) + 17'(t_im[15] ? 16'(-t_im) : t_im);
         end
         5'd12: begin
-          growth[1] <= product[31:0];
+          growth[0] <= product[31:0];
         end
         5'd13: begin
-          bound_q <= bound;
-          top_scale_q <= top_scale;
-          keep_exp_q <= keep_exp;
-        end
-        5'd14: begin
-          new_exp <= exp_next;
-          old_shift <= old_next;
-          product_shift <= product_next;
-          done_column <= column_q;
+          growth[1] <= product[31:0];
         end
         default: begin
         end
       endcase
+      if (count == 5'd13 || count == 5'd15) begin
+        bound_q <= bound;
+        top_scale_q <= top_scale;
+        keep_exp_q <= !present1 && !present2;
+      end
+      if (count == 5'd14 || count == 5'd16) begin
+        new_exp[part] <= exponent[9:0];
+        old_shift[part] <= clamp_shift(14'sd16 - 14'(signed'(column_exp_q[part])) + exponent);
+        product_shift[part] <= clamp_shift(14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[part])) + exponent);
+        done_column <= column_q;
+      end
     end
   end
 

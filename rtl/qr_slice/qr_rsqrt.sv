@@ -3,7 +3,8 @@
 // N at scale q is normalized to X in [2^22, 2^24) with an even exponent, a 48-entry
 // table seeds Y, and two Newton steps refine it. Each step takes three truncated
 // products through one two-stage multiplier, and a seventh product squares Y into
-// C, so c_k = C * 2^scale. The same multiplier squares the fed peak first.
+// C, so c_k = C * 2^scale. The fed peak is squared first. Every product goes through
+// the slice's shared scalar multiplier and is back three cycles after its operands.
 module qr_rsqrt (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,6 +13,9 @@ module qr_rsqrt (
   input  logic [13:0] scale,
   input  logic [2:0]  tag,
   input  logic [15:0] fed_peak,
+  output logic [24:0] multiply_a,
+  output logic [26:0] multiply_b,
+  input  logic [51:0] product,
   output logic        done,
   output logic [24:0] c_value,
   output logic [13:0] c_scale,
@@ -100,22 +104,12 @@ module qr_rsqrt (
   logic [23:0] y_q;
   logic [2:0]  product_step;
   logic [1:0]  phase;
-  logic [24:0] operand_a;
-  logic [26:0] operand_b;
-  logic [51:0] product;
 
   // normalization shift, one less when the exponent would be odd
   logic [4:0]  length;
   logic [5:0]  left_shift;
   assign length = bit_length(norm_q);
   assign left_shift = 6'd24 - 6'(length) - 6'(scale_q[0] ^ length[0]);
-
-  qr_scalar_multiply #(.A_W(25), .B_W(27)) u_multiply (
-    .clk     (clk),
-    .a       (operand_a),
-    .b       (operand_b),
-    .product (product)
-  );
 
   // zero test against the fed peak squared: N * 2^(q + 50) <= peak^2, with both
   // shifts clamped where the outcome no longer changes
@@ -183,6 +177,8 @@ module qr_rsqrt (
   end
 
   always_ff @(posedge clk) begin
+    multiply_a <= '0;
+    multiply_b <= '0;
     case (state)
       IDLE: begin
         norm_q <= value;
@@ -192,9 +188,11 @@ module qr_rsqrt (
         c_value <= '0;
         c_scale <= '0;
         done_tag <= tag;
-        operand_a <= {9'd0, fed_peak};
-        operand_b <= {11'd0, fed_peak};
         phase <= 2'd0;
+        if (start) begin
+          multiply_a <= {9'd0, fed_peak};
+          multiply_b <= {11'd0, fed_peak};
+        end
       end
       THRESHOLD: begin
         phase <= phase + 2'd1;
@@ -205,8 +203,8 @@ module qr_rsqrt (
       end
       SEED: begin
         y_q <= {seed(x_q[23:18]), 14'd0};
-        operand_a <= {1'b0, seed(x_q[23:18]), 14'd0};
-        operand_b <= {3'b000, seed(x_q[23:18]), 14'd0};
+        multiply_a <= {1'b0, seed(x_q[23:18]), 14'd0};
+        multiply_b <= {3'b000, seed(x_q[23:18]), 14'd0};
         product_step <= 3'd0;
         phase <= 2'd0;
       end
@@ -216,17 +214,17 @@ module qr_rsqrt (
           product_step <= product_step + 3'd1;
           case (product_step)
             3'd0, 3'd3: begin
-              operand_a <= {1'b0, x_q};
-              operand_b <= {3'b000, square};
+              multiply_a <= {1'b0, x_q};
+              multiply_b <= {3'b000, square};
             end
             3'd1, 3'd4: begin
-              operand_a <= {1'b0, y_q};
-              operand_b <= {1'b0, correction};
+              multiply_a <= {1'b0, y_q};
+              multiply_b <= {1'b0, correction};
             end
             3'd2, 3'd5: begin
               y_q <= refined;
-              operand_a <= {1'b0, refined};
-              operand_b <= {3'b000, refined};
+              multiply_a <= {1'b0, refined};
+              multiply_b <= {3'b000, refined};
             end
             default: begin
               c_value <= product[48:24];

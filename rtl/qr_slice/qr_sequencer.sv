@@ -125,6 +125,29 @@ module qr_sequencer
   logic [3:0][1:0][5:0]  entry_product_shift;
 
   // ---------------------------------------------------------------------------
+  // shared scalar multiplier
+  // The reciprocal square root, the coefficients and the pivot weighting of a step
+  // follow one another, and the weight scales run only after the last step, so at
+  // most one unit drives its operands in a cycle and the others hold theirs at zero.
+
+  logic [24:0] rsqrt_multiply_a;
+  logic [26:0] rsqrt_multiply_b;
+  logic [24:0] coefficient_multiply_a;
+  logic [26:0] coefficient_multiply_b;
+  logic [24:0] weight_multiply_a;
+  logic [26:0] weight_multiply_b;
+  logic [24:0] scale_multiply_a;
+  logic [26:0] scale_multiply_b;
+  logic [51:0] scalar_product;
+
+  qr_scalar_multiply #(.A_W(25), .B_W(27)) u_scalar_multiply (
+    .clk     (clk),
+    .a       (rsqrt_multiply_a | coefficient_multiply_a | weight_multiply_a | scale_multiply_a),
+    .b       (rsqrt_multiply_b | coefficient_multiply_b | weight_multiply_b | scale_multiply_b),
+    .product (scalar_product)
+  );
+
+  // ---------------------------------------------------------------------------
   // element issue
 
   logic [4:0] row_pair;
@@ -464,6 +487,9 @@ module qr_sequencer
     .lambda         (lambda),
     .pivot_exp      (column_exp[step][REG]),
     .ready          (weight_ready),
+    .multiply_a     (weight_multiply_a),
+    .multiply_b     (weight_multiply_b),
+    .product        (scalar_product),
     .weighted       (weighted),
     .weighted_scale (weighted_scale)
   );
@@ -623,6 +649,9 @@ module qr_sequencer
     .scale    (combine_scale),
     .tag      (combine_pivot_qq),
     .fed_peak (fed_peak[combine_pivot_qq]),
+    .multiply_a (rsqrt_multiply_a),
+    .multiply_b (rsqrt_multiply_b),
+    .product  (scalar_product),
     .done     (rsqrt_done),
     .c_value  (rsqrt_value),
     .c_scale  (rsqrt_scale),
@@ -698,6 +727,9 @@ module qr_sequencer
     .column_exp    (column_exp[queue_column[queue_head]]),
     .pivot_peak    (column_peak[queue_pivot[queue_head]]),
     .pivot_exp     (column_exp[queue_pivot[queue_head]]),
+    .multiply_a    (coefficient_multiply_a),
+    .multiply_b    (coefficient_multiply_b),
+    .product       (scalar_product),
     .done          (coefficient_done),
     .done_column   (coefficient_column),
     .t_re          (coefficient_t_re),
@@ -750,6 +782,9 @@ module qr_sequencer
     .read_address (scale_read_address),
     .read_grant   (scale_read_grant),
     .read_words   (compute_rdata),
+    .multiply_a   (scale_multiply_a),
+    .multiply_b   (scale_multiply_b),
+    .product      (scalar_product),
     .done         (scale_done),
     .term         (scale_term),
     .lift         (scale_lift),
@@ -1001,6 +1036,10 @@ module qr_sequencer
         weight_exp[layer] <= scale_exponent;
     end
   end
+
+  // one user of the scalar multiplier at a time
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({rsqrt_multiply_a != '0, coefficient_multiply_a != '0, weight_multiply_a != '0, scale_multiply_a != '0}));
 
   // a new coefficient never overwrites one that its update has not taken
   assert property (@(posedge clk) disable iff (!rst_n) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);

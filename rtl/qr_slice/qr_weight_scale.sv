@@ -1,9 +1,10 @@
 // Term scales of one weight column before its product pass
 // A first sweep over k = l .. n-1 forms G = C_k * conj(a_reg_k[l]) and finds the
 // column's product scale from the largest rounded term. A second sweep forms G
-// again, rounds every term to 16 bits at that scale and sums the output bound,
-// which gives the column's output shift and exponent. Reads wait for a grant, so the
-// unit can run beside the previous column's product pass.
+// again and rounds every term to 16 bits at that scale, and a third sums the
+// output bound, which gives the column's output shift and exponent. Reads wait for
+// a grant, so the unit can run beside the previous column's product pass, and the
+// products go through the shared scalar multiplier, real part first.
 module qr_weight_scale (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +21,9 @@ module qr_weight_scale (
   output logic [6:0]  read_address,
   input  logic        read_grant,
   input  logic [1:0][63:0] read_words,
+  output logic [24:0] multiply_a,
+  output logic [26:0] multiply_b,
+  input  logic [51:0] product,
   output logic        done,
   output logic [7:0][31:0] term,
   output logic [7:0][3:0]  lift,
@@ -28,9 +32,7 @@ module qr_weight_scale (
   output logic [7:0]  exponent
 );
 
-  localparam int READ_LATENCY = 2;
-  localparam logic [3:0] FIRST_DRAIN = 4'd3;
-  localparam logic [3:0] SECOND_DRAIN = 4'd11;
+  localparam int DEPTH = 9;
 
   function automatic logic [5:0] bit_length(logic [41:0] x);
     logic [5:0] length;
@@ -59,80 +61,69 @@ module qr_weight_scale (
     if (amount > 14'sd43)
       return 16'd0;
     wide = {{2{x[41]}}, x};
-    half = (amount == 14'sd0) ? 44'd0 : (44'd1 << (amount - 14'sd1));
+    half = (amount <= 14'sd0) ? 44'd0 : (44'd1 << (amount - 14'sd1));
     return 16'($signed(wide + half) >>> amount);
   endfunction
 
-  // sweep control
-  logic        second;
+  function automatic logic [16:0] term_magnitude_of(logic [2:0] k);
+    logic [15:0] re;
+    logic [15:0] im;
+    re = term[k][31:16];
+    im = term[k][15:0];
+    return 17'(re[15] ? 16'(-re) : re) + 17'(im[15] ? 16'(-im) : im);
+  endfunction
+
+  // sweeps: 0 scale, 1 terms, 2 bound
+  logic [1:0]  sweep;
   logic        issuing;
+  logic        waiting;
+  logic        cooldown;
   logic [2:0]  issue_k;
   logic [2:0]  layer_q;
   logic [3:0]  layers_q;
-  logic        finishing;
-  logic [3:0]  drain;
   logic        granted;
-  logic [3:0]  drain_end;
+  logic        bound_issue;
+  logic [DEPTH:1]      stage_valid;
+  logic [DEPTH:1][2:0] stage_k;
+  logic [3:0]  bound_valid;
+  logic [3:0][2:0] bound_k;
+  logic        last_k;
 
-  // per-stage valid and k
-  logic [READ_LATENCY:0] read_pending;
-  logic [READ_LATENCY:0][2:0] read_k;
-  logic        s2_valid;
-  logic [2:0]  s2_k;
-  logic        s3_valid;
-  logic [2:0]  s3_k;
-  logic        s4_valid;
-  logic [2:0]  s4_k;
-  logic        s5_valid;
-  logic [2:0]  s5_k;
-  logic        s6_valid;
-  logic        s7_valid;
-  logic        s8_valid;
-  logic        s9_valid;
-  logic [9:0]  sweep;
+  assign last_k = 4'(issue_k) == layers_q - 4'd1;
+  assign read_valid = issuing && sweep != 2'd2 && !cooldown;
+  assign granted = read_valid && read_grant;
+  assign bound_issue = issuing && sweep == 2'd2;
+
+  // a_reg_k[l] is element l % 2 of row pair l / 2
+  assign read_macro = layer_q[1];
+  assign read_address = 7'(issue_k) * 7'd10 + 7'(layer_q[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issuing <= 1'b0;
-      finishing <= 1'b0;
-      second <= 1'b0;
+      waiting <= 1'b0;
+      cooldown <= 1'b0;
       done <= 1'b0;
-      read_pending <= '0;
-      sweep <= '0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
-      s6_valid <= 1'b0;
-      s7_valid <= 1'b0;
-      s8_valid <= 1'b0;
-      s9_valid <= 1'b0;
+      stage_valid <= '0;
+      bound_valid <= '0;
     end else begin
       done <= 1'b0;
-      read_pending <= {read_pending[READ_LATENCY-1:0], granted};
-      sweep <= {sweep[8:0], second};
-      s2_valid <= read_pending[READ_LATENCY-1];
-      s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-      s5_valid <= s4_valid;
-      s6_valid <= s5_valid;
-      s7_valid <= s6_valid;
-      s8_valid <= s7_valid;
-      s9_valid <= s8_valid;
+      cooldown <= granted;
+      stage_valid <= {stage_valid[DEPTH-1:1], granted};
+      bound_valid <= {bound_valid[2:0], bound_issue};
       if (start) begin
         issuing <= 1'b1;
-        second <= 1'b0;
-        finishing <= 1'b0;
-      end else if (granted && 4'(issue_k) == layers_q - 4'd1) begin
+        sweep <= 2'd0;
+      end else if ((granted || bound_issue) && last_k) begin
         issuing <= 1'b0;
-        finishing <= 1'b1;
-      end else if (finishing && drain == drain_end) begin
-        finishing <= 1'b0;
-        if (!second) begin
-          second <= 1'b1;
-          issuing <= 1'b1;
-        end else begin
+        waiting <= 1'b1;
+      end else if (waiting && stage_valid == '0 && bound_valid == '0 && !granted) begin
+        waiting <= 1'b0;
+        if (sweep == 2'd2) begin
           done <= 1'b1;
+        end else begin
+          sweep <= sweep + 2'd1;
+          issuing <= 1'b1;
         end
       end
     end
@@ -143,177 +134,124 @@ module qr_weight_scale (
       layer_q <= layer;
       layers_q <= layers;
       issue_k <= layer;
-    end else if (granted) begin
-      issue_k <= issue_k + 3'd1;
-    end else if (finishing && drain == drain_end) begin
-      issue_k <= layer_q;
+    end else if (granted || bound_issue) begin
+      issue_k <= last_k ? layer_q : issue_k + 3'd1;
     end
-    if (!finishing)
-      drain <= '0;
-    else
-      drain <= drain + 4'd1;
+    stage_k <= {stage_k[DEPTH-1:1], issue_k};
+    bound_k <= {bound_k[2:0], issue_k};
   end
 
-  // a_reg_k[l] is element l % 2 of row pair l / 2
-  assign drain_end = second ? SECOND_DRAIN : FIRST_DRAIN;
-  assign read_valid = issuing;
-  assign granted = issuing && read_grant;
-  assign read_macro = layer_q[1];
-  assign read_address = 7'(issue_k) * 7'd10 + 7'(layer_q[2]);
-
+  // stage 2: the read element, real part to the multiplier; stage 3: imaginary part
+  logic [15:0] element_im;
   logic [31:0] read_element;
   assign read_element = read_words[layer_q[1]][32*layer_q[0] +: 32];
 
-  always_ff @(posedge clk) begin
-    read_k <= {read_k[READ_LATENCY-1:0], issue_k};
-  end
-
-  // stage 2: operands
-  logic [25:0] operand_c;
-  logic [15:0] operand_re;
-  logic [15:0] operand_im;
-  logic signed [13:0] s2_phi;
+  logic [15:0] lifted_peak;
+  assign lifted_peak = vec_peak[issue_k] << lift_of(vec_peak[issue_k]);
 
   always_ff @(posedge clk) begin
-    s2_k <= read_k[READ_LATENCY-1];
-    operand_c <= {1'b0, c_value[read_k[READ_LATENCY-1]]};
-    operand_re <= read_element[31:16];
-    operand_im <= read_element[15:0];
+    multiply_a <= '0;
+    multiply_b <= '0;
+    if (stage_valid[2]) begin
+      multiply_a <= {{9{read_element[31]}}, read_element[31:16]};
+      multiply_b <= {2'b00, c_value[stage_k[2]]};
+      element_im <= read_element[15:0];
+    end else if (stage_valid[3]) begin
+      multiply_a <= {{9{element_im[15]}}, element_im};
+      multiply_b <= {2'b00, c_value[stage_k[3]]};
+    end else if (bound_issue) begin
+      multiply_a <= 25'(term_magnitude_of(issue_k));
+      multiply_b <= 27'(lifted_peak);
+    end
   end
 
-  // stages 3 and 4: products
-  logic [41:0] product_re;
-  logic [41:0] product_im;
 
-  qr_scalar_multiply #(.A_W(26), .B_W(16)) u_multiply_re (
-    .clk     (clk),
-    .a       (operand_c),
-    .b       (operand_re),
-    .product (product_re)
-  );
-
-  qr_scalar_multiply #(.A_W(26), .B_W(16)) u_multiply_im (
-    .clk     (clk),
-    .a       (operand_c),
-    .b       (operand_im),
-    .product (product_im)
-  );
-
-  always_ff @(posedge clk) begin
-    s3_k <= s2_k;
-    s4_k <= s3_k;
-  end
-
-  // stage 5: G and the term's own scale
+  // stages 5 and 6: G, with the conjugate taken on the imaginary part
   logic [41:0] g_re;
   logic [41:0] g_im;
-  logic signed [13:0] s5_phi;
-  logic [3:0]  s5_lift;
-  logic [15:0] s5_peak;
-
   always_ff @(posedge clk) begin
-    s5_k <= s4_k;
-    g_re <= product_re;
-    g_im <= 42'(-product_im);
-    s5_lift <= lift_of(vec_peak[s4_k]);
-    s5_peak <= vec_peak[s4_k];
-    s5_phi <= signed'(c_scale[s4_k]) + 14'(signed'(reg_exp[s4_k])) + 14'(signed'(vec_exp[s4_k]))
-            - 14'(lift_of(vec_peak[s4_k])) - 14'sd30;
+    if (stage_valid[5])
+      g_re <= product[41:0];
+    if (stage_valid[6])
+      g_im <= 42'(-product[41:0]);
   end
+
+  // the term's own scale
+  logic signed [13:0] phi;
+  logic [2:0]  phi_k;
+  assign phi_k = stage_k[6];
+  assign phi = signed'(c_scale[phi_k]) + 14'(signed'(reg_exp[phi_k])) + 14'(signed'(vec_exp[phi_k]))
+             - 14'(lift_of(vec_peak[phi_k])) - 14'sd30;
 
   // first sweep: product scale of the column
   logic [41:0] magnitude_re;
   logic [41:0] magnitude_im;
-  logic        s5_term;
-  assign magnitude_re = g_re[41] ? 42'(-g_re) : g_re;
-  assign magnitude_im = g_im[41] ? 42'(-g_im) : g_im;
-  assign s5_term = (g_re != 42'd0 || g_im != 42'd0) && s5_peak != 16'd0;
-
-  logic [41:0] s6_peak;
-  logic        s6_term;
-  logic signed [13:0] s6_phi;
-  logic [5:0]  s7_amount;
   logic        s7_term;
+  logic [41:0] s8_peak;
+  logic        s8_term;
   logic signed [13:0] s7_phi;
+  logic signed [13:0] s8_phi;
   logic signed [13:0] column_scale;
   logic        column_any;
-
   logic [5:0]  peak_length;
   logic [5:0]  base_amount;
   logic [41:0] peak_top;
-  assign peak_length = bit_length(s6_peak);
+  logic [5:0]  s9_amount;
+
+  assign magnitude_re = g_re[41] ? 42'(-g_re) : g_re;
+  assign magnitude_im = g_im[41] ? 42'(-g_im) : g_im;
+  assign s7_term = (g_re != 42'd0 || g_im != 42'd0) && vec_peak[stage_k[7]] != 16'd0;
+  assign peak_length = bit_length(s8_peak);
   assign base_amount = (peak_length > 6'd15) ? peak_length - 6'd15 : 6'd0;
-  assign peak_top = (base_amount == 6'd0) ? 42'd0 : s6_peak >> (base_amount - 6'd1);
+  assign peak_top = (base_amount == 6'd0) ? 42'd0 : s8_peak >> (base_amount - 6'd1);
 
   always_ff @(posedge clk) begin
-    s6_peak <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-    s6_term <= s5_term;
-    s6_phi <= s5_phi;
-    s7_amount <= base_amount + 6'(peak_top[15:0] == 16'hFFFF);
-    s7_term <= s6_term;
-    s7_phi <= s6_phi;
+    s7_phi <= phi;
+    s8_peak <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
+    s8_term <= s7_term;
+    s8_phi <= s7_phi;
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       column_any <= 1'b0;
       column_scale <= '0;
-    end else if (!sweep[7] && s7_valid && s7_term) begin
+    end else if (sweep == 2'd0 && stage_valid[8] && s8_term) begin
       column_any <= 1'b1;
-      if (!column_any || s7_phi + 14'(s7_amount) > column_scale)
-        column_scale <= s7_phi + 14'(s7_amount);
+      if (!column_any || s8_phi + 14'(base_amount + 6'(peak_top[15:0] == 16'hFFFF)) > column_scale)
+        column_scale <= s8_phi + 14'(base_amount + 6'(peak_top[15:0] == 16'hFFFF));
     end
   end
 
-  // second sweep: terms rounded at the column scale, and the output bound
-  logic [15:0] s6_g_re;
-  logic [15:0] s6_g_im;
-  logic [15:0] s6_lifted_peak;
-  logic [2:0]  s6_k;
-  logic [3:0]  s6_lift;
+  // second sweep: each term rounded at the column scale, the real part at stage 6 and
+  // the imaginary part at stage 7, which two reads never occupy at once
+  logic        round_second;
+  logic [2:0]  round_k;
+  logic [41:0] round_in;
+  logic signed [13:0] round_amount;
+  logic [15:0] rounded;
+  assign round_second = stage_valid[7];
+  assign round_k = round_second ? stage_k[7] : stage_k[6];
+  assign round_in = round_second ? g_im : g_re;
+  assign round_amount = column_scale - (round_second ? s7_phi : phi);
+  assign rounded = (vec_peak[round_k] != 16'd0) ? round_term(round_in, round_amount) : 16'd0;
 
   always_ff @(posedge clk) begin
-    s6_k <= s5_k;
-    s6_lift <= s5_lift;
-    s6_lifted_peak <= s5_peak << s5_lift;
-    if (s5_term) begin
-      s6_g_re <= round_term(g_re, column_scale - s5_phi);
-      s6_g_im <= round_term(g_im, column_scale - s5_phi);
-    end else begin
-      s6_g_re <= '0;
-      s6_g_im <= '0;
+    if (sweep == 2'd1 && stage_valid[6]) begin
+      term[stage_k[6]][31:16] <= rounded;
+      lift[stage_k[6]] <= lift_of(vec_peak[stage_k[6]]);
     end
+    if (sweep == 2'd1 && stage_valid[7])
+      term[stage_k[7]][15:0] <= rounded;
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep[6] && s6_valid) begin
-      term[s6_k] <= {s6_g_re, s6_g_im};
-      lift[s6_k] <= s6_lift;
-    end
-  end
-
-  logic [16:0] bound_operand;
-  logic [16:0] peak_operand;
-  logic [33:0] bound_product;
+  // third sweep: output bound
   logic [34:0] bound;
-
-  always_ff @(posedge clk) begin
-    bound_operand <= 17'(s6_g_re[15] ? 16'(-s6_g_re) : s6_g_re) + 17'(s6_g_im[15] ? 16'(-s6_g_im) : s6_g_im);
-    peak_operand <= {1'b0, s6_lifted_peak};
-  end
-
-  qr_scalar_multiply #(.A_W(17), .B_W(17)) u_multiply_bound (
-    .clk     (clk),
-    .a       (bound_operand),
-    .b       (peak_operand),
-    .product (bound_product)
-  );
-
   always_ff @(posedge clk) begin
     if (start)
       bound <= '0;
-    else if (sweep[9] && s9_valid)
-      bound <= bound + 35'(bound_product);
+    else if (bound_valid[2])
+      bound <= bound + 35'(product[33:0]);
   end
 
   // output shift and exponent
@@ -343,7 +281,7 @@ module qr_weight_scale (
   end
 
   always_ff @(posedge clk) begin
-    if (second && finishing && drain == SECOND_DRAIN) begin
+    if (waiting && sweep == 2'd2 && stage_valid == '0 && bound_valid == '0) begin
       if (bound == 35'd0) begin
         round_shift <= 6'd15;
         round_start <= '0;
