@@ -115,12 +115,12 @@ Top-level ports
      - Test mode, bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 32
+     - 44
      - chain
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 32
+     - 44
      - chain
      - Scan chain outputs
 
@@ -135,7 +135,9 @@ All three streams use valid and ready. A beat is transferred at a rising edge
 of its clock where both are high. The block never relies on a sender holding
 ``csi_valid`` or ``grp_valid``, and it takes exactly the beats for which both
 signals were high. ``csi_ready`` and ``grp_ready`` may fall and rise at any time.
-They fall when their FIFO is full and while either reset is in effect.
+They fall when their FIFO is full and while either reset is in effect. The CSI
+FIFO holds eight beats, with one more in a head register on the core side. The
+group FIFO holds eight words, and the decoder holds one more.
 
 Once ``wgt_valid`` is high, ``wgt_data`` and ``wgt_header`` hold their value
 until the beat is transferred, and ``wgt_valid`` stays high. The only exception is
@@ -218,8 +220,8 @@ word is finished as follows:
 Both ``csi_order`` and ``done_count`` start at 0 after every FIFO clear.
 ``grp_done`` counts only group words accepted since the last clear, so a word
 that the decoder read before a fronthaul clear is either finished before that
-clear's ``csi_flush`` or gives no ``grp_done`` (to be confirmed against the top's
-design).
+clear's ``csi_flush`` or gives no ``grp_done``. For example, a complete packet
+kept across a fronthaul reset commits later without a ``grp_done``.
 
 Complete bits
 -------------
@@ -451,7 +453,7 @@ QR slice (``u_slice0`` to ``u_slice3``)
      - Test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 6
+     - 8
      - Scan chains (``SLICE_SCAN_CHAINS``)
    * - ``feed_valid``
      - in
@@ -521,7 +523,8 @@ once.
      - Contents
    * - 0
      - Header: [4:0] job, [12:8] subband, [19:16] n, [31:24] zero-column flags
-       (bit ``k`` set when the norm of column ``k`` counted as zero), and in [32+8l+7:32+8l]
+       (bit ``k`` set when the norm of column ``k`` counted as zero, see
+       *Arithmetic*, section QR slice), and in [32+8l+7:32+8l]
        the signed exponent of weight column ``l``
    * - 1 to 64
      - Weight beat ``q = beat - 1``: port ``q / 2``, layers ``4*(q % 2)`` to
@@ -555,7 +558,7 @@ Vector partition (``u_vector``)
      - Test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 8
      - Scan chains (``VECTOR_SCAN_CHAINS``)
    * - ``csi_valid``
      - in
@@ -699,10 +702,14 @@ The dispatcher counts ``feed_req`` pulses and answers each with one
 lowest index, so a burst of four jobs starts all four slices. ``output_merge``
 starts with two credits, one for each normalizer buffer. It grants a return only
 while it holds a credit, takes one at the grant, and gets one back with each
-``ret_free`` pulse. The top's weight output has a skid buffer of at least six
-entries. It drives the partition's ``wgt_ready`` from its free space, counting
-the round trip through the top's flop and the partition's input and output
-flops, so every beat sent while ``wgt_ready`` was seen high has a place.
+``ret_free`` pulse. Among the slices that request a return, it grants in
+round-robin order, one whole return at a time.
+
+The top's weight output has a skid buffer of six entries ahead of the port
+register. Three beats can be on their way to it (the top's ready flop and the
+partition's input and output flops), so the buffer lowers the partition's
+``wgt_ready`` once more than three entries are taken. Every beat sent while
+``wgt_ready`` was seen high then has a place.
 
 
 Requests that meet
@@ -751,9 +758,10 @@ A configuration packet and jobs in flight
    cycle (see `Configuration packets`_). A job never sees two table sets.
 
 Two slices returning at once
-   ``output_merge`` grants one whole return at a time. Between two slices that
-   request together, the order is free, so the testbench must accept either.
-   Weights leave in the order of the grants.
+   ``output_merge`` grants one whole return at a time, in round-robin order
+   among the requesting slices. Weights leave in the order of the grants. The
+   testbench does not predict which of two jobs finishes first, so at the top
+   ports the order of two such jobs is free.
 
 The two normalizer buffers
    One buffer takes a return while the other is normalized and sent. A return
@@ -833,7 +841,9 @@ erases CSI beats that were accepted but not yet retired, every job that is still
 waiting for its stamp is marked as satisfied. It is then stacked from the vectors
 already stored, or dropped if one is missing. A decision that the decoder has
 read before the clear reaches the job table no later than the ``csi_flush`` of
-that clear, so the flush covers it. New decisions are stamped with the restarted
+that clear, so the flush covers it. The one exception is a decision that still
+waits for a free job id. It is sent later with a stamp of 0, which is met at
+once, so its outcome is the same. New decisions are stamped with the restarted
 vector count and so wait only for CSI sent after the reset.
 
 Ports during and after reset
@@ -851,34 +861,46 @@ at the first edge where ready is high again.
 Minimum reset lengths
 ---------------------
 
-Each reset must stay asserted until its own domain's flops and the partitions
-have seen it and the FIFO clear has made a full round trip. The table counts the
-plan's stages: a two-stage synchronizer in each domain, two pipeline registers
-from the core synchronizer to the partitions' flops, and a request and
-acknowledge that each pass through a two-stage synchronizer and one register.
-One period of each clock is added for the unknown phase of the asynchronous
-assertion. These figures are the plan's estimate and are to be confirmed
-against the top's design.
+Each reset must stay asserted until the FIFO clear has made its full round trip.
+The domain in reset holds its clear request while its synchronized reset is
+asserted, and the other domain acknowledges once it has cleared its side. A
+two-stage synchronizer takes up to three edges of the receiving clock (one of
+them for the unknown phase), and one more edge registers the answer. Both clocks
+must run throughout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 14 56 30
 
    * - Reset
      - Path that it must clear
      - Minimum
-   * - ``core_rst_n``
-     - 3 core cycles to the partitions, in parallel with 3 ``fh_clk`` cycles of
-       request and 3 core cycles of acknowledge, plus one period of each clock
-     - 4 x 2.034 + 4 x 1.176 = 12.8 ns
    * - ``fh_rst_n``
-     - 1 ``fh_clk`` cycle, 3 core cycles of request, 2 core cycles for
-       ``csi_flush``, 3 ``fh_clk`` cycles of acknowledge, plus one period of each
-       clock
-     - 5 x 2.034 + 4 x 1.176 = 14.9 ns
+     - 1 ``fh_clk`` edge to raise the request, 3 ``core_clk`` edges to
+       synchronize it, 1 to acknowledge, clear the read pointers and pulse
+       ``csi_flush``, 3 ``fh_clk`` edges to synchronize the acknowledgement, 1 to
+       clear the write pointers and the two counts
+     - 5 x 2.034 + 4 x 1.176 = 14.9 ns, that is 8 ``fh_clk`` or 13 ``core_clk``
+       cycles
+   * - ``core_rst_n``
+     - 1 ``core_clk`` edge to raise the request, 3 ``fh_clk`` edges to
+       synchronize it, 1 to acknowledge and clear the write side, 3 ``core_clk``
+       edges to synchronize the acknowledgement, 1 to clear the read pointers
+     - 5 x 1.176 + 4 x 2.034 = 14.0 ns, that is 7 ``fh_clk`` or 12 ``core_clk``
+       cycles
 
-Until the top's figures replace them, the testbench applies each reset for
-16 ``fh_clk`` cycles (32.5 ns), which covers both.
+The partitions need less. The core reset reaches them through the synchronizer
+and two pipeline registers, so they are in reset from the second ``core_clk``
+edge after the pin falls until four or five edges after it rises. A pulse shorter
+than the minimum still leaves no stale entry, because the synchronizers assert at
+once and hold the request for two edges after the release, but part of the clear
+then runs after the release. The testbench applies each reset for 16 ``fh_clk``
+cycles (32.5 ns), which covers both, and also tests each at its minimum.
+
+After the release, the second half of the handshake runs. ``csi_ready`` and
+``grp_ready`` rise at most 12 ``fh_clk`` cycles after the later of the two pins
+rises. After a fronthaul reset alone, ``wgt_valid`` returns at the first
+``core_clk`` edge after the pin rises, with the beat that it held.
 
 
 Test mode and scan
@@ -895,25 +917,25 @@ applied before functional use, and the contents of every SRAM are undefined.
    * - Bits of ``scan_in``, ``scan_out``
      - Clock
      - Chains of
-   * - [5:0]
+   * - [7:0]
      - ``core_clk``
      - ``u_slice0``
-   * - [11:6]
+   * - [15:8]
      - ``core_clk``
      - ``u_slice1``
-   * - [17:12]
+   * - [23:16]
      - ``core_clk``
      - ``u_slice2``
-   * - [23:18]
+   * - [31:24]
      - ``core_clk``
      - ``u_slice3``
-   * - [27:24]
+   * - [39:32]
      - ``core_clk``
      - ``u_vector``
-   * - [29:28]
+   * - [41:40]
      - ``core_clk``
      - Top
-   * - [31:30]
+   * - [43:42]
      - ``fh_clk``
      - Top
 
