@@ -8,6 +8,7 @@ module qr_return_tx
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              ret_grant,
   output logic              ret_req,
   output logic              ret_valid,
@@ -122,16 +123,39 @@ module qr_return_tx
   assign odd_layer_word = return_rdata[~data_pair[1][0]];
   assign high = data_step[1][1];
 
-  always_ff @(posedge clk) begin
-    if (data_valid[1]) begin
-      if (data_header[1]) begin
-        header <= {return_rdata[1], return_rdata[0]};
-      end else begin
-        beats[set][{1'b0, high}][{data_step[1][0], 1'b0}] <= even_layer_word[31:0];
-        beats[set][{1'b0, high}][{data_step[1][0], 1'b1}] <= odd_layer_word[31:0];
-        beats[set][{1'b1, high}][{data_step[1][0], 1'b0}] <= even_layer_word[63:32];
-        beats[set][{1'b1, high}][{data_step[1][0], 1'b1}] <= odd_layer_word[63:32];
-      end
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      ((data_valid[1] && data_header[1]) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= {return_rdata[1], return_rdata[0]};
+  end
+
+  // one gate for each set, beat half and layer pair
+  for (genvar group = 0; group < 8; group++) begin : g_beat_group
+    logic group_clk;
+    logic group_write;
+
+    assign group_write = data_valid[1] && !data_header[1] && set == group[2] && high == group[1]
+                      && data_step[1][0] == group[0];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      beats[group / 4][group % 4 / 2][2 * (group % 2)] <= even_layer_word[31:0];
+      beats[group / 4][group % 4 / 2][2 * (group % 2) + 1] <= odd_layer_word[31:0];
+      beats[group / 4][2 + group % 4 / 2][2 * (group % 2)] <= even_layer_word[63:32];
+      beats[group / 4][2 + group % 4 / 2][2 * (group % 2) + 1] <= odd_layer_word[63:32];
     end
   end
 

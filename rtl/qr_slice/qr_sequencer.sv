@@ -11,6 +11,7 @@ module qr_sequencer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  load_done,
   input  logic                  load_done_bank,
@@ -447,11 +448,24 @@ module qr_sequencer
   logic [63:0] result_word;
   assign result_word = {lane_result_re[1], lane_result_im[1], lane_result_re[0], lane_result_im[0]};
 
-  always_ff @(posedge clk) begin
-    if (stage[2].valid && stage[2].kind == PASS_LOAD)
-      pivot[stage[2].row_pair] <= read_word;
-    if (stage[DEPTH].valid && stage[DEPTH].refill)
-      pivot[stage[DEPTH].row_pair] <= result_word;
+  for (genvar row = 0; row < 20; row++) begin : g_pivot
+    logic load_row;
+    logic refill_row;
+    logic row_clk;
+
+    assign load_row = stage[2].valid && stage[2].kind == PASS_LOAD && stage[2].row_pair == 5'(row);
+    assign refill_row = stage[DEPTH].valid && stage[DEPTH].refill && stage[DEPTH].row_pair == 5'(row);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_row | refill_row | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      pivot[row] <= refill_row ? result_word : read_word;
+    end
   end
 
   for (genvar row = 0; row < 8; row++) begin : g_pivot_row

@@ -81,6 +81,7 @@ module qr_slice
   qr_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .load_done      (load_done),
     .load_done_bank (load_done_bank),
     .feed_peak      (feed_peak),
@@ -98,6 +99,7 @@ module qr_slice
   qr_return_tx u_return_tx (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .ret_grant    (ret_grant),
     .ret_req      (ret_req),
     .ret_valid    (ret_valid),
