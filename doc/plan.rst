@@ -163,10 +163,11 @@ slices, and every partition is hardened once and placed as a block.
        ``qr_matrix_store``, ``qr_feed_rx``, ``qr_return_tx``
      - 26,000 each
 
-The total is about 132,000 placed cells and 27 SRAMs. ``MAC_LANES`` (2 or 3) is
-set in the package ``bfw_pkg`` after the first synthesis, to the value that
-brings the slice nearest 26,000 cells, and no partition is instantiated with a
-parameter override. Every SRAM, clock gate and synchronizer sits behind its own
+The plan's total is about 132,000 placed cells and 27 SRAMs. The first
+synthesis came out well above these estimates (see `Floorplan`_), with about
+290,000 cells in the partitions alone. ``MAC_LANES`` (2 or 3) is set in the
+package ``bfw_pkg`` to the value that brings the slice nearest its estimate, so
+it stays at 2, and no partition is instantiated with a parameter override. Every SRAM, clock gate and synchronizer sits behind its own
 wrapper (``sram_sp_256x128``, ``sram_sp_64x256``, ``sram_2p_128x64``,
 ``clock_gate``, ``sync_cell``).
 
@@ -263,9 +264,13 @@ projection and 40 update MACs (2,240), the norms need 8 x 40 (320), and the
 weight product needs 32 ports x 36 terms (1,152). At two lanes that is about
 1,860 busy cycles. The loop adds up to 13 cycles at each of the 8 steps, and the
 plan budgets the slice at 2,400 cycles a subband (see `Cycle budget`_). The
-requirement estimates about 2,000 cycles at three lanes. The workload run of the
-testbench measures the real figure (``bench_subband_cycles``), and until it
-exists these are the plan's estimates.
+requirement estimates about 2,000 cycles at three lanes.
+
+The slice runs its projections three columns ahead of the updates and sweeps the
+next weight column's scale beside the current product pass. Its unit testbench
+measures 2,029 cycles from feed start to return end for an eight-layer subband at
+two lanes, within the 2,400 budget. The workload run of the top-level testbench
+measures the figure that counts (``bench_subband_cycles``).
 
 
 Memories
@@ -473,9 +478,9 @@ Scan
 Every flop except the synchronizers and the asynchronously cleared handshake flops
 is a scan flop. Chains stay within one clock domain and one level and hold at
 most 1,600 flops. No chain ends on a synchronizer's first stage. Each partition
-brings its chains to its ports and the top wires them to its own scan ports. There are six
-chains in each slice, four in the vector partition, and two for each clock in the
-top, 32 in all. ASAP7's SDFH has only an inverted output, so chains invert, and
+brings its chains to its ports and the top wires them to its own scan ports. There
+are eight chains in each partition and two for each clock in the top, 44 in all,
+so the 9,600 to 9,900 flops of a partition come to about 1,240 a chain. ASAP7's SDFH has only an inverted output, so chains invert, and
 the shift simulation expects each chain's parity.
 
 Clock gates are ICG cells with SE tied to ``scan_en``. ``scan_en`` is a buffered
@@ -490,100 +495,141 @@ Floorplan
 The top is a strip between the fronthaul processor on the north side and the
 beamformer on the south side. From west to east it holds ``u_slice0``,
 ``u_slice1``, ``u_vector``, ``u_slice2`` and ``u_slice3`` in one row of equal
-height, with channels of 8 um between them (12 um at most). A band of top-level
+height, with channels of 8.1 um between them (12 um at most). A band of top-level
 logic runs along the north edge and another along the south edge. The vector
 partition sits mid-strip because every feed starts there and every return ends
 there, which halves the longest bus.
 
-.. list-table:: Outlines (plan's estimate)
+The outlines follow from the first synthesis. Its figures are well above the
+plan's cell estimates, so the sizes below replace the plan's (slice 80 x 100 um,
+vector partition 260 x 100 um, strip 630 x 125 um).
+
+.. list-table:: First synthesis (registers as written, LVT and SLVT at SS)
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 22 14 12 16 18 18
+
+   * - Level
+     - Cells
+     - Flops
+     - Cell area (um^2)
+     - Scan netlist (um^2)
+     - Plan's estimate (cells)
+   * - ``qr_slice``
+     - 61,595
+     - 9,885
+     - 8,471
+     - 9,192
+     - 26,000
+   * - ``vector_partition``
+     - 43,115
+     - 9,787
+     - 6,626
+     - 7,340
+     - 19,000
+
+The scan netlist adds 0.073 um^2 for each flop, the difference between the scan
+flop (SDFH) and the plain flop.
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 26 26 48
 
    * - Level
      - Core (um)
      - Set by
    * - ``qr_slice``
-     - 80 x 100
-     - Row height, two macro columns, logic at 54%
+     - 156.17 x 146.07
+     - Logic at 54% of the free area, row height from the strip
    * - ``vector_partition``
-     - 260 x 100
-     - Macro packing, logic at 52%
+     - 265.36 x 146.07
+     - Macro packing, row height from the strip
    * - ``bfw_top``
-     - 630 x 128
+     - about 928 x 175.5
      - Five partitions, channels, north and south bands
 
-Row height
-----------
+Sizing rule
+-----------
 
-The row of partitions is about 100 um tall. It is set by the 84 um height of
-``fakeram_256x128``, plus rows of cells above and below the macros for the
-stacker's mux groups and the partition's own supply rings. Every partition takes
-the same height so that the bands run straight.
+Cell area grows by 8 to 24% from the scan netlist to the routed database
+(buffers, hold repair, resizing). We size for the upper end, so the free area of
+a partition (core less macros, their halos and placement blockages) must be at
+least the scan netlist area times 1.24 divided by the utilization target. Every
+die adds a margin of two rows (0.54 um) on each side of its core.
+
+Utilization is standard-cell area (taps included, fill and decap excluded) over
+that free area, measured on the routed database.
 
 QR slice
 --------
 
-The four ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand as two columns of
-two, 67.2 um tall, one bank in each column. A single column of four would be
-134.4 um, far above the row. The columns stand on either side of the lanes with
-their pins facing them, flush with a core edge, and leave room for about five
-hold buffers on each input pin.
+The slice needs 9,192 x 1.24 / 0.54 = 21,100 um^2 of free area, and gets
+21,500 um^2, which leaves 2% for RTL still to come. The four
+``fakeregfile_128x64`` macros (8.36 x 33.6 um, 1,124 um^2 together) and their
+1.08 um halos add 1,305 um^2, so the core is 22,805 um^2. At the row height of
+146.07 um (541 rows) that is 156.17 um (2,892 sites).
 
-The four macros cover 4 x 8.36 x 33.6 = 1,124 um^2 of the 8,000 um^2 core. With
-a halo of 2 um around each column, about 1,760 um^2 is taken, which leaves about
-6,240 um^2 for cells. At 54% that is about 3,370 um^2 of routed cell area. Cell
-area grows by 8 to 24% from the scan netlist to the routed database (buffers,
-hold repair, resizing), so the outline allows a scan netlist of 2,720 um^2 at the
-worst growth. The first synthesis must come in under this figure, or the outline
-grows in rows.
+The macros stand as two columns of two, one bank in each column, 67.2 um tall.
+One column stands at the west edge (mirrored) and one at the east edge, each at
+mid-height with its pins facing the lanes, so that feed logic sits above them and
+return logic below. A 5 um strip along each pin edge is held at half density to
+leave room for hold buffers on the macro inputs.
 
 Vector partition
 ----------------
 
-The nine ``fakeram_256x128`` macros (16.72 x 84 um) stand upright in a row. Eight
-of them form back-to-back pairs whose pin edges face a shared channel, and the
-ninth faces the logic region. The two ``fakeram7_64x256`` buffers
-(33.25 x 46.8 um) stand stacked in a column of their own, 93.6 um tall, beside
-the normalizer. A channel in which cells sit is at least 14 um wide, because rows
-narrower than that beside a macro get no taps. A narrower channel carries a
-placement blockage. The stacker's 9-to-1 read mux is split into three 3-to-1
-groups near the macro pins, a register stage, and a final 3-to-1 near the centre.
+The width of the vector partition is set by its macros, not by its area. The nine
+``fakeram_256x128`` macros (16.72 x 84 um) stand upright along the south edge.
+The first stands alone at the west edge with its pins facing east, and the other
+eight form back-to-back pairs, so that each channel is shared by two pin edges.
+The two ``fakeram7_64x256`` buffers (33.25 x 46.8 um) stand stacked against the
+east edge with their pins facing the normalizer. A channel in which cells sit
+must hold at least 14 um of rows between the 1.08 um halos, because narrower rows
+beside a macro get no taps, so each of the five channels is 16.32 um wide. The
+width is 9 x 16.72 + 33.25 + 5 x 16.32 = 265.36 um (4,914 sites).
 
-The macros take 9 x 16.72 + 33.25 = 183.7 um of width, and with four 14 um
-channels and spacing about 244 um. The outline is 260 um wide, so the logic region
-is the strips above and below the macro row, the channels and a region of about
-16 um beside the buffers. The macro area is 9 x 1,404.5 + 2 x 1,556.1 =
-15,752 um^2 of the 26,000 um^2 core. After halos and blockages about 8,500 um^2
-is left for cells, which at 52% is about 4,420 um^2 of routed cell area and allows
-a scan netlist of about 3,560 um^2 at the worst growth.
+The height is the slices' 146.07 um, which leaves a band of about 61 um above the
+stores for most of the logic, with the stacker's mux groups in the channels near
+the macro pins. A 4 um strip along each store's pin edge is held at half density
+for hold buffers.
 
-Utilization in both partitions is standard-cell area (taps included, fill and
-decap excluded) over core area less the area under macros, their halos and
-placement blockages, measured on the routed database.
+The partition needs 7,340 x 1.24 / 0.52 = 17,500 um^2 of free area, and at this
+outline it has about 21,700 um^2, so its routed utilization will be near 42%,
+below the 52% target. The width cannot shrink without channels under 14 um. A
+vector partition of about 130 um height would reach 52%, at the cost of a row of
+unequal heights. This is an open point of the floorplan.
 
-Top
----
+Row height and the strip
+------------------------
 
-The strip width is four slices of 80 um, the vector partition's 260 um and four
-channels of 8 um, 612 um, plus the die margins, about 630 um. The height is the
-100 um row, a north band of 12 um and a south band of 16 um, about 128 um, which
-keeps the strip near 5:1.
+The requirement keeps the strip at about 5:1. The strip is
+W = 4 w_slice + w_vector + 4 x 8.1 wide and H = h_partition + 12.15 + 16.2 tall
+(the two bands), and with the partition areas above, a partition height of about
+146 um gives that ratio. The strip core is then 4 x 157.25 + 266.44 + 32.4,
+about 928 um wide, and 175.5 um tall (5.3:1).
 
-The north band holds the FIFOs, ``cfg_decoder`` and ``dispatcher`` above the
-vector partition, and the feed bus with its repeaters out to the slices. The
-south band holds ``output_merge`` below the vector partition and the return
-buses. The south band is the wider one because it carries the return wires of two
-slices on each side of ``output_merge``, about 290 wires. On the horizontal
-layers M4 and M6 a 16 um band has about 330 + 250 tracks, of which the band's own
-grid takes about a fifth, so the return wires fill about 60%. A 12 um band would
-be filled to about 80%.
+The north band (12.15 um) holds the FIFOs, ``cfg_decoder`` and ``dispatcher``
+above the vector partition, and the feed bus with its repeaters out to the
+slices. The south band (16.2 um) holds ``output_merge`` below the vector
+partition and the return buses. The south band is the wider one because it
+carries the return wires of two slices on each side of ``output_merge``, about
+290 wires. On the horizontal layers M4 and M6 a 16 um band has about 330 + 250
+tracks, of which the band's own grid takes about a fifth, so the return wires
+fill about 60%. A 12 um band would be filled to about 80%.
 
-Input pins cluster on the north edge above the FIFOs and weight pins on the south
-edge above ``output_merge``. Feed pins of the partitions face the north band and
-return pins the south band. The slices west of the vector partition are mirrored
-so that their pins sit nearest it. Clocks are on the west edge, scan and test
-ports on the short edges, and the resets on the north edge beside their
-synchronizers.
+The outer slices are about 400 um from the vector partition's centre, where the
+plan had 250 um, so the longest feed and return wires are about 400 um long.
+
+Pins
+----
+
+Input pins cluster on the north edge within 120 um of the middle, above the
+FIFOs, and weight pins on the south edge within 80 um of the middle, above
+``output_merge``. Feed pins of the partitions face the north band and return
+pins the south band. The slices west of the vector partition are mirrored so
+that their pins sit nearest it. Clocks, ``scan_en`` and ``test_mode`` are on the
+west edge, the scan chains of ``u_slice2`` and ``u_slice3`` leave on the east
+edge and all others on the west edge, and the resets are on the north edge beside
+their synchronizers.
 
 Layers and power grid
 ---------------------
@@ -597,7 +643,8 @@ because a cell in a slice sees the drop of the top's grid at its partition's pin
 plus the drop inside the partition. We give 2.5% to the top and 0.5% to each partition. The
 top takes the larger share because its M9 carries the current of every level
 from supply points 50 um apart, while a partition's own drop has been about 0.2%
-on blocks of this kind. The first power estimate is 150 mW, of which 56 mW is
+on blocks of this kind. The plan's power estimate, made before the first
+synthesis, is 150 mW, of which 56 mW is
 the given SRAM power (9 x 3.0 + 2 x 2.5 + 16 x 1.5). *Integration notes* states
 the supply points as a requirement on the chip.
 
@@ -635,9 +682,12 @@ follows.
      - 341
      - Input delay 800
 
-The longest top wires are the feed and return buses to the outer slices, up to
-250 um along a band. A repeated wire of that length costs about 250 ps, which fits
-the top's share with room for the clock skew between partitions. The top's clock
+The longest top wires are the feed and return buses to the outer slices, about
+400 um along a band in the strip as sized. A repeated wire costs about 1 ps a
+micrometre, so these take about 400 ps of the top's 459 ps and leave about 60 ps
+for the clock skew between partitions. That is tight. If the routed top misses
+it, the fallback is a register stage on these buses in the band, at the cost of
+one cycle of latency on every feed and return. The top's clock
 tree balances the partitions' clock pins against their internal insertion delay,
 and the project's flat timing script checks the paths across the hierarchy.
 
@@ -656,8 +706,8 @@ Port registers
 --------------
 
 The clock ports are on the west edge and the port registers sit mid-strip in the
-bands, about 300 um away, and the balanced core tree reaches ``u_slice3`` about
-540 um from the port. Measured from the clock pin, that latency would use up the
+bands, about 460 um away, and the balanced core tree reaches ``u_slice3`` at
+the far end of the strip. Measured from the clock pin, that latency would use up the
 weight output's 551 ps (1,176 - 590 - 35) and turn the zero minimum input delay
 into a hold problem of several hundred picoseconds. The port budgets are
 therefore counted from the mean clock arrival at the port registers, and the
@@ -687,21 +737,23 @@ views, then flat timing. Setup at 850 MHz must still close within the SLVT cap.
    :widths: 25 25 25 25
 
    * - Level
-     - Cells (estimate)
+     - Cells
      - Added at most
      - Moved at most
    * - ``qr_slice``
-     - 26,000
-     - 4%, 1,040
-     - 3%, 780
+     - 61,595 (first synthesis)
+     - 4%, 2,464
+     - 3%, 1,848
    * - ``vector_partition``
-     - 19,000
-     - 4%, 760
-     - 3%, 570
+     - 43,115 (first synthesis)
+     - 4%, 1,725
+     - 3%, 1,293
    * - ``bfw_top``
-     - 9,000
+     - 9,000 (plan's estimate)
      - 10%, 900
      - 3%, 270
+
+The caps scale with the routed cell counts, which will be higher still.
 
 Hold buffers stay at most 8% of cell area at every level after the ECO (10% in
 the vector partition).
@@ -712,7 +764,10 @@ What A0 does for B0
 The SRAM inputs are the largest hold risk at FF. The vector partition has
 9 x 138 + 2 x 264 = 1,770 of them and a slice 4 x 144 = 576. If A0 repaired them
 to zero slack, about half would fail B0's extra 5 ps, some 885 cells in the
-vector partition against a cap of 760. A0 therefore does the following:
+vector partition. Against the plan's cap of 760 cells that did not fit. At the
+first synthesis's size the cap is about 1,725, but the SRAM inputs do not grow
+with the logic, and we keep the measures below because they cost little. A0
+does the following:
 
 * The SRAMs are clocked about 30 ps ahead of their launching registers, with their
   clock pins on the register tree rather than on a tree of their own.
