@@ -45,15 +45,15 @@ Ordinary operation
      - Serious
      - A weight skid buffer of at least six entries, and credits or skid buffers
        sized from the counted round trip on every registered valid and ready.
-     - Planned: bench test with ``wgt_ready`` dropped for single cycles and
-       random runs, every beat checked once and in order
+     - Unit test ``output_merge_tb`` (``wgt_ready`` falling in any cycle and
+       held low, every beat once and in order). Planned: the same at the top
    * - R3
      - Jobs finish out of order (an n = 2 job overtakes an n = 8 one), so pairing
        returns with jobs in dispatch order applies the wrong powers and header.
      - Serious
      - A feed header with job, subband and n, echoed on the return, and the job
        table in the vector partition.
-     - Planned: bench test of a burst with mixed n
+     - Planned: bench run of the model's case ``burst``
    * - R4
      - The shipped ``fakeram_256x128`` model ORs a write into the old word, and
        the other two SRAMs have no usable model.
@@ -73,7 +73,8 @@ Ordinary operation
        of four jobs leaves two slices idle.
      - Minor
      - Grant the slice with the most free banks, the lowest index on a tie.
-     - Planned: bench test that a four-job burst starts every slice
+     - Unit test ``dispatcher_tb`` (a four-request burst starts all four
+       slices)
    * - R7
      - With one projection buffer and ascending columns, capturing the next pivot
        while the current one is still in use updates a column with the wrong
@@ -81,7 +82,8 @@ Ordinary operation
      - Minor
      - Update columns from 7 down to ``k + 1``, so the next pivot is written
        last.
-     - Planned: bit-exact comparison of the slice with the model
+     - Unit test ``tb_qr_slice``, bit-exact against the model's returns on
+       every case
 
 
 Limits, errors and mode changes
@@ -104,8 +106,9 @@ Limits, errors and mode changes
      - Both FIFO sides cleared by request and acknowledge, the read side empty
        until it sees the cleared pointer, both clocks running during reset, and
        minimum lengths that cover the handshake.
-     - Planned: bench tests of each reset alone and both together, at the
-       minimum length, in mid-traffic and in each cycle of a crossing
+     - Unit test ``fifo_clear_tb`` (each reset alone and both, at the minimum
+       length and shorter, at random phases in mid-traffic). Planned: the same
+       at the top
    * - R9
      - With synchronous resets only, the ready and valid outputs stay live for
        several edges after a reset pin falls, and are random from a random
@@ -113,23 +116,25 @@ Limits, errors and mode changes
      - Serious
      - The flops behind ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are cleared
        asynchronously by either reset.
-     - Planned: bench test with a reset in each cycle of a burst, from a random
-       start
+     - Unit test ``fifo_clear_tb`` (ports closed while a pin is low, random
+       start). Planned: a reset in each cycle of a burst at the top
    * - R10
      - A core reset inside a configuration packet lets the decoder take the next
        payload word for a header or a decision.
      - Serious
      - A type field in every group word, payload discarded while no packet is
        open, and an atomic commit from a staging copy.
-     - Planned: bench test with a reset in each word of a packet
+     - Unit test ``cfg_decoder_tb`` (packet rules, a flush during a packet and
+       during a commit wait). Planned: the same at the top
    * - R11
      - With ``lambda = 0`` a ``sqrt(lambda)`` row is zero and the normalizer divides
        by zero. A small lambda loses precision (5% at 1e-5).
      - Serious
      - Identity regularization rows with a lambda-weighted inner product, zero
        columns give zero weights and are flagged, zero-power ports are left out.
-     - Planned: bench tests at both ends of the lambda range, zero and dependent
-       vectors, n from 1 to 8, against the model
+     - Unit test ``tb_qr_slice`` on the model's cases ``lambda_zero``,
+       ``lambda_range``, ``zero_vector``, ``dependent`` and ``layers``. Planned:
+       the same cases at the top
    * - R12
      - An update can reach 1.94 times full scale (a flat vector against the same
        vector with port 31 negated), and 40% of updates on random sets raise a
@@ -137,14 +142,16 @@ Limits, errors and mode changes
      - Serious
      - The block exponent is raised by the growth bound before each update pass,
        and mantissas are renormalized on the next read.
-     - Planned: the constructed worst cases against the model
+     - Unit test ``tb_qr_slice`` on the model's case ``growth``. Planned: the
+       same at the top
    * - R13
      - A subband of 18 to 31 selects a macro that does not exist, and n = 0 can
        leave a bank that never finishes, which blocks a waiting configuration
        packet for good.
      - Serious
      - The decoder drops every such decision with a defined outcome.
-     - Planned: directed bench tests of each case, and random group words
+     - Unit test ``cfg_decoder_tb`` (dropped decisions). Planned: bench run of
+       the model's case ``bad_decisions``, and random group words
    * - R14
      - The decoder cannot hold ``grp_ready`` low, since ready comes from the
        FIFO's write side, and a job is still using the tables until its last
@@ -152,7 +159,8 @@ Limits, errors and mode changes
      - Minor
      - The decoder stops reading, ready falls when the FIFO is full, and a job is
        in flight until its last weight beat.
-     - Planned: bench test of a packet arriving in each phase of a job
+     - Unit test ``cfg_decoder_tb`` (no read while a commit waits). Planned:
+       bench run of the model's case ``config``
    * - R15
      - A flop behind a clock gate whose enable is low during reset never resets.
      - Minor
@@ -291,7 +299,8 @@ Further cases
      - Serious
      - Two block exponents a column (regularization and vector rows), and a
        growth bound computed in full with no cap.
-     - Planned: the constructed case against the model
+     - Unit test ``tb_qr_slice`` on the model's case ``growth``. Planned: the
+       same at the top
    * - S2
      - Words 0 to 2 of a vector for subband 4, then a decision for subband 4,
        then words 3 to 7. The stamp waits for the open vector, which waits for
@@ -299,15 +308,14 @@ Further cases
      - Serious
      - Stamps count complete vectors only, so the job uses the previous vector
        and the new one is stored after the feed.
-     - Planned: bench test of a decision in each word of its own subband's
-       vector
+     - Planned: bench run of the model's case ``mid_vector``
    * - S3
      - Two decisions for subband 3 (n = 8, then n = 1) go to two slices, the
        second finishes first, and the beamformer keeps the older weights.
      - Serious
      - A job is not stacked while an earlier job for its subband is in the
        table, so the latest decision always leaves last.
-     - Planned: bench test of two and three decisions for one subband
+     - Planned: bench run of the model's case ``same_subband``
    * - S4
      - A fronthaul reset alone clears ``wgt_valid`` while a beat is offered. If
        ``wgt_ready`` is high near a core edge, the block and the beamformer can
