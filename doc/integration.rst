@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Ricaurte-BFW is a hard block of about 630 x 128 um (plan's estimate) that serves
+Ricaurte-BFW is a hard block with a core of about 928 x 175.5 um that serves
 one 50 MHz carrier, and the radio ASIC places two of them. Each instance sits
 between the fronthaul processor on its north side and the beamformer on its south
 side. This page lists what the chip must provide and what it gets. The ports and
@@ -42,8 +42,10 @@ The block carries its power on M8 and M9, and uses M1 to M7 for signals. The
 chip's supply must land on the top's M9 straps at least every 50 um along each
 strap. The block's static IR budget of 3% on each rail is shared as 2.5% for the
 top's grid and 0.5% inside each partition, and the top's share holds only with
-supply points at that spacing. A first estimate of the block's power is 150 mW,
-of which 56 mW is SRAM.
+supply points at that spacing. The plan's estimate of the block's power, made
+before the first synthesis, is 150 mW, of which 56 mW is SRAM. The first
+synthesis has about twice the plan's cell count, so the logic's share will be
+higher, and the workload's power run will give the figure.
 
 
 Pins
@@ -64,9 +66,9 @@ Pins
        the output merge at mid-strip
    * - West
      - ``core_clk``, ``fh_clk``, ``scan_en``, ``test_mode``, and ``scan_in`` and
-       ``scan_out`` bits 0 to 11 and 24 to 31
+       ``scan_out`` bits 0 to 15 and 32 to 43
    * - East
-     - ``scan_in`` and ``scan_out`` bits 12 to 23 (the chains of ``u_slice2`` and
+     - ``scan_in`` and ``scan_out`` bits 16 to 31 (the chains of ``u_slice2`` and
        ``u_slice3``)
 
 The short edges carry only clock and test ports. The input pins sit within
@@ -133,8 +135,8 @@ clock domain crossings.
 Scan
 ====
 
-The block has full scan and 32 chains, brought out on ``scan_in[31:0]`` and
-``scan_out[31:0]``. Chains 0 to 29 are on ``core_clk`` and chains 30 and 31 on
+The block has full scan and 44 chains, brought out on ``scan_in[43:0]`` and
+``scan_out[43:0]``. Chains 0 to 41 are on ``core_clk`` and chains 42 and 43 on
 ``fh_clk``. Each chain holds at most 1,600 flops, and a chain may invert its
 data, because ASAP7's scan flop has only an inverted output. ``scan_en`` is
 not registered inside the block and must reach it as a level. In shift mode the
@@ -146,13 +148,13 @@ block holds its SRAM chip enables low.
 
    * - Bits
      - Chains of
-   * - [23:0]
-     - ``u_slice0`` to ``u_slice3``, six each, in that order
-   * - [27:24]
+   * - [31:0]
+     - ``u_slice0`` to ``u_slice3``, eight each, in that order
+   * - [39:32]
      - ``u_vector``
-   * - [29:28]
+   * - [41:40]
      - Top, ``core_clk``
-   * - [31:30]
+   * - [43:42]
      - Top, ``fh_clk``
 
 
