@@ -8,6 +8,7 @@ module qr_feed_rx
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  feed_valid,
   input  logic [BEAT_W-1:0]     feed_data,
   output logic                  load_wen,
@@ -123,16 +124,19 @@ module qr_feed_rx
 
   // A new feed clears the peaks at its first matrix beat, after the sequencer has
   // taken those of the feed before.
-  always_ff @(posedge clk) begin
-    if (peak_valid) begin
-      for (int c = 0; c < 8; c++) begin
-        for (int part = 0; part < 2; part++) begin
-          if (c[2:0] == peak_column && part[0] == peak_part)
-            peak[c][part] <= (peak_first || beat_peak > peak[c][part]) ? beat_peak : peak[c][part];
-          else if (peak_first)
-            peak[c][part] <= '0;
-        end
-      end
+  for (genvar c = 0; c < 8; c++) begin : g_column
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic hit;
+      assign hit = peak_column == 3'(c) && peak_part == 1'(part);
+
+      qr_gated_register #(.W(16)) u_peak (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .enable  (peak_valid && (hit || peak_first) && (peak_first || beat_peak > peak[c][part])),
+        .d       (hit ? beat_peak : 16'd0),
+        .q       (peak[c][part])
+      );
     end
   end
 

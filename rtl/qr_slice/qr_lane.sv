@@ -6,6 +6,7 @@
 module qr_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [1:0]  in_op,
@@ -270,12 +271,14 @@ module qr_lane (
     s3_round_shift <= s2_product_shift;
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid && s2_op != OP_UPDATE) begin
-      acc_re <= acc_next_re;
-      acc_im <= acc_next_im;
-    end
-  end
+  qr_gated_register #(.W(76)) u_acc (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (s2_valid && s2_op != OP_UPDATE),
+    .d       ({acc_next_re, acc_next_im}),
+    .q       ({acc_re, acc_im})
+  );
 
   // stage 4: update subtract and round, or weight shift
   logic [2:0][19:0] update_rows_re;
@@ -330,12 +333,13 @@ module qr_lane (
       sum_valid <= s3_valid && s3_op == OP_PROJECT && s3_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid && s3_last) begin
-      sum_part <= s3_part;
-      sum_re <= acc_re;
-      sum_im <= acc_im;
-    end
-  end
+  qr_gated_register #(.W(77)) u_sum (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (s3_valid && s3_last),
+    .d       ({s3_part, acc_re, acc_im}),
+    .q       ({sum_part, sum_re, sum_im})
+  );
 
 endmodule

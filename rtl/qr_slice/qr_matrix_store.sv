@@ -75,8 +75,4 @@ module qr_matrix_store (
   assign compute_rdata = compute_bank ? rdata[1] : rdata[0];
   assign return_rdata = return_bank ? rdata[1] : rdata[0];
 
-  // a feed never targets the bank under compute
-  assert property (@(posedge clk) disable iff (scan_en)
-    !(load_wen && compute_wen != 2'b00 && load_bank == compute_bank));
-
 endmodule

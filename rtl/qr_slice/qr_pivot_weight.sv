@@ -6,6 +6,7 @@
 module qr_pivot_weight (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0][31:0] pivot,
   input  logic [7:0][15:0] lambda,
@@ -107,13 +108,18 @@ module qr_pivot_weight (
         amount <= base_amount + 6'(peak_top[15:0] == 16'hFFFF);
       if (count == 5'd12)
         weighted_scale <= 14'(amount) + 14'(signed'(pivot_exp_q)) - 14'sd27;
-      if (count >= 5'd13) begin
-        if (arrived[0])
-          weighted[arrived[3:1]][15:0] <= rounded[15:0];
-        else
-          weighted[arrived[3:1]][31:16] <= rounded[15:0];
-      end
     end
+  end
+
+  for (genvar half_word = 0; half_word < 16; half_word++) begin : g_weighted
+    qr_gated_register #(.W(16)) u_half (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (busy && count >= 5'd13 && arrived[3:0] == 4'(half_word)),
+      .d       (rounded[15:0]),
+      .q       (weighted[half_word / 2][16 * (1 - half_word % 2) +: 16])
+    );
   end
 
 endmodule

@@ -212,15 +212,16 @@ module qr_return_tx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == R_SEND) begin
-      if (count == 7'd0)
-        ret_data <= header;
-      else
-        ret_data <= {beats[beat_pair[0]][beat_index[1:0]][3], beats[beat_pair[0]][beat_index[1:0]][2],
-                     beats[beat_pair[0]][beat_index[1:0]][1], beats[beat_pair[0]][beat_index[1:0]][0]};
-    end
-  end
+  qr_gated_register #(.W(BEAT_W)) u_output (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (state == R_SEND),
+    .d       ((count == 7'd0) ? header
+              : {beats[beat_pair[0]][beat_index[1:0]][3], beats[beat_pair[0]][beat_index[1:0]][2],
+                 beats[beat_pair[0]][beat_index[1:0]][1], beats[beat_pair[0]][beat_index[1:0]][0]}),
+    .q       (ret_data)
+  );
 
   assign return_bank = bank_q;
 

@@ -417,6 +417,7 @@ module qr_sequencer
     qr_lane u_lane (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .in_valid         (stage[2].valid && (stage[2].kind == PASS_PROJECT || stage[2].kind == PASS_UPDATE
                                             || stage[2].kind == PASS_PRODUCT)),
       .in_op            (op),
@@ -496,6 +497,7 @@ module qr_sequencer
   qr_pivot_weight u_pivot_weight (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (weight_start),
     .pivot          (pivot_reg_rows),
     .lambda         (lambda),
@@ -764,14 +766,16 @@ module qr_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coefficient_done) begin
-      entry_column[coefficient_column[1:0]] <= coefficient_column;
-      entry_t_re[coefficient_column[1:0]] <= coefficient_t_re;
-      entry_t_im[coefficient_column[1:0]] <= coefficient_t_im;
-      entry_old_shift[coefficient_column[1:0]] <= coefficient_old_shift;
-      entry_product_shift[coefficient_column[1:0]] <= coefficient_product_shift;
-    end
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    qr_gated_register #(.W(59)) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (coefficient_done && coefficient_column[1:0] == 2'(e)),
+      .d       ({coefficient_column, coefficient_t_re, coefficient_t_im, coefficient_old_shift,
+                 coefficient_product_shift}),
+      .q       ({entry_column[e], entry_t_re[e], entry_t_im[e], entry_old_shift[e], entry_product_shift[e]})
+    );
   end
 
   // ---------------------------------------------------------------------------
@@ -780,6 +784,7 @@ module qr_sequencer
   qr_weight_scale u_weight_scale (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (scale_start),
     .layer        (scale_layer),
     .layers       (layers),
@@ -818,14 +823,14 @@ module qr_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == S_SCALE_WAIT && scale_ready) begin
-      term <= scale_term;
-      lift <= scale_lift;
-      round_shift <= scale_round_shift;
-      round_start <= scale_round_start;
-    end
-  end
+  qr_gated_register #(.W(8 * 36 + 27)) u_terms (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (state == S_SCALE_WAIT && scale_ready),
+    .d       ({scale_term, scale_lift, scale_round_shift, scale_round_start}),
+    .q       ({term, lift, round_shift, round_start})
+  );
 
   // ---------------------------------------------------------------------------
   // return header
@@ -1013,9 +1018,16 @@ module qr_sequencer
   assign result_bank = ~bank_q;
 
   // job header and lambdas from the bank
+  qr_gated_register #(.W(128)) u_lambda (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (state == S_HEADER && header_count == 4'd2),
+    .d       ({compute_rdata[1], compute_rdata[0]}),
+    .q       (lambda)
+  );
+
   always_ff @(posedge clk) begin
-    if (state == S_HEADER && header_count == 4'd2)
-      lambda <= {compute_rdata[1], compute_rdata[0]};
     if (state == S_HEADER && header_count == 4'd3) begin
       job <= compute_rdata[0][4:0];
       subband <= compute_rdata[0][12:8];
@@ -1024,26 +1036,52 @@ module qr_sequencer
   end
 
   // column state
+  logic job_start;
+  assign job_start = state == S_IDLE && loaded[bank_q];
+
+  for (genvar c = 0; c < 8; c++) begin : g_column
+    logic exp_write;
+    logic peak_write;
+    assign exp_write = coefficient_done && coefficient_column == 3'(c);
+    assign peak_write = stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE && stage[DEPTH].pass_last
+                     && stage[DEPTH].column == 3'(c);
+
+    qr_gated_register #(.W(20)) u_exp (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (job_start || exp_write),
+      .d       (job_start ? {10'sd0, 10'sd1} : coefficient_exp),
+      .q       (column_exp[c])
+    );
+
+    qr_gated_register #(.W(48)) u_peak (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (job_start || peak_write),
+      .d       (job_start ? {feed_peak[c][VEC], feed_peak[c]} : {fed_peak[c], final_peak}),
+      .q       ({fed_peak[c], column_peak[c]})
+    );
+
+    qr_gated_register #(.W(39)) u_factor (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (rsqrt_done && rsqrt_tag == 3'(c)),
+      .d       ({rsqrt_value, rsqrt_scale}),
+      .q       ({c_value[c], c_scale[c]})
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (state == S_IDLE && loaded[bank_q]) begin
-      for (int c = 0; c < 8; c++) begin
-        column_exp[c][REG] <= 10'sd1;
-        column_exp[c][VEC] <= 10'sd0;
-        column_peak[c] <= feed_peak[c];
-        fed_peak[c] <= feed_peak[c][VEC];
-      end
+    if (job_start) begin
       c_done <= '0;
       zero_flag <= '0;
       weight_exp <= '0;
     end else begin
-      if (coefficient_done)
-        column_exp[coefficient_column] <= coefficient_exp;
-      if (stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE && stage[DEPTH].pass_last)
-        column_peak[stage[DEPTH].column] <= final_peak;
       if (rsqrt_done) begin
         c_done[rsqrt_tag] <= 1'b1;
-        c_value[rsqrt_tag] <= rsqrt_value;
-        c_scale[rsqrt_tag] <= rsqrt_scale;
         zero_flag[rsqrt_tag] <= rsqrt_zero;
       end
       if (state == S_SCALE_WAIT && scale_ready)

@@ -46,6 +46,7 @@ module qr_slice
   qr_feed_rx u_feed_rx (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .feed_valid     (feed_valid),
     .feed_data      (feed_data),
     .load_wen       (load_wen),
@@ -112,5 +113,9 @@ module qr_slice
     .return_raddr (return_raddr),
     .return_rdata (return_rdata)
   );
+
+  // a feed never writes the bank under compute
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
+    !(load_wen && compute_wen != 2'b00 && load_bank == compute_bank));
 
 endmodule

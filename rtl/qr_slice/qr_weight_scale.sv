@@ -8,6 +8,7 @@
 module qr_weight_scale (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  layer,
   input  logic [3:0]  layers,
@@ -176,12 +177,21 @@ module qr_weight_scale (
       g_im <= 42'(-product[41:0]);
   end
 
-  // the term's own scale
+  // the term's own scale, and its rounding shift in the second sweep, a stage ahead of use
   logic signed [13:0] phi;
   logic [2:0]  phi_k;
-  assign phi_k = stage_k[6];
+  logic signed [13:0] phi6;
+  logic signed [13:0] amount6;
+  logic signed [13:0] amount7;
+  assign phi_k = stage_k[5];
   assign phi = signed'(c_scale[phi_k]) + 14'(signed'(reg_exp[phi_k])) + 14'(signed'(vec_exp[phi_k]))
              - 14'(lift_of(vec_peak[phi_k])) - 14'sd30;
+
+  always_ff @(posedge clk) begin
+    phi6 <= phi;
+    amount6 <= column_scale - phi;
+    amount7 <= amount6;
+  end
 
   // first sweep: product scale of the column
   logic [41:0] magnitude_re;
@@ -206,7 +216,7 @@ module qr_weight_scale (
   assign peak_top = (base_amount == 6'd0) ? 42'd0 : s8_peak >> (base_amount - 6'd1);
 
   always_ff @(posedge clk) begin
-    s7_phi <= phi;
+    s7_phi <= phi6;
     s8_peak <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
     s8_term <= s7_term;
     s8_phi <= s7_phi;
@@ -233,16 +243,27 @@ module qr_weight_scale (
   assign round_second = stage_valid[7];
   assign round_k = round_second ? stage_k[7] : stage_k[6];
   assign round_in = round_second ? g_im : g_re;
-  assign round_amount = column_scale - (round_second ? s7_phi : phi);
+  assign round_amount = round_second ? amount7 : amount6;
   assign rounded = (vec_peak[round_k] != 16'd0) ? round_term(round_in, round_amount) : 16'd0;
 
-  always_ff @(posedge clk) begin
-    if (sweep == 2'd1 && stage_valid[6]) begin
-      term[stage_k[6]][31:16] <= rounded;
-      lift[stage_k[6]] <= lift_of(vec_peak[stage_k[6]]);
-    end
-    if (sweep == 2'd1 && stage_valid[7])
-      term[stage_k[7]][15:0] <= rounded;
+  for (genvar k = 0; k < 8; k++) begin : g_term
+    qr_gated_register #(.W(20)) u_real (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (sweep == 2'd1 && stage_valid[6] && stage_k[6] == 3'(k)),
+      .d       ({rounded, lift_of(vec_peak[stage_k[6]])}),
+      .q       ({term[k][31:16], lift[k]})
+    );
+
+    qr_gated_register #(.W(16)) u_imaginary (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (sweep == 2'd1 && stage_valid[7] && stage_k[7] == 3'(k)),
+      .d       (rounded),
+      .q       (term[k][15:0])
+    );
   end
 
   // third sweep: output bound

@@ -5,6 +5,7 @@ rtl/common/clock_gate.sv
 rtl/qr_slice/qr_csa_tree.sv
 rtl/qr_slice/qr_multiply_rows.sv
 rtl/qr_slice/qr_prefix_adder.sv
+rtl/qr_slice/qr_gated_register.sv
 rtl/qr_slice/qr_scalar_multiply.sv
 rtl/qr_slice/qr_lane.sv
 rtl/qr_slice/qr_rsqrt.sv

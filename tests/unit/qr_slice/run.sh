@@ -17,7 +17,8 @@ CELL
 cd "$root"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
   --top-module tb_qr_slice --Mdir "$out/obj" -o sim \
-  -f tests/unit/qr_slice/files.f "$out/icg_lvt.v" -v "$cells" > "$out/build.log" 2>&1
+  -f tests/unit/qr_slice/files.f "$out/icg_lvt.v" -v "$cells" > "$out/build.log" 2>&1 \
+  || { echo "build failed (see $out/build.log)"; exit 1; }
 
 status=0
 for name in $cases; do
