@@ -1,0 +1,34 @@
+include = "signoff/bfw_top.limits.toml"
+design = "designs/bfw_top.json"
+patience = 4
+
+[files]
+synth = "build/bfw_top/synth.v"
+def = "build/bfw_top/detail.def"
+gds = "build/bfw_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfw_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfw_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location in the layout flow"

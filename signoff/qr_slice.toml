@@ -1,0 +1,49 @@
+include = "signoff/qr_slice.limits.toml"
+design = "designs/qr_slice.json"
+
+[files]
+synth = "build/qr_slice/synth.v"
+def = "build/qr_slice/detail.def"
+gds = "build/qr_slice/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qr_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qr_slice.shift.sdc"]
+
+# Registered partition ports: the top's wires take the rest of the cycle
+[[timing.port]]
+name = ["feed_*", "ret_*"]
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location in the layout flow"
