@@ -152,14 +152,30 @@ module qr_coefficient (
   assign round_in = (count == 5'd7) ? wide_im : wide_re;
   assign rounded = 48'($signed(round_in + half) >>> round_amount);
 
-  // growth bound of one part a cycle pair: part 0 at counts 13 and 14, part 1 at 15 and 16
+  // growth bound, one part a cycle in three stages: terms (counts 13 and 14), bound
+  // (14 and 15) and exponent (15 and 16)
+  logic               select_part;
   logic               part;
+  logic               bound_part;
   logic signed [13:0] scale1;
   logic signed [13:0] scale2;
   logic               present1;
   logic               present2;
   logic [31:0]        term1;
   logic [31:0]        term2;
+
+  assign select_part = count == 5'd14;
+
+  always_ff @(posedge clk) begin
+    part <= select_part;
+    scale1 <= 14'(signed'(column_exp_q[select_part])) - LIMIT_WIDTH;
+    scale2 <= signed'(t_scale) + 14'(signed'(pivot_exp_q[select_part])) - LIMIT_WIDTH;
+    term1 <= 32'(column_peak_q[select_part]);
+    term2 <= growth[select_part];
+  end
+
+  assign present1 = term1 != 32'd0;
+  assign present2 = term2 != 32'd0;
   logic               second_larger;
   logic signed [13:0] top_scale;
   logic signed [13:0] distance;
@@ -169,13 +185,6 @@ module qr_coefficient (
   logic [32:0]        smaller_ceiling;
   logic [32:0]        bound;
 
-  assign part = count >= 5'd15;
-  assign scale1 = 14'(signed'(column_exp_q[part])) - LIMIT_WIDTH;
-  assign scale2 = signed'(t_scale) + 14'(signed'(pivot_exp_q[part])) - LIMIT_WIDTH;
-  assign term1 = 32'(column_peak_q[part]);
-  assign term2 = growth[part];
-  assign present1 = term1 != 32'd0;
-  assign present2 = term2 != 32'd0;
 
   always_comb begin
     second_larger = present2 && (!present1 || scale2 > scale1);
@@ -216,7 +225,7 @@ module qr_coefficient (
       fit = fit + 14'sd1;
     exponent = fit + top_scale_q + LIMIT_WIDTH;
     if (keep_exp_q)
-      exponent = 14'(signed'(column_exp_q[part]));
+      exponent = 14'(signed'(column_exp_q[bound_part]));
   end
 
   always_ff @(posedge clk) begin
@@ -266,15 +275,17 @@ module qr_coefficient (
         default: begin
         end
       endcase
-      if (count == 5'd13 || count == 5'd15) begin
+      if (count == 5'd14 || count == 5'd15) begin
         bound_q <= bound;
         top_scale_q <= top_scale;
         keep_exp_q <= !present1 && !present2;
+        bound_part <= part;
       end
-      if (count == 5'd14 || count == 5'd16) begin
-        new_exp[part] <= exponent[9:0];
-        old_shift[part] <= clamp_shift(14'sd16 - 14'(signed'(column_exp_q[part])) + exponent);
-        product_shift[part] <= clamp_shift(14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[part])) + exponent);
+      if (count == 5'd15 || count == 5'd16) begin
+        new_exp[bound_part] <= exponent[9:0];
+        old_shift[bound_part] <= clamp_shift(14'sd16 - 14'(signed'(column_exp_q[bound_part])) + exponent);
+        product_shift[bound_part] <= clamp_shift(14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[bound_part]))
+                                                 + exponent);
         done_column <= column_q;
       end
     end
