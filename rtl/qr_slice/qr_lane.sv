@@ -2,7 +2,8 @@
 // A projection or weight term accumulates u * v (or conj(u) * v) exactly in a
 // 38-bit prefix adder that can start from a rounding constant. An update aligns
 // the old mantissa and the product t * a_k to four bits below the new ulp, then
-// subtracts and rounds half up. Weight sums leave through the same final shifter.
+// subtracts and rounds half up. A finished weight sum leaves through the shifter
+// that aligns the update product, so its shift counts five more.
 module qr_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -76,20 +77,46 @@ module qr_lane (
     s0_start <= in_start;
   end
 
-  // stage 1: four real products in carry-save form
-  logic [31:0] rr_sum;
-  logic [31:0] rr_carry;
-  logic [31:0] ii_sum;
-  logic [31:0] ii_carry;
-  logic [31:0] ri_sum;
-  logic [31:0] ri_carry;
-  logic [31:0] ir_sum;
-  logic [31:0] ir_carry;
+  // stage 1: both components in carry-save form
+  // A conjugate product adds the rr and ii terms and subtracts ir from ri. A product
+  // is subtracted by inverting its 17 rows and adding 17.
+  logic        conjugate;
+  logic        re_subtract;
+  logic        im_subtract;
+  assign conjugate = (s0_op == OP_PROJECT);
+  assign re_subtract = ~conjugate;
+  assign im_subtract = conjugate;
 
-  qr_multiply_rows #(.A_W(16), .B_W(16)) u_rr (.a(s0_u_re), .b(s0_v_re), .sum(rr_sum), .carry(rr_carry));
-  qr_multiply_rows #(.A_W(16), .B_W(16)) u_ii (.a(s0_u_im), .b(s0_v_im), .sum(ii_sum), .carry(ii_carry));
-  qr_multiply_rows #(.A_W(16), .B_W(16)) u_ri (.a(s0_u_re), .b(s0_v_im), .sum(ri_sum), .carry(ri_carry));
-  qr_multiply_rows #(.A_W(16), .B_W(16)) u_ir (.a(s0_u_im), .b(s0_v_re), .sum(ir_sum), .carry(ir_carry));
+  logic [16:0][31:0] rr_rows;
+  logic [16:0][31:0] ii_rows;
+  logic [16:0][31:0] ri_rows;
+  logic [16:0][31:0] ir_rows;
+
+  qr_product_rows #(.A_W(16), .B_W(16)) u_rr (.a(s0_u_re), .b(s0_v_re), .rows(rr_rows));
+  qr_product_rows #(.A_W(16), .B_W(16)) u_ii (.a(s0_u_im), .b(s0_v_im), .rows(ii_rows));
+  qr_product_rows #(.A_W(16), .B_W(16)) u_ri (.a(s0_u_re), .b(s0_v_im), .rows(ri_rows));
+  qr_product_rows #(.A_W(16), .B_W(16)) u_ir (.a(s0_u_im), .b(s0_v_re), .rows(ir_rows));
+
+  logic [34:0][31:0] re_rows;
+  logic [34:0][31:0] im_rows;
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      re_rows[i] = rr_rows[i];
+      re_rows[17 + i] = ii_rows[i] ^ {32{re_subtract}};
+      im_rows[i] = ri_rows[i];
+      im_rows[17 + i] = ir_rows[i] ^ {32{im_subtract}};
+    end
+    re_rows[34] = re_subtract ? 32'd17 : 32'd0;
+    im_rows[34] = im_subtract ? 32'd17 : 32'd0;
+  end
+
+  logic [31:0] re_sum;
+  logic [31:0] re_carry;
+  logic [31:0] im_sum;
+  logic [31:0] im_carry;
+
+  qr_csa_tree #(.ROWS(35), .W(32)) u_re_tree (.rows(re_rows), .sum(re_sum), .carry(re_carry));
+  qr_csa_tree #(.ROWS(35), .W(32)) u_im_tree (.rows(im_rows), .sum(im_sum), .carry(im_carry));
 
   // old mantissa aligned to four bits below the new ulp
   logic [35:0] old_wide_re;
@@ -102,14 +129,10 @@ module qr_lane (
   logic        s1_first;
   logic        s1_last;
   logic        s1_part;
-  logic [31:0] s1_rr_sum;
-  logic [31:0] s1_rr_carry;
-  logic [31:0] s1_ii_sum;
-  logic [31:0] s1_ii_carry;
-  logic [31:0] s1_ri_sum;
-  logic [31:0] s1_ri_carry;
-  logic [31:0] s1_ir_sum;
-  logic [31:0] s1_ir_carry;
+  logic [31:0] s1_re_sum;
+  logic [31:0] s1_re_carry;
+  logic [31:0] s1_im_sum;
+  logic [31:0] s1_im_carry;
   logic [19:0] s1_old_re;
   logic [19:0] s1_old_im;
   logic [5:0]  s1_product_shift;
@@ -127,53 +150,21 @@ module qr_lane (
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_part <= s0_part;
-    s1_rr_sum <= rr_sum;
-    s1_rr_carry <= rr_carry;
-    s1_ii_sum <= ii_sum;
-    s1_ii_carry <= ii_carry;
-    s1_ri_sum <= ri_sum;
-    s1_ri_carry <= ri_carry;
-    s1_ir_sum <= ir_sum;
-    s1_ir_carry <= ir_carry;
+    s1_re_sum <= re_sum;
+    s1_re_carry <= re_carry;
+    s1_im_sum <= im_sum;
+    s1_im_carry <= im_carry;
     s1_old_re <= 20'($signed(old_wide_re) >>> s0_old_shift);
     s1_old_im <= 20'($signed(old_wide_im) >>> s0_old_shift);
     s1_product_shift <= s0_product_shift;
     s1_start <= s0_start;
   end
 
-  // stage 2: real and imaginary parts, carried out to 32 bits
-  // A conjugate product adds the rr and ii terms and subtracts ir from ri.
-  logic        conjugate;
-  logic        re_subtract;
-  logic        im_subtract;
-  assign conjugate = (s1_op == OP_PROJECT);
-  assign re_subtract = ~conjugate;
-  assign im_subtract = conjugate;
-
-  logic [4:0][31:0] re_rows;
-  logic [4:0][31:0] im_rows;
-  logic [31:0]      re_sum;
-  logic [31:0]      re_carry;
-  logic [31:0]      im_sum;
-  logic [31:0]      im_carry;
-  logic [31:0]      re_total;
-  logic [31:0]      im_total;
-
-  assign re_rows[0] = s1_rr_sum;
-  assign re_rows[1] = s1_rr_carry;
-  assign re_rows[2] = s1_ii_sum ^ {32{re_subtract}};
-  assign re_rows[3] = s1_ii_carry ^ {32{re_subtract}};
-  assign re_rows[4] = {31'd0, re_subtract};
-  assign im_rows[0] = s1_ri_sum;
-  assign im_rows[1] = s1_ri_carry;
-  assign im_rows[2] = s1_ir_sum ^ {32{im_subtract}};
-  assign im_rows[3] = s1_ir_carry ^ {32{im_subtract}};
-  assign im_rows[4] = {31'd0, im_subtract};
-
-  qr_csa_tree #(.ROWS(5), .W(32)) u_re_tree (.rows(re_rows), .sum(re_sum), .carry(re_carry));
-  qr_csa_tree #(.ROWS(5), .W(32)) u_im_tree (.rows(im_rows), .sum(im_sum), .carry(im_carry));
-  qr_prefix_adder #(.W(32)) u_re_add (.a(re_sum), .b(re_carry), .carry_in(re_subtract), .sum(re_total));
-  qr_prefix_adder #(.W(32)) u_im_add (.a(im_sum), .b(im_carry), .carry_in(im_subtract), .sum(im_total));
+  // stage 2: carry add of each component
+  logic [31:0] re_total;
+  logic [31:0] im_total;
+  qr_prefix_adder #(.W(32)) u_re_add (.a(s1_re_sum), .b(s1_re_carry), .carry_in(1'b0), .sum(re_total));
+  qr_prefix_adder #(.W(32)) u_im_add (.a(s1_im_sum), .b(s1_im_carry), .carry_in(1'b0), .sum(im_total));
 
   // A sum of two products reaches +2^31 only when both are (-2^15)^2, and that
   // pattern cannot be -2^31, so 32'h80000000 is read as +2^31.
@@ -214,7 +205,7 @@ module qr_lane (
     s2_start <= s1_start;
   end
 
-  // stage 3: accumulate, or align the update product
+  // stage 3: accumulate, and align either the update product or a finished weight sum
   logic [37:0] acc_re;
   logic [37:0] acc_im;
   logic [37:0] acc_base_re;
@@ -238,10 +229,10 @@ module qr_lane (
     .sum      (acc_next_im)
   );
 
-  logic [52:0] product_wide_re;
-  logic [52:0] product_wide_im;
-  assign product_wide_re = {s2_re, 20'd0};
-  assign product_wide_im = {s2_im, 20'd0};
+  logic [57:0] align_wide_re;
+  logic [57:0] align_wide_im;
+  assign align_wide_re = (s2_op == OP_UPDATE) ? {{5{s2_re[32]}}, s2_re, 20'd0} : {acc_next_re, 20'd0};
+  assign align_wide_im = (s2_op == OP_UPDATE) ? {{5{s2_im[32]}}, s2_im, 20'd0} : {acc_next_im, 20'd0};
 
   logic        s3_valid;
   logic [1:0]  s3_op;
@@ -249,9 +240,8 @@ module qr_lane (
   logic        s3_part;
   logic [19:0] s3_old_re;
   logic [19:0] s3_old_im;
-  logic [19:0] s3_product_re;
-  logic [19:0] s3_product_im;
-  logic [5:0]  s3_round_shift;
+  logic [19:0] s3_aligned_re;
+  logic [19:0] s3_aligned_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -266,9 +256,8 @@ module qr_lane (
     s3_part <= s2_part;
     s3_old_re <= s2_old_re;
     s3_old_im <= s2_old_im;
-    s3_product_re <= 20'($signed(product_wide_re) >>> s2_product_shift);
-    s3_product_im <= 20'($signed(product_wide_im) >>> s2_product_shift);
-    s3_round_shift <= s2_product_shift;
+    s3_aligned_re <= 20'($signed(align_wide_re) >>> s2_product_shift);
+    s3_aligned_im <= 20'($signed(align_wide_im) >>> s2_product_shift);
   end
 
   qr_gated_register #(.W(76)) u_acc (
@@ -280,7 +269,7 @@ module qr_lane (
     .q       ({acc_re, acc_im})
   );
 
-  // stage 4: update subtract and round, or weight shift
+  // stage 4: update subtract and round, or the weight
   logic [2:0][19:0] update_rows_re;
   logic [2:0][19:0] update_rows_im;
   logic [19:0]      update_sum_re;
@@ -292,21 +281,16 @@ module qr_lane (
 
   // old - product + 8 as old + ~product + 9
   assign update_rows_re[0] = s3_old_re;
-  assign update_rows_re[1] = ~s3_product_re;
+  assign update_rows_re[1] = ~s3_aligned_re;
   assign update_rows_re[2] = 20'd9;
   assign update_rows_im[0] = s3_old_im;
-  assign update_rows_im[1] = ~s3_product_im;
+  assign update_rows_im[1] = ~s3_aligned_im;
   assign update_rows_im[2] = 20'd9;
 
   qr_csa_tree #(.ROWS(3), .W(20)) u_update_tree_re (.rows(update_rows_re), .sum(update_sum_re), .carry(update_carry_re));
   qr_csa_tree #(.ROWS(3), .W(20)) u_update_tree_im (.rows(update_rows_im), .sum(update_sum_im), .carry(update_carry_im));
   qr_prefix_adder #(.W(20)) u_update_re (.a(update_sum_re), .b(update_carry_re), .carry_in(1'b0), .sum(update_re));
   qr_prefix_adder #(.W(20)) u_update_im (.a(update_sum_im), .b(update_carry_im), .carry_in(1'b0), .sum(update_im));
-
-  logic [52:0] weight_wide_re;
-  logic [52:0] weight_wide_im;
-  assign weight_wide_re = {acc_re, 15'd0};
-  assign weight_wide_im = {acc_im, 15'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -320,8 +304,8 @@ module qr_lane (
       result_re <= update_re[19:4];
       result_im <= update_im[19:4];
     end else begin
-      result_re <= 16'($signed(weight_wide_re) >>> s3_round_shift);
-      result_im <= 16'($signed(weight_wide_im) >>> s3_round_shift);
+      result_re <= s3_aligned_re[15:0];
+      result_im <= s3_aligned_im[15:0];
     end
   end
 

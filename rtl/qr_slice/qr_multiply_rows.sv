@@ -10,26 +10,15 @@ module qr_multiply_rows #(
   output logic [A_W+B_W-1:0] carry
 );
 
-  localparam int W = A_W + B_W;
-  localparam logic [W-1:0] CORRECTION = (W'(1) << (W - 1)) + (W'(1) << (B_W - 1)) + (W'(1) << (A_W - 1));
+  logic [B_W:0][A_W+B_W-1:0] rows;
 
-  logic [B_W:0][W-1:0] rows;
+  qr_product_rows #(.A_W(A_W), .B_W(B_W)) u_rows (
+    .a    (a),
+    .b    (b),
+    .rows (rows)
+  );
 
-  // partial products
-  always_comb begin
-    for (int i = 0; i < B_W; i++) begin
-      rows[i] = '0;
-      for (int j = 0; j < A_W; j++) begin
-        if ((i == B_W - 1) != (j == A_W - 1))
-          rows[i][i+j] = ~(a[j] & b[i]);
-        else
-          rows[i][i+j] = a[j] & b[i];
-      end
-    end
-    rows[B_W] = CORRECTION;
-  end
-
-  qr_csa_tree #(.ROWS(B_W + 1), .W(W)) u_tree (
+  qr_csa_tree #(.ROWS(B_W + 1), .W(A_W + B_W)) u_tree (
     .rows  (rows),
     .sum   (sum),
     .carry (carry)

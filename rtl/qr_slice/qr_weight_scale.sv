@@ -304,11 +304,11 @@ module qr_weight_scale (
   always_ff @(posedge clk) begin
     if (waiting && sweep == 2'd2 && stage_valid == '0 && bound_valid == '0) begin
       if (bound == 35'd0) begin
-        round_shift <= 6'd15;
+        round_shift <= 6'd20;
         round_start <= '0;
         exponent <= 8'd0;
       end else begin
-        round_shift <= 6'(output_shift + 14'sd15);
+        round_shift <= 6'(output_shift + 14'sd20);
         round_start <= (output_shift > 14'sd0) ? (21'd1 << (output_shift - 14'sd1)) : 21'd0;
         if (column_exponent > 14'sd127)
           exponent <= 8'd127;

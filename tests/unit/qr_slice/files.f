@@ -3,6 +3,7 @@ sim/fakeregfile_128x64.v
 rtl/common/sram_2p_128x64.sv
 rtl/common/clock_gate.sv
 rtl/qr_slice/qr_csa_tree.sv
+rtl/qr_slice/qr_product_rows.sv
 rtl/qr_slice/qr_multiply_rows.sv
 rtl/qr_slice/qr_prefix_adder.sv
 rtl/qr_slice/qr_gated_register.sv
