@@ -116,15 +116,21 @@ module qr_rsqrt (
   logic signed [14:0] offset;
   logic [5:0]         norm_shift;
   logic [5:0]         limit_shift;
+  logic [5:0]         limit_shift_q;
   logic [55:0]        norm_wide;
   logic [55:0]        limit_wide;
   logic               below_threshold;
   assign offset = 15'(signed'(scale_q)) + 15'sd50;
   assign norm_shift = (offset > 15'sd32) ? 6'd32 : (offset > 15'sd0) ? 6'(offset) : 6'd0;
   assign limit_shift = (offset < -15'sd24) ? 6'd24 : (offset < 15'sd0) ? 6'(-offset) : 6'd0;
-  assign norm_wide = 56'(norm_q) << norm_shift;
-  assign limit_wide = 56'(product[31:0]) << limit_shift;
   assign below_threshold = norm_wide <= limit_wide;
+
+  // shifted sides registered at phases 1 and 2, compared at phase 3
+  always_ff @(posedge clk) begin
+    norm_wide <= 56'(norm_q) << norm_shift;
+    limit_shift_q <= limit_shift;
+    limit_wide <= 56'(product[31:0]) << limit_shift_q;
+  end
 
   // next operands from the finished product
   logic [23:0] square;
@@ -148,7 +154,7 @@ module qr_rsqrt (
             state <= THRESHOLD;
         end
         THRESHOLD: begin
-          if (phase == 2'd2) begin
+          if (phase == 2'd3) begin
             if (below_threshold) begin
               state <= IDLE;
               done <= 1'b1;

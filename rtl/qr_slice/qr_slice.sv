@@ -20,6 +20,12 @@ module qr_slice
   // chains are stitched in layout
   assign scan_out = '0;
 
+  // reset input register
+  logic rst_n;
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
   logic                  load_wen;
   logic                  load_bank;
   logic [6:0]            load_addr;
@@ -45,7 +51,7 @@ module qr_slice
 
   qr_feed_rx u_feed_rx (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .feed_valid     (feed_valid),
     .feed_data      (feed_data),
@@ -81,7 +87,7 @@ module qr_slice
 
   qr_sequencer u_sequencer (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rst_n),
     .scan_en        (scan_en),
     .load_done      (load_done),
     .load_done_bank (load_done_bank),
@@ -99,7 +105,7 @@ module qr_slice
 
   qr_return_tx u_return_tx (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .ret_grant    (ret_grant),
     .ret_req      (ret_req),
@@ -115,7 +121,7 @@ module qr_slice
   );
 
   // a feed never writes the bank under compute
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || scan_en)
+  assert property (@(posedge core_clk) disable iff (!rst_n || scan_en)
     !(load_wen && compute_wen != 2'b00 && load_bank == compute_bank));
 
 endmodule

@@ -55,16 +55,6 @@ module qr_weight_scale (
     return (length >= 5'd15) ? 4'd0 : 4'(5'd15 - length);
   endfunction
 
-  // round half up of a 42-bit value by a non-negative amount
-  function automatic logic [15:0] round_term(logic [41:0] x, logic signed [13:0] amount);
-    logic [43:0] wide;
-    logic [43:0] half;
-    if (amount > 14'sd43)
-      return 16'd0;
-    wide = {{2{x[41]}}, x};
-    half = (amount <= 14'sd0) ? 44'd0 : (44'd1 << (amount - 14'sd1));
-    return 16'($signed(wide + half) >>> amount);
-  endfunction
 
   function automatic logic [16:0] term_magnitude_of(logic [2:0] k);
     logic [15:0] re;
@@ -233,26 +223,39 @@ module qr_weight_scale (
     end
   end
 
-  // second sweep: each term rounded at the column scale, the real part at stage 6 and
-  // the imaginary part at stage 7, which two reads never occupy at once
+  // second sweep: each term rounded half up at the column scale, the real part from
+  // stage 6 and the imaginary part from stage 7, which two reads never occupy at once;
+  // the half is added in the first cycle and the shift taken in the next
   logic        round_second;
   logic [2:0]  round_k;
   logic [41:0] round_in;
   logic signed [13:0] round_amount;
+  logic [43:0] round_half;
+  logic [43:0] round_sum;
+  logic [5:0]  round_shift_q;
+  logic        round_zero;
   logic [15:0] rounded;
   assign round_second = stage_valid[7];
   assign round_k = round_second ? stage_k[7] : stage_k[6];
   assign round_in = round_second ? g_im : g_re;
   assign round_amount = round_second ? amount7 : amount6;
-  assign rounded = (vec_peak[round_k] != 16'd0) ? round_term(round_in, round_amount) : 16'd0;
+  assign round_half = (round_amount <= 14'sd0 || round_amount > 14'sd43) ? 44'd0 : (44'd1 << (round_amount - 14'sd1));
+
+  always_ff @(posedge clk) begin
+    round_sum <= {{2{round_in[41]}}, round_in} + round_half;
+    round_shift_q <= (round_amount > 14'sd43) ? 6'd44 : (round_amount < 14'sd0) ? 6'd0 : 6'(round_amount);
+    round_zero <= vec_peak[round_k] == 16'd0;
+  end
+
+  assign rounded = round_zero ? 16'd0 : 16'($signed(round_sum) >>> round_shift_q);
 
   for (genvar k = 0; k < 8; k++) begin : g_term
     qr_gated_register #(.W(20)) u_real (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (sweep == 2'd1 && stage_valid[6] && stage_k[6] == 3'(k)),
-      .d       ({rounded, lift_of(vec_peak[stage_k[6]])}),
+      .enable  (sweep == 2'd1 && stage_valid[7] && stage_k[7] == 3'(k)),
+      .d       ({rounded, lift_of(vec_peak[stage_k[7]])}),
       .q       ({term[k][31:16], lift[k]})
     );
 
@@ -260,7 +263,7 @@ module qr_weight_scale (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (sweep == 2'd1 && stage_valid[7] && stage_k[7] == 3'(k)),
+      .enable  (sweep == 2'd1 && stage_valid[8] && stage_k[8] == 3'(k)),
       .d       (rounded),
       .q       (term[k][15:0])
     );
