@@ -1,0 +1,1318 @@
+// Self-checking testbench of bfw_top
+module bfw_tb;
+  import bfw_tb_pkg::*;
+
+  // Port signals
+  logic core_clk;
+  logic fh_clk;
+  logic core_rst_n;
+  logic fh_rst_n;
+  logic csi_valid;
+  logic [127:0] csi_data;
+  logic [11:0] csi_tag;
+  wire csi_ready;
+  logic grp_valid;
+  logic [63:0] grp_data;
+  wire grp_ready;
+  wire wgt_valid;
+  wire [127:0] wgt_data;
+  wire [11:0] wgt_header;
+  logic wgt_ready;
+  logic scan_en;
+  logic test_mode;
+  logic [31:0] scan_in;
+  wire [31:0] scan_out;
+
+  bfw_top dut (
+    .core_clk(core_clk),
+    .fh_clk(fh_clk),
+    .core_rst_n(core_rst_n),
+    .fh_rst_n(fh_rst_n),
+    .csi_valid(csi_valid),
+    .csi_data(csi_data),
+    .csi_tag(csi_tag),
+    .csi_ready(csi_ready),
+    .grp_valid(grp_valid),
+    .grp_data(grp_data),
+    .grp_ready(grp_ready),
+    .wgt_valid(wgt_valid),
+    .wgt_data(wgt_data),
+    .wgt_header(wgt_header),
+    .wgt_ready(wgt_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Reset lengths
+  // The interface specification asks for 12.8 ns of core reset and 14.9 ns of
+  // fronthaul reset and applies 16 fronthaul cycles until the top's figures replace them.
+  localparam real FH_PERIOD_NS = 2.034;
+  localparam real CORE_RESET_NS = 16 * FH_PERIOD_NS;
+  localparam real FH_RESET_NS = 16 * FH_PERIOD_NS;
+
+  // Run settings
+  string test_name;
+  int unsigned seed;
+  real core_period_ns;
+  real core_half_ns;
+  real fh_half_ns;
+  real fh_offset_ns;
+  real run_limit_ns;
+  bit judging;
+
+  function automatic real now_ns();
+    return $realtime / 1.0ns;
+  endfunction
+
+  task automatic finish_bench();
+    if (bench::error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test_name, bench::error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(core_half_ns * 1.0ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fh_clk = 1'b0;
+    #(fh_offset_ns * 1.0ns);
+    forever begin
+      #(fh_half_ns * 1.0ns);
+      fh_clk = ~fh_clk;
+    end
+  end
+
+  // Edge distance
+  // Reset edges are placed at least 30 ps from every clock edge, so that the
+  // bench and the design never disagree on which edge saw them first.
+  function automatic real phase_of(real time_ns, real origin_ns, real half_ns);
+    real offset;
+    offset = time_ns - origin_ns;
+    return offset - $floor(offset / half_ns) * half_ns;
+  endfunction
+
+  function automatic bit near_edge(real time_ns);
+    real core_phase;
+    real fh_phase;
+    core_phase = phase_of(time_ns, 0.0, core_half_ns);
+    fh_phase = phase_of(time_ns, fh_offset_ns, fh_half_ns);
+    return core_phase < 0.03 || core_half_ns - core_phase < 0.03 || fh_phase < 0.03 || fh_half_ns - fh_phase < 0.03;
+  endfunction
+
+  task automatic away_from_edges();
+    while (near_edge(now_ns())) #(0.01ns);
+  endtask
+
+  task automatic fh_cycles(int count);
+    repeat (count) @(posedge fh_clk);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Fronthaul drivers
+  //--------------------------------------------------------------------------
+
+  int csi_idle;
+  int group_idle;
+
+  // CSI first at each edge, so that a word-7 beat at the same edge counts in the stamp
+  always @(posedge fh_clk) begin : fronthaul_side
+    bit csi_take;
+    bit group_take;
+    bench::fh_cycle++;
+    csi_take = csi_valid === 1'b1 && csi_ready === 1'b1;
+    group_take = grp_valid === 1'b1 && grp_ready === 1'b1;
+
+    // Ready during reset
+    if (judging) begin
+      if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && (csi_ready !== 1'b0 || grp_ready !== 1'b0)) begin
+        bench::fail($sformatf("ready not low during reset (csi_ready %b, grp_ready %b)", csi_ready, grp_ready));
+      end
+      if ($isunknown({csi_ready, grp_ready})) bench::fail("csi_ready or grp_ready unknown after reset");
+    end
+
+    // Accepted beats
+    if (csi_take) begin
+      bench::csi_beats_accepted++;
+      bench::csi_accepted(csi_data, csi_tag);
+    end
+    if (group_take) begin
+      bench::group_words_accepted++;
+      bench::group_accepted(grp_data);
+    end
+
+    // Next CSI beat, with noise on the idle bus
+    if (csi_take || csi_valid !== 1'b1) begin
+      csi_valid <= 1'b0;
+      csi_data <= random128();
+      csi_tag <= 12'(random32());
+      if (csi_idle > 0) begin
+        csi_idle--;
+      end else if (bench::csi_queue.size() > 0 && bench::csi_may_go()) begin
+        if (bench::csi_queue[0].gap > 0) begin
+          csi_idle = bench::csi_queue[0].gap - 1;
+          bench::csi_queue[0].gap = 0;
+        end else begin
+          csi_valid <= 1'b1;
+          csi_data <= bench::csi_queue[0].data;
+          csi_tag <= bench::csi_queue[0].tag;
+          void'(bench::csi_queue.pop_front());
+        end
+      end
+    end
+
+    // Next group word
+    if (group_take || grp_valid !== 1'b1) begin
+      grp_valid <= 1'b0;
+      grp_data <= {random32(), random32()};
+      if (group_idle > 0) begin
+        group_idle--;
+      end else if (bench::group_queue.size() > 0 && bench::group_may_go()) begin
+        if (bench::group_queue[0].gap > 0) begin
+          group_idle = bench::group_queue[0].gap - 1;
+          bench::group_queue[0].gap = 0;
+        end else begin
+          grp_valid <= 1'b1;
+          grp_data <= bench::group_queue[0].data;
+          void'(bench::group_queue.pop_front());
+        end
+      end
+    end
+  end
+
+  function automatic bit csi_idle_now();
+    return bench::csi_queue.size() == 0 && csi_valid !== 1'b1 && csi_idle == 0;
+  endfunction
+
+  function automatic bit group_idle_now();
+    return bench::group_queue.size() == 0 && grp_valid !== 1'b1 && group_idle == 0;
+  endfunction
+
+  task automatic wait_csi_idle(real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (!csi_idle_now()) begin
+      @(posedge fh_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("CSI stalled: %0d beats not accepted after %0.0f ns", bench::csi_queue.size() + 1, limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_group_idle(real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (!group_idle_now()) begin
+      @(posedge fh_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("group stream stalled: %0d words not accepted after %0.0f ns", bench::group_queue.size() + 1, limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_fronthaul_idle(real limit_ns);
+    wait_csi_idle(limit_ns);
+    wait_group_idle(limit_ns);
+  endtask
+
+  task automatic wait_group_accepted(int count, real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (bench::group_words_accepted < count) begin
+      @(posedge fh_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("group word %0d not accepted after %0.0f ns", count, limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_csi_accepted(int count, real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (bench::csi_beats_accepted < count) begin
+      @(posedge fh_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("CSI beat %0d not accepted after %0.0f ns", count, limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Weight monitor
+  //--------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    READY_HIGH,
+    READY_BLIPS,
+    READY_BURSTS,
+    READY_HELD
+  } ready_mode_t;
+
+  ready_mode_t ready_mode;
+  int ready_low_percent;
+  int ready_low_max;
+  int ready_run;
+  bit ready_hold_low;
+  bit stalled_beat;
+  logic [127:0] stalled_data;
+  logic [11:0] stalled_header;
+
+  // A reset clears wgt_valid at once, so the hold rule starts again after one
+  always @(posedge core_clk) begin : weight_side
+    bit take;
+    bench::core_cycle++;
+    take = wgt_valid === 1'b1 && wgt_ready === 1'b1;
+
+    if (judging) begin
+      if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && wgt_valid !== 1'b0) bench::fail("wgt_valid not low during reset");
+      if ($isunknown(wgt_valid)) bench::fail("wgt_valid unknown after reset");
+      if (stalled_beat && core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
+        if (wgt_valid !== 1'b1) bench::fail("wgt_valid fell before its beat was taken");
+        else if (wgt_data !== stalled_data || wgt_header !== stalled_header) bench::fail("weight beat changed before it was taken");
+      end
+    end
+
+    if (take) bench::weight_beat(wgt_data, wgt_header);
+    stalled_beat = wgt_valid === 1'b1 && wgt_ready !== 1'b1 && core_rst_n === 1'b1 && fh_rst_n === 1'b1;
+    stalled_data = wgt_data;
+    stalled_header = wgt_header;
+
+    // Back-pressure
+    case (ready_mode)
+      READY_HELD: wgt_ready <= !ready_hold_low;
+      READY_BLIPS: wgt_ready <= !random_percent(ready_low_percent);
+      READY_BURSTS: begin
+        if (ready_run > 0) begin
+          ready_run--;
+        end else begin
+          wgt_ready <= !wgt_ready;
+          ready_run = wgt_ready ? random_range(0, ready_low_max) : random_range(0, 3 * ready_low_max);
+        end
+      end
+      default: wgt_ready <= 1'b1;
+    endcase
+  end
+
+  task automatic wait_beats(int count, real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (bench::beats_accepted < count) begin
+      @(posedge core_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("weight beat %0d not seen after %0.0f ns", count, limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Weights offered but not taken, for tests that hold the output
+  task automatic wait_offered(real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (wgt_valid !== 1'b1) begin
+      @(posedge core_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("no weight beat offered after %0.0f ns", limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic wait_jobs_done(real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (bench::pending_must() > 0 || bench::output_open) begin
+      @(posedge core_clk);
+      if (now_ns() - start_ns > limit_ns) begin
+        bench::fail($sformatf("%0d expected jobs not delivered after %0.0f ns", bench::pending_must(), limit_ns));
+        for (int s = 0; s < SUBBANDS; s++) begin
+          foreach (bench::expected[s][i]) begin
+            if (bench::expected[s][i].must) begin
+              bench::note($sformatf("still expected: job %0d, subband %0d, n %0d, accepted at %0.1f ns",
+                                    bench::expected[s][i].number, s, bench::expected[s][i].n, bench::expected[s][i].accept_ns));
+            end
+          end
+        end
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Quiet period that catches late or repeated output
+  task automatic settle(real length_ns);
+    #(length_ns * 1.0ns);
+    if (bench::output_open) bench::fail($sformatf("subband %0d stopped after beat %0d", bench::output_subband, bench::output_beat));
+  endtask
+
+  task automatic drain(real limit_ns);
+    wait_fronthaul_idle(limit_ns);
+    wait_jobs_done(limit_ns);
+    settle(1500.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  int core_resets;
+  int fh_resets;
+
+  // Drivers keep their beat valid through a reset, as a sender may. Traffic set
+  // aside for after the reset joins the queues while the pins are low, so that
+  // it is offered in the first cycle after.
+  task automatic pulse_reset(bit core, bit fronthaul, real length_ns);
+    away_from_edges();
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_resets++;
+      bench::reset_reference();
+      bench::queue_tables_reset();
+    end
+    if (fronthaul) begin
+      fh_rst_n = 1'b0;
+      fh_resets++;
+      if (!core) bench::fh_reset_reference();
+    end
+    stalled_beat = 1'b0;
+    bench::release_after_reset();
+    #(length_ns * 1.0ns);
+    away_from_edges();
+    core_rst_n = 1'b1;
+    fh_rst_n = 1'b1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Model cases as they were generated
+  //--------------------------------------------------------------------------
+
+  // Both resets come first, because every case starts from the reset tables
+  task automatic replay(string name);
+    int csi_base;
+    int group_base;
+    int word;
+    drain(60000.0);
+    pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+    if (!bench::read_case(name)) return;
+    note($sformatf("case %s: %0d CSI beats, %0d group words, %0d jobs", name, bench::csi_lines_used,
+                   bench::group_lines_used, bench::jobs_in_file));
+    csi_base = bench::csi_pushed;
+    group_base = bench::group_pushed;
+    for (int k = 0; k < bench::group_lines_used; k++) begin
+      bench::send_raw_group(bench::group_lines[k][63:0]);
+      bench::hold_group_for_csi(csi_base + int'(bench::group_lines[k][95:64]));
+    end
+    word = 0;
+    for (int j = 0; j < bench::csi_lines_used; j++) begin
+      while (word < bench::group_lines_used && int'(bench::group_lines[word][95:64]) <= j) word++;
+      bench::push_csi(bench::csi_lines[j][127:0], bench::csi_lines[j][139:128],
+                      bench::draw_gap(bench::csi_gap_percent, bench::csi_gap_max));
+      bench::hold_csi_for_group(bench::csi_queue.size() - 1, group_base + word);
+    end
+  endtask
+
+  task automatic replay_and_drain(string name, real limit_ns);
+    replay(name);
+    drain(limit_ns);
+    bench::sync_queue_tables();
+  endtask
+
+  function automatic void note(string message);
+    bench::note(message);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Workload: the full burst, and the throughput figures
+  //--------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int first;
+    real burst_cycles;
+    real subband_cycles;
+    replay("burst");
+    first = bench::completion_ns.size();
+    drain(60000.0);
+    if (bench::completion_ns.size() - first != SUBBANDS) begin
+      bench::fail($sformatf("burst gave %0d subbands instead of %0d", bench::completion_ns.size() - first, SUBBANDS));
+      return;
+    end
+
+    // Burst time runs from the last decision at the port to the last weight beat.
+    burst_cycles = (bench::last_beat_ns - bench::last_decision_ns) / core_period_ns;
+
+    // Subband time is the mean spacing of completions four apart, over the 5th to
+    // 18th completion. With four slices that is the steady time per subband of one
+    // slice, the first four completions being the pipeline fill.
+    subband_cycles = 0.0;
+    for (int i = 4; i < SUBBANDS - 4; i++) subband_cycles += bench::completion_ns[first + i + 4] - bench::completion_ns[first + i];
+    subband_cycles = subband_cycles / real'(SUBBANDS - 8) / core_period_ns;
+    $display("FIGURE burst_cycles %0d", int'($ceil(burst_cycles)));
+    $display("FIGURE subband_cycles %0d", int'($ceil(subband_cycles)));
+    if (burst_cycles > 14000.0) bench::fail($sformatf("burst took %0.0f core cycles, over the 14,000 of the specification", burst_cycles));
+    if (subband_cycles > 2800.0) bench::fail($sformatf("a slice took %0.0f core cycles a subband, over the 2,800 of the specification", subband_cycles));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Slices: four-job burst, mixed n, two decisions for one subband
+  //--------------------------------------------------------------------------
+
+  task automatic test_slices();
+    int first;
+    int a;
+    int b;
+    int decision_index;
+    real start_ns;
+    real spread;
+    real latency;
+    logic [31:0] slots;
+    bench::require_cases = 1'b1;
+
+    // Four jobs start four slices
+    a = bench::pick("burst", 0);
+    bench::ensure_tables(a);
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("burst", s), s);
+    wait_fronthaul_idle(5000.0);
+    first = bench::completion_ns.size();
+    decision_index = bench::group_pushed;
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("burst", s), s);
+    wait_group_accepted(decision_index + 1, 2000.0);
+    start_ns = now_ns();
+    drain(20000.0);
+    if (bench::completion_ns.size() - first == 4) begin
+      spread = bench::completion_ns[first + 3] - bench::completion_ns[first];
+      latency = bench::completion_ns[first] - start_ns;
+      note($sformatf("four jobs: first after %0.0f cycles, last %0.0f cycles later", latency / core_period_ns, spread / core_period_ns));
+      if (spread > 0.65 * latency) bench::fail("four jobs did not run on four slices at once");
+    end else begin
+      bench::fail($sformatf("four jobs gave %0d subbands", bench::completion_ns.size() - first));
+    end
+
+    // Mixed n, largest first, so that small jobs overtake
+    bench::ensure_tables(bench::pick("layers", 0));
+    for (int k = 0; k < 8; k++) bench::send_case_vectors(bench::pick("layers", 7 - k), 4 + k);
+    wait_csi_idle(5000.0);
+    for (int k = 0; k < 8; k++) bench::send_case_decision(bench::pick("layers", 7 - k), 4 + k);
+    drain(30000.0);
+
+    // Two decisions for one subband, n = 8 and then n = 1: the later job leaves last
+    a = bench::pick("layers", 7);
+    b = bench::pick("layers", 0);
+    slots = '0;
+    slots[3:0] = 4'(bench::free_layer(a));
+    bench::send_case_vectors(a, 12);
+    bench::send_case_vectors_at(b, 12, slots);
+    wait_csi_idle(2000.0);
+    bench::send_case_decision(a, 12);
+    bench::send_decision(12, 1, slots);
+    drain(20000.0);
+
+    // The same as generated, with new CSI between the decisions
+    replay_and_drain("same_subband", 20000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Back-pressure on the weight output
+  //--------------------------------------------------------------------------
+
+  task automatic back_pressure_burst(int count, int offset);
+    bench::ensure_tables(bench::pick("layers", 0));
+    for (int k = 0; k < count; k++) bench::send_case_vectors(bench::pick("layers", k + offset), k);
+    for (int k = 0; k < count; k++) bench::send_case_decision(bench::pick("layers", k + offset), k);
+  endtask
+
+  task automatic test_back_pressure();
+    bench::require_cases = 1'b1;
+    bench::csi_gap_percent = 20;
+    bench::csi_gap_max = 3;
+    bench::group_gap_percent = 30;
+    bench::group_gap_max = 5;
+
+    // Single-cycle drops
+    ready_mode = READY_BLIPS;
+    ready_low_percent = 20;
+    back_pressure_burst(12, 0);
+    drain(40000.0);
+
+    // Random lengths low
+    ready_mode = READY_BURSTS;
+    ready_low_max = 120;
+    back_pressure_burst(12, 3);
+    drain(60000.0);
+
+    // Held low while jobs finish, so that the output and the normalizer back up
+    ready_mode = READY_HELD;
+    ready_hold_low = 1'b1;
+    back_pressure_burst(8, 5);
+    wait_fronthaul_idle(10000.0);
+    wait_offered(20000.0);
+    #(4000.0ns);
+    ready_hold_low = 1'b0;
+    drain(40000.0);
+
+    // A generated case under random back-pressure
+    ready_mode = READY_BURSTS;
+    ready_low_max = 30;
+    replay_and_drain("random", 60000.0);
+    ready_mode = READY_HIGH;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // CSI order: a report around its subband's feed, a decision behind a
+  // backlog, decisions in the middle of a vector
+  //--------------------------------------------------------------------------
+
+  task automatic test_csi_order();
+    int old_case;
+    int new_case;
+    int subband;
+    int decision_index;
+    int first_beat;
+    logic [31:0] slots;
+    bench::require_cases = 1'b1;
+
+    // A new report for a subband starts k cycles after its decision, so that it
+    // straddles the feed start for some k. The job must use the old report.
+    for (int k = 0; k < 24; k++) begin
+      old_case = bench::pick("pair", 2 * k);
+      new_case = bench::pick("pair", 2 * k + 1);
+      slots = bench::case_slots(old_case);
+      subband = 2 * (k % 9);
+      bench::send_case_vectors(old_case, subband);
+      wait_csi_idle(3000.0);
+      decision_index = bench::group_pushed;
+      bench::send_case_decision(old_case, subband);
+      bench::send_case_vectors_at(new_case, subband, slots);
+      bench::hold_csi_for_group(bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case], decision_index + 1);
+      bench::csi_queue[bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case]].gap = k;
+
+      // The partner subband of the same macro gets a report in the same window
+      bench::send_case_vectors(new_case, subband + 1);
+      bench::send_decision(subband, bench::case_n[new_case], slots);
+      bench::send_case_decision(new_case, subband + 1);
+      if (k % 4 == 3) drain(20000.0);
+    end
+    drain(20000.0);
+
+    // A decision right behind its own vectors, with a CSI backlog ahead of them,
+    // offered one beat before, with and after the last word-7 beat
+    bench::ensure_tables(bench::pick("burst", 0));
+    for (int k = 0; k < 3; k++) begin
+      old_case = bench::pick("pair", 2 * k);
+      new_case = bench::pick("pair", 2 * k + 1);
+      slots = bench::case_slots(old_case);
+      bench::send_case_vectors(old_case, 16);
+      wait_csi_idle(3000.0);
+      for (int s = 0; s < 6; s++) bench::send_case_vectors(bench::pick("burst", s + k), 2 * s);
+      first_beat = bench::csi_pushed;
+      bench::send_case_vectors_at(new_case, 16, slots);
+      bench::send_decision(16, bench::case_n[new_case], slots);
+      bench::hold_group_for_csi(bench::csi_pushed - 2 + k);
+      for (int s = 0; s < 6; s++) bench::send_case_decision(bench::pick("burst", s + k), 2 * s);
+      drain(40000.0);
+    end
+
+    // As generated: decisions in the middle of vectors, and the assembly rules
+    bench::csi_gap_percent = 30;
+    bench::csi_gap_max = 4;
+    replay_and_drain("mid_vector", 20000.0);
+    replay_and_drain("csi_rules", 20000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Decisions that must be dropped
+  //--------------------------------------------------------------------------
+
+  task automatic test_decisions();
+    int base [4];
+    logic [31:0] slots;
+    logic [63:0] word;
+    int n;
+    int a;
+    int b;
+    bench::require_cases = 1'b1;
+    bench::group_gap_percent = 20;
+    bench::group_gap_max = 2;
+
+    // As generated
+    replay_and_drain("bad_decisions", 20000.0);
+
+    // Vectors behind the valid decisions
+    for (int s = 0; s < 4; s++) begin
+      base[s] = bench::pick("small", s);
+      bench::send_case_vectors(base[s], s);
+    end
+    wait_csi_idle(5000.0);
+
+    // Subbands above 17
+    for (int s = SUBBANDS; s < 32; s++) bench::send_decision(s, bench::case_n[base[s % 4]], bench::case_slots(base[s % 4]));
+    bench::send_case_decision(base[0], 0);
+
+    // n of 0 and above 8, more of them than the job pool holds
+    for (int k = 0; k < 2 * JOB_POOL; k++) bench::send_decision(k % 4, 0, bench::case_slots(base[k % 4]));
+    for (int k = 9; k < 16; k++) bench::send_decision(k % 4, k, bench::case_slots(base[k % 4]));
+    bench::send_case_decision(base[1], 1);
+
+    // A UE-layer repeated in the first n slots
+    for (int k = 0; k < 12; k++) begin
+      n = bench::case_n[base[k % 4]];
+      if (n < 2) continue;
+      slots = bench::case_slots(base[k % 4]);
+      a = random_range(0, n - 2);
+      b = random_range(a + 1, n - 1);
+      slots[4*b +: 4] = slots[4*a +: 4];
+      bench::send_decision(k % 4, n, slots);
+    end
+
+    // Words of no type, and payload with no packet open
+    for (int k = 0; k < 16; k++) begin
+      word = {random32(), random32()};
+      word[63:60] = other_type();
+      bench::send_raw_group(word);
+      bench::send_raw_group(cfg_payload_word(random_range(0, 63), 16'(random32())));
+    end
+    bench::send_case_decision(base[3], 3);
+
+    // UE-layers without vectors, more of them than the job pool holds
+    for (int k = 0; k < JOB_POOL + 6; k++) bench::send_decision(4 + (k % 14), 2, 32'h0000_00FE);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(base[s], s);
+    drain(30000.0);
+
+    // Decisions held in the group FIFO behind a packet and behind 18 jobs, as generated
+    replay_and_drain("held_decisions", 80000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Configuration packets
+  //--------------------------------------------------------------------------
+
+  task automatic config_phase(int from_case, int to_case, int subband, real delay_ns, bit hold_output);
+    int decision_index;
+    int filler;
+    bench::send_case_vectors(from_case, subband);
+    wait_csi_idle(3000.0);
+    if (hold_output) begin
+      ready_mode = READY_HELD;
+      ready_hold_low = 1'b1;
+    end
+    decision_index = bench::group_pushed;
+    bench::send_case_decision(from_case, subband);
+    wait_group_accepted(decision_index + 1, 3000.0);
+    if (hold_output) wait_offered(30000.0);
+    #(delay_ns * 1.0ns);
+    bench::send_case_tables(to_case);
+    bench::send_case_decision(to_case, subband);
+    if (hold_output) begin
+      // The decoder waits to commit, so the group FIFO must fill and grp_ready fall
+      filler = bench::group_pushed;
+      for (int k = 0; k < 40; k++) bench::send_raw_group({other_type(), 60'(random32())});
+      #(3000.0ns);
+      if (bench::group_words_accepted >= filler + 40) bench::fail("group FIFO kept taking words while a packet waited to commit");
+      ready_hold_low = 1'b0;
+    end
+    drain(30000.0);
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic test_config();
+    int first;
+    int second;
+    int index [];
+    logic [15:0] value [];
+    int count;
+    int shared;
+    int decision_index;
+    real latency;
+    real phases [5];
+    bench::require_cases = 1'b1;
+
+    // As generated
+    replay_and_drain("config", 30000.0);
+
+    // Two jobs with the same vectors and different tables
+    first = bench::pick("config", 0);
+    second = bench::pick("config", 1);
+
+    // Latency of one job alone
+    bench::ensure_tables(first);
+    bench::send_case_vectors(first, 0);
+    wait_fronthaul_idle(3000.0);
+    decision_index = bench::group_pushed;
+    bench::send_case_decision(first, 0);
+    wait_group_accepted(decision_index + 1, 3000.0);
+    latency = now_ns();
+    wait_beats(bench::beats_accepted + 1, 30000.0);
+    latency = now_ns() - latency;
+    drain(20000.0);
+    note($sformatf("one job takes %0.0f cycles to its first beat", latency / core_period_ns));
+
+    // A packet in each phase of a job: queued, feeding, computing, returning, output held
+    phases[0] = 0.0;
+    phases[1] = 40.0 * core_period_ns;
+    phases[2] = 0.5 * latency;
+    phases[3] = latency - 120.0 * core_period_ns;
+    phases[4] = 200.0 * core_period_ns;
+    for (int p = 0; p < 5; p++) begin
+      if (p % 2 == 0) config_phase(first, second, 1 + p, phases[p], p == 4);
+      else config_phase(second, first, 1 + p, phases[p], p == 4);
+    end
+    bench::ensure_tables(first);
+
+    // A decision inside a packet drops the packet and is still computed
+    count = bench::table_changes(second, index, value);
+    bench::send_case_vectors(first, 7);
+    bench::send_raw_group(cfg_header_word(count));
+    for (int k = 0; k < count / 2 + 1 && k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
+    bench::send_case_decision(first, 7);
+    for (int k = count / 2 + 1; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
+    bench::send_case_decision(first, 7);
+    drain(20000.0);
+
+    // A header inside a packet: only the second packet's entries change
+    shared = -1;
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (bench::case_table[first][i] == bench::case_table[second][i] && shared < 0 && i >= PA_BASE) shared = i;
+    end
+    bench::send_raw_group(cfg_header_word(3));
+    bench::send_raw_group(cfg_payload_word(shared, ~bench::case_table[second][shared]));
+    bench::send_case_tables(second);
+    bench::send_case_vectors(second, 8);
+    bench::send_case_decision(second, 8);
+    drain(20000.0);
+
+    // One index twice: the later value is kept
+    count = bench::table_changes(first, index, value);
+    index = {index[0], index};
+    value = {~value[0], value};
+    bench::send_packet(count + 1, index, value);
+    for (int i = 0; i < TABLE_ENTRIES; i++) bench::table_now_after_queue[i] = bench::case_table[first][i];
+    bench::send_case_vectors(first, 9);
+    bench::send_case_decision(first, 9);
+    drain(20000.0);
+
+    // Headers that open no packet, so their payload is discarded
+    count = bench::table_changes(second, index, value);
+    bench::send_raw_group(cfg_header_word(0));
+    for (int k = 0; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
+    bench::send_raw_group(cfg_header_word(65 + random_range(0, 62)));
+    for (int k = 0; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
+    bench::send_case_decision(first, 9);
+    drain(20000.0);
+
+    // A packet of the full 64 entries
+    index = new[TABLE_ENTRIES];
+    value = new[TABLE_ENTRIES];
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      index[i] = i;
+      value[i] = bench::case_table[second][i];
+    end
+    bench::send_packet(TABLE_ENTRIES, index, value);
+    for (int i = 0; i < TABLE_ENTRIES; i++) bench::table_now_after_queue[i] = bench::case_table[second][i];
+    bench::send_case_decision(second, 8);
+    drain(20000.0);
+
+    // A core reset in each word of a packet while the sender goes on
+    packet_under_reset(first, second);
+  endtask
+
+  // The reset loads the reset tables, so the words after it must change nothing
+  task automatic packet_under_reset(int reset_case, int other);
+    int index [];
+    logic [15:0] value [];
+    int count;
+    int start;
+    pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+    if (!bench::reset_tables_case(reset_case)) bench::fail("the packet test needs a job with the reset tables");
+    count = bench::table_changes(other, index, value);
+    for (int j = 0; j <= count; j++) begin
+      start = bench::group_pushed;
+      bench::send_packet(count, index, value);
+      wait_group_accepted(start + j + 1, 3000.0);
+      bench::after_reset_capture = 1'b1;
+      bench::send_case_vectors(reset_case, j % SUBBANDS);
+      bench::send_case_decision(reset_case, j % SUBBANDS);
+      bench::after_reset_capture = 1'b0;
+      pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+      drain(20000.0);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Numerics: lambda, zero and dependent vectors, growth, power limits
+  //--------------------------------------------------------------------------
+
+  task automatic test_numerics();
+    bench::require_cases = 1'b1;
+    replay_and_drain("lambda_zero", 30000.0);
+    replay_and_drain("lambda_range", 30000.0);
+    replay_and_drain("zero_vector", 30000.0);
+    replay_and_drain("dependent", 40000.0);
+    replay_and_drain("growth", 30000.0);
+    replay_and_drain("power_limits", 40000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset alone
+  //--------------------------------------------------------------------------
+
+  task automatic test_reset_core();
+    int start;
+    int c;
+    bench::require_cases = 1'b1;
+
+    // In the middle of the CSI stream: vectors cut by the reset are lost
+    start = bench::csi_pushed;
+    for (int s = 0; s < 6; s++) bench::send_case_vectors(bench::pick("reset", s), s);
+    wait_csi_accepted(start + 60, 5000.0);
+    bench::after_reset_capture = 1'b1;
+    bench::send_case_vectors(bench::pick("reset", 0), 0);
+    bench::after_reset_capture = 1'b0;
+    pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+    wait_csi_idle(5000.0);
+    for (int s = 0; s < 6; s++) bench::send_case_decision(bench::pick("reset", s), s);
+    drain(30000.0);
+
+    // While jobs compute: they end without output
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s);
+    wait_csi_idle(5000.0);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s);
+    wait_group_idle(3000.0);
+    #(300.0ns);
+    bench::after_reset_capture = 1'b1;
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s);
+    bench::after_reset_capture = 1'b0;
+    pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+    drain(30000.0);
+
+    // During the weight output, taken and held
+    for (int held = 0; held < 2; held++) begin
+      c = bench::pick("reset", 1 + held);
+      bench::send_case_vectors(c, 5);
+      bench::send_case_decision(c, 5);
+      if (held) begin
+        ready_mode = READY_HELD;
+        ready_hold_low = 1'b1;
+        wait_offered(30000.0);
+        #(50.0ns);
+      end else begin
+        wait_beats(bench::beats_accepted + 20, 30000.0);
+      end
+      bench::after_reset_capture = 1'b1;
+      bench::send_case_vectors(c, 6);
+      bench::send_case_decision(c, 6);
+      bench::after_reset_capture = 1'b0;
+      pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+      ready_hold_low = 1'b0;
+      drain(30000.0);
+      ready_mode = READY_HIGH;
+    end
+
+    // Stored vectors are never used after a reset
+    c = bench::pick("reset", 3);
+    bench::send_case_vectors(c, 7);
+    wait_csi_idle(3000.0);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+    bench::send_case_decision(c, 7);
+    drain(10000.0);
+    bench::send_case_vectors(c, 7);
+    bench::send_case_decision(c, 7);
+    drain(20000.0);
+
+    // Tables return to their reset values
+    c = bench::pick("config", 1);
+    bench::ensure_tables(c);
+    bench::send_case_vectors(c, 8);
+    bench::send_case_decision(c, 8);
+    drain(20000.0);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
+    c = bench::pick("config", 0);
+    bench::send_case_vectors(c, 8);
+    bench::send_case_decision(c, 8);
+    drain(20000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Fronthaul reset alone
+  //--------------------------------------------------------------------------
+
+  task automatic test_reset_fh();
+    int start;
+    int c;
+    int old_case;
+    int new_case;
+    logic [31:0] slots;
+    bench::require_cases = 1'b1;
+
+    // Jobs in flight go on, and a partly sent vector is dropped
+    bench::ensure_tables(bench::pick("layers", 0));
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("layers", 7 - s), s);
+    wait_fronthaul_idle(5000.0);
+    #(CSI_WINDOW_NS * 1.0ns);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("layers", 7 - s), s);
+    wait_group_idle(3000.0);
+    #(GROUP_WINDOW_NS * 1.0ns);
+    c = bench::pick("single", 0);
+    slots = 32'hF;
+    start = bench::csi_pushed;
+    bench::send_case_vectors_at(c, 9, slots);
+    bench::hold_csi_for_group(bench::csi_queue.size() - 4, 1 << 30);
+    wait_csi_accepted(start + 4, 3000.0);
+    pulse_reset(1'b0, 1'b1, FH_RESET_NS);
+    for (int k = 0; k < bench::csi_queue.size(); k++) bench::csi_queue[k].after_group = 0;
+    wait_csi_idle(3000.0);
+    bench::send_decision(9, 1, slots);
+    drain(30000.0);
+    bench::send_case_vectors_at(c, 9, slots);
+    bench::send_decision(9, 1, slots);
+    drain(20000.0);
+
+    // The weight beat held on the port is offered again after the reset
+    for (int k = 0; k < 2; k++) begin
+      c = bench::pick("layers", 2 + k);
+      bench::send_case_vectors(c, 10 + k);
+      bench::send_case_decision(c, 10 + k);
+      ready_mode = READY_HELD;
+      ready_hold_low = 1'b1;
+      wait_offered(30000.0);
+      if (k == 1) begin
+        ready_hold_low = 1'b0;
+        wait_beats(bench::beats_accepted + 30, 3000.0);
+      end
+      pulse_reset(1'b0, 1'b1, FH_RESET_NS);
+      bench::make_certain(10 + k);
+      #(100.0ns);
+      ready_hold_low = 1'b0;
+      drain(20000.0);
+      ready_mode = READY_HIGH;
+    end
+
+    // An open packet is dropped, and the words after the reset change nothing
+    old_case = bench::pick("config", 0);
+    new_case = bench::pick("config", 1);
+    bench::ensure_tables(old_case);
+    bench::send_case_vectors(old_case, 12);
+    wait_fronthaul_idle(5000.0);
+    start = bench::group_pushed;
+    bench::send_case_tables(new_case);
+    wait_group_accepted(start + 2, 3000.0);
+    pulse_reset(1'b0, 1'b1, FH_RESET_NS);
+    for (int i = 0; i < TABLE_ENTRIES; i++) bench::table_now_after_queue[i] = bench::case_table[old_case][i];
+    bench::send_case_decision(old_case, 12);
+    drain(20000.0);
+
+    // A complete packet that waits to commit is kept
+    ready_mode = READY_HELD;
+    ready_hold_low = 1'b1;
+    bench::send_case_decision(old_case, 12);
+    wait_offered(30000.0);
+    bench::send_case_tables(new_case);
+    wait_group_idle(3000.0);
+    #((GROUP_WINDOW_NS + 100.0) * 1.0ns);
+    pulse_reset(1'b0, 1'b1, FH_RESET_NS);
+    bench::make_certain(12);
+    #(100.0ns);
+    ready_hold_low = 1'b0;
+    bench::send_case_vectors(new_case, 13);
+    bench::send_case_decision(new_case, 13);
+    drain(20000.0);
+    ready_mode = READY_HIGH;
+
+    // Jobs waiting for their stamp are released by the reset, and new stamps
+    // count only CSI sent after it
+    old_case = bench::pick("pair", 0);
+    new_case = bench::pick("pair", 1);
+    slots = bench::case_slots(old_case);
+    c = bench::pick("layers", 7);
+    bench::ensure_tables(c);
+    bench::send_case_vectors(c, 14);
+    bench::send_case_vectors(old_case, 15);
+    bench::send_case_vectors(old_case, 16);
+    wait_csi_idle(5000.0);
+    ready_mode = READY_HELD;
+    ready_hold_low = 1'b1;
+    bench::send_case_decision(c, 14);
+    wait_offered(30000.0);
+    bench::send_case_decision(c, 14);
+    bench::send_case_vectors(c, 14);
+    bench::send_case_vectors(c, 14);
+    bench::send_case_decision(old_case, 15);
+    wait_group_idle(5000.0);
+    #(400.0ns);
+    pulse_reset(1'b0, 1'b1, FH_RESET_NS);
+    bench::make_certain(14);
+    bench::make_certain(15);
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("layers", s), 2 * s);
+    bench::send_case_vectors_at(new_case, 16, slots);
+    bench::send_decision(16, bench::case_n[new_case], slots);
+    #(500.0ns);
+    ready_hold_low = 1'b0;
+    drain(40000.0);
+    ready_mode = READY_HIGH;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Reset swept over the cycles of a transfer between the clocks
+  //--------------------------------------------------------------------------
+
+  task automatic test_reset_sweep();
+    int c;
+    int old_case;
+    int new_case;
+    int subband;
+    int start;
+    int u;
+    bit core;
+    bit fronthaul;
+    logic [31:0] slots;
+    bench::require_cases = 1'b1;
+    c = bench::pick("single", 0);
+    u = int'(bench::case_layer[c][0]);
+    for (int kind = 0; kind < 3; kind++) begin
+      core = kind != 0;
+      fronthaul = kind != 1;
+      for (int k = 0; k < 10; k++) begin
+        subband = (kind * 10 + k) % SUBBANDS;
+        old_case = bench::pick("pair", 2 * k);
+        new_case = bench::pick("pair", 2 * k + 1);
+        slots = bench::case_slots(old_case);
+
+        // A decision crosses to the core while the reset arrives
+        if (bench::store_state[subband][u] != SLOT_KNOWN || bench::store_data[subband][u][0] !== bench::case_vector[c][0][0]) begin
+          bench::send_case_vectors(c, subband);
+          wait_csi_idle(3000.0);
+          #(CSI_WINDOW_NS * 1.0ns);
+        end
+        start = bench::group_pushed;
+        bench::send_case_decision(c, subband);
+        wait_group_accepted(start + 1, 3000.0);
+        #((real'(k) * core_period_ns + 0.1) * 1.0ns);
+        bench::after_reset_capture = 1'b1;
+        if (core) bench::send_case_vectors(c, subband);
+        bench::send_case_decision(c, subband);
+        bench::after_reset_capture = 1'b0;
+        pulse_reset(core, fronthaul, core ? CORE_RESET_NS : FH_RESET_NS);
+        wait_fronthaul_idle(5000.0);
+
+        // A report crosses to the core while the reset arrives, and a new one follows
+        bench::send_case_vectors(old_case, subband);
+        start = bench::csi_pushed;
+        wait_csi_accepted(start, 3000.0);
+        #((real'(k) * core_period_ns + 0.1) * 1.0ns);
+        bench::after_reset_capture = 1'b1;
+        bench::send_case_vectors_at(new_case, subband, slots);
+        bench::send_decision(subband, bench::case_n[new_case], slots);
+        bench::after_reset_capture = 1'b0;
+        pulse_reset(core, fronthaul, core ? CORE_RESET_NS : FH_RESET_NS);
+        if (k % 2 == 1) drain(20000.0);
+      end
+      drain(20000.0);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random start, and a reset in each cycle of a burst with valid held high
+  //--------------------------------------------------------------------------
+
+  task automatic test_reset_start();
+    bench::require_cases = 1'b1;
+
+    // Bursts with no gaps, cut by a reset one fronthaul cycle later each time
+    for (int k = 0; k < 16; k++) begin
+      for (int s = 0; s < 3; s++) bench::send_case_vectors(bench::pick("reset", s), s);
+      for (int s = 0; s < 3; s++) bench::send_case_decision(bench::pick("reset", s), s);
+      fh_cycles(k + 1);
+      #(0.3ns);
+      pulse_reset(k % 3 != 1, k % 3 != 0, k % 3 == 1 ? FH_RESET_NS : CORE_RESET_NS);
+      wait_fronthaul_idle(10000.0);
+    end
+    drain(30000.0);
+
+    // Normal work after all of that
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s + 8);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s + 8);
+    drain(30000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random traffic against the model
+  //--------------------------------------------------------------------------
+
+  task automatic test_random();
+    int c;
+    int subband;
+    int action;
+    int placed [SUBBANDS];
+    logic [31:0] slots;
+    bench::require_cases = 1'b0;
+    bench::csi_gap_percent = 25;
+    bench::csi_gap_max = 6;
+    bench::group_gap_percent = 25;
+    bench::group_gap_max = 8;
+    ready_mode = READY_BURSTS;
+    ready_low_max = 40;
+    for (int s = 0; s < SUBBANDS; s++) placed[s] = -1;
+    for (int round = 0; round < 160; round++) begin
+      action = random_range(0, 99);
+      subband = random_range(0, SUBBANDS - 1);
+      if (action < 35) begin
+        c = bench::pick(random_percent(50) ? "layers" : "reset", random_range(0, 20));
+        bench::ensure_tables(c);
+        bench::send_case_vectors(c, subband);
+        placed[subband] = c;
+      end else if (action < 70) begin
+        if (placed[subband] >= 0) bench::send_case_decision(placed[subband], subband);
+      end else if (action < 78) begin
+        slots = 32'(random32());
+        bench::send_decision(random_range(0, 31), random_range(0, 15), slots);
+      end else if (action < 86) begin
+        bench::send_raw_group({other_type(), 60'(random32())});
+      end else if (action < 90) begin
+        c = bench::pick("config", random_range(0, 5));
+        bench::ensure_tables(c);
+      end else if (action < 93) begin
+        // A vector cut short
+        c = bench::pick("layers", random_range(0, 7));
+        for (int w = 0; w < random_range(1, 7); w++) begin
+          bench::push_csi(bench::case_vector[c][0][w], make_tag(subband, random_range(0, 15), w), 0);
+        end
+      end else if (action < 95) begin
+        wait_fronthaul_idle(20000.0);
+        pulse_reset(random_percent(40), random_percent(70), FH_RESET_NS);
+        for (int s = 0; s < SUBBANDS; s++) placed[s] = -1;
+      end else begin
+        fh_cycles(random_range(10, 400));
+      end
+      if (bench::pending_jobs() > 12) wait_jobs_done(40000.0);
+    end
+    drain(60000.0);
+    note($sformatf("%0d of %0d jobs checked against the model", bench::jobs_checked, bench::jobs_expected));
+    if (bench::jobs_checked < bench::jobs_expected / 2) bench::fail("fewer than half of the random jobs could be checked");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+  //--------------------------------------------------------------------------
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "slices": test_slices();
+      "back_pressure": test_back_pressure();
+      "csi_order": test_csi_order();
+      "decisions": test_decisions();
+      "config": test_config();
+      "numerics": test_numerics();
+      "reset_core": test_reset_core();
+      "reset_fh": test_reset_fh();
+      "reset_sweep": test_reset_sweep();
+      "reset_start": test_reset_start();
+      "random": test_random();
+      default: bench::fail($sformatf("no test named %s", test_name));
+    endcase
+    drain(60000.0);
+  endtask
+
+  initial begin : watchdog
+    #(1.0ns);
+    #(run_limit_ns * 1.0ns);
+    bench::fail($sformatf("watchdog: run not finished after %0.0f ns", run_limit_ns));
+    finish_bench();
+  end
+
+  initial begin : main
+    // Settings
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.176;
+    seed_random(seed);
+    core_half_ns = core_period_ns / 2.0;
+    fh_half_ns = FH_PERIOD_NS / 2.0;
+    fh_offset_ns = 0.05 + real'(random_below(900)) / 1000.0;
+    run_limit_ns = 300000.0;
+
+    // Ports and bench state
+    core_rst_n = 1'b1;
+    fh_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    judging = 1'b0;
+    csi_idle = 0;
+    group_idle = 0;
+    ready_mode = READY_HIGH;
+    ready_low_percent = 0;
+    ready_low_max = 0;
+    ready_run = 0;
+    ready_hold_low = 1'b0;
+    stalled_beat = 1'b0;
+    core_resets = 0;
+    fh_resets = 0;
+    bench::error_count = 0;
+    bench::core_cycle = 0;
+    bench::fh_cycle = 0;
+    bench::csi_pushed = 0;
+    bench::group_pushed = 0;
+    bench::csi_beats_accepted = 0;
+    bench::group_words_accepted = 0;
+    bench::csi_gap_percent = 0;
+    bench::csi_gap_max = 0;
+    bench::group_gap_percent = 0;
+    bench::group_gap_max = 0;
+    bench::after_reset_capture = 1'b0;
+    bench::beats_accepted = 0;
+    bench::subbands_complete = 0;
+    bench::job_sequence = 0;
+    bench::decisions_accepted = 0;
+    bench::decisions_dropped = 0;
+    bench::jobs_dropped = 0;
+    bench::jobs_expected = 0;
+    bench::jobs_done = 0;
+    bench::jobs_checked = 0;
+    bench::require_cases = 1'b0;
+    bench::last_decision_ns = 0.0;
+    bench::last_word7_ns = -1.0e9;
+    bench::last_commit_ns = -1.0e9;
+    bench::commits = 0;
+    bench::harvesting = 1'b0;
+    bench::load_cases();
+    bench::decisions_dropped = 0;
+    bench::reset_reference();
+    bench::queue_tables_reset();
+
+    // First reset
+    // Both pins fall shortly after time zero, so that the asynchronous clears see
+    // an edge even from a random start state.
+    #(0.2ns);
+    core_rst_n = 1'b0;
+    fh_rst_n = 1'b0;
+    @(posedge fh_clk);
+    @(posedge core_clk);
+    judging = 1'b1;
+    #(CORE_RESET_NS * 1.0ns);
+    away_from_edges();
+    core_rst_n = 1'b1;
+    fh_rst_n = 1'b1;
+
+    note($sformatf("test %s, seed %0d, core period %0.3f ns, %0d model jobs", test_name, seed, core_period_ns, bench::case_count));
+    run_test();
+    note($sformatf("%0d CSI beats, %0d group words, %0d decisions (%0d dropped at decode, %0d for missing vectors), %0d subbands out, %0d resets",
+                   bench::csi_beats_accepted, bench::group_words_accepted, bench::decisions_accepted + bench::decisions_dropped,
+                   bench::decisions_dropped, bench::jobs_dropped, bench::subbands_complete, core_resets + fh_resets));
+    finish_bench();
+  end
+
+endmodule
