@@ -270,9 +270,8 @@ The slice runs its projections three columns ahead of the updates and sweeps the
 next weight column's scale beside the current product pass, and one scalar
 multiplier serves the reciprocal square root, the coefficients, the pivot
 weighting and the weight scales, which never run at once. Its unit testbench
-(run over the model's cases) measures 2,099 cycles from feed start to return end
-for an eight-layer subband at two lanes, within the 2,400 budget. The shared
-multiplier brought the slice's synthesis from 62,300 to 53,800 cells. The workload run of the top-level testbench
+(run over the model's cases) measures about 2,100 cycles from feed start to
+return end for an eight-layer subband at two lanes, within the 2,400 budget. The workload run of the top-level testbench
 measures the figure that counts (``bench_subband_cycles``).
 
 
@@ -569,8 +568,10 @@ The slice needs 9,192 x 1.24 / 0.54 = 21,100 um^2 of free area, and gets
 21,500 um^2, which leaves 2% for RTL still to come. The four
 ``fakeregfile_128x64`` macros (8.36 x 33.6 um, 1,124 um^2 together) and their
 1.08 um halos add 1,305 um^2, so the core is 22,805 um^2. At the row height of
-146.07 um (541 rows) that is 156.17 um (2,892 sites). A later synthesis of the
-slice came to 53,800 cells, so the outline now has some margin.
+146.07 um (541 rows) that is 156.17 um (2,892 sites). The slice's first
+placement (run ``qr_slice_first_placement``) filled 47.0% of the free area with
+72,899 cells before routing, and later syntheses of the slice have come in
+smaller, so the outline has some margin.
 
 The macros stand as two columns of two, one bank in each column, 67.2 um tall.
 One column stands at the west edge (mirrored) and one at the east edge, each at
