@@ -1,0 +1,11 @@
+# Simulator command of the scan shift and reset checks; checks.mk names no tool
+
+CHECK_SIMULATOR := poppy
+CHECK_THREADS := 2
+CHECK_TIMEOUT_S := 300
+
+# $(call simulate_four_state,FILELIST,TOP,LOG): runs from X; the exit status goes to LOG.status, and a
+# time-out leaves 124 there, so the check's verdict never depends on make's own exit
+simulate_four_state = timeout $(CHECK_TIMEOUT_S) $(CHECK_SIMULATOR) sim -f $(1) --top $(2) \
+	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --seed 1 > $(3) 2>&1; \
+	echo $$? > $(3).status
