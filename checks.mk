@@ -1,0 +1,89 @@
+# Scan shift and reset checks of the project's own, beside sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+LEVEL ?= qr_slice
+CHECK_LEVELS := qr_slice vector_partition bfw_top
+
+# Keep the including Makefile's default target
+checks_default_goal := $(.DEFAULT_GOAL)
+
+include tools/checks_tools.mk
+
+CHECK_OUT := build/checks
+CHECK_NLDM := $(PLATFORM_DIR)/lib/NLDM
+CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT,\
+	$(wildcard $(CHECK_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+.PHONY: scan-shift scan-shift-all scan-shift-bad reset-x reset-x-netlist reset-x-bad
+
+# Scan shift
+SCAN_CHAINS_qr_slice := SLICE_SCAN_CHAINS
+SCAN_CHAINS_vector_partition := VECTOR_SCAN_CHAINS
+SCAN_CHAINS_bfw_top := TOP_SCAN_CHAINS
+SCAN_MACROS_qr_slice := $(CHECK_NLDM)/fakeregfile_128x64.lib
+SCAN_MACROS_vector_partition := $(CHECK_NLDM)/fakeram_256x128.lib $(CHECK_NLDM)/fakeram7_64x256.lib
+SCAN_MACROS_bfw_top := build/qr_slice/qr_slice.lib build/vector_partition/vector_partition.lib
+SCAN_HOLD := scan_en=1 test_mode=1
+SCAN_HOLD_qr_slice := $(SCAN_HOLD) core_rst_n=1
+SCAN_HOLD_vector_partition := $(SCAN_HOLD) core_rst_n=1
+SCAN_HOLD_bfw_top := $(SCAN_HOLD) core_rst_n=1 fh_rst_n=1
+
+# $(call scan_shift,LEVEL,OUT,NETLISTS,CHAINS,MACRO_LIBERTY,HOLDS,CHAIN_COUNT,OPTIONS)
+define scan_shift
+	@test -n "$(7)" || { echo "SCAN SHIFT FAIL $(1): no chain count for this level"; exit 1; }
+	@$(PYTHON) scripts/scan_shift/scan_shift.py prepare $(1) $(2) --netlist $(3) --chains $(4) $(8) \
+		--liberty $(CHECK_LIBERTY) --macro-liberty $(5) --hold $(6) --expect-chains $(7) --package rtl/common/bfw_pkg.sv
+	@$(call simulate_four_state,$(2)/files.f,scan_shift_tb,$(2)/sim.log)
+	@$(PYTHON) scripts/scan_shift/scan_shift.py judge $(1) $(2)
+endef
+
+scan-shift:
+	$(call scan_shift,$(LEVEL),$(CHECK_OUT)/scan_shift/$(LEVEL),build/$(LEVEL)/detail.v build/$(LEVEL)/global.v,\
+		build/$(LEVEL)/scan_stitch.chains,$(SCAN_MACROS_$(LEVEL)),$(SCAN_HOLD_$(LEVEL)),$(SCAN_CHAINS_$(LEVEL)),--after-chains)
+
+# Every level, each in a make of its own so that one failure stops none of the others
+scan-shift-all:
+	@status=0; for level in $(CHECK_LEVELS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift LEVEL=$$level || status=1; done; \
+	exit $$status
+
+# Must fail: one chain of the fixture is a flop shorter than its list
+scan-shift-bad:
+	$(call scan_shift,scan_toy,$(CHECK_OUT)/scan_shift_bad,tests/fixtures/scan_shift_bad/scan_toy.v,\
+		tests/fixtures/scan_shift_bad/scan_toy.chains,,$(SCAN_HOLD),2)
+
+# Reset from X
+RESET_RTL := rtl/common/bfw_pkg.sv $(filter-out rtl/common/bfw_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/qr_slice/*.sv rtl/vector/*.sv rtl/top/*.sv))
+RESET_MODELS := $(sort $(wildcard sim/*.v))
+RESET_CLOCKS := core_clk:1.176 fh_clk:2.034
+# Minimum lengths from the interface specification, section Minimum reset lengths
+RESET_LENGTHS := core_rst_n:12.8 fh_rst_n:14.9
+RESET_TOP_OUTPUTS := csi_ready grp_ready wgt_valid
+RESET_OUTPUTS := $(RESET_TOP_OUTPUTS) \
+	$(addprefix u_vector.,csi_ready job_drop feed_req feed_valid ret_free wgt_valid) \
+	$(foreach slice,0 1 2 3,$(addprefix u_slice$(slice).,feed_free ret_req ret_valid))
+
+# $(call reset_x,TOP,OUT,SOURCES,MODELS,OUTPUTS,LOW_IN_RESET,OPTIONS)
+define reset_x
+	@$(PYTHON) scripts/reset_x/reset_x.py prepare $(1) $(2) --rtl $(3) --models $(4) \
+		--clock $(RESET_CLOCKS) --reset $(RESET_LENGTHS) --outputs $(5) --low-in-reset $(6) $(7)
+	@$(call simulate_four_state,$(2)/files.f,reset_x_tb,$(2)/sim.log)
+	@$(PYTHON) scripts/reset_x/reset_x.py judge $(1) $(2)
+endef
+
+reset-x:
+	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x,$(RESET_RTL),$(RESET_MODELS),$(RESET_OUTPUTS),$(RESET_TOP_OUTPUTS))
+
+# The same on the synthesized netlists of the three levels
+reset-x-netlist:
+	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x_netlist,$(foreach level,bfw_top qr_slice vector_partition,build/$(level)/synth.v),\
+		$(RESET_MODELS),$(RESET_OUTPUTS),$(RESET_TOP_OUTPUTS),--liberty $(CHECK_LIBERTY))
+
+# Must fail: the fixture leaves a valid and a gated register without reset
+reset-x-bad:
+	$(call reset_x,reset_toy,$(CHECK_OUT)/reset_x_bad,tests/fixtures/reset_x_bad/reset_toy.sv,,\
+		$(RESET_TOP_OUTPUTS),$(RESET_TOP_OUTPUTS))
+
+.DEFAULT_GOAL := $(checks_default_goal)

@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation from X: testbench and verdict."""
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+SETTLE_CYCLES = 100
+WINDOW_CYCLES = 50
+SHOWN = 60
+TIMEOUT_S = 300
+CELL = re.compile(r"^\s*(ICGx\w+_ASAP7_75t_(?:R|L|SL))\s+(?:\\\S+|\w+)\s*\(", re.M)
+
+
+class CheckError(Exception):
+    pass
+
+
+def fail(top, message):
+    print(f"RESET X FAIL {top}: {message}")
+    sys.exit(1)
+
+
+CLOCK_GATE = """module {name} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable_latch;
+
+  // Transparent while CLK is low, as the cell's statetable
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+endmodule
+"""
+
+
+def pair(text, what):
+    name, _, value = text.partition(":")
+    try:
+        return name, float(value)
+    except ValueError:
+        raise CheckError(f"{what} {text} is not NAME:NANOSECONDS")
+
+
+# Flops clocked by a clock gate's output, by name
+
+def gated_flops(out, top, rtl, models, gate_cells):
+    black_boxes = " ".join(f"--blackboxed-module {name}" for name in sorted(gate_cells | model_modules(models)))
+    script = (f"read_slang --ignore-assertions --no-implicit-memories --allow-use-before-declare {black_boxes} "
+              f"{' '.join(rtl)} {' '.join(models)} {out}/clock_gate_cells.v --top {top}\n"
+              f"hierarchy -top {top}\nproc\nflatten\nopt_clean\nwrite_json {out}/elaborated.json\n")
+    with open(f"{out}/elaborate.ys", "w") as file:
+        file.write(script)
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", f"{out}/elaborate.log", "-s", f"{out}/elaborate.ys"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise CheckError("elaboration for the clock gates timed out")
+    if result.returncode != 0:
+        raise CheckError(f"elaboration for the clock gates failed, see {out}/elaborate.log")
+    with open(f"{out}/elaborated.json") as file:
+        cells = json.load(file)["modules"][top]["cells"]
+
+    gated_nets = set()
+    for cell in cells.values():
+        if cell["type"] in gate_cells:
+            gated_nets.update(bit for bit in cell["connections"]["GCLK"] if isinstance(bit, int))
+    names, unnamed = set(), []
+    for name, cell in cells.items():
+        clock = cell["connections"].get("CLK", [None])
+        if "dff" not in cell["type"] or clock[0] not in gated_nets:
+            continue
+        if not name.startswith("$driver$"):
+            unnamed.append(name)
+            continue
+        names.add(name[len("$driver$"):])
+    if unnamed:
+        raise CheckError(f"{len(unnamed)} flops behind clock gates have no name, first {unnamed[0]}")
+    os.remove(f"{out}/elaborated.json")
+    return sorted(names), len(gated_nets)
+
+
+def model_modules(models):
+    names = set()
+    for path in models:
+        with open(path) as file:
+            names |= set(re.findall(r"^\s*module\s+(\w+)", file.read(), re.M))
+    return names
+
+
+# Synthesized netlists
+
+MODULE = re.compile(r"^module\s+(\S+?)\s*\((.*?)^endmodule", re.M | re.S)
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;\s]+)\s*;", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
+KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "module"}
+
+
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        with open(path) as file:
+            text = file.read()
+        for name, body in MODULE.findall(text):
+            ports = {port: (kind, None) for kind, _, _, port in PORT.findall(body)}
+            instances = {}
+            for cell, instance, pins in INSTANCE.findall(body[body.find(");") + 2:]):
+                if cell not in KEYWORDS:
+                    instances[instance] = (cell, dict(PIN.findall(pins)))
+            if name in modules:
+                raise CheckError(f"module {name} is defined twice")
+            modules[name] = {"ports": ports, "instances": instances}
+    return modules
+
+
+def netlist_gated_flops(modules, top, gate_cells):
+    names, gates = [], 0
+
+    def visit(module, path):
+        nonlocal gates
+        instances = modules[module]["instances"]
+        gated_nets = {pins.get("GCLK") for cell, pins in instances.values() if cell in gate_cells}
+        gates += len(gated_nets)
+        for instance, (cell, pins) in sorted(instances.items()):
+            # An escaped name ends at white space
+            step = f"{path}{instance} ." if instance.startswith("\\") else f"{path}{instance}."
+            if cell in modules:
+                visit(cell, step)
+            elif FLOP.match(cell) and pins.get("CLK") in gated_nets:
+                names.append(step + ("QN" if "QN" in pins else "Q"))
+
+    visit(top, "")
+    return names, gates
+
+
+def netlist_models(out, liberty):
+    script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in liberty)
+    script += f"write_verilog -noattr {out}/cells.v\n"
+    with open(f"{out}/models.ys", "w") as file:
+        file.write(script)
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", f"{out}/models.log", "-s", f"{out}/models.ys"],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise CheckError("cell models from the Liberty files timed out")
+    if result.returncode != 0:
+        raise CheckError(f"cell models from the Liberty files failed, see {out}/models.log")
+    with open(f"{out}/cells.v") as file:
+        text = file.read()
+    with open(f"{out}/cells.v", "w") as file:
+        file.write("`timescale 1ns/1ps\n" + text)
+    return set(re.findall(r"^module\s+(\S+)\s*\(", text, re.M))
+
+
+# Testbench
+
+def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gated):
+    lines = ["`timescale 1ns/1ps", "module reset_x_tb;", ""]
+    for name, _ in clocks:
+        lines.append(f"  logic {name} = 1'b0;")
+    for name, _ in resets:
+        lines.append(f"  logic {name} = 1'b1;")
+    lines.append("  logic reset_window = 1'b0;")
+    lines.append("  int unknown = 0;")
+    lines.append("")
+
+    # Top ports: clocks and resets from here, every other input low
+    connections = []
+    for name, (kind, _) in sorted(ports.items()):
+        if name in dict(clocks) or name in dict(resets):
+            connections.append(f".{name}({name})")
+        elif kind == "input":
+            connections.append(f".{name}('0)")
+        else:
+            connections.append(f".{name}()")
+    lines.append(f"  {top} dut (\n    " + ",\n    ".join(connections) + "\n  );")
+    lines.append("")
+
+    # Clocks at a phase from the seed
+    for name, period in clocks:
+        lines.append("  initial begin")
+        lines.append(f"    #($urandom_range(1000) * {period / 1000:.6f});")
+        lines.append(f"    forever #({period / 2:.4f}) {name} = ~{name};")
+        lines.append("  end")
+        lines.append("")
+
+    longest = max(length for _, length in resets)
+    # The design's assertions are held off until the settling time is over, since from X they fire by design
+    lines.append("  initial begin")
+    lines.append("    $assertoff(0, dut);")
+    lines.append("    #(5.0 + $urandom_range(1000) * 0.002);")
+    lines.append("    reset_window = 1'b1;")
+    for name, _ in resets:
+        lines.append(f"    {name} = 1'b0;")
+    for name, length in sorted(resets, key=lambda item: item[1]):
+        lines.append(f"    fork #({length:.4f}) {name} = 1'b1; join_none")
+    lines.append(f"    #({longest:.4f});")
+    lines.append("    reset_window = 1'b0;")
+    lines.append(f"    repeat ({SETTLE_CYCLES}) @(negedge {clocks[0][0]});")
+    lines.append("    $asserton(0, dut);")
+    lines.append(f"    repeat ({WINDOW_CYCLES}) begin")
+    lines.append(f"      @(negedge {clocks[0][0]});")
+    lines.append("      check_outputs();")
+    lines.append("    end")
+    lines.append("    check_gated();")
+    lines.append(f'    $display("RESETX CHECKED outputs {len(outputs)} gated {len(gated)} unknown %0d", unknown);')
+    lines.append('    $display("RESETX DONE");')
+    lines.append("    $finish;")
+    lines.append("  end")
+    lines.append("")
+
+    # Ready and valid while a reset is asserted
+    if low_in_reset:
+        lines.append(f"  bit reported_low [{len(low_in_reset)}];")
+        lines.append(f"  always @(negedge {clocks[0][0]}) begin")
+        lines.append("    if (reset_window) begin")
+        for number, name in enumerate(low_in_reset):
+            lines.append(f"      if (dut.{name} !== 1'b0 && !reported_low[{number}]) begin")
+            lines.append(f'        $display("RESETX NOT LOW IN RESET {name} %b at %.3f ns", dut.{name}, $realtime);')
+            lines.append(f"        reported_low[{number}] = 1'b1;")
+            lines.append("        unknown++;")
+            lines.append("      end")
+        lines.append("    end")
+        lines.append("  end")
+        lines.append("")
+
+    lines.append(f"  bit reported [{len(outputs)}];")
+    lines.append("  task automatic check_outputs();")
+    for number, name in enumerate(outputs):
+        lines.append(f"    if ($isunknown(dut.{name}) && !reported[{number}]) begin")
+        lines.append(f'      $display("RESETX UNKNOWN OUTPUT {name} %b at %.3f ns", dut.{name}, $realtime);')
+        lines.append(f"      reported[{number}] = 1'b1;")
+        lines.append("      unknown++;")
+        lines.append("    end")
+    lines.append("  endtask")
+    lines.append("")
+
+    lines.append("  task automatic check_gated();")
+    for name in gated:
+        label = name.replace("\\", "").replace(" ", "")
+        lines.append(f"    if ($isunknown(dut.{name})) begin")
+        lines.append(f'      $display("RESETX UNKNOWN GATED {label} %b", dut.{name});')
+        lines.append("      unknown++;")
+        lines.append("    end")
+    lines.append("  endtask")
+    lines.append("")
+    lines.append("endmodule")
+    with open(f"{out}/reset_x_tb.sv", "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def top_ports(rtl, top):
+    for path in rtl:
+        with open(path) as file:
+            text = file.read()
+        start = re.search(rf"^module\s+{re.escape(top)}\b", text, re.M)
+        if not start:
+            continue
+        header = text[start.end():text.find(");", start.end())]
+        ports = {}
+        for kind, name in re.findall(r"\b(input|output)\s+(?:logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)", header):
+            ports[name] = (kind, None)
+        if not ports:
+            raise CheckError(f"no ports read from {top} in {path}")
+        return ports
+    raise CheckError(f"no module {top} in the RTL")
+
+
+def prepare(args):
+    out = args.out
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    if not args.rtl:
+        raise CheckError("no RTL files")
+    for path in args.rtl + args.models:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing file {path}")
+    clocks = [pair(text, "clock") for text in args.clock]
+    resets = [pair(text, "reset") for text in args.reset]
+    if not clocks or not resets:
+        raise CheckError("no clock or no reset given")
+
+    # Models of the clock gate cells that the design instantiates
+    gate_cells = set()
+    for path in args.rtl:
+        with open(path) as file:
+            gate_cells |= set(CELL.findall(file.read()))
+    with open(f"{out}/clock_gate_cells.v", "w") as file:
+        file.write("`timescale 1ns/1ps\n" + "\n".join(CLOCK_GATE.format(name=cell) for cell in sorted(gate_cells)))
+
+    if args.liberty:
+        modules = read_netlists(args.rtl)
+        if args.top not in modules:
+            raise CheckError(f"no module {args.top} in the netlists")
+        ports = modules[args.top]["ports"]
+        modeled = netlist_models(out, args.liberty) | gate_cells | model_modules(args.models)
+        used = {cell for module in modules.values() for cell, _ in module["instances"].values()}
+        missing = sorted(used - modeled - set(modules))
+        if missing:
+            raise CheckError(f"no model for {len(missing)} cells, first {missing[0]}")
+        gated, gate_nets = netlist_gated_flops(modules, args.top, gate_cells)
+        sources = [f"{out}/cells.v", f"{out}/clock_gate_cells.v"]
+    else:
+        ports = top_ports(args.rtl, args.top)
+        gated, gate_nets = gated_flops(out, args.top, args.rtl, args.models, gate_cells)
+        sources = [f"{out}/clock_gate_cells.v"]
+    for name, _ in clocks + resets:
+        if ports.get(name, ("",))[0] != "input":
+            raise CheckError(f"{name} is not an input of {args.top}")
+    write_testbench(out, args.top, ports, clocks, resets, args.outputs, args.low_in_reset, gated)
+
+    with open(f"{out}/files.f", "w") as file:
+        for path in sources + args.rtl + args.models + [f"{out}/reset_x_tb.sv"]:
+            file.write(os.path.abspath(path) + "\n")
+    with open(f"{out}/expect.json", "w") as file:
+        json.dump({"outputs": len(args.outputs), "gated": len(gated)}, file)
+    with open(f"{out}/gated.txt", "w") as file:
+        file.write("\n".join(gated) + "\n")
+    print(f"reset from X {args.top}: {len(args.outputs)} control outputs, {len(gated)} registers behind "
+          f"{gate_nets} clock gates, resets " + ", ".join(f"{name} {length} ns" for name, length in resets))
+
+
+# Verdict from the simulation log
+
+REPORT = re.compile(r"^RESETX (UNKNOWN OUTPUT|UNKNOWN GATED|NOT LOW IN RESET) (\S+) ([01xzXZ]+)( at [\d.]+ ns)?$")
+CHECKED = re.compile(r"^RESETX CHECKED outputs (\d+) gated (\d+) unknown (\d+)$")
+
+
+def judge(args):
+    out = args.out
+    try:
+        with open(f"{out}/expect.json") as file:
+            expect = json.load(file)
+        with open(f"{out}/sim.log") as file:
+            log = file.read().splitlines()
+        with open(f"{out}/sim.log.status") as file:
+            status = int(file.read().strip())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"no complete simulation result ({error})")
+
+    reports, checked, done = [], None, False
+    for line in log:
+        if not line.startswith("RESETX "):
+            continue
+        report, count = REPORT.match(line), CHECKED.match(line)
+        if report:
+            reports.append(report.groups())
+        elif count:
+            checked = tuple(int(value) for value in count.groups())
+        elif line == "RESETX DONE":
+            done = True
+        else:
+            raise CheckError(f"simulation line not understood: {line}")
+    if status == 124:
+        raise CheckError("simulation timed out")
+    if not done or checked is None:
+        raise CheckError("simulation ended before its last report")
+    if checked[:2] != (expect["outputs"], expect["gated"]):
+        raise CheckError(f"simulation checked {checked[0]} outputs and {checked[1]} registers, "
+                         f"{expect['outputs']} and {expect['gated']} expected")
+    if checked[2] != len(reports):
+        raise CheckError(f"simulation counted {checked[2]} faults and reported {len(reports)}")
+
+    # Netlist flops are grouped by register, and the full list goes to a file
+    groups = {}
+    for kind, name, value, when in reports:
+        register = re.sub(r"(\[\d+\])?\$_\w+\.QN?$", "", name)
+        group = groups.setdefault((kind, register), [0, value, when])
+        group[0] += 1
+    with open(f"{out}/unknown.txt", "w") as file:
+        for kind, name, value, when in reports:
+            file.write(f"{kind.lower()} {name} {value}{when or ''}\n")
+    for number, ((kind, register), (bits, value, when)) in enumerate(sorted(groups.items())):
+        if number == SHOWN:
+            print(f"  ... {len(groups) - SHOWN} more, every one in {out}/unknown.txt")
+            break
+        shown = value if len(value) <= 32 else value[:32] + "..."
+        count = f" ({bits} flops)" if bits > 1 else ""
+        print(f"  {kind.lower()}: {register}{count} = {shown}{when or ''}")
+    if status != 0:
+        raise CheckError(f"simulation ended with status {status}, see {out}/sim.log")
+    if reports:
+        fail(args.top, f"{len(reports)} signals unknown after reset or not low in reset")
+    print(f"RESET X PASS {args.top}: {expect['outputs']} control outputs known, "
+          f"{expect['gated']} registers behind clock gates known")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    first = commands.add_parser("prepare")
+    first.add_argument("top")
+    first.add_argument("out")
+    first.add_argument("--rtl", nargs="*", default=[])
+    first.add_argument("--models", nargs="*", default=[])
+    first.add_argument("--liberty", nargs="*", default=[])
+    first.add_argument("--clock", nargs="*", default=[])
+    first.add_argument("--reset", nargs="*", default=[])
+    first.add_argument("--outputs", nargs="*", default=[])
+    first.add_argument("--low-in-reset", nargs="*", default=[])
+    second = commands.add_parser("judge")
+    second.add_argument("top")
+    second.add_argument("out")
+    args = parser.parse_args()
+    try:
+        prepare(args) if args.command == "prepare" else judge(args)
+    except CheckError as error:
+        fail(args.top, str(error))
+
+
+if __name__ == "__main__":
+    main()
