@@ -16,7 +16,7 @@ CHECK_NLDM := $(PLATFORM_DIR)/lib/NLDM
 CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT,\
 	$(wildcard $(CHECK_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
-.PHONY: scan-shift scan-shift-all scan-shift-bad reset-x reset-x-netlist reset-x-bad
+.PHONY: scan-shift scan-shift-top scan-shift-all scan-shift-bad reset-x reset-x-netlist reset-x-bad
 
 # Scan shift
 SCAN_CHAINS_qr_slice := SLICE_SCAN_CHAINS
@@ -42,6 +42,15 @@ endef
 scan-shift:
 	$(call scan_shift,$(LEVEL),$(CHECK_OUT)/scan_shift/$(LEVEL),build/$(LEVEL)/detail.v build/$(LEVEL)/global.v,\
 		build/$(LEVEL)/scan_stitch.chains,$(SCAN_MACROS_$(LEVEL)),$(SCAN_HOLD_$(LEVEL)),$(SCAN_CHAINS_$(LEVEL)),--after-chains)
+
+# The top with the partitions' netlists, so that their chains are shifted through the top's scan ports
+SCAN_PARTITIONS := $(foreach slice,0 1 2 3,u_slice$(slice)=qr_slice:SLICE_SCAN_CHAINS) \
+	u_vector=vector_partition:VECTOR_SCAN_CHAINS
+
+scan-shift-top:
+	$(call scan_shift,bfw_top,$(CHECK_OUT)/scan_shift/bfw_top_full,build/bfw_top/detail.v build/bfw_top/global.v,\
+		build/bfw_top/scan_stitch.chains,$(SCAN_MACROS_qr_slice) $(SCAN_MACROS_vector_partition),\
+		$(SCAN_HOLD_bfw_top),$(SCAN_CHAINS_bfw_top),--after-chains --partition $(SCAN_PARTITIONS))
 
 # Every level, each in a make of its own so that one failure stops none of the others
 scan-shift-all:

@@ -307,34 +307,28 @@ def chain_count(wanted, package):
     return int(found.group(1))
 
 
-def prepare(args):
-    out = args.out
-    shutil.rmtree(out, ignore_errors=True)
-    os.makedirs(out)
-    for path in [args.chains] + args.liberty + args.macro_liberty:
-        if not os.path.isfile(path):
-            raise CheckError(f"missing file {path}")
+def stitched_netlist(candidates, chains, after_chains):
+    """The first netlist that exists, and with after_chains, that was written after the chain list."""
+    found = [path for path in candidates if os.path.isfile(path) and
+             (not after_chains or os.path.getmtime(path) >= os.path.getmtime(chains))]
+    if not found:
+        raise CheckError(f"no stitched netlist among {' '.join(candidates)}")
+    return found[0]
 
-    if not args.liberty:
-        raise CheckError("no cell Liberty files")
 
-    # The first netlist that exists, and with --after-chains, that was written after the chain list
-    stitched = [path for path in args.netlist if os.path.isfile(path) and
-                (not args.after_chains or os.path.getmtime(path) >= os.path.getmtime(args.chains))]
-    if not stitched:
-        raise CheckError(f"no stitched netlist among {' '.join(args.netlist)}")
-    args.netlist = stitched[0]
-
+def load_level(level, netlist, chains_path, copy_name, wanted, scan_cells):
     # Private copies, since the flow may rewrite its outputs during the run
-    shutil.copy(args.chains, f"{out}/chains.txt")
-    shutil.copy(args.netlist, f"{out}/netlist.v")
-    chains = read_chains(f"{out}/chains.txt", args.chains)
-    ports, instances, other_modules = read_netlist(f"{out}/netlist.v", args.level)
+    if not os.path.isfile(chains_path):
+        raise CheckError(f"missing file {chains_path}")
+    shutil.copy(chains_path, f"{copy_name}.chains")
+    shutil.copy(netlist, f"{copy_name}.v")
+    chains = read_chains(f"{copy_name}.chains", chains_path)
+    ports, instances, modules = read_netlist(f"{copy_name}.v", level)
 
     # Chain list against the netlist
     seen_inputs, seen_flops = set(), set()
     for chain in chains:
-        where = f"chain {chain['index']} (line {chain['line']})"
+        where = f"{level} chain {chain['index']} (line {chain['line']})"
         if chain["length"] != len(chain["flops"]):
             raise CheckError(f"{where} gives length {chain['length']} and lists {len(chain['flops'])} flops")
         chain["in_port"] = port_expression(chain["scan_in"], ports, "input")
@@ -348,16 +342,71 @@ def prepare(args):
             if flop in seen_flops:
                 raise CheckError(f"{where}: flop {flop} is on two chains")
             seen_flops.add(flop)
-    wanted = chain_count(args.expect_chains, args.package)
     if len(chains) != wanted:
-        raise CheckError(f"{len(chains)} chains listed, the level has {wanted} ({args.expect_chains})")
-    scan_flops = {name for name, (cell, _) in instances.items() if re.match(args.scan_cells, cell)}
+        raise CheckError(f"{len(chains)} chains listed for {level}, it has {wanted}")
+    scan_flops = {name for name, (cell, _) in instances.items() if re.match(scan_cells, cell)}
     unchained = sorted(scan_flops - seen_flops)
     if unchained:
-        raise CheckError(f"{len(unchained)} scan flops are on no chain, first {unchained[0]}")
+        raise CheckError(f"{len(unchained)} scan flops of {level} are on no chain, first {unchained[0]}")
+    return {"ports": ports, "instances": instances, "modules": modules, "chains": chains,
+            "netlist": netlist, "flops": len(seen_flops)}
 
-    cells_used = {cell for cell, _ in instances.values()} - other_modules
-    write_models(out, args.liberty, args.macro_liberty, cells_used, instances)
+
+def prepare(args):
+    out = args.out
+    shutil.rmtree(out, ignore_errors=True)
+    os.makedirs(out)
+    for path in [args.chains] + args.liberty + args.macro_liberty:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing file {path}")
+    if not args.liberty:
+        raise CheckError("no cell Liberty files")
+
+    netlist = stitched_netlist(args.netlist, args.chains, args.after_chains)
+    top = load_level(args.level, netlist, args.chains, f"{out}/netlist", chain_count(args.expect_chains, args.package),
+                     args.scan_cells)
+    ports, chains, flops = top["ports"], top["chains"], top["flops"]
+    sources = [f"{out}/netlist.v"]
+    cells_used = {cell for cell, _ in top["instances"].values()}
+    defined = set(top["modules"])
+
+    # Partitions' chains at the top's scan ports, in the given order
+    loaded = {}
+    next_bit = 0
+    for item in args.partition:
+        instance, _, spec = item.partition("=")
+        level, _, wanted = spec.partition(":")
+        if instance not in top["instances"] or top["instances"][instance][0] != level:
+            raise CheckError(f"{args.level} has no instance {instance} of {level}")
+        if level not in loaded:
+            build = os.path.join(args.partition_dir, level)
+            chains_path = f"{build}/scan_stitch.chains"
+            if not os.path.isfile(chains_path):
+                raise CheckError(f"missing file {chains_path}")
+            path = stitched_netlist([f"{build}/detail.v", f"{build}/global.v"], chains_path, True)
+            loaded[level] = load_level(level, path, chains_path, f"{out}/partition_{level}",
+                                       chain_count(wanted, args.package), args.scan_cells)
+            sources.append(f"{out}/partition_{level}.v")
+            cells_used |= {cell for cell, _ in loaded[level]["instances"].values()}
+            defined |= set(loaded[level]["modules"]) | {level}
+            print(f"  {level}: netlist {path}")
+        inner = loaded[level]
+        for chain in inner["chains"]:
+            offset = chain["in_port"][1] if chain["in_port"][1] is not None else 0
+            scan_in, scan_out = f"scan_in[{next_bit + offset}]", f"scan_out[{next_bit + offset}]"
+            chains.append({"index": len(chains), "scan_in": scan_in, "scan_out": scan_out,
+                           "clock": chain["clock"], "length": chain["length"],
+                           "in_port": port_expression(scan_in, ports, "input"),
+                           "out_port": port_expression(scan_out, ports, "output"), "through": instance})
+        next_bit += len(inner["chains"])
+        flops += inner["flops"]
+    used_inputs = [c["scan_in"] for c in chains]
+    if len(set(used_inputs)) != len(used_inputs):
+        raise CheckError("a scan input of the top carries two chains")
+
+    write_models(out, args.liberty, args.macro_liberty, cells_used - defined,
+                 {**top["instances"], **{f"{level}/{name}": value for level, data in loaded.items()
+                                         for name, value in data["instances"].items()}})
 
     holds = {}
     for item in args.hold:
@@ -368,13 +417,15 @@ def prepare(args):
     cycles = write_testbench(out, args.level, ports, chains, holds)
 
     with open(f"{out}/files.f", "w") as file:
-        for path in ("cells.v", "extra_cells.v", "macros.v", "netlist.v", "scan_shift_tb.sv"):
-            file.write(f"{os.path.abspath(out)}/{path}\n")
+        for path in [f"{out}/cells.v", f"{out}/extra_cells.v", f"{out}/macros.v"] + sources + \
+                [f"{out}/scan_shift_tb.sv"]:
+            file.write(os.path.abspath(path) + "\n")
     expect = [{"scan_in": c["scan_in"], "scan_out": c["scan_out"], "clock": c["clock"], "length": c["length"],
-               "compared": cycles[c["clock"]] - c["length"] + 1} for c in chains]
+               "compared": cycles[c["clock"]] - c["length"] + 1, "through": c.get("through", "")}
+              for c in chains]
     with open(f"{out}/expect.json", "w") as file:
-        json.dump({"netlist": args.netlist, "chains": expect}, file, indent=1)
-    print(f"scan shift {args.level}: {len(chains)} chains, {len(seen_flops)} flops, netlist {args.netlist}")
+        json.dump({"netlist": netlist, "chains": expect}, file, indent=1)
+    print(f"scan shift {args.level}: {len(chains)} chains, {flops} flops, netlist {netlist}")
 
 
 # Verdict from the simulation log
@@ -429,7 +480,9 @@ def judge(args):
             raise CheckError(f"chain {number} compared {compared} bits, {chain['compared']} expected")
         verdict = "pass" if int(mismatches) == 0 else "FAIL"
         failed += verdict != "pass"
-        print(f"  {scan_in} -> {scan_out} {clock} length {length}: {compared} bits, {mismatches} wrong, {verdict}")
+        through = f" through {chain['through']}" if chain.get("through") else ""
+        print(f"  {scan_in} -> {scan_out}{through} {clock} length {length}: {compared} bits, {mismatches} wrong, "
+              f"{verdict}")
         if number in first_bad:
             print(f"    first: {first_bad[number]}")
     flops = sum(c["length"] for c in expect)
@@ -453,6 +506,8 @@ def main():
     first.add_argument("--expect-chains", required=True)
     first.add_argument("--package")
     first.add_argument("--scan-cells", default=r"SDF")
+    first.add_argument("--partition", nargs="*", default=[])
+    first.add_argument("--partition-dir", default="build")
     second = commands.add_parser("judge")
     second.add_argument("level")
     second.add_argument("out")
