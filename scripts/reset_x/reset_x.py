@@ -323,7 +323,8 @@ def prepare(args):
         json.dump({"outputs": len(args.outputs), "gated": len(gated)}, file)
     with open(f"{out}/gated.txt", "w") as file:
         file.write("\n".join(gated) + "\n")
-    print(f"reset from X {args.top}: {len(args.outputs)} control outputs, {len(gated)} registers behind "
+    kind = "flops" if args.liberty else "registers"
+    print(f"reset from X {args.top}: {len(args.outputs)} control outputs, {len(gated)} {kind} behind "
           f"{gate_nets} clock gates, resets " + ", ".join(f"{name} {length} ns" for name, length in resets))
 
 
