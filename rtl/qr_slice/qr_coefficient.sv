@@ -96,7 +96,7 @@ module qr_coefficient (
         count <= '0;
       end else if (busy) begin
         count <= count + 5'd1;
-        if (count == 5'd16) begin
+        if (count == 5'd17) begin
           busy <= 1'b0;
           done <= 1'b1;
         end
@@ -152,8 +152,8 @@ module qr_coefficient (
   assign round_in = (count == 5'd7) ? wide_im : wide_re;
   assign rounded = 48'($signed(round_in + half) >>> round_amount);
 
-  // growth bound, one part a cycle in three stages: terms (counts 13 and 14), bound
-  // (14 and 15) and exponent (15 and 16)
+  // growth bound, one part a cycle in four stages: terms (counts 13 and 14), order
+  // (14 and 15), bound (15 and 16) and exponent (16 and 17)
   logic               select_part;
   logic               part;
   logic               bound_part;
@@ -177,23 +177,38 @@ module qr_coefficient (
   assign present1 = term1 != 32'd0;
   assign present2 = term2 != 32'd0;
   logic               second_larger;
-  logic signed [13:0] top_scale;
   logic signed [13:0] distance;
+
+  // order of the two terms
+  logic               order_part;
+  logic signed [13:0] order_top;
+  logic [5:0]         order_distance;
+  logic               order_far;
   logic [31:0]        smaller;
   logic [31:0]        larger;
+  logic               order_keep;
+
+  assign second_larger = present2 && (!present1 || scale2 > scale1);
+  assign distance = second_larger ? scale2 - scale1 : scale1 - scale2;
+
+  always_ff @(posedge clk) begin
+    order_part <= part;
+    order_top <= second_larger ? scale2 : scale1;
+    order_distance <= (distance > 14'sd32) ? 6'd32 : 6'(distance);
+    order_far <= distance > 14'sd32;
+    smaller <= second_larger ? (present1 ? term1 : 32'd0) : (present2 ? term2 : 32'd0);
+    larger <= second_larger ? term2 : term1;
+    order_keep <= !present1 && !present2;
+  end
+
+  // smaller term rounded up at the larger scale, plus the larger
   logic [63:0]        smaller_wide;
   logic [32:0]        smaller_ceiling;
   logic [32:0]        bound;
 
-
   always_comb begin
-    second_larger = present2 && (!present1 || scale2 > scale1);
-    top_scale = second_larger ? scale2 : scale1;
-    distance = second_larger ? scale2 - scale1 : scale1 - scale2;
-    smaller = second_larger ? (present1 ? term1 : 32'd0) : (present2 ? term2 : 32'd0);
-    larger = second_larger ? term2 : term1;
-    smaller_wide = {smaller, 32'd0} >> ((distance > 14'sd32) ? 6'd32 : 6'(distance));
-    if (distance > 14'sd32)
+    smaller_wide = {smaller, 32'd0} >> order_distance;
+    if (order_far)
       smaller_ceiling = {32'd0, smaller != 32'd0};
     else
       smaller_ceiling = 33'(smaller_wide[63:32]) + 33'(smaller_wide[31:0] != 32'd0);
@@ -275,13 +290,13 @@ module qr_coefficient (
         default: begin
         end
       endcase
-      if (count == 5'd14 || count == 5'd15) begin
-        bound_q <= bound;
-        top_scale_q <= top_scale;
-        keep_exp_q <= !present1 && !present2;
-        bound_part <= part;
-      end
       if (count == 5'd15 || count == 5'd16) begin
+        bound_q <= bound;
+        top_scale_q <= order_top;
+        keep_exp_q <= order_keep;
+        bound_part <= order_part;
+      end
+      if (count == 5'd16 || count == 5'd17) begin
         new_exp[bound_part] <= exponent[9:0];
         old_shift[bound_part] <= clamp_shift(14'sd16 - 14'(signed'(column_exp_q[bound_part])) + exponent);
         product_shift[bound_part] <= clamp_shift(14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[bound_part]))

@@ -13,7 +13,9 @@ module qr_combine (
   input  logic [37:0]        reg_re,
   input  logic [37:0]        reg_im,
   input  logic signed [13:0] reg_scale,
+  input  logic [6:0]         tag,
   output logic               done,
+  output logic [6:0]         done_tag,
   output logic [23:0]        result_re,
   output logic [23:0]        result_im,
   output logic [13:0]        result_scale
@@ -70,7 +72,13 @@ module qr_combine (
       s1_valid <= start;
   end
 
+  logic [6:0] s1_tag;
+  logic [6:0] s2_tag;
+
   always_ff @(posedge clk) begin
+    s1_tag <= tag;
+    s2_tag <= s1_tag;
+    done_tag <= s2_tag;
     s1_vec_re <= vec_re;
     s1_vec_im <= vec_im_used;
     s1_reg_re <= reg_re;

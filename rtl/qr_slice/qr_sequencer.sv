@@ -300,12 +300,6 @@ module qr_sequencer
     end
   end
 
-  logic pipeline_busy;
-  always_comb begin
-    pipeline_busy = 1'b0;
-    for (int d = 1; d <= DEPTH; d++)
-      pipeline_busy = pipeline_busy | stage[d].valid;
-  end
 
   // ---------------------------------------------------------------------------
   // bank reads
@@ -539,8 +533,14 @@ module qr_sequencer
     end
   end
 
-  // peaks of the written column
-  logic [15:0] written_peak;
+  // peaks of the written column, a cycle after the write
+  logic [15:0]      written_peak;
+  logic [15:0]      written_peak_q;
+  logic             peak_valid;
+  logic             peak_first;
+  logic             peak_part;
+  logic             peak_last;
+  logic [2:0]       peak_column;
   logic [1:0][15:0] running_peak;
   logic [1:0][15:0] final_peak;
 
@@ -555,20 +555,47 @@ module qr_sequencer
       if (candidate > written_peak)
         written_peak = candidate;
     end
-    final_peak = running_peak;
-    if (written_peak > running_peak[stage[DEPTH].part])
-      final_peak[stage[DEPTH].part] = written_peak;
   end
 
   always_ff @(posedge clk) begin
-    if (stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE) begin
-      if (stage[DEPTH].row_pair == 5'd0) begin
-        running_peak[REG] <= written_peak;
+    if (!rst_n)
+      peak_valid <= 1'b0;
+    else
+      peak_valid <= stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE;
+  end
+
+  always_ff @(posedge clk) begin
+    written_peak_q <= written_peak;
+    peak_first <= stage[DEPTH].row_pair == 5'd0;
+    peak_part <= stage[DEPTH].part;
+    peak_last <= stage[DEPTH].pass_last;
+    peak_column <= stage[DEPTH].column;
+  end
+
+  always_comb begin
+    final_peak = running_peak;
+    if (written_peak_q > running_peak[peak_part])
+      final_peak[peak_part] = written_peak_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (peak_valid) begin
+      if (peak_first) begin
+        running_peak[REG] <= written_peak_q;
         running_peak[VEC] <= '0;
       end else begin
         running_peak <= final_peak;
       end
     end
+  end
+
+  // nothing left in flight
+  logic pipeline_busy;
+  always_comb begin
+    pipeline_busy = 1'b0;
+    for (int d = 1; d <= DEPTH; d++)
+      pipeline_busy = pipeline_busy | stage[d].valid;
+    pipeline_busy = pipeline_busy | peak_valid;
   end
 
   // ---------------------------------------------------------------------------
@@ -589,60 +616,50 @@ module qr_sequencer
   logic [2:0]  combine_pivot;
   logic        combine_norm;
 
+  // the two lanes' part sums, added a cycle before the combine starts
   always_ff @(posedge clk) begin
     if (lane_sum_valid[0] && lane_sum_part[0]) begin
       vec_sum_re <= lane_sum_re[0] + lane_sum_re[1];
       vec_sum_im <= lane_sum_im[0] + lane_sum_im[1];
     end
-  end
-
-  assign reg_sum_re = lane_sum_re[0] + lane_sum_re[1];
-  assign reg_sum_im = lane_sum_im[0] + lane_sum_im[1];
-  assign combine_start = lane_sum_valid[0] && !lane_sum_part[0];
-
-  issue_t sum_tag;
-  assign sum_tag = stage[DEPTH];
-
-  assign combine_vec_scale = 14'(signed'(column_exp[sum_tag.pivot_k][VEC])) + 14'(signed'(column_exp[sum_tag.column][VEC]))
-                           - 14'sd30;
-  assign combine_reg_scale = weighted_scale + 14'(signed'(column_exp[sum_tag.column][REG])) - 14'sd15;
-
-  always_ff @(posedge clk) begin
-    if (combine_start) begin
-      combine_column <= sum_tag.column;
-      combine_pivot <= sum_tag.pivot_k;
-      combine_norm <= sum_tag.norm;
+    if (lane_sum_valid[0] && !lane_sum_part[0]) begin
+      reg_sum_re <= lane_sum_re[0] + lane_sum_re[1];
+      reg_sum_im <= lane_sum_im[0] + lane_sum_im[1];
+      combine_column <= stage[DEPTH].column;
+      combine_pivot <= stage[DEPTH].pivot_k;
+      combine_norm <= stage[DEPTH].norm;
     end
   end
 
-  logic [2:0] combine_column_q;
-  logic [2:0] combine_pivot_q;
-  logic       combine_norm_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      combine_start <= 1'b0;
+    else
+      combine_start <= lane_sum_valid[0] && !lane_sum_part[0];
+  end
+
+  assign combine_vec_scale = 14'(signed'(column_exp[combine_pivot][VEC])) + 14'(signed'(column_exp[combine_column][VEC]))
+                           - 14'sd30;
+  assign combine_reg_scale = weighted_scale + 14'(signed'(column_exp[combine_column][REG])) - 14'sd15;
+
   logic [2:0] combine_column_qq;
   logic [2:0] combine_pivot_qq;
   logic       combine_norm_qq;
-
-  always_ff @(posedge clk) begin
-    combine_column_q <= combine_column;
-    combine_pivot_q <= combine_pivot;
-    combine_norm_q <= combine_norm;
-    combine_column_qq <= combine_column_q;
-    combine_pivot_qq <= combine_pivot_q;
-    combine_norm_qq <= combine_norm_q;
-  end
 
   qr_combine u_combine (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (combine_start),
-    .norm         (sum_tag.norm),
+    .norm         (combine_norm),
     .vec_re       (vec_sum_re),
     .vec_im       (vec_sum_im),
     .vec_scale    (combine_vec_scale),
     .reg_re       (reg_sum_re),
     .reg_im       (reg_sum_im),
     .reg_scale    (combine_reg_scale),
+    .tag          ({combine_norm, combine_pivot, combine_column}),
     .done         (combine_done),
+    .done_tag     ({combine_norm_qq, combine_pivot_qq, combine_column_qq}),
     .result_re    (combine_re),
     .result_im    (combine_im),
     .result_scale (combine_scale)
@@ -1043,8 +1060,7 @@ module qr_sequencer
     logic exp_write;
     logic peak_write;
     assign exp_write = coefficient_done && coefficient_column == 3'(c);
-    assign peak_write = stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE && stage[DEPTH].pass_last
-                     && stage[DEPTH].column == 3'(c);
+    assign peak_write = peak_valid && peak_last && peak_column == 3'(c);
 
     qr_gated_register #(.W(20)) u_exp (
       .clk     (clk),

@@ -171,6 +171,7 @@ module qr_weight_scale (
   logic signed [13:0] phi;
   logic [2:0]  phi_k;
   logic signed [13:0] phi6;
+  logic signed [13:0] column_scale;
   logic signed [13:0] amount6;
   logic signed [13:0] amount7;
   assign phi_k = stage_k[5];
@@ -191,7 +192,6 @@ module qr_weight_scale (
   logic        s8_term;
   logic signed [13:0] s7_phi;
   logic signed [13:0] s8_phi;
-  logic signed [13:0] column_scale;
   logic        column_any;
   logic [5:0]  peak_length;
   logic [5:0]  base_amount;
@@ -301,18 +301,27 @@ module qr_weight_scale (
       bound_sticky = 1'b0;
     end
     output_shift = shift_base + 14'(bound_top == 35'h7FFF && bound_sticky);
-    column_exponent = column_scale + output_shift + 14'sd15;
   end
+
+  // The bound settles two cycles before the end of the sweep, so its shift is taken a cycle early.
+  logic signed [13:0] output_shift_q;
+  logic               bound_zero;
+  always_ff @(posedge clk) begin
+    output_shift_q <= output_shift;
+    bound_zero <= bound == 35'd0;
+  end
+
+  assign column_exponent = column_scale + output_shift_q + 14'sd15;
 
   always_ff @(posedge clk) begin
     if (waiting && sweep == 2'd2 && stage_valid == '0 && bound_valid == '0) begin
-      if (bound == 35'd0) begin
+      if (bound_zero) begin
         round_shift <= 6'd20;
         round_start <= '0;
         exponent <= 8'd0;
       end else begin
-        round_shift <= 6'(output_shift + 14'sd20);
-        round_start <= (output_shift > 14'sd0) ? (21'd1 << (output_shift - 14'sd1)) : 21'd0;
+        round_shift <= 6'(output_shift_q + 14'sd20);
+        round_start <= (output_shift_q > 14'sd0) ? (21'd1 << (output_shift_q - 14'sd1)) : 21'd0;
         if (column_exponent > 14'sd127)
           exponent <= 8'd127;
         else if (column_exponent < -14'sd128)
