@@ -66,10 +66,11 @@ def gated_flops(out, top, rtl, models, gate_cells):
     with open(f"{out}/elaborated.json") as file:
         cells = json.load(file)["modules"][top]["cells"]
 
-    gated_nets = set()
-    for cell in cells.values():
+    gated_nets, gates = set(), []
+    for name, cell in cells.items():
         if cell["type"] in gate_cells:
             gated_nets.update(bit for bit in cell["connections"]["GCLK"] if isinstance(bit, int))
+            gates.append(name)
     names, unnamed = set(), []
     for name, cell in cells.items():
         clock = cell["connections"].get("CLK", [None])
@@ -82,7 +83,7 @@ def gated_flops(out, top, rtl, models, gate_cells):
     if unnamed:
         raise CheckError(f"{len(unnamed)} flops behind clock gates have no name, first {unnamed[0]}")
     os.remove(f"{out}/elaborated.json")
-    return sorted(names), len(gated_nets)
+    return sorted(names), sorted(gates)
 
 
 def model_modules(models):
@@ -121,17 +122,17 @@ def read_netlists(paths):
 
 
 def netlist_gated_flops(modules, top, gate_cells):
-    names, gates = [], 0
+    names, gates = [], []
 
     def visit(module, path):
-        nonlocal gates
         instances = modules[module]["instances"]
         gated_nets = {pins.get("GCLK") for cell, pins in instances.values() if cell in gate_cells}
-        gates += len(gated_nets)
         for instance, (cell, pins) in sorted(instances.items()):
             # An escaped name ends at white space
             step = f"{path}{instance} ." if instance.startswith("\\") else f"{path}{instance}."
-            if cell in modules:
+            if cell in gate_cells:
+                gates.append(step[:-1])
+            elif cell in modules:
                 visit(cell, step)
             elif FLOP.match(cell) and pins.get("CLK") in gated_nets:
                 names.append(step + ("QN" if "QN" in pins else "Q"))
@@ -161,7 +162,7 @@ def netlist_models(out, liberty):
 
 # Testbench
 
-def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gated):
+def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gated, gates):
     lines = ["`timescale 1ns/1ps", "module reset_x_tb;", ""]
     for name, _ in clocks:
         lines.append(f"  logic {name} = 1'b0;")
@@ -201,7 +202,10 @@ def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gate
         lines.append(f"    {name} = 1'b0;")
     for name, length in sorted(resets, key=lambda item: item[1]):
         lines.append(f"    fork #({length:.4f}) {name} = 1'b1; join_none")
-    lines.append(f"    #({longest:.4f});")
+    sample = min(length for _, length in resets) - clocks[0][1]
+    lines.append(f"    #({sample:.4f});")
+    lines.append("    check_gates();")
+    lines.append(f"    #({longest - sample:.4f});")
     lines.append("    reset_window = 1'b0;")
     lines.append(f"    repeat ({SETTLE_CYCLES}) @(negedge {clocks[0][0]});")
     lines.append("    $asserton(0, dut);")
@@ -210,7 +214,8 @@ def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gate
     lines.append("      check_outputs();")
     lines.append("    end")
     lines.append("    check_gated();")
-    lines.append(f'    $display("RESETX CHECKED outputs {len(outputs)} gated {len(gated)} unknown %0d", unknown);')
+    lines.append(f'    $display("RESETX CHECKED outputs {len(outputs)} gates {len(gates)} gated {len(gated)} '
+                 f'unknown %0d", unknown);')
     lines.append('    $display("RESETX DONE");')
     lines.append("    $finish;")
     lines.append("  end")
@@ -237,6 +242,17 @@ def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gate
         lines.append(f"    if ($isunknown(dut.{name}) && !reported[{number}]) begin")
         lines.append(f'      $display("RESETX UNKNOWN OUTPUT {name} %b at %.3f ns", dut.{name}, $realtime);')
         lines.append(f"      reported[{number}] = 1'b1;")
+        lines.append("      unknown++;")
+        lines.append("    end")
+    lines.append("  endtask")
+    lines.append("")
+
+    # Every clock gate enabled one core cycle before the first reset ends
+    lines.append("  task automatic check_gates();")
+    for name in gates:
+        label = name.replace("\\", "").replace(" ", "")
+        lines.append(f"    if (dut.{name}.ENA !== 1'b1) begin")
+        lines.append(f'      $display("RESETX GATE OFF IN RESET {label} %b at %.3f ns", dut.{name}.ENA, $realtime);')
         lines.append("      unknown++;")
         lines.append("    end")
     lines.append("  endtask")
@@ -305,33 +321,34 @@ def prepare(args):
         missing = sorted(used - modeled - set(modules))
         if missing:
             raise CheckError(f"no model for {len(missing)} cells, first {missing[0]}")
-        gated, gate_nets = netlist_gated_flops(modules, args.top, gate_cells)
+        gated, gates = netlist_gated_flops(modules, args.top, gate_cells)
         sources = [f"{out}/cells.v", f"{out}/clock_gate_cells.v"]
     else:
         ports = top_ports(args.rtl, args.top)
-        gated, gate_nets = gated_flops(out, args.top, args.rtl, args.models, gate_cells)
+        gated, gates = gated_flops(out, args.top, args.rtl, args.models, gate_cells)
         sources = [f"{out}/clock_gate_cells.v"]
     for name, _ in clocks + resets:
         if ports.get(name, ("",))[0] != "input":
             raise CheckError(f"{name} is not an input of {args.top}")
-    write_testbench(out, args.top, ports, clocks, resets, args.outputs, args.low_in_reset, gated)
+    write_testbench(out, args.top, ports, clocks, resets, args.outputs, args.low_in_reset, gated, gates)
 
     with open(f"{out}/files.f", "w") as file:
         for path in sources + args.rtl + args.models + [f"{out}/reset_x_tb.sv"]:
             file.write(os.path.abspath(path) + "\n")
     with open(f"{out}/expect.json", "w") as file:
-        json.dump({"outputs": len(args.outputs), "gated": len(gated)}, file)
+        json.dump({"outputs": len(args.outputs), "gates": len(gates), "gated": len(gated)}, file)
     with open(f"{out}/gated.txt", "w") as file:
         file.write("\n".join(gated) + "\n")
     kind = "flops" if args.liberty else "registers"
     print(f"reset from X {args.top}: {len(args.outputs)} control outputs, {len(gated)} {kind} behind "
-          f"{gate_nets} clock gates, resets " + ", ".join(f"{name} {length} ns" for name, length in resets))
+          f"{len(gates)} clock gates, resets " + ", ".join(f"{name} {length} ns" for name, length in resets))
 
 
 # Verdict from the simulation log
 
-REPORT = re.compile(r"^RESETX (UNKNOWN OUTPUT|UNKNOWN GATED|NOT LOW IN RESET) (\S+) ([01xzXZ]+)( at [\d.]+ ns)?$")
-CHECKED = re.compile(r"^RESETX CHECKED outputs (\d+) gated (\d+) unknown (\d+)$")
+REPORT = re.compile(r"^RESETX (UNKNOWN OUTPUT|UNKNOWN GATED|NOT LOW IN RESET|GATE OFF IN RESET) (\S+) "
+                    r"([01xzXZ]+)( at [\d.]+ ns)?$")
+CHECKED = re.compile(r"^RESETX CHECKED outputs (\d+) gates (\d+) gated (\d+) unknown (\d+)$")
 
 
 def judge(args):
@@ -363,11 +380,11 @@ def judge(args):
         raise CheckError("simulation timed out")
     if not done or checked is None:
         raise CheckError("simulation ended before its last report")
-    if checked[:2] != (expect["outputs"], expect["gated"]):
-        raise CheckError(f"simulation checked {checked[0]} outputs and {checked[1]} registers, "
-                         f"{expect['outputs']} and {expect['gated']} expected")
-    if checked[2] != len(reports):
-        raise CheckError(f"simulation counted {checked[2]} faults and reported {len(reports)}")
+    if checked[:3] != (expect["outputs"], expect["gates"], expect["gated"]):
+        raise CheckError(f"simulation checked {checked[0]} outputs, {checked[1]} gates and {checked[2]} registers, "
+                         f"{expect['outputs']}, {expect['gates']} and {expect['gated']} expected")
+    if checked[3] != len(reports):
+        raise CheckError(f"simulation counted {checked[3]} faults and reported {len(reports)}")
 
     # Netlist flops are grouped by register, and the full list goes to a file
     groups = {}
@@ -388,9 +405,9 @@ def judge(args):
     if status != 0:
         raise CheckError(f"simulation ended with status {status}, see {out}/sim.log")
     if reports:
-        fail(args.top, f"{len(reports)} signals unknown after reset or not low in reset")
-    print(f"RESET X PASS {args.top}: {expect['outputs']} control outputs known, "
-          f"{expect['gated']} registers behind clock gates known")
+        fail(args.top, f"{len(reports)} faults (X after reset, output not low or gate off in reset)")
+    print(f"RESET X PASS {args.top}: {expect['outputs']} control outputs known, {expect['gates']} clock gates "
+          f"enabled in reset, {expect['gated']} registers behind them known")
 
 
 def main():
