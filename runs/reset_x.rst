@@ -6,10 +6,12 @@ run at their periods and at a phase drawn from the seed. About 5 ns in, both res
 together, ``core_rst_n`` for 12.8 ns and ``fh_rst_n`` for 14.9 ns, the minimum lengths of the interface
 specification (section Minimum reset lengths), and then released. Every other input is held at 0.
 
-Three things are checked:
+Four things are checked:
 
 - While either reset is asserted, ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are 0 at every falling
   edge of ``core_clk``.
+- One ``core_clk`` period before the first reset ends, the enable of every hand-instantiated clock gate
+  is 1.
 - After 100 ``core_clk`` cycles of settling, and for 50 more cycles, no control output is X: the three top
   outputs above, and ``csi_ready``, ``job_drop``, ``feed_req``, ``feed_valid``, ``ret_free`` and
   ``wgt_valid`` of ``u_vector`` and ``feed_free``, ``ret_req`` and ``ret_valid`` of each slice.
@@ -30,12 +32,13 @@ with cell models from the kit's Liberty files (``reset-x-netlist``, 11 s)::
    reset from X bfw_top: 21 control outputs, 938 registers behind 678 clock gates, resets core_rst_n 12.8 ns, fh_rst_n 14.9 ns
    unknown gated: u_output_merge.u_weight_buffer.g_entry[0].value = 00000000000000000xxxxxxxxxxxxxxx...
    unknown gated: u_slice0.u_return_tx.beats[0][0][0] = xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
-   RESET X FAIL bfw_top: 625 signals unknown after reset or not low in reset
+   RESET X FAIL bfw_top: 625 faults (X after reset, output not low or gate off in reset)
 
 ================================= ================ =================
 Check                             RTL              Netlist
 ================================= ================ =================
 outputs low during reset          3 of 3           3 of 3
+clock gates enabled in reset      678 of 678       230 of 230
 control outputs known             21 of 21         21 of 21
 gated registers known             313 of 938       4,616 of 10,547
                                   registers        flops
@@ -70,10 +73,11 @@ Failures seen
 ``make reset-x-bad`` runs the fixture in ``tests/fixtures/reset_x_bad``, whose ``wgt_valid`` comes from a
 counter without reset and whose output register sits behind a clock gate that reset does not enable::
 
+   gate off in reset: u_hold_gate = 0 at 17.056 ns
    not low in reset: wgt_valid = x at 5.555 ns
-   unknown output: wgt_valid = x at 138.443 ns
    unknown gated: wgt_data = xxxxxxxx
-   RESET X FAIL reset_toy: 3 signals unknown after reset or not low in reset
+   unknown output: wgt_valid = x at 138.443 ns
+   RESET X FAIL reset_toy: 4 faults (X after reset, output not low or gate off in reset)
 
 What was not checked
 --------------------
