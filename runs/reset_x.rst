@@ -26,7 +26,7 @@ assertion fails the check.
 Results
 -------
 
-RTL in the checkout at 23:50 UTC (``make -f checks.mk reset-x``, 17 s), and the synthesized netlists of 23:07 UTC
+RTL in the checkout at 23:20 UTC (``make -f checks.mk reset-x``, 17 s), and the synthesized netlists of 23:07 UTC
 with cell models from the kit's Liberty files (``reset-x-netlist``, 11 s)::
 
    reset from X bfw_top: 21 control outputs, 938 registers behind 678 clock gates, resets core_rst_n 12.8 ns, fh_rst_n 14.9 ns
