@@ -37,7 +37,8 @@ module qr_pivot_weight (
   logic [4:0]  count;
   logic [9:0]  pivot_exp_q;
 
-  // peak products at counts 0..7, component products at 10..25 (I then Q of each row)
+  // peak products at counts 0..7, component products at 10..25 (I then Q of each row),
+  // rounded components written at counts 14..29
   logic [4:0]  component;
   logic [2:0]  row;
   logic [15:0] row_re;
@@ -74,8 +75,14 @@ module qr_pivot_weight (
   assign base_amount = (peak_length > 6'd15) ? peak_length - 6'd15 : 6'd0;
   assign peak_top = (base_amount == 6'd0) ? 32'd0 : peak >> (base_amount - 6'd1);
   assign half = (amount == 6'd0) ? 33'd0 : (33'd1 << (amount - 6'd1));
-  assign rounded = 33'($signed(product[32:0] + half) >>> amount);
-  assign arrived = count - 5'd13;
+  // the half is added as a product arrives and the shift taken a cycle later
+  logic [32:0] rounding_sum;
+  always_ff @(posedge clk) begin
+    rounding_sum <= product[32:0] + half;
+  end
+
+  assign rounded = 33'($signed(rounding_sum) >>> amount);
+  assign arrived = count - 5'd14;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +96,7 @@ module qr_pivot_weight (
         count <= '0;
       end else if (busy) begin
         count <= count + 5'd1;
-        if (count == 5'd28) begin
+        if (count == 5'd29) begin
           busy <= 1'b0;
           ready <= 1'b1;
         end
@@ -116,7 +123,7 @@ module qr_pivot_weight (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (busy && count >= 5'd13 && arrived[3:0] == 4'(half_word)),
+      .enable  (busy && count >= 5'd14 && arrived[3:0] == 4'(half_word)),
       .d       (rounded[15:0]),
       .q       (weighted[half_word / 2][16 * (1 - half_word % 2) +: 16])
     );
