@@ -49,6 +49,43 @@ module qr_combine (
     return 24'($signed(wide) >>> right);
   endfunction
 
+  // stage 0: magnitudes
+  logic               s0_valid;
+  logic [37:0]        s0_vec_re;
+  logic [37:0]        s0_vec_im;
+  logic [37:0]        s0_reg_re;
+  logic [37:0]        s0_reg_im;
+  logic signed [13:0] s0_vec_scale;
+  logic signed [13:0] s0_reg_scale;
+  logic [37:0]        s0_vec_size;
+  logic [37:0]        s0_reg_size;
+  logic [6:0]         s0_tag;
+
+  logic [37:0] vec_im_used;
+  logic [37:0] reg_im_used;
+  assign vec_im_used = norm ? 38'd0 : vec_im;
+  assign reg_im_used = norm ? 38'd0 : reg_im;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s0_valid <= 1'b0;
+    else
+      s0_valid <= start;
+  end
+
+  // The leading one of the larger magnitude is the leading one of their OR.
+  always_ff @(posedge clk) begin
+    s0_tag <= tag;
+    s0_vec_re <= vec_re;
+    s0_vec_im <= vec_im_used;
+    s0_reg_re <= reg_re;
+    s0_reg_im <= reg_im_used;
+    s0_vec_scale <= vec_scale;
+    s0_reg_scale <= reg_scale;
+    s0_vec_size <= magnitude(vec_re) | magnitude(vec_im_used);
+    s0_reg_size <= magnitude(reg_re) | magnitude(reg_im_used);
+  end
+
   // stage 1: part sizes
   logic               s1_valid;
   logic [37:0]        s1_vec_re;
@@ -60,33 +97,28 @@ module qr_combine (
   logic [5:0]         s1_vec_length;
   logic [5:0]         s1_reg_length;
 
-  logic [37:0] vec_im_used;
-  logic [37:0] reg_im_used;
-  assign vec_im_used = norm ? 38'd0 : vec_im;
-  assign reg_im_used = norm ? 38'd0 : reg_im;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       s1_valid <= 1'b0;
     else
-      s1_valid <= start;
+      s1_valid <= s0_valid;
   end
 
   logic [6:0] s1_tag;
   logic [6:0] s2_tag;
 
   always_ff @(posedge clk) begin
-    s1_tag <= tag;
+    s1_tag <= s0_tag;
     s2_tag <= s1_tag;
     done_tag <= s2_tag;
-    s1_vec_re <= vec_re;
-    s1_vec_im <= vec_im_used;
-    s1_reg_re <= reg_re;
-    s1_reg_im <= reg_im_used;
-    s1_vec_scale <= vec_scale;
-    s1_reg_scale <= reg_scale;
-    s1_vec_length <= bit_length(magnitude(vec_re) | magnitude(vec_im_used));
-    s1_reg_length <= bit_length(magnitude(reg_re) | magnitude(reg_im_used));
+    s1_vec_re <= s0_vec_re;
+    s1_vec_im <= s0_vec_im;
+    s1_reg_re <= s0_reg_re;
+    s1_reg_im <= s0_reg_im;
+    s1_vec_scale <= s0_vec_scale;
+    s1_reg_scale <= s0_reg_scale;
+    s1_vec_length <= bit_length(s0_vec_size);
+    s1_reg_length <= bit_length(s0_reg_size);
   end
 
   // stage 2: common scale and alignment
