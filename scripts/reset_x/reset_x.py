@@ -49,11 +49,17 @@ def pair(text, what):
 
 # Flops clocked by a clock gate's output, by name
 
+# Registers that a reset net clears; others may load unknown data in reset
+RESET_NAME = re.compile(r"(^|_)(rst|reset)", re.I)
+RESET_FLOPS = {"$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre"}
+
+
 def gated_flops(out, top, rtl, models, gate_cells):
     black_boxes = " ".join(f"--blackboxed-module {name}" for name in sorted(gate_cells | model_modules(models)))
     script = (f"read_slang --ignore-assertions --no-implicit-memories --allow-use-before-declare {black_boxes} "
               f"{' '.join(rtl)} {' '.join(models)} {out}/clock_gate_cells.v --top {top}\n"
-              f"hierarchy -top {top}\nproc\nflatten\nopt_clean\nwrite_json {out}/elaborated.json\n")
+              f"hierarchy -top {top}\nproc\nflatten\nopt_clean\nwrite_json {out}/elaborated.json\n"
+              f"opt_dff -nodffe\nwrite_json {out}/reset_flops.json\n")
     with open(f"{out}/elaborate.ys", "w") as file:
         file.write(script)
     try:
@@ -65,6 +71,19 @@ def gated_flops(out, top, rtl, models, gate_cells):
         raise CheckError(f"elaboration for the clock gates failed, see {out}/elaborate.log")
     with open(f"{out}/elaborated.json") as file:
         cells = json.load(file)["modules"][top]["cells"]
+    with open(f"{out}/reset_flops.json") as file:
+        mapped = json.load(file)["modules"][top]
+    reset_nets = set()
+    for name, net in mapped["netnames"].items():
+        if RESET_NAME.search(name.split(".")[-1]):
+            reset_nets.update(bit for bit in net["bits"] if isinstance(bit, int))
+    reset_outputs = set()
+    for cell in mapped["cells"].values():
+        if cell["type"] not in RESET_FLOPS:
+            continue
+        controls = cell["connections"].get("SRST", []) + cell["connections"].get("ARST", [])
+        if reset_nets.intersection(controls):
+            reset_outputs.update(bit for bit in cell["connections"]["Q"] if isinstance(bit, int))
 
     gated_nets, gates = set(), []
     for name, cell in cells.items():
@@ -76,6 +95,8 @@ def gated_flops(out, top, rtl, models, gate_cells):
         clock = cell["connections"].get("CLK", [None])
         if "dff" not in cell["type"] or clock[0] not in gated_nets:
             continue
+        if not reset_outputs.intersection(bit for bit in cell["connections"]["Q"] if isinstance(bit, int)):
+            continue
         if not name.startswith("$driver$"):
             unnamed.append(name)
             continue
@@ -83,6 +104,7 @@ def gated_flops(out, top, rtl, models, gate_cells):
     if unnamed:
         raise CheckError(f"{len(unnamed)} flops behind clock gates have no name, first {unnamed[0]}")
     os.remove(f"{out}/elaborated.json")
+    os.remove(f"{out}/reset_flops.json")
     return sorted(names), sorted(gates)
 
 
