@@ -165,7 +165,8 @@ Limits, errors and mode changes
      - A flop behind a clock gate whose enable is low during reset never resets.
      - Minor
      - Every hand-instantiated clock gate is enabled during reset.
-     - Planned: four-state reset simulation
+     - Four-state reset simulation (``reset-x``): all 678 gates enabled in
+       reset
    * - R16
      - Shift mode had no port budgets, a registered ``scan_en`` captures instead
        of shifting, and leaving test mode leaves garbage in the synchronizers and
@@ -174,8 +175,9 @@ Limits, errors and mode changes
      - Budgets for every port in both modes, scan and test ports never
        registered, both resets after ``test_mode`` falls, and chain parity in the
        shift test.
-     - Planned: scan shift simulation of every chain, and the four-state reset
-       simulation
+     - Scan shift simulation (``scan-shift-all``, ``scan-shift-top``): all 44
+       chains pass with their parity. Four-state reset simulation (``reset-x``):
+       every control output known after reset
    * - R17
      - A weight could clip at the 16-bit output and rotate.
      - Minor
