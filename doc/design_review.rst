@@ -202,7 +202,8 @@ Budgets
      - Four 128x64 SRAMs in one column are 134.4 um tall against a 100 um row.
      - Serious
      - Two columns of two, one bank in each.
-     - Planned: the slice floorplan and the floorplan check in CI
+     - Slice placement run ``qr_slice_first_placement`` (two columns of two at
+       mid-height). Planned: the floorplan check in CI
    * - R19
      - The vector partition cannot reach 52% as drawn. Its macros need about
        244 um of width, 10 um channels get no taps, and the logic is left at 26
@@ -266,7 +267,8 @@ Budgets
      - Minor
      - A prefix or carry-save accumulator and at most three multiply stages,
        inside the 13-cycle loop.
-     - Planned: placed timing of the slice
+     - Slice placement run ``qr_slice_first_placement`` (+53.6 ps at SS with
+       ideal clocks). Planned: the same after clock tree and routing
    * - R28
      - With ``scan_en`` held at 1 in the flow, clock gates pass no edge in the
        timer, so gated flops get no shift hold repair although sign-off times

@@ -387,7 +387,7 @@ Weights out
 A job's weights leave as 64 beats, two for each port. Beat ``2p`` carries layers
 0 to 3 of port ``p`` and beat ``2p+1`` carries layers 4 to 7. Weight ``i`` of a
 beat is ``wgt_data[32i+31:32i]``, as ``{I[15:0], Q[15:0]}``. Layers at or above n
-are zero. No exponent leaves the block: the weights are at the fixed output
+are zero. No exponent leaves the block, and the weights are at the fixed output
 scale given in *Arithmetic*, section Number formats.
 
 .. list-table:: ``wgt_header``
