@@ -1,8 +1,8 @@
 // Sequencer of the computing bank: modified Gram-Schmidt steps, then the weight product
-// Each step projects the pivot on itself (its norm) and on every later column, then
-// updates those columns from 7 down to k + 1. Projections run up to three columns
-// ahead of the updates, so the reciprocal square root and the coefficient are ready
-// when each update starts.
+// Each step projects the pivot on the last column, on itself (its norm) and on every
+// other later column, then updates those columns from 7 down to k + 1. Projections
+// run up to four columns ahead of the updates, so the reciprocal square root and
+// the coefficient are ready when each update starts.
 // Passes issue back to back, one row pair a cycle, and the last update of a step
 // refills the projection buffer with the next pivot. The product runs one weight
 // column at a time and writes each port pair into the slot that it has just read.
@@ -61,7 +61,7 @@ module qr_sequencer
   localparam logic [3:0] S_GAP = 4'd10;
 
   // projections ahead of updates within a step
-  localparam logic [2:0] LEAD = 3'd3;
+  localparam logic [2:0] LEAD = 3'd4;
 
   function automatic logic [6:0] word_address(logic [2:0] column, logic [4:0] row_pair);
     return 7'(column) * 7'd10 + 7'(row_pair[4:1]);
@@ -228,7 +228,7 @@ module qr_sequencer
     next_ready = 1'b1;
     if (state == S_STEP) begin
       next_valid = 1'b1;
-      if (step_norm) begin
+      if (step_norm && (4'(project_next) != layers - 4'd1 || project_next == step)) begin
         next_norm = 1'b1;
       end else if (project_next > step && update_next - project_next < LEAD) begin
         next_column = project_next;
@@ -938,15 +938,15 @@ module qr_sequencer
           if (issue_now && issue_last) begin
             state <= S_STEP;
             step_norm <= 1'b1;
+            project_next <= 3'(layers - 4'd1);
+            update_next <= 3'(layers - 4'd1);
           end
         end
 
         S_STEP: begin
           if (take_next) begin
-            if (step_norm) begin
+            if (next_norm) begin
               step_norm <= 1'b0;
-              project_next <= 3'(layers - 4'd1);
-              update_next <= 3'(layers - 4'd1);
               if (4'(step) == layers - 4'd1)
                 state <= S_LAST_NORM;
             end else if (next_kind == PASS_PROJECT) begin
@@ -954,6 +954,8 @@ module qr_sequencer
             end else if (next_refill) begin
               step <= step + 3'd1;
               step_norm <= 1'b1;
+              project_next <= 3'(layers - 4'd1);
+              update_next <= 3'(layers - 4'd1);
             end else begin
               update_next <= update_next - 3'd1;
             end

@@ -153,6 +153,11 @@ module tb_qr_slice;
   always @(posedge core_clk) if (trace) begin
     if (dut.u_sequencer.state != $past(dut.u_sequencer.state))
       $display("%0d state %0d", cycle, dut.u_sequencer.state);
+    if (dut.u_sequencer.take_next)
+      $display("%0d take kind %0d column %0d norm %0d", cycle, dut.u_sequencer.next_kind, dut.u_sequencer.next_column,
+        dut.u_sequencer.next_norm);
+    if (dut.u_sequencer.weight_start)
+      $display("%0d weight start", cycle);
     if (dut.u_sequencer.combine_start)
       $display("%0d sums vec=%0d,%0d reg=%0d,%0d scales %0d %0d", cycle, $signed(dut.u_sequencer.vec_sum_re), $signed(dut.u_sequencer.vec_sum_im),
         $signed(dut.u_sequencer.reg_sum_re), $signed(dut.u_sequencer.reg_sum_im),
@@ -175,6 +180,35 @@ module tb_qr_slice;
         $signed(dut.u_sequencer.scale_exponent), dut.u_sequencer.u_weight_scale.output_shift);
   end
 
+  // orthogonalization loop: from the last update written into a pivot to the first
+  // projection MAC that uses it (negative when the MAC starts first), worst case
+  int write_cycle [8] = '{default: -1};
+  int project_cycle [8] = '{default: -1};
+  int loop_worst = -1000;
+  always @(posedge core_clk) begin
+    if (dut.u_sequencer.state == 4'd1) begin
+      for (int c = 0; c < 8; c++) begin
+        write_cycle[c] = -1;
+        project_cycle[c] = -1;
+      end
+    end
+    if (dut.u_sequencer.stage[7].valid && dut.u_sequencer.stage[7].refill && dut.u_sequencer.stage[7].pass_last)
+      write_cycle[dut.u_sequencer.stage[7].column] = cycle;
+    if (dut.u_sequencer.stage[2].valid && dut.u_sequencer.stage[2].kind == 3'd1 && dut.u_sequencer.stage[2].first
+        && !dut.u_sequencer.stage[2].norm && project_cycle[dut.u_sequencer.stage[2].pivot_k] < 0)
+      project_cycle[dut.u_sequencer.stage[2].pivot_k] = cycle;
+    for (int c = 1; c < 8; c++) begin
+      if (write_cycle[c] >= 0 && project_cycle[c] >= 0) begin
+        if (trace)
+          $display("%0d loop pivot %0d: %0d", cycle, c, project_cycle[c] - write_cycle[c]);
+        if (project_cycle[c] - write_cycle[c] > loop_worst)
+          loop_worst = project_cycle[c] - write_cycle[c];
+        write_cycle[c] = -1;
+        project_cycle[c] = -2;
+      end
+    end
+  end
+
   // finish and report
   initial begin
     int limit;
@@ -192,6 +226,7 @@ module tb_qr_slice;
       $display("job %0d: n %0d, feed start to return end %0d cycles%s", job,
                feed_beats[FEED_BEATS * job][19:16], return_end[job] - feed_start[job],
                job > 0 ? $sformatf(", %0d after the previous return", return_end[job] - return_end[job-1]) : "");
+    $display("loop: first projection MAC %0d cycles after the pivot's last update write, worst case", loop_worst);
     if (errors == 0) begin
       $display("PASS %0d jobs", returned);
       $finish;
