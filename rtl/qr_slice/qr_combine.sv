@@ -1,7 +1,8 @@
 // Adds the vector-row and regularization-row sums of a pass at one scale
 // The result scale puts the larger part just under 2^22, so each component lies
 // in 24 bits. A part that is zero does not take part in choosing the scale. For a
-// norm only the real parts are used.
+// norm only the real parts are used. The inputs are read again in the third cycle,
+// so they must hold until then (the sequencer's sums change only with the next pass).
 module qr_combine (
   input  logic               clk,
   input  logic               rst_n,
@@ -50,16 +51,10 @@ module qr_combine (
   endfunction
 
   // stage 0: magnitudes
-  logic               s0_valid;
-  logic [37:0]        s0_vec_re;
-  logic [37:0]        s0_vec_im;
-  logic [37:0]        s0_reg_re;
-  logic [37:0]        s0_reg_im;
-  logic signed [13:0] s0_vec_scale;
-  logic signed [13:0] s0_reg_scale;
-  logic [37:0]        s0_vec_size;
-  logic [37:0]        s0_reg_size;
-  logic [6:0]         s0_tag;
+  logic        s0_valid;
+  logic [37:0] s0_vec_size;
+  logic [37:0] s0_reg_size;
+  logic [6:0]  s0_tag;
 
   logic [37:0] vec_im_used;
   logic [37:0] reg_im_used;
@@ -76,26 +71,16 @@ module qr_combine (
   // The leading one of the larger magnitude is the leading one of their OR.
   always_ff @(posedge clk) begin
     s0_tag <= tag;
-    s0_vec_re <= vec_re;
-    s0_vec_im <= vec_im_used;
-    s0_reg_re <= reg_re;
-    s0_reg_im <= reg_im_used;
-    s0_vec_scale <= vec_scale;
-    s0_reg_scale <= reg_scale;
     s0_vec_size <= magnitude(vec_re) | magnitude(vec_im_used);
     s0_reg_size <= magnitude(reg_re) | magnitude(reg_im_used);
   end
 
   // stage 1: part sizes
-  logic               s1_valid;
-  logic [37:0]        s1_vec_re;
-  logic [37:0]        s1_vec_im;
-  logic [37:0]        s1_reg_re;
-  logic [37:0]        s1_reg_im;
-  logic signed [13:0] s1_vec_scale;
-  logic signed [13:0] s1_reg_scale;
-  logic [5:0]         s1_vec_length;
-  logic [5:0]         s1_reg_length;
+  logic        s1_valid;
+  logic [5:0]  s1_vec_length;
+  logic [5:0]  s1_reg_length;
+  logic [6:0]  s1_tag;
+  logic [6:0]  s2_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -104,19 +89,10 @@ module qr_combine (
       s1_valid <= s0_valid;
   end
 
-  logic [6:0] s1_tag;
-  logic [6:0] s2_tag;
-
   always_ff @(posedge clk) begin
     s1_tag <= s0_tag;
     s2_tag <= s1_tag;
     done_tag <= s2_tag;
-    s1_vec_re <= s0_vec_re;
-    s1_vec_im <= s0_vec_im;
-    s1_reg_re <= s0_reg_re;
-    s1_reg_im <= s0_reg_im;
-    s1_vec_scale <= s0_vec_scale;
-    s1_reg_scale <= s0_reg_scale;
     s1_vec_length <= bit_length(s0_vec_size);
     s1_reg_length <= bit_length(s0_reg_size);
   end
@@ -126,8 +102,8 @@ module qr_combine (
   logic signed [14:0] reg_top;
   logic signed [14:0] top;
   logic signed [14:0] target;
-  assign vec_top = 15'(s1_vec_scale) + 15'(s1_vec_length);
-  assign reg_top = 15'(s1_reg_scale) + 15'(s1_reg_length);
+  assign vec_top = 15'(vec_scale) + 15'(s1_vec_length);
+  assign reg_top = 15'(reg_scale) + 15'(s1_reg_length);
 
   always_comb begin
     if (s1_vec_length == 6'd0)
@@ -159,10 +135,10 @@ module qr_combine (
   end
 
   always_ff @(posedge clk) begin
-    s2_vec_re <= align(s1_vec_re, 15'(s1_vec_scale) - target);
-    s2_vec_im <= align(s1_vec_im, 15'(s1_vec_scale) - target);
-    s2_reg_re <= align(s1_reg_re, 15'(s1_reg_scale) - target);
-    s2_reg_im <= align(s1_reg_im, 15'(s1_reg_scale) - target);
+    s2_vec_re <= align(vec_re, 15'(vec_scale) - target);
+    s2_vec_im <= align(vec_im_used, 15'(vec_scale) - target);
+    s2_reg_re <= align(reg_re, 15'(reg_scale) - target);
+    s2_reg_im <= align(reg_im_used, 15'(reg_scale) - target);
     s2_target <= 14'(target);
   end
 

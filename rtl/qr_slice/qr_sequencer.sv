@@ -391,6 +391,13 @@ module qr_sequencer
           if (stage[2].row_pair < 5'd4)
             u = weighted[{stage[2].row_pair[1:0], 1'(lane)}];
         end
+        // The first pivot passes through the lanes as an update by zero at its own exponent.
+        PASS_LOAD: begin
+          op = LANE_UPDATE;
+          u = '0;
+          old_shift = 6'd16;
+          product_shift = 6'd63;
+        end
         PASS_UPDATE: begin
           op = LANE_UPDATE;
           u = {entry_t_re[stage[2].entry], entry_t_im[stage[2].entry]};
@@ -412,8 +419,7 @@ module qr_sequencer
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_en          (scan_en),
-      .in_valid         (stage[2].valid && (stage[2].kind == PASS_PROJECT || stage[2].kind == PASS_UPDATE
-                                            || stage[2].kind == PASS_PRODUCT)),
+      .in_valid         (stage[2].valid && stage[2].kind != PASS_ZERO),
       .in_op            (op),
       .in_first         (stage[2].first),
       .in_last          (stage[2].part_last),
@@ -438,28 +444,26 @@ module qr_sequencer
   end
 
   // ---------------------------------------------------------------------------
-  // projection buffer: loaded from the bank at stage 2, refilled from the lanes at stage 7
+  // projection buffer, filled from the lanes at stage 7
 
   logic [63:0] result_word;
   assign result_word = {lane_result_re[1], lane_result_im[1], lane_result_re[0], lane_result_im[0]};
 
   for (genvar row = 0; row < 20; row++) begin : g_pivot
-    logic load_row;
     logic refill_row;
     logic row_clk;
 
-    assign load_row = stage[2].valid && stage[2].kind == PASS_LOAD && stage[2].row_pair == 5'(row);
     assign refill_row = stage[DEPTH].valid && stage[DEPTH].refill && stage[DEPTH].row_pair == 5'(row);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load_row | refill_row | !rst_n),
+      .enable      (refill_row | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      pivot[row] <= refill_row ? result_word : read_word;
+      pivot[row] <= result_word;
     end
   end
 
@@ -474,8 +478,7 @@ module qr_sequencer
       weight_start_q <= 1'b0;
       weight_wait <= 1'b0;
     end else begin
-      weight_start <= (stage[2].valid && stage[2].kind == PASS_LOAD && stage[2].row_pair == 5'd3)
-                   || (stage[DEPTH].valid && stage[DEPTH].refill && stage[DEPTH].row_pair == 5'd3);
+      weight_start <= stage[DEPTH].valid && stage[DEPTH].refill && stage[DEPTH].row_pair == 5'd3;
       weight_start_q <= weight_start;
       if (take_next && next_refill)
         weight_wait <= 1'b1;
@@ -929,7 +932,7 @@ module qr_sequencer
             pass_column <= 3'd0;
             pass_pivot <= 3'd0;
             pass_norm <= 1'b0;
-            pass_refill <= 1'b0;
+            pass_refill <= 1'b1;
             element <= '0;
           end
         end
