@@ -68,7 +68,7 @@ RESET_RTL := rtl/common/bfw_pkg.sv $(filter-out rtl/common/bfw_pkg.sv,$(sort $(w
 RESET_MODELS := $(sort $(wildcard sim/*.v))
 RESET_CLOCKS := core_clk:1.176 fh_clk:2.034
 # Minimum lengths from the interface specification, section Minimum reset lengths
-RESET_LENGTHS := core_rst_n:12.8 fh_rst_n:14.9
+RESET_LENGTHS := core_rst_n:14.0 fh_rst_n:14.9
 RESET_TOP_OUTPUTS := csi_ready grp_ready wgt_valid
 RESET_OUTPUTS := $(RESET_TOP_OUTPUTS) \
 	$(addprefix u_vector.,csi_ready job_drop feed_req feed_valid ret_free wgt_valid) \
