@@ -74,7 +74,7 @@ module qr_pivot_weight (
   assign peak_length = length32(peak);
   assign base_amount = (peak_length > 6'd15) ? peak_length - 6'd15 : 6'd0;
   assign peak_top = (base_amount == 6'd0) ? 32'd0 : peak >> (base_amount - 6'd1);
-  assign half = (amount == 6'd0) ? 33'd0 : (33'd1 << (amount - 6'd1));
+
   // the half is added as a product arrives and the shift taken a cycle later
   logic [32:0] rounding_sum;
   always_ff @(posedge clk) begin
@@ -113,8 +113,10 @@ module qr_pivot_weight (
         peak <= product[31:0];
       if (count == 5'd11)
         amount <= base_amount + 6'(peak_top[15:0] == 16'hFFFF);
-      if (count == 5'd12)
+      if (count == 5'd12) begin
         weighted_scale <= 14'(amount) + 14'(signed'(pivot_exp_q)) - 14'sd27;
+        half <= (amount == 6'd0) ? 33'd0 : (33'd1 << (amount - 6'd1));
+      end
     end
   end
 

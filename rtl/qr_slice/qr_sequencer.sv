@@ -538,7 +538,6 @@ module qr_sequencer
 
   // peaks of the written column, a cycle after the write
   logic [15:0]      written_peak;
-  logic [15:0]      written_peak_q;
   logic             peak_valid;
   logic             peak_first;
   logic             peak_part;
@@ -547,16 +546,20 @@ module qr_sequencer
   logic [1:0][15:0] running_peak;
   logic [1:0][15:0] final_peak;
 
-  always_comb begin
-    logic [15:0] candidate;
-    written_peak = '0;
+  logic [3:0][15:0] written_magnitude;
+
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      candidate = lane_result_re[lane][15] ? 16'(-lane_result_re[lane]) : lane_result_re[lane];
-      if (candidate > written_peak)
-        written_peak = candidate;
-      candidate = lane_result_im[lane][15] ? 16'(-lane_result_im[lane]) : lane_result_im[lane];
-      if (candidate > written_peak)
-        written_peak = candidate;
+      written_magnitude[2*lane] <= lane_result_re[lane][15] ? 16'(-lane_result_re[lane]) : lane_result_re[lane];
+      written_magnitude[2*lane+1] <= lane_result_im[lane][15] ? 16'(-lane_result_im[lane]) : lane_result_im[lane];
+    end
+  end
+
+  always_comb begin
+    written_peak = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (written_magnitude[i] > written_peak)
+        written_peak = written_magnitude[i];
     end
   end
 
@@ -568,7 +571,6 @@ module qr_sequencer
   end
 
   always_ff @(posedge clk) begin
-    written_peak_q <= written_peak;
     peak_first <= stage[DEPTH].row_pair == 5'd0;
     peak_part <= stage[DEPTH].part;
     peak_last <= stage[DEPTH].pass_last;
@@ -577,14 +579,14 @@ module qr_sequencer
 
   always_comb begin
     final_peak = running_peak;
-    if (written_peak_q > running_peak[peak_part])
-      final_peak[peak_part] = written_peak_q;
+    if (written_peak > running_peak[peak_part])
+      final_peak[peak_part] = written_peak;
   end
 
   always_ff @(posedge clk) begin
     if (peak_valid) begin
       if (peak_first) begin
-        running_peak[REG] <= written_peak_q;
+        running_peak[REG] <= written_peak;
         running_peak[VEC] <= '0;
       end else begin
         running_peak <= final_peak;
@@ -631,6 +633,9 @@ module qr_sequencer
       combine_column <= stage[DEPTH].column;
       combine_pivot <= stage[DEPTH].pivot_k;
       combine_norm <= stage[DEPTH].norm;
+      combine_vec_scale <= 14'(signed'(column_exp[stage[DEPTH].pivot_k][VEC]))
+                         + 14'(signed'(column_exp[stage[DEPTH].column][VEC])) - 14'sd30;
+      combine_reg_scale <= weighted_scale + 14'(signed'(column_exp[stage[DEPTH].column][REG])) - 14'sd15;
     end
   end
 
@@ -641,9 +646,6 @@ module qr_sequencer
       combine_start <= lane_sum_valid[0] && !lane_sum_part[0];
   end
 
-  assign combine_vec_scale = 14'(signed'(column_exp[combine_pivot][VEC])) + 14'(signed'(column_exp[combine_column][VEC]))
-                           - 14'sd30;
-  assign combine_reg_scale = weighted_scale + 14'(signed'(column_exp[combine_column][REG])) - 14'sd15;
 
   logic [2:0] combine_column_qq;
   logic [2:0] combine_pivot_qq;
