@@ -134,7 +134,7 @@ module qr_feed_rx
         .rst_n   (rst_n),
         .scan_en (scan_en),
         .enable  (peak_valid && (hit || peak_first) && (peak_first || beat_peak > peak[c][part])),
-        .d       (hit ? beat_peak : 16'd0),
+        .d       ((hit && rst_n) ? beat_peak : 16'd0),
         .q       (peak[c][part])
       );
     end

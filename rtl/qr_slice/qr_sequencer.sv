@@ -1074,7 +1074,7 @@ module qr_sequencer
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .enable  (job_start || exp_write),
-      .d       (job_start ? {10'sd0, 10'sd1} : coefficient_exp),
+      .d       ((job_start || !rst_n) ? {10'sd0, 10'sd1} : coefficient_exp),
       .q       (column_exp[c])
     );
 
@@ -1083,7 +1083,7 @@ module qr_sequencer
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .enable  (job_start || peak_write),
-      .d       (job_start ? {feed_peak[c][VEC], feed_peak[c]} : {fed_peak[c], final_peak}),
+      .d       ((job_start || !rst_n) ? {feed_peak[c][VEC], feed_peak[c]} : {fed_peak[c], final_peak}),
       .q       ({fed_peak[c], column_peak[c]})
     );
 
@@ -1113,13 +1113,13 @@ module qr_sequencer
   end
 
   // one user of the scalar multiplier at a time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({rsqrt_multiply_a != '0, coefficient_multiply_a != '0, weight_multiply_a != '0, scale_multiply_a != '0}));
 
   // a new coefficient never overwrites one that its update has not taken
-  assert property (@(posedge clk) disable iff (!rst_n) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);
 
   // the coefficient queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) combine_done && !combine_norm_qq |-> !queue_valid[queue_tail]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) combine_done && !combine_norm_qq |-> !queue_valid[queue_tail]);
 
 endmodule

@@ -121,7 +121,7 @@ module qr_slice
   );
 
   // a feed never writes the bank under compute
-  assert property (@(posedge core_clk) disable iff (!rst_n || scan_en)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || scan_en)
     !(load_wen && compute_wen != 2'b00 && load_bank == compute_bank));
 
 endmodule
