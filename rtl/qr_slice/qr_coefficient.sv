@@ -65,7 +65,6 @@ module qr_coefficient (
   logic [4:0]  count;
   logic        busy;
   logic [2:0]  column_q;
-  logic [23:0] r_re_q;
   logic [23:0] r_im_q;
   logic [13:0] r_scale_q;
   logic [24:0] c_value_q;
@@ -246,7 +245,6 @@ module qr_coefficient (
   always_ff @(posedge clk) begin
     if (start && !busy) begin
       column_q <= column;
-      r_re_q <= r_re;
       r_im_q <= r_im;
       r_scale_q <= r_scale;
       c_value_q <= c_value;

@@ -77,7 +77,6 @@ module qr_weight_scale (
   logic [DEPTH:1]      stage_valid;
   logic [DEPTH:1][2:0] stage_k;
   logic [3:0]  bound_valid;
-  logic [3:0][2:0] bound_k;
   logic        last_k;
 
   assign last_k = 4'(issue_k) == layers_q - 4'd1;
@@ -129,7 +128,6 @@ module qr_weight_scale (
       issue_k <= last_k ? layer_q : issue_k + 3'd1;
     end
     stage_k <= {stage_k[DEPTH-1:1], issue_k};
-    bound_k <= {bound_k[2:0], issue_k};
   end
 
   // stage 2: the read element, real part to the multiplier; stage 3: imaginary part
@@ -196,7 +194,6 @@ module qr_weight_scale (
   logic [5:0]  peak_length;
   logic [5:0]  base_amount;
   logic [41:0] peak_top;
-  logic [5:0]  s9_amount;
 
   assign magnitude_re = g_re[41] ? 42'(-g_re) : g_re;
   assign magnitude_im = g_im[41] ? 42'(-g_im) : g_im;
