@@ -26,6 +26,7 @@ module norm_lane (
   logic [5:0]         shift_d;
   logic signed [15:0] first_weight_q;
   logic signed [15:0] second_weight_q;
+  logic [31:0]        square_sum_q;
 
   logic signed [24:0] factor_b;
   logic signed [40:0] first_product;
@@ -88,9 +89,10 @@ module norm_lane (
   always_ff @(posedge clk) begin
     first_weight_q <= first_rounded[15:0];
     second_weight_q <= second_rounded[15:0];
+    square_sum_q <= 32'(first_product) + 32'(second_product);
   end
 
-  assign square_sum = 32'(first_product) + 32'(second_product);
+  assign square_sum = square_sum_q;
   assign scaled_square = 31'(second_product);
   assign weight = {first_weight_q, second_weight_q};
 

@@ -37,18 +37,18 @@ module normalizer
 
   // Schedule, in cycles from the start of a job
   localparam int POWER_LAST = 63;
-  localparam int FIRST_PREPARE = 36;
-  localparam int SECOND_PREPARE = 67;
-  localparam int CORE_START = 42;
+  localparam int FIRST_PREPARE = 37;
+  localparam int SECOND_PREPARE = 68;
+  localparam int CORE_START = 43;
   localparam int CORE_PERIOD = 17;
-  localparam int SCALED_FIRST = 107;
-  localparam int LIMIT_DECIDE = 243;
-  localparam int LIMIT_START = 246;
-  localparam int LIMIT_DONE = 263;
-  localparam int JOB_FACTOR_FIRST = 264;
-  localparam int OUTPUT_FIRST = 274;
-  localparam int BUFFER_FREE = 339;
-  localparam int JOB_END = 341;
+  localparam int SCALED_FIRST = 108;
+  localparam int LIMIT_DECIDE = 245;
+  localparam int LIMIT_START = 248;
+  localparam int LIMIT_DONE = 265;
+  localparam int JOB_FACTOR_FIRST = 266;
+  localparam int OUTPUT_FIRST = 276;
+  localparam int BUFFER_FREE = 341;
+  localparam int JOB_END = 343;
 
   localparam logic [15:0] POWER_MAX = 16'hFFF0;
 
@@ -153,6 +153,7 @@ module normalizer
   logic [15:0]          worst_limit_q;
   logic [50:0]          first_cross_q;
   logic [1:0]           search_step_q;
+  logic                 search_less_q;
   logic [32:0]          four_squares;
   logic                 port_power_clk;
   logic                 port_limit_clk;
@@ -477,21 +478,21 @@ module normalizer
   // pass turns to layers 4 to 7.
   clock_gate u_power_sum_gate (
     .clk         (clk),
-    .enable      (((token_b_q.pass == PASS_POWER) & run) | ~rst_n),
+    .enable      (((token_c_q.pass == PASS_POWER) & run) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (power_sum_clk)
   );
 
   clock_gate u_power_low_gate (
     .clk         (clk),
-    .enable      (((token_b_q.pass == PASS_POWER) & token_b_q.sub[0] & (token_b_q.port == 5'd0) & run) | ~rst_n),
+    .enable      (((token_c_q.pass == PASS_POWER) & token_c_q.sub[0] & (token_c_q.port == 5'd0) & run) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (power_low_clk)
   );
 
   always_ff @(posedge power_sum_clk) begin
     for (int k = 0; k < 4; k++) begin
-      power_sum_q[k] <= ((token_b_q.port == 5'd0) ? 37'd0 : power_sum_q[k]) + 37'(square_sum[k]);
+      power_sum_q[k] <= ((token_c_q.port == 5'd0) ? 37'd0 : power_sum_q[k]) + 37'(square_sum[k]);
     end
   end
 
@@ -549,11 +550,8 @@ module normalizer
             end
           end
         end
-        2'd1: begin
-          search_step_q <= 2'd2;
-        end
         default: begin
-          search_step_q <= 2'd0;
+          search_step_q <= search_step_q + 2'd1;
         end
       endcase
     end
@@ -577,7 +575,7 @@ module normalizer
 
   clock_gate u_worst_gate (
     .clk         (clk),
-    .enable      (((worst_update | ((search_step_q == 2'd2) & (51'(wide_product) < first_cross_q))) & run) | ~rst_n),
+    .enable      (((worst_update | ((search_step_q == 2'd3) & search_less_q)) & run) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (worst_clk)
   );
@@ -590,6 +588,10 @@ module normalizer
     first_cross_q <= 51'(wide_product);
   end
 
+  always_ff @(posedge eng_clk) begin
+    search_less_q <= 51'(wide_product) < first_cross_q;
+  end
+
   always_ff @(posedge worst_clk) begin
     worst_power_q <= port_power_q;
     worst_limit_q <= worst_update ? pa_value : port_limit_q;
@@ -598,20 +600,22 @@ module normalizer
   // ---------------------------------------------------------------------
   // Shared wide multiplier: cross products of the search, A * X before each
   // ratio
-  always_comb begin
-    prepare_issue = 1'b0;
-    prepare_port = 1'b0;
-    prepare_column = 3'd0;
-    if (busy_q && cycle_q >= 9'(FIRST_PREPARE) && cycle_q < 9'(FIRST_PREPARE + 4)) begin
-      prepare_issue = 1'b1;
-      prepare_column = 3'(cycle_q - 9'(FIRST_PREPARE));
-    end else if (busy_q && cycle_q >= 9'(SECOND_PREPARE) && cycle_q < 9'(SECOND_PREPARE + 4)) begin
-      prepare_issue = 1'b1;
-      prepare_column = 3'(cycle_q - 9'(SECOND_PREPARE - 4));
-    end else if (busy_q && cycle_q == 9'(LIMIT_DECIDE)) begin
-      prepare_issue = 1'b1;
-      prepare_port = 1'b1;
+  // Decoded a cycle ahead, to keep the schedule compare off the multiplier
+  // inputs
+  always_ff @(posedge eng_clk) begin
+    logic [8:0] next_cycle;
+    next_cycle = cycle_q + 9'd1;
+    if (!rst_n) begin
+      prepare_issue <= 1'b0;
+      prepare_port <= 1'b0;
+    end else begin
+      prepare_issue <= busy_q & (((next_cycle >= 9'(FIRST_PREPARE)) & (next_cycle < 9'(FIRST_PREPARE + 4)))
+                               | ((next_cycle >= 9'(SECOND_PREPARE)) & (next_cycle < 9'(SECOND_PREPARE + 4)))
+                               | (next_cycle == 9'(LIMIT_DECIDE)));
+      prepare_port <= busy_q & (next_cycle == 9'(LIMIT_DECIDE));
     end
+    prepare_column <= (next_cycle >= 9'(SECOND_PREPARE)) ? 3'(next_cycle - 9'(SECOND_PREPARE - 4))
+                                                         : 3'(next_cycle - 9'(FIRST_PREPARE));
   end
 
   always_comb begin
