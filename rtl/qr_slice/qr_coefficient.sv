@@ -1,10 +1,9 @@
 // Update coefficient and growth bound of one column
-// The projection R times C_k is rounded to the 16-bit coefficient t. For each of
-// the column's two parts the growth bound (old peak plus |t| times the pivot peak,
-// the smaller term rounded up at the larger scale) gives the new block exponent,
-// and with it the right shifts that the lanes apply to the old mantissa and to
-// t * a_k. The products go through the slice's shared scalar multiplier, and the
-// two components and the two parts take turns through one rounding and one bound path.
+// The projection R times C_k is rounded to the 16-bit coefficient t. For each part of
+// the column the growth bound (old peak plus |t| times the pivot peak, the smaller
+// term rounded up at the larger scale) gives the new block exponent and the right
+// shifts that the lanes apply to the old mantissa and to t * a_k. Products go through
+// the shared scalar multiplier, and components and parts take turns on one path.
 module qr_coefficient (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,10 +1,8 @@
 // Shared reciprocal square root of a column norm, squared into c_k
 // A norm at or below 2^-20 of the column's fed peak squared counts as zero. Otherwise
-// N at scale q is normalized to X in [2^22, 2^24) with an even exponent, a 48-entry
-// table seeds Y, and two Newton steps refine it. Each step takes three truncated
-// products through one two-stage multiplier, and a seventh product squares Y into
-// C, so c_k = C * 2^scale. The fed peak is squared first. Every product goes through
-// the slice's shared scalar multiplier and is back three cycles after its operands.
+// N is normalized to X in [2^22, 2^24) with an even exponent, a 48-entry table seeds
+// Y, two Newton steps of three truncated products refine it, and C = Y^2 >> 24.
+// Every product, the fed peak's square first, goes through the shared scalar multiplier.
 module qr_rsqrt (
   input  logic        clk,
   input  logic        rst_n,

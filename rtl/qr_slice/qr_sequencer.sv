@@ -1,11 +1,9 @@
 // Sequencer of the computing bank: modified Gram-Schmidt steps, then the weight product
-// Each step projects the pivot on the last column, on itself (its norm) and on every
-// other later column, then updates those columns from 7 down to k + 1. Projections
-// run up to four columns ahead of the updates, so the reciprocal square root and
-// the coefficient are ready when each update starts.
-// Passes issue back to back, one row pair a cycle, and the last update of a step
-// refills the projection buffer with the next pivot. The product runs one weight
-// column at a time and writes each port pair into the slot that it has just read.
+// Each step projects the pivot on the last column, on itself (its norm) and on the
+// other later columns, running up to four columns ahead of the updates, which go from
+// 7 down to k + 1 so that the last one refills the projection buffer with the next
+// pivot. Passes issue back to back, one row pair a cycle. The product then runs one
+// weight column at a time and writes each port pair into the slot that it has just read.
 module qr_sequencer
   import bfw_pkg::*;
 (

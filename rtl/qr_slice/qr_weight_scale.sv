@@ -1,10 +1,8 @@
 // Term scales of one weight column before its product pass
 // A first sweep over k = l .. n-1 forms G = C_k * conj(a_reg_k[l]) and finds the
-// column's product scale from the largest rounded term. A second sweep forms G
-// again and rounds every term to 16 bits at that scale, and a third sums the
-// output bound, which gives the column's output shift and exponent. Reads wait for
-// a grant, so the unit can run beside the previous column's product pass, and the
-// products go through the shared scalar multiplier, real part first.
+// column's product scale, a second forms G again and rounds each term at that scale,
+// and a third sums the output bound, which gives the output shift and exponent. Reads
+// wait for a grant, so the unit runs beside the previous column's product pass.
 module qr_weight_scale (
   input  logic        clk,
   input  logic        rst_n,
