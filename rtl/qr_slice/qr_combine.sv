@@ -1,8 +1,8 @@
 // Adds the vector-row and regularization-row sums of a pass at one scale
 // The result scale puts the larger part just under 2^22, so each component lies
 // in 24 bits. A part that is zero does not take part in choosing the scale. For a
-// norm only the real parts are used. The inputs are read again in the third cycle,
-// so they must hold until then (the sequencer's sums change only with the next pass).
+// norm only the real parts are used. The four parts then pass one a cycle through one
+// aligner, so the inputs must hold until done (the sums change only with the next pass).
 module qr_combine (
   input  logic               clk,
   input  logic               rst_n,
@@ -36,25 +36,21 @@ module qr_combine (
     return x[37] ? 38'(-x) : x;
   endfunction
 
-  // A right shift of 63 leaves only the sign, which is the floor of any larger shift.
-  function automatic logic [23:0] align(logic [37:0] x, logic signed [14:0] amount);
-    logic [59:0] wide;
-    logic [5:0]  right;
-    wide = {x, 22'd0};
+  // Right shift that puts a part at the target scale; 63 leaves only the sign, which
+  // is the floor of any larger shift, and a part that is zero never needs a left shift.
+  function automatic logic [5:0] right_shift(logic signed [14:0] amount);
     if (amount > 15'sd22)
-      right = 6'd0;
+      return 6'd0;
     else if (amount < -15'sd41)
-      right = 6'd63;
+      return 6'd63;
     else
-      right = 6'(15'sd22 - amount);
-    return 24'($signed(wide) >>> right);
+      return 6'(15'sd22 - amount);
   endfunction
 
   // stage 0: magnitudes
   logic        s0_valid;
   logic [37:0] s0_vec_size;
   logic [37:0] s0_reg_size;
-  logic [6:0]  s0_tag;
 
   logic [37:0] vec_im_used;
   logic [37:0] reg_im_used;
@@ -70,7 +66,6 @@ module qr_combine (
 
   // The leading one of the larger magnitude is the leading one of their OR.
   always_ff @(posedge clk) begin
-    s0_tag <= tag;
     s0_vec_size <= magnitude(vec_re) | magnitude(vec_im_used);
     s0_reg_size <= magnitude(reg_re) | magnitude(reg_im_used);
   end
@@ -79,8 +74,6 @@ module qr_combine (
   logic        s1_valid;
   logic [5:0]  s1_vec_length;
   logic [5:0]  s1_reg_length;
-  logic [6:0]  s1_tag;
-  logic [6:0]  s2_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -90,14 +83,11 @@ module qr_combine (
   end
 
   always_ff @(posedge clk) begin
-    s1_tag <= s0_tag;
-    s2_tag <= s1_tag;
-    done_tag <= s2_tag;
     s1_vec_length <= bit_length(s0_vec_size);
     s1_reg_length <= bit_length(s0_reg_size);
   end
 
-  // stage 2: common scale and alignment
+  // stage 2: common scale, then one part a cycle through one aligner
   logic signed [14:0] vec_top;
   logic signed [14:0] reg_top;
   logic signed [14:0] top;
@@ -120,40 +110,63 @@ module qr_combine (
       target = top - 15'sd22;
   end
 
-  logic               s2_valid;
-  logic [23:0]        s2_vec_re;
-  logic [23:0]        s2_vec_im;
-  logic [23:0]        s2_reg_re;
-  logic [23:0]        s2_reg_im;
-  logic [13:0]        s2_target;
+  logic        busy;
+  logic [1:0]  phase;
+  logic [5:0]  vec_right;
+  logic [5:0]  reg_right;
+  logic [13:0] target_q;
+  logic [6:0]  tag_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      s2_valid <= 1'b0;
-    else
-      s2_valid <= s1_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    s2_vec_re <= align(vec_re, 15'(vec_scale) - target);
-    s2_vec_im <= align(vec_im_used, 15'(vec_scale) - target);
-    s2_reg_re <= align(reg_re, 15'(reg_scale) - target);
-    s2_reg_im <= align(reg_im_used, 15'(reg_scale) - target);
-    s2_target <= 14'(target);
-  end
-
-  // stage 3: sum
-  always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      busy <= 1'b0;
       done <= 1'b0;
-    else
-      done <= s2_valid;
+    end else begin
+      done <= busy && phase == 2'd3;
+      if (s1_valid)
+        busy <= 1'b1;
+      else if (phase == 2'd3)
+        busy <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    result_re <= s2_vec_re + s2_reg_re;
-    result_im <= s2_vec_im + s2_reg_im;
-    result_scale <= s2_target;
+    if (start)
+      tag_q <= tag;
+    if (s1_valid) begin
+      phase <= 2'd0;
+      vec_right <= right_shift(15'(vec_scale) - target);
+      reg_right <= right_shift(15'(reg_scale) - target);
+      target_q <= 14'(target);
+    end else if (busy) begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // real parts at phases 0 and 1, imaginary parts at 2 and 3
+  logic [37:0] part_value;
+  logic [23:0] aligned;
+  always_comb begin
+    case (phase)
+      2'd0: part_value = vec_re;
+      2'd1: part_value = reg_re;
+      2'd2: part_value = vec_im_used;
+      default: part_value = reg_im_used;
+    endcase
+  end
+  assign aligned = 24'($signed({part_value, 22'd0}) >>> (phase[0] ? reg_right : vec_right));
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      case (phase)
+        2'd0: result_re <= aligned;
+        2'd1: result_re <= result_re + aligned;
+        2'd2: result_im <= aligned;
+        default: result_im <= result_im + aligned;
+      endcase
+    end
+    result_scale <= target_q;
+    done_tag <= tag_q;
   end
 
 endmodule
