@@ -405,9 +405,9 @@ module normalizer
     if (!rst_n) begin
       input_token_q <= '0;
     end else if (read_now && cycle_q <= 9'(POWER_LAST)) begin
-      input_token_q <= '{pass: PASS_POWER, sub: {1'b0, cycle_q[5]}, port: cycle_q[4:0]};
+      input_token_q <= {PASS_POWER, 1'b0, cycle_q[5], cycle_q[4:0]};
     end else if (read_now) begin
-      input_token_q <= '{pass: output_active ? PASS_OUTPUT : PASS_SCALED, sub: 2'd0, port: word_q};
+      input_token_q <= {output_active ? PASS_OUTPUT : PASS_SCALED, 2'd0, word_q};
     end else if (input_token_q.pass == PASS_SCALED && input_token_q.sub != 2'd3) begin
       input_token_q.sub <= input_token_q.sub + 2'd1;
     end else if (input_token_q.pass == PASS_OUTPUT && input_token_q.sub == 2'd0) begin
@@ -497,7 +497,9 @@ module normalizer
   end
 
   always_ff @(posedge power_low_clk) begin
-    power_low_q <= power_sum_q;
+    for (int k = 0; k < 4; k++) begin
+      power_low_q[k] <= power_sum_q[k];
+    end
   end
 
   for (genvar l = 0; l < 8; l++) begin : g_column_power

@@ -185,7 +185,11 @@ module stacker
           end
         end
         REQUEST: begin
-          state_q <= (incomplete_q || !n_legal) ? RELEASE : GRANT;
+          if (incomplete_q || !n_legal) begin
+            state_q <= RELEASE;
+          end else begin
+            state_q <= GRANT;
+          end
         end
         GRANT: begin
           if (grant_q) begin

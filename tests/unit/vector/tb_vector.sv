@@ -46,14 +46,14 @@ module tb_vector;
   logic [HEADER_W-1:0]   wgt_header;
   logic [4:0]            wgt_job;
   logic                  wgt_ready;
-  logic [3:0]            scan_out;
+  logic [VECTOR_SCAN_CHAINS-1:0] scan_out;
 
   vector_partition u_dut (
     .core_clk         (clk),
     .core_rst_n       (core_rst_n),
     .scan_en          (1'b0),
     .test_mode        (1'b0),
-    .scan_in          (4'd0),
+    .scan_in          ('0),
     .scan_out         (scan_out),
     .csi_valid        (csi_valid),
     .csi_data         (csi_data),
