@@ -62,6 +62,15 @@ else
   status=1
 fi
 
+# Four-state reset of the whole partition
+if iverilog -g2012 -o "$out/tb_reset.vvp" -s tb_reset $package $root/rtl/common/clock_gate.sv "$out/icg_lvt.v" \
+    "$cells" $rams $partition "$here/tb_reset.sv" > "$out/tb_reset.iverilog.log" 2>&1; then
+  run "$out/reset.four_state.log" vvp -n "$out/tb_reset.vvp"
+else
+  echo "tb_reset: four-state build failed (see $out/tb_reset.iverilog.log)"
+  status=1
+fi
+
 # Ratio core against the reciprocal square root vectors
 if build tb_rsqrt "$root/rtl/vector/norm_multiply.sv" "$root/rtl/vector/norm_round.sv" \
     "$root/rtl/vector/norm_rsqrt.sv" "$here/tb_rsqrt.sv"; then
