@@ -1,4 +1,4 @@
-// Kogge-Stone prefix adder, sum modulo 2^W
+// Sklansky prefix adder, sum modulo 2^W
 module qr_prefix_adder #(
   parameter int W = 38
 ) (
@@ -18,14 +18,16 @@ module qr_prefix_adder #(
   assign generate_bits[0] = a & b;
   assign propagate_bits[0] = half_sum;
 
-  // prefix tree
+  // prefix tree: at each level a bit in the upper half of its block takes the group
+  // signals of the last bit of the lower half
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int SPAN = 1 << level;
     for (genvar i = 0; i < W; i++) begin : g_bit
-      if (i >= SPAN) begin : g_merge
+      if ((i / SPAN) % 2 == 1) begin : g_merge
+        localparam int J = (i / SPAN) * SPAN - 1;
         assign generate_bits[level+1][i] = generate_bits[level][i]
-                                         | (propagate_bits[level][i] & generate_bits[level][i-SPAN]);
-        assign propagate_bits[level+1][i] = propagate_bits[level][i] & propagate_bits[level][i-SPAN];
+                                         | (propagate_bits[level][i] & generate_bits[level][J]);
+        assign propagate_bits[level+1][i] = propagate_bits[level][i] & propagate_bits[level][J];
       end else begin : g_pass
         assign generate_bits[level+1][i] = generate_bits[level][i];
         assign propagate_bits[level+1][i] = propagate_bits[level][i];
