@@ -131,11 +131,11 @@ module normalizer
   logic [5:0]           shift_q [8];
   logic signed [6:0]    half_q [8];
   logic                 zero_q [8];
-  logic [23:0]          job_factor_q [8];
-  logic [5:0]           job_shift_q [8];
-  logic [3:0]           pair_clk;
+  logic [7:0]           factor_clk;
+  logic [2:0]           job_capture_column;
+  logic                 job_capture;
+  logic [5:0]           job_shift;
   logic [7:0]           column_clk;
-  logic                 job_factor_clk;
   logic                 port_factor_clk;
   logic [23:0]          port_factor_q;
   logic [4:0]           port_amount_q;
@@ -448,8 +448,8 @@ module normalizer
       if (input_token_q.pass != PASS_SCALED) begin
         lane_first[k] = word[32*element + 16 +: 16];
         lane_second[k] = word[32*element +: 16];
-        lane_factor[k] = limit_needed_q ? job_factor_q[element] : factor_q[element];
-        lane_shift[k] = limit_needed_q ? job_shift_q[element] : shift_q[element];
+        lane_factor[k] = factor_q[element];
+        lane_shift[k] = shift_q[element];
       end else begin
         lane_first[k] = (k % 2 == 0) ? word[32*layer + 16 +: 16] : word[32*layer +: 16];
         lane_second[k] = 16'd0;
@@ -771,19 +771,28 @@ module normalizer
     return value[5:0];
   endfunction
 
-  for (genvar r = 0; r < 4; r++) begin : g_pair
+  // Column factors from the core; with a port limit each is replaced by its
+  // job factor once the scaled pass no longer needs it.
+  for (genvar l = 0; l < 8; l++) begin : g_factor
+    logic from_core;
+    assign from_core = busy_q & core_done & (cycle_q < 9'(LIMIT_DONE)) & (core_round == 2'(l / 2));
+
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((busy_q & core_done & (cycle_q < 9'(LIMIT_DONE)) & (core_round == 2'(r)) & run) | ~rst_n),
+      .enable      (((from_core | (job_capture & (job_capture_column == 3'(l)))) & run) | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (pair_clk[r])
+      .gated_clk   (factor_clk[l])
     );
 
-    always_ff @(posedge pair_clk[r]) begin
-      factor_q[2*r] <= zero_q[2*r] ? 24'd0 : core_factor_first;
-      factor_q[2*r+1] <= zero_q[2*r+1] ? 24'd0 : core_factor_second;
-      shift_q[2*r] <= clamp_shift(10'sd24 + 10'(half_q[2*r]) - $signed({5'd0, core_amount_first}));
-      shift_q[2*r+1] <= clamp_shift(10'sd24 + 10'(half_q[2*r+1]) - $signed({5'd0, core_amount_second}));
+    always_ff @(posedge factor_clk[l]) begin
+      if (from_core) begin
+        factor_q[l] <= zero_q[l] ? 24'd0 : ((l % 2 == 0) ? core_factor_first : core_factor_second);
+        shift_q[l] <= clamp_shift(10'sd24 + 10'(half_q[l])
+                                  - $signed({5'd0, (l % 2 == 0) ? core_amount_first : core_amount_second}));
+      end else begin
+        factor_q[l] <= job_mantissa;
+        shift_q[l] <= job_shift;
+      end
     end
   end
 
@@ -807,8 +816,8 @@ module normalizer
   end
 
   // Job factors h_l = f_l * s rounded to 24 bits, with shift -phi_l - sigma
-  // - amount, shifting in column 0 first. Without a port limit the output
-  // pass takes the column factors instead.
+  // - amount. Products leave the core three cycles after their column is
+  // offered.
   always_ff @(posedge eng_clk) begin
     if (!rst_n) begin
       job_valid_q <= 1'b0;
@@ -818,24 +827,11 @@ module normalizer
     job_column_q <= 3'(cycle_q - 9'(JOB_FACTOR_FIRST - 1));
   end
 
-  clock_gate u_job_factor_gate (
-    .clk         (clk),
-    .enable      ((busy_q & (cycle_q >= 9'(JOB_FACTOR_FIRST + 3)) & (cycle_q < 9'(JOB_FACTOR_FIRST + 11)) & run) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (job_factor_clk)
-  );
-
-  always_ff @(posedge job_factor_clk) begin
-    logic [2:0] column;
-    column = 3'(cycle_q - 9'(JOB_FACTOR_FIRST + 3));
-    job_factor_q[7] <= job_mantissa;
-    job_shift_q[7] <= clamp_shift(10'(shift_q[column]) + 10'sd24 + 10'(port_half_q)
-                                  - $signed({5'd0, port_amount_q}) - $signed({5'd0, job_amount}));
-    for (int l = 0; l < 7; l++) begin
-      job_factor_q[l] <= job_factor_q[l + 1];
-      job_shift_q[l] <= job_shift_q[l + 1];
-    end
-  end
+  assign job_capture = busy_q & limit_needed_q & (cycle_q >= 9'(JOB_FACTOR_FIRST + 3))
+                     & (cycle_q < 9'(JOB_FACTOR_FIRST + 11));
+  assign job_capture_column = 3'(cycle_q - 9'(JOB_FACTOR_FIRST + 3));
+  assign job_shift = clamp_shift(10'(shift_q[job_capture_column]) + 10'sd24 + 10'(port_half_q)
+                                 - $signed({5'd0, port_amount_q}) - $signed({5'd0, job_amount}));
 
   // ---------------------------------------------------------------------
   // Output: every output token is one beat
