@@ -108,12 +108,13 @@ module normalizer
   logic [4*MAX_LAYERS-1:0] layers_q;
   logic [JOB_W-1:0]     out_job_q;
   logic [SUBBAND_W-1:0] out_subband_q;
-  logic [15:0]          numerator_q [8];
+  logic [15:0]          numerator_q;
+  logic [8:0]           next_cycle;
+  logic [2:0]           next_column;
   logic [36:0]          power_low_q [4];
   logic [36:0]          power_sum_q [4];
   logic [36:0]          column_power [8];
   logic                 start_clk;
-  logic                 numerator_clk;
   logic                 power_sum_clk;
   logic                 power_low_clk;
 
@@ -336,7 +337,6 @@ module normalizer
   // Layer slots, then the layer power of each slot
   assign lookup_req = busy_q & (cycle_q == 9'd0);
   assign lookup_id = job_q[read_sel_q];
-  assign power_layer = layers_q[4*(cycle_q[2:0] - 3'd1) +: 4];
 
   // The next return may overwrite the buffer's header while the last beats
   // of this job are still on their way out, so the job keeps its own copy.
@@ -351,21 +351,6 @@ module normalizer
     layers_q <= lookup_layers;
     out_job_q <= job_q[read_sel_q];
     out_subband_q <= subband_q[read_sel_q];
-  end
-
-  // Slot powers shift in, slot 0 first
-  clock_gate u_numerator_gate (
-    .clk         (clk),
-    .enable      ((busy_q & (cycle_q >= 9'd1) & (cycle_q <= 9'd8) & run) | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (numerator_clk)
-  );
-
-  always_ff @(posedge numerator_clk) begin
-    numerator_q[7] <= (power_value > POWER_MAX) ? POWER_MAX : power_value;
-    for (int l = 0; l < 7; l++) begin
-      numerator_q[l] <= numerator_q[l + 1];
-    end
   end
 
   // Reads: the power pass reads every word once for each half, the scaled
@@ -601,12 +586,14 @@ module normalizer
 
   // ---------------------------------------------------------------------
   // Shared wide multiplier: cross products of the search, A * X before each
-  // ratio
-  // Decoded a cycle ahead, to keep the schedule compare off the multiplier
-  // inputs
+  // ratio. The column and its layer power are fetched a cycle ahead, to
+  // keep the schedule compare and the table read off the multiplier inputs.
+  assign next_cycle = cycle_q + 9'd1;
+  assign next_column = (next_cycle >= 9'(SECOND_PREPARE)) ? 3'(next_cycle - 9'(SECOND_PREPARE - 4))
+                                                          : 3'(next_cycle - 9'(FIRST_PREPARE));
+  assign power_layer = layers_q[4*next_column +: 4];
+
   always_ff @(posedge eng_clk) begin
-    logic [8:0] next_cycle;
-    next_cycle = cycle_q + 9'd1;
     if (!rst_n) begin
       prepare_issue <= 1'b0;
       prepare_port <= 1'b0;
@@ -616,12 +603,12 @@ module normalizer
                                | (next_cycle == 9'(LIMIT_DECIDE)));
       prepare_port <= busy_q & (next_cycle == 9'(LIMIT_DECIDE));
     end
-    prepare_column <= (next_cycle >= 9'(SECOND_PREPARE)) ? 3'(next_cycle - 9'(SECOND_PREPARE - 4))
-                                                         : 3'(next_cycle - 9'(FIRST_PREPARE));
+    prepare_column <= next_column;
+    numerator_q <= (power_value > POWER_MAX) ? POWER_MAX : power_value;
   end
 
   always_comb begin
-    wide_a = {1'b0, numerator_q[prepare_column]};
+    wide_a = {1'b0, numerator_q};
     wide_b = {1'b0, column_power[prepare_column]};
     if (search_step_q == 2'd0 && port_power_valid_q) begin
       wide_a = {1'b0, worst_limit_q};
@@ -661,9 +648,9 @@ module normalizer
   always_ff @(posedge eng_clk) begin
     staged_port_q <= prepare_port;
     staged_column_q <= prepare_column;
-    staged_numerator_q <= prepare_port ? worst_limit_q : numerator_q[prepare_column];
+    staged_numerator_q <= prepare_port ? worst_limit_q : numerator_q;
     staged_zero_q <= prepare_port ? (worst_limit_q == 16'd0)
-                                  : (numerator_q[prepare_column] == 16'd0) | (column_power[prepare_column] == 37'd0);
+                                  : (numerator_q == 16'd0) | (column_power[prepare_column] == 37'd0);
     prepare_q <= 53'(wide_product);
     prepare_port_q <= staged_port_q;
     prepare_column_q <= staged_column_q;
