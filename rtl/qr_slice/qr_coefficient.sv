@@ -216,6 +216,8 @@ module qr_coefficient (
   logic [32:0]        bound_q;
   logic signed [13:0] top_scale_q;
   logic               keep_exp_q;
+  logic signed [13:0] old_base;
+  logic signed [13:0] product_base;
 
   // smallest exponent that keeps the bound within 32766
   logic [5:0]         length;
@@ -292,12 +294,13 @@ module qr_coefficient (
         top_scale_q <= order_top;
         keep_exp_q <= order_keep;
         bound_part <= order_part;
+        old_base <= 14'sd16 - 14'(signed'(column_exp_q[order_part]));
+        product_base <= 14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[order_part]));
       end
       if (count == 5'd16 || count == 5'd17) begin
         new_exp[bound_part] <= exponent[9:0];
-        old_shift[bound_part] <= clamp_shift(14'sd16 - 14'(signed'(column_exp_q[bound_part])) + exponent);
-        product_shift[bound_part] <= clamp_shift(14'sd16 - signed'(t_scale) - 14'(signed'(pivot_exp_q[bound_part]))
-                                                 + exponent);
+        old_shift[bound_part] <= clamp_shift(old_base + exponent);
+        product_shift[bound_part] <= clamp_shift(product_base + exponent);
         done_column <= column_q;
       end
     end

@@ -534,56 +534,55 @@ module qr_sequencer
     end
   end
 
-  // peaks of the written column, a cycle after the write
+  // peaks of the written column: magnitudes a cycle after the write, their largest a
+  // cycle later
+  logic [3:0][15:0] written_magnitude;
   logic [15:0]      written_peak;
-  logic             peak_valid;
-  logic             peak_first;
-  logic             peak_part;
-  logic             peak_last;
-  logic [2:0]       peak_column;
+  logic [15:0]      largest_magnitude;
+
+  always_comb begin
+    largest_magnitude = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (written_magnitude[i] > largest_magnitude)
+        largest_magnitude = written_magnitude[i];
+    end
+  end
+  logic [1:0]       peak_valid;
+  logic [1:0]       peak_first;
+  logic [1:0]       peak_part;
+  logic [1:0]       peak_last;
+  logic [1:0][2:0]  peak_column;
   logic [1:0][15:0] running_peak;
   logic [1:0][15:0] final_peak;
 
-  logic [3:0][15:0] written_magnitude;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      peak_valid <= 2'b00;
+    else
+      peak_valid <= {peak_valid[0], stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE};
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       written_magnitude[2*lane] <= lane_result_re[lane][15] ? 16'(-lane_result_re[lane]) : lane_result_re[lane];
       written_magnitude[2*lane+1] <= lane_result_im[lane][15] ? 16'(-lane_result_im[lane]) : lane_result_im[lane];
     end
-  end
-
-  always_comb begin
-    written_peak = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (written_magnitude[i] > written_peak)
-        written_peak = written_magnitude[i];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      peak_valid <= 1'b0;
-    else
-      peak_valid <= stage[DEPTH].valid && stage[DEPTH].kind == PASS_UPDATE;
-  end
-
-  always_ff @(posedge clk) begin
-    peak_first <= stage[DEPTH].row_pair == 5'd0;
-    peak_part <= stage[DEPTH].part;
-    peak_last <= stage[DEPTH].pass_last;
-    peak_column <= stage[DEPTH].column;
+    written_peak <= largest_magnitude;
+    peak_first <= {peak_first[0], stage[DEPTH].row_pair == 5'd0};
+    peak_part <= {peak_part[0], stage[DEPTH].part};
+    peak_last <= {peak_last[0], stage[DEPTH].pass_last};
+    peak_column <= {peak_column[0], stage[DEPTH].column};
   end
 
   always_comb begin
     final_peak = running_peak;
-    if (written_peak > running_peak[peak_part])
-      final_peak[peak_part] = written_peak;
+    if (written_peak > running_peak[peak_part[1]])
+      final_peak[peak_part[1]] = written_peak;
   end
 
   always_ff @(posedge clk) begin
-    if (peak_valid) begin
-      if (peak_first) begin
+    if (peak_valid[1]) begin
+      if (peak_first[1]) begin
         running_peak[REG] <= written_peak;
         running_peak[VEC] <= '0;
       end else begin
@@ -598,7 +597,7 @@ module qr_sequencer
     pipeline_busy = 1'b0;
     for (int d = 1; d <= DEPTH; d++)
       pipeline_busy = pipeline_busy | stage[d].valid;
-    pipeline_busy = pipeline_busy | peak_valid;
+    pipeline_busy = pipeline_busy | (peak_valid != 2'b00);
   end
 
   // ---------------------------------------------------------------------------
@@ -1065,7 +1064,7 @@ module qr_sequencer
     logic exp_write;
     logic peak_write;
     assign exp_write = coefficient_done && coefficient_column == 3'(c);
-    assign peak_write = peak_valid && peak_last && peak_column == 3'(c);
+    assign peak_write = peak_valid[1] && peak_last[1] && peak_column[1] == 3'(c);
 
     qr_gated_register #(.W(20)) u_exp (
       .clk     (clk),
