@@ -195,9 +195,9 @@ module job_table
     end
   end
 
-  // Registered: it can only turn stale in the safe direction, except right
-  // after the stacker's own job is stacked, and the stacker waits a cycle
-  // then.
+  // Head ready is registered. A stale value only delays the head, except in
+  // the cycle after the stacker's own job is stacked, which the stacker
+  // skips.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ready_q <= 1'b0;
