@@ -77,8 +77,13 @@ module bfw_tb;
   endtask
 
   // Clocks
+  // Both start 10 ps late, after the settings are read at time zero, so that
+  // the edges fall where the edge-distance check expects them.
+  localparam real CLOCK_START_NS = 0.01;
+
   initial begin
     core_clk = 1'b0;
+    #(CLOCK_START_NS * 1.0ns);
     forever begin
       #(core_half_ns * 1.0ns);
       core_clk = ~core_clk;
@@ -87,6 +92,7 @@ module bfw_tb;
 
   initial begin
     fh_clk = 1'b0;
+    #(CLOCK_START_NS * 1.0ns);
     #(fh_offset_ns * 1.0ns);
     forever begin
       #(fh_half_ns * 1.0ns);
@@ -106,8 +112,8 @@ module bfw_tb;
   function automatic bit near_edge(real time_ns);
     real core_phase;
     real fh_phase;
-    core_phase = phase_of(time_ns, 0.0, core_half_ns);
-    fh_phase = phase_of(time_ns, fh_offset_ns, fh_half_ns);
+    core_phase = phase_of(time_ns, CLOCK_START_NS, core_half_ns);
+    fh_phase = phase_of(time_ns, CLOCK_START_NS + fh_offset_ns, fh_half_ns);
     return core_phase < 0.03 || core_half_ns - core_phase < 0.03 || fh_phase < 0.03 || fh_half_ns - fh_phase < 0.03;
   endfunction
 
@@ -137,7 +143,8 @@ module bfw_tb;
     // Ready during reset
     if (judging) begin
       if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && (csi_ready !== 1'b0 || grp_ready !== 1'b0)) begin
-        bench::fail($sformatf("ready not low during reset (csi_ready %b, grp_ready %b)", csi_ready, grp_ready));
+        bench::fail($sformatf("ready not low during reset (csi_ready %b, grp_ready %b, reset pin fell at %0.3f ns)",
+                              csi_ready, grp_ready, reset_fell_ns));
       end
       if ($isunknown({csi_ready, grp_ready})) bench::fail("csi_ready or grp_ready unknown after reset");
     end
@@ -279,7 +286,9 @@ module bfw_tb;
     take = wgt_valid === 1'b1 && wgt_ready === 1'b1;
 
     if (judging) begin
-      if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && wgt_valid !== 1'b0) bench::fail("wgt_valid not low during reset");
+      if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && wgt_valid !== 1'b0) begin
+        bench::fail($sformatf("wgt_valid not low during reset (reset pin fell at %0.3f ns)", reset_fell_ns));
+      end
       if ($isunknown(wgt_valid)) bench::fail("wgt_valid unknown after reset");
       if (stalled_beat && core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
         if (wgt_valid !== 1'b1) bench::fail("wgt_valid fell before its beat was taken");
@@ -371,12 +380,14 @@ module bfw_tb;
 
   int core_resets;
   int fh_resets;
+  real reset_fell_ns;
 
   // Drivers keep their beat valid through a reset, as a sender may. Traffic set
   // aside for after the reset joins the queues while the pins are low, so that
   // it is offered in the first cycle after.
   task automatic pulse_reset(bit core, bit fronthaul, real length_ns);
     away_from_edges();
+    reset_fell_ns = now_ns();
     if (core) begin
       core_rst_n = 1'b0;
       core_resets++;
@@ -435,6 +446,10 @@ module bfw_tb;
     bench::note(message);
   endfunction
 
+  function automatic void step(string name);
+    bench::note({"step: ", name});
+  endfunction
+
   //--------------------------------------------------------------------------
   // Workload: the full burst, and the throughput figures
   //--------------------------------------------------------------------------
@@ -481,7 +496,7 @@ module bfw_tb;
     logic [31:0] slots;
     bench::require_cases = 1'b1;
 
-    // Four jobs start four slices
+    step("Four jobs start four slices");
     a = bench::pick("burst", 0);
     bench::ensure_tables(a);
     for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("burst", s), s);
@@ -501,14 +516,14 @@ module bfw_tb;
       bench::fail($sformatf("four jobs gave %0d subbands", bench::completion_ns.size() - first));
     end
 
-    // Mixed n, largest first, so that small jobs overtake
+    step("Mixed n, largest first, so that small jobs overtake");
     bench::ensure_tables(bench::pick("layers", 0));
     for (int k = 0; k < 8; k++) bench::send_case_vectors(bench::pick("layers", 7 - k), 4 + k);
     wait_csi_idle(5000.0);
     for (int k = 0; k < 8; k++) bench::send_case_decision(bench::pick("layers", 7 - k), 4 + k);
     drain(30000.0);
 
-    // Two decisions for one subband, n = 8 and then n = 1: the later job leaves last
+    step("Two decisions for one subband, n = 8 and then n = 1: the later job leaves last");
     a = bench::pick("layers", 7);
     b = bench::pick("layers", 0);
     slots = '0;
@@ -520,7 +535,7 @@ module bfw_tb;
     bench::send_decision(12, 1, slots);
     drain(20000.0);
 
-    // The same as generated, with new CSI between the decisions
+    step("The same as generated, with new CSI between the decisions");
     replay_and_drain("same_subband", 20000.0);
   endtask
 
@@ -541,19 +556,19 @@ module bfw_tb;
     bench::group_gap_percent = 30;
     bench::group_gap_max = 5;
 
-    // Single-cycle drops
+    step("Single-cycle drops");
     ready_mode = READY_BLIPS;
     ready_low_percent = 20;
     back_pressure_burst(12, 0);
     drain(40000.0);
 
-    // Random lengths low
+    step("Random lengths low");
     ready_mode = READY_BURSTS;
     ready_low_max = 120;
     back_pressure_burst(12, 3);
     drain(60000.0);
 
-    // Held low while jobs finish, so that the output and the normalizer back up
+    step("Held low while jobs finish, so that the output and the normalizer back up");
     ready_mode = READY_HELD;
     ready_hold_low = 1'b1;
     back_pressure_burst(8, 5);
@@ -563,7 +578,7 @@ module bfw_tb;
     ready_hold_low = 1'b0;
     drain(40000.0);
 
-    // A generated case under random back-pressure
+    step("A generated case under random back-pressure");
     ready_mode = READY_BURSTS;
     ready_low_max = 30;
     replay_and_drain("random", 60000.0);
@@ -625,7 +640,7 @@ module bfw_tb;
       drain(40000.0);
     end
 
-    // As generated: decisions in the middle of vectors, and the assembly rules
+    step("As generated: decisions in the middle of vectors, and the assembly rules");
     bench::csi_gap_percent = 30;
     bench::csi_gap_max = 4;
     replay_and_drain("mid_vector", 20000.0);
@@ -647,26 +662,26 @@ module bfw_tb;
     bench::group_gap_percent = 20;
     bench::group_gap_max = 2;
 
-    // As generated
+    step("As generated");
     replay_and_drain("bad_decisions", 20000.0);
 
-    // Vectors behind the valid decisions
+    step("Vectors behind the valid decisions");
     for (int s = 0; s < 4; s++) begin
       base[s] = bench::pick("small", s);
       bench::send_case_vectors(base[s], s);
     end
     wait_csi_idle(5000.0);
 
-    // Subbands above 17
+    step("Subbands above 17");
     for (int s = SUBBANDS; s < 32; s++) bench::send_decision(s, bench::case_n[base[s % 4]], bench::case_slots(base[s % 4]));
     bench::send_case_decision(base[0], 0);
 
-    // n of 0 and above 8, more of them than the job pool holds
+    step("n of 0 and above 8, more of them than the job pool holds");
     for (int k = 0; k < 2 * JOB_POOL; k++) bench::send_decision(k % 4, 0, bench::case_slots(base[k % 4]));
     for (int k = 9; k < 16; k++) bench::send_decision(k % 4, k, bench::case_slots(base[k % 4]));
     bench::send_case_decision(base[1], 1);
 
-    // A UE-layer repeated in the first n slots
+    step("A UE-layer repeated in the first n slots");
     for (int k = 0; k < 12; k++) begin
       n = bench::case_n[base[k % 4]];
       if (n < 2) continue;
@@ -677,7 +692,7 @@ module bfw_tb;
       bench::send_decision(k % 4, n, slots);
     end
 
-    // Words of no type, and payload with no packet open
+    step("Words of no type, and payload with no packet open");
     for (int k = 0; k < 16; k++) begin
       word = {random32(), random32()};
       word[63:60] = other_type();
@@ -686,12 +701,12 @@ module bfw_tb;
     end
     bench::send_case_decision(base[3], 3);
 
-    // UE-layers without vectors, more of them than the job pool holds
+    step("UE-layers without vectors, more of them than the job pool holds");
     for (int k = 0; k < JOB_POOL + 6; k++) bench::send_decision(4 + (k % 14), 2, 32'h0000_00FE);
     for (int s = 0; s < 4; s++) bench::send_case_decision(base[s], s);
     drain(30000.0);
 
-    // Decisions held in the group FIFO behind a packet and behind 18 jobs, as generated
+    step("Decisions held in the group FIFO behind a packet and behind 18 jobs, as generated");
     replay_and_drain("held_decisions", 80000.0);
   endtask
 
@@ -739,14 +754,14 @@ module bfw_tb;
     real phases [5];
     bench::require_cases = 1'b1;
 
-    // As generated
+    step("As generated");
     replay_and_drain("config", 30000.0);
 
-    // Two jobs with the same vectors and different tables
+    step("Two jobs with the same vectors and different tables");
     first = bench::pick("config", 0);
     second = bench::pick("config", 1);
 
-    // Latency of one job alone
+    step("Latency of one job alone");
     bench::ensure_tables(first);
     bench::send_case_vectors(first, 0);
     wait_fronthaul_idle(3000.0);
@@ -759,7 +774,7 @@ module bfw_tb;
     drain(20000.0);
     note($sformatf("one job takes %0.0f cycles to its first beat", latency / core_period_ns));
 
-    // A packet in each phase of a job: queued, feeding, computing, returning, output held
+    step("A packet in each phase of a job: queued, feeding, computing, returning, output held");
     phases[0] = 0.0;
     phases[1] = 40.0 * core_period_ns;
     phases[2] = 0.5 * latency;
@@ -771,7 +786,7 @@ module bfw_tb;
     end
     bench::ensure_tables(first);
 
-    // A decision inside a packet drops the packet and is still computed
+    step("A decision inside a packet drops the packet and is still computed");
     count = bench::table_changes(second, index, value);
     bench::send_case_vectors(first, 7);
     bench::send_raw_group(cfg_header_word(count));
@@ -781,7 +796,7 @@ module bfw_tb;
     bench::send_case_decision(first, 7);
     drain(20000.0);
 
-    // A header inside a packet: only the second packet's entries change
+    step("A header inside a packet: only the second packet's entries change");
     shared = -1;
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
       if (bench::case_table[first][i] == bench::case_table[second][i] && shared < 0 && i >= PA_BASE) shared = i;
@@ -793,7 +808,7 @@ module bfw_tb;
     bench::send_case_decision(second, 8);
     drain(20000.0);
 
-    // One index twice: the later value is kept
+    step("One index twice: the later value is kept");
     count = bench::table_changes(first, index, value);
     index = {index[0], index};
     value = {~value[0], value};
@@ -803,7 +818,7 @@ module bfw_tb;
     bench::send_case_decision(first, 9);
     drain(20000.0);
 
-    // Headers that open no packet, so their payload is discarded
+    step("Headers that open no packet, so their payload is discarded");
     count = bench::table_changes(second, index, value);
     bench::send_raw_group(cfg_header_word(0));
     for (int k = 0; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
@@ -812,7 +827,7 @@ module bfw_tb;
     bench::send_case_decision(first, 9);
     drain(20000.0);
 
-    // A packet of the full 64 entries
+    step("A packet of the full 64 entries");
     index = new[TABLE_ENTRIES];
     value = new[TABLE_ENTRIES];
     for (int i = 0; i < TABLE_ENTRIES; i++) begin
@@ -824,7 +839,7 @@ module bfw_tb;
     bench::send_case_decision(second, 8);
     drain(20000.0);
 
-    // A core reset in each word of a packet while the sender goes on
+    step("A core reset in each word of a packet while the sender goes on");
     packet_under_reset(first, second);
   endtask
 
@@ -873,7 +888,7 @@ module bfw_tb;
     int c;
     bench::require_cases = 1'b1;
 
-    // In the middle of the CSI stream: vectors cut by the reset are lost
+    step("In the middle of the CSI stream: vectors cut by the reset are lost");
     start = bench::csi_pushed;
     for (int s = 0; s < 6; s++) bench::send_case_vectors(bench::pick("reset", s), s);
     wait_csi_accepted(start + 60, 5000.0);
@@ -885,7 +900,7 @@ module bfw_tb;
     for (int s = 0; s < 6; s++) bench::send_case_decision(bench::pick("reset", s), s);
     drain(30000.0);
 
-    // While jobs compute: they end without output
+    step("While jobs compute: they end without output");
     for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s);
     wait_csi_idle(5000.0);
     for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s);
@@ -898,7 +913,7 @@ module bfw_tb;
     pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
     drain(30000.0);
 
-    // During the weight output, taken and held
+    step("During the weight output, taken and held");
     for (int held = 0; held < 2; held++) begin
       c = bench::pick("reset", 1 + held);
       bench::send_case_vectors(c, 5);
@@ -921,7 +936,7 @@ module bfw_tb;
       ready_mode = READY_HIGH;
     end
 
-    // Stored vectors are never used after a reset
+    step("Stored vectors are never used after a reset");
     c = bench::pick("reset", 3);
     bench::send_case_vectors(c, 7);
     wait_csi_idle(3000.0);
@@ -932,7 +947,7 @@ module bfw_tb;
     bench::send_case_decision(c, 7);
     drain(20000.0);
 
-    // Tables return to their reset values
+    step("Tables return to their reset values");
     c = bench::pick("config", 1);
     bench::ensure_tables(c);
     bench::send_case_vectors(c, 8);
@@ -957,7 +972,7 @@ module bfw_tb;
     logic [31:0] slots;
     bench::require_cases = 1'b1;
 
-    // Jobs in flight go on, and a partly sent vector is dropped
+    step("Jobs in flight go on, and a partly sent vector is dropped");
     bench::ensure_tables(bench::pick("layers", 0));
     for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("layers", 7 - s), s);
     wait_fronthaul_idle(5000.0);
@@ -966,6 +981,8 @@ module bfw_tb;
     wait_group_idle(3000.0);
     #(GROUP_WINDOW_NS * 1.0ns);
     c = bench::pick("single", 0);
+    bench::ensure_tables(c);
+    wait_group_idle(3000.0);
     slots = 32'hF;
     start = bench::csi_pushed;
     bench::send_case_vectors_at(c, 9, slots);
@@ -980,7 +997,7 @@ module bfw_tb;
     bench::send_decision(9, 1, slots);
     drain(20000.0);
 
-    // The weight beat held on the port is offered again after the reset
+    step("The weight beat held on the port is offered again after the reset");
     for (int k = 0; k < 2; k++) begin
       c = bench::pick("layers", 2 + k);
       bench::send_case_vectors(c, 10 + k);
@@ -1000,7 +1017,7 @@ module bfw_tb;
       ready_mode = READY_HIGH;
     end
 
-    // An open packet is dropped, and the words after the reset change nothing
+    step("An open packet is dropped, and the words after the reset change nothing");
     old_case = bench::pick("config", 0);
     new_case = bench::pick("config", 1);
     bench::ensure_tables(old_case);
@@ -1014,7 +1031,7 @@ module bfw_tb;
     bench::send_case_decision(old_case, 12);
     drain(20000.0);
 
-    // A complete packet that waits to commit is kept
+    step("A complete packet that waits to commit is kept");
     ready_mode = READY_HELD;
     ready_hold_low = 1'b1;
     bench::send_case_decision(old_case, 12);
@@ -1130,7 +1147,7 @@ module bfw_tb;
   task automatic test_reset_start();
     bench::require_cases = 1'b1;
 
-    // Bursts with no gaps, cut by a reset one fronthaul cycle later each time
+    step("Bursts with no gaps, cut by a reset one fronthaul cycle later each time");
     for (int k = 0; k < 16; k++) begin
       for (int s = 0; s < 3; s++) bench::send_case_vectors(bench::pick("reset", s), s);
       for (int s = 0; s < 3; s++) bench::send_case_decision(bench::pick("reset", s), s);
@@ -1141,7 +1158,7 @@ module bfw_tb;
     end
     drain(30000.0);
 
-    // Normal work after all of that
+    step("Normal work after all of that");
     for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s + 8);
     for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s + 8);
     drain(30000.0);
@@ -1261,6 +1278,7 @@ module bfw_tb;
     stalled_beat = 1'b0;
     core_resets = 0;
     fh_resets = 0;
+    reset_fell_ns = 0.0;
     bench::error_count = 0;
     bench::core_cycle = 0;
     bench::fh_cycle = 0;

@@ -525,6 +525,22 @@ package bfw_tb_pkg;
       return 1'b1;
     endfunction
 
+    // For a report: a job with the same vectors but other tables, or the reverse
+    static function string near_miss(int n, logic [31:0] slots, int subband);
+      for (int c = 0; c < case_count; c++) begin
+        bit vectors_same;
+        if (case_n[c] != n) continue;
+        vectors_same = 1'b1;
+        for (int l = 0; l < n; l++) begin
+          for (int w = 0; w < VECTOR_BEATS; w++) begin
+            if (store_data[subband][int'(slots[4*l +: 4])][w] !== case_vector[c][l][w]) vectors_same = 1'b0;
+          end
+        end
+        if (vectors_same) return $sformatf(" (job %0d of case %s has its vectors but other tables)", c, case_source[c]);
+      end
+      return " (no model job has its vectors)";
+    endfunction
+
     static function void decision_accepted(logic [63:0] word);
       int subband;
       int n;
@@ -587,7 +603,8 @@ package bfw_tb_pkg;
       end
       job.checked = job.case_index >= 0;
       if (require_cases && !unknown && !maybe && !job.checked) begin
-        fail($sformatf("decision for subband %0d (n %0d, slots %08h) matches no model job", subband, n, slots));
+        fail($sformatf("decision for subband %0d (n %0d, slots %08h) matches no model job%s", subband, n, slots,
+                       near_miss(n, slots, subband)));
       end
       expected[subband].push_back(job);
       jobs_expected++;
@@ -660,12 +677,16 @@ package bfw_tb_pkg;
           end
         end
       end
+      // Whole entries are written back: member writes into a queue element lost
+      // the other members in one simulator.
       for (int s = 0; s < SUBBANDS; s++) begin
         foreach (expected[s][i]) begin
-          if (now - expected[s][i].accept_ns < GROUP_WINDOW_NS || now - expected[s][i].stamp_ns < CSI_WINDOW_NS
-              || expected[s][i].accept_ns > held_from) begin
-            expected[s][i].must = 1'b0;
-            expected[s][i].checked = 1'b0;
+          job_t job;
+          job = expected[s][i];
+          if (now - job.accept_ns < GROUP_WINDOW_NS || now - job.stamp_ns < CSI_WINDOW_NS || job.accept_ns > held_from) begin
+            job.must = 1'b0;
+            job.checked = 1'b0;
+            expected[s][i] = job;
           end
         end
       end
@@ -674,8 +695,11 @@ package bfw_tb_pkg;
     // Jobs whose outcome the test knows, although the reset window makes the reference unsure
     static function void make_certain(int subband);
       foreach (expected[subband][i]) begin
-        expected[subband][i].must = 1'b1;
-        expected[subband][i].checked = expected[subband][i].case_index >= 0;
+        job_t job;
+        job = expected[subband][i];
+        job.must = 1'b1;
+        job.checked = job.case_index >= 0;
+        expected[subband][i] = job;
       end
     endfunction
 
@@ -728,6 +752,17 @@ package bfw_tb_pkg;
       return 1'b1;
     endfunction
 
+    // For a report: which model job, if any, the output is
+    static function string known_weights();
+      for (int c = 0; c < case_count; c++) begin
+        bit same;
+        same = 1'b1;
+        for (int beat = 0; beat < WEIGHT_BEATS && same; beat++) if (output_data[beat] !== case_weight[c][beat]) same = 1'b0;
+        if (same) return $sformatf(" (the output equals job %0d of case %s, n %0d)", c, case_source[c], case_n[c]);
+      end
+      return " (the output equals no model job)";
+    endfunction
+
     // The first job of the subband that fits is taken. Jobs that a reset may
     // have erased can be passed over, a job that must appear cannot.
     static function void subband_complete(int subband);
@@ -745,7 +780,7 @@ package bfw_tb_pkg;
         if (expected[subband][i].must) break;
       end
       if (match < 0) begin
-        fail($sformatf("weights of subband %0d match no expected job: %s", subband, first_reason));
+        fail($sformatf("weights of subband %0d match no expected job: %s%s", subband, first_reason, known_weights()));
         return;
       end
       for (int i = 0; i < match; i++) begin
@@ -811,6 +846,10 @@ package bfw_tb_pkg;
     static int group_gap_percent;
     static int group_gap_max;
 
+    // Every group word waits for the CSI pushed before it, so that a decision
+    // sees the vectors that a test sent ahead of it. Tests that want another
+    // order change the word's condition.
+
     // Traffic queued for the first cycles after a reset
     static bit after_reset_capture;
     static csi_beat_t csi_after_reset [$];
@@ -839,7 +878,7 @@ package bfw_tb_pkg;
       group_beat_t beat;
       beat.data = data;
       beat.gap = gap;
-      beat.after_csi = 0;
+      beat.after_csi = csi_pushed;
       if (after_reset_capture) begin
         group_after_reset.push_back(beat);
       end else begin
@@ -855,6 +894,7 @@ package bfw_tb_pkg;
       end
       while (group_after_reset.size() > 0) begin
         group_queue.push_back(group_after_reset.pop_front());
+        group_queue[group_queue.size() - 1].after_csi = csi_pushed;
         group_pushed++;
       end
     endfunction
