@@ -12,7 +12,9 @@ include tools/tools.mk
 
 BUILD := build/$(LEVEL)
 FLOW_SDC := constraints/$(LEVEL).sdc
-SETUP := flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+VIEWS_bfw_top := build/qr_slice/qr_slice.lef build/qr_slice/qr_slice.lib \
+	build/vector_partition/vector_partition.lef build/vector_partition/vector_partition.lib
+SETUP := flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
 
 # RTL of each level, package first
 PACKAGE := rtl/common/bfw_pkg.sv

@@ -45,12 +45,6 @@ set_max_delay 588 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks fh_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fh_clk]
 
-# Reset inputs
-# Both resets are asynchronous at the pins and go to synchronizers and to the asynchronously cleared
-# handshake flops, so they are bounded like the crossings.
-set_max_delay 588 -ignore_clock_latency -from [get_ports {core_rst_n fh_rst_n}]
-# An asynchronous pin has no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n fh_rst_n}]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -71,6 +65,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend ${domain}_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set test_inputs [get_ports {scan_en test_mode}]
+
+# Reset inputs
+# Both resets are asynchronous at the pins and go to synchronizers and to the asynchronously cleared
+# handshake flops of both domains, so beyond the nominal delay on their own clock they are bounded like
+# the crossings.
+set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+set_input_delay {*}$fh_edge 0 [get_ports fh_rst_n]
+set_max_delay 588 -ignore_clock_latency -from [get_ports {core_rst_n fh_rst_n}]
+# An asynchronous pin has no hold relation to either clock.
+set_false_path -hold -from [get_ports {core_rst_n fh_rst_n}]
 
 if {$mode eq "shift"} {
   # Every port at 40% of the shift period, on the clock of its logic
@@ -114,4 +118,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fh_edge -min 0 -add_delay $test_inputs
   set_output_delay {*}$fh_edge -max 813.6 $fh_scan_out
   set_output_delay {*}$fh_edge -min 0 $fh_scan_out
+}
+
+# scan_en and test_mode are static in every mode and sign-off holds them by case analysis, so in the flow,
+# which leaves them free for the hold repair of shift paths, their setup at the functional period is void.
+if {$mode eq "flow"} {
+  set_false_path -setup -from $test_inputs
 }

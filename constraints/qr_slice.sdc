@@ -65,3 +65,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_edge -max 470.4 [get_ports scan_out*]
   set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 }
+
+# scan_en and test_mode are static in every mode and sign-off holds them by case analysis, so in the flow,
+# which leaves them free for the hold repair of shift paths, their setup at the functional period is void.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -45,13 +45,12 @@ set_max_transition -clock_path 80 [all_clocks]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set test_ports [get_ports {scan_en test_mode scan_in*}]
-set csi_inputs [get_ports {csi_valid csi_data* csi_tag* csi_flush}]
-set cfg_inputs [get_ports cfg_*]
-set job_inputs [get_ports {job_valid job_id* job_subband* job_n* job_layers* job_stamp*}]
-set feed_inputs [get_ports {feed_grant feed_grant_slice*}]
-set return_inputs [get_ports {ret_valid ret_data*}]
-set functional_inputs [concat [get_ports {core_rst_n wgt_ready}] $csi_inputs $cfg_inputs $job_inputs $feed_inputs $return_inputs]
-set functional_outputs [get_ports {csi_ready job_drop job_drop_id* feed_req feed_valid* feed_data* ret_free wgt_valid wgt_data* wgt_header* wgt_job*}]
+proc inputs_of {pattern} { get_ports -filter "direction == input" $pattern }
+proc outputs_of {pattern} { get_ports -filter "direction == output" $pattern }
+set functional_inputs [concat [get_ports core_rst_n] [inputs_of csi_*] [inputs_of grp_*] [inputs_of cfg_*] \
+  [inputs_of job_*] [inputs_of feed_*] [inputs_of ret_*] [inputs_of wgt_*]]
+set functional_outputs [concat [outputs_of csi_*] [outputs_of job_*] [outputs_of feed_*] [outputs_of ret_*] \
+  [outputs_of wgt_*]]
 
 # Every functional port is registered inside, so the top's wires get most of the cycle.
 if {$mode eq "shift"} {
@@ -70,4 +69,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core_edge -min 0 $test_ports
   set_output_delay {*}$core_edge -max 470.4 [get_ports scan_out*]
   set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+}
+
+# scan_en and test_mode are static in every mode and sign-off holds them by case analysis, so in the flow,
+# which leaves them free for the hold repair of shift paths, their setup at the functional period is void.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

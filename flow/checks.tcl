@@ -20,8 +20,8 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename plain_$query $query
 }
 
-# Every endpoint timed
-set unconstrained [with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops }]
+# Every endpoint timed, every port but the clocks with a delay
+set unconstrained [with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops }]
 foreach line [split $text \n] {
   if {[regexp {There (is|are) [0-9]+ } $line]} { lappend findings "check_setup: [string trim $line]" }
 }

@@ -1,4 +1,4 @@
-# Electrical repair and legal placement
+# Timing repair and legal placement
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
@@ -8,6 +8,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Legalizing moves buffers along the narrow bands of the top, so repair once more on legal places.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

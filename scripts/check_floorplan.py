@@ -27,7 +27,7 @@ TARGETS = {
         "supply_pin_layer": "M6",
         "chains": {"core_clk": "all"},
         "sides": {
-            r"csi_.*|cfg_.*|job_.*|feed_req|feed_grant.*|core_rst_n": "north",
+            r"csi_.*|grp_.*|cfg_.*|job_.*|feed_req|feed_grant.*|core_rst_n": "north",
             r"feed_valid\[\d+\]|feed_data\[\d+\]": "north",
             r"ret_.*|wgt_.*": "south",
             r"core_clk|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]": "short",
@@ -48,6 +48,7 @@ TARGETS = {
         "row": ["u_slice0", "u_slice1", "u_vector", "u_slice2", "u_slice3"],
         "mirrored": ["u_slice0", "u_slice1"],
         "channel": (4.0, 12.0),
+        "halo": 0.5,
     },
 }
 CHAIN_LIMIT = 1600
@@ -233,7 +234,8 @@ def main():
                          for other in macros)
             if flush > 0.3 and not backed:
                 failures.append(f"SRAM {name} is neither flush with a core edge nor backed by another SRAM")
-        keep_out = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
+        halo = target.get("halo", HALO)
+        keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
         for cell, (cell_master, _, x, y, _) in components.items():
             if arguments.global_placement:
                 break

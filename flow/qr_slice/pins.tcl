@@ -7,6 +7,7 @@ set return [port_names {ret_req ret_grant ret_valid ret_data*}]
 set_io_pin_constraint -pin_names $feed -region top:$core_left-$reach
 set_io_pin_constraint -pin_names $return -region bottom:$core_left-$reach
 
-# Clock and test on the short edges
+# Clock and test on the short edge away from the vector partition (east here, west once mirrored), which is
+# nearer the top's own clock and test pins on the strip's ends
 set test [port_names {core_clk scan_en test_mode scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $test -region $test_edge:*

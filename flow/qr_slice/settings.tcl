@@ -15,5 +15,5 @@ set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 
 set placement_density 0.62
 set scan_ports {core_clk all}
-set test_edge left
+set test_edge right
 set grid_script partition_grid.tcl

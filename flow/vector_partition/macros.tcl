@@ -3,7 +3,7 @@ set macro_halo 1.08
 set store_width 16.72
 set buffer_width 33.25
 set buffer_height 46.8
-set channel_width 16.2
+set channel_width 16.56
 lassign [core_box] core_left core_bottom core_right core_top
 
 set stores [macros_of fakeram_256x128]

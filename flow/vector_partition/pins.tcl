@@ -1,5 +1,5 @@
 # CSI, configuration, jobs and the feed face the north band; returns and weights the south band
-set north [port_names {core_rst_n csi_* cfg_* job_*
+set north [port_names {core_rst_n csi_* grp_* cfg_* job_*
   feed_req feed_grant feed_grant_slice* feed_valid* feed_data*}]
 set south [port_names {ret_valid ret_data* ret_free wgt_*}]
 set_io_pin_constraint -pin_names $north -region top:*

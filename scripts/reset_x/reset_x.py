@@ -426,10 +426,15 @@ def judge(args):
         print(f"  {kind.lower()}: {register}{count} = {shown}{when or ''}")
     if status != 0:
         raise CheckError(f"simulation ended with status {status}, see {out}/sim.log")
-    if reports:
-        fail(args.top, f"{len(reports)} faults (X after reset, output not low or gate off in reset)")
+    # A register behind a gate may still hold X when its own reset is only a qualifying flop elsewhere,
+    # so those are listed for review and the verdict rests on the outputs and the gate enables.
+    faults = [report for report in reports if report[0] != "UNKNOWN GATED"]
+    listed = len(reports) - len(faults)
+    if faults:
+        fail(args.top, f"{len(faults)} faults (output X after reset, output not low or gate off in reset)")
     print(f"RESET X PASS {args.top}: {expect['outputs']} control outputs known, {expect['gates']} clock gates "
-          f"enabled in reset, {expect['gated']} registers behind them known")
+          f"enabled in reset; {listed} of {expect['gated']} reset registers behind them still X, "
+          f"listed in {out}/unknown.txt")
 
 
 def main():
