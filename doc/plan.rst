@@ -544,10 +544,10 @@ flop (SDFH) and the plain flop.
      - 156.17 x 146.07
      - Logic at 54% of the free area, row height from the strip
    * - ``vector_partition``
-     - 265.36 x 146.07
+     - 266.54 x 146.07
      - Macro packing, row height from the strip
    * - ``bfw_top``
-     - about 928 x 175.5
+     - about 929 x 175.5
      - Five partitions, channels, north and south bands
 
 Sizing rule
@@ -589,9 +589,10 @@ The first stands alone at the west edge with its pins facing east, and the other
 eight form back-to-back pairs, so that each channel is shared by two pin edges.
 The two ``fakeram7_64x256`` buffers (33.25 x 46.8 um) stand stacked against the
 east edge with their pins facing the normalizer. A channel in which cells sit
-must hold at least 14 um of rows between the 1.08 um halos, because narrower rows
-beside a macro get no taps, so each of the five channels is 16.32 um wide. The
-width is 9 x 16.72 + 33.25 + 5 x 16.32 = 265.36 um (4,914 sites).
+must hold at least 14 um of rows between the 1.08 um halos and the row end caps,
+because narrower rows beside a macro get no taps, so each of the five channels
+is 16.56 um wide. The width is 9 x 16.72 + 33.25 + 5 x 16.56 = 266.54 um
+(4,936 sites).
 
 The height is the slices' 146.07 um, which leaves a band of about 61 um above the
 stores for most of the logic, with the stacker's mux groups in the channels near
@@ -610,8 +611,8 @@ Row height and the strip
 The requirement keeps the strip at about 5:1. The strip is
 W = 4 w_slice + w_vector + 4 x 8.1 wide and H = h_partition + 12.15 + 16.2 tall
 (the two bands), and with the partition areas above, a partition height of about
-146 um gives that ratio. The strip core is then 4 x 157.25 + 266.44 + 32.4,
-about 928 um wide, and 175.5 um tall (5.3:1).
+146 um gives that ratio. The strip core is then 4 x 157.25 + 267.62 + 32.4,
+about 929 um wide, and 175.5 um tall (5.3:1).
 
 The north band (12.15 um) holds the FIFOs, ``cfg_decoder`` and ``dispatcher``
 above the vector partition, and the feed bus with its repeaters out to the
