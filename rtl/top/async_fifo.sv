@@ -57,6 +57,9 @@ module async_fifo #(
     logic entry_clk;
     logic [WIDTH-1:0] value;
 
+    // The gate opens during the clear, not for the whole reset: the storage
+    // has no reset, and loading it before the read side has stopped would
+    // corrupt entries that may still be read.
     assign entry_enable = (write_enable & (write_binary[ADDR_W-1:0] == entry)) | write_clear;
 
     clock_gate u_gate (
