@@ -38,6 +38,7 @@ module tb_qr_slice;
 
   int  jobs;
   int  gaps;
+  bit  alone;
   int  errors = 0;
   int  cycle = 0;
   int  free_banks = 2;
@@ -58,6 +59,7 @@ module tb_qr_slice;
       case_dir = "tests/cases/layers";
     if (!$value$plusargs("gaps=%d", gaps))
       gaps = 0;
+    alone = $test$plusargs("alone");
     for (int i = 0; i < FEED_BEATS * MAX_JOBS; i++)
       feed_beats[i] = '1;
     $readmemh({case_dir, "/feed.hex"}, feed_beats);
@@ -75,7 +77,7 @@ module tb_qr_slice;
     repeat (3) @(posedge core_clk);
 
     for (int job = 0; job < jobs; job++) begin
-      while (free_banks == 0)
+      while (free_banks == 0 || (alone && returned < job))
         @(posedge core_clk);
       free_banks--;
       feed_start[job] = cycle;
