@@ -164,9 +164,11 @@ Limits, errors and mode changes
    * - R15
      - A flop behind a clock gate whose enable is low during reset never resets.
      - Minor
-     - Every hand-instantiated clock gate is enabled during reset.
-     - Four-state reset simulation (``reset-x``): all 678 gates enabled in
-       reset
+     - Every hand-instantiated clock gate is enabled during reset. The gates of
+       the FIFO entries, which have no reset, open from the clear's
+       acknowledgement on.
+     - Four-state reset simulation (``reset-x``): all 678 gates enabled
+       before the reset ends
    * - R16
      - Shift mode had no port budgets, a registered ``scan_en`` captures instead
        of shifting, and leaving test mode leaves garbage in the synchronizers and

@@ -464,7 +464,11 @@ synchronizers are bypassed. The synchronizers and the flops that drive
 ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are non-scan flops that either
 reset port clears asynchronously, so no port takes or offers a transfer from the
 moment a reset pin is asserted. Every hand-instantiated clock gate is enabled
-during reset, so that the flops behind it see the reset.
+during reset, so that the flops behind it see the reset. The gates in front of
+the input FIFO entries are the exception. They open during the FIFO clear, from
+the acknowledgement on, rather than for the whole reset, because the entries
+have no reset and loading them while the read side can still read them would
+corrupt an entry on its way out.
 
 Either reset clears both sides of both input FIFOs by request and acknowledge,
 and the read side stays empty until it sees the cleared write pointer. Both clocks
