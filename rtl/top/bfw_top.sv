@@ -164,6 +164,9 @@ module bfw_top
   // Group FIFO
   logic                   grp_fifo_valid;
   logic [GRP_ENTRY_W-1:0] grp_fifo_entry;
+  logic                   grp_fifo_pop;
+  logic                   grp_head_valid;
+  logic [GRP_ENTRY_W-1:0] grp_head_entry;
   logic                   grp_pop;
 
   async_fifo #(.WIDTH(GRP_ENTRY_W), .ADDR_W(FIFO_ADDR_W)) u_grp_fifo (
@@ -175,11 +178,24 @@ module bfw_top
     .read_pointer_zero  (grp_read_pointer_zero),
     .read_clk           (core_clk),
     .read_clear         (read_clear),
-    .read_pop           (grp_pop),
+    .read_pop           (grp_fifo_pop),
     .read_valid         (grp_fifo_valid),
     .read_data          (grp_fifo_entry),
     .write_pointer_zero (grp_write_pointer_zero),
     .scan_en            (scan_en)
+  );
+
+  fifo_head #(.WIDTH(GRP_ENTRY_W)) u_grp_head (
+    .clk        (core_clk),
+    .reset      (top_reset),
+    .clear      (read_clear),
+    .hold       (read_hold),
+    .fifo_valid (grp_fifo_valid),
+    .fifo_data  (grp_fifo_entry),
+    .fifo_pop   (grp_fifo_pop),
+    .head_valid (grp_head_valid),
+    .head_data  (grp_head_entry),
+    .head_pop   (grp_pop)
   );
 
   // CSI flush toward the vector partition
@@ -211,8 +227,8 @@ module bfw_top
   cfg_decoder u_cfg_decoder (
     .core_clk         (core_clk),
     .reset            (top_reset),
-    .grp_valid        (grp_fifo_valid & ~read_hold),
-    .grp_entry        (grp_fifo_entry),
+    .grp_valid        (grp_head_valid),
+    .grp_entry        (grp_head_entry),
     .grp_pop          (grp_pop),
     .flush            (flush),
     .id_available     (id_available),

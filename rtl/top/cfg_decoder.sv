@@ -1,5 +1,5 @@
-// Decoder of the group stream. It holds one word at a time, checks a held
-// decision, hands valid decisions to the dispatcher and stages
+// Decoder of the group stream. It holds one word at a time, checks decisions
+// as the word is loaded, hands valid decisions to the dispatcher and stages
 // configuration payload in the vector partition. A complete packet stops the
 // decoder until no job is in flight, and is then committed in one cycle.
 module cfg_decoder
@@ -37,6 +37,7 @@ module cfg_decoder
   logic               word_decision_ok;
   logic               packet_open;
   logic [6:0]         packet_remaining;
+  logic               last_payload;
   logic               commit_wait;
   logic               is_decision;
   logic               is_header;
@@ -50,38 +51,39 @@ module cfg_decoder
   logic               word_counted;
   logic               commit_done_owed;
 
-  // Decision check on the held word
-  logic [SUBBAND_W-1:0] word_subband;
-  logic [N_W-1:0]       word_n;
-  logic                 word_repeat;
+  // Decision check on the incoming word, registered with it
+  logic [GRP_W-1:0]     entry_word;
+  logic [SUBBAND_W-1:0] entry_subband;
+  logic [N_W-1:0]       entry_n;
+  logic                 entry_repeat;
+  logic                 entry_decision_ok;
 
-  assign word_subband = word[59:55];
-  assign word_n = word[54:51];
+  assign entry_word = grp_entry[GRP_W-1:0];
+  assign entry_subband = entry_word[59:55];
+  assign entry_n = entry_word[54:51];
 
   always_comb begin
-    word_repeat = 1'b0;
+    entry_repeat = 1'b0;
     for (int j = 1; j < MAX_LAYERS; j++) begin
       for (int i = 0; i < j; i++) begin
-        if ((N_W'(j) < word_n) && (word[4*i +: 4] == word[4*j +: 4])) begin
-          word_repeat = 1'b1;
+        if ((N_W'(j) < entry_n) && (entry_word[4*i +: 4] == entry_word[4*j +: 4])) begin
+          entry_repeat = 1'b1;
         end
       end
     end
   end
 
-  assign word_decision_ok = (word_subband < SUBBAND_W'(SUBBANDS))
-                          & (word_n != '0)
-                          & (word_n <= N_W'(MAX_LAYERS))
-                          & ~word_repeat;
+  assign entry_decision_ok = (entry_subband < SUBBAND_W'(SUBBANDS))
+                           & (entry_n != '0)
+                           & (entry_n <= N_W'(MAX_LAYERS))
+                           & ~entry_repeat;
 
-  // Held word
-  assign is_decision = word[63:60] == GRP_DECISION;
-  assign is_header = word[63:60] == GRP_CFG_HEADER;
-  assign is_payload = word[63:60] == GRP_CFG_PAYLOAD;
+  // Held word. Its type is decoded as it is loaded, which keeps the path from
+  // the held word to the FIFO read pointer short.
   assign decision_stall = is_decision & word_decision_ok & ~id_available;
   assign consume = word_valid & ~commit_wait & ~decision_stall;
   assign payload_take = consume & is_payload & packet_open & ~flush;
-  assign packet_done = payload_take & (packet_remaining == 7'd1);
+  assign packet_done = payload_take & last_payload;
   assign grp_pop = grp_valid & (~word_valid | consume) & ~commit_wait & ~packet_done;
 
   always_ff @(posedge core_clk) begin
@@ -94,14 +96,16 @@ module cfg_decoder
     end
   end
 
-  // The group FIFO's entries are written on fh_clk, so nothing but the read
-  // mux lies between them and these flops. A flush zeroes the held stamp,
-  // since the vector count it refers to has been cleared and the vector
-  // partition marks every pending stamp as met.
+  // A flush zeroes the held stamp, since the vector count it refers to has
+  // been cleared and the vector partition marks every pending stamp as met.
   always_ff @(posedge core_clk) begin
     if (grp_pop) begin
-      word <= grp_entry[GRP_W-1:0];
+      word <= entry_word;
       word_stamp <= grp_entry[STAMP_W+GRP_W-1:GRP_W];
+      word_decision_ok <= entry_decision_ok;
+      is_decision <= entry_word[63:60] == GRP_DECISION;
+      is_header <= entry_word[63:60] == GRP_CFG_HEADER;
+      is_payload <= entry_word[63:60] == GRP_CFG_PAYLOAD;
     end else if (flush) begin
       word_stamp <= '0;
     end
@@ -123,15 +127,18 @@ module cfg_decoder
       packet_open <= 1'b0;
       commit_wait <= 1'b0;
       packet_remaining <= '0;
+      last_payload <= 1'b0;
     end else begin
       if (consume & is_header) begin
         packet_open <= header_opens;
         packet_remaining <= header_count;
+        last_payload <= header_count == 7'd1;
       end else if (packet_done) begin
         packet_open <= 1'b0;
         commit_wait <= 1'b1;
       end else if (payload_take) begin
         packet_remaining <= packet_remaining - 7'd1;
+        last_payload <= packet_remaining == 7'd2;
       end else if (flush | (word_valid & ~commit_wait & ~is_payload)) begin
         packet_open <= 1'b0;
       end

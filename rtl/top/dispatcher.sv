@@ -61,16 +61,23 @@ module dispatcher
     end
   end
 
+  // The pool flags are registered from the next pool, so that the decoder's
+  // read path starts at a flop.
+  logic [JOBS-1:0] free_next;
+
+  assign free_next = (free_ids & ~taken) | returned;
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       free_ids <= '1;
+      id_available <= 1'b1;
+      pool_empty <= 1'b1;
     end else begin
-      free_ids <= (free_ids & ~taken) | returned;
+      free_ids <= free_next;
+      id_available <= free_next != '0;
+      pool_empty <= free_next == '1;
     end
   end
-
-  assign id_available = free_ids != '0;
-  assign pool_empty = free_ids == '1;
 
   // Job to the vector partition
   always_ff @(posedge core_clk) begin

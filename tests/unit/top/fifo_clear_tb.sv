@@ -100,7 +100,7 @@ module fifo_clear_tb;
   async_fifo #(.WIDTH(GRP_ENTRY_W), .ADDR_W(3)) u_grp_fifo (
     .write_clk (fh_clk), .write_clear (write_clear), .write_enable (grp_write), .write_data (grp_entry),
     .write_space (grp_space), .read_pointer_zero (grp_read_zero),
-    .read_clk (core_clk), .read_clear (read_clear), .read_pop (grp_pop), .read_valid (grp_fifo_valid),
+    .read_clk (core_clk), .read_clear (read_clear), .read_pop (grp_fifo_pop), .read_valid (grp_fifo_valid),
     .read_data (grp_fifo_entry), .write_pointer_zero (grp_write_zero), .scan_en (1'b0)
   );
 
@@ -115,7 +115,17 @@ module fifo_clear_tb;
   );
 
   assign csi_pop = csi_head_valid & reader_ready;
-  assign grp_pop = grp_fifo_valid & ~read_hold & grp_reader_ready;
+  logic                   grp_fifo_pop;
+  logic                   grp_head_valid;
+  logic [GRP_ENTRY_W-1:0] grp_head_entry;
+
+  fifo_head #(.WIDTH(GRP_ENTRY_W)) u_grp_head (
+    .clk (core_clk), .reset (~core_rst_sync_n), .clear (read_clear), .hold (read_hold),
+    .fifo_valid (grp_fifo_valid), .fifo_data (grp_fifo_entry), .fifo_pop (grp_fifo_pop),
+    .head_valid (grp_head_valid), .head_data (grp_head_entry), .head_pop (grp_pop)
+  );
+
+  assign grp_pop = grp_head_valid & grp_reader_ready;
 
   // Scoreboard state
   int errors = 0;
@@ -216,7 +226,7 @@ module fifo_clear_tb;
     end
     if (grp_pop) begin
       int seq;
-      seq = int'(grp_fifo_entry[31:0]);
+      seq = int'(grp_head_entry[31:0]);
       if (seq <= grp_last_read) fail($sformatf("group word %0d read after %0d", seq, grp_last_read));
       if (seq >= grp_next_seq) fail($sformatf("group word %0d read but never accepted", seq));
       if (seq < grp_floor) fail($sformatf("group word %0d read after the clear (floor %0d)", seq, grp_floor));
