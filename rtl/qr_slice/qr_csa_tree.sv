@@ -1,11 +1,13 @@
-// Carry-save reduction of ROWS addends to two rows (sum and carry)
+// Carry-save reduction of ROWS addends to OUT_ROWS rows (two: sum and carry)
 module qr_csa_tree #(
   parameter int ROWS = 3,
-  parameter int W = 32
+  parameter int W = 32,
+  parameter int OUT_ROWS = 2
 ) (
-  input  logic [ROWS-1:0][W-1:0] rows,
-  output logic [W-1:0]           sum,
-  output logic [W-1:0]           carry
+  input  logic [ROWS-1:0][W-1:0]     rows,
+  output logic [OUT_ROWS-1:0][W-1:0] reduced,
+  output logic [W-1:0]               sum,
+  output logic [W-1:0]               carry
 );
 
   function automatic int next_count(int count);
@@ -15,7 +17,7 @@ module qr_csa_tree #(
   function automatic int level_count(int count);
     int levels;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUT_ROWS) begin
       count = next_count(count);
       levels++;
     end
@@ -60,12 +62,19 @@ module qr_csa_tree #(
     end
   end
 
-  if (ROWS == 1) begin : g_single
-    assign sum = stage[LEVELS][0];
+  for (genvar r = 0; r < OUT_ROWS; r++) begin : g_out
+    if (r < rows_at(LEVELS)) begin : g_row
+      assign reduced[r] = stage[LEVELS][r];
+    end else begin : g_empty
+      assign reduced[r] = '0;
+    end
+  end
+
+  assign sum = reduced[0];
+  if (OUT_ROWS > 1) begin : g_carry
+    assign carry = reduced[1];
+  end else begin : g_no_carry
     assign carry = '0;
-  end else begin : g_pair
-    assign sum = stage[LEVELS][0];
-    assign carry = stage[LEVELS][1];
   end
 
 endmodule

@@ -77,7 +77,7 @@ module qr_lane (
     s0_start <= in_start;
   end
 
-  // stage 1: both components in carry-save form
+  // stage 1: both components reduced to four carry-save rows each
   // A conjugate product adds the rr and ii terms and subtracts ir from ri. A product
   // is subtracted by inverting its 17 rows and adding 17.
   logic        conjugate;
@@ -110,13 +110,21 @@ module qr_lane (
     im_rows[34] = im_subtract ? 32'd17 : 32'd0;
   end
 
-  logic [31:0] re_sum;
-  logic [31:0] re_carry;
-  logic [31:0] im_sum;
-  logic [31:0] im_carry;
+  logic [3:0][31:0] re_reduced;
+  logic [3:0][31:0] im_reduced;
 
-  qr_csa_tree #(.ROWS(35), .W(32)) u_re_tree (.rows(re_rows), .sum(re_sum), .carry(re_carry));
-  qr_csa_tree #(.ROWS(35), .W(32)) u_im_tree (.rows(im_rows), .sum(im_sum), .carry(im_carry));
+  qr_csa_tree #(.ROWS(35), .W(32), .OUT_ROWS(4)) u_re_tree (
+    .rows    (re_rows),
+    .reduced (re_reduced),
+    .sum     (),
+    .carry   ()
+  );
+  qr_csa_tree #(.ROWS(35), .W(32), .OUT_ROWS(4)) u_im_tree (
+    .rows    (im_rows),
+    .reduced (im_reduced),
+    .sum     (),
+    .carry   ()
+  );
 
   // old mantissa aligned to four bits below the new ulp
   logic [35:0] old_wide_re;
@@ -129,10 +137,8 @@ module qr_lane (
   logic        s1_first;
   logic        s1_last;
   logic        s1_part;
-  logic [31:0] s1_re_sum;
-  logic [31:0] s1_re_carry;
-  logic [31:0] s1_im_sum;
-  logic [31:0] s1_im_carry;
+  logic [3:0][31:0] s1_re_rows;
+  logic [3:0][31:0] s1_im_rows;
   logic [19:0] s1_old_re;
   logic [19:0] s1_old_im;
   logic [5:0]  s1_product_shift;
@@ -150,21 +156,25 @@ module qr_lane (
     s1_first <= s0_first;
     s1_last <= s0_last;
     s1_part <= s0_part;
-    s1_re_sum <= re_sum;
-    s1_re_carry <= re_carry;
-    s1_im_sum <= im_sum;
-    s1_im_carry <= im_carry;
+    s1_re_rows <= re_reduced;
+    s1_im_rows <= im_reduced;
     s1_old_re <= 20'($signed(old_wide_re) >>> s0_old_shift);
     s1_old_im <= 20'($signed(old_wide_im) >>> s0_old_shift);
     s1_product_shift <= s0_product_shift;
     s1_start <= s0_start;
   end
 
-  // stage 2: carry add of each component
+  // stage 2: last compression and carry add of each component
+  logic [31:0] re_sum;
+  logic [31:0] re_carry;
+  logic [31:0] im_sum;
+  logic [31:0] im_carry;
   logic [31:0] re_total;
   logic [31:0] im_total;
-  qr_prefix_adder #(.W(32)) u_re_add (.a(s1_re_sum), .b(s1_re_carry), .carry_in(1'b0), .sum(re_total));
-  qr_prefix_adder #(.W(32)) u_im_add (.a(s1_im_sum), .b(s1_im_carry), .carry_in(1'b0), .sum(im_total));
+  qr_csa_tree #(.ROWS(4), .W(32)) u_re_last (.rows(s1_re_rows), .reduced(), .sum(re_sum), .carry(re_carry));
+  qr_csa_tree #(.ROWS(4), .W(32)) u_im_last (.rows(s1_im_rows), .reduced(), .sum(im_sum), .carry(im_carry));
+  qr_prefix_adder #(.W(32)) u_re_add (.a(re_sum), .b(re_carry), .carry_in(1'b0), .sum(re_total));
+  qr_prefix_adder #(.W(32)) u_im_add (.a(im_sum), .b(im_carry), .carry_in(1'b0), .sum(im_total));
 
   // A sum of two products reaches +2^31 only when both are (-2^15)^2, and that
   // pattern cannot be -2^31, so 32'h80000000 is read as +2^31.
@@ -287,8 +297,8 @@ module qr_lane (
   assign update_rows_im[1] = ~s3_aligned_im;
   assign update_rows_im[2] = 20'd9;
 
-  qr_csa_tree #(.ROWS(3), .W(20)) u_update_tree_re (.rows(update_rows_re), .sum(update_sum_re), .carry(update_carry_re));
-  qr_csa_tree #(.ROWS(3), .W(20)) u_update_tree_im (.rows(update_rows_im), .sum(update_sum_im), .carry(update_carry_im));
+  qr_csa_tree #(.ROWS(3), .W(20)) u_update_tree_re (.rows(update_rows_re), .reduced(), .sum(update_sum_re), .carry(update_carry_re));
+  qr_csa_tree #(.ROWS(3), .W(20)) u_update_tree_im (.rows(update_rows_im), .reduced(), .sum(update_sum_im), .carry(update_carry_im));
   qr_prefix_adder #(.W(20)) u_update_re (.a(update_sum_re), .b(update_carry_re), .carry_in(1'b0), .sum(update_re));
   qr_prefix_adder #(.W(20)) u_update_im (.a(update_sum_im), .b(update_carry_im), .carry_in(1'b0), .sum(update_im));
 

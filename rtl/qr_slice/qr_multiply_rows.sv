@@ -19,7 +19,8 @@ module qr_multiply_rows #(
   );
 
   qr_csa_tree #(.ROWS(B_W + 1), .W(A_W + B_W)) u_tree (
-    .rows  (rows),
+    .rows    (rows),
+    .reduced (),
     .sum   (sum),
     .carry (carry)
   );
