@@ -135,9 +135,10 @@ All three streams use valid and ready. A beat is transferred at a rising edge
 of its clock where both are high. The block never relies on a sender holding
 ``csi_valid`` or ``grp_valid``, and it takes exactly the beats for which both
 signals were high. ``csi_ready`` and ``grp_ready`` may fall and rise at any time.
-They fall when their FIFO is full and while either reset is in effect. The CSI
-FIFO holds eight beats, with one more in a head register on the core side. The
-group FIFO holds eight words, and the decoder holds one more.
+They fall when their FIFO is full and while either reset is in effect. Each FIFO
+holds eight entries, with one more in a head register on the core side, and the
+decoder holds one more group word. A clear drops the head registers' entries
+with the FIFO's.
 
 Once ``wgt_valid`` is high, ``wgt_data`` and ``wgt_header`` hold their value
 until the beat is transferred, and ``wgt_valid`` stays high. The only exception is

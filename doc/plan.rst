@@ -174,10 +174,10 @@ wrapper (``sram_sp_256x128``, ``sram_sp_64x256``, ``sram_2p_128x64``,
 Top units
 ---------
 
-The CSI FIFO holds eight entries, with a head register on the core side, and
-carries the 128-bit beat with its tag and the 16-bit count of group words
-accepted before it. The group FIFO holds eight entries, each a 64-bit word with
-the 16-bit vector count at its acceptance. The two
+Each input FIFO holds eight entries, with a head register on the core side. The
+CSI FIFO carries the 128-bit beat with its tag and the 16-bit count of group
+words accepted before it. The group FIFO carries each 64-bit word with the 16-bit
+vector count at its acceptance. The two
 counts order the streams against each other, as below. ``cfg_decoder`` reads the group FIFO, drops malformed decisions,
 assembles configuration packets and holds a complete packet until no job is in
 flight. ``dispatcher`` keeps the pool of 18 job ids and a count of free matrix
