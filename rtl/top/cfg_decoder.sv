@@ -1,7 +1,9 @@
 // Decoder of the group stream. It holds one word at a time, checks decisions
 // as the word is loaded, hands valid decisions to the dispatcher and stages
 // configuration payload in the vector partition. A complete packet stops the
-// decoder until no job is in flight, and is then committed in one cycle.
+// decoder until no job is in flight, and is then committed in one cycle. Each
+// finished word pulses grp_done, which the vector partition counts against
+// the group order carried by every CSI beat.
 module cfg_decoder
   import bfw_pkg::*;
 (
