@@ -46,6 +46,7 @@
       "rtl/qr_slice/qr_multiply_rows.sv",
       "rtl/qr_slice/qr_pivot_weight.sv",
       "rtl/qr_slice/qr_prefix_adder.sv",
+      "rtl/qr_slice/qr_product_rows.sv",
       "rtl/qr_slice/qr_return_tx.sv",
       "rtl/qr_slice/qr_rsqrt.sv",
       "rtl/qr_slice/qr_scalar_multiply.sv",
