@@ -136,8 +136,8 @@ module qr_coefficient (
   logic [5:0]  peak_length;
   logic [5:0]  base_amount;
   logic [47:0] peak_top;
-  assign magnitude_re = wide_re[47] ? 48'(-wide_re) : wide_re;
-  assign magnitude_im = wide_im[47] ? 48'(-wide_im) : wide_im;
+  logic [47:0] product_magnitude;
+  assign product_magnitude = product[47] ? 48'(-product[47:0]) : product[47:0];
   assign peak_length = length48(peak);
   assign base_amount = (peak_length > 6'd15) ? peak_length - 6'd15 : 6'd0;
   assign peak_top = (base_amount == 6'd0) ? 48'd0 : peak >> (base_amount - 6'd1);
@@ -260,9 +260,11 @@ module qr_coefficient (
       case (count)
         5'd2: begin
           wide_re <= product[47:0];
+          magnitude_re <= product_magnitude;
         end
         5'd3: begin
           wide_im <= product[47:0];
+          magnitude_im <= product_magnitude;
         end
         5'd4: begin
           peak <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;

@@ -80,7 +80,7 @@ module qr_feed_rx
       load_addr = beat_q - 7'd2;
   end
 
-  // column peaks, two stages behind the write
+  // column peaks, three stages behind the write
   function automatic logic [15:0] magnitude(logic [15:0] x);
     return x[15] ? 16'(-x) : x;
   endfunction
@@ -94,8 +94,8 @@ module qr_feed_rx
   logic             peak_first;
   logic [2:0]       peak_column;
   logic             peak_part;
-  logic             done_q;
-  logic             done_bank_q;
+  logic [1:0]       done_q;
+  logic [1:0]       done_bank_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,8 +104,8 @@ module qr_feed_rx
       load_done <= 1'b0;
     end else begin
       peak_valid <= valid_q && beat_q >= 7'd2;
-      done_q <= valid_q && beat_q == 7'(FEED_BEATS - 1);
-      load_done <= done_q;
+      done_q <= {done_q[0], valid_q && beat_q == 7'(FEED_BEATS - 1)};
+      load_done <= done_q[1];
     end
   end
 
@@ -115,25 +115,42 @@ module qr_feed_rx
     peak_first <= beat_q == 7'd2;
     peak_column <= column_q;
     peak_part <= quad_q >= 4'd2;
-    done_bank_q <= bank_q;
-    load_done_bank <= done_bank_q;
+    done_bank_q <= {done_bank_q[0], bank_q};
+    load_done_bank <= done_bank_q[1];
   end
 
   logic [15:0] beat_peak;
-  assign beat_peak = larger(larger(pair_peak[0], pair_peak[1]), larger(pair_peak[2], pair_peak[3]));
+  logic        beat_valid;
+  logic        beat_first;
+  logic [2:0]  beat_column;
+  logic        beat_part;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= peak_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_peak <= larger(larger(pair_peak[0], pair_peak[1]), larger(pair_peak[2], pair_peak[3]));
+    beat_first <= peak_first;
+    beat_column <= peak_column;
+    beat_part <= peak_part;
+  end
 
   // A new feed clears the peaks at its first matrix beat, after the sequencer has
   // taken those of the feed before.
   for (genvar c = 0; c < 8; c++) begin : g_column
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic hit;
-      assign hit = peak_column == 3'(c) && peak_part == 1'(part);
+      assign hit = beat_column == 3'(c) && beat_part == 1'(part);
 
       qr_gated_register #(.W(16)) u_peak (
         .clk     (clk),
         .rst_n   (rst_n),
         .scan_en (scan_en),
-        .enable  (peak_valid && (hit || peak_first) && (peak_first || beat_peak > peak[c][part])),
+        .enable  (beat_valid && (hit || beat_first) && (beat_first || beat_peak > peak[c][part])),
         .d       ((hit && rst_n) ? beat_peak : 16'd0),
         .q       (peak[c][part])
       );
