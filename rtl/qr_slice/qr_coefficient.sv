@@ -146,7 +146,8 @@ module qr_coefficient (
   logic [47:0] half;
   logic [47:0] round_in;
   logic [47:0] rounded;
-  assign half = (round_amount == 6'd0) ? 48'd0 : (48'd1 << (round_amount - 6'd1));
+  logic [5:0]  final_amount;
+  assign final_amount = base_amount + 6'(peak_top[15:0] == 16'hFFFF);
   assign round_in = (count == 5'd7) ? wide_im : wide_re;
   assign rounded = 48'($signed(round_in + half) >>> round_amount);
 
@@ -270,7 +271,8 @@ module qr_coefficient (
           peak <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
         end
         5'd5: begin
-          round_amount <= base_amount + 6'(peak_top[15:0] == 16'hFFFF);
+          round_amount <= final_amount;
+          half <= (final_amount == 6'd0) ? 48'd0 : (48'd1 << (final_amount - 6'd1));
         end
         5'd6: begin
           t_re <= rounded[15:0];
