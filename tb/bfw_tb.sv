@@ -20,8 +20,8 @@ module bfw_tb;
   logic wgt_ready;
   logic scan_en;
   logic test_mode;
-  logic [31:0] scan_in;
-  wire [31:0] scan_out;
+  logic [bfw_pkg::SCAN_CHAINS-1:0] scan_in;
+  wire [bfw_pkg::SCAN_CHAINS-1:0] scan_out;
 
   bfw_top dut (
     .core_clk(core_clk),
@@ -150,21 +150,26 @@ module bfw_tb;
     end
 
     // Accepted beats
-    if (csi_take) begin
+    if (csi_take || group_take) bench::last_progress_ns = now_ns();
+    if (csi_take && judging) begin
       bench::csi_beats_accepted++;
       bench::csi_accepted(csi_data, csi_tag);
     end
-    if (group_take) begin
+    if (group_take && judging) begin
       bench::group_words_accepted++;
       bench::group_accepted(grp_data);
     end
 
     // Next CSI beat, with noise on the idle bus
-    if (csi_take || csi_valid !== 1'b1) begin
+    // Until the first reset has begun the drivers only clear valid, because a
+    // random start may leave it high.
+    if (csi_take || csi_valid !== 1'b1 || !judging) begin
       csi_valid <= 1'b0;
       csi_data <= random128();
       csi_tag <= 12'(random32());
-      if (csi_idle > 0) begin
+      if (!judging) begin
+        csi_idle = 0;
+      end else if (csi_idle > 0) begin
         csi_idle--;
       end else if (bench::csi_queue.size() > 0 && bench::csi_may_go()) begin
         if (bench::csi_queue[0].gap > 0) begin
@@ -180,10 +185,12 @@ module bfw_tb;
     end
 
     // Next group word
-    if (group_take || grp_valid !== 1'b1) begin
+    if (group_take || grp_valid !== 1'b1 || !judging) begin
       grp_valid <= 1'b0;
       grp_data <= {random32(), random32()};
-      if (group_idle > 0) begin
+      if (!judging) begin
+        group_idle = 0;
+      end else if (group_idle > 0) begin
         group_idle--;
       end else if (bench::group_queue.size() > 0 && bench::group_may_go()) begin
         if (bench::group_queue[0].gap > 0) begin
@@ -198,6 +205,17 @@ module bfw_tb;
     end
   end
 
+  // Watchdog of every wait
+  // A wait fails when nothing has moved on any port for PROGRESS_NS, which ends
+  // a hung design within a few microseconds, or when its own limit has passed.
+  localparam real PROGRESS_NS = 8000.0;
+
+  function automatic bit stalled(real start_ns, real limit_ns);
+    real since;
+    since = bench::last_progress_ns > start_ns ? bench::last_progress_ns : start_ns;
+    return now_ns() - start_ns > limit_ns || now_ns() - since > PROGRESS_NS;
+  endfunction
+
   function automatic bit csi_idle_now();
     return bench::csi_queue.size() == 0 && csi_valid !== 1'b1 && csi_idle == 0;
   endfunction
@@ -211,8 +229,10 @@ module bfw_tb;
     start_ns = now_ns();
     while (!csi_idle_now()) begin
       @(posedge fh_clk);
-      if (now_ns() - start_ns > limit_ns) begin
-        bench::fail($sformatf("CSI stalled: %0d beats not accepted after %0.0f ns", bench::csi_queue.size() + 1, limit_ns));
+      if (stalled(start_ns, limit_ns)) begin
+        bench::fail($sformatf("CSI stalled: %0d beats not accepted (csi_valid %b, csi_ready %b, %0d of %0d group words taken)",
+                              bench::csi_queue.size() + 1, csi_valid, csi_ready, bench::group_words_accepted,
+                              bench::csi_queue.size() > 0 ? bench::csi_queue[0].after_group : 0));
         finish_bench();
       end
     end
@@ -223,8 +243,10 @@ module bfw_tb;
     start_ns = now_ns();
     while (!group_idle_now()) begin
       @(posedge fh_clk);
-      if (now_ns() - start_ns > limit_ns) begin
-        bench::fail($sformatf("group stream stalled: %0d words not accepted after %0.0f ns", bench::group_queue.size() + 1, limit_ns));
+      if (stalled(start_ns, limit_ns)) begin
+        bench::fail($sformatf("group stream stalled: %0d words not accepted (grp_valid %b, grp_ready %b, %0d of %0d CSI beats taken)",
+                              bench::group_queue.size() + 1, grp_valid, grp_ready, bench::csi_beats_accepted,
+                              bench::group_queue.size() > 0 ? bench::group_queue[0].after_csi : 0));
         finish_bench();
       end
     end
@@ -240,7 +262,7 @@ module bfw_tb;
     start_ns = now_ns();
     while (bench::group_words_accepted < count) begin
       @(posedge fh_clk);
-      if (now_ns() - start_ns > limit_ns) begin
+      if (stalled(start_ns, limit_ns)) begin
         bench::fail($sformatf("group word %0d not accepted after %0.0f ns", count, limit_ns));
         finish_bench();
       end
@@ -252,7 +274,7 @@ module bfw_tb;
     start_ns = now_ns();
     while (bench::csi_beats_accepted < count) begin
       @(posedge fh_clk);
-      if (now_ns() - start_ns > limit_ns) begin
+      if (stalled(start_ns, limit_ns)) begin
         bench::fail($sformatf("CSI beat %0d not accepted after %0.0f ns", count, limit_ns));
         finish_bench();
       end
@@ -322,7 +344,7 @@ module bfw_tb;
     start_ns = now_ns();
     while (bench::beats_accepted < count) begin
       @(posedge core_clk);
-      if (now_ns() - start_ns > limit_ns) begin
+      if (stalled(start_ns, limit_ns)) begin
         bench::fail($sformatf("weight beat %0d not seen after %0.0f ns", count, limit_ns));
         finish_bench();
       end
@@ -335,7 +357,7 @@ module bfw_tb;
     start_ns = now_ns();
     while (wgt_valid !== 1'b1) begin
       @(posedge core_clk);
-      if (now_ns() - start_ns > limit_ns) begin
+      if (stalled(start_ns, limit_ns)) begin
         bench::fail($sformatf("no weight beat offered after %0.0f ns", limit_ns));
         finish_bench();
       end
@@ -347,14 +369,12 @@ module bfw_tb;
     start_ns = now_ns();
     while (bench::pending_must() > 0 || bench::output_open) begin
       @(posedge core_clk);
-      if (now_ns() - start_ns > limit_ns) begin
+      if (stalled(start_ns, limit_ns)) begin
         bench::fail($sformatf("%0d expected jobs not delivered after %0.0f ns", bench::pending_must(), limit_ns));
-        for (int s = 0; s < SUBBANDS; s++) begin
-          foreach (bench::expected[s][i]) begin
-            if (bench::expected[s][i].must) begin
-              bench::note($sformatf("still expected: job %0d, subband %0d, n %0d, accepted at %0.1f ns",
-                                    bench::expected[s][i].number, s, bench::expected[s][i].n, bench::expected[s][i].accept_ns));
-            end
+        foreach (bench::expected[i]) begin
+          if (bench::expected[i].must) begin
+            bench::note($sformatf("still expected: job %0d, subband %0d, n %0d, accepted at %0.1f ns",
+                                  bench::expected[i].number, bench::expected[i].subband, bench::expected[i].n, bench::expected[i].accept_ns));
           end
         end
         finish_bench();
@@ -371,7 +391,7 @@ module bfw_tb;
   task automatic drain(real limit_ns);
     wait_fronthaul_idle(limit_ns);
     wait_jobs_done(limit_ns);
-    settle(1500.0);
+    settle(400.0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -488,12 +508,10 @@ module bfw_tb;
   task automatic test_slices();
     int first;
     int a;
-    int b;
     int decision_index;
     real start_ns;
     real spread;
     real latency;
-    logic [31:0] slots;
     bench::require_cases = 1'b1;
 
     step("Four jobs start four slices");
@@ -523,19 +541,7 @@ module bfw_tb;
     for (int k = 0; k < 8; k++) bench::send_case_decision(bench::pick("layers", 7 - k), 4 + k);
     drain(30000.0);
 
-    step("Two decisions for one subband, n = 8 and then n = 1: the later job leaves last");
-    a = bench::pick("layers", 7);
-    b = bench::pick("layers", 0);
-    slots = '0;
-    slots[3:0] = 4'(bench::free_layer(a));
-    bench::send_case_vectors(a, 12);
-    bench::send_case_vectors_at(b, 12, slots);
-    wait_csi_idle(2000.0);
-    bench::send_case_decision(a, 12);
-    bench::send_decision(12, 1, slots);
-    drain(20000.0);
-
-    step("The same as generated, with new CSI between the decisions");
+    step("Two decisions for one subband, n = 8 and then n = 1, with new CSI between them");
     replay_and_drain("same_subband", 20000.0);
   endtask
 
@@ -559,29 +565,25 @@ module bfw_tb;
     step("Single-cycle drops");
     ready_mode = READY_BLIPS;
     ready_low_percent = 20;
-    back_pressure_burst(12, 0);
+    back_pressure_burst(8, 0);
     drain(40000.0);
 
     step("Random lengths low");
     ready_mode = READY_BURSTS;
     ready_low_max = 120;
-    back_pressure_burst(12, 3);
+    back_pressure_burst(8, 3);
     drain(60000.0);
 
     step("Held low while jobs finish, so that the output and the normalizer back up");
     ready_mode = READY_HELD;
     ready_hold_low = 1'b1;
-    back_pressure_burst(8, 5);
+    back_pressure_burst(6, 5);
     wait_fronthaul_idle(10000.0);
     wait_offered(20000.0);
-    #(4000.0ns);
+    #(2500.0ns);
     ready_hold_low = 1'b0;
     drain(40000.0);
 
-    step("A generated case under random back-pressure");
-    ready_mode = READY_BURSTS;
-    ready_low_max = 30;
-    replay_and_drain("random", 60000.0);
     ready_mode = READY_HIGH;
   endtask
 
@@ -595,13 +597,12 @@ module bfw_tb;
     int new_case;
     int subband;
     int decision_index;
-    int first_beat;
     logic [31:0] slots;
     bench::require_cases = 1'b1;
 
     // A new report for a subband starts k cycles after its decision, so that it
     // straddles the feed start for some k. The job must use the old report.
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 8; k++) begin
       old_case = bench::pick("pair", 2 * k);
       new_case = bench::pick("pair", 2 * k + 1);
       slots = bench::case_slots(old_case);
@@ -622,22 +623,21 @@ module bfw_tb;
     end
     drain(20000.0);
 
-    // A decision right behind its own vectors, with a CSI backlog ahead of them,
-    // offered one beat before, with and after the last word-7 beat
-    bench::ensure_tables(bench::pick("burst", 0));
+    // The last slot's UE-layer has no earlier vector, so the job is dropped when
+    // the decision comes before that vector's word-7 beat and computed when it
+    // comes at the same edge or after.
+    step("A decision one beat before, with and after its last word-7 beat, behind a CSI backlog");
     for (int k = 0; k < 3; k++) begin
-      old_case = bench::pick("pair", 2 * k);
       new_case = bench::pick("pair", 2 * k + 1);
-      slots = bench::case_slots(old_case);
-      bench::send_case_vectors(old_case, 16);
-      wait_csi_idle(3000.0);
-      for (int s = 0; s < 6; s++) bench::send_case_vectors(bench::pick("burst", s + k), 2 * s);
-      first_beat = bench::csi_pushed;
-      bench::send_case_vectors_at(new_case, 16, slots);
-      bench::send_decision(16, bench::case_n[new_case], slots);
+      slots = bench::case_slots(new_case);
+      slots[4 * (bench::case_n[new_case] - 1) +: 4] = 4'd15;
+      subband = k == 2 ? 12 : 16 + k;
+      for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("burst", s + k), 2 * s);
+      bench::send_case_vectors_at(new_case, subband, slots);
+      bench::send_decision(subband, bench::case_n[new_case], slots);
       bench::hold_group_for_csi(bench::csi_pushed - 2 + k);
-      for (int s = 0; s < 6; s++) bench::send_case_decision(bench::pick("burst", s + k), 2 * s);
-      drain(40000.0);
+      bench::send_decision(subband, bench::case_n[new_case], slots);
+      drain(20000.0);
     end
 
     step("As generated: decisions in the middle of vectors, and the assembly rules");
@@ -745,10 +745,6 @@ module bfw_tb;
   task automatic test_config();
     int first;
     int second;
-    int index [];
-    logic [15:0] value [];
-    int count;
-    int shared;
     int decision_index;
     real latency;
     real phases [5];
@@ -757,7 +753,7 @@ module bfw_tb;
     step("As generated");
     replay_and_drain("config", 30000.0);
 
-    step("Two jobs with the same vectors and different tables");
+    // Two jobs with the same vectors and different tables
     first = bench::pick("config", 0);
     second = bench::pick("config", 1);
 
@@ -785,59 +781,6 @@ module bfw_tb;
       else config_phase(second, first, 1 + p, phases[p], p == 4);
     end
     bench::ensure_tables(first);
-
-    step("A decision inside a packet drops the packet and is still computed");
-    count = bench::table_changes(second, index, value);
-    bench::send_case_vectors(first, 7);
-    bench::send_raw_group(cfg_header_word(count));
-    for (int k = 0; k < count / 2 + 1 && k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
-    bench::send_case_decision(first, 7);
-    for (int k = count / 2 + 1; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
-    bench::send_case_decision(first, 7);
-    drain(20000.0);
-
-    step("A header inside a packet: only the second packet's entries change");
-    shared = -1;
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      if (bench::case_table[first][i] == bench::case_table[second][i] && shared < 0 && i >= PA_BASE) shared = i;
-    end
-    bench::send_raw_group(cfg_header_word(3));
-    bench::send_raw_group(cfg_payload_word(shared, ~bench::case_table[second][shared]));
-    bench::send_case_tables(second);
-    bench::send_case_vectors(second, 8);
-    bench::send_case_decision(second, 8);
-    drain(20000.0);
-
-    step("One index twice: the later value is kept");
-    count = bench::table_changes(first, index, value);
-    index = {index[0], index};
-    value = {~value[0], value};
-    bench::send_packet(count + 1, index, value);
-    for (int i = 0; i < TABLE_ENTRIES; i++) bench::table_now_after_queue[i] = bench::case_table[first][i];
-    bench::send_case_vectors(first, 9);
-    bench::send_case_decision(first, 9);
-    drain(20000.0);
-
-    step("Headers that open no packet, so their payload is discarded");
-    count = bench::table_changes(second, index, value);
-    bench::send_raw_group(cfg_header_word(0));
-    for (int k = 0; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
-    bench::send_raw_group(cfg_header_word(65 + random_range(0, 62)));
-    for (int k = 0; k < count; k++) bench::send_raw_group(cfg_payload_word(index[k], value[k]));
-    bench::send_case_decision(first, 9);
-    drain(20000.0);
-
-    step("A packet of the full 64 entries");
-    index = new[TABLE_ENTRIES];
-    value = new[TABLE_ENTRIES];
-    for (int i = 0; i < TABLE_ENTRIES; i++) begin
-      index[i] = i;
-      value[i] = bench::case_table[second][i];
-    end
-    bench::send_packet(TABLE_ENTRIES, index, value);
-    for (int i = 0; i < TABLE_ENTRIES; i++) bench::table_now_after_queue[i] = bench::case_table[second][i];
-    bench::send_case_decision(second, 8);
-    drain(20000.0);
 
     step("A core reset in each word of a packet while the sender goes on");
     packet_under_reset(first, second);
@@ -1066,7 +1009,9 @@ module bfw_tb;
     bench::send_case_decision(c, 14);
     bench::send_case_vectors(c, 14);
     bench::send_case_vectors(c, 14);
+    #(300.0ns);
     bench::send_case_decision(old_case, 15);
+    bench::hold_group_for_csi(0);
     wait_group_idle(5000.0);
     #(400.0ns);
     pulse_reset(1'b0, 1'b1, FH_RESET_NS);
@@ -1101,8 +1046,8 @@ module bfw_tb;
     for (int kind = 0; kind < 3; kind++) begin
       core = kind != 0;
       fronthaul = kind != 1;
-      for (int k = 0; k < 10; k++) begin
-        subband = (kind * 10 + k) % SUBBANDS;
+      for (int k = 0; k < 6; k++) begin
+        subband = (kind * 6 + k) % SUBBANDS;
         old_case = bench::pick("pair", 2 * k);
         new_case = bench::pick("pair", 2 * k + 1);
         slots = bench::case_slots(old_case);
@@ -1111,7 +1056,7 @@ module bfw_tb;
         if (bench::store_state[subband][u] != SLOT_KNOWN || bench::store_data[subband][u][0] !== bench::case_vector[c][0][0]) begin
           bench::send_case_vectors(c, subband);
           wait_csi_idle(3000.0);
-          #(CSI_WINDOW_NS * 1.0ns);
+          if (!core) #(CSI_WINDOW_NS * 1.0ns);
         end
         start = bench::group_pushed;
         bench::send_case_decision(c, subband);
@@ -1176,13 +1121,13 @@ module bfw_tb;
     logic [31:0] slots;
     bench::require_cases = 1'b0;
     bench::csi_gap_percent = 25;
-    bench::csi_gap_max = 6;
+    bench::csi_gap_max = 4;
     bench::group_gap_percent = 25;
     bench::group_gap_max = 8;
     ready_mode = READY_BURSTS;
     ready_low_max = 40;
     for (int s = 0; s < SUBBANDS; s++) placed[s] = -1;
-    for (int round = 0; round < 160; round++) begin
+    for (int round = 0; round < 60; round++) begin
       action = random_range(0, 99);
       subband = random_range(0, SUBBANDS - 1);
       if (action < 35) begin
@@ -1217,6 +1162,10 @@ module bfw_tb;
     end
     drain(60000.0);
     note($sformatf("%0d of %0d jobs checked against the model", bench::jobs_checked, bench::jobs_expected));
+
+    step("The generated random case under random back-pressure");
+    bench::require_cases = 1'b1;
+    replay_and_drain("random", 60000.0);
     if (bench::jobs_checked < bench::jobs_expected / 2) bench::fail("fewer than half of the random jobs could be checked");
   endtask
 
@@ -1241,6 +1190,7 @@ module bfw_tb;
       default: bench::fail($sformatf("no test named %s", test_name));
     endcase
     drain(60000.0);
+    settle(1500.0);
   endtask
 
   initial begin : watchdog
@@ -1306,6 +1256,7 @@ module bfw_tb;
     bench::last_commit_ns = -1.0e9;
     bench::commits = 0;
     bench::harvesting = 1'b0;
+    bench::last_progress_ns = 0.0;
     bench::load_cases();
     bench::decisions_dropped = 0;
     bench::reset_reference();

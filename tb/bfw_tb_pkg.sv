@@ -165,6 +165,7 @@ package bfw_tb_pkg;
     static int error_count;
     static int core_cycle;
     static int fh_cycle;
+    static real last_progress_ns;
 
     static function real now_ns();
       return $realtime / 1.0ns;
@@ -172,8 +173,13 @@ package bfw_tb_pkg;
 
     static function void fail(string message);
       error_count++;
-      if (error_count <= 12) begin
-        $display("BENCH ERROR %0.3f ns core cycle %0d fh cycle %0d: %s", now_ns(), core_cycle, fh_cycle, message);
+      $display("BENCH ERROR %0.3f ns core cycle %0d fh cycle %0d: %s", now_ns(), core_cycle, fh_cycle, message);
+
+      // A failing run stops early, which keeps mutant and netlist runs short
+      if (error_count >= 12) begin
+        $display("stopped after %0d errors", error_count);
+        $display("BENCH FAIL");
+        $finish;
       end
     endfunction
 
@@ -422,7 +428,9 @@ package bfw_tb_pkg;
     static real last_commit_ns;
     static int commits;
 
-    static job_t expected [SUBBANDS][$];
+    // One queue for all subbands, in decision order. An array of queues lost its
+    // entries in one simulator.
+    static job_t expected [$];
     static int job_sequence;
     static int decisions_accepted;
     static int decisions_dropped;
@@ -436,16 +444,19 @@ package bfw_tb_pkg;
     static function int pending_must();
       int count;
       count = 0;
-      for (int s = 0; s < SUBBANDS; s++) begin
-        foreach (expected[s][i]) if (expected[s][i].must) count++;
-      end
+      foreach (expected[i]) if (expected[i].must) count++;
       return count;
+    endfunction
+
+    static function bit job_pending(int subband);
+      foreach (expected[i]) if (expected[i].subband == subband) return 1'b1;
+      return 1'b0;
     endfunction
 
     static function int pending_jobs();
       int count;
       count = 0;
-      for (int s = 0; s < SUBBANDS; s++) count += expected[s].size();
+      count = expected.size();
       return count;
     endfunction
 
@@ -472,7 +483,7 @@ package bfw_tb_pkg;
       clear_store();
       vector_open = 1'b0;
       load_reset_tables();
-      for (int s = 0; s < SUBBANDS; s++) expected[s].delete();
+      expected.delete();
       output_open = 1'b0;
     endfunction
 
@@ -606,7 +617,7 @@ package bfw_tb_pkg;
         fail($sformatf("decision for subband %0d (n %0d, slots %08h) matches no model job%s", subband, n, slots,
                        near_miss(n, slots, subband)));
       end
-      expected[subband].push_back(job);
+      expected.push_back(job);
       jobs_expected++;
       if (job.checked) jobs_checked++;
     endfunction
@@ -667,9 +678,12 @@ package bfw_tb_pkg;
       if (now - last_commit_ns < GROUP_WINDOW_NS) tables_known = 1'b0;
       held_from = 1.0e18;
       for (int s = 0; s < SUBBANDS; s++) begin
+        real oldest;
+        oldest = 1.0e18;
+        foreach (expected[i]) if (expected[i].subband == s && expected[i].accept_ns < oldest) oldest = expected[i].accept_ns;
         for (int u = 0; u < UE_LAYERS; u++) begin
           bit held;
-          held = expected[s].size() > 0 && store_time[s][u] > expected[s][0].accept_ns;
+          held = store_time[s][u] > oldest;
           if (held && store_time[s][u] < held_from) held_from = store_time[s][u];
           if (now - store_time[s][u] < CSI_WINDOW_NS || held) begin
             if (store_before[s][u] == SLOT_ABSENT || store_before[s][u] == SLOT_MAYBE) store_state[s][u] = SLOT_MAYBE;
@@ -677,29 +691,27 @@ package bfw_tb_pkg;
           end
         end
       end
-      // Whole entries are written back: member writes into a queue element lost
-      // the other members in one simulator.
-      for (int s = 0; s < SUBBANDS; s++) begin
-        foreach (expected[s][i]) begin
-          job_t job;
-          job = expected[s][i];
-          if (now - job.accept_ns < GROUP_WINDOW_NS || now - job.stamp_ns < CSI_WINDOW_NS || job.accept_ns > held_from) begin
-            job.must = 1'b0;
-            job.checked = 1'b0;
-            expected[s][i] = job;
-          end
+      foreach (expected[i]) begin
+        job_t job;
+        job = expected[i];
+        if (now - job.accept_ns < GROUP_WINDOW_NS || now - job.stamp_ns < CSI_WINDOW_NS || job.accept_ns > held_from) begin
+          job.must = 1'b0;
+          job.checked = 1'b0;
+          expected[i] = job;
         end
       end
     endfunction
 
     // Jobs whose outcome the test knows, although the reset window makes the reference unsure
     static function void make_certain(int subband);
-      foreach (expected[subband][i]) begin
+      foreach (expected[i]) begin
         job_t job;
-        job = expected[subband][i];
-        job.must = 1'b1;
-        job.checked = job.case_index >= 0;
-        expected[subband][i] = job;
+        job = expected[i];
+        if (job.subband == subband) begin
+          job.must = 1'b1;
+          job.checked = job.case_index >= 0;
+          expected[i] = job;
+        end
       end
     endfunction
 
@@ -767,27 +779,33 @@ package bfw_tb_pkg;
     // have erased can be passed over, a job that must appear cannot.
     static function void subband_complete(int subband);
       int match;
+      int first;
       string reason;
       string first_reason;
       match = -1;
       first_reason = "no decision is pending for it";
-      foreach (expected[subband][i]) begin
-        if (weights_match(expected[subband][i], reason)) begin
+      first = -1;
+      foreach (expected[i]) begin
+        if (expected[i].subband != subband) continue;
+        if (weights_match(expected[i], reason)) begin
           match = i;
           break;
         end
-        if (i == 0) first_reason = reason;
-        if (expected[subband][i].must) break;
+        if (first < 0) begin
+          first = i;
+          first_reason = reason;
+        end
+        if (expected[i].must) break;
       end
       if (match < 0) begin
         fail($sformatf("weights of subband %0d match no expected job: %s%s", subband, first_reason, known_weights()));
         return;
       end
-      for (int i = 0; i < match; i++) begin
-        if (expected[subband][0].must) fail($sformatf("job %0d for subband %0d skipped", expected[subband][0].number, subband));
-        void'(expected[subband].pop_front());
+      for (int i = match; i >= 0; i--) begin
+        if (expected[i].subband != subband) continue;
+        if (i < match && expected[i].must) fail($sformatf("job %0d for subband %0d skipped", expected[i].number, subband));
+        expected.delete(i);
       end
-      void'(expected[subband].pop_front());
       jobs_done++;
       subbands_complete++;
       completion_ns.push_back(now_ns());
@@ -802,6 +820,7 @@ package bfw_tb_pkg;
       last = header[0];
       beats_accepted++;
       last_beat_ns = now_ns();
+      last_progress_ns = last_beat_ns;
       if ($isunknown(header)) begin
         fail($sformatf("weight header unknown (%03h)", header));
         output_open = 1'b0;
@@ -813,7 +832,7 @@ package bfw_tb_pkg;
           fail($sformatf("subband %0d starts at beat %0d", subband, beat));
           return;
         end
-        if (subband >= SUBBANDS || expected[subband].size() == 0) begin
+        if (subband >= SUBBANDS || !job_pending(subband)) begin
           fail($sformatf("weights for subband %0d without a pending decision", subband));
         end
         output_open = 1'b1;
