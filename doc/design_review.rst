@@ -358,3 +358,85 @@ Further cases
      - Every CSI beat carries the count of group words before it, and a vector
        is retired only after the decoder has finished those words.
      - Planned: bench run of the model's case ``held_decisions``
+
+
+Review of the changed outlines
+==============================
+
+The first synthesis came in at more than twice the plan's cell estimates, so the
+outlines, the row height and the strip were derived again (see *Design
+specification*, section Floorplan). That change was reviewed in the same way,
+against the requirements and the design specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The vector partition's free area of about 21,900 um^2 against 9,102 um^2
+       of routed cells gives 42%, against the 52% target, and the floorplan check
+       fails.
+     - Serious
+     - Open. A lower vector partition (about 130 um) or the two weight buffers
+       side by side above the stores would reach about 52 to 54%.
+     - Planned: the floorplan check in CI and the utilization script on the
+       routed vector partition
+   * - O2
+     - M6 and M8 are both horizontal in ASAP7, so top M8 straps never cross the
+       partitions' M6 pins and leave no via site.
+     - Serious
+     - The top joins each partition's M6 supply pins from the vertical M9 straps
+       that cross it, with stacked vias.
+     - Planned: the unconnected-supply check of the CI flow, and the IR check
+       at every level
+   * - O3
+     - The power estimate of 150 mW predates synthesis. At the synthesized cell
+       count it is about 270 mW, and about 300 mW routed.
+     - Serious
+     - The estimate is restated at the synthesized count and the current per
+       supply point with it, until the workload's activity gives the figure.
+     - Planned: power from the workload run, and the IR check at every level
+   * - O4
+     - With 400 um of repeated wire at 1 ps/um, 5% OCV on the wire and on the
+       unshared clock branch, only about 8 ps of the top's 459 ps is left for
+       skew between partitions.
+     - Minor
+     - The budget is restated with derates and a measured wire delay of about
+       0.8 ps/um, which leaves about 90 ps. The clock trunk is shared to
+       mid-strip, and the register-stage fallback stays.
+     - Planned: flat timing of the routed top at SS and FF
+   * - O5
+     - The plan gives no topology, insertion delay or skew for a tree of about
+       850 um. Padding a near branch with delay cells skews it against wire-heavy
+       far branches at FF, on hold paths between partitions.
+     - Minor
+     - A wire trunk to a split at mid-strip, symmetric branches padded with wire,
+       a skew target at SS and FF, and a hold check between partitions at FF
+       before the tree is frozen.
+     - Planned: the top's clock tree report at SS and FF, and flat hold timing
+       at FF
+   * - O6
+     - The slice's first placement filled 47.0% of its free area, so with the
+       remaining growth it routes at 48 to 51%, short of 54%.
+     - Minor
+     - Open. Resize the slice from the latest synthesis.
+     - Planned: the utilization script on the routed slice
+   * - O7
+     - Rows in the 8.1 um channels between partitions would be under 14 um and
+       get no taps.
+     - Minor
+     - Row pieces under 14 um are removed, so the channels carry routing only.
+     - Planned: the floorplan check in CI
+   * - O8
+     - About 277 return and weight pins sit on the vector partition's south
+       edge, which the stores cover except for the five channels, so their port
+       registers are far from the pins.
+     - Minor
+     - Open. Place those pins opposite the channels, with their port registers
+       in the channels.
+     - Planned: the slew and timing reports of the placed vector partition

@@ -42,10 +42,13 @@ The block carries its power on M8 and M9, and uses M1 to M7 for signals. The
 chip's supply must land on the top's M9 straps at least every 50 um along each
 strap. The block's static IR budget of 3% on each rail is shared as 2.5% for the
 top's grid and 0.5% inside each partition, and the top's share holds only with
-supply points at that spacing. The plan's estimate of the block's power, made
-before the first synthesis, is 150 mW, of which 56 mW is SRAM. The first
-synthesis has about twice the plan's cell count, so the logic's share will be
-higher, and the workload's power run will give the figure.
+supply points at that spacing.
+
+The block's power is estimated at about 300 mW once routed, of which 56 mW is
+SRAM, or about 0.48 A at 0.63 V. The top's M9 straps stand 25 um apart for each
+net, so each supply point carries about 4 mA. This estimate scales the plan's
+figure per cell to the first synthesis's cell count, and the power run on the
+workload's activity will replace it.
 
 
 Pins

@@ -654,10 +654,18 @@ because a cell in a slice sees the drop of the top's grid at its partition's pin
 plus the drop inside the partition. We give 2.5% to the top and 0.5% to each partition. The
 top takes the larger share because its M9 carries the current of every level
 from supply points 50 um apart, while a partition's own drop has been about 0.2%
-on blocks of this kind. The plan's power estimate, made before the first
-synthesis, is 150 mW, of which 56 mW is
-the given SRAM power (9 x 3.0 + 2 x 2.5 + 16 x 1.5). *Integration notes* states
-the supply points as a requirement on the chip.
+on blocks of this kind. *Integration notes* states the supply points as a
+requirement on the chip.
+
+The plan estimated 150 mW, of which 56 mW is the given SRAM power
+(9 x 3.0 + 2 x 2.5 + 16 x 1.5), so about 0.71 uW for each of its 132,000 cells.
+At the first synthesis's count of about 298,500 cells (four slices, the vector
+partition and the top's estimate) the same figure gives about 212 mW of logic and
+270 mW in all, and about 300 mW once routing has added its buffers and hold
+cells. At 0.63 V that is about 0.48 A. The top's M9 straps stand 25 um apart for
+each net, so with supply every 50 um along a strap one supply point serves about
+1,250 um^2 and carries about 4 mA. These are estimates. The power run on the
+workload's activity will replace them, and the grid is sized at this current.
 
 
 Timing
@@ -693,18 +701,69 @@ follows.
      - 341
      - Input delay 800
 
-The longest top wires are the feed and return buses to the outer slices, about
-400 um along a band in the strip as sized. A repeated wire costs about 1 ps a
-micrometre, so these take about 400 ps of the top's 459 ps and leave about 60 ps
-for the clock skew between partitions. That is tight. If the routed top misses
-it, the fallback is a register stage on these buses in the band, at the cost of
-one cycle of latency on every feed and return. The top's clock
-tree balances the partitions' clock pins against their internal insertion delay,
-and the project's flat timing script checks the paths across the hierarchy.
+The longest top wires are the feed and return buses to the outer slices, up to
+about 400 um along a band. The table shares out the top's 459 ps for such a wire,
+with the derates that sign-off applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Part of the top's share
+     - ps
+   * - Repeated wire of 400 um at about 0.8 ps/um (BUFx4 on M4 at SS, estimate)
+     - 320
+   * - 5% late derate on the wire
+     - 16
+   * - 5% on the two unshared clock paths (the branch to the outer slice and
+       both partitions' insertion, about 620 ps together)
+     - 31
+   * - Left for skew between the two partitions' registers
+     - 92
+   * - Total
+     - 459
+
+At the plan's round figure of 1 ps/um only about 8 ps would be left, so the wire
+delay must be measured on the placed top. The clock tree shares its trunk up to
+mid-strip, so that the derate on the trunk cancels between launch and capture. If
+the routed top still misses, the fallback is a register stage on these buses in
+the band, at the cost of one cycle of latency on every feed and return. The
+project's flat timing script checks the paths across the hierarchy.
 
 The other known long paths are the projection accumulator, and the stacker mux
 from nine macros, with about 250 ps of SRAM clock-to-output before the first mux
 group.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge and runs as a trunk of wire along the band
+to a split point at mid-strip, above the vector partition. From there the tree
+feeds the vector partition and the top's own registers, and two branches of
+equal shape run west and east. Each branch splits once more to the inner and the
+outer slice, and the inner slice's leg is padded with wire to match the outer
+one. Padding is done with wire rather than with delay cells, because wire delay
+shrinks less than cell delay from SS to FF (to about 0.68 against 0.57 of its SS
+value), so a branch balanced with cells at SS skews against a wire-heavy branch
+at FF, where it counts on hold between partitions. A branch with about 330 ps of
+cell padding near the west edge would skew by about 37 ps at FF.
+
+The tree balances every partition's clock pin against that partition's own
+insertion delay, and keeps the skew between the registers of any two levels
+within 50 ps at both SS and FF, inside the 92 ps above. Hold between partitions
+is checked at FF before the tree is frozen, since B0 cannot change it. The port
+registers of each clock sit together near the split, so their arrivals stay
+within the sign-off's window of their mean (see `Port registers`_). Clock nets
+keep their transition under 80 ps at every corner, and under 60 ps at the
+registers' clock pins at the typical corner, as sign-off requires for ASAP7.
+
+``fh_clk`` reaches only the input registers and the FIFO write sides, all within
+about 120 um of the middle of the north band. Its tree is a wire trunk from the
+west edge to that cluster and a small balanced tree there.
+
+The insertion delay of each clock at SS and FF, and the skew, are reported from
+the routed A0 database of the top, and the Liberty view carries the insertion
+delay for the chip.
 
 Clock domain crossings
 ----------------------
