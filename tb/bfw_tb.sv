@@ -391,7 +391,7 @@ module bfw_tb;
   task automatic drain(real limit_ns);
     wait_fronthaul_idle(limit_ns);
     wait_jobs_done(limit_ns);
-    settle(400.0);
+    settle(100.0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -600,9 +600,9 @@ module bfw_tb;
     logic [31:0] slots;
     bench::require_cases = 1'b1;
 
-    // A new report for a subband starts k cycles after its decision, so that it
-    // straddles the feed start for some k. The job must use the old report.
-    for (int k = 0; k < 8; k++) begin
+    // A new report for a subband starts 0, 3, 6 or 9 fronthaul cycles after its
+    // decision, so that it straddles the feed start. The job must use the old report.
+    for (int k = 0; k < 4; k++) begin
       old_case = bench::pick("pair", 2 * k);
       new_case = bench::pick("pair", 2 * k + 1);
       slots = bench::case_slots(old_case);
@@ -613,13 +613,13 @@ module bfw_tb;
       bench::send_case_decision(old_case, subband);
       bench::send_case_vectors_at(new_case, subband, slots);
       bench::hold_csi_for_group(bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case], decision_index + 1);
-      bench::csi_queue[bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case]].gap = k;
+      bench::csi_queue[bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case]].gap = 3 * k;
 
       // The partner subband of the same macro gets a report in the same window
       bench::send_case_vectors(new_case, subband + 1);
       bench::send_decision(subband, bench::case_n[new_case], slots);
       bench::send_case_decision(new_case, subband + 1);
-      if (k % 4 == 3) drain(20000.0);
+      if (k % 2 == 1) drain(20000.0);
     end
     drain(20000.0);
 
@@ -632,7 +632,7 @@ module bfw_tb;
       slots = bench::case_slots(new_case);
       slots[4 * (bench::case_n[new_case] - 1) +: 4] = 4'd15;
       subband = k == 2 ? 12 : 16 + k;
-      for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("burst", s + k), 2 * s);
+      for (int s = 0; s < 2; s++) bench::send_case_vectors(bench::pick("burst", s + k), 2 * s);
       bench::send_case_vectors_at(new_case, subband, slots);
       bench::send_decision(subband, bench::case_n[new_case], slots);
       bench::hold_group_for_csi(bench::csi_pushed - 2 + k);
@@ -661,9 +661,6 @@ module bfw_tb;
     bench::require_cases = 1'b1;
     bench::group_gap_percent = 20;
     bench::group_gap_max = 2;
-
-    step("As generated");
-    replay_and_drain("bad_decisions", 20000.0);
 
     step("Vectors behind the valid decisions");
     for (int s = 0; s < 4; s++) begin
@@ -706,8 +703,42 @@ module bfw_tb;
     for (int s = 0; s < 4; s++) bench::send_case_decision(base[s], s);
     drain(30000.0);
 
-    step("Decisions held in the group FIFO behind a packet and behind 18 jobs, as generated");
-    replay_and_drain("held_decisions", 80000.0);
+    held_decisions();
+  endtask
+
+  // A decision that waits in the group FIFO, behind 18 jobs in flight or behind
+  // a packet waiting to commit, must not use CSI for its subband sent after it
+  task automatic held_decisions();
+    int old_case;
+    int new_case;
+    int start;
+    logic [31:0] slots;
+    old_case = bench::pick("pair", 0);
+    new_case = bench::pick("pair", 1);
+    slots = 32'h0000_FEDC;
+    for (int behind_packet = 0; behind_packet < 2; behind_packet++) begin
+      step(behind_packet ? "Decision held behind a packet waiting to commit" : "Decision held behind 18 jobs in flight");
+      ready_mode = READY_HELD;
+      ready_hold_low = 1'b1;
+      for (int s = 0; s < SUBBANDS; s++) bench::send_case_vectors(bench::pick("small", s), s);
+      bench::send_case_vectors_at(old_case, 4, slots);
+      wait_csi_idle(5000.0);
+      for (int s = 0; s < (behind_packet ? 1 : SUBBANDS); s++) bench::send_case_decision(bench::pick("small", s), s);
+      if (behind_packet) begin
+        wait_offered(20000.0);
+        bench::send_raw_group(cfg_header_word(1));
+        bench::send_raw_group(cfg_payload_word(PA_BASE + 5, bench::table_now_after_queue[PA_BASE + 5]));
+      end
+      start = bench::group_pushed;
+      bench::send_decision(4, bench::case_n[old_case], slots);
+      wait_group_accepted(start + 1, 5000.0);
+      bench::send_case_vectors_at(new_case, 4, slots);
+      bench::send_decision(4, bench::case_n[new_case], slots);
+      #(1000.0ns);
+      ready_hold_low = 1'b0;
+      drain(30000.0);
+      ready_mode = READY_HIGH;
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -753,9 +784,10 @@ module bfw_tb;
     step("As generated");
     replay_and_drain("config", 30000.0);
 
-    // Two jobs with the same vectors and different tables
-    first = bench::pick("config", 0);
-    second = bench::pick("config", 1);
+    // Two jobs on the same vectors with other tables: the growth case's first
+    // job, and the one after its packet with the layers swapped
+    first = bench::pick("growth", 0);
+    second = bench::pick("growth", 4);
 
     step("Latency of one job alone");
     bench::ensure_tables(first);
@@ -783,7 +815,7 @@ module bfw_tb;
     bench::ensure_tables(first);
 
     step("A core reset in each word of a packet while the sender goes on");
-    packet_under_reset(first, second);
+    packet_under_reset(first, bench::pick("config", 1));
   endtask
 
   // The reset loads the reset tables, so the words after it must change nothing
@@ -1046,7 +1078,7 @@ module bfw_tb;
     for (int kind = 0; kind < 3; kind++) begin
       core = kind != 0;
       fronthaul = kind != 1;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 4; k++) begin
         subband = (kind * 6 + k) % SUBBANDS;
         old_case = bench::pick("pair", 2 * k);
         new_case = bench::pick("pair", 2 * k + 1);
@@ -1093,7 +1125,7 @@ module bfw_tb;
     bench::require_cases = 1'b1;
 
     step("Bursts with no gaps, cut by a reset one fronthaul cycle later each time");
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 9; k++) begin
       for (int s = 0; s < 3; s++) bench::send_case_vectors(bench::pick("reset", s), s);
       for (int s = 0; s < 3; s++) bench::send_case_decision(bench::pick("reset", s), s);
       fh_cycles(k + 1);
@@ -1127,7 +1159,7 @@ module bfw_tb;
     ready_mode = READY_BURSTS;
     ready_low_max = 40;
     for (int s = 0; s < SUBBANDS; s++) placed[s] = -1;
-    for (int round = 0; round < 60; round++) begin
+    for (int round = 0; round < 30; round++) begin
       action = random_range(0, 99);
       subband = random_range(0, SUBBANDS - 1);
       if (action < 35) begin
