@@ -10,8 +10,9 @@ specification* hold the result. Findings R1 to R29 came from that review. S1 to
 S6 are further cases found later by reading the plan, and S7 was found while the
 top was designed. They were handled in the same way.
 
-The last column names the testbench test or flow run that shows each case. Where
-that run does not exist yet, it says "planned". Severity is serious where the
+The last column names the testbench run, unit test or flow run that shows each
+case. Bench runs are the top-level testbench's runs (``+test=NAME``). Where a run
+does not exist yet, the column says "planned". Severity is serious where the
 block would give wrong weights, lose data, hang or miss a requirement, and minor
 otherwise.
 
@@ -35,8 +36,7 @@ Ordinary operation
      - Serious
      - Vectors are written whole, complete bits, each decision stamped with the
        vector count, and CSI for a subband with an unstacked job waits.
-     - Planned: bench test of a report straddling the feed start in each cycle,
-       and random interleaving against the model
+     - Bench runs ``csi_order`` and ``random``
    * - R2
      - ``wgt_ready`` falls for one cycle while the normalizer still sees the
        registered high and sends the next beat, so a beat is lost. CSI beats
@@ -45,15 +45,15 @@ Ordinary operation
      - Serious
      - A weight skid buffer of at least six entries, and credits or skid buffers
        sized from the counted round trip on every registered valid and ready.
-     - Unit test ``output_merge_tb`` (``wgt_ready`` falling in any cycle and
-       held low, every beat once and in order). Planned: the same at the top
+     - Bench runs ``back_pressure`` and ``csi_order``, and unit test
+       ``output_merge_tb``
    * - R3
      - Jobs finish out of order (an n = 2 job overtakes an n = 8 one), so pairing
        returns with jobs in dispatch order applies the wrong powers and header.
      - Serious
      - A feed header with job, subband and n, echoed on the return, and the job
        table in the vector partition.
-     - Planned: bench run of the model's case ``burst``
+     - Bench runs ``workload``, ``slices`` and ``back_pressure``
    * - R4
      - The shipped ``fakeram_256x128`` model ORs a write into the old word, and
        the other two SRAMs have no usable model.
@@ -67,14 +67,14 @@ Ordinary operation
      - Serious
      - One complex MAC a lane, two elements a word, and at three lanes row pairs
        alternate between the two macros with a realignment buffer.
-     - Planned: workload cycle count, and synthesis at both lane counts
+     - Bench run ``workload`` (2,211 cycles a subband at two lanes). Planned:
+       synthesis at three lanes
    * - R6
      - "First slice with a free bank" gives ``u_slice0`` both banks, and a burst
        of four jobs leaves two slices idle.
      - Minor
      - Grant the slice with the most free banks, the lowest index on a tie.
-     - Unit test ``dispatcher_tb`` (a four-request burst starts all four
-       slices)
+     - Bench run ``slices``, and unit test ``dispatcher_tb``
    * - R7
      - With one projection buffer and ascending columns, capturing the next pivot
        while the current one is still in use updates a column with the wrong
@@ -82,8 +82,8 @@ Ordinary operation
      - Minor
      - Update columns from 7 down to ``k + 1``, so the next pivot is written
        last.
-     - Unit test ``tb_qr_slice``, bit-exact against the model's returns on
-       every case
+     - Bench runs ``workload`` and ``numerics``, and unit test ``tb_qr_slice``
+       (bit-exact against the model's returns on every case)
 
 
 Limits, errors and mode changes
@@ -106,9 +106,8 @@ Limits, errors and mode changes
      - Both FIFO sides cleared by request and acknowledge, the read side empty
        until it sees the cleared pointer, both clocks running during reset, and
        minimum lengths that cover the handshake.
-     - Unit test ``fifo_clear_tb`` (each reset alone and both, at the minimum
-       length and shorter, at random phases in mid-traffic). Planned: the same
-       at the top
+     - Bench runs ``reset_core``, ``reset_fh``, ``reset_sweep`` and
+       ``reset_start``, and unit test ``fifo_clear_tb``
    * - R9
      - With synchronous resets only, the ready and valid outputs stay live for
        several edges after a reset pin falls, and are random from a random
@@ -116,25 +115,24 @@ Limits, errors and mode changes
      - Serious
      - The flops behind ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are cleared
        asynchronously by either reset.
-     - Unit test ``fifo_clear_tb`` (ports closed while a pin is low, random
-       start). Planned: a reset in each cycle of a burst at the top
+     - Bench runs ``reset_core``, ``reset_fh`` and ``reset_start`` (from a
+       random start), and unit test ``fifo_clear_tb``
    * - R10
      - A core reset inside a configuration packet lets the decoder take the next
        payload word for a header or a decision.
      - Serious
      - A type field in every group word, payload discarded while no packet is
        open, and an atomic commit from a staging copy.
-     - Unit test ``cfg_decoder_tb`` (packet rules, a flush during a packet and
-       during a commit wait). Planned: the same at the top
+     - Bench runs ``config`` and ``reset_fh``, and unit test
+       ``cfg_decoder_tb``
    * - R11
      - With ``lambda = 0`` a ``sqrt(lambda)`` row is zero and the normalizer divides
        by zero. A small lambda loses precision (5% at 1e-5).
      - Serious
      - Identity regularization rows with a lambda-weighted inner product, zero
        columns give zero weights and are flagged, zero-power ports are left out.
-     - Unit test ``tb_qr_slice`` on the model's cases ``lambda_zero``,
-       ``lambda_range``, ``zero_vector``, ``dependent`` and ``layers``. Planned:
-       the same cases at the top
+     - Bench run ``numerics``, and unit test ``tb_qr_slice`` on the same model
+       cases
    * - R12
      - An update can reach 1.94 times full scale (a flat vector against the same
        vector with port 31 negated), and 40% of updates on random sets raise a
@@ -142,16 +140,16 @@ Limits, errors and mode changes
      - Serious
      - The block exponent is raised by the growth bound before each update pass,
        and mantissas are renormalized on the next read.
-     - Unit test ``tb_qr_slice`` on the model's case ``growth``. Planned: the
-       same at the top
+     - Bench run ``numerics`` and unit test ``tb_qr_slice``, on the model's
+       case ``growth``
    * - R13
      - A subband of 18 to 31 selects a macro that does not exist, and n = 0 can
        leave a bank that never finishes, which blocks a waiting configuration
        packet for good.
      - Serious
      - The decoder drops every such decision with a defined outcome.
-     - Unit test ``cfg_decoder_tb`` (dropped decisions). Planned: bench run of
-       the model's case ``bad_decisions``, and random group words
+     - Bench runs ``decisions`` and ``random``, and unit test
+       ``cfg_decoder_tb``
    * - R14
      - The decoder cannot hold ``grp_ready`` low, since ready comes from the
        FIFO's write side, and a job is still using the tables until its last
@@ -159,8 +157,7 @@ Limits, errors and mode changes
      - Minor
      - The decoder stops reading, ready falls when the FIFO is full, and a job is
        in flight until its last weight beat.
-     - Unit test ``cfg_decoder_tb`` (no read while a commit waits). Planned:
-       bench run of the model's case ``config``
+     - Bench run ``config``, and unit test ``cfg_decoder_tb``
    * - R15
      - A flop behind a clock gate whose enable is low during reset never resets.
      - Minor
@@ -185,7 +182,7 @@ Limits, errors and mode changes
      - Minor
      - The layer power saturates just below full scale and the port factor
        never exceeds 1, which bounds every output weight at 32764.
-     - Planned: bench run of the model's case ``power_limits``
+     - Bench run ``numerics`` (the model's case ``power_limits``)
 
 
 Budgets
@@ -231,7 +228,7 @@ Budgets
      - Minor
      - The normalizer is budgeted at 400 cycles a subband and the budget is
        restated at about 13,100 cycles, a margin of about 900.
-     - Planned: workload run, ``bench_burst_cycles``
+     - Bench run ``workload`` (11,914 cycles for the burst)
    * - R22
      - The reset pins were on a short edge, which carries only clock and test.
      - Minor
@@ -305,8 +302,8 @@ Further cases
      - Serious
      - Two block exponents a column (regularization and vector rows), and a
        growth bound computed in full with no cap.
-     - Unit test ``tb_qr_slice`` on the model's case ``growth``. Planned: the
-       same at the top
+     - Bench run ``numerics`` and unit test ``tb_qr_slice``, on the model's
+       case ``growth``
    * - S2
      - Words 0 to 2 of a vector for subband 4, then a decision for subband 4,
        then words 3 to 7. The stamp waits for the open vector, which waits for
@@ -314,14 +311,14 @@ Further cases
      - Serious
      - Stamps count complete vectors only, so the job uses the previous vector
        and the new one is stored after the feed.
-     - Planned: bench run of the model's case ``mid_vector``
+     - Bench run ``csi_order``
    * - S3
      - Two decisions for subband 3 (n = 8, then n = 1) go to two slices, the
        second finishes first, and the beamformer keeps the older weights.
      - Serious
      - A job is not stacked while an earlier job for its subband is in the
        table, so the latest decision always leaves last.
-     - Planned: bench run of the model's case ``same_subband``
+     - Bench run ``slices``
    * - S4
      - A fronthaul reset alone clears ``wgt_valid`` while a beat is offered. If
        ``wgt_ready`` is high near a core edge, the block and the beamformer can
@@ -329,8 +326,7 @@ Further cases
      - Serious
      - Open. The beat is offered again after the reset. Clearing ``wgt_valid``
        from the core reset only would remove the race.
-     - Planned: bench test of a fronthaul reset in each cycle of a weight
-       output
+     - Bench run ``reset_fh`` (a weight beat held on the port)
    * - S5
      - After a fronthaul reset, a queued job waits for CSI words that the FIFO
        clear erased, and a new decision's restarted stamp passes at once.
@@ -338,8 +334,7 @@ Further cases
      - Every FIFO clear zeroes both vector counts, and ``csi_flush`` marks every
        waiting stamp satisfied, so a job is stacked from the stored vectors or
        dropped.
-     - Planned: bench test of a fronthaul reset with jobs waiting for their
-       stamps
+     - Bench run ``reset_fh``
    * - S6
      - The weight data must reach the pins 551 ps after the clock edge at the
        port, but the balanced tree out to ``u_slice3`` costs about 540 ps, so the
@@ -357,7 +352,7 @@ Further cases
      - Serious
      - Every CSI beat carries the count of group words before it, and a vector
        is retired only after the decoder has finished those words.
-     - Planned: bench run of the model's case ``held_decisions``
+     - Bench run ``decisions``
 
 
 Review of the changed outlines
