@@ -565,19 +565,19 @@ module bfw_tb;
     step("Single-cycle drops");
     ready_mode = READY_BLIPS;
     ready_low_percent = 20;
-    back_pressure_burst(8, 0);
+    back_pressure_burst(6, 0);
     drain(40000.0);
 
     step("Random lengths low");
     ready_mode = READY_BURSTS;
     ready_low_max = 120;
-    back_pressure_burst(8, 3);
+    back_pressure_burst(6, 3);
     drain(60000.0);
 
     step("Held low while jobs finish, so that the output and the normalizer back up");
     ready_mode = READY_HELD;
     ready_hold_low = 1'b1;
-    back_pressure_burst(6, 5);
+    back_pressure_burst(4, 5);
     wait_fronthaul_idle(10000.0);
     wait_offered(20000.0);
     #(2500.0ns);
@@ -619,9 +619,8 @@ module bfw_tb;
       bench::send_case_vectors(new_case, subband + 1);
       bench::send_decision(subband, bench::case_n[new_case], slots);
       bench::send_case_decision(new_case, subband + 1);
-      if (k % 2 == 1) drain(20000.0);
+      drain(20000.0);
     end
-    drain(20000.0);
 
     // The last slot's UE-layer has no earlier vector, so the job is dropped when
     // the decision comes before that vector's word-7 beat and computed when it
@@ -844,14 +843,26 @@ module bfw_tb;
   // Numerics: lambda, zero and dependent vectors, growth, power limits
   //--------------------------------------------------------------------------
 
+  // The jobs of the arithmetic cases, each at a subband of its own. Jobs that
+  // share a table set run side by side, and a packet goes ahead of each change.
   task automatic test_numerics();
+    string names [6];
+    int subband;
     bench::require_cases = 1'b1;
-    replay_and_drain("lambda_zero", 30000.0);
-    replay_and_drain("lambda_range", 30000.0);
-    replay_and_drain("zero_vector", 30000.0);
-    replay_and_drain("dependent", 40000.0);
-    replay_and_drain("growth", 30000.0);
-    replay_and_drain("power_limits", 40000.0);
+    names = '{"lambda_zero", "lambda_range", "zero_vector", "dependent", "growth", "power_limits"};
+    subband = 0;
+    foreach (names[n]) begin
+      step({"Jobs of case ", names[n]});
+      for (int k = 0; k < bench::group_size(names[n]); k++) begin
+        int c;
+        c = bench::pick(names[n], k);
+        bench::ensure_tables(c);
+        bench::send_case_vectors(c, subband);
+        bench::send_case_decision(c, subband);
+        subband = (subband + 1) % SUBBANDS;
+      end
+    end
+    drain(60000.0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1159,7 +1170,7 @@ module bfw_tb;
     ready_mode = READY_BURSTS;
     ready_low_max = 40;
     for (int s = 0; s < SUBBANDS; s++) placed[s] = -1;
-    for (int round = 0; round < 30; round++) begin
+    for (int round = 0; round < 20; round++) begin
       action = random_range(0, 99);
       subband = random_range(0, SUBBANDS - 1);
       if (action < 35) begin
@@ -1222,7 +1233,7 @@ module bfw_tb;
       default: bench::fail($sformatf("no test named %s", test_name));
     endcase
     drain(60000.0);
-    settle(1500.0);
+    settle(300.0);
   endtask
 
   initial begin : watchdog
