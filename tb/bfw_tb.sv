@@ -478,6 +478,7 @@ module bfw_tb;
     int first;
     real burst_cycles;
     real subband_cycles;
+    bench::require_cases = 1'b1;
     replay("burst");
     first = bench::completion_ns.size();
     drain(60000.0);
