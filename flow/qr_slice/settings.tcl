@@ -1,11 +1,12 @@
 # QR slice outline and targets
 
-# Core of 156.17 x 146.07 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
-# The height is the strip's partition row; the width gives 54% of the free area to the cell area of the
-# scan netlist (9,136 um2) grown by 24% to routing, with 2% for the RTL still to come and the four SRAMs
-# and their halos on top.
-set core_rows 541
-set core_sites 2892
+# Core of 136.19 x 136.08 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
+# The height is the strip's partition row. 132.3 um of width would give 54% of the free area to the cell
+# area of the scan netlist (7,133 um2) grown by 24% to routing, with 2% for the RTL still to come and the
+# four SRAMs and their halos on top; the width is raised to the height, so that the clock and test edges
+# (west and east) stay the short ones.
+set core_rows 504
+set core_sites 2522
 set core_margin 0.54
 set routing_layers M2-M6
 set pin_layers {horizontal M4 vertical M5}
