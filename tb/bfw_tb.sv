@@ -46,11 +46,16 @@ module bfw_tb;
   );
 
   // Reset lengths
-  // The interface specification asks for 12.8 ns of core reset and 14.9 ns of
-  // fronthaul reset and applies 16 fronthaul cycles until the top's figures replace them.
+  // Most resets last 16 fronthaul cycles, which covers both minimums. The sweeps
+  // use the minimums: 12 core cycles (14.0 ns) for the core reset and 8 fronthaul
+  // cycles (14.9 ns) for the fronthaul reset.
   localparam real FH_PERIOD_NS = 2.034;
   localparam real CORE_RESET_NS = 16 * FH_PERIOD_NS;
   localparam real FH_RESET_NS = 16 * FH_PERIOD_NS;
+  localparam real FH_RESET_MIN_NS = 8 * FH_PERIOD_NS;
+
+  // Ports after a reset
+  localparam int READY_RISE_CYCLES = 12;
 
   // Run settings
   string test_name;
@@ -61,6 +66,14 @@ module bfw_tb;
   real fh_offset_ns;
   real run_limit_ns;
   bit judging;
+
+  function automatic real minimum_reset(bit core, bit fronthaul);
+    real length;
+    length = 0.0;
+    if (core) length = 12.0 * core_period_ns > 14.0 ? 12.0 * core_period_ns : 14.0;
+    if (fronthaul && FH_RESET_MIN_NS > length) length = FH_RESET_MIN_NS;
+    return length;
+  endfunction
 
   function automatic real now_ns();
     return $realtime / 1.0ns;
@@ -131,6 +144,9 @@ module bfw_tb;
 
   int csi_idle;
   int group_idle;
+  int edges_since_release;
+  bit csi_ready_seen;
+  bit grp_ready_seen;
 
   // CSI first at each edge, so that a word-7 beat at the same edge counts in the stamp
   always @(posedge fh_clk) begin : fronthaul_side
@@ -140,7 +156,22 @@ module bfw_tb;
     csi_take = csi_valid === 1'b1 && csi_ready === 1'b1;
     group_take = grp_valid === 1'b1 && grp_ready === 1'b1;
 
-    // Ready during reset
+    // Ready during reset, and again within 12 cycles after both pins are high
+    if (core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
+      if (edges_since_release <= READY_RISE_CYCLES) begin
+        edges_since_release++;
+        if (csi_ready === 1'b1) csi_ready_seen = 1'b1;
+        if (grp_ready === 1'b1) grp_ready_seen = 1'b1;
+        if (edges_since_release == READY_RISE_CYCLES + 1 && judging && !(csi_ready_seen && grp_ready_seen)) begin
+          bench::fail($sformatf("ready not back %0d fronthaul cycles after the reset (csi_ready %b, grp_ready %b)",
+                                READY_RISE_CYCLES, csi_ready_seen, grp_ready_seen));
+        end
+      end
+    end else begin
+      edges_since_release = 0;
+      csi_ready_seen = 1'b0;
+      grp_ready_seen = 1'b0;
+    end
     if (judging) begin
       if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && (csi_ready !== 1'b0 || grp_ready !== 1'b0)) begin
         bench::fail($sformatf("ready not low during reset (csi_ready %b, grp_ready %b, reset pin fell at %0.3f ns)",
@@ -300,6 +331,10 @@ module bfw_tb;
   bit stalled_beat;
   logic [127:0] stalled_data;
   logic [11:0] stalled_header;
+  bit reoffer_pending;
+  int edges_since_fh_release;
+  logic [127:0] reoffer_data;
+  logic [11:0] reoffer_header;
 
   // A reset clears wgt_valid at once, so the hold rule starts again after one
   always @(posedge core_clk) begin : weight_side
@@ -315,6 +350,18 @@ module bfw_tb;
       if (stalled_beat && core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
         if (wgt_valid !== 1'b1) bench::fail("wgt_valid fell before its beat was taken");
         else if (wgt_data !== stalled_data || wgt_header !== stalled_header) bench::fail("weight beat changed before it was taken");
+      end
+    end
+
+    // After a fronthaul reset alone the beat that was offered comes back
+    if (reoffer_pending && core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
+      edges_since_fh_release++;
+      if (wgt_valid === 1'b1) begin
+        if (wgt_header !== reoffer_header || wgt_data !== reoffer_data) bench::fail("a different beat came back after the fronthaul reset");
+        reoffer_pending = 1'b0;
+      end else if (edges_since_fh_release >= 3) begin
+        bench::fail("the weight beat held across the fronthaul reset was not offered again");
+        reoffer_pending = 1'b0;
       end
     end
 
@@ -419,6 +466,10 @@ module bfw_tb;
       fh_resets++;
       if (!core) bench::fh_reset_reference();
     end
+    reoffer_pending = fronthaul && !core && wgt_valid === 1'b1;
+    reoffer_data = wgt_data;
+    reoffer_header = wgt_header;
+    edges_since_fh_release = 0;
     stalled_beat = 1'b0;
     bench::release_after_reset();
     #(length_ns * 1.0ns);
@@ -1110,7 +1161,7 @@ module bfw_tb;
         if (core) bench::send_case_vectors(c, subband);
         bench::send_case_decision(c, subband);
         bench::after_reset_capture = 1'b0;
-        pulse_reset(core, fronthaul, core ? CORE_RESET_NS : FH_RESET_NS);
+        pulse_reset(core, fronthaul, minimum_reset(core, fronthaul));
         wait_fronthaul_idle(5000.0);
 
         // A report crosses to the core while the reset arrives, and a new one follows
@@ -1122,7 +1173,7 @@ module bfw_tb;
         bench::send_case_vectors_at(new_case, subband, slots);
         bench::send_decision(subband, bench::case_n[new_case], slots);
         bench::after_reset_capture = 1'b0;
-        pulse_reset(core, fronthaul, core ? CORE_RESET_NS : FH_RESET_NS);
+        pulse_reset(core, fronthaul, minimum_reset(core, fronthaul));
         if (k % 2 == 1) drain(20000.0);
       end
       drain(20000.0);
@@ -1142,7 +1193,7 @@ module bfw_tb;
       for (int s = 0; s < 3; s++) bench::send_case_decision(bench::pick("reset", s), s);
       fh_cycles(k + 1);
       #(0.3ns);
-      pulse_reset(k % 3 != 1, k % 3 != 0, k % 3 == 1 ? FH_RESET_NS : CORE_RESET_NS);
+      pulse_reset(k % 3 != 1, k % 3 != 0, minimum_reset(k % 3 != 1, k % 3 != 0));
       wait_fronthaul_idle(10000.0);
     end
     drain(30000.0);
@@ -1264,12 +1315,17 @@ module bfw_tb;
     judging = 1'b0;
     csi_idle = 0;
     group_idle = 0;
+    edges_since_release = 0;
+    csi_ready_seen = 1'b0;
+    grp_ready_seen = 1'b0;
     ready_mode = READY_HIGH;
     ready_low_percent = 0;
     ready_low_max = 0;
     ready_run = 0;
     ready_hold_low = 1'b0;
     stalled_beat = 1'b0;
+    reoffer_pending = 1'b0;
+    edges_since_fh_release = 0;
     core_resets = 0;
     fh_resets = 0;
     reset_fell_ns = 0.0;
@@ -1315,7 +1371,7 @@ module bfw_tb;
     @(posedge fh_clk);
     @(posedge core_clk);
     judging = 1'b1;
-    #(CORE_RESET_NS * 1.0ns);
+    #(minimum_reset(1'b1, 1'b1) * 1.0ns);
     away_from_edges();
     core_rst_n = 1'b1;
     fh_rst_n = 1'b1;
