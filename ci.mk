@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 
 # Bench and mutants run once, on the top: its design holds every module of both partitions.
 ci-signoff:
+	python3 scripts/mkdesign.py --check
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/bfw_top.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/qr_slice.toml --only lock,design,bench

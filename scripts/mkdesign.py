@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Write the sign-off command's design descriptions, designs/LEVEL.json.
+
+The files are generated: run `python3 scripts/mkdesign.py` after adding or
+removing an RTL or testbench file, and commit the result with this script.
+`--check` fails if a committed description differs from what it would write.
+"""
+import argparse
+import glob
+import json
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+CORE_CLK = {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}
+FH_CLK = {"port": "fh_clk", "period_ns": 2.034, "target_ns": 2.034}
+
+# Bench runs: name and seed, at most twelve
+RUNS = ["workload", "slices", "back_pressure", "csi_order", "decisions", "config",
+        "numerics", "reset_core", "reset_fh", "reset_sweep", "reset_start", "random"]
+
+BENCH_FILES = ["tb/bfw_tb_pkg.sv", "tb/bfw_tb.sv"]
+
+
+def rtl(folder):
+    return sorted(os.path.relpath(p, ROOT) for p in glob.glob(os.path.join(ROOT, "rtl", folder, "*.sv")))
+
+
+def level_files():
+    pkg = ["rtl/common/bfw_pkg.sv"]
+    slice_files = ["rtl/common/sram_2p_128x64.sv"] + rtl("qr_slice")
+    vector_files = ["rtl/common/sram_sp_256x128.sv", "rtl/common/sram_sp_64x256.sv"] + rtl("vector")
+    top_files = rtl("top")
+    common = ["rtl/common/clock_gate.sv", "rtl/common/sync_cell.sv"]
+    return {
+        "qr_slice": pkg + ["rtl/common/clock_gate.sv"] + slice_files,
+        "vector_partition": pkg + ["rtl/common/clock_gate.sv"] + vector_files,
+        "bfw_top": pkg + common + slice_files + vector_files + top_files,
+    }
+
+
+def describe(level, files):
+    bench = {"top": "bfw_tb", "files": list(BENCH_FILES), "inc": [], "data": ["tests/cases"], "seconds": 40}
+    if level != "bfw_top":
+        # A partition's bench is the top bench: the package, then every top file its design lacks
+        bench["files"] = files["bfw_top"][:1] + [f for f in files["bfw_top"] if f not in files[level]] + BENCH_FILES
+        bench["instance"] = {"qr_slice": "dut.u_slice0", "vector_partition": "dut.u_vector"}[level]
+    bench["plusargs"] = [f"+test={name} +seed={seed}" for seed, name in enumerate(RUNS, start=1)]
+    macros = {"qr_slice": ["fakeregfile_128x64"],
+              "vector_partition": ["fakeram_256x128", "fakeram7_64x256"],
+              "bfw_top": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"]}[level]
+    design = {
+        "top": level,
+        "files": files[level],
+        "inc": [],
+        "clocks": [CORE_CLK, FH_CLK] if level == "bfw_top" else [CORE_CLK],
+        # The top's reset pins are asynchronous; each partition takes a registered synchronous reset
+        "reset": {"port": "core_rst_n", "active": "low", "sync": level != "bfw_top"},
+        "bench": bench,
+        "spec": "doc/plan.rst",
+        "model": "model/bfw.py",
+        "macros": macros,
+        "platform": "asap7",
+        "flow": {"config": "Makefile",
+                 "sdc": [f"constraints/{level}.func.sdc", f"constraints/{level}.shift.sdc"]},
+        "goal": {"figure": "bench_burst_cycles" if level == "bfw_top" else "bench_subband_cycles",
+                 "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+    if level == "bfw_top":
+        design["more_resets"] = [{"port": "fh_rst_n", "active": "low", "sync": False}]
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
+    args = parser.parse_args()
+    files = level_files()
+    status = 0
+    for level in ("bfw_top", "qr_slice", "vector_partition"):
+        text = json.dumps(describe(level, files), indent=2) + "\n"
+        path = os.path.join(ROOT, "designs", level + ".json")
+        if args.check:
+            old = open(path).read() if os.path.exists(path) else ""
+            if json.loads(old or "null") != json.loads(text):
+                print(f"DESIGN FAIL {level}: designs/{level}.json is not what scripts/mkdesign.py writes")
+                status = 1
+        else:
+            with open(path, "w") as out:
+                out.write(text)
+    if args.check and status == 0:
+        print("DESIGN PASS: the three design descriptions match the source tree")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
