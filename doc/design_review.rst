@@ -113,8 +113,9 @@ Limits, errors and mode changes
        several edges after a reset pin falls, and are random from a random
        start.
      - Serious
-     - The flops behind ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are cleared
-       asynchronously by either reset.
+     - The flops behind ``csi_ready`` and ``grp_ready`` are cleared
+       asynchronously by either reset, and the one behind ``wgt_valid`` by the
+       core reset (see S4).
      - Bench runs ``reset_core``, ``reset_fh`` and ``reset_start`` (from a
        random start), and unit test ``fifo_clear_tb``
    * - R10
@@ -324,9 +325,10 @@ Further cases
        ``wgt_ready`` is high near a core edge, the block and the beamformer can
        disagree on whether the beat was taken.
      - Serious
-     - Open. The beat is offered again after the reset. Clearing ``wgt_valid``
-       from the core reset only would remove the race.
-     - Bench run ``reset_fh`` (a weight beat held on the port)
+     - Fixed. Only the core reset clears ``wgt_valid``; a fronthaul reset alone
+       leaves the weight stream running, and no beat is withdrawn.
+     - Bench run ``reset_fh`` (a weight beat held on the port through the
+       reset)
    * - S5
      - After a fronthaul reset, a queued job waits for CSI words that the FIFO
        clear erased, and a new decision's restarted stamp passes at once.

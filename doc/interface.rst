@@ -124,8 +124,9 @@ Top-level ports
      - chain
      - Scan chain outputs
 
-The flops that drive ``csi_ready``, ``grp_ready`` and ``wgt_valid`` are cleared
-asynchronously by either reset port. Pin sides and timing budgets are given in
+The flops that drive ``csi_ready`` and ``grp_ready`` are cleared asynchronously
+by either reset port, and the flop that drives ``wgt_valid`` by ``core_rst_n``
+alone. Pin sides and timing budgets are given in
 *Integration notes*.
 
 Handshakes
@@ -853,9 +854,9 @@ Ports during and after reset
 No port accepts or offers a transfer while the logic behind it is in reset.
 ``csi_ready`` and ``grp_ready`` fall as soon as either reset port is asserted,
 and rise again only after both resets have ended and the FIFO clear has
-finished. ``wgt_valid`` falls as soon as either reset port is asserted. After a
-fronthaul reset alone, the weight beat that was offered is offered again once
-``wgt_valid`` returns, and the job continues from it. A sender that holds
+finished. ``wgt_valid`` falls as soon as ``core_rst_n`` is asserted. A fronthaul
+reset alone does not touch the weight port: an offered beat stays offered, and
+the weight stream goes on through the reset. A sender that holds
 ``csi_valid`` or ``grp_valid`` high through a reset has its beat accepted once,
 at the first edge where ready is high again.
 
@@ -900,8 +901,7 @@ cycles (32.5 ns), which covers both, and also tests each at its minimum.
 
 After the release, the second half of the handshake runs. ``csi_ready`` and
 ``grp_ready`` rise at most 12 ``fh_clk`` cycles after the later of the two pins
-rises. After a fronthaul reset alone, ``wgt_valid`` returns at the first
-``core_clk`` edge after the pin rises, with the beat that it held.
+rises.
 
 
 Test mode and scan

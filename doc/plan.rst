@@ -463,9 +463,12 @@ synchronous reset or none. Each reset port drives a synchronizer in its own
 domain. The synchronized core reset is pipelined through registers to every
 partition, where it arrives as a synchronous reset. In test mode the
 synchronizers are bypassed. The synchronizers and the flops that drive
-``csi_ready``, ``grp_ready`` and ``wgt_valid`` are non-scan flops that either
-reset port clears asynchronously, so no port takes or offers a transfer from the
-moment a reset pin is asserted. Every hand-instantiated clock gate is enabled
+``csi_ready`` and ``grp_ready`` are non-scan flops that either reset port clears
+asynchronously, so no input port takes a transfer from the moment a reset pin is
+asserted. The ``wgt_valid`` flop is a non-scan flop that the core reset pin
+alone clears asynchronously: the weight port and everything behind it run on
+``core_clk``, so a fronthaul reset alone leaves the weight stream running, and a
+beat is never withdrawn without a transfer (case S4 of *Design review*). Every hand-instantiated clock gate is enabled
 during reset, so that the flops behind it see the reset. The gates in front of
 the input FIFO entries are the exception. They open during the FIFO clear, from
 the acknowledgement on, rather than for the whole reset, because the entries

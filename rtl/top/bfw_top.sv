@@ -305,7 +305,7 @@ module bfw_top
   output_merge u_output_merge (
     .core_clk        (core_clk),
     .reset           (top_reset),
-    .port_clear_n    (port_clear_n),
+    .weight_clear_n  (core_rst_n),
     .scan_en         (scan_en),
     .slice_ret_req   (slice_ret_req),
     .slice_ret_grant (slice_ret_grant),

@@ -8,7 +8,7 @@ module output_merge
 (
   input  logic                core_clk,
   input  logic                reset,
-  input  logic                port_clear_n,
+  input  logic                weight_clear_n,
   input  logic                scan_en,
 
   input  logic [SLICES-1:0]   slice_ret_req,
@@ -107,7 +107,7 @@ module output_merge
   weight_buffer u_weight_buffer (
     .core_clk     (core_clk),
     .reset        (reset),
-    .port_clear_n (port_clear_n),
+    .weight_clear_n (weight_clear_n),
     .scan_en      (scan_en),
     .in_valid     (norm_valid),
     .in_data      (norm_data),

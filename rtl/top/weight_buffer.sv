@@ -8,7 +8,7 @@ module weight_buffer
 (
   input  logic                core_clk,
   input  logic                reset,
-  input  logic                port_clear_n,
+  input  logic                weight_clear_n,
   input  logic                scan_en,
 
   input  logic                in_valid,
@@ -102,9 +102,10 @@ module weight_buffer
     end
   end
 
-  // Output register. wgt_valid is a copy of out_full that either reset pin
-  // clears at once; a fronthaul reset alone therefore hides the held beat
-  // until the pin is released and then offers the same beat again.
+  // Output register. wgt_valid is a copy of out_full that the core reset pin
+  // clears at once. A fronthaul reset alone leaves it alone: the weight port
+  // and the logic behind it are on core_clk and keep running, so a beat is
+  // never withdrawn without a transfer.
   logic output_enable;
   logic output_clk;
 
@@ -121,8 +122,8 @@ module weight_buffer
     {out_job, wgt_header, wgt_data} <= head_entry;
   end
 
-  always_ff @(posedge core_clk or negedge port_clear_n) begin
-    if (!port_clear_n) begin
+  always_ff @(posedge core_clk or negedge weight_clear_n) begin
+    if (!weight_clear_n) begin
       wgt_valid <= 1'b0;
     end else begin
       wgt_valid <= out_full_next & ~reset;
