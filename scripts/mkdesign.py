@@ -76,16 +76,17 @@ def describe(level, files):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
+    parser.add_argument("--designs", default=os.path.join(ROOT, "designs"), help="folder of the descriptions")
     args = parser.parse_args()
     files = level_files()
     status = 0
     for level in ("bfw_top", "qr_slice", "vector_partition"):
         text = json.dumps(describe(level, files), indent=2) + "\n"
-        path = os.path.join(ROOT, "designs", level + ".json")
+        path = os.path.join(args.designs, level + ".json")
         if args.check:
             old = open(path).read() if os.path.exists(path) else ""
             if json.loads(old or "null") != json.loads(text):
-                print(f"DESIGN FAIL {level}: designs/{level}.json is not what scripts/mkdesign.py writes")
+                print(f"DESIGN FAIL {level}: {path} is not what scripts/mkdesign.py writes")
                 status = 1
         else:
             with open(path, "w") as out:
