@@ -57,6 +57,10 @@ module bfw_tb;
   // Ports after a reset
   localparam int READY_RISE_CYCLES = 12;
 
+  // Beats that must be taken during a fronthaul reset alone of 16 cycles (27
+  // core cycles) while wgt_ready is high and a job is part way through its output
+  localparam int FLOW_BEATS = 20;
+
   // Run settings
   string test_name;
   int unsigned seed;
@@ -331,42 +335,29 @@ module bfw_tb;
   bit stalled_beat;
   logic [127:0] stalled_data;
   logic [11:0] stalled_header;
-  bit reoffer_pending;
-  int edges_since_fh_release;
-  logic [127:0] reoffer_data;
-  logic [11:0] reoffer_header;
+  int beats_in_fh_reset;
 
-  // A reset clears wgt_valid at once, so the hold rule starts again after one
+  // Only the core reset clears wgt_valid, so the hold rule also runs through a
+  // fronthaul reset alone
   always @(posedge core_clk) begin : weight_side
     bit take;
     bench::core_cycle++;
     take = wgt_valid === 1'b1 && wgt_ready === 1'b1;
 
     if (judging) begin
-      if ((core_rst_n === 1'b0 || fh_rst_n === 1'b0) && wgt_valid !== 1'b0) begin
-        bench::fail($sformatf("wgt_valid not low during reset (reset pin fell at %0.3f ns)", reset_fell_ns));
+      if (core_rst_n === 1'b0 && wgt_valid !== 1'b0) begin
+        bench::fail($sformatf("wgt_valid not low during the core reset (pin fell at %0.3f ns)", reset_fell_ns));
       end
       if ($isunknown(wgt_valid)) bench::fail("wgt_valid unknown after reset");
-      if (stalled_beat && core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
-        if (wgt_valid !== 1'b1) bench::fail("wgt_valid fell before its beat was taken");
+      if (stalled_beat && core_rst_n === 1'b1) begin
+        if (wgt_valid !== 1'b1) bench::fail({"wgt_valid fell before its beat was taken", fh_rst_n === 1'b0 ? " (fronthaul reset)" : ""});
         else if (wgt_data !== stalled_data || wgt_header !== stalled_header) bench::fail("weight beat changed before it was taken");
       end
     end
 
-    // After a fronthaul reset alone the beat that was offered comes back
-    if (reoffer_pending && core_rst_n === 1'b1 && fh_rst_n === 1'b1) begin
-      edges_since_fh_release++;
-      if (wgt_valid === 1'b1) begin
-        if (wgt_header !== reoffer_header || wgt_data !== reoffer_data) bench::fail("a different beat came back after the fronthaul reset");
-        reoffer_pending = 1'b0;
-      end else if (edges_since_fh_release >= 3) begin
-        bench::fail("the weight beat held across the fronthaul reset was not offered again");
-        reoffer_pending = 1'b0;
-      end
-    end
-
     if (take) bench::weight_beat(wgt_data, wgt_header);
-    stalled_beat = wgt_valid === 1'b1 && wgt_ready !== 1'b1 && core_rst_n === 1'b1 && fh_rst_n === 1'b1;
+    if (take && core_rst_n === 1'b1 && fh_rst_n === 1'b0) beats_in_fh_reset++;
+    stalled_beat = wgt_valid === 1'b1 && wgt_ready !== 1'b1 && core_rst_n === 1'b1;
     stalled_data = wgt_data;
     stalled_header = wgt_header;
 
@@ -453,8 +444,14 @@ module bfw_tb;
   // aside for after the reset joins the queues while the pins are low, so that
   // it is offered in the first cycle after.
   task automatic pulse_reset(bit core, bit fronthaul, real length_ns);
+    logic offered;
+    logic [127:0] offered_data;
+    logic [11:0] offered_header;
     away_from_edges();
     reset_fell_ns = now_ns();
+    offered = wgt_valid;
+    offered_data = wgt_data;
+    offered_header = wgt_header;
     if (core) begin
       core_rst_n = 1'b0;
       core_resets++;
@@ -466,13 +463,15 @@ module bfw_tb;
       fh_resets++;
       if (!core) bench::fh_reset_reference();
     end
-    reoffer_pending = fronthaul && !core && wgt_valid === 1'b1;
-    reoffer_data = wgt_data;
-    reoffer_header = wgt_header;
-    edges_since_fh_release = 0;
-    stalled_beat = 1'b0;
     bench::release_after_reset();
-    #(length_ns * 1.0ns);
+
+    // The weight port just after the pins fall, well before the next edge
+    #(0.01ns);
+    if (core && wgt_valid !== 1'b0) bench::fail("wgt_valid did not fall when core_rst_n fell");
+    if (!core && offered === 1'b1 && (wgt_valid !== 1'b1 || wgt_data !== offered_data || wgt_header !== offered_header)) begin
+      bench::fail("a fronthaul reset alone withdrew or changed the offered weight beat");
+    end
+    #((length_ns - 0.01) * 1.0ns);
     away_from_edges();
     core_rst_n = 1'b1;
     fh_rst_n = 1'b1;
@@ -1005,6 +1004,7 @@ module bfw_tb;
   task automatic test_reset_fh();
     int start;
     int c;
+    int beats;
     int old_case;
     int new_case;
     logic [31:0] slots;
@@ -1035,7 +1035,9 @@ module bfw_tb;
     bench::send_decision(9, 1, slots);
     drain(20000.0);
 
-    step("The weight beat held on the port is offered again after the reset");
+    // The pulse checks that the beat stays offered as the pin falls, and the
+    // monitor holds it to the hold rule at every edge of the reset
+    step("The weight port runs on through the reset, with a beat held and with beats taken");
     for (int k = 0; k < 2; k++) begin
       c = bench::pick("layers", 2 + k);
       bench::send_case_vectors(c, 10 + k);
@@ -1045,9 +1047,14 @@ module bfw_tb;
       wait_offered(30000.0);
       if (k == 1) begin
         ready_hold_low = 1'b0;
-        wait_beats(bench::beats_accepted + 30, 3000.0);
+        wait_beats(bench::beats_accepted + 20, 3000.0);
       end
+      beats = beats_in_fh_reset;
       pulse_reset(1'b0, 1'b1, FH_RESET_NS);
+      note($sformatf("%0d weight beats taken during the fronthaul reset", beats_in_fh_reset - beats));
+      if (k == 1 && beats_in_fh_reset - beats < FLOW_BEATS) begin
+        bench::fail($sformatf("only %0d weight beats taken during a fronthaul reset alone with wgt_ready high", beats_in_fh_reset - beats));
+      end
       bench::make_certain(10 + k);
       #(100.0ns);
       ready_hold_low = 1'b0;
@@ -1324,8 +1331,7 @@ module bfw_tb;
     ready_run = 0;
     ready_hold_low = 1'b0;
     stalled_beat = 1'b0;
-    reoffer_pending = 1'b0;
-    edges_since_fh_release = 0;
+    beats_in_fh_reset = 0;
     core_resets = 0;
     fh_resets = 0;
     reset_fell_ns = 0.0;
