@@ -5,6 +5,7 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 export TMPDIR := /tmp
 
@@ -33,7 +34,7 @@ CLOCKS_vector_partition := core_clk
 CLOCKS_bfw_top := core_clk fh_clk
 
 
-.PHONY: all synth abstract floorplan place picture check-floorplan ci ci-flow ci-eqcheck early clean-level FORCE
+.PHONY: all synth abstract floorplan place route gds views picture check-floorplan ci ci-flow ci-eqcheck early clean-level FORCE
 all: place
 
 # A stage is redone when the sum of its inputs changes, not their dates.
@@ -75,6 +76,37 @@ $(eval $(call stage_rule,scan_swap.odb,global_place))
 $(eval $(call stage_rule,global_place.odb,scan_stitch))
 $(eval $(call stage_rule,scan_stitch.odb,global))
 $(eval $(call stage_rule,global.odb,detail))
+$(eval $(call stage_rule,detail.odb,cts))
+$(eval $(call stage_rule,cts.odb,repair))
+$(eval $(call stage_rule,repair.odb,global_route))
+$(eval $(call stage_rule,global_route.odb,detail_route))
+$(eval $(call stage_rule,detail_route.odb,fill))
+$(eval $(call stage_rule,fill.odb,final))
+
+# Layout of the routed level, cells and blocks from their own GDS
+GDS_bfw_top := build/qr_slice/final.gds build/vector_partition/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py $(GDS_$(LEVEL))
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(MACRO_LEFS_$(LEVEL)) --gds $(CELL_GDS) $(GDS_$(LEVEL)) --allow-empty 'fake(ram|regfile).*' --out $@ > $@.log 2>&1
+
+# Hand-off views of a routed level: each corner's Liberty in a session of its own
+VIEWS := $(BUILD)/views
+$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/final.odb flow/views.tcl $(FLOW_SDC)
+	@mkdir -p $(VIEWS)
+	$(call layout,flow/views.tcl,$(BUILD)/final.odb,$(VIEWS)/$(LEVEL)_$*)
+
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
+	test -f $@
+
+$(VIEWS)/$(LEVEL).%: $(BUILD)/final.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib \
+	$(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL).sdc
 
 # Views of a placed partition for the top
 $(BUILD)/abstract.sum: $(BUILD)/detail.odb FORCE
@@ -99,6 +131,7 @@ MACRO_LEFS_qr_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_vector_partition := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 MACRO_LEFS_bfw_top := build/qr_slice/qr_slice.lef build/vector_partition/vector_partition.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Flow checks: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 $(BUILD)/%.checks: $(BUILD)/%.odb

@@ -7,13 +7,22 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $macro_lefs { read_lef $lef }
 
-# Slow corner: LVT first for its units, SLVT, RVT for the port driver and instantiated cells, then the macros
+# Corners: the slow one alone up to placement, the fast one beside it for hold from the clock tree on
+if {![info exists corners]} { set corners slow }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+
+# Each corner: LVT first for its units, SLVT, RVT for the port driver and instantiated cells, then the macros
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*] { read_liberty $lib }
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set libs {}
+  foreach vt {LVT SLVT} { lappend libs {*}[glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${process}_nldm_*.lib*] }
+  lappend libs {*}[glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_${process}_nldm_*.lib*]
+  lappend libs {*}[expr {[info exists macro_libs_$corner] ? [set macro_libs_$corner] : $macro_libs}]
+  foreach lib $libs {
+    if {[llength $corners] > 1} { read_liberty -corner $corner $lib } else { read_liberty $lib }
+  }
 }
-foreach lib [glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib*] { read_liberty $lib }
-foreach lib $macro_libs { read_liberty $lib }
 
 proc load_stage {path} {
   if {[file extension $path] eq ".odb"} {
@@ -33,6 +42,11 @@ proc save_stage {path} {
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::platform/setRC.tcl
+  # Behind the tree: propagated clocks, and clock wires priced on M5, where the trunks run
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+  }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* ICG*}
   set top [lindex [split $::routing_layers -] 1]
   set_routing_layers -signal $::routing_layers -clock M4-$top
@@ -64,14 +78,30 @@ proc core_box {} {
 proc report_timing_to {path} {
   set cells 0
   set area 0.0
+  set placed 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]]} continue
+    if {[$master isBlock] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set placed [expr {$placed + $cell_area}]
+    if {[string match {TAPCELL*} [$master getName]]} continue
     incr cells
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + $cell_area}]
+  }
+  # Utilization: cells and taps over the rows, which are cut round the macros and their halos
+  set rows 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [microns [$box dx]] * [microns [$box dy]]}]
   }
   set channel [open $path w]
-  puts $channel "wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] hold [sta::format_time [sta::worst_slack_cmd min] 1] cells $cells area [format %.0f $area]"
+  puts $channel "wns [sta::format_time [sta::worst_slack_cmd max] 1] tns [sta::format_time [sta::total_negative_slack_cmd max] 1] hold [sta::format_time [sta::worst_slack_cmd min] 1] cells $cells area [format %.0f $area] utilization [format %.1f [expr {$rows > 0 ? 100 * $placed / $rows : 0}]]%"
+  if {[llength $::corners] > 1} {
+    foreach scene $::corners {
+      set found [sta::find_scene $scene]
+      puts $channel "$scene: wns [sta::format_time [sta::worst_slack_scene $found max] 1] hold [sta::format_time [sta::worst_slack_scene $found min] 1]"
+    }
+  }
   close $channel
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $path
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $path

@@ -1,0 +1,24 @@
+# Extraction, timing at both corners, and the level's routed views: DEF, netlist, SPEF and constraints
+set corners {slow fast}
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(IN)
+read_constraints
+
+check_wiring
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT).spef
+read_spef $::env(OUT).spef
+report_timing_to $::env(OUT).rpt
+report_design_area
+
+set channel [open $::env(OUT).clock w]
+foreach scene {slow fast} {
+  with_output_to_variable latency { report_clock_latency -scene $scene -digits 1 }
+  with_output_to_variable skew { report_clock_skew -scenes $scene -digits 1 }
+  puts $channel "$scene\n$latency\n$skew"
+}
+close $channel
+
+write_sdc $::env(OUT).sdc
+save_stage $::env(OUT)
