@@ -32,3 +32,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location in the layout flow"
+
+# Hardened partitions: views from their own layout runs
+[[macro]]
+name = "qr_slice"
+lef = "build/qr_slice/qr_slice.lef"
+gds = "build/qr_slice/final.gds"
+lib = { slow = "build/qr_slice/qr_slice.slow.lib", fast = "build/qr_slice/qr_slice.fast.lib" }
+
+[[macro]]
+name = "vector_partition"
+lef = "build/vector_partition/vector_partition.lef"
+gds = "build/vector_partition/final.gds"
+lib = { slow = "build/vector_partition/vector_partition.slow.lib", fast = "build/vector_partition/vector_partition.fast.lib" }

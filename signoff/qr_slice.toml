@@ -20,7 +20,7 @@ sdc = ["constraints/qr_slice.shift.sdc"]
 
 # Registered partition ports: the top's wires take the rest of the cycle
 [[timing.port]]
-name = ["feed_*", "ret_*"]
+name = ["feed_*", "ret_*", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]

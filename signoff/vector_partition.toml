@@ -24,7 +24,7 @@ sdc = ["constraints/vector_partition.shift.sdc"]
 
 # Registered partition ports: the top's wires take the rest of the cycle
 [[timing.port]]
-name = ["csi_*", "cfg_*", "job_*", "feed_*", "ret_*", "wgt_*"]
+name = ["csi_*", "cfg_*", "job_*", "feed_*", "ret_*", "wgt_*", "grp_done", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
