@@ -50,3 +50,22 @@ What failed or went unchecked:
   timing against the partitions is an estimate until the partitions are routed.
 - The vector partition's utilization is 36%, well under 52%, because its width is set by the macro
   packing (nine stores and five channels of at least 14 um of rows) and its height by the slices.
+
+Rebuilt from a clean build folder
+---------------------------------
+
+All three levels were built again from committed files on an empty build folder: the partitions at
+48054f2 and the top at 00d494f, which clears ``wgt_valid`` from the core reset only. The vector
+partition repeated its figures exactly. The slice's RTL had gained two register stages in its
+coefficient path since the first placement, and the top's reset change moved one flop's clear.
+
+============== ======================= ======================= ============ ==========
+Level          global WNS / hold (ps)  detail WNS / hold (ps)  cells placed cell area
+============== ======================= ======================= ============ ==========
+qr_slice       not kept                +61.5 / +10.2           49,519       7,847 um2
+vector         +59.9 / -1.6            +51.7 / -1.7            41,098       6,775 um2
+bfw_top        +101.2 / +7.5           +100.1 / +8.3           11,330       2,076 um2
+============== ======================= ======================= ============ ==========
+
+The trial global route after legal placement ends with no overflow at every level. Synthesis, placement
+and the trial route take about 30 s for each partition and 17 s for the top at eight threads.
