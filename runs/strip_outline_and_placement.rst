@@ -56,8 +56,9 @@ Rebuilt from a clean build folder
 
 All three levels were built again from committed files on an empty build folder: the partitions at
 48054f2 and the top at 00d494f, which clears ``wgt_valid`` from the core reset only. The vector
-partition repeated its figures exactly. The slice's RTL had gained two register stages in its
-coefficient path since the first placement, and the top's reset change moved one flop's clear.
+partition repeated its figures exactly. The slice came out 25 ps worse than in the first run (+61.5
+against +86.6 ps), which was made on a netlist of uncommitted RTL; the difference was not traced, and
+the slice is still well inside the -59 ps bound. The top's figures include the reset change.
 
 ============== ======================= ======================= ============ ==========
 Level          global WNS / hold (ps)  detail WNS / hold (ps)  cells placed cell area
