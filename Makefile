@@ -1,4 +1,4 @@
-# Ricaurte-BFW build: synthesis, floorplan, scan and placement of each level
+# Ricaurte-BFW build: synthesis, floorplan, scan, placement and routing of each level
 
 LEVEL ?= qr_slice
 THREADS := 8
@@ -13,8 +13,8 @@ include tools/tools.mk
 
 BUILD := build/$(LEVEL)
 FLOW_SDC := constraints/$(LEVEL).sdc
-VIEWS_bfw_top := build/qr_slice/qr_slice.lef build/qr_slice/qr_slice.lib \
-	build/vector_partition/vector_partition.lef build/vector_partition/vector_partition.lib
+VIEWS_bfw_top := $(foreach level,qr_slice vector_partition,build/$(level)/$(level).lef \
+	build/$(level)/$(level).slow.lib build/$(level)/$(level).fast.lib)
 SETUP := flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
 
 # RTL of each level, package first
@@ -90,32 +90,17 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py $(GDS_$(LEVEL))
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		$(MACRO_LEFS_$(LEVEL)) --gds $(CELL_GDS) $(GDS_$(LEVEL)) --allow-empty 'fake(ram|regfile).*' --out $@ > $@.log 2>&1
 
-# Hand-off views of a routed level: each corner's Liberty in a session of its own
-VIEWS := $(BUILD)/views
-$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/final.odb flow/views.tcl $(FLOW_SDC)
-	@mkdir -p $(VIEWS)
-	$(call layout,flow/views.tcl,$(BUILD)/final.odb,$(VIEWS)/$(LEVEL)_$*)
+# Views of a routed level for the level above: its abstract, and each corner's Liberty in a session of its own
+$(BUILD)/views.sum: $(BUILD)/final.odb FORCE
+	$(call inputs_sum,$@,flow/views.tcl $(SETUP) $(FLOW_SDC) $(BUILD)/final.odb)
 
-$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_slow.lib
-	test -f $@
-
-$(VIEWS)/$(LEVEL).%: $(BUILD)/final.%
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).fast.lib: $(BUILD)/$(LEVEL).%: $(BUILD)/views.sum
+	$(call layout,flow/views.tcl,$(BUILD)/final.odb,$(BUILD)/$(LEVEL).$(basename $*))
 
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib \
-	$(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).v $(VIEWS)/$(LEVEL).spef $(VIEWS)/$(LEVEL).sdc
-
-# Views of a placed partition for the top
-$(BUILD)/abstract.sum: $(BUILD)/detail.odb FORCE
-	$(call inputs_sum,$@,flow/abstract.tcl $(SETUP) $(FLOW_SDC) $(BUILD)/detail.odb)
-
-$(BUILD)/$(LEVEL).lef: $(BUILD)/abstract.sum
-	$(call layout,flow/abstract.tcl,$(BUILD)/detail.odb,$(BUILD)/abstract)
-
-abstract: $(BUILD)/$(LEVEL).lef
+views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).fast.lib $(BUILD)/final.gds
+abstract: views
 
 floorplan: $(BUILD)/power.odb
 place: $(BUILD)/detail.odb
@@ -125,7 +110,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS_$(LEVEL))" \
 	DEF=$(BUILD)/$*.def PNG=$@ RESOLUTION=0.12 $(OPENROAD) -exit flow/picture.tcl > $@.log 2>&1
 
-picture: $(BUILD)/detail.png
+picture: $(BUILD)/detail.png $(BUILD)/final.png
 
 MACRO_LEFS_qr_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_vector_partition := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef

@@ -48,9 +48,9 @@ proc launch_arrival {sram scene} {
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the tree net whose arrival plus the
-# buffer's delay comes nearest the target: the mean arrival of the registers that launch into the SRAM
+# delay to the SRAM comes nearest the target: the mean arrival of the registers that launch into the SRAM
 # less the lead. Distance from the net's nearest pin counts at 0.2 ps/um, so that a far net is taken only
-# for a clearly better arrival. A second pass corrects the buffer delay by the one measured.
+# for a clearly better arrival. Later passes take the delay from the net's driver to the SRAM as measured.
 set sram_lead 30.0
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set candidates {}
@@ -99,14 +99,17 @@ dict for {inst iterms} $sram_pins {
 connect_supplies
 detailed_placement
 
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   dict for {inst entry} $srams {
     lassign $entry buffer target x y
-    set delay 25.0
+    set delay 50.0
     set input [$buffer findITerm A]
-    if {$pass == 2} {
+    if {$pass > 1} {
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
       set delay [expr {[rise_arrival [get_pins [$inst getName]/[[[lindex [dict get $sram_pins $inst] 0] getMTerm] getName]] slow] \
-        - [rise_arrival [get_pins [$buffer getName]/A] slow]}]
+        - [rise_arrival [get_pins [$driver getName]/Y] slow]}]
       $input disconnect
     }
     set best ""
@@ -116,7 +119,7 @@ foreach pass {1 2} {
       if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
     }
     $input connect [lindex $best 1]
-    if {$pass == 2} { puts "[$inst getName]: clock from [[lindex $best 1] getName], target [format %.1f $target] ps, buffer [format %.1f $delay] ps" }
+    if {$pass == 3} { puts "[$inst getName]: clock from [[lindex $best 1] getName], target [format %.1f $target] ps, delay to the SRAM [format %.1f $delay] ps" }
   }
   estimate_parasitics -placement
 }

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
 
-check_wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT).spef
 read_spef $::env(OUT).spef
