@@ -1,0 +1,67 @@
+# Flat timing of the top with every partition's routed netlist linked in, at one corner and one mode
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report $::env(REPORT)
+set platform $::env(PLATFORM_DIR)
+set process [dict get {slow SS fast FF} $corner]
+foreach path [concat $::env(NETLISTS) [dict values $::env(SPEFS)]] {
+  if {![file readable $path]} { error "flat timing: no file $path" }
+}
+
+# Cells and SRAMs of all levels
+set sram_masters {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach master $sram_masters { read_lef $platform/lef/$master.lef }
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${process}_nldm_*.lib*] { read_liberty $lib }
+}
+foreach lib [glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_${process}_nldm_*.lib*] { read_liberty $lib }
+foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
+
+# The partitions' netlists define their modules. The hierarchy is kept, because read_spef -path needs it.
+foreach netlist $::env(NETLISTS) { read_verilog $netlist }
+link_design -hier $::env(TOP)
+
+# Parasitics of each level: the top's file without a path, each partition instance's under its own
+dict for {instance spef} $::env(SPEFS) {
+  if {$instance eq "top"} { read_spef $spef } else { read_spef -path $instance $spef }
+}
+
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# OCV of 5% on every cell and wire, and twice that on the SRAMs, whose views are typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_views [get_lib_cells -quiet [lmap master $sram_masters { string cat */ $master }]]
+set_timing_derate -early -cell_delay 0.90 $sram_views
+set_timing_derate -late -cell_delay 1.10 $sram_views
+
+# The SDC's port loads are timed only once the top's parasitics are read again.
+if {[dict exists $::env(SPEFS) top]} { read_spef [dict get $::env(SPEFS) top] }
+
+proc picoseconds {seconds} {
+  if {abs($seconds) > 1e-3} { return none }
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+with_output_to_variable annotation { report_parasitic_annotation }
+set channel [open $report w]
+puts $channel "flat_timing $::env(TOP) $mode $corner"
+puts $channel "instances [llength [get_cells -hierarchical *]]"
+dict for {instance spef} $::env(SPEFS) { puts $channel "spef $instance $spef" }
+puts $channel "setup_wns_ps [picoseconds [sta::worst_slack_cmd max]]"
+puts $channel "setup_tns_ps [picoseconds [sta::total_negative_slack_cmd max]]"
+puts $channel "hold_wns_ps [picoseconds [sta::worst_slack_cmd min]]"
+puts $channel "hold_tns_ps [picoseconds [sta::total_negative_slack_cmd min]]"
+foreach line [split $annotation \n] {
+  if {[string trim $line] ne ""} { puts $channel "annotation [string trim $line]" }
+}
+puts $channel end
+close $channel
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $report.paths
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report.paths
