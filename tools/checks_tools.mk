@@ -9,3 +9,10 @@ CHECK_TIMEOUT_S := 300
 simulate_four_state = timeout $(CHECK_TIMEOUT_S) $(CHECK_SIMULATOR) sim -f $(1) --top $(2) \
 	--threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --seed 1 > $(3) 2>&1; \
 	echo $$? > $(3).status
+
+# Timing sessions of the own sign-off scripts (flat timing, clock tree), one at a time on three threads
+CHECK_TIMER := laypnr
+CHECK_TIMER_THREADS := 3
+
+# $(call time_session,SCRIPT,LOG): the script takes its inputs from the environment
+time_session = $(CHECK_TIMER) -threads $(CHECK_TIMER_THREADS) -no_splash -exit $(1) > $(2) 2>&1
