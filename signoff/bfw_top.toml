@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/bfw_top/synth.v"
-def = "build/bfw_top/detail.def"
+def = "build/bfw_top/final.def"
 gds = "build/bfw_top/final.gds"
 
 [[macro]]

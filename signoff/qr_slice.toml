@@ -3,7 +3,7 @@ design = "designs/qr_slice.json"
 
 [files]
 synth = "build/qr_slice/synth.v"
-def = "build/qr_slice/detail.def"
+def = "build/qr_slice/final.def"
 gds = "build/qr_slice/final.gds"
 
 [[macro]]

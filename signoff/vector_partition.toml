@@ -3,7 +3,7 @@ design = "designs/vector_partition.json"
 
 [files]
 synth = "build/vector_partition/synth.v"
-def = "build/vector_partition/detail.def"
+def = "build/vector_partition/final.def"
 gds = "build/vector_partition/final.gds"
 
 [[macro]]
