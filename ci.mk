@@ -57,3 +57,4 @@ build/checks/selftest/unmatched.checks: FORCE
 	$(call layout_check,flow/checks.tcl,build/qr_slice/global.odb,$@)
 
 ci: ci-checks ci-selftest
+include signoff.mk

@@ -36,6 +36,8 @@ set slews [lsort -real -decreasing -index 0 $slews]
 
 set channel [open $report w]
 puts $channel "clock_tree $level $mode $corners"
+puts $channel "database $::env(DATABASE)"
+puts $channel "spef $::env(SPEF)"
 puts $channel "tree_pins [llength $tree_pins]"
 puts $channel "register_clock_pins $sinks"
 puts $channel "over_limit $over $limit"

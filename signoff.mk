@@ -1,0 +1,143 @@
+# Sign-off of every level: rebuild to GDS, the sign-off command a level at a time, then the own scripts
+
+SIGNOFF_LEVELS := qr_slice vector_partition bfw_top
+PARTITION_LEVELS := qr_slice vector_partition
+OWN := build/checks/own
+OWN_SUMMARY := $(OWN)/summary.txt
+OWN_CORNERS := slow fast
+OWN_MODES := func shift
+RECORD = $(PYTHON) scripts/own_checks/record.py $(OWN_SUMMARY)
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Targets of the requirements
+CLOCK_SLEW_LIMIT_PS := 80
+SLVT_LIMIT_PCT := 25
+UTILIZATION_qr_slice := 54
+UTILIZATION_vector_partition := 52
+HOLD_SHARE_qr_slice := 8
+HOLD_SHARE_vector_partition := 10
+HOLD_SHARE_bfw_top := 8
+IR_SHARES := bfw_top=2.5 qr_slice=0.5 vector_partition=0.5
+BLOCKS_qr_slice := fakeregfile_128x64
+BLOCKS_vector_partition := fakeram_256x128 fakeram7_64x256
+BLOCKS_bfw_top := qr_slice vector_partition
+TOP_INSTANCES := u_slice0=qr_slice u_slice1=qr_slice u_slice2=qr_slice u_slice3=qr_slice u_vector=vector_partition
+
+OWN_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS_$(LEVEL))
+
+# The flow writes one SPEF a level, as ASAP7 has one set of RC rules; a corner's own file wins where there is one.
+# $(call corner_spef,LEVEL,CORNER) in a recipe's shell
+corner_spef = $$(f=build/$(1)/final.$(2).spef; [ -f $$f ] || f=build/$(1)/final.spef; echo $$f)
+
+.PHONY: signoff signoff-build signoff-own flat-timing clock-tree utilization vt-share hold-share ir-split signoff-selftest
+
+# Flat timing of the top, one session for each mode and corner
+flat-timing:
+	@mkdir -p $(OWN)/flat_timing
+	@rm -f $(OWN)/flat_timing/*.rpt
+	@for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+		spefs="top $(call corner_spef,bfw_top,$$corner)"; \
+		for entry in $(TOP_INSTANCES); do \
+			spefs="$$spefs $${entry%%=*} $(call corner_spef,$${entry#*=},$$corner)"; \
+		done; \
+		TOP=bfw_top CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/bfw_top.$$mode.sdc \
+		NETLISTS="build/bfw_top/final.v $(foreach level,$(PARTITION_LEVELS),build/$(level)/final.v)" SPEFS="$$spefs" \
+		REPORT=$(OWN)/flat_timing/$$mode.$$corner.rpt \
+		$(call time_session,scripts/own_checks/flat_timing.tcl,$(OWN)/flat_timing/$$mode.$$corner.log); \
+	done; done
+	@$(PYTHON) scripts/own_checks/flat_timing.py bfw_top $(OWN)/flat_timing --modes $(OWN_MODES) --corners $(OWN_CORNERS) \
+		--instances $(foreach entry,$(TOP_INSTANCES),$(firstword $(subst =, ,$(entry))))
+
+# Clock tree of one level on its routed database: slew at every pin, insertion delay and skew
+clock-tree:
+	@mkdir -p $(OWN)/clock_tree
+	@rm -f $(OWN)/clock_tree/$(LEVEL).*.rpt
+	@for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+		LEVEL=$(LEVEL) CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(LEVEL).$$mode.sdc \
+		DATABASE=build/$(LEVEL)/final.odb SPEF=$(call corner_spef,$(LEVEL),$$corner) SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) \
+		REPORT=$(OWN)/clock_tree/$(LEVEL).$$mode.$$corner.rpt \
+		$(call time_session,scripts/own_checks/clock_tree.tcl,$(OWN)/clock_tree/$(LEVEL).$$mode.$$corner.log); \
+	done; done
+	@status=0; for figure in slew latency; do \
+		$(PYTHON) scripts/own_checks/clock_tree.py $$figure $(LEVEL) $(OWN)/clock_tree --modes $(OWN_MODES) \
+			--corners $(OWN_CORNERS) --limit $(CLOCK_SLEW_LIMIT_PS) || status=1; \
+	done; exit $$status
+
+utilization:
+	@$(PYTHON) scripts/own_checks/utilization.py $(LEVEL) build/$(LEVEL)/final.def --lef $(OWN_LEFS) \
+		--macros-script flow/$(LEVEL)/macros.tcl --target $(UTILIZATION_$(LEVEL))
+
+vt-share:
+	@$(PYTHON) scripts/vt_share.py build/$(LEVEL)/final.v $(SLVT_LIMIT_PCT) --level $(LEVEL) --blocks $(BLOCKS_$(LEVEL))
+
+hold-share:
+	@$(PYTHON) scripts/own_checks/hold_share.py $(LEVEL) build/$(LEVEL)/final.def --lef $(OWN_LEFS) --limit $(HOLD_SHARE_$(LEVEL))
+
+# Static IR drop of each level from its whole sign-off run
+ir-split:
+	@$(PYTHON) scripts/own_checks/ir_split.py build/signoff $(IR_SHARES)
+
+# Every level to GDS, the partitions' views first, as the top reads them
+signoff-build:
+	$(foreach level,$(PARTITION_LEVELS),$(SUBMAKE) LEVEL=$(level) views &&) $(SUBMAKE) LEVEL=bfw_top gds
+
+# The own scripts and checks, each level that they cover
+signoff-own:
+	@mkdir -p $(OWN)
+	@$(RECORD) flat_timing $(OWN)/flat_timing.log -- $(SUBMAKE) flat-timing
+	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) clock_tree $(OWN)/clock_tree_$(level).log -- $(SUBMAKE) clock-tree LEVEL=$(level);)
+	@$(foreach level,$(PARTITION_LEVELS),$(RECORD) utilization $(OWN)/utilization_$(level).log -- $(SUBMAKE) utilization LEVEL=$(level);)
+	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) vt_share $(OWN)/vt_share_$(level).log -- $(SUBMAKE) vt-share LEVEL=$(level);)
+	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) hold_share $(OWN)/hold_share_$(level).log -- $(SUBMAKE) hold-share LEVEL=$(level);)
+	@$(RECORD) ir_split $(OWN)/ir_split.log -- $(SUBMAKE) ir-split
+	@$(RECORD) scan_shift $(OWN)/scan_shift_all.log -- $(SUBMAKE) scan-shift-all
+	@$(RECORD) scan_shift_top $(OWN)/scan_shift_top.log -- $(SUBMAKE) scan-shift-top
+	@$(RECORD) reset_x $(OWN)/reset_x.log -- $(SUBMAKE) reset-x
+	@$(RECORD) reset_x_netlist $(OWN)/reset_x_netlist.log -- $(SUBMAKE) reset-x-netlist
+
+# Whole sign-off runs take up to 36 GB each, so they run one after another. A failed build stops here.
+signoff:
+	@mkdir -p $(OWN)
+	@rm -f $(OWN_SUMMARY)
+	@$(RECORD) build $(OWN)/build.log -- $(SUBMAKE) signoff-build || true
+	@if grep -q '^BUILD FAIL' $(OWN_SUMMARY); then $(RECORD) --close; fi
+	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) $(level) $(OWN)/signoff_$(level).log --only SIGNOFF -- \
+		$(SIGNOFF) run signoff/$(level).toml;)
+	@$(SUBMAKE) signoff-own
+	@$(RECORD) --close
+
+# Each own script must reject its bad input, with the finding that the fixture's README gives
+FIXTURES := tests/fixtures
+SELFTEST := $(OWN)/selftest
+SELFTEST_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS_qr_slice)
+
+FLAT_TIMING_BAD = rm -rf $(SELFTEST)/flat_timing && mkdir -p $(SELFTEST)/flat_timing && \
+	TOP=toy_top CORNER=slow MODE=func PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FIXTURES)/flat_timing/toy.sdc \
+	NETLISTS="$(FIXTURES)/flat_timing/toy_top.v $(FIXTURES)/flat_timing/toy_part.v" \
+	SPEFS="top $(FIXTURES)/flat_timing/toy_top.spef u_a $(FIXTURES)/flat_timing/toy_part.spef u_b $(FIXTURES)/flat_timing/toy_part.spef" \
+	REPORT=$(SELFTEST)/flat_timing/func.slow.rpt $(call time_session,scripts/own_checks/flat_timing.tcl,$(SELFTEST)/flat_timing/func.slow.log); \
+	$(PYTHON) scripts/own_checks/flat_timing.py toy_top $(SELFTEST)/flat_timing --modes func --corners slow --instances u_a u_b
+
+CLOCK_SLEW_BAD = rm -rf $(SELFTEST)/clock_slew && mkdir -p $(SELFTEST)/clock_slew && \
+	LEVEL=qr_slice CORNER=slow MODE=func PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FIXTURES)/clock_slew/slow_clock_pin.sdc \
+	DATABASE=build/qr_slice/final.odb SPEF=build/qr_slice/final.spef SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS) \
+	REPORT=$(SELFTEST)/clock_slew/qr_slice.func.slow.rpt $(call time_session,scripts/own_checks/clock_tree.tcl,$(SELFTEST)/clock_slew/session.log); \
+	$(PYTHON) scripts/own_checks/clock_tree.py slew qr_slice $(SELFTEST)/clock_slew --modes func --corners slow --limit $(CLOCK_SLEW_LIMIT_PS)
+
+signoff-selftest:
+	$(call must_fail,flat_timing,FLAT TIMING FAIL toy_top: hold -85,$(FLAT_TIMING_BAD))
+	$(call must_fail,clock_slew,CLOCK SLEW FAIL qr_slice: 1 pins over 80 ps in func at slow,$(CLOCK_SLEW_BAD))
+	$(call must_fail,clock_latency,CLOCK LATENCY FAIL qr_slice: .* latency line not understood,\
+		$(PYTHON) scripts/own_checks/clock_tree.py latency qr_slice $(FIXTURES)/clock_latency --modes func --corners slow)
+	$(call must_fail,utilization,UTILIZATION FAIL sparse: 1.0% is under the target of 54%,\
+		$(PYTHON) scripts/own_checks/utilization.py sparse $(FIXTURES)/utilization/sparse.def --lef $(SELFTEST_LEFS) \
+		--macros-script flow/qr_slice/macros.tcl --target $(UTILIZATION_qr_slice))
+	$(call must_fail,hold_share,HOLD SHARE FAIL padded: 17.53% is over 8%,\
+		$(PYTHON) scripts/own_checks/hold_share.py padded $(FIXTURES)/hold_share/padded.def --lef $(SELFTEST_LEFS) \
+		--limit $(HOLD_SHARE_qr_slice))
+	$(call must_fail,vt_share,VT SHARE FAIL fast_heavy: SLVT share 50.0% is over 25%,\
+		$(PYTHON) scripts/vt_share.py $(FIXTURES)/vt_share/fast_heavy.v $(SLVT_LIMIT_PCT) --level fast_heavy --blocks)
+	$(call must_fail,ir_split_share,IR SPLIT FAIL .*bfw_top drops 2.70%.* over its share of 2.5%,\
+		$(PYTHON) scripts/own_checks/ir_split.py $(FIXTURES)/ir_split bfw_top=2.5 qr_slice=0.5)
+	$(call must_fail,ir_split_missing,IR SPLIT FAIL .*vector_partition/report.json: the ir check was not run,\
+		$(PYTHON) scripts/own_checks/ir_split.py $(FIXTURES)/ir_split bfw_top=2.5 vector_partition=0.5)
