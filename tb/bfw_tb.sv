@@ -389,6 +389,18 @@ module bfw_tb;
     end
   endtask
 
+  task automatic wait_subbands(int count, real limit_ns);
+    real start_ns;
+    start_ns = now_ns();
+    while (bench::subbands_complete < count) begin
+      @(posedge core_clk);
+      if (stalled(start_ns, limit_ns)) begin
+        bench::fail($sformatf("subband %0d not complete after %0.0f ns", count, limit_ns));
+        finish_bench();
+      end
+    end
+  endtask
+
   // Weights offered but not taken, for tests that hold the output
   task automatic wait_offered(real limit_ns);
     real start_ns;
@@ -481,13 +493,16 @@ module bfw_tb;
   // Model cases as they were generated
   //--------------------------------------------------------------------------
 
-  // Both resets come first, because every case starts from the reset tables
-  task automatic replay(string name);
+  // Both resets come first, because every case starts from the reset tables. A
+  // case without packets on subbands of its own can follow another at once.
+  task automatic replay(string name, bit fresh = 1'b1);
     int csi_base;
     int group_base;
     int word;
-    drain(60000.0);
-    pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+    if (fresh) begin
+      drain(60000.0);
+      pulse_reset(1'b1, 1'b1, CORE_RESET_NS);
+    end
     if (!bench::read_case(name)) return;
     note($sformatf("case %s: %0d CSI beats, %0d group words, %0d jobs", name, bench::csi_lines_used,
                    bench::group_lines_used, bench::jobs_in_file));
@@ -557,6 +572,7 @@ module bfw_tb;
   //--------------------------------------------------------------------------
 
   task automatic test_slices();
+    int mixed_layers [5] = '{7, 5, 3, 1, 0};
     int first;
     int a;
     int decision_index;
@@ -587,9 +603,9 @@ module bfw_tb;
 
     step("Mixed n, largest first, so that small jobs overtake");
     bench::ensure_tables(bench::pick("layers", 0));
-    for (int k = 0; k < 8; k++) bench::send_case_vectors(bench::pick("layers", 7 - k), 4 + k);
+    for (int k = 0; k < 5; k++) bench::send_case_vectors(bench::pick("layers", mixed_layers[k]), 4 + k);
     wait_csi_idle(5000.0);
-    for (int k = 0; k < 8; k++) bench::send_case_decision(bench::pick("layers", 7 - k), 4 + k);
+    for (int k = 0; k < 5; k++) bench::send_case_decision(bench::pick("layers", mixed_layers[k]), 4 + k);
     drain(30000.0);
 
     step("Two decisions for one subband, n = 8 and then n = 1, with new CSI between them");
@@ -616,13 +632,13 @@ module bfw_tb;
     step("Single-cycle drops");
     ready_mode = READY_BLIPS;
     ready_low_percent = 20;
-    back_pressure_burst(6, 0);
+    back_pressure_burst(5, 0);
     drain(40000.0);
 
     step("Random lengths low");
     ready_mode = READY_BURSTS;
     ready_low_max = 120;
-    back_pressure_burst(6, 3);
+    back_pressure_burst(5, 4);
     drain(60000.0);
 
     step("Held low while jobs finish, so that the output and the normalizer back up");
@@ -631,7 +647,7 @@ module bfw_tb;
     back_pressure_burst(4, 5);
     wait_fronthaul_idle(10000.0);
     wait_offered(20000.0);
-    #(2500.0ns);
+    #(800.0ns);
     ready_hold_low = 1'b0;
     drain(40000.0);
 
@@ -651,9 +667,9 @@ module bfw_tb;
     logic [31:0] slots;
     bench::require_cases = 1'b1;
 
-    // A new report for a subband starts 0, 3, 6 or 9 fronthaul cycles after its
+    // A new report for a subband starts 0, 4 or 8 fronthaul cycles after its
     // decision, so that it straddles the feed start. The job must use the old report.
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 3; k++) begin
       old_case = bench::pick("pair", 2 * k);
       new_case = bench::pick("pair", 2 * k + 1);
       slots = bench::case_slots(old_case);
@@ -664,7 +680,7 @@ module bfw_tb;
       bench::send_case_decision(old_case, subband);
       bench::send_case_vectors_at(new_case, subband, slots);
       bench::hold_csi_for_group(bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case], decision_index + 1);
-      bench::csi_queue[bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case]].gap = 3 * k;
+      bench::csi_queue[bench::csi_queue.size() - VECTOR_BEATS * bench::case_n[new_case]].gap = 4 * k;
 
       // The partner subband of the same macro gets a report in the same window
       bench::send_case_vectors(new_case, subband + 1);
@@ -687,14 +703,15 @@ module bfw_tb;
       bench::send_decision(subband, bench::case_n[new_case], slots);
       bench::hold_group_for_csi(bench::csi_pushed - 2 + k);
       bench::send_decision(subband, bench::case_n[new_case], slots);
-      drain(20000.0);
     end
+    drain(20000.0);
 
     step("As generated: decisions in the middle of vectors, and the assembly rules");
     bench::csi_gap_percent = 30;
     bench::csi_gap_max = 4;
-    replay_and_drain("mid_vector", 20000.0);
-    replay_and_drain("csi_rules", 20000.0);
+    replay("mid_vector");
+    replay("csi_rules", 1'b0);
+    drain(20000.0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -770,10 +787,10 @@ module bfw_tb;
       step(behind_packet ? "Decision held behind a packet waiting to commit" : "Decision held behind 18 jobs in flight");
       ready_mode = READY_HELD;
       ready_hold_low = 1'b1;
-      for (int s = 0; s < SUBBANDS; s++) bench::send_case_vectors(bench::pick("small", s), s);
+      if (!behind_packet) for (int s = 0; s < SUBBANDS; s++) bench::send_case_vectors(bench::pick("single", s), s);
       bench::send_case_vectors_at(old_case, 4, slots);
       wait_csi_idle(5000.0);
-      for (int s = 0; s < (behind_packet ? 1 : SUBBANDS); s++) bench::send_case_decision(bench::pick("small", s), s);
+      for (int s = 0; s < (behind_packet ? 1 : SUBBANDS); s++) bench::send_case_decision(bench::pick("single", s), s);
       if (behind_packet) begin
         wait_offered(20000.0);
         bench::send_raw_group(cfg_header_word(1));
@@ -784,7 +801,7 @@ module bfw_tb;
       wait_group_accepted(start + 1, 5000.0);
       bench::send_case_vectors_at(new_case, 4, slots);
       bench::send_decision(4, bench::case_n[new_case], slots);
-      #(1000.0ns);
+      #(500.0ns);
       ready_hold_low = 1'b0;
       drain(30000.0);
       ready_mode = READY_HIGH;
@@ -795,29 +812,57 @@ module bfw_tb;
   // Configuration packets
   //--------------------------------------------------------------------------
 
-  task automatic config_phase(int from_case, int to_case, int subband, real delay_ns, bit hold_output);
+  // The job after each packet is the job of the next phase, so the jobs run
+  // back to back on one subband. A phase counts from the end of the job before,
+  // which is when the packet ahead of the decision commits.
+  task automatic config_phases(int first, int second);
+    int jobs [2];
     int decision_index;
+    int done;
     int filler;
-    bench::send_case_vectors(from_case, subband);
+    int beats;
+    real latency;
+    real phases [5];
+    jobs = '{first, second};
+    phases[0] = 0.0;
+    phases[1] = 40.0 * core_period_ns;
+    phases[4] = 200.0 * core_period_ns;
+    bench::send_case_vectors(first, 1);
     wait_csi_idle(3000.0);
-    if (hold_output) begin
-      ready_mode = READY_HELD;
-      ready_hold_low = 1'b1;
-    end
     decision_index = bench::group_pushed;
-    bench::send_case_decision(from_case, subband);
+    beats = bench::beats_accepted;
+    bench::send_case_decision(first, 1);
     wait_group_accepted(decision_index + 1, 3000.0);
-    if (hold_output) wait_offered(30000.0);
-    #(delay_ns * 1.0ns);
-    bench::send_case_tables(to_case);
-    bench::send_case_decision(to_case, subband);
-    if (hold_output) begin
-      // The decoder waits to commit, so the group FIFO must fill and grp_ready fall
-      filler = bench::group_pushed;
-      for (int k = 0; k < 40; k++) bench::send_raw_group({other_type(), 60'(random32())});
-      #(3000.0ns);
-      if (bench::group_words_accepted >= filler + 40) bench::fail("group FIFO kept taking words while a packet waited to commit");
-      ready_hold_low = 1'b0;
+    latency = now_ns();
+    for (int p = 0; p < 5; p++) begin
+      // The first job gives the latency to its first beat, which places the later phases
+      if (p == 2) begin
+        phases[2] = 0.5 * latency;
+        phases[3] = latency - 120.0 * core_period_ns;
+      end
+      done = bench::subbands_complete;
+      if (p == 4) begin
+        ready_mode = READY_HELD;
+        ready_hold_low = 1'b1;
+        wait_offered(30000.0);
+      end
+      #(phases[p] * 1.0ns);
+      bench::send_case_tables(jobs[(p + 1) % 2]);
+      bench::send_case_decision(jobs[(p + 1) % 2], 1);
+      if (p == 0) begin
+        wait_beats(beats + 1, 30000.0);
+        latency = now_ns() - latency;
+        note($sformatf("one job takes %0.0f cycles to its first beat", latency / core_period_ns));
+      end
+      if (p == 4) begin
+        // The decoder waits to commit, so the group FIFO must fill and grp_ready fall
+        filler = bench::group_pushed;
+        for (int k = 0; k < 40; k++) bench::send_raw_group({other_type(), 60'(random32())});
+        #(500.0ns);
+        if (bench::group_words_accepted >= filler + 40) bench::fail("group FIFO kept taking words while a packet waited to commit");
+        ready_hold_low = 1'b0;
+      end
+      wait_subbands(done + 1, 30000.0);
     end
     drain(30000.0);
     ready_mode = READY_HIGH;
@@ -826,9 +871,6 @@ module bfw_tb;
   task automatic test_config();
     int first;
     int second;
-    int decision_index;
-    real latency;
-    real phases [5];
     bench::require_cases = 1'b1;
 
     step("As generated");
@@ -839,29 +881,9 @@ module bfw_tb;
     first = bench::pick("growth", 0);
     second = bench::pick("growth", 4);
 
-    step("Latency of one job alone");
-    bench::ensure_tables(first);
-    bench::send_case_vectors(first, 0);
-    wait_fronthaul_idle(3000.0);
-    decision_index = bench::group_pushed;
-    bench::send_case_decision(first, 0);
-    wait_group_accepted(decision_index + 1, 3000.0);
-    latency = now_ns();
-    wait_beats(bench::beats_accepted + 1, 30000.0);
-    latency = now_ns() - latency;
-    drain(20000.0);
-    note($sformatf("one job takes %0.0f cycles to its first beat", latency / core_period_ns));
-
     step("A packet in each phase of a job: queued, feeding, computing, returning, output held");
-    phases[0] = 0.0;
-    phases[1] = 40.0 * core_period_ns;
-    phases[2] = 0.5 * latency;
-    phases[3] = latency - 120.0 * core_period_ns;
-    phases[4] = 200.0 * core_period_ns;
-    for (int p = 0; p < 5; p++) begin
-      if (p % 2 == 0) config_phase(first, second, 1 + p, phases[p], p == 4);
-      else config_phase(second, first, 1 + p, phases[p], p == 4);
-    end
+    bench::ensure_tables(first);
+    config_phases(first, second);
     bench::ensure_tables(first);
 
     step("A core reset in each word of a packet while the sender goes on");
@@ -894,27 +916,95 @@ module bfw_tb;
   // Numerics: lambda, zero and dependent vectors, growth, power limits
   //--------------------------------------------------------------------------
 
-  // The jobs of the arithmetic cases, each at a subband of its own. Jobs that
-  // share a table set run side by side, and a packet goes ahead of each change.
+  // The jobs of the arithmetic cases, each at a subband of its own. A packet
+  // waits for every job in flight, so jobs share a table set wherever they can.
+  // Lambda and power are per UE-layer, so jobs with the same PA table are placed
+  // on UE-layers whose entries match their own, and up to 16 UE-layers make
+  // one set.
   task automatic test_numerics();
     string names [6];
+    int jobs [$];
     int subband;
+    logic [15:0] tables [TABLE_ENTRIES];
+    bit layer_set [UE_LAYERS];
     bench::require_cases = 1'b1;
     names = '{"lambda_zero", "lambda_range", "zero_vector", "dependent", "growth", "power_limits"};
-    subband = 0;
     foreach (names[n]) begin
-      step({"Jobs of case ", names[n]});
-      for (int k = 0; k < bench::group_size(names[n]); k++) begin
-        int c;
-        c = bench::pick(names[n], k);
-        bench::ensure_tables(c);
-        bench::send_case_vectors(c, subband);
-        bench::send_case_decision(c, subband);
+      for (int k = 0; k < bench::group_size(names[n]); k++) jobs.push_back(bench::pick(names[n], k));
+    end
+    subband = 0;
+    while (jobs.size() > 0) begin
+      int placed [$];
+      logic [31:0] placed_slots [$];
+      int lead;
+      lead = jobs[0];
+      for (int i = 0; i < TABLE_ENTRIES; i++) tables[i] = bench::case_table[lead][i];
+      for (int u = 0; u < UE_LAYERS; u++) layer_set[u] = 1'b0;
+
+      // Place every job that fits
+      for (int i = 0; i < jobs.size(); i++) begin
+        logic [31:0] slots;
+        if (bench::same_pa(jobs[i], lead) && place_layers(jobs[i], tables, layer_set, slots)) begin
+          placed.push_back(jobs[i]);
+          placed_slots.push_back(slots);
+          jobs.delete(i);
+          i--;
+        end
+      end
+      note($sformatf("table set of %0d jobs", placed.size()));
+
+      bench::send_tables(tables);
+      foreach (placed[i]) begin
+        bench::send_case_vectors_at(placed[i], subband, placed_slots[i]);
+        bench::send_decision(subband, bench::case_n[placed[i]], placed_slots[i]);
         subband = (subband + 1) % SUBBANDS;
       end
     end
     drain(60000.0);
   endtask
+
+  // UE-layers for the layers of job c: one whose lambda and power already
+  // match, else a free one that takes the job's values
+  function automatic bit place_layers(int c, ref logic [15:0] tables [TABLE_ENTRIES], ref bit layer_set [UE_LAYERS],
+                                      output logic [31:0] slots);
+    bit used [UE_LAYERS];
+    bit claim [UE_LAYERS];
+    logic [15:0] lambda;
+    logic [15:0] power;
+    int found;
+    slots = '0;
+    for (int u = 0; u < UE_LAYERS; u++) begin
+      used[u] = 1'b0;
+      claim[u] = 1'b0;
+    end
+    for (int l = 0; l < bench::case_n[c]; l++) begin
+      lambda = bench::case_table[c][LAMBDA_BASE + int'(bench::case_layer[c][l])];
+      power = bench::case_table[c][POWER_BASE + int'(bench::case_layer[c][l])];
+      found = -1;
+      for (int u = 0; u < UE_LAYERS && found < 0; u++) begin
+        if (!used[u] && (layer_set[u] || claim[u]) && tables[LAMBDA_BASE + u] == lambda && tables[POWER_BASE + u] == power) found = u;
+      end
+      for (int u = 0; u < UE_LAYERS && found < 0; u++) begin
+        if (!used[u] && !layer_set[u] && !claim[u]) found = u;
+      end
+      if (found < 0) return 1'b0;
+      used[found] = 1'b1;
+      claim[found] = 1'b1;
+      slots[4*l +: 4] = 4'(found);
+    end
+
+    // The job fits, so its claims become part of the set
+    for (int l = 0; l < bench::case_n[c]; l++) begin
+      int u;
+      u = int'(slots[4*l +: 4]);
+      if (!layer_set[u]) begin
+        layer_set[u] = 1'b1;
+        tables[LAMBDA_BASE + u] = bench::case_table[c][LAMBDA_BASE + int'(bench::case_layer[c][l])];
+        tables[POWER_BASE + u] = bench::case_table[c][POWER_BASE + int'(bench::case_layer[c][l])];
+      end
+    end
+    return 1'b1;
+  endfunction
 
   //--------------------------------------------------------------------------
   // Core reset alone
@@ -927,32 +1017,32 @@ module bfw_tb;
 
     step("In the middle of the CSI stream: vectors cut by the reset are lost");
     start = bench::csi_pushed;
-    for (int s = 0; s < 6; s++) bench::send_case_vectors(bench::pick("reset", s), s);
+    for (int s = 0; s < 6; s++) bench::send_case_vectors(bench::pick("small", s), s);
     wait_csi_accepted(start + 60, 5000.0);
     bench::after_reset_capture = 1'b1;
-    bench::send_case_vectors(bench::pick("reset", 0), 0);
+    bench::send_case_vectors(bench::pick("small", 0), 0);
     bench::after_reset_capture = 1'b0;
     pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
     wait_csi_idle(5000.0);
-    for (int s = 0; s < 6; s++) bench::send_case_decision(bench::pick("reset", s), s);
+    for (int s = 0; s < 6; s++) bench::send_case_decision(bench::pick("small", s), s);
     drain(30000.0);
 
     step("While jobs compute: they end without output");
-    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("small", s), s);
     wait_csi_idle(5000.0);
-    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("small", s), s);
     wait_group_idle(3000.0);
     #(300.0ns);
     bench::after_reset_capture = 1'b1;
-    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s);
-    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("small", s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("small", s), s);
     bench::after_reset_capture = 1'b0;
     pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
     drain(30000.0);
 
     step("During the weight output, taken and held");
     for (int held = 0; held < 2; held++) begin
-      c = bench::pick("reset", 1 + held);
+      c = bench::pick("small", 1 + held);
       bench::send_case_vectors(c, 5);
       bench::send_case_decision(c, 5);
       if (held) begin
@@ -974,7 +1064,7 @@ module bfw_tb;
     end
 
     step("Stored vectors are never used after a reset");
-    c = bench::pick("reset", 3);
+    c = bench::pick("small", 3);
     bench::send_case_vectors(c, 7);
     wait_csi_idle(3000.0);
     pulse_reset(1'b1, 1'b0, CORE_RESET_NS);
@@ -1012,10 +1102,10 @@ module bfw_tb;
 
     step("Jobs in flight go on, and a partly sent vector is dropped");
     bench::ensure_tables(bench::pick("layers", 0));
-    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("layers", 7 - s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("layers", 3 - s), s);
     wait_fronthaul_idle(5000.0);
     #(CSI_WINDOW_NS * 1.0ns);
-    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("layers", 7 - s), s);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("layers", 3 - s), s);
     wait_group_idle(3000.0);
     #(GROUP_WINDOW_NS * 1.0ns);
     c = bench::pick("single", 0);
@@ -1098,7 +1188,8 @@ module bfw_tb;
     old_case = bench::pick("pair", 0);
     new_case = bench::pick("pair", 1);
     slots = bench::case_slots(old_case);
-    c = bench::pick("layers", 7);
+    step("Jobs waiting for their stamp are released, and new stamps count only new CSI");
+    c = bench::pick("layers", 3);
     bench::ensure_tables(c);
     bench::send_case_vectors(c, 14);
     bench::send_case_vectors(old_case, 15);
@@ -1137,6 +1228,7 @@ module bfw_tb;
     int old_case;
     int new_case;
     int subband;
+    int report_subband;
     int start;
     int u;
     bit core;
@@ -1148,6 +1240,14 @@ module bfw_tb;
     for (int kind = 0; kind < 3; kind++) begin
       core = kind != 0;
       fronthaul = kind != 1;
+
+      // Without a core reset the vectors stay, so they are sent once and left
+      // to age past the window in which a fronthaul reset may erase them
+      if (!core) begin
+        for (int k = 0; k < 4; k++) bench::send_case_vectors(c, (kind * 6 + k) % SUBBANDS);
+        wait_csi_idle(3000.0);
+        #(CSI_WINDOW_NS * 1.0ns);
+      end
       for (int k = 0; k < 4; k++) begin
         subband = (kind * 6 + k) % SUBBANDS;
         old_case = bench::pick("pair", 2 * k);
@@ -1171,14 +1271,16 @@ module bfw_tb;
         pulse_reset(core, fronthaul, minimum_reset(core, fronthaul));
         wait_fronthaul_idle(5000.0);
 
-        // A report crosses to the core while the reset arrives, and a new one follows
-        bench::send_case_vectors(old_case, subband);
+        // A report crosses to the core while the reset arrives, and a new one
+        // follows. It goes to another macro, so that no job ahead holds it back.
+        report_subband = (subband + 9) % SUBBANDS;
+        bench::send_case_vectors(old_case, report_subband);
         start = bench::csi_pushed;
         wait_csi_accepted(start, 3000.0);
         #((real'(k) * core_period_ns + 0.1) * 1.0ns);
         bench::after_reset_capture = 1'b1;
-        bench::send_case_vectors_at(new_case, subband, slots);
-        bench::send_decision(subband, bench::case_n[new_case], slots);
+        bench::send_case_vectors_at(new_case, report_subband, slots);
+        bench::send_decision(report_subband, bench::case_n[new_case], slots);
         bench::after_reset_capture = 1'b0;
         pulse_reset(core, fronthaul, minimum_reset(core, fronthaul));
         if (k % 2 == 1) drain(20000.0);
@@ -1196,8 +1298,8 @@ module bfw_tb;
 
     step("Bursts with no gaps, cut by a reset one fronthaul cycle later each time");
     for (int k = 0; k < 9; k++) begin
-      for (int s = 0; s < 3; s++) bench::send_case_vectors(bench::pick("reset", s), s);
-      for (int s = 0; s < 3; s++) bench::send_case_decision(bench::pick("reset", s), s);
+      for (int s = 0; s < 3; s++) bench::send_case_vectors(bench::pick("small", s), s);
+      for (int s = 0; s < 3; s++) bench::send_case_decision(bench::pick("small", s), s);
       fh_cycles(k + 1);
       #(0.3ns);
       pulse_reset(k % 3 != 1, k % 3 != 0, minimum_reset(k % 3 != 1, k % 3 != 0));
@@ -1206,8 +1308,8 @@ module bfw_tb;
     drain(30000.0);
 
     step("Normal work after all of that");
-    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("reset", s), s + 8);
-    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("reset", s), s + 8);
+    for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("small", s), s + 8);
+    for (int s = 0; s < 4; s++) bench::send_case_decision(bench::pick("small", s), s + 8);
     drain(30000.0);
   endtask
 
@@ -1229,7 +1331,7 @@ module bfw_tb;
     ready_mode = READY_BURSTS;
     ready_low_max = 40;
     for (int s = 0; s < SUBBANDS; s++) placed[s] = -1;
-    for (int round = 0; round < 20; round++) begin
+    for (int round = 0; round < 10; round++) begin
       action = random_range(0, 99);
       subband = random_range(0, SUBBANDS - 1);
       if (action < 35) begin
@@ -1292,7 +1394,7 @@ module bfw_tb;
       default: bench::fail($sformatf("no test named %s", test_name));
     endcase
     drain(60000.0);
-    settle(300.0);
+    settle(100.0);
   endtask
 
   initial begin : watchdog

@@ -303,6 +303,11 @@ package bfw_tb_pkg;
       return 1'b1;
     endfunction
 
+    static function bit same_pa(int a, int b);
+      for (int p = 0; p < PORTS; p++) if (case_table[a][PA_BASE + p] != case_table[b][PA_BASE + p]) return 1'b0;
+      return 1'b1;
+    endfunction
+
     static function bit same_vectors(int a, int b);
       for (int l = 0; l < case_n[a]; l++) begin
         for (int w = 0; w < VECTOR_BEATS; w++) if (case_vector[a][l][w] !== case_vector[b][l][w]) return 1'b0;
@@ -1015,6 +1020,26 @@ package bfw_tb_pkg;
       if (count == 0) return;
       send_packet(count, index, value);
       for (int i = 0; i < TABLE_ENTRIES; i++) table_now_after_queue[i] = case_table[c][i];
+    endfunction
+
+    // The same for a table set that a test composes
+    static function void send_tables(logic [15:0] tables [TABLE_ENTRIES]);
+      int index [];
+      logic [15:0] value [];
+      int count;
+      index = new[TABLE_ENTRIES];
+      value = new[TABLE_ENTRIES];
+      count = 0;
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        if (tables[i] != table_now_after_queue[i]) begin
+          index[count] = i;
+          value[count] = tables[i];
+          count++;
+        end
+      end
+      if (count == 0) return;
+      send_packet(count, index, value);
+      for (int i = 0; i < TABLE_ENTRIES; i++) table_now_after_queue[i] = tables[i];
     endfunction
 
     static function void sync_queue_tables();
