@@ -1,5 +1,5 @@
 # Ricaurte-BFW top level: times in ps, loads in fF
-# mode: flow (scan_en and test_mode free), func or shift
+# mode: flow (scan_en and test_mode free), func, shift, or views for the top's timing views
 if {![info exists mode]} { set mode flow }
 
 # Clocks
@@ -25,7 +25,10 @@ if {$mode eq "func"} {
 }
 
 # Port electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the input driver, which would otherwise count into every arc.
+if {$mode ne "views"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates
@@ -70,8 +73,10 @@ set test_inputs [get_ports {scan_en test_mode}]
 # Both resets are asynchronous at the pins and go to synchronizers and to the asynchronously cleared
 # handshake flops of both domains, so beyond the nominal delay on their own clock they are bounded like
 # the crossings.
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
-set_input_delay {*}$fh_edge 0 [get_ports fh_rst_n]
+# Their delay counts from the clock's source rather than from the registers' mean arrival, which behind the
+# tree (about 700 ps here) would otherwise count into the bound below, a bound that ignores clock latency.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fh_clk [get_ports fh_rst_n]
 set_max_delay 588 -ignore_clock_latency -from [get_ports {core_rst_n fh_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n fh_rst_n}]
