@@ -5,8 +5,10 @@ load_stage $::env(IN)
 read_constraints
 set block [ord::get_db_block]
 
-# The platform prices clock wires at 51 ohm/um, well above M5, on which the trunks are routed.
-set_wire_rc -clock -layer M5
+# The tree is built on estimates from the extraction rules. The platform's wire values price clock wires at
+# 51 ohm/um, and set_wire_rc -clock -layer M5 ends the rules for every net: on the top's global routes it
+# put the partitions' clock pins 80 to 130 ps later than on the placement, where the rules differ by 11 ps.
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 # SRAM clock pins stay off the tree builder, which would give the SRAMs a tree of their own.
 set sram_pins {}

@@ -15,7 +15,8 @@ report_timing_to $::env(OUT).before.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+# Ends that already meet the margin are left as they are: padding them here took 700 to 1,600 buffers.
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $::env(OUT).congestion.rpt

@@ -42,10 +42,10 @@ proc save_stage {path} {
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::platform/setRC.tcl
-  # Behind the tree: propagated clocks, and clock wires priced on M5, where the trunks run
+  # Behind the tree: propagated clocks, and wires estimated by the extraction rules
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
-    set_wire_rc -clock -layer M5
+    set_extraction_rules_file $::platform/rcx_patterns.rules
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* ICG*}
   set top [lindex [split $::routing_layers -] 1]

@@ -42,6 +42,19 @@ def main():
     if len(top) != 1:
         sys.exit(f"merge_gds: expected one top cell, found {[cell.name for cell in top]}")
 
+    # Blocks bring their own copies of the standard cells, which the reader renames NAME$N; their
+    # instances go back to the one cell of that name.
+    for cell in list(layout.each_cell()):
+        base = re.sub(r"\$\d+$", "", cell.name)
+        if base == cell.name or layout.cell(base) is None:
+            continue
+        original = layout.cell(base)
+        if original.bbox() != cell.bbox():
+            sys.exit(f"merge_gds: {cell.name} differs from {base}")
+        for parent in list(cell.each_parent_inst()):
+            parent.inst().cell_index = original.cell_index()
+        layout.delete_cell(cell.cell_index())
+
     # A cell that is placed and has no shapes, fill and taps included, is a missing layout.
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     empty = []
@@ -55,7 +68,7 @@ def main():
         sys.exit(f"merge_gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}")
 
     layout.write(args.out)
-    print(f"merge_gds: {args.out}, top {top[0].name}, {layout.cells()} cells")
+    print(f"merge_gds: {args.out}, top {top[0].name}, {len(list(layout.each_cell()))} cells")
 
 
 if __name__ == "__main__":

@@ -21,5 +21,35 @@ foreach name [port_names {scan_in* scan_out*}] {
   }
   lappend $side $name
 }
-set_io_pin_constraint -pin_names $west_scan -region left:*
-set_io_pin_constraint -pin_names $east_scan -region right:*
+
+# A scan port of an end partition stands level with that partition's pin, because the die's margin beside
+# it is one gcell wide, and ports at other heights overflowed it with their vertical runs. The other scan
+# ports reach their partitions along the bands, so they stand on the bands' stretch of the edge, inputs on
+# the north band and outputs on the south band.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set partition_bottom [microns [[[$block findInst u_slice0] getBBox] yMin]]
+set partition_top [microns [[[$block findInst u_slice0] getBBox] yMax]]
+foreach {side edge edge_x} [list west_scan left [microns [$die xMin]] east_scan right [microns [$die xMax]]] {
+  set north {}
+  set south {}
+  foreach name [set $side] {
+    set height ""
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      if {abs([microns [$box xMin]] - $core_left) > 1.0 && abs([microns [$box xMax]] - $core_right) > 1.0} continue
+      set box [$iterm getBBox]
+      set height [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$height ne ""} {
+      place_pin -pin_name $name -layer M4 -location [list $edge_x $height] -force_to_die_boundary
+    } elseif {[string match scan_in* $name]} {
+      lappend north $name
+    } else {
+      lappend south $name
+    }
+  }
+  if {[llength $north]} { set_io_pin_constraint -pin_names $north -region $edge:[expr {$partition_top + 1}]-$core_top }
+  if {[llength $south]} { set_io_pin_constraint -pin_names $south -region $edge:$core_bottom-[expr {$partition_bottom - 1}] }
+}
