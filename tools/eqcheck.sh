@@ -14,6 +14,9 @@ lib_flags=$(for lib in $libs $macro_libs; do printf -- '--lib %s ' "$lib"; done)
 gatesyn ref --top "$level" $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $(grep -v '^#' "$file_list") > "$work/ref.log" 2>&1
 
+# What the reference leaves open, which golden_x below lets pass
+grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/in/findings.txt" || true
+
 # Netlist copy without scan outputs and physical cells
 python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
 import re, sys
@@ -29,6 +32,19 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 
 cp -r "$build/stages" "$work/in/stages"
+
+# Job
+# Keys that eqcheck marks as letting something off, and why each is used:
+#   mode: replace    The reference names its registers by cell (_18607_), so none pair by name, and the
+#                    registers are related by behaviour. Every power-up state of the netlist must act as
+#                    some state of the RTL, which also covers the registers that no reset sets.
+#   coarse_cells     The reference is written in the reader's word-level cells.
+#   constants        scan_en is held low, since the RTL has no scan chains.
+#   golden_x         The reference holds x where the RTL leaves a value open (the read of pivot past its
+#                    20 rows in the sequencer, and the default arms of choices), and synthesis may pick
+#                    any value there. Under free the netlist would have to match every value of such an
+#                    x, which no relation between the registers meets, and the search runs out of budget.
+#   control_rule     Off only with several clocks; glitches and crossings are then unchecked.
 quote() { printf "'%s'" "$1"; }
 {
   echo "input_paths:"
@@ -38,12 +54,12 @@ quote() { printf "'%s'" "$1"; }
   echo "verilog_design2_top: '$level'"
   echo "liberty_files: [$(for lib in $libs $macro_libs; do quote "$lib"; echo -n ', '; done | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: dont_care"
   echo "coarse_cells: true"
   echo "clock: [$(for clock in $clocks; do quote "$clock"; echo -n ', '; done | sed 's/, $//')]"
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
-  echo "budget_wall_s: 900"
+  echo "budget_wall_s: 600"
   echo "threads: ${THREADS:-8}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
@@ -51,5 +67,7 @@ quote() { printf "'%s'" "$1"; }
   true
 } > "$work/job.yaml"
 
+# Only exit 0 passes. No answer (2), a refused input (3, 4) or a failed run (5) fails as a
+# difference (1) does.
 cd "$work"
 eqcheck --config job.yaml
