@@ -14,6 +14,16 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
+# The other partitions' SRAMs, for the top-level bench that tests this partition in place
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the same test ports; inside a partition the SRAM enables are held off by scan_en, and the reset bypass that test_mode drives is in the top"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vector_partition.func.sdc"]
