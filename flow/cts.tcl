@@ -30,13 +30,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Mean of early and late rise arrival at a pin
-proc rise_arrival {pin scene} {
-  with_output_to_variable report { report_arrival -scene $scene -digits 3 $pin }
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} { return "" }
-  expr {($early + $late) / 2}
-}
-
 proc launch_arrival {sram scene} {
   set times {}
   set inputs [get_pins $sram/* -filter "direction == input"]

@@ -19,5 +19,6 @@ foreach scene {slow fast} {
 }
 close $channel
 
+report_clock_arrivals $::env(OUT).arrivals
 write_sdc $::env(OUT).sdc
 save_stage $::env(OUT)

@@ -5,6 +5,40 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
 
+# Sign-off wants a buffer between every switching port and its logic, which the earlier repairs leave out
+# where a port has a single load, so such ports get one here, beside the pin.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+  set inner [odb::dbNet_create $block port_net_$index]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "port buffers: $index"
+connect_supplies
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

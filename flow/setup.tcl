@@ -107,3 +107,42 @@ proc report_timing_to {path} {
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $path
   report_check_types -max_slew -max_capacitance -violators -digits 1 >> $path
 }
+
+# Mean of a pin's early and late rise arrival in one scene; empty where no clock rises there
+proc rise_arrival {pin scene} {
+  with_output_to_variable report { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} { return "" }
+  expr {($early + $late) / 2}
+}
+
+# Insertion delay and skew of each clock at its registers, and its arrival at macro and block clock pins
+proc report_clock_arrivals {path} {
+  set channel [open $path w]
+  puts $channel "clock scene registers min_ps mean_ps max_ps skew_ps"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach scene $::corners {
+      set times {}
+      foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set time [rise_arrival $pin $scene]
+        if {$time ne ""} { lappend times $time }
+      }
+      if {![llength $times]} continue
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $channel [format "%s %s %d %.1f %.1f %.1f %.1f" $name $scene [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      puts $channel "[get_full_name $pin] [join [lmap scene $::corners { format {%s %.1f} $scene [rise_arrival $pin $scene] }] { }]"
+    }
+  }
+  close $channel
+}
