@@ -42,10 +42,10 @@ proc launch_arrival {sram scene} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the tree net whose arrival plus the
-# delay to the SRAM comes nearest the target: the mean arrival of the registers that launch into the SRAM
-# less the lead. Distance from the net's nearest pin counts at 0.2 ps/um, so that a far net is taken only
-# for a clearly better arrival. Later passes take the delay from the net's driver to the SRAM as measured.
+# Each SRAM gets a buffer of its own beside its clock pins, fed from a net of the ungated tree. The target
+# is the mean arrival of the registers that launch into the SRAM less the lead. The six nets whose arrival
+# plus a first guess of the delay to the SRAM (50 ps, and 0.1 ps/um to the net's nearest pin) comes nearest
+# are tried in turn, and the one whose measured arrival at the SRAM is nearest the target is kept.
 set sram_lead 30.0
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set candidates {}
@@ -75,49 +75,46 @@ proc nearest_pin {net x y} {
   return $nearest
 }
 
-set srams {}
+set buffers {}
 set index 0
 dict for {inst iterms} $sram_pins {
   set box [[lindex $iterms 0] getBBox]
-  set x [$box xMin]
-  set y [$box yMin]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms { $iterm connect $net }
-  $buffer setLocation $x $y
+  $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  dict set srams $inst [list $buffer [expr {[launch_arrival [$inst getName] slow] - $sram_lead}] $x $y]
+  dict set buffers $inst $buffer
   incr index
 }
 connect_supplies
 detailed_placement
 
-foreach pass {1 2 3} {
-  dict for {inst entry} $srams {
-    lassign $entry buffer target x y
-    set delay 50.0
-    set input [$buffer findITerm A]
-    if {$pass > 1} {
-      foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      set delay [expr {[rise_arrival [get_pins [$inst getName]/[[[lindex [dict get $sram_pins $inst] 0] getMTerm] getName]] slow] \
-        - [rise_arrival [get_pins [$driver getName]/Y] slow]}]
-      $input disconnect
-    }
-    set best ""
-    foreach entry $candidates {
-      lassign $entry net time
-      set cost [expr {abs($time + $delay - $target) + 0.2 * [nearest_pin $net $x $y]}]
-      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
-    }
-    $input connect [lindex $best 1]
-    if {$pass == 3} { puts "[$inst getName]: clock from [[lindex $best 1] getName], target [format %.1f $target] ps, delay to the SRAM [format %.1f $delay] ps" }
+dict for {inst buffer} $buffers {
+  set name [$inst getName]
+  set clock_pin [get_pins $name/[[[lindex [dict get $sram_pins $inst] 0] getMTerm] getName]]
+  set target [expr {[launch_arrival $name slow] - $sram_lead}]
+  lassign [$buffer getLocation] x y
+  set ranked [lsort -real -index 0 [lmap entry $candidates {
+    lassign $entry net time
+    list [expr {abs($time + 50.0 - $target) + 0.1 * [nearest_pin $net $x $y]}] $net
+  }]]
+  set input [$buffer findITerm A]
+  set best ""
+  foreach entry [lrange $ranked 0 5] {
+    set net [lindex $entry 1]
+    $input connect $net
+    estimate_parasitics -placement
+    set miss [expr {abs([rise_arrival $clock_pin slow] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+    $input disconnect
   }
-  estimate_parasitics -placement
+  $input connect [lindex $best 1]
+  puts "$name: clock from [[lindex $best 1] getName], [format %.1f [lindex $best 0]] ps off the target"
 }
+estimate_parasitics -placement
 
 # Lead of each SRAM's clock over its launching registers at both corners
 set channel [open $::env(OUT).srams w]
@@ -129,7 +126,7 @@ dict for {inst iterms} $sram_pins {
     set sram_time [rise_arrival [get_pins $name/[[[lindex $iterms 0] getMTerm] getName]] $scene]
     lappend leads [format %.1f [expr {[launch_arrival $name $scene] - $sram_time}]]
   }
-  set feed [[[lindex [dict get $srams $inst] 0] findITerm A] getNet]
+  set feed [[[dict get $buffers $inst] findITerm A] getNet]
   puts $channel "$name [$feed getName] [join $leads { }]"
 }
 close $channel
