@@ -36,10 +36,16 @@ def main():
                     found = re.fullmatch(r"Found (\d+) unannotated drivers\.", " ".join(words))
                     if found:
                         unannotated = int(found.group(1))
+                unread = int(number(entries, "unread_nets", path))
+                if unread and "unread" not in entries:
+                    raise CheckError(f"{path}: {unread} nets without parasitics, none listed")
             except CheckError as error:
                 refuse(NAME, arguments.top, str(error))
             figures.append(f"{mode} {corner} setup WNS {slack['setup_wns_ps']:+.1f} ps TNS {slack['setup_tns_ps']:.1f} ps "
-                           f"hold WNS {slack['hold_wns_ps']:+.1f} ps, {unannotated} drivers unannotated")
+                           f"hold WNS {slack['hold_wns_ps']:+.1f} ps, {unannotated} drivers without parasitics, {unread} of them loaded")
+            if unread:
+                failures.append(f"{unread} loaded nets without parasitics in {mode} at {corner}, "
+                                f"such as {' '.join(entries['unread'][0])}")
             if slack["setup_wns_ps"] < 0:
                 failures.append(f"setup {slack['setup_wns_ps']:+.1f} ps in {mode} at {corner}")
             if slack["hold_wns_ps"] < 0:

@@ -48,7 +48,19 @@ proc picoseconds {seconds} {
   format %.1f [expr {$seconds * 1e12}]
 }
 
-with_output_to_variable annotation { report_parasitic_annotation }
+# Drivers without parasitics that have loads, tie cells aside. A net that the netlist names otherwise than the
+# SPEF (write_verilog renames a net that shares a port's name) is read without its wires.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unread {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    lappend unread "$name [get_full_name $net]"
+  }
+}
 set channel [open $report w]
 puts $channel "flat_timing $::env(TOP) $mode $corner"
 puts $channel "instances [llength [get_cells -hierarchical *]]"
@@ -58,8 +70,10 @@ puts $channel "setup_tns_ps [picoseconds [sta::total_negative_slack_cmd max]]"
 puts $channel "hold_wns_ps [picoseconds [sta::worst_slack_cmd min]]"
 puts $channel "hold_tns_ps [picoseconds [sta::total_negative_slack_cmd min]]"
 foreach line [split $annotation \n] {
-  if {[string trim $line] ne ""} { puts $channel "annotation [string trim $line]" }
+  if {[string match Found* $line]} { puts $channel "annotation $line" }
 }
+puts $channel "unread_nets [llength $unread]"
+foreach entry [lrange $unread 0 9] { puts $channel "unread $entry" }
 puts $channel end
 close $channel
 
