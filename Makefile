@@ -15,7 +15,7 @@ BUILD := build/$(LEVEL)
 FLOW_SDC := constraints/$(LEVEL).sdc
 VIEWS_bfw_top := $(foreach level,qr_slice vector_partition,build/$(level)/$(level).lef \
 	build/$(level)/$(level).slow.lib build/$(level)/$(level).fast.lib)
-SETUP := flow/setup.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
+SETUP := flow/setup.tcl tools/layout_steps.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
 
 # RTL of each level, package first
 PACKAGE := rtl/common/bfw_pkg.sv
@@ -94,12 +94,13 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py $(GDS_$(LEVEL))
 $(BUILD)/views.sum: $(BUILD)/final.odb FORCE
 	$(call inputs_sum,$@,flow/views.tcl $(SETUP) $(FLOW_SDC) $(BUILD)/final.odb)
 
-$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).fast.lib: $(BUILD)/$(LEVEL).%: $(BUILD)/views.sum
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).typical.lib $(BUILD)/$(LEVEL).fast.lib: $(BUILD)/$(LEVEL).%: $(BUILD)/views.sum
 	$(call layout,flow/views.tcl,$(BUILD)/final.odb,$(BUILD)/$(LEVEL).$(basename $*))
 
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).fast.lib $(BUILD)/final.gds
+views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).typical.lib $(BUILD)/$(LEVEL).fast.lib \
+	$(BUILD)/final.gds
 abstract: views
 
 floorplan: $(BUILD)/power.odb

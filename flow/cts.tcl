@@ -6,9 +6,9 @@ read_constraints
 set block [ord::get_db_block]
 
 # The tree is built on estimates from the extraction rules. The platform's wire values price clock wires at
-# 51 ohm/um, and set_wire_rc -clock -layer M5 ends the rules for every net: on the top's global routes it
-# put the partitions' clock pins 80 to 130 ps later than on the placement, where the rules differ by 11 ps.
-set_extraction_rules_file $platform/rcx_patterns.rules
+# 51 ohm/um, and set_wire_rc -clock -layer M5 would end the rules for every net. With the platform's values
+# the top's clock pins came out 80 to 130 ps later on global routes than on the placement, with the rules 11 ps.
+estimate_from_rules $platform/rcx_patterns.rules
 
 # SRAM clock pins stay off the tree builder, which would give the SRAMs a tree of their own.
 set sram_pins {}
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 # A skew limit keeps the builder from spending skew on timing.
-clock_tree_synthesis -max_skew 20
+build_clock_tree 20
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

@@ -16,7 +16,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 # Ends that already meet the margin are left as they are: padding them here took 700 to 1,600 buffers.
-repair_timing -hold -hold_margin 5 -hold_missed_only
+# The margin is 2 ps over the 5 ps of the tree's repair, which extraction after routing took back.
+repair_hold_misses 7
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $::env(OUT).congestion.rpt

@@ -42,7 +42,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_hold_misses 5
 detailed_placement
 connect_supplies
 check_placement

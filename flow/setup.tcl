@@ -1,6 +1,7 @@
 # Technology, cells and views of one level
 set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] .. tools layout_steps.tcl]
 source [file join [file dirname [info script]] $level settings.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -14,7 +15,7 @@ if {[llength $corners] > 1} { define_corners {*}$corners }
 # Each corner: LVT first for its units, SLVT, RVT for the port driver and instantiated cells, then the macros
 set lib_dir $platform/lib/NLDM
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS fast FF typical TT} $corner]
   set libs {}
   foreach vt {LVT SLVT} { lappend libs {*}[glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${process}_nldm_*.lib*] }
   lappend libs {*}[glob $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_${process}_nldm_*.lib*]
@@ -45,7 +46,7 @@ proc read_constraints {} {
   # Behind the tree: propagated clocks, and wires estimated by the extraction rules
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
-    set_extraction_rules_file $::platform/rcx_patterns.rules
+    estimate_from_rules $::platform/rcx_patterns.rules
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* ICG*}
   set top [lindex [split $::routing_layers -] 1]

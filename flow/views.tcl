@@ -2,7 +2,7 @@
 # With several corners loaded, every view would get the slow clock-to-output, which hides hold above, so each
 # corner has a session of its own.
 set corners slow
-regexp {\.(slow|fast)$} $::env(OUT) -> corners
+regexp {\.(slow|typical|fast)$} $::env(OUT) -> corners
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
