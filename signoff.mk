@@ -12,6 +12,7 @@ SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Targets of the requirements
 CLOCK_SLEW_LIMIT_PS := 80
 SLVT_LIMIT_PCT := 25
+# Utilization targets are floors: a routed partition under its target takes more outline than planned.
 UTILIZATION_qr_slice := 54
 UTILIZATION_vector_partition := 52
 HOLD_SHARE_qr_slice := 8
