@@ -36,7 +36,8 @@ module csi_rx
   logic                      flush_q;
   logic                      ready_q;
 
-  logic [ENTRY_W-1:0]        entry_q [DEPTH];
+  logic [DEPTH-1:0][ENTRY_W-1:0] entry_q;
+  logic [ENTRY_W-1:0]        head_entry;
   logic [1:0]                write_ptr_q;
   logic [1:0]                read_ptr_q;
   logic [1:0]                count_q;
@@ -111,9 +112,10 @@ module csi_rx
 
   assign csi_ready = ready_q;
   assign beat_valid = count_q != 2'd0;
-  assign beat_order = entry_q[read_ptr_q][ENTRY_W-1:BEAT_W+TAG_W];
-  assign beat_tag = entry_q[read_ptr_q][BEAT_W+TAG_W-1:BEAT_W];
-  assign beat_data = entry_q[read_ptr_q][BEAT_W-1:0];
+  assign head_entry = entry_q[read_ptr_q];
+  assign beat_order = head_entry[ENTRY_W-1:BEAT_W+TAG_W];
+  assign beat_tag = head_entry[BEAT_W+TAG_W-1:BEAT_W];
+  assign beat_data = head_entry[BEAT_W-1:0];
   assign flush = flush_q;
 
 endmodule

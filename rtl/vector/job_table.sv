@@ -52,10 +52,12 @@ module job_table
   logic                    valid_q     [JOBS];
   logic                    satisfied_q [JOBS];
   logic                    stacked_q   [JOBS];
-  logic [FIELDS_W-1:0]     fields_q    [JOBS];
+  logic [JOBS-1:0][FIELDS_W-1:0] fields_q;
+  logic [FIELDS_W-1:0]     head_fields;
+  logic [FIELDS_W-1:0]     read_fields;
   logic [JOBS-1:0]         entry_clk;
 
-  logic [JOB_W-1:0]        order_q [JOBS];
+  logic [JOBS-1:0][JOB_W-1:0] order_q;
   logic [JOBS-1:0]         order_clk;
   logic [JOB_W-1:0]        order_head_q;
   logic [JOB_W-1:0]        order_tail_q;
@@ -179,9 +181,11 @@ module job_table
   assign head_valid = order_count_q != 5'd0;
   assign head_id = order_q[order_head_q];
   assign head_subband = subband[head_id];
-  assign head_n = fields_q[head_id][SUBBAND_W+N_W-1:SUBBAND_W];
+  assign head_fields = fields_q[head_id];
+  assign head_n = head_fields[SUBBAND_W+N_W-1:SUBBAND_W];
   assign read_id = lookup_req ? lookup_id : head_id;
-  assign head_layers = fields_q[read_id][SUBBAND_W+N_W+4*MAX_LAYERS-1:SUBBAND_W+N_W];
+  assign read_fields = fields_q[read_id];
+  assign head_layers = read_fields[SUBBAND_W+N_W+4*MAX_LAYERS-1:SUBBAND_W+N_W];
   assign lookup_layers = head_layers;
 
   // The head waits while an earlier job for its subband is still in the

@@ -65,14 +65,17 @@ module normalizer
     logic [4:0] port;
   } token_t;
 
+  // Half-step of a factor's exponent; signed, also as an element of a packed array
+  typedef logic signed [6:0] half_t;
+
   // Return side
   logic                 ret_valid_q;
   logic [BEAT_W-1:0]    ret_data_q;
   logic [6:0]           ret_beat_q;
   logic                 write_sel_q;
   logic [1:0]           full_q;
-  logic [JOB_W-1:0]     job_q [2];
-  logic [SUBBAND_W-1:0] subband_q [2];
+  logic [1:0][JOB_W-1:0] job_q;
+  logic [1:0][SUBBAND_W-1:0] subband_q;
   logic [BEAT_W-1:0]    hold_q;
   logic                 hold_clk;
   logic [1:0]           header_clk;
@@ -128,10 +131,10 @@ module normalizer
   logic [31:0]          lane_weight [4];
 
   // Column, port and job factors
-  logic [23:0]          factor_q [8];
-  logic [5:0]           shift_q [8];
-  logic signed [6:0]    half_q [8];
-  logic                 zero_q [8];
+  logic [7:0][23:0]     factor_q;
+  logic [7:0][5:0]      shift_q;
+  half_t [7:0]          half_q;
+  logic [7:0]           zero_q;
   logic [7:0]           factor_clk;
   logic [2:0]           job_capture_column;
   logic                 job_capture;
@@ -184,8 +187,8 @@ module normalizer
   logic [52:0]          prepare_normalized;
   logic [23:0]          prepare_x;
   logic signed [6:0]    prepare_half;
-  logic [23:0]          slot_x_q [4];
-  logic [15:0]          slot_numerator_q [4];
+  logic [3:0][23:0]     slot_x_q;
+  logic [3:0][15:0]     slot_numerator_q;
   logic [3:0]           slot_clk;
   logic [1:0]           prepare_slot;
   logic [23:0]          job_mantissa;

@@ -33,9 +33,9 @@ module table_regs
   logic                   in_commit_q;
   logic                   in_discard_q;
 
-  logic [CFG_VALUE_W-1:0] staged_q [ENTRIES];
+  logic [ENTRIES-1:0][CFG_VALUE_W-1:0] staged_q;
   logic                   marked_q [ENTRIES];
-  logic [CFG_VALUE_W-1:0] active_q [ENTRIES];
+  logic [ENTRIES-1:0][CFG_VALUE_W-1:0] active_q;
   logic [ENTRIES-1:0]     staged_clk;
   logic [ENTRIES-1:0]     active_clk;
   logic [CFG_VALUE_W-1:0] lambda_in;

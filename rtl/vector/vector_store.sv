@@ -44,7 +44,7 @@ module vector_store
   logic [SUBBAND_W-1:0]  open_subband_q;
   logic [LAYER_W-1:0]    open_layer_q;
   logic [WORD_W-1:0]     next_word_q;
-  logic [BEAT_W-1:0]     word_q [8];
+  logic [7:0][BEAT_W-1:0] word_q;
 
   logic                  pending_q;
   logic                  pending_aged_q;
