@@ -24,7 +24,7 @@ SCAN_CHAINS_vector_partition := VECTOR_SCAN_CHAINS
 SCAN_CHAINS_bfw_top := TOP_SCAN_CHAINS
 SCAN_MACROS_qr_slice := $(CHECK_NLDM)/fakeregfile_128x64.lib
 SCAN_MACROS_vector_partition := $(CHECK_NLDM)/fakeram_256x128.lib $(CHECK_NLDM)/fakeram7_64x256.lib
-SCAN_MACROS_bfw_top := build/qr_slice/qr_slice.lib build/vector_partition/vector_partition.lib
+SCAN_MACROS_bfw_top := build/qr_slice/qr_slice.slow.lib build/vector_partition/vector_partition.slow.lib
 SCAN_HOLD := scan_en=1 test_mode=1
 SCAN_HOLD_qr_slice := $(SCAN_HOLD) core_rst_n=1
 SCAN_HOLD_vector_partition := $(SCAN_HOLD) core_rst_n=1
