@@ -15,3 +15,10 @@ proc build_clock_tree {max_skew} {
 proc repair_hold_misses {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup and hold repair on extracted routes: laypnr's repair_routed_timing repairs, routes the touched nets
+# again and extracts, round by round; detailed_route -check_only then counts what the rounds left.
+proc repair_after_route {rules hold_margin drc_report} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+  detailed_route -check_only -output_drc $drc_report
+}
