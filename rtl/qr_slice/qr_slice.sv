@@ -120,8 +120,14 @@ module qr_slice
     .return_rdata (return_rdata)
   );
 
+  // checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // pragma translate_off
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) if (rst_n === 1'b0) checks_on <= 1'b1;
+
   // a feed never writes the bank under compute
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || scan_en)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_on || scan_en)
     !(load_wen && compute_wen != 2'b00 && load_bank == compute_bank));
+  // pragma translate_on
 
 endmodule

@@ -136,6 +136,12 @@ module dispatcher
     end
   end
 
+  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // pragma translate_off
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) if (reset === 1'b1) checks_on <= 1'b1;
+  // pragma translate_on
+
   for (genvar s = 0; s < SLICES; s++) begin : g_banks
     logic granted_here;
 
@@ -149,8 +155,10 @@ module dispatcher
       end
     end
 
-    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+    // pragma translate_off
+    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
       free_banks[s] <= 2'(BANKS));
+    // pragma translate_on
   end
 
   always_ff @(posedge core_clk) begin
@@ -164,9 +172,11 @@ module dispatcher
   end
 
   // Checks
-  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // pragma translate_off
+  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
     decision_valid |-> id_available);
-  return_only_taken: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  return_only_taken: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
     (returned & free_ids) == '0);
+  // pragma translate_on
 
 endmodule

@@ -40,7 +40,13 @@ module fifo_head #(
     end
   end
 
-  pop_when_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // pragma translate_off
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  pop_when_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     head_pop |-> head_valid);
+  // pragma translate_on
 
 endmodule

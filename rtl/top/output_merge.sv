@@ -97,11 +97,16 @@ module output_merge
     end
   end
 
-  // Checks
-  return_only_when_granted: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // pragma translate_off
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  return_only_when_granted: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
     (slice_ret_valid & ~select) == '0);
-  credits_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  credits_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
     credits <= 2'(CREDITS));
+  // pragma translate_on
 
   // Weight output
   weight_buffer u_weight_buffer (

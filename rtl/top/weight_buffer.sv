@@ -145,10 +145,15 @@ module weight_buffer
     end
   end
 
-  // Checks
-  no_overflow: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // pragma translate_off
+  bit checks_on = 1'b0;
+  always @(posedge core_clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  no_overflow: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
     in_valid |-> count < INDEX_W'(DEPTH));
-  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
     wgt_valid |-> out_full);
+  // pragma translate_on
 
 endmodule

@@ -31,7 +31,7 @@ module output_merge_tb;
   logic [JOB_W-1:0]    job_done_id;
 
   output_merge u_dut (
-    .core_clk (core_clk), .reset (reset), .port_clear_n (port_clear_n), .scan_en (1'b0),
+    .core_clk (core_clk), .reset (reset), .weight_clear_n (port_clear_n), .scan_en (1'b0),
     .slice_ret_req (slice_ret_req), .slice_ret_grant (slice_ret_grant),
     .slice_ret_valid (slice_ret_valid), .slice_ret_data (slice_ret_data),
     .ret_valid (ret_valid), .ret_data (ret_data), .ret_free (ret_free),
