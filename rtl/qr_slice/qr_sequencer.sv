@@ -1109,20 +1109,21 @@ module qr_sequencer
     end
   end
 
-  // checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // checks, once this block's reset has held for four cycles; the reset pipeline carries arbitrary values
+  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives
   // pragma translate_off
-  bit checks_on = 1'b0;
-  always @(posedge clk) if (rst_n === 1'b0) checks_on <= 1'b1;
+  int reset_run = 0;
+  always @(posedge clk) if (reset_run < 4) reset_run <= (rst_n === 1'b0) ? reset_run + 1 : 0;
 
   // one user of the scalar multiplier at a time
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_run < 4)
     $onehot0({rsqrt_multiply_a != '0, coefficient_multiply_a != '0, weight_multiply_a != '0, scale_multiply_a != '0}));
 
   // a new coefficient never overwrites one that its update has not taken
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_run < 4) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);
 
   // the coefficient queue never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) combine_done && !combine_norm_qq |-> !queue_valid[queue_tail]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_run < 4) combine_done && !combine_norm_qq |-> !queue_valid[queue_tail]);
   // pragma translate_on
 
 endmodule

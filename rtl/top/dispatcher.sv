@@ -136,10 +136,11 @@ module dispatcher
     end
   end
 
-  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
+  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
   // pragma translate_off
-  bit checks_on = 1'b0;
-  always @(posedge core_clk) if (reset === 1'b1) checks_on <= 1'b1;
+  int reset_run = 0;
+  always @(posedge core_clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
   // pragma translate_on
 
   for (genvar s = 0; s < SLICES; s++) begin : g_banks
@@ -156,7 +157,7 @@ module dispatcher
     end
 
     // pragma translate_off
-    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
+    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
       free_banks[s] <= 2'(BANKS));
     // pragma translate_on
   end
@@ -173,9 +174,9 @@ module dispatcher
 
   // Checks
   // pragma translate_off
-  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
+  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
     decision_valid |-> id_available);
-  return_only_taken: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
+  return_only_taken: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
     (returned & free_ids) == '0);
   // pragma translate_on
 

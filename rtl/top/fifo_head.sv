@@ -40,12 +40,13 @@ module fifo_head #(
     end
   end
 
-  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
+  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
   // pragma translate_off
-  bit checks_on = 1'b0;
-  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+  int reset_run = 0;
+  always @(posedge clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
 
-  pop_when_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
+  pop_when_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_run < 4)
     head_pop |-> head_valid);
   // pragma translate_on
 

@@ -145,14 +145,15 @@ module weight_buffer
     end
   end
 
-  // Checks, from the first cycle in which this block's reset is seen, because the state before it is arbitrary
+  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
+  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
   // pragma translate_off
-  bit checks_on = 1'b0;
-  always @(posedge core_clk) if (reset === 1'b1) checks_on <= 1'b1;
+  int reset_run = 0;
+  always @(posedge core_clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
 
-  no_overflow: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
+  no_overflow: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
     in_valid |-> count < INDEX_W'(DEPTH));
-  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_on)
+  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
     wgt_valid |-> out_full);
   // pragma translate_on
 
