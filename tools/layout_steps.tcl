@@ -5,9 +5,10 @@ proc estimate_from_rules {rules} {
   set_extraction_rules_file $rules
 }
 
-# The tree with a bound on skew, which laypnr's builder otherwise spends on timing (-max_skew)
-proc build_clock_tree {max_skew} {
-  clock_tree_synthesis -max_skew $max_skew
+# The tree with a bound on skew, which laypnr's builder otherwise spends on timing (-max_skew), aiming at
+# a share of the clock slew limit (-load_ratio scales the aim by its value over 0.6)
+proc build_clock_tree {max_skew slew_share} {
+  clock_tree_synthesis -max_skew $max_skew -load_ratio [expr {0.6 * $slew_share}]
 }
 
 # Hold repair of the ends that miss the margin only; without -hold_missed_only laypnr also pads ends that
@@ -17,8 +18,9 @@ proc repair_hold_misses {margin} {
 }
 
 # Setup and hold repair on extracted routes: laypnr's repair_routed_timing repairs, routes the touched nets
-# again and extracts, round by round; detailed_route -check_only then counts what the rounds left.
+# again and extracts, round by round, its hold repair on missed ends only; detailed_route -check_only then
+# counts what the rounds left.
 proc repair_after_route {rules hold_margin drc_report} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+  repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
   detailed_route -check_only -output_drc $drc_report
 }
