@@ -726,6 +726,18 @@ module bfw_tb;
     int a;
     int b;
     bench::require_cases = 1'b1;
+
+    // Subband s holds only UE-layer s mod 16, so every other layer is missing
+    // from a subband that holds one, and held by another subband. One-layer
+    // decisions for each of them, far more than the job pool holds, must all
+    // be dropped.
+    step("Each UE-layer missing from a subband beside stored ones");
+    for (int s = 0; s < SUBBANDS; s++) bench::send_vector(s, s % UE_LAYERS, bench::pick("single", 0), 0);
+    for (int s = 0; s < SUBBANDS; s++) begin
+      for (int u = 0; u < UE_LAYERS; u++) if (u != s % UE_LAYERS) bench::send_decision(s, 1, 32'(u));
+    end
+    wait_group_idle(10000.0);
+
     bench::group_gap_percent = 20;
     bench::group_gap_max = 2;
 
@@ -765,8 +777,6 @@ module bfw_tb;
     end
     bench::send_case_decision(base[3], 3);
 
-    step("UE-layers without vectors, more of them than the job pool holds");
-    for (int k = 0; k < JOB_POOL + 6; k++) bench::send_decision(4 + (k % 14), 2, 32'h0000_00FE);
     for (int s = 0; s < 4; s++) bench::send_case_decision(base[s], s);
     drain(30000.0);
 
