@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A skew limit keeps the builder from spending skew on timing.
-build_clock_tree 20
+# A skew limit keeps the builder from spending skew on timing. The tree aims at 85% of the clock slew limit,
+# because extraction after routing put five of the top's trunk pins up to 15% over it.
+build_clock_tree 20 0.85
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
