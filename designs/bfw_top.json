@@ -96,7 +96,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "qr_slice",
+    "vector_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -49,7 +49,8 @@ def describe(level, files):
     bench["plusargs"] = [f"+test={name} +seed={seed}" for seed, name in enumerate(RUNS, start=1)]
     macros = {"qr_slice": ["fakeregfile_128x64"],
               "vector_partition": ["fakeram_256x128", "fakeram7_64x256"],
-              "bfw_top": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"]}[level]
+              "bfw_top": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64",
+                          "qr_slice", "vector_partition"]}[level]
     design = {
         "top": level,
         "files": files[level],

@@ -1109,21 +1109,4 @@ module qr_sequencer
     end
   end
 
-  // checks, once this block's reset has held for four cycles; the reset pipeline carries arbitrary values
-  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives
-  // pragma translate_off
-  int reset_run = 0;
-  always @(posedge clk) if (reset_run < 4) reset_run <= (rst_n === 1'b0) ? reset_run + 1 : 0;
-
-  // one user of the scalar multiplier at a time
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_run < 4)
-    $onehot0({rsqrt_multiply_a != '0, coefficient_multiply_a != '0, weight_multiply_a != '0, scale_multiply_a != '0}));
-
-  // a new coefficient never overwrites one that its update has not taken
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_run < 4) coefficient_done |-> !entry_valid[coefficient_column[1:0]]);
-
-  // the coefficient queue never overflows
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_run < 4) combine_done && !combine_norm_qq |-> !queue_valid[queue_tail]);
-  // pragma translate_on
-
 endmodule

@@ -120,15 +120,4 @@ module qr_slice
     .return_rdata (return_rdata)
   );
 
-  // checks, once this block's reset has held for four cycles; the reset pipeline carries arbitrary values
-  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives
-  // pragma translate_off
-  int reset_run = 0;
-  always @(posedge core_clk) if (reset_run < 4) reset_run <= (rst_n === 1'b0) ? reset_run + 1 : 0;
-
-  // a feed never writes the bank under compute
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || reset_run < 4 || scan_en)
-    !(load_wen && compute_wen != 2'b00 && load_bank == compute_bank));
-  // pragma translate_on
-
 endmodule

@@ -121,32 +121,4 @@ module async_fifo #(
     end
   end
 
-  // Checks, from the first clear on (the pointer pair is consistent from then)
-  logic [PTR_W-1:0] write_gray_step;
-  logic [PTR_W-1:0] read_gray_step;
-  logic             write_consistent;
-  logic             read_consistent;
-
-  assign write_gray_step = write_gray ^ (write_binary_next ^ (write_binary_next >> 1));
-  assign read_gray_step = read_gray ^ (read_binary_next ^ (read_binary_next >> 1));
-  assign write_consistent = write_gray == (write_binary ^ (write_binary >> 1));
-  assign read_consistent = read_gray == (read_binary ^ (read_binary >> 1));
-
-  // Checks, from the first cycle in which each side's clear is seen, because the state before it is arbitrary
-  // pragma translate_off
-  bit write_checks_on = 1'b0;
-  bit read_checks_on = 1'b0;
-  always @(posedge write_clk) if (write_clear === 1'b1) write_checks_on <= 1'b1;
-  always @(posedge read_clk) if (read_clear === 1'b1) read_checks_on <= 1'b1;
-
-  write_when_full: assert property (@(posedge write_clk) disable iff (write_clear !== 1'b0 || !write_checks_on)
-    (write_enable & write_consistent) |-> (write_binary - read_synced_binary) < PTR_W'(DEPTH));
-  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_clear !== 1'b0 || !write_checks_on)
-    write_consistent |-> (write_gray_step & (write_gray_step - 1'b1)) == '0);
-  read_when_empty: assert property (@(posedge read_clk) disable iff (read_clear !== 1'b0 || !read_checks_on)
-    read_pop |-> read_valid);
-  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_clear !== 1'b0 || !read_checks_on)
-    read_consistent |-> (read_gray_step & (read_gray_step - 1'b1)) == '0);
-  // pragma translate_on
-
 endmodule

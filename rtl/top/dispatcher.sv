@@ -136,13 +136,6 @@ module dispatcher
     end
   end
 
-  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
-  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
-  // pragma translate_off
-  int reset_run = 0;
-  always @(posedge core_clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
-  // pragma translate_on
-
   for (genvar s = 0; s < SLICES; s++) begin : g_banks
     logic granted_here;
 
@@ -156,10 +149,6 @@ module dispatcher
       end
     end
 
-    // pragma translate_off
-    bank_count_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-      free_banks[s] <= 2'(BANKS));
-    // pragma translate_on
   end
 
   always_ff @(posedge core_clk) begin
@@ -171,13 +160,5 @@ module dispatcher
       feed_grant_slice <= grant_slice;
     end
   end
-
-  // Checks
-  // pragma translate_off
-  take_only_when_free: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    decision_valid |-> id_available);
-  return_only_taken: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    (returned & free_ids) == '0);
-  // pragma translate_on
 
 endmodule

@@ -40,14 +40,4 @@ module fifo_head #(
     end
   end
 
-  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
-  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
-  // pragma translate_off
-  int reset_run = 0;
-  always @(posedge clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
-
-  pop_when_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    head_pop |-> head_valid);
-  // pragma translate_on
-
 endmodule

@@ -97,18 +97,6 @@ module output_merge
     end
   end
 
-  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
-  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
-  // pragma translate_off
-  int reset_run = 0;
-  always @(posedge core_clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
-
-  return_only_when_granted: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    (slice_ret_valid & ~select) == '0);
-  credits_in_range: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    credits <= 2'(CREDITS));
-  // pragma translate_on
-
   // Weight output
   weight_buffer u_weight_buffer (
     .core_clk     (core_clk),

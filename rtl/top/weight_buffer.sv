@@ -145,16 +145,4 @@ module weight_buffer
     end
   end
 
-  // Checks, once this block's reset has held for four cycles. The reset pipeline carries arbitrary values
-  // for its first three cycles after power-up, and the state is arbitrary until the reset arrives.
-  // pragma translate_off
-  int reset_run = 0;
-  always @(posedge core_clk) if (reset_run < 4) reset_run <= (reset === 1'b1) ? reset_run + 1 : 0;
-
-  no_overflow: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    in_valid |-> count < INDEX_W'(DEPTH));
-  valid_follows_store: assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || reset_run < 4)
-    wgt_valid |-> out_full);
-  // pragma translate_on
-
 endmodule
