@@ -9,6 +9,6 @@ detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
 
 # Extraction after routing took 3 to 6 ps of hold from the global routes' estimate, so hold and setup are
 # repaired once more on the extracted routes, to the margin of the repair after the tree.
-repair_after_route $platform/rcx_patterns.rules 5 $::env(OUT).drc.rpt
+repair_after_route $platform/rcx_patterns.rules $hold_margin $::env(OUT).drc.rpt
 check_antennas -report_file $::env(OUT).antenna.rpt
 save_stage $::env(OUT)

@@ -16,7 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 # Ends that already meet the margin are left as they are: padding them here took 700 to 1,600 buffers.
-repair_hold_misses 5
+repair_hold_misses $hold_margin
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $::env(OUT).congestion.rpt

@@ -1,4 +1,4 @@
-# Timing repair behind the clock tree: setup at the slow corner, hold at both with a margin of 5 ps
+# Timing repair behind the clock tree: setup at the slow corner, hold at both with the level's margin
 set corners {slow fast}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -6,7 +6,8 @@ load_stage $::env(IN)
 read_constraints
 
 # Sign-off wants a buffer between every switching port and its logic, which the earlier repairs leave out
-# where a port has a single load, so such ports get one here, beside the pin.
+# where a port has a single load, so such ports get one here, beside the pin. A partition's pin has its
+# own buffer inside, and a top port that meets only that stays direct.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set index 0
@@ -15,7 +16,8 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set logic 0
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} { set logic 1 }
   }
   if {!$logic} continue
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
@@ -35,6 +37,8 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr index
 }
+# The repairs would take them out again where a port has one load.
+if {$index} { set_dont_touch [get_cells port_buffer_*] }
 puts "port buffers: $index"
 connect_supplies
 detailed_placement
@@ -42,7 +46,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_hold_misses 5
+repair_hold_misses $hold_margin
 detailed_placement
 connect_supplies
 check_placement

@@ -3,6 +3,7 @@ set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] .. tools layout_steps.tcl]
 source [file join [file dirname [info script]] $level settings.tcl]
+if {![info exists hold_margin]} { set hold_margin 5 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
