@@ -6,8 +6,8 @@ load_stage $::env(IN)
 read_constraints
 
 # Sign-off wants a buffer between every switching port and its logic, which the earlier repairs leave out
-# where a port has a single load, so such ports get one here, beside the pin. A partition's pin has its
-# own buffer inside, and a top port that meets only that stays direct.
+# where a port has a single load, so such ports get one here, beside the pin. A partition's pin counts as
+# logic there too.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set index 0
@@ -16,8 +16,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set logic 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} { set logic 1 }
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
   }
   if {!$logic} continue
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]

@@ -22,15 +22,15 @@ foreach name [port_names {scan_in* scan_out*}] {
   lappend $side $name
 }
 
-# A scan port of an end partition stands level with that partition's pin, because the die's margin beside
-# it is one gcell wide, and ports at other heights overflowed it with their vertical runs. The other scan
-# ports reach their partitions along the bands, so they stand on the bands' stretch of the edge, inputs on
-# the north band and outputs on the south band.
+# Scan ports stand on the bands' stretch of the edge, where their port buffers find rows. A port of an end
+# partition goes to the band nearer its pin, since the die's margin beside that partition is one gcell wide
+# and its vertical runs overflowed it; the others reach their partitions along the bands, inputs on the
+# north band and outputs on the south band.
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set partition_bottom [microns [[[$block findInst u_slice0] getBBox] yMin]]
 set partition_top [microns [[[$block findInst u_slice0] getBBox] yMax]]
-foreach {side edge edge_x} [list west_scan left [microns [$die xMin]] east_scan right [microns [$die xMax]]] {
+set partition_middle [expr {($partition_bottom + $partition_top) / 2}]
+foreach {side edge} {west_scan left east_scan right} {
   set north {}
   set south {}
   foreach name [set $side] {
@@ -43,7 +43,7 @@ foreach {side edge edge_x} [list west_scan left [microns [$die xMin]] east_scan 
       set height [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {$height ne ""} {
-      place_pin -pin_name $name -layer M4 -location [list $edge_x $height] -force_to_die_boundary
+      if {$height > $partition_middle} { lappend north $name } else { lappend south $name }
     } elseif {[string match scan_in* $name]} {
       lappend north $name
     } else {
