@@ -6,3 +6,9 @@ strip_outline_and_placement,vector_partition,global_place,48054f2,0.0599,0.000,-
 strip_outline_and_placement,vector_partition,detail_place,48054f2,0.0517,0.000,-0.0017,0,,41098,6775,runs/strip_outline_and_placement.rst
 strip_outline_and_placement,bfw_top,global_place,00d494f,0.1012,0.000,0.0075,,,11499,2082,runs/strip_outline_and_placement.rst
 strip_outline_and_placement,bfw_top,detail_place,00d494f,0.1001,0.000,0.0083,0,,11330,2076,runs/strip_outline_and_placement.rst
+routed_levels,qr_slice,global_route,2fb268f,0.0417,0.000,0.0051,0,,50443,7946,runs/routed_levels.rst
+routed_levels,qr_slice,final,2fb268f,0.0369,0.000,0.0051,0,0,50474,7948,runs/routed_levels.rst
+routed_levels,vector_partition,global_route,2fb268f,0.0452,0.000,0.0051,0,,45073,7159,runs/routed_levels.rst
+routed_levels,vector_partition,final,2fb268f,0.0446,0.000,0.0051,0,0,45144,7164,runs/routed_levels.rst
+routed_levels,bfw_top,global_route,2fb268f,0.0205,0.000,0.0051,0,,13588,2250,runs/routed_levels.rst
+routed_levels,bfw_top,final,2fb268f,0.0295,0.000,0.0051,0,0,13633,2253,runs/routed_levels.rst
