@@ -38,10 +38,10 @@ reason = "scan flops are swapped in and chains stitched by location in the layou
 name = "qr_slice"
 lef = "build/qr_slice/qr_slice.lef"
 gds = "build/qr_slice/final.gds"
-lib = { slow = "build/qr_slice/qr_slice.slow.lib", fast = "build/qr_slice/qr_slice.fast.lib" }
+lib = { slow = "build/qr_slice/qr_slice.slow.lib", typical = "build/qr_slice/qr_slice.typical.lib", fast = "build/qr_slice/qr_slice.fast.lib" }
 
 [[macro]]
 name = "vector_partition"
 lef = "build/vector_partition/vector_partition.lef"
 gds = "build/vector_partition/final.gds"
-lib = { slow = "build/vector_partition/vector_partition.slow.lib", fast = "build/vector_partition/vector_partition.fast.lib" }
+lib = { slow = "build/vector_partition/vector_partition.slow.lib", typical = "build/vector_partition/vector_partition.typical.lib", fast = "build/vector_partition/vector_partition.fast.lib" }
