@@ -1,5 +1,10 @@
 # Layout steps that use laypnr's own commands and options, called by name from the flow's stage scripts
 
+# Tracks in step with the rows where they miss cell pins or lie too near the rails (laypnr's align_tracks)
+proc align_tracks_to_rows {} {
+  align_tracks
+}
+
 # Estimates that foretell extraction. laypnr's set_extraction_rules_file; a later set_wire_rc ends it.
 proc estimate_from_rules {rules} {
   set_extraction_rules_file $rules
