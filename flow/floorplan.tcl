@@ -6,7 +6,7 @@ set outline [file join [file dirname [info script]] $level outline.tcl]
 if {[file exists $outline]} { source $outline }
 initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_tracks_to_rows
 read_constraints
 
 save_stage $::env(OUT)
