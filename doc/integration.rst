@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Ricaurte-BFW is a hard block with a core of about 929 x 175.5 um that serves
+Ricaurte-BFW is a hard block with a core of 849.10 x 165.51 um that serves
 one 50 MHz carrier, and the radio ASIC places two of them. Each instance sits
 between the fronthaul processor on its north side and the beamformer on its south
 side. This page lists what the chip must provide and what it gets. The ports and

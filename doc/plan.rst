@@ -512,11 +512,13 @@ logic runs along the north edge and another along the south edge. The vector
 partition sits mid-strip because every feed starts there and every return ends
 there, which halves the longest bus.
 
-The outlines follow from the first synthesis. Its figures are well above the
-plan's cell estimates, so the sizes below replace the plan's (slice 80 x 100 um,
-vector partition 260 x 100 um, strip 630 x 125 um).
+The outlines follow from synthesis. Its figures are well above the plan's cell
+estimates, so the sizes below replace the plan's (slice 80 x 100 um, vector
+partition 260 x 100 um, strip 630 x 125 um). They were derived a second time
+once the slice's adders became Sklansky trees and the slice shrank from 61,600 to
+42,000 cells (run ``strip_outline_and_placement``).
 
-.. list-table:: First synthesis (registers as written, LVT and SLVT at SS)
+.. list-table:: Synthesis of the current RTL (registers as written, LVT and SLVT at SS)
    :header-rows: 1
    :widths: 22 14 12 16 18 18
 
@@ -527,36 +529,43 @@ vector partition 260 x 100 um, strip 630 x 125 um).
      - Scan netlist (um^2)
      - Plan's estimate (cells)
    * - ``qr_slice``
-     - 61,595
-     - 9,885
-     - 8,471
-     - 9,192
+     - 42,421
+     - 10,046
+     - 6,567
+     - 7,300
      - 26,000
    * - ``vector_partition``
-     - 43,115
-     - 9,787
-     - 6,626
-     - 7,340
+     - 34,172
+     - 9,353
+     - 5,450
+     - 6,133
      - 19,000
+
+The slice's outline was derived from the netlist of that time (42,018 cells,
+9,622 flops, 7,133 um^2 as a scan netlist).
 
 The scan netlist adds 0.073 um^2 for each flop, the difference between the scan
 flop (SDFH) and the plain flop.
 
-.. list-table:: Outlines
+.. list-table:: Outlines in use
    :header-rows: 1
-   :widths: 26 26 48
+   :widths: 22 26 26 26
 
    * - Level
      - Core (um)
+     - Die (um)
      - Set by
    * - ``qr_slice``
-     - 156.17 x 146.07
-     - Logic at 54% of the free area, row height from the strip
+     - 136.19 x 136.08
+     - 137.27 x 137.16
+     - Logic at 54% of the free area (132.3 um wide), widened to the row height
    * - ``vector_partition``
-     - 266.54 x 146.07
-     - Macro packing, row height from the strip
+     - 266.54 x 136.08
+     - 267.62 x 137.16
+     - Macro packing, row height from the slices
    * - ``bfw_top``
-     - about 929 x 175.5
+     - 849.10 x 165.51
+     - 850.18 x 166.59
      - Five partitions, channels, north and south bands
 
 Sizing rule
@@ -574,14 +583,12 @@ that free area, measured on the routed database.
 QR slice
 --------
 
-The slice needs 9,192 x 1.24 / 0.54 = 21,100 um^2 of free area, and gets
-21,500 um^2, which leaves 2% for RTL still to come. The four
-``fakeregfile_128x64`` macros (8.36 x 33.6 um, 1,124 um^2 together) and their
-1.08 um halos add 1,305 um^2, so the core is 22,805 um^2. At the row height of
-146.07 um (541 rows) that is 156.17 um (2,892 sites). The slice's first
-placement (run ``qr_slice_first_placement``) filled 47.0% of the free area with
-72,899 cells before routing, and later syntheses of the slice have come in
-smaller, so the outline has some margin.
+The slice needs 7,133 x 1.24 / 0.54 = 16,380 um^2 of free area. With 2% for RTL
+still to come, the four ``fakeregfile_128x64`` macros and their halos on top, that
+is a core 132.3 um wide at the row height of 136.08 um (504 rows). The width was
+raised to 136.19 um (2,522 sites) so that the west and east edges, which carry
+the clock and test pins, stay the short ones. The routed slice grew less than the
+rule allows and fills 46.5% of its free area (run ``routed_levels``).
 
 The macros stand as two columns of two, one bank in each column, 67.2 um tall.
 One column stands at the west edge (mirrored) and one at the east edge, each at
@@ -603,15 +610,14 @@ because narrower rows beside a macro get no taps, so each of the five channels
 is 16.56 um wide. The width is 9 x 16.72 + 33.25 + 5 x 16.56 = 266.54 um
 (4,936 sites).
 
-The height is the slices' 146.07 um, which leaves a band of about 61 um above the
+The height is the slices' 136.08 um, which leaves a band of about 51 um above the
 stores for most of the logic, with the stacker's mux groups in the channels near
 the macro pins. A 4 um strip along each store's pin edge is held at half density
 for hold buffers.
 
-The partition needs 7,340 x 1.24 / 0.52 = 17,500 um^2 of free area, and at this
-outline it has about 21,700 um^2, so its routed utilization will be near 42%,
-below the 52% target. The width cannot shrink without channels under 14 um. A
-vector partition of about 130 um height would reach 52%, at the cost of a row of
+At this outline the routed partition fills 37.8% of its free area, below the 52%
+target (run ``routed_levels``). The width cannot shrink without channels under
+14 um, so only a lower partition could reach the target, at the cost of a row of
 unequal heights. This is an open point of the floorplan.
 
 Row height and the strip
@@ -619,9 +625,8 @@ Row height and the strip
 
 The requirement keeps the strip at about 5:1. The strip is
 W = 4 w_slice + w_vector + 4 x 8.1 wide and H = h_partition + 12.15 + 16.2 tall
-(the two bands), and with the partition areas above, a partition height of about
-146 um gives that ratio. The strip core is then 4 x 157.25 + 267.62 + 32.4,
-about 929 um wide, and 175.5 um tall (5.3:1).
+(the two bands). The strip core is 4 x 137.27 + 267.62 + 32.4 = 849.10 um wide
+and 137.16 + 28.35 = 165.51 um tall (5.1:1).
 
 The north band (12.15 um) holds the FIFOs, ``cfg_decoder`` and ``dispatcher``
 above the vector partition, and the feed bus with its repeaters out to the
