@@ -971,6 +971,31 @@ module bfw_tb;
       end
     end
     drain(60000.0);
+    rotated_ports();
+  endtask
+
+  // A power-limit job under one PA limit on every port, with its ports rotated
+  // so that the port that sets its scale meets every other PA entry. The table
+  // stays as it is, so the 31 jobs share it.
+  task automatic rotated_ports();
+    int c;
+    int copy;
+    c = -1;
+    for (int k = 0; k < bench::group_size("power_limits") && c < 0; k++) begin
+      if (bench::uniform_pa(bench::pick("power_limits", k)) && bench::case_n[bench::pick("power_limits", k)] < MAX_LAYERS) c = bench::pick("power_limits", k);
+    end
+    if (c < 0) begin
+      bench::fail("no power-limit job has one PA limit on every port");
+      return;
+    end
+    step($sformatf("Ports rotated so that the scaling port, port %0d, meets every PA entry", bench::binding_port(c)));
+    bench::ensure_tables(c);
+    for (int shift = 1; shift < PORTS; shift++) begin
+      copy = bench::add_port_rotation(c, shift);
+      bench::send_case_vectors(copy, shift % SUBBANDS);
+      bench::send_case_decision(copy, shift % SUBBANDS);
+    end
+    drain(60000.0);
   endtask
 
   // UE-layers for the layers of job c: one whose lambda and power already

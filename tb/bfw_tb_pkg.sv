@@ -343,8 +343,10 @@ package bfw_tb_pkg;
       find_pairs();
     endfunction
 
-    // Groups: a model case's own jobs, or a derived set
+    // Groups: a model case's own jobs, or a derived set. Jobs that the bench
+    // derives itself belong to no group but their own.
     static function bit in_group(int c, string group);
+      if (case_source[c] == "rotated") return group == "rotated";
       case (group)
         "reset": return reset_tables_case(c);
         "single": return reset_tables_case(c) && case_n[c] == 1;
@@ -379,6 +381,63 @@ package bfw_tb_pkg;
         end
       end
       return 0;
+    endfunction
+
+    // The slice sums over the ports exactly and takes its peaks as maxima, and the
+    // normalizer treats every port alike but for its own PA limit, so rotating
+    // the ports of a job's vectors and PA table rotates the ports of its weights.
+    // The copy is a job of its own in the library.
+    static function int add_port_rotation(int c, int shift);
+      int r;
+      int q;
+      if (case_count >= MAX_CASES) begin
+        fail("case library full");
+        return c;
+      end
+      r = case_count;
+      case_count++;
+      case_n[r] = case_n[c];
+      case_source[r] = "rotated";
+      case_subband[r] = case_subband[c];
+      for (int index = 0; index < TABLE_ENTRIES; index++) case_table[r][index] = case_table[c][index];
+      for (int l = 0; l < MAX_LAYERS; l++) case_layer[r][l] = case_layer[c][l];
+      for (int p = 0; p < PORTS; p++) begin
+        q = (p + shift) % PORTS;
+        case_table[r][PA_BASE + q] = case_table[c][PA_BASE + p];
+        for (int l = 0; l < MAX_LAYERS; l++) case_vector[r][l][q / 4][32 * (q % 4) +: 32] = case_vector[c][l][p / 4][32 * (p % 4) +: 32];
+        case_weight[r][2 * q] = case_weight[c][2 * p];
+        case_weight[r][2 * q + 1] = case_weight[c][2 * p + 1];
+      end
+      return r;
+    endfunction
+
+    // Port whose weights have the most power against its PA limit, which is the
+    // port that the normalizer's port step scales the job to
+    static function int binding_port(int c);
+      longint unsigned power [PORTS];
+      int best;
+      for (int p = 0; p < PORTS; p++) begin
+        power[p] = 0;
+        for (int beat = 2 * p; beat < 2 * p + 2; beat++) begin
+          for (int i = 0; i < 4; i++) begin
+            longint element_i;
+            longint element_q;
+            element_i = longint'($signed(case_weight[c][beat][32 * i + 16 +: 16]));
+            element_q = longint'($signed(case_weight[c][beat][32 * i +: 16]));
+            power[p] += longint'(element_i * element_i + element_q * element_q);
+          end
+        end
+      end
+      best = 0;
+      for (int p = 1; p < PORTS; p++) begin
+        if (power[p] * longint'(case_table[c][PA_BASE + best]) > power[best] * longint'(case_table[c][PA_BASE + p])) best = p;
+      end
+      return best;
+    endfunction
+
+    static function bit uniform_pa(int c);
+      for (int p = 1; p < PORTS; p++) if (case_table[c][PA_BASE + p] != case_table[c][PA_BASE]) return 1'b0;
+      return case_table[c][PA_BASE] != RESET_PA;
     endfunction
 
     static function logic [31:0] case_slots(int c);
