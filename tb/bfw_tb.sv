@@ -783,6 +783,14 @@ module bfw_tb;
     held_decisions();
   endtask
 
+  // Another single-layer vector for the UE-layer of job c
+  function automatic void new_report(int subband, int c);
+    int other;
+    other = c;
+    for (int k = 0; k < bench::group_size("single") && bench::same_vectors(other, c); k++) other = bench::pick("single", k);
+    bench::send_vector(subband, int'(bench::case_layer[c][0]), other, 0);
+  endfunction
+
   // A decision that waits in the group FIFO, behind 18 jobs in flight or behind
   // a packet waiting to commit, must not use CSI for its subband sent after it
   task automatic held_decisions();
@@ -797,14 +805,16 @@ module bfw_tb;
       step(behind_packet ? "Decision held behind a packet waiting to commit" : "Decision held behind 18 jobs in flight");
       ready_mode = READY_HELD;
       ready_hold_low = 1'b1;
-      if (!behind_packet) for (int s = 0; s < SUBBANDS; s++) bench::send_case_vectors(bench::pick("single", s), s);
+      if (!behind_packet) for (int s = 0; s < 15; s++) bench::send_case_vectors(bench::pick("single", s), s);
       bench::send_case_vectors_at(old_case, 4, slots);
       wait_csi_idle(5000.0);
-      for (int s = 0; s < (behind_packet ? 1 : SUBBANDS); s++) bench::send_case_decision(bench::pick("single", s), s);
       if (behind_packet) begin
+        bench::send_case_decision(bench::pick("single", 0), 0);
         wait_offered(20000.0);
         bench::send_raw_group(cfg_header_word(1));
         bench::send_raw_group(cfg_payload_word(PA_BASE + 5, bench::table_now_after_queue[PA_BASE + 5]));
+      end else begin
+        jobs_past_capacity();
       end
       start = bench::group_pushed;
       bench::send_decision(4, bench::case_n[old_case], slots);
@@ -816,6 +826,24 @@ module bfw_tb;
       drain(30000.0);
       ready_mode = READY_HIGH;
     end
+  endtask
+
+  // With the output held, eight banks and the normalizer's two buffers take the
+  // first ten jobs. The tenth decision is a second job for subband 0, which
+  // waits unstacked, so a new report for subband 0 must wait in the store. The
+  // vector behind that report is accepted but not retired, so the job of the
+  // next decision waits for its stamp. The last decision takes the 18th job id.
+  task automatic jobs_past_capacity();
+    int start;
+    start = bench::group_pushed;
+    for (int s = 0; s < 9; s++) bench::send_case_decision(bench::pick("single", s), s);
+    bench::send_case_decision(bench::pick("single", 0), 0);
+    for (int s = 9; s < 15; s++) bench::send_case_decision(bench::pick("single", s), s);
+    wait_group_accepted(start + 16, 5000.0);
+    new_report(0, bench::pick("single", 0));
+    bench::send_case_vectors(bench::pick("single", 15), 15);
+    bench::send_case_decision(bench::pick("single", 15), 15);
+    bench::send_case_decision(bench::pick("single", 1), 1);
   endtask
 
   //--------------------------------------------------------------------------
