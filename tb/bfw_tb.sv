@@ -738,6 +738,19 @@ module bfw_tb;
     end
     wait_group_idle(10000.0);
 
+    // Then every subband holds the UE-layers of the other parity, so that each
+    // of the 288 vectors is stored once beside missing layers of its own subband
+    // and of the other subband of its macro. Decisions for the missing layers
+    // must all be dropped.
+    step("Every vector stored once, beside missing UE-layers of its macro");
+    for (int s = 0; s < SUBBANDS; s++) begin
+      for (int u = 0; u < UE_LAYERS; u++) if ((s + u) % 2 == 1) bench::send_vector(s, u, bench::pick("single", 0), 0);
+    end
+    for (int s = 0; s < SUBBANDS; s++) begin
+      for (int u = 0; u < UE_LAYERS; u++) if ((s + u) % 2 == 0 && u != s % UE_LAYERS) bench::send_decision(s, 1, 32'(u));
+    end
+    wait_group_idle(10000.0);
+
     bench::group_gap_percent = 20;
     bench::group_gap_max = 2;
 
