@@ -16,6 +16,11 @@ proc build_clock_tree {max_skew slew_share} {
   clock_tree_synthesis -max_skew $max_skew -load_ratio [expr {0.6 * $slew_share}]
 }
 
+# A standing tree evened out to the skew bound again after cells were put into it (laypnr's repair_clock_tree)
+proc balance_clock_tree {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}
+
 # Hold repair of the ends that miss the margin only; without -hold_missed_only laypnr also pads ends that
 # meet it narrowly, which took 700 to 1,600 buffers a level at global route.
 proc repair_hold_misses {margin} {
