@@ -11,4 +11,5 @@ detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
 # repaired once more on the extracted routes, to the margin of the repair after the tree.
 repair_after_route $platform/rcx_patterns.rules $hold_margin $::env(OUT).drc.rpt
 check_antennas -report_file $::env(OUT).antenna.rpt
+name_port_nets
 save_stage $::env(OUT)

@@ -25,5 +25,6 @@ repair_antennas
 check_antennas -report_file $::env(OUT).antenna.rpt
 check_placement
 estimate_parasitics -global_routing
+name_port_nets
 report_timing_to $::env(OUT).rpt
 save_stage $::env(OUT)

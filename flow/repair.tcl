@@ -26,10 +26,10 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    # The port keeps its net and name; the logic moves to the new net.
+    foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
@@ -50,6 +50,7 @@ detailed_placement
 connect_supplies
 check_placement
 estimate_parasitics -placement
+name_port_nets
 report_timing_to $::env(OUT).rpt
 report_design_area
 save_stage $::env(OUT)

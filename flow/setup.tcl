@@ -54,6 +54,24 @@ proc read_constraints {} {
   set_routing_layers -signal $::routing_layers -clock M4-$top
 }
 
+# Each port's net takes the port's name, and a net that had the name gets a new one. The netlist writer would
+# otherwise rename such a net where the SPEF keeps its name, and readers of the DEF take it for the port.
+proc name_port_nets {} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] > 1} continue
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      while {[$block findNet port_inner_$index] ne "NULL"} { incr index }
+      $other rename port_inner_$index
+    }
+    $net rename $name
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
