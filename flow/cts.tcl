@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 
 # A skew limit keeps the builder from spending skew on timing. The tree aims at 85% of the clock slew limit,
 # because extraction after routing put five of the top's trunk pins up to 15% over it.
-build_clock_tree 20 0.85
+set clock_slew_share 0.85
+build_clock_tree 20 $clock_slew_share
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -116,6 +117,51 @@ dict for {inst buffer} $buffers {
   puts "$name: clock from [[lindex $best 1] getName], [format %.1f [lindex $best 0]] ps off the target"
 }
 estimate_parasitics -placement
+
+# A tree pin that the builder left over its aim at SS gets a buffer of its driver's kind halfway along its wire,
+# because extraction after routing can read a long wire's slew well over the estimate (the top's 180 um wire
+# down to the weight buffer's branch, 72 ps estimated and 84 ps extracted against the 80 ps limit).
+proc split_far_clock_pins {aim} {
+  set block [ord::get_db_block]
+  set far_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
+      if {$slew > $aim} { lappend far_pins [list $driver $iterm $slew] }
+    }
+  }
+  foreach entry $far_pins {
+    lassign $entry driver iterm slew
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set buffer [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [get_pins $name] \
+      -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
+      -buffer_name clock_split -net_name clock_split]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    puts "$name: [format %.1f $slew] ps, split by [get_full_name $buffer]"
+  }
+  if {[llength $far_pins]} {
+    connect_supplies
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return [llength $far_pins]
+}
+
+# The splits delay their branches (at the top by up to 35 ps, for a skew of 50 ps), so the tree is evened
+# out once more, and the pins that this leaves over the aim are split again.
+set clock_slew_aim [expr {$clock_slew_share * 80.0}]
+if {[split_far_clock_pins $clock_slew_aim]} {
+  balance_clock_tree 20
+  estimate_parasitics -placement
+  split_far_clock_pins $clock_slew_aim
+}
 
 # Lead of each SRAM's clock over its launching registers at both corners
 set channel [open $::env(OUT).srams w]

@@ -122,10 +122,36 @@ proc report_timing_to {path} {
       puts $channel "$scene: wns [sta::format_time [sta::worst_slack_scene $found max] 1] hold [sta::format_time [sta::worst_slack_scene $found min] 1]"
     }
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lassign [worst_clock_slew slow] slew pin
+    puts $channel "clock slew at slow: worst [format %.1f $slew] ps at $pin"
+  }
   close $channel
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $path
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $path
   report_check_types -max_slew -max_capacitance -violators -digits 1 >> $path
+}
+
+# Greatest rise or fall slew at a pin in one scene, 0 where none is timed
+proc pin_slew {pin scene} {
+  with_output_to_variable report { report_slews -scenes $scene -digits 3 $pin }
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $report -> rise fall]} { return 0 }
+  expr {max($rise, $fall)}
+}
+
+# Worst slew at an input pin of the clock nets in one scene, and the pin
+proc worst_clock_slew {scene} {
+  set worst {0 none}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [pin_slew $pin $scene]
+      if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
+    }
+  }
+  return $worst
 }
 
 # Mean of a pin's early and late rise arrival in one scene; empty where no clock rises there
