@@ -4,6 +4,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
+add_hold_margins
 
 detailed_route -output_drc $::env(OUT).drc.rpt -verbose 1
 

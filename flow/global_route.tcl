@@ -4,6 +4,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
+add_hold_margins
 
 # The platform's spare capacity on every routing layer
 set_global_routing_layer_adjustment [lindex [split $routing_layers -] 0]-[lindex [split $routing_layers -] 1] 0.25

@@ -4,6 +4,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
+add_hold_margins
 
 # Sign-off wants a buffer between every switching port and its logic, which the earlier repairs leave out
 # where a port has a single load, so such ports get one here, beside the pin. A partition's pin counts as
@@ -26,7 +27,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    # The port keeps its net and name; the logic moves to the new net.
+    # The port keeps its net and name, and the logic moves to the new net.
     foreach iterm [$net getITerms] { $iterm disconnect; $iterm connect $inner }
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net

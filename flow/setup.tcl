@@ -54,6 +54,22 @@ proc read_constraints {} {
   set_routing_layers -signal $::routing_layers -clock M4-$top
 }
 
+# Hold margins of the level's settings beyond its own: an early derate on given instances, and a lead before
+# the mean clock arrival on given inputs. Only the repairs take them, so the final timing stays as the SDC has it.
+proc add_hold_margins {} {
+  if {[info exists ::hold_derates]} {
+    dict for {inst factor} $::hold_derates { set_timing_derate -early -cell_delay $factor [get_cells $inst] }
+  }
+  if {[info exists ::hold_input_leads]} {
+    lassign $::hold_input_leads clock lead pattern
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [regexp $pattern [$bterm getName]]} { lappend ports [$bterm getName] }
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$lead}] [get_ports $ports]
+  }
+}
+
 # Each port's net takes the port's name, and a net that had the name gets a new one. The netlist writer would
 # otherwise rename such a net where the SPEF keeps its name, and readers of the DEF take it for the port.
 proc name_port_nets {} {
