@@ -12,3 +12,9 @@ routed_levels,vector_partition,global_route,2fb268f,0.0452,0.000,0.0051,0,,45073
 routed_levels,vector_partition,final,2fb268f,0.0446,0.000,0.0051,0,0,45144,7164,runs/routed_levels.rst
 routed_levels,bfw_top,global_route,2fb268f,0.0205,0.000,0.0051,0,,13588,2250,runs/routed_levels.rst
 routed_levels,bfw_top,final,2fb268f,0.0295,0.000,0.0051,0,0,13633,2253,runs/routed_levels.rst
+top_closure,qr_slice,global_route,bef4f45,0.0417,0.000,0.0051,0,,50443,7946,runs/top_closure.rst
+top_closure,qr_slice,final,bef4f45,0.0369,0.000,0.0051,0,0,50474,7948,runs/top_closure.rst
+top_closure,vector_partition,global_route,bef4f45,0.0423,0.000,0.0051,0,,44742,7089,runs/top_closure.rst
+top_closure,vector_partition,final,bef4f45,0.0410,0.000,0.0050,0,0,44816,7094,runs/top_closure.rst
+top_closure,bfw_top,global_route,bef4f45,0.0108,0.000,0.0051,0,,13992,2249,runs/top_closure.rst
+top_closure,bfw_top,final,bef4f45,0.0206,0.000,0.0051,0,0,14059,2254,runs/top_closure.rst
