@@ -535,7 +535,7 @@ once the slice's adders became Sklansky trees and the slice shrank from 61,600 t
      - 7,300
      - 26,000
    * - ``vector_partition``
-     - 34,172
+     - 33,687
      - 9,353
      - 5,450
      - 6,133
