@@ -97,13 +97,14 @@ signoff-own:
 	@$(RECORD) reset_x_netlist $(OWN)/reset_x_netlist.log -- $(SUBMAKE) reset-x-netlist
 
 # Whole sign-off runs take up to 36 GB each, so they run one after another. A failed build stops here.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, to be committed.
 signoff:
 	@mkdir -p $(OWN)
 	@rm -f $(OWN_SUMMARY)
 	@$(RECORD) build $(OWN)/build.log -- $(SUBMAKE) signoff-build || true
 	@if grep -q '^BUILD FAIL' $(OWN_SUMMARY); then $(RECORD) --close; fi
 	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) $(level) $(OWN)/signoff_$(level).log --only SIGNOFF -- \
-		$(SIGNOFF) run signoff/$(level).toml;)
+		$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_FLAGS);)
 	@$(SUBMAKE) signoff-own
 	@$(RECORD) --close
 
