@@ -345,8 +345,9 @@ Further cases
      - Port budgets count from the mean clock arrival at the port registers,
        which are kept within the skew window of their mean, and the chip
        balances against that insertion delay.
-     - Planned: sign-off timing of the top (port budgets and skew at the port
-       registers)
+     - Sign-off's ``slack`` check of the routed top, which times the port
+       budgets from the port registers' mean arrival and holds their skew
+       (``runs/top_closure.rst``)
    * - S7
      - A decision waits in the group FIFO behind a packet that waits to commit,
        so it is not yet in the job table, and a later vector for its subband is
