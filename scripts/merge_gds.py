@@ -8,6 +8,17 @@ import sys
 import klayout.db as db
 
 
+def same_drawing(layout, first, second):
+    if first.bbox() != second.bbox():
+        return False
+    for layer in layout.layer_indexes():
+        ours = db.Region(first.begin_shapes_rec(layer))
+        theirs = db.Region(second.begin_shapes_rec(layer))
+        if not (ours ^ theirs).is_empty():
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -42,17 +53,22 @@ def main():
     if len(top) != 1:
         sys.exit(f"merge_gds: expected one top cell, found {[cell.name for cell in top]}")
 
-    # Blocks bring their own copies of the standard cells, which the reader renames NAME$N; their
-    # instances go back to the one cell of that name.
+    # Blocks bring their own copies of the standard cells and vias, which the reader renames NAME$N.
+    # Each copy that is drawn exactly as NAME gives its instances to NAME; one that differs stops the merge.
     for cell in list(layout.each_cell()):
         base = re.sub(r"\$\d+$", "", cell.name)
         if base == cell.name or layout.cell(base) is None:
             continue
         original = layout.cell(base)
-        if original.bbox() != cell.bbox():
-            sys.exit(f"merge_gds: {cell.name} differs from {base}")
-        for parent in list(cell.each_parent_inst()):
-            parent.inst().cell_index = original.cell_index()
+        if not same_drawing(layout, cell, original):
+            sys.exit(f"merge_gds: {cell.name} is not drawn as {base}")
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            copies = [inst for inst in parent.each_inst() if inst.cell_index == cell.cell_index()]
+            for inst in copies:
+                array = inst.cell_inst.dup()
+                array.cell_index = original.cell_index()
+                parent.insert(array, inst.prop_id)
         layout.delete_cell(cell.cell_index())
 
     # A cell that is placed and has no shapes, fill and taps included, is a missing layout.
