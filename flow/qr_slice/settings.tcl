@@ -17,4 +17,4 @@ set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 set placement_density 0.62
 set scan_ports {core_clk all}
 set test_edge right
-set grid_script partition_grid.tcl
+set grid_script qr_slice/grid.tcl
