@@ -18,3 +18,5 @@ top_closure,vector_partition,global_route,bef4f45,0.0423,0.000,0.0051,0,,44742,7
 top_closure,vector_partition,final,bef4f45,0.0410,0.000,0.0050,0,0,44816,7094,runs/top_closure.rst
 top_closure,bfw_top,global_route,bef4f45,0.0108,0.000,0.0051,0,,13992,2249,runs/top_closure.rst
 top_closure,bfw_top,final,bef4f45,0.0206,0.000,0.0051,0,0,14059,2254,runs/top_closure.rst
+power_grid,qr_slice,final,402199e,0.0460,0.000,0.0051,,0,50765,7984,runs/power_grid.rst
+power_grid,bfw_top,final,295dcb7,0.0303,0.000,0.0051,,0,13602,2222,runs/power_grid.rst
