@@ -39,16 +39,20 @@ Supply
 ======
 
 The block carries its power on M8 and M9, and uses M1 to M7 for signals. The
-chip's supply must land on the top's M9 straps at least every 50 um along each
-strap. The block's static IR budget of 3% on each rail is shared as 2.5% for the
-top's grid and 0.5% inside each partition, and the top's share holds only with
-supply points at that spacing.
+block's static IR budget of 3% on each rail is shared as 2.5% for the top's grid
+and 0.5% inside each partition. The top's M9 straps stand 25 um apart for each
+net, with an extra strap of each net near the middle of each partition.
 
-The block's power is estimated at about 300 mW once routed, of which 56 mW is
-SRAM, or about 0.48 A at 0.63 V. The top's M9 straps stand 25 um apart for each
-net, so each supply point carries about 4 mA. This estimate scales the plan's
-figure per cell to the first synthesis's cell count, and the power run on the
-workload's activity will replace it.
+Fed along the whole length of every M9 strap, as sign-off assumes, the top drops
+1.07% on VDD and 1.18% on VSS. Fed at points 50 um apart along each strap it
+drops 3.29% and 3.44%, over its share, because each partition's current comes
+down the straps at its middle (run ``power_grid``). The chip's supply must
+therefore land on the top's M9 straps closer than 50 um, and its bump plan must
+be checked with the block's grid before tape-out.
+
+The block draws 216 mW on the workload (sign-off's power check, run
+``first_signoff``), of which the slices take 36.5 mW each and the vector
+partition 67.6 mW, or about 0.34 A at 0.63 V.
 
 
 Pins
