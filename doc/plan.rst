@@ -859,3 +859,59 @@ does the following:
   on each of several hundred long wires would take most of the top's 900 cells.
 * A0 keeps hold buffers under 5% of cell area and placement density under 70% in
   every bin, so that the ECO has room.
+
+
+RTL freeze and outlines
+=======================
+
+The RTL is frozen at commit 24b44bb, the last commit that changed ``rtl/``. Every
+level was rebuilt from a clean checkout at that RTL and run through the whole
+sign-off in both modes (run ``final_signoff``). After the freeze an RTL change
+needs a reason from a report, a review or a failing test.
+
+The outlines that the utilization targets imply follow from the routed databases
+of that run, with the cell area as routed (cells and taps) and the area under the
+macros and their halos as placed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 14 18 18
+
+   * - Level
+     - Cells and taps (um^2)
+     - Under macros (um^2)
+     - Target
+     - Core (um)
+     - Die (um) and area (um^2)
+   * - ``qr_slice``
+     - 8,047
+     - 1,311
+     - 54%
+     - 119.18 x 136.08
+     - 120.26 x 137.16, 16,495
+   * - ``vector_partition``
+     - 7,225
+     - 16,920
+     - 52%
+     - 266.54 x 115.56
+     - 267.62 x 116.64, 31,215
+   * - ``bfw_top``
+     - own cells only
+     - partitions
+     - none
+     - 781.06 x 165.51
+     - 782.14 x 166.59, 130,297
+
+The slice keeps the strip's row height (504 rows) and needs 8,047 / 0.54 =
+14,902 um^2 of free area, so its core is (14,902 + 1,311) / 136.08 = 119.14 um
+wide, 2,207 sites. The vector partition keeps the width that its macros set and
+needs 7,225 / 0.52 = 13,894 um^2 of free area, so its core is
+(13,894 + 16,920) / 266.54 = 115.6 um tall, 428 rows. It would then be 20.5 um
+lower than the slices, a row of unequal heights. The top follows from the
+partitions: 4 x 120.26 + 267.62 + 4 x 8.1 + 1.08 = 782.14 um wide and as tall as
+now, 4.7:1.
+
+These outlines rest on the cell area of the present outlines. A denser
+partition needs more repair and hold buffers, so the figures are the smallest
+outlines for the targets, not outlines that have been routed. The outlines in use
+(section Floorplan) stay until a routed run on the smaller ones replaces them.
