@@ -34,7 +34,7 @@ CLOCKS_vector_partition := core_clk
 CLOCKS_bfw_top := core_clk fh_clk
 
 
-.PHONY: all synth abstract floorplan place route gds views picture check-floorplan ci ci-flow ci-eqcheck early clean-level FORCE
+.PHONY: all synth abstract floorplan place route gds views picture check-floorplan ci ci-flow ci-equivalence early clean-level FORCE
 all: place
 
 # A stage is redone when the sum of its inputs changes, not their dates.
@@ -136,10 +136,10 @@ check-floorplan: $(BUILD)/detail.floorplan
 ci-flow:
 	$(MAKE) LEVEL=qr_slice build/qr_slice/global.checks build/qr_slice/global.floorplan
 
-ci-eqcheck: ci-flow
-	$(MAKE) LEVEL=qr_slice build/qr_slice/eqcheck.pass
+ci-equivalence: ci-flow
+	$(MAKE) LEVEL=qr_slice build/qr_slice/equivalence.pass
 
-$(BUILD)/eqcheck.pass: $(BUILD)/global.odb
+$(BUILD)/equivalence.pass: $(BUILD)/global.odb
 	$(call prove_equal,$(BUILD),global.v)
 	touch $@
 
@@ -151,7 +151,7 @@ early: ci-flow
 
 include ci.mk
 
-ci: ci-signoff ci-flow ci-eqcheck ci-early
+ci: ci-signoff ci-flow ci-equivalence ci-early
 
 clean-level:
 	rm -rf $(BUILD)
