@@ -64,6 +64,22 @@ clock-tree:
 			--corners $(OWN_CORNERS) --limit $(CLOCK_SLEW_LIMIT_PS) || status=1; \
 	done; exit $$status
 
+# Slew at the top's data pins and partition inputs on its routed database, held to the data limit at the slow corner
+TOP_SLEW_LIMIT_PS := 110
+TOP_SLEW_JUDGED := slow
+.PHONY: top-slew
+top-slew:
+	@mkdir -p $(OWN)/top_slew
+	@rm -f $(OWN)/top_slew/*.rpt
+	@for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+		LEVEL=bfw_top CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/bfw_top.$$mode.sdc \
+		DATABASE=build/bfw_top/final.odb SPEF=$(call corner_spef,bfw_top,$$corner) SLEW_LIMIT=$(TOP_SLEW_LIMIT_PS) \
+		REPORT=$(OWN)/top_slew/bfw_top.$$mode.$$corner.rpt \
+		$(call time_session,scripts/own_checks/top_slew.tcl,$(OWN)/top_slew/bfw_top.$$mode.$$corner.log); \
+	done; done
+	@$(PYTHON) scripts/own_checks/top_slew.py bfw_top $(OWN)/top_slew --modes $(OWN_MODES) --corners $(OWN_CORNERS) \
+		--limit $(TOP_SLEW_LIMIT_PS) --judged $(TOP_SLEW_JUDGED) --blocks $(words $(TOP_INSTANCES))
+
 utilization:
 	@$(PYTHON) scripts/own_checks/utilization.py $(LEVEL) build/$(LEVEL)/final.def --lef $(OWN_LEFS) \
 		--macros-script flow/$(LEVEL)/macros.tcl --target $(UTILIZATION_$(LEVEL))
@@ -86,6 +102,7 @@ signoff-build:
 signoff-own:
 	@mkdir -p $(OWN)
 	@$(RECORD) flat_timing $(OWN)/flat_timing.log -- $(SUBMAKE) flat-timing
+	@$(RECORD) top_slew $(OWN)/top_slew.log -- $(SUBMAKE) top-slew
 	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) clock_tree $(OWN)/clock_tree_$(level).log -- $(SUBMAKE) clock-tree LEVEL=$(level);)
 	@$(foreach level,$(PARTITION_LEVELS),$(RECORD) utilization $(OWN)/utilization_$(level).log -- $(SUBMAKE) utilization LEVEL=$(level);)
 	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) vt_share $(OWN)/vt_share_$(level).log -- $(SUBMAKE) vt-share LEVEL=$(level);)
@@ -126,6 +143,13 @@ CLOCK_SLEW_BAD = rm -rf $(SELFTEST)/clock_slew && mkdir -p $(SELFTEST)/clock_sle
 	REPORT=$(SELFTEST)/clock_slew/qr_slice.func.slow.rpt $(call time_session,scripts/own_checks/clock_tree.tcl,$(SELFTEST)/clock_slew/session.log); \
 	$(PYTHON) scripts/own_checks/clock_tree.py slew qr_slice $(SELFTEST)/clock_slew --modes func --corners slow --limit $(CLOCK_SLEW_LIMIT_PS)
 
+TOP_SLEW_BAD = rm -rf $(SELFTEST)/top_slew && mkdir -p $(SELFTEST)/top_slew && \
+	LEVEL=bfw_top CORNER=slow MODE=func PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FIXTURES)/top_slew/heavy_output.sdc \
+	DATABASE=build/bfw_top/final.odb SPEF=build/bfw_top/final.spef SLEW_LIMIT=$(TOP_SLEW_LIMIT_PS) \
+	REPORT=$(SELFTEST)/top_slew/bfw_top.func.slow.rpt $(call time_session,scripts/own_checks/top_slew.tcl,$(SELFTEST)/top_slew/session.log); \
+	$(PYTHON) scripts/own_checks/top_slew.py bfw_top $(SELFTEST)/top_slew --modes func --corners slow \
+		--limit $(TOP_SLEW_LIMIT_PS) --judged slow --blocks $(words $(TOP_INSTANCES))
+
 signoff-selftest:
 	$(call must_fail,flat_timing,FLAT TIMING FAIL toy_top: hold -85,$(FLAT_TIMING_BAD))
 	$(call must_fail,clock_slew,CLOCK SLEW FAIL qr_slice: 1 pins over 80 ps in func at slow,$(CLOCK_SLEW_BAD))
@@ -143,3 +167,4 @@ signoff-selftest:
 		$(PYTHON) scripts/own_checks/ir_split.py $(FIXTURES)/ir_split bfw_top=2.5 qr_slice=0.5)
 	$(call must_fail,ir_split_missing,IR SPLIT FAIL .*vector_partition/report.json: the ir check was not run,\
 		$(PYTHON) scripts/own_checks/ir_split.py $(FIXTURES)/ir_split bfw_top=2.5 vector_partition=0.5)
+	$(call must_fail,top_slew,TOP SLEW FAIL bfw_top: .*over 110 ps in func at slow.* on wgt_valid,$(TOP_SLEW_BAD))
