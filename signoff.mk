@@ -67,7 +67,7 @@ clock-tree:
 # Slew at the top's data pins and partition inputs on its routed database, held to the data limit at the slow corner
 TOP_SLEW_LIMIT_PS := 110
 TOP_SLEW_JUDGED := slow
-.PHONY: top-slew
+.PHONY: top-slew clock-balance
 top-slew:
 	@mkdir -p $(OWN)/top_slew
 	@rm -f $(OWN)/top_slew/*.rpt
@@ -79,6 +79,14 @@ top-slew:
 	done; done
 	@$(PYTHON) scripts/own_checks/top_slew.py bfw_top $(OWN)/top_slew --modes $(OWN_MODES) --corners $(OWN_CORNERS) \
 		--limit $(TOP_SLEW_LIMIT_PS) --judged $(TOP_SLEW_JUDGED) --blocks $(words $(TOP_INSTANCES))
+
+# Mean clock arrival at the registers of each level in functional mode. It judges the reports of flat-timing,
+# so it runs after that target.
+CLOCK_BALANCE_LIMIT_PS := 50
+clock-balance:
+	@$(PYTHON) scripts/own_checks/clock_balance.py bfw_top $(OWN)/flat_timing --modes func --corners $(OWN_CORNERS) \
+		--clock core_clk --levels top $(foreach entry,$(TOP_INSTANCES),$(firstword $(subst =, ,$(entry)))) \
+		--limit $(CLOCK_BALANCE_LIMIT_PS)
 
 utilization:
 	@$(PYTHON) scripts/own_checks/utilization.py $(LEVEL) build/$(LEVEL)/final.def --lef $(OWN_LEFS) \
@@ -102,6 +110,7 @@ signoff-build:
 signoff-own:
 	@mkdir -p $(OWN)
 	@$(RECORD) flat_timing $(OWN)/flat_timing.log -- $(SUBMAKE) flat-timing
+	@$(RECORD) clock_balance $(OWN)/clock_balance.log -- $(SUBMAKE) clock-balance
 	@$(RECORD) top_slew $(OWN)/top_slew.log -- $(SUBMAKE) top-slew
 	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) clock_tree $(OWN)/clock_tree_$(level).log -- $(SUBMAKE) clock-tree LEVEL=$(level);)
 	@$(foreach level,$(PARTITION_LEVELS),$(RECORD) utilization $(OWN)/utilization_$(level).log -- $(SUBMAKE) utilization LEVEL=$(level);)
@@ -150,6 +159,14 @@ TOP_SLEW_BAD = rm -rf $(SELFTEST)/top_slew && mkdir -p $(SELFTEST)/top_slew && \
 	$(PYTHON) scripts/own_checks/top_slew.py bfw_top $(SELFTEST)/top_slew --modes func --corners slow \
 		--limit $(TOP_SLEW_LIMIT_PS) --judged slow --blocks $(words $(TOP_INSTANCES))
 
+CLOCK_BALANCE_BAD = rm -rf $(SELFTEST)/clock_balance && mkdir -p $(SELFTEST)/clock_balance && \
+	TOP=balance_top CORNER=slow MODE=func PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FIXTURES)/clock_balance/balance.sdc \
+	NETLISTS="$(FIXTURES)/clock_balance/balance_top.v $(FIXTURES)/clock_balance/balance_part.v" \
+	SPEFS="top $(FIXTURES)/clock_balance/balance_top.spef u_a $(FIXTURES)/clock_balance/balance_part.spef u_b $(FIXTURES)/clock_balance/balance_part.spef" \
+	REPORT=$(SELFTEST)/clock_balance/func.slow.rpt $(call time_session,scripts/own_checks/flat_timing.tcl,$(SELFTEST)/clock_balance/func.slow.log); \
+	$(PYTHON) scripts/own_checks/clock_balance.py balance_top $(SELFTEST)/clock_balance --modes func --corners slow \
+		--clock clk --levels top u_a u_b --limit $(CLOCK_BALANCE_LIMIT_PS)
+
 signoff-selftest:
 	$(call must_fail,flat_timing,FLAT TIMING FAIL toy_top: hold -85,$(FLAT_TIMING_BAD))
 	$(call must_fail,clock_slew,CLOCK SLEW FAIL qr_slice: 1 pins over 80 ps in func at slow,$(CLOCK_SLEW_BAD))
@@ -168,3 +185,5 @@ signoff-selftest:
 	$(call must_fail,ir_split_missing,IR SPLIT FAIL .*vector_partition/report.json: the ir check was not run,\
 		$(PYTHON) scripts/own_checks/ir_split.py $(FIXTURES)/ir_split bfw_top=2.5 vector_partition=0.5)
 	$(call must_fail,top_slew,TOP SLEW FAIL bfw_top: .*over 110 ps in func at slow.* on wgt_valid,$(TOP_SLEW_BAD))
+	$(call must_fail,clock_balance,CLOCK BALANCE FAIL balance_top: clk spread [0-9.]* ps over 50 ps in func at slow.* u_b at,\
+		$(CLOCK_BALANCE_BAD))

@@ -74,6 +74,37 @@ foreach line [split $annotation \n] {
 }
 puts $channel "unread_nets [llength $unread]"
 foreach entry [lrange $unread 0 9] { puts $channel "unread $entry" }
+
+# Clock arrival at the registers of each level, the partitions' own trees included, SRAMs aside. An arrival
+# is the mean of the early and the late one, as the flow takes it, so that the OCV derates cancel.
+set levels [lsort -unique [concat top [dict keys $::env(SPEFS)]]]
+foreach clock [all_clocks] {
+  set times [dict create]
+  set macros 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
+      incr macros
+      continue
+    }
+    set name [get_full_name $pin]
+    set owner top
+    foreach level $levels {
+      if {[string match $level/* $name]} { set owner $level }
+    }
+    dict lappend times $owner [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  puts $channel "macro_clock_pins [get_name $clock] $macros"
+  foreach level $levels {
+    if {![dict exists $times $level]} {
+      puts $channel "arrival [get_name $clock] $level 0"
+      continue
+    }
+    set values [dict get $times $level]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts $channel [format "arrival %s %s %d %.1f %.1f %.1f" [get_name $clock] $level [llength $values] $mean \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
 puts $channel end
 close $channel
 
