@@ -29,8 +29,9 @@ proc repair_hold_misses {margin} {
 
 # Setup and hold repair on extracted routes: laypnr's repair_routed_timing repairs, routes the touched nets
 # again and extracts, round by round, its hold repair on missed ends only; detailed_route -check_only then
-# counts what the rounds left.
-proc repair_after_route {rules hold_margin drc_report} {
-  repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
+# counts what the rounds left. Slew repair takes the level's options (-design_args).
+proc repair_after_route {rules hold_margin design_options drc_report} {
+  repair_routed_timing -hold_margin $hold_margin -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules] \
+    -design_args $design_options
   detailed_route -check_only -output_drc $drc_report
 }
