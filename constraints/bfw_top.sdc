@@ -36,7 +36,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Design rules
-set_max_transition 160 [current_design]
+# The layout holds every data net to 110 ps, the slew that the long buses along the bands are repeated for.
+set_max_transition [expr {$mode eq "flow" ? 110 : 160}] [current_design]
 set_max_transition -clock_path 80 [all_clocks]
 
 # Crossings between core_clk and fh_clk

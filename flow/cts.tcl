@@ -121,7 +121,7 @@ estimate_parasitics -placement
 # A tree pin that the builder left over its aim at SS gets a buffer of its driver's kind halfway along its wire,
 # because extraction after routing can read a long wire's slew well over the estimate (the top's 180 um wire
 # down to the weight buffer's branch, 72 ps estimated and 84 ps extracted against the 80 ps limit).
-proc split_far_clock_pins {aim} {
+proc split_far_clock_pins {aim trunk_aim} {
   set block [ord::get_db_block]
   set far_pins {}
   foreach net [$block getNets] {
@@ -132,7 +132,8 @@ proc split_far_clock_pins {aim} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set slew [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
-      if {$slew > $aim} { lappend far_pins [list $driver $iterm $slew] }
+      set limit [expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? $trunk_aim : $aim}]
+      if {$slew > $limit} { lappend far_pins [list $driver $iterm $slew] }
     }
   }
   foreach entry $far_pins {
@@ -140,7 +141,10 @@ proc split_far_clock_pins {aim} {
     lassign [[$driver getInst] getLocation] x0 y0
     lassign [[$iterm getInst] getLocation] x1 y1
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set buffer [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins [get_pins $name] \
+    # An inverting driver gets the tree's strongest buffer in its place, as a split must keep the sense.
+    set kind [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $kind]} { set kind BUFx12f_ASAP7_75t_L }
+    set buffer [insert_buffer -buffer_cell $kind -load_pins [get_pins $name] \
       -location [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]] \
       -buffer_name clock_split -net_name clock_split]
     [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
@@ -156,11 +160,81 @@ proc split_far_clock_pins {aim} {
 
 # The splits delay their branches (at the top by up to 35 ps, for a skew of 50 ps), so the tree is evened
 # out once more, and the pins that this leaves over the aim are split again.
+# A level's settings can aim the splits of the tree's own buffer inputs lower (clock_trunk_share), where the
+# long trunk wires are.
+if {![info exists clock_trunk_share]} { set clock_trunk_share $clock_slew_share }
 set clock_slew_aim [expr {$clock_slew_share * 80.0}]
-if {[split_far_clock_pins $clock_slew_aim]} {
+set clock_trunk_aim [expr {$clock_trunk_share * 80.0}]
+if {[split_far_clock_pins $clock_slew_aim $clock_trunk_aim]} {
   balance_clock_tree 20
   estimate_parasitics -placement
-  split_far_clock_pins $clock_slew_aim
+  split_far_clock_pins $clock_slew_aim $clock_trunk_aim
+}
+
+# Partitions' registers at the mean arrival of the top's own registers
+# The builder left the west slices' clock pins about 90 ps behind the east slices' and the vector partition's at
+# SS. A partition whose registers come early, its own mean insertion delay counted, gets buffers in front of its
+# clock pin one at a time, until it lies within half a buffer of the latest level. Cells rather than wire do the
+# padding, so it shrinks at FF about as the tree's own cells do (95 ps of spread at SS was 55 ps at FF).
+proc register_mean {clock scene} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set time [rise_arrival $pin $scene]
+    if {$time ne ""} { lappend times $time }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc inner_insertion {path clock scene} {
+  set channel [open $path]
+  set found ""
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq $clock && [lindex $line 1] eq $scene} { set found [lindex $line 4] }
+  }
+  close $channel
+  if {$found eq ""} { error "no $clock $scene line in $path" }
+  return $found
+}
+
+if {[info exists block_arrivals]} {
+  set pad_cell BUFx4f_ASAP7_75t_L
+  set pad_step 16.0
+  set blocks {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $block_arrivals $master]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend blocks [list $inst [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+          [inner_insertion [dict get $block_arrivals $master] core_clk slow] [$iterm getBBox]]
+      }
+    }
+  }
+  proc block_level {entry} {
+    lassign $entry inst pin inner box
+    expr {[rise_arrival $pin slow] + $inner}
+  }
+  set target [register_mean core_clk slow]
+  foreach entry $blocks { set target [expr {max($target, [block_level $entry])}] }
+  puts [format "partition clock target %.1f ps at slow" $target]
+  foreach entry $blocks {
+    lassign $entry inst pin inner box
+    set pads 0
+    while {$target - [block_level $entry] > $pad_step / 2 && $pads < 12} {
+      set buffer [insert_buffer -buffer_cell $pad_cell -load_pins $pin \
+        -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name partition_clock_pad \
+        -net_name partition_clock_pad]
+      [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      incr pads
+    }
+    puts [format "%s: %d pads, registers at %.1f ps at slow" [$inst getName] $pads [block_level $entry]]
+  }
+  connect_supplies
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # Lead of each SRAM's clock over its launching registers at both corners

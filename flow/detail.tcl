@@ -14,7 +14,7 @@ detailed_placement
 
 # Legalizing moves buffers along the narrow bands of the top, so repair once more on legal places.
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup
 detailed_placement
 connect_supplies

@@ -5,7 +5,7 @@ read_constraints
 
 global_placement -timing_driven -routability_driven -density $placement_density
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup
 estimate_parasitics -placement
 report_timing_to $::env(OUT).rpt

@@ -4,7 +4,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
-add_hold_margins
+add_repair_margins
 
 # The platform's spare capacity on every routing layer
 set_global_routing_layer_adjustment [lindex [split $routing_layers -] 0]-[lindex [split $routing_layers -] 1] 0.25
@@ -14,7 +14,7 @@ report_timing_to $::env(OUT).before.rpt
 
 # Repair on the routes' parasitics, then route the changed nets again
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup
 # Ends that already meet the margin are left as they are: padding them here took 700 to 1,600 buffers.
 repair_hold_misses $hold_margin

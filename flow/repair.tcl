@@ -4,7 +4,7 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
-add_hold_margins
+add_repair_margins
 
 # Sign-off wants a buffer between every switching port and its logic, which the earlier repairs leave out
 # where a port has a single load, so such ports get one here, beside the pin. A partition's pin counts as
@@ -44,7 +44,7 @@ connect_supplies
 detailed_placement
 
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup
 repair_hold_misses $hold_margin
 detailed_placement

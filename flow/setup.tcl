@@ -54,20 +54,29 @@ proc read_constraints {} {
   set_routing_layers -signal $::routing_layers -clock M4-$top
 }
 
-# Hold margins of the level's settings beyond its own: an early derate on given instances, and a lead before
-# the mean clock arrival on given inputs. Only the repairs take them, so the final timing stays as the SDC has it.
-proc add_hold_margins {} {
+# Repair margins of the level's settings beyond its own: an early derate on given instances, a lead before
+# the mean clock arrival on given inputs for hold, and a tighter output delay on given outputs for setup. Only
+# the repairs take them, so the final timing stays as the SDC has it.
+proc add_repair_margins {} {
   if {[info exists ::hold_derates]} {
     dict for {inst factor} $::hold_derates { set_timing_derate -early -cell_delay $factor [get_cells $inst] }
   }
   if {[info exists ::hold_input_leads]} {
     lassign $::hold_input_leads clock lead pattern
-    set ports {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[$bterm getIoType] eq "INPUT" && [regexp $pattern [$bterm getName]]} { lappend ports [$bterm getName] }
-    }
-    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$lead}] [get_ports $ports]
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$lead}] [get_ports [ports_matching INPUT $pattern]]
   }
+  if {[info exists ::setup_output_delays]} {
+    lassign $::setup_output_delays clock delay pattern
+    set_output_delay {*}[at_mean_arrival $clock] -max $delay [get_ports [ports_matching OUTPUT $pattern]]
+  }
+}
+
+proc ports_matching {direction pattern} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq $direction && [regexp $pattern [$bterm getName]]} { lappend ports [$bterm getName] }
+  }
+  return $ports
 }
 
 # Each port's net takes the port's name, and a net that had the name gets a new one. The netlist writer would
@@ -86,6 +95,18 @@ proc name_port_nets {} {
     }
     $net rename $name
   }
+}
+
+# Slew and load repair with the level's margin on the slew limit and its longest unrepeated wire
+proc repair_limits {} {
+  repair_design {*}[design_repair_options]
+}
+
+proc design_repair_options {} {
+  set options {}
+  if {[info exists ::slew_margin]} { lappend options -slew_margin $::slew_margin }
+  if {[info exists ::max_wire_length]} { lappend options -max_wire_length $::max_wire_length }
+  return $options
 }
 
 proc connect_supplies {} {

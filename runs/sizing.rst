@@ -37,6 +37,20 @@ MAC_LANES stays at 2. It is the smaller of the two allowed values, so it is alre
 11,954 for the burst of 18 against 14,000). A three-lane slice was not synthesized: the RTL supports only
 two lanes (the three-lane realignment buffer of the plan is not built), so there is no count for it.
 
+A lower bound stands in for that count. One ``qr_lane`` synthesized alone with the flow's synthesis script
+(SS, 1.176 ns, clock met by the synthesis estimate) takes 5,995 cells, 875 of them registers. A three-lane
+slice is therefore at least 42,425 + 5,995 = 48,420 cells, 1.86 times the estimate, before its realignment
+buffer, the third lane's operand selection in the sequencer and the wider projection buffer are counted. It
+is farther from 26,000 than the two-lane slice, so the choice of two lanes does not depend on the missing
+count. The figure was made at commit 289531a with::
+
+   printf '%s\n' rtl/common/bfw_pkg.sv rtl/common/clock_gate.sv rtl/qr_slice/qr_gated_register.sv \
+     rtl/qr_slice/qr_product_rows.sv rtl/qr_slice/qr_csa_tree.sv rtl/qr_slice/qr_prefix_adder.sv \
+     rtl/qr_slice/qr_lane.sv > lane/rtl.f
+
+and the synthesis call of ``tools/tools.mk`` on top ``qr_lane`` with a clock of 1,176 ps on ``clk`` and
+35 ps of setup uncertainty.
+
 What is open
 ------------
 

@@ -8,11 +8,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.7
 
-# M9: a VSS and VDD pair every 25 um, and a strap of each net beside the middle of each partition
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
+# M9: a VSS and VDD pair every 12.5 um, and a strap of each net beside the middle of each partition
+set m9_pitch 12.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $m9_pitch -offset 5.0
 lassign [core_box] core_left core_bottom core_right core_top
 set m9_straps {}
-for {set x [expr {$core_left + 5.0}]} {$x + 3.4 <= $core_right} {set x [expr {$x + 25.0}]} {
+for {set x [expr {$core_left + 5.0}]} {$x + 3.4 <= $core_right} {set x [expr {$x + $m9_pitch}]} {
   lappend m9_straps [list VSS $x] [list VDD [expr {$x + 2.6}]]
 }
 
@@ -50,10 +51,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Wider cut pitches than the defaults, which the kit's via spacing rules refuse above M6
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# Wider cut pitches than the defaults, which the kit's via spacing rules refuse above M6. The M6 to M9
+# stacks keep to one column of cuts, since their M7 landing is horizontal and at most 640 nm wide (M7.W.2):
+# four columns under a 1.6 um strap made it 1.39 um. The M9 pitch was halved to make up the cuts.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Each partition's M6 supply pins meet the M9 straps that cross it.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 1
