@@ -339,6 +339,23 @@ def held_decisions():
     return case
 
 
+def bound():
+    case = Case("bound", 116)
+    first = case.random_vector()
+    second = case.random_vector()
+
+    # The second vector shares no port with the first, so the first step leaves
+    # it as it is, and its growth bound is its own peak of 32766, which must
+    # keep the exponent.
+    case.vector(9, 0, [value if port < 16 else (0, 0) for port, value in enumerate(first)])
+    ports = [value if port >= 16 else (0, 0) for port, value in enumerate(second)]
+    ports[20] = (-32766, ports[20][1])
+    case.vector(9, 1, ports)
+    case.packet(all_lambdas(0x0100))
+    case.decision(9, 2, [0, 1])
+    return case
+
+
 def random_case():
     case = Case("random", 113)
     for subband in range(4):
@@ -358,7 +375,7 @@ def random_case():
 
 
 CASES = [burst, layers, lambda_zero, lambda_range, zero_vector, dependent, growth, bad_decisions,
-         power_limits, config, mid_vector, same_subband, csi_rules, held_decisions, random_case]
+         power_limits, config, mid_vector, same_subband, csi_rules, held_decisions, random_case, bound]
 
 
 def write(path, width, values):

@@ -980,6 +980,10 @@ module bfw_tb;
     bit layer_set [UE_LAYERS];
     bench::require_cases = 1'b1;
     names = '{"lambda_zero", "lambda_range", "zero_vector", "dependent", "growth", "power_limits"};
+
+    // The bound case's job comes first, once for each slice. Nothing is in
+    // flight yet, so the dispatcher gives the first four jobs to slices 0 to 3.
+    for (int s = 0; s < bfw_pkg::SLICES; s++) jobs.push_back(bench::pick("bound", 0));
     foreach (names[n]) begin
       for (int k = 0; k < bench::group_size(names[n]); k++) jobs.push_back(bench::pick(names[n], k));
     end

@@ -31,7 +31,7 @@ package bfw_tb_pkg;
   localparam real CSI_WINDOW_NS = 1200.0;
 
   // Model cases
-  localparam int MODEL_CASES = 15;
+  localparam int MODEL_CASES = 16;
   localparam int MAX_CASES = 160;
   localparam int MAX_CSI_LINES = 4096;
   localparam int MAX_GROUP_LINES = 512;
@@ -203,7 +203,8 @@ package bfw_tb_pkg;
     static int pair_list [$];
     static string model_cases [MODEL_CASES] = '{"burst", "layers", "lambda_zero", "lambda_range", "zero_vector",
                                                 "dependent", "growth", "bad_decisions", "power_limits", "config",
-                                                "mid_vector", "same_subband", "csi_rules", "held_decisions", "random"};
+                                                "mid_vector", "same_subband", "csi_rules", "held_decisions", "random",
+                                                "bound"};
 
     // Files of one case
     static logic [31:0] manifest [4];
