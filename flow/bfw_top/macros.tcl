@@ -35,9 +35,12 @@ foreach name {u_slice0 u_slice1 u_vector u_slice2 u_slice3} orientation {MY MY R
   set x [expr {$x + $width + $channel_width}]
 }
 
-# Channels between partitions carry only wires, since rows that narrow would get no taps.
-foreach west {u_slice0 u_slice1 u_vector u_slice2} {
+# Channels between partitions carry only wires, since rows that narrow would get no taps. A channel stops at
+# the lower of its two partitions, where the rows above the shorter one begin.
+foreach west {u_slice0 u_slice1 u_vector u_slice2} east {u_slice1 u_vector u_slice2 u_slice3} {
   set box [[$block findInst $west] getBBox]
+  set other [[$block findInst $east] getBBox]
   set left [microns [$box xMax]]
-  create_blockage -region [list $left [microns [$box yMin]] [expr {$left + $channel_width}] [microns [$box yMax]]]
+  set top [microns [expr {min([$box yMax], [$other yMax])}]]
+  create_blockage -region [list $left [microns [$box yMin]] [expr {$left + $channel_width}] $top]
 }

@@ -1,12 +1,11 @@
 # QR slice outline and targets
 
-# Core of 136.19 x 136.08 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
-# The height is the strip's partition row. 132.3 um of width would give 54% of the free area to the cell
-# area of the scan netlist (7,133 um2) grown by 24% to routing, with 2% for the RTL still to come and the
-# four SRAMs and their halos on top; the width is raised to the height, so that the clock and test edges
-# (west and east) stay the short ones.
+# Core of 118.26 x 136.08 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
+# The height is the strip's partition row. The width puts the routed cell area at 54% of the free area, with
+# the four SRAMs and their halos on top: 8,047 um2 of routed cells and taps at 136.19 um of width asked for
+# 119.1 um, and the last sites go to the hold and repair cells that a denser slice needs.
 set core_rows 504
-set core_sites 2522
+set core_sites 2190
 set core_margin 0.54
 set routing_layers M2-M6
 set pin_layers {horizontal M4 vertical M5}

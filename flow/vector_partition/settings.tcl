@@ -1,10 +1,11 @@
 # Vector partition outline and targets
 
-# Core of 266.54 x 136.08 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
+# Core of 266.54 x 115.56 um in rows (0.27 um) and sites (0.054 um), die margin of two rows on every side.
 # The width is the macro packing: nine stores, the buffer column and five channels of 16.56 um, which
-# leave rows of at least 14 um between the halos and the end caps. The height is the slices', which
-# leaves a 51 um band above the stores for most of the logic.
-set core_rows 504
+# leave rows of at least 14 um between the halos and the end caps. The height puts the routed cell area at
+# 52% of the free area, which leaves a band of about 30 um above the stores for most of the logic. The
+# partition is then 20.5 um lower than the slices.
+set core_rows 428
 set core_sites 4936
 set core_margin 0.54
 set routing_layers M2-M6
