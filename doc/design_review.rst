@@ -10,11 +10,14 @@ specification* hold the result. Findings R1 to R29 came from that review. S1 to
 S6 are further cases found later by reading the plan, and S7 was found while the
 top was designed. They were handled in the same way.
 
-The last column names the testbench run, unit test or flow run that shows each
-case. Bench runs are the top-level testbench's runs (``+test=NAME``). Where a run
-does not exist yet, the column says "planned". Severity is serious where the
-block would give wrong weights, lose data, hang or miss a requirement, and minor
-otherwise.
+The last column names the testbench run, unit test, check or run record that
+shows each case. Bench runs are the top-level testbench's runs (``+test=NAME``),
+and a run ``NAME`` is a flow or sign-off run with a record of its own. Own checks
+are the project's sign-off scripts, which run beside the sign-off command. Where
+a case is not covered yet, the column says what is missing. The figures of run
+``final_signoff`` were taken before run ``top_signoff_closure`` resized both
+partitions. Severity is serious where the block would give wrong weights, lose
+data, hang or miss a requirement, and minor otherwise.
 
 
 Ordinary operation
@@ -59,16 +62,20 @@ Ordinary operation
        the other two SRAMs have no usable model.
      - Serious
      - The project's own model for every SRAM wrapper.
-     - Unit test of both single-port wrappers (write, overwrite, read, chip
-       enable low). Planned: the same for the two-port wrapper
+     - Unit test ``tb_sram`` of both single-port wrappers (write, overwrite,
+       read, chip enable low). The two-port wrapper has no unit test of its
+       own. It is exercised only inside the slice, by unit test
+       ``tb_qr_slice`` and the bench runs
    * - R5
      - Three lanes would need three reads and three writes of a bank that has
        two of each.
      - Serious
      - One complex MAC a lane, two elements a word, and at three lanes row pairs
        alternate between the two macros with a realignment buffer.
-     - Bench run ``workload`` (2,211 cycles a subband at two lanes). Planned:
-       synthesis at three lanes
+     - Bench run ``workload`` (2,211 cycles a subband at two lanes, run
+       ``final_signoff``). A three-lane slice was never synthesized, because
+       the RTL builds two lanes only. One lane synthesized alone puts it at
+       48,420 cells or more (run ``sizing``)
    * - R6
      - "First slice with a free bank" gives ``u_slice0`` both banks, and a burst
        of four jobs leaves two slices idle.
@@ -166,7 +173,7 @@ Limits, errors and mode changes
        the FIFO entries, which have no reset, open from the clear's
        acknowledgement on.
      - Four-state reset simulation (``reset-x``): all 678 gates enabled
-       before the reset ends
+       before the reset ends (run ``reset_x``)
    * - R16
      - Shift mode had no port budgets, a registered ``scan_en`` captures instead
        of shifting, and leaving test mode leaves garbage in the synchronizers and
@@ -176,8 +183,9 @@ Limits, errors and mode changes
        registered, both resets after ``test_mode`` falls, and chain parity in the
        shift test.
      - Scan shift simulation (``scan-shift-all``, ``scan-shift-top``): all 44
-       chains pass with their parity. Four-state reset simulation (``reset-x``):
-       every control output known after reset
+       chains pass with their parity (run ``scan_shift``). Four-state reset
+       simulation (``reset-x``): every control output known after reset (run
+       ``reset_x``)
    * - R17
      - A weight could clip at the 16-bit output and rotate.
      - Minor
@@ -203,7 +211,10 @@ Budgets
      - Serious
      - Two columns of two, one bank in each.
      - Slice placement run ``qr_slice_first_placement`` (two columns of two at
-       mid-height). Planned: the floorplan check in CI
+       mid-height), and the floorplan check of CI
+       (``scripts/check_floorplan.py`` on the slice's global placement), which
+       wants all four register files upright, each flush with a core edge or
+       backed by another, and none with its pins to the core edge
    * - R19
      - The vector partition cannot reach 52% as drawn. Its macros need about
        244 um of width, 10 um channels get no taps, and the logic is left at 26
@@ -212,7 +223,8 @@ Budgets
      - An outline from the macro packing plus a logic region, channels of at
        least 14 um where cells sit, and utilization over the area outside macros,
        halos and blockages.
-     - Planned: the utilization script on the routed vector partition
+     - Own utilization check of the routed vector partition, 53.4% against
+       52% at a core of 266.54 x 115.56 um (run ``top_signoff_closure``)
    * - R20
      - About 1,770 SRAM inputs in the vector partition need hold repair at FF,
        and half of what A0 repairs to zero slack fails B0's extra 5 ps, about 885
@@ -221,26 +233,35 @@ Budgets
      - SRAMs clocked about 30 ps early from the register tree, a 5 ps hold
        margin in A0, shared write data from one register, HB delay cells, and the
        ECOs run partitions first.
-     - Planned: A0 hold-buffer share, and B0 added and moved counts at every
-       level
+     - Own hold-buffer share check in A0, 0.98% of cell area in the slice,
+       3.73% in the vector partition and 6.63% in the top, against 8%, 10% and
+       8% (run ``final_signoff``). B0's added and moved counts are missing,
+       because the B0 ECO has not been run
    * - R21
      - The normalizer serializes the last subbands of the two five-subband
        slices, so the tail was under-counted.
      - Minor
      - The normalizer is budgeted at 400 cycles a subband and the budget is
        restated at about 13,100 cycles, a margin of about 900.
-     - Bench run ``workload`` (11,914 cycles for the burst)
+     - Bench run ``workload`` (11,913 cycles for the burst, run
+       ``final_signoff``)
    * - R22
      - The reset pins were on a short edge, which carries only clock and test.
      - Minor
      - Resets on the north edge beside their synchronizers.
-     - Planned: pin-side check in CI
+     - Not covered at the top. The floorplan check
+       (``scripts/check_floorplan.py``) wants both reset pins on the top's
+       north edge, but CI runs it on the slice only, where it holds
+       ``core_rst_n`` to the north edge, and no run record gives its result
+       on the top
    * - R23
      - A maximum delay of 1.176 ns lets Gray-coded pointer bits skew by a whole
        core period.
      - Minor
      - 0.588 ns.
-     - Planned: sign-off timing of the top
+     - Sign-off's ``slack`` check of the top, which holds the pointer
+       crossings to 0.588 ns (setup +43.1 ps, hold +4.2 ps), and its
+       ``crossings`` check (run ``final_signoff``)
    * - R24
      - Outlines sized from synthesized area at 54% route at 58 to 67%, because
        cell area grows 8 to 24% from the scan netlist to routing, and B0 loses its
@@ -248,19 +269,26 @@ Budgets
      - Serious
      - Outlines allow for the growth, and utilization is checked on the routed
        database.
-     - Planned: the utilization script on each routed level
+     - Own utilization check of each routed partition, 54.7% against 54% in
+       the slice and 53.4% against 52% in the vector partition (run
+       ``top_signoff_closure``). The top has no utilization target
    * - R25
      - B0's 110 ps slew needs one repeater more on each long feed and return
        wire, which takes most of the top's 10% allowance (estimate).
      - Serious
      - The top's long buses are repeated for 110 ps in A0.
-     - Planned: the top's slew report on the routed A0 database
+     - Own top slew check on the routed A0 top, every data pin of the top's
+       own cells and every partition input under 110 ps at SS (run
+       ``top_signoff_closure``)
    * - R26
      - Both return paths of the west side, about 290 wires, fill a 12 um south
        band to about 80% once its grid is in.
      - Minor
      - A 16 um south band, 128-bit returns, and a grid of its own in each band.
-     - Planned: global-route congestion of the top
+     - Global route of the top in run ``routed_levels``, with no edge over its
+       real capacity and 18 over the capacity that global routing keeps back
+       (25% of each layer). No congestion figure was recorded after the
+       partitions were resized
    * - R27
      - A 40-bit ripple accumulator misses by about 336 ps at SS, and a one-stage
        16 x 16 multiply takes about 1.9 ns.
@@ -268,20 +296,25 @@ Budgets
      - A prefix or carry-save accumulator and at most three multiply stages,
        inside the 13-cycle loop.
      - Slice placement run ``qr_slice_first_placement`` (+53.6 ps at SS with
-       ideal clocks). Planned: the same after clock tree and routing
+       ideal clocks), and sign-off's ``slack`` check of the routed slice
+       (setup +59.2 ps, run ``final_signoff``)
    * - R28
      - With ``scan_en`` held at 1 in the flow, clock gates pass no edge in the
        timer, so gated flops get no shift hold repair although sign-off times
        them.
      - Minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
-     - Planned: sign-off timing in shift mode
+     - Sign-off's ``slack`` check in both modes, shift included, which passes
+       at every level (run ``final_signoff``)
    * - R29
      - A 0.75% share for each partition is generous, while the top's M9 fed every
        50 um is the larger risk.
      - Minor
      - 2.5% for the top and 0.5% for each partition.
-     - Planned: the IR check at every level
+     - Sign-off's ``ir`` check, which passes at every level, the top under its
+       2.5% and each partition under 0.5% (run ``top_signoff_closure``). The
+       top passes fed along its whole M9 straps. Fed only at supply points
+       50 um apart, it is still over 2.5%, and that case is open
 
 
 Further cases
@@ -347,7 +380,7 @@ Further cases
        balances against that insertion delay.
      - Sign-off's ``slack`` check of the routed top, which times the port
        budgets from the port registers' mean arrival and holds their skew
-       (``runs/top_closure.rst``)
+       (run ``top_closure``)
    * - S7
      - A decision waits in the group FIFO behind a packet that waits to commit,
        so it is not yet in the job table, and a later vector for its subband is
@@ -380,25 +413,33 @@ against the requirements and the design specification only.
        of routed cells gives 42%, against the 52% target, and the floorplan check
        fails.
      - Serious
-     - Open. A lower vector partition (about 130 um) or the two weight buffers
-       side by side above the stores would reach about 52 to 54%.
-     - Planned: the floorplan check in CI and the utilization script on the
-       routed vector partition
+     - Closed with a lower vector partition, a core of 266.54 x 115.56 um
+       that stands 20.5 um lower than the slices (*Design specification*,
+       section Vector partition).
+     - Own utilization check of the routed vector partition, 53.4% against
+       52% (run ``top_signoff_closure``). CI runs the floorplan check on the
+       slice only
    * - O2
      - M6 and M8 are both horizontal in ASAP7, so top M8 straps never cross the
        partitions' M6 pins and leave no via site.
      - Serious
      - The top joins each partition's M6 supply pins from the vertical M9 straps
        that cross it, with stacked vias.
-     - Planned: the unconnected-supply check of the CI flow, and the IR check
-       at every level
+     - Sign-off's ``ir`` check, which passes at every level with the
+       partitions' current drawn through the stacks, and its ``drc`` check of
+       the top, which passes at the stacks since the M7.W.2 fix (run
+       ``top_signoff_closure``). The unconnected-supply check of the CI flow
+       sees only the slice's placement, not the top's joins
    * - O3
      - The power estimate of 150 mW predates synthesis. At the synthesized cell
        count it is about 270 mW, and about 300 mW routed.
      - Serious
      - The estimate is restated at the synthesized count and the current per
        supply point with it, until the workload's activity gives the figure.
-     - Planned: power from the workload run, and the IR check at every level
+     - Sign-off's ``power`` check, which reads the workload's activity, and
+       its ``ir`` check, which passes at every level (run
+       ``top_signoff_closure``). Run ``final_signoff`` gave 216.1 mW for the
+       whole block
    * - O4
      - With 400 um of repeated wire at 1 ps/um, 5% OCV on the wire and on the
        unshared clock branch, only about 8 ps of the top's 459 ps is left for
@@ -407,7 +448,9 @@ against the requirements and the design specification only.
      - The budget is restated with derates and a measured wire delay of about
        0.8 ps/um, which leaves about 90 ps. The clock trunk is shared to
        mid-strip, and the register-stage fallback stays.
-     - Planned: flat timing of the routed top at SS and FF
+     - Own flat timing check of the routed top, which passes setup at SS, and
+       own clock balance check, with the levels' mean register clock arrival
+       within 50 ps at SS and FF (run ``top_signoff_closure``)
    * - O5
      - The plan gives no topology, insertion delay or skew for a tree of about
        850 um. Padding a near branch with delay cells skews it against wire-heavy
@@ -416,25 +459,35 @@ against the requirements and the design specification only.
      - A wire trunk to a split at mid-strip, symmetric branches padded with wire,
        a skew target at SS and FF, and a hold check between partitions at FF
        before the tree is frozen.
-     - Planned: the top's clock tree report at SS and FF, and flat hold timing
-       at FF
+     - Own clock balance check, with the levels' mean register clock arrival
+       within 50 ps at SS and FF, and own flat timing check, which passes hold
+       at FF (run ``top_signoff_closure``). The flow pads each partition's
+       clock pin with buffers, not with wire
    * - O6
      - The slice's first placement filled 47.0% of its free area, so with the
        remaining growth it routes at 48 to 51%, short of 54%.
      - Minor
-     - Open. Resize the slice from the latest synthesis.
-     - Planned: the utilization script on the routed slice
+     - Closed by narrowing the slice to a core of 118.26 x 136.08 um.
+     - Own utilization check of the routed slice, 54.7% against 54% (run
+       ``top_signoff_closure``)
    * - O7
      - Rows in the 8.1 um channels between partitions would be under 14 um and
        get no taps.
      - Minor
      - Row pieces under 14 um are removed, so the channels carry routing only.
-     - Planned: the floorplan check in CI
+     - Top placement in run ``strip_outline_and_placement``, where the
+       legality check refused taps in the top's channel rows until the flow
+       dropped row pieces under 14 um. CI does not cover it, because the
+       floorplan check's channel rule needs detailed placement and CI runs the
+       check on the slice's global placement
    * - O8
      - About 277 return and weight pins sit on the vector partition's south
        edge, which the stores cover except for the five channels, so their port
        registers are far from the pins.
      - Minor
-     - Open. Place those pins opposite the channels, with their port registers
-       in the channels.
-     - Planned: the slew and timing reports of the placed vector partition
+     - Not needed. The pins stay where the pin placer puts them along the
+       south edge, and each port that meets logic directly has a buffer beside
+       its pin.
+     - Sign-off's ``slack`` and ``electrical`` checks of the routed vector
+       partition, which pass (setup +54.1 ps, hold +3.0 ps, run
+       ``final_signoff``)
