@@ -7,7 +7,8 @@ import argparse
 import re
 import sys
 
-# Targets of the plan, per level
+# Targets of the plan, per level. A partition's clock and test pins face along the strip (west or east),
+# towards the top's own short edges, whichever of its edges is shorter.
 TARGETS = {
     "qr_slice": {
         "utilization": 54.0,
@@ -17,7 +18,7 @@ TARGETS = {
         "sides": {
             r"feed_valid|feed_data\[\d+\]|feed_free|core_rst_n": "north",
             r"ret_req|ret_grant|ret_valid|ret_data\[\d+\]": "south",
-            r"core_clk|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]": "short",
+            r"core_clk|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]": "west/east",
         },
         "macros": {"fakeregfile_128x64": 4},
     },
@@ -30,7 +31,7 @@ TARGETS = {
             r"csi_.*|grp_.*|cfg_.*|job_.*|feed_req|feed_grant.*|core_rst_n": "north",
             r"feed_valid\[\d+\]|feed_data\[\d+\]": "north",
             r"ret_.*|wgt_.*": "south",
-            r"core_clk|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]": "short",
+            r"core_clk|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]": "west/east",
         },
         "macros": {"fakeram_256x128": 9, "fakeram7_64x256": 2},
     },
@@ -189,7 +190,7 @@ def main():
         side = side_of(position)
         for pattern, wanted in target["sides"].items():
             if re.fullmatch(pattern, name):
-                allowed = short_sides if wanted == "short" else (wanted,)
+                allowed = short_sides if wanted == "short" else tuple(wanted.split("/"))
                 if side not in allowed:
                     failures.append(f"pin {name} on the {side} edge, wanted {'/'.join(allowed)}")
                 break
