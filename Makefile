@@ -15,7 +15,7 @@ BUILD := build/$(LEVEL)
 FLOW_SDC := constraints/$(LEVEL).sdc
 VIEWS_bfw_top := $(foreach level,qr_slice vector_partition,build/$(level)/$(level).lef \
 	build/$(level)/$(level).slow.lib build/$(level)/$(level).fast.lib build/$(level)/final.arrivals)
-SETUP := flow/setup.tcl tools/layout_steps.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
+SETUP := flow/setup.tcl flow/partition_grid.tcl tools/layout_steps.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(VIEWS_$(LEVEL))
 
 # RTL of each level, package first
 PACKAGE := rtl/common/bfw_pkg.sv

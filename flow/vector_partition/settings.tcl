@@ -22,4 +22,7 @@ set placement_density 0.60
 set setup_output_delays {core_clk 800 {^scan_out}}
 set scan_ports {core_clk all}
 set test_edge left
+# M5 straps every 2.7 um rather than 5.4: at 52% the partition's cells between the stores dropped 0.515% on
+# VDD and 0.522% on VSS against its 0.5% share, most of it along the rails between straps.
+set m5_pitch 2.7
 set grid_script partition_grid.tcl
