@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-Ricaurte-BFW is a hard block with a core of 849.10 x 165.51 um that serves
+Ricaurte-BFW is a hard block with a core of 777.38 x 165.51 um that serves
 one 50 MHz carrier, and the radio ASIC places two of them. Each instance sits
 between the fronthaul processor on its north side and the beamformer on its south
 side. This page lists what the chip must provide and what it gets. The ports and
@@ -40,19 +40,20 @@ Supply
 
 The block carries its power on M8 and M9, and uses M1 to M7 for signals. The
 block's static IR budget of 3% on each rail is shared as 2.5% for the top's grid
-and 0.5% inside each partition. The top's M9 straps stand 25 um apart for each
-net, with an extra strap of each net near the middle of each partition.
+and 0.5% inside each partition. The top's M9 carries a VSS and VDD pair every
+12.5 um, with a VDD, VSS, VDD triple across the middle of each partition.
 
 Fed along the whole length of every M9 strap, as sign-off assumes, the top drops
-1.07% on VDD and 1.18% on VSS. Fed at points 50 um apart along each strap it
-drops 3.29% and 3.44%, over its share, because each partition's current comes
-down the straps at its middle (run ``power_grid``). The chip's supply must
+1.95% on VDD and 1.60% on VSS, and the partitions 0.33% (slice) and 0.28%
+(vector partition) inside (run ``top_signoff_closure``). Fed at points 50 um apart
+along each strap it drops 3.46% and 3.74%, over its share, because each
+partition's current comes down the straps at its middle. The chip's supply must
 therefore land on the top's M9 straps closer than 50 um, and its bump plan must
 be checked with the block's grid before tape-out.
 
-The block draws 216 mW on the workload (sign-off's power check, run
-``first_signoff``), of which the slices take 36.5 mW each and the vector
-partition 67.6 mW, or about 0.34 A at 0.63 V.
+The block draws 217 mW on the workload (sign-off's power check, run
+``top_signoff_closure``), of which the slices take 36.6 mW each and the vector
+partition 68.0 mW, or about 0.34 A at 0.63 V.
 
 
 Pins

@@ -556,16 +556,16 @@ flop (SDFH) and the plain flop.
      - Die (um)
      - Set by
    * - ``qr_slice``
-     - 136.19 x 136.08
-     - 137.27 x 137.16
-     - Logic at 54% of the free area (132.3 um wide), widened to the row height
+     - 118.26 x 136.08
+     - 119.34 x 137.16
+     - Routed cells at 54% of the free area, row height of the strip
    * - ``vector_partition``
-     - 266.54 x 136.08
-     - 267.62 x 137.16
-     - Macro packing, row height from the slices
+     - 266.54 x 115.56
+     - 267.62 x 116.64
+     - Macro packing for the width, routed cells at 52% for the height
    * - ``bfw_top``
-     - 849.10 x 165.51
-     - 850.18 x 166.59
+     - 777.38 x 165.51
+     - 778.46 x 166.59
      - Five partitions, channels, north and south bands
 
 Sizing rule
@@ -588,7 +588,12 @@ still to come, the four ``fakeregfile_128x64`` macros and their halos on top, th
 is a core 132.3 um wide at the row height of 136.08 um (504 rows). The width was
 raised to 136.19 um (2,522 sites) so that the west and east edges, which carry
 the clock and test pins, stay the short ones. The routed slice grew less than the
-rule allows and fills 46.5% of its free area (run ``routed_levels``).
+rule allows and filled only 46.5% of its free area (run ``routed_levels``), so
+the outline was cut to the width that the routed cell area implies (section RTL
+freeze and outlines). At 118.26 um (2,190 sites) the routed slice fills 54.7%
+(run ``top_signoff_closure``). Its clock and test pins stay on the west and east
+edges, which face along the strip towards the top's own clock and test edges,
+although these are now the slice's longer edges.
 
 The macros stand as two columns of two, one bank in each column, 67.2 um tall.
 One column stands at the west edge (mirrored) and one at the east edge, each at
@@ -610,23 +615,27 @@ because narrower rows beside a macro get no taps, so each of the five channels
 is 16.56 um wide. The width is 9 x 16.72 + 33.25 + 5 x 16.56 = 266.54 um
 (4,936 sites).
 
-The height is the slices' 136.08 um, which leaves a band of about 51 um above the
+The height was first the slices' 136.08 um, which left a band of about 51 um above the
 stores for most of the logic, with the stacker's mux groups in the channels near
 the macro pins. A 4 um strip along each store's pin edge is held at half density
 for hold buffers.
 
-At this outline the routed partition fills 37.8% of its free area, below the 52%
+At that height the routed partition filled 37.8% of its free area, below the 52%
 target (run ``routed_levels``). The width cannot shrink without channels under
-14 um, so only a lower partition could reach the target, at the cost of a row of
-unequal heights. This is an open point of the floorplan.
+14 um, so the partition was made lower instead. At 115.56 um (428 rows) it fills
+53.4% (run ``top_signoff_closure``) and leaves a band of about 30 um above the
+stores. The strip's row then has unequal heights. The vector partition sits on
+the same south edge as the slices, and the top's rows continue above it.
 
 Row height and the strip
 ------------------------
 
 The requirement keeps the strip at about 5:1. The strip is
 W = 4 w_slice + w_vector + 4 x 8.1 wide and H = h_partition + 12.15 + 16.2 tall
-(the two bands). The strip core is 4 x 137.27 + 267.62 + 32.4 = 849.10 um wide
-and 137.16 + 28.35 = 165.51 um tall (5.1:1).
+(the two bands). The strip core is 4 x 119.34 + 267.62 + 32.4 = 777.38 um wide
+and 137.16 + 28.35 = 165.51 um tall (4.7:1), with the slices setting the height.
+Each channel between two partitions stops at the lower one, so the area above
+the vector partition holds top rows.
 
 The north band (12.15 um) holds the FIFOs, ``cfg_decoder`` and ``dispatcher``
 above the vector partition, and the feed bus with its repeaters out to the
@@ -658,6 +667,15 @@ Layers and power grid
 Partitions route on M1 to M6 and bring their power pins up on M6. The top routes
 signals up to M7 and carries power on M8 and M9, joined to the partitions' M6
 pins. Each band has its own rails and straps up to M9.
+
+The top's M9 carries a VSS and VDD pair every 12.5 um. M6 and M8 are both
+horizontal, so the partitions' M6 pins are joined by via stacks from the M9
+straps that cross them. The M7 landing of such a stack is a horizontal piece,
+and M7 may be at most 640 nm wide, so each stack has two columns of cuts
+0.336 um apart (a 0.624 um landing) where the grid generator would put four. The
+drop analysis feeds a partition at the middle of each of its M6 pins, and an M6
+pin has about 1.3 ohm a micron, so a triple of M9 straps (VDD, VSS, VDD, 2.6 um
+apart) stands across the middle of every partition in place of the nearest pair.
 
 Static IR drop is limited to 3% on each rail. The drops of the levels add,
 because a cell in a slice sees the drop of the top's grid at its partition's pins
@@ -760,7 +778,15 @@ cell padding near the west edge would skew by about 37 ps at FF.
 
 The tree balances every partition's clock pin against that partition's own
 insertion delay, and keeps the skew between the registers of any two levels
-within 50 ps at both SS and FF, inside the 92 ps above. Hold between partitions
+within 50 ps at both SS and FF, inside the 92 ps above. In the layout the tree
+builder does not see the partitions' insertion delay, and it left the west
+slices' registers about 90 ps behind the others at SS. The flow therefore pads
+each partition's clock pin with buffers after the tree is built, until the
+partition's registers (the pin's arrival plus the mean insertion delay from the
+partition's own routed run) meet the latest level. This uses cells rather than
+wire, but the spread that it removes was itself mostly cells (95 ps at SS, 55 ps
+at FF), and the project's clock balance check measures both corners on the
+flat netlist. Hold between partitions
 is checked at FF before the tree is frozen, since B0 cannot change it. The port
 registers of each clock sit together near the split, so their arrivals stay
 within the sign-off's window of their mean (see `Port registers`_). Clock nets
@@ -857,6 +883,8 @@ does the following:
 * The top's long buses are repeated for 110 ps slew in A0. A BUFx4 on M4 meets
   160 ps at about 137 um spacing and 110 ps at about 109 um, and one repeater more
   on each of several hundred long wires would take most of the top's 900 cells.
+  The flow holds every top data net to 110 ps and repeats wires over 50 um, and
+  the project's top slew check measures every data pin of the routed top at SS.
 * A0 keeps hold buffers under 5% of cell area and placement density under 70% in
   every bin, so that the ECO has room.
 
@@ -869,9 +897,13 @@ level was rebuilt from a clean checkout at that RTL and run through the whole
 sign-off in both modes (run ``final_signoff``). After the freeze an RTL change
 needs a reason from a report, a review or a failing test.
 
-The outlines that the utilization targets imply follow from the routed databases
-of that run, with the cell area as routed (cells and taps) and the area under the
-macros and their halos as placed:
+The outlines that the utilization targets imply were first derived from the
+routed databases of run ``final_signoff`` (cells and taps as routed, the area
+under macros and their halos as placed): a slice core of 119.18 x 136.08 um and a
+vector partition core of 266.54 x 115.56 um. Both partitions were then routed at
+these outlines, the slice rounded down to 2,190 sites to leave room for the repair
+and hold cells that a denser slice takes (run ``top_signoff_closure``, commit
+184c1e6). The routed figures are:
 
 .. list-table::
    :header-rows: 1
@@ -880,38 +912,33 @@ macros and their halos as placed:
    * - Level
      - Cells and taps (um^2)
      - Under macros (um^2)
-     - Target
+     - Utilization (target)
      - Core (um)
      - Die (um) and area (um^2)
    * - ``qr_slice``
-     - 8,047
+     - 8,063
      - 1,311
-     - 54%
-     - 119.18 x 136.08
-     - 120.26 x 137.16, 16,495
+     - 54.7% (54%)
+     - 118.26 x 136.08
+     - 119.34 x 137.16, 16,369
    * - ``vector_partition``
-     - 7,225
+     - 7,358
      - 16,920
-     - 52%
+     - 53.3% (52%)
      - 266.54 x 115.56
-     - 267.62 x 116.64, 31,215
+     - 267.62 x 116.64, 31,216
    * - ``bfw_top``
      - own cells only
      - partitions
      - none
-     - 781.06 x 165.51
-     - 782.14 x 166.59, 130,297
+     - 777.38 x 165.51
+     - 778.46 x 166.59, 129,684
 
-The slice keeps the strip's row height (504 rows) and needs 8,047 / 0.54 =
-14,902 um^2 of free area, so its core is (14,902 + 1,311) / 136.08 = 119.14 um
-wide, 2,207 sites. The vector partition keeps the width that its macros set and
+The slice keeps the strip's row height (504 rows). The first derivation asked for
+8,047 / 0.54 = 14,902 um^2 of free area, a core (14,902 + 1,311) / 136.08 =
+119.14 um wide. The vector partition keeps the width that its macros set and
 needs 7,225 / 0.52 = 13,894 um^2 of free area, so its core is
-(13,894 + 16,920) / 266.54 = 115.6 um tall, 428 rows. It would then be 20.5 um
-lower than the slices, a row of unequal heights. The top follows from the
-partitions: 4 x 120.26 + 267.62 + 4 x 8.1 + 1.08 = 782.14 um wide and as tall as
-now, 4.7:1.
-
-These outlines rest on the cell area of the present outlines. A denser
-partition needs more repair and hold buffers, so the figures are the smallest
-outlines for the targets, not outlines that have been routed. The outlines in use
-(section Floorplan) stay until a routed run on the smaller ones replaces them.
+(13,894 + 16,920) / 266.54 = 115.6 um tall, 428 rows, 20.5 um lower than the
+slices. The top follows from the partitions: 4 x 119.34 + 267.62 + 4 x 8.1 +
+1.08 = 778.46 um wide and as tall as before, 4.7:1. These die areas are the
+outlines to lock as the goal on ``die_area_um2``.

@@ -20,3 +20,9 @@ top_closure,bfw_top,global_route,bef4f45,0.0108,0.000,0.0051,0,,13992,2249,runs/
 top_closure,bfw_top,final,bef4f45,0.0206,0.000,0.0051,0,0,14059,2254,runs/top_closure.rst
 power_grid,qr_slice,final,402199e,0.0460,0.000,0.0051,,0,50765,7984,runs/power_grid.rst
 power_grid,bfw_top,final,295dcb7,0.0303,0.000,0.0051,,0,13602,2222,runs/power_grid.rst
+top_signoff_closure,qr_slice,global_route,184c1e6,0.045,0.000,0.005,0,,51398,8004,runs/top_signoff_closure.rst
+top_signoff_closure,qr_slice,final,184c1e6,0.050,0.000,0.005,0,0,51449,8008,runs/top_signoff_closure.rst
+top_signoff_closure,vector_partition,global_route,184c1e6,0.033,0.000,0.005,0,,46315,7238,runs/top_signoff_closure.rst
+top_signoff_closure,vector_partition,final,184c1e6,0.040,0.000,0.005,0,0,46390,7244,runs/top_signoff_closure.rst
+top_signoff_closure,bfw_top,global_route,184c1e6,0.044,0.000,0.005,0,,15035,2366,runs/top_signoff_closure.rst
+top_signoff_closure,bfw_top,final,184c1e6,0.101,0.000,0.005,0,0,15063,2368,runs/top_signoff_closure.rst

@@ -5,14 +5,14 @@ The plan estimated 26,000 cells for a QR slice, 19,000 for the vector partition 
 own logic, about 132,000 placed cells in all. We counted cells at synthesis (SS, LVT and SLVT, registers
 kept as written, the SRAMs as macros) as the RTL of each level landed.
 
-================= =========== ============================== ============================= ==========
-Level             Estimate    First complete RTL             Current RTL                   Ratio
-================= =========== ============================== ============================= ==========
-qr_slice          26,000      61,595 cells, 9,885 flops      42,425 cells, 10,046 flops    1.63
-vector_partition  19,000      43,115 cells, 9,787 flops      34,200 cells, 9,353 flops     1.80
-bfw_top (own)     9,000                                      about 7,000 cells, 3,360 flops 0.78
-whole design      132,000                                    about 211,000                  1.60
-================= =========== ============================== ============================= ==========
+================= =========== ============================== ================================ ==========
+Level             Estimate    First complete RTL             Current RTL                      Ratio
+================= =========== ============================== ================================ ==========
+qr_slice          26,000      61,595 cells, 9,885 flops      42,425 cells, 10,046 flops       1.63
+vector_partition  19,000      43,115 cells, 9,787 flops      34,200 cells, 9,353 flops        1.80
+bfw_top (own)     9,000                                      about 7,000 cells, 3,360 flops   0.78
+whole design      132,000                                    about 211,000                    1.60
+================= =========== ============================== ================================ ==========
 
 The first figures are from the flow's synthesis at about 22:50 UTC and the current ones from the RTL
 owners' synthesis runs with the same script at about 00:20 UTC (slice) and 00:00 UTC (vector partition),
