@@ -65,7 +65,9 @@ insertion delay.
      - 163 ps
 
 These are A0's figures from run ``a0_b0_signoff`` (sign-off's clock arrival at
-the port registers). B0 keeps A0's clock tree, so its figures are the same.
+the port registers). The top's own register arrivals are the same in the
+release build, run ``a0_b0_final``, whose clock tree differs only at the vector
+partition's pin. B0 keeps A0's clock tree, so its figures are the same.
 
 When ``test_mode`` falls, both resets must be applied before the block is used,
 because the synchronizers, FIFO pointers and every other flop hold scan data. The
@@ -496,7 +498,3 @@ Open items for integration
   at SS and FF is an estimate with a 10% derate.
 * Sign-off's DRC ran on a sample of the windows of each die (266 of 1,326 on
   the top), so the chip's own full DRC run is the first on the whole block.
-* The clock balance step of the top's flow was changed after the release run
-  to keep one clock pin under 80 ps (85.5 ps in run ``a0_b0_signoff``, 69.0 ps
-  after the change). Views from a build before commit c1820c3 carry the old
-  clock pin.

@@ -105,6 +105,6 @@ step ran two rounds (spread 18.6 / 9.3 ps before it, 15.2 / 11.7 ps after, by it
 Not checked
 -----------
 
-Sign-off's DRC ran on a sample of each die's windows only. The whole clean run has not been repeated with
-commit c1820c3. ``make handoff`` was run after this run in the same checkout and build, and wrote the nine views of every
+Sign-off's DRC ran on a sample of each die's windows only. The whole clean run with commit c1820c3 is
+run ``a0_b0_final`` (``runs/a0_b0_final.rst``), which replaces this one as the release build. ``make handoff`` was run after this run in the same checkout and build, and wrote the nine views of every
 level in both revisions (54 files, 1.1 GB) without rebuilding any stage.

@@ -52,3 +52,13 @@ a0_b0_signoff,bfw_top,b0,3a3d35e,0.109,0.000,0.002,0,0,15578,2406,runs/a0_b0_sig
 top_clock_slew_fix,bfw_top,final,c1820c3,,,,0,,,,runs/a0_b0_signoff.rst
 release_1.0,qr_slice,release,3a3d35e,,,,,,,,runs/release_1.0.rst
 release_1.0,vector_partition,release,3a3d35e,,,,,,,,runs/release_1.0.rst
+a0_b0_final,qr_slice,final,ba82e3f,0.063,0.000,0.004,0,0,51449,8008,runs/a0_b0_final.rst
+a0_b0_final,vector_partition,final,ba82e3f,0.049,0.000,0.003,0,0,46390,7244,runs/a0_b0_final.rst
+a0_b0_final,bfw_top,final,ba82e3f,0.105,0.000,0.004,0,0,15270,2388,runs/a0_b0_final.rst
+a0_b0_final,qr_slice,b0,ba82e3f,0.063,0.000,0.001,0,0,52164,8050,runs/a0_b0_final.rst
+a0_b0_final,vector_partition,b0,ba82e3f,0.049,0.000,0.002,0,0,47840,7329,runs/a0_b0_final.rst
+a0_b0_final,bfw_top,b0,ba82e3f,0.105,0.000,0.002,0,0,15584,2406,runs/a0_b0_final.rst
+release_bars,qr_slice,release,ba82e3f,,,,,,,,runs/release_1.0.rst
+release_bars,vector_partition,release,ba82e3f,,,,,,,,runs/release_1.0.rst
+release_bars,qr_slice,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst
+release_bars,vector_partition,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst

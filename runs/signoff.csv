@@ -1,36 +1,36 @@
 name,figure,value
 bfw_top,bench_burst_cycles,11913
 bfw_top,bench_subband_cycles,2211
-bfw_top,cell_area_um2,2387.29
+bfw_top,cell_area_um2,2387.68
 bfw_top,core_area_um2,128665
 bfw_top,die_area_um2,129684
 bfw_top,excepted_endpoints,1016
 bfw_top,exceptions,10
-bfw_top,hold_slack_ns,0.004177
+bfw_top,hold_slack_ns,0.004176
 bfw_top,max_delays_ns,0.588
 bfw_top,period_ns,1.176
-bfw_top,power_mw,216.752
-bfw_top,setup_slack_ns,0.109043
+bfw_top,power_mw,216.742
+bfw_top,setup_slack_ns,0.105185
 bfw_top,synth_cells,7038
 bfw_top,timed_endpoints,15672
-bfw_top,wire_length_um,274175
+bfw_top,wire_length_um,274190
 bfw_top.b0,bench_burst_cycles,11913
 bfw_top.b0,bench_subband_cycles,2211
-bfw_top.b0,cell_area_um2,2405.8
+bfw_top.b0,cell_area_um2,2405.96
 bfw_top.b0,core_area_um2,128665
 bfw_top.b0,die_area_um2,129684
-bfw_top.b0,eco_added_pct,2.08388
+bfw_top.b0,eco_added_pct,2.05632
 bfw_top.b0,eco_moved_pct,0
 bfw_top.b0,excepted_endpoints,1016
 bfw_top.b0,exceptions,10
 bfw_top.b0,hold_slack_ns,0.002257
 bfw_top.b0,max_delays_ns,0.588
 bfw_top.b0,period_ns,1.176
-bfw_top.b0,power_mw,216.771
-bfw_top.b0,setup_slack_ns,0.109089
+bfw_top.b0,power_mw,216.761
+bfw_top.b0,setup_slack_ns,0.105233
 bfw_top.b0,synth_cells,7038
 bfw_top.b0,timed_endpoints,15672
-bfw_top.b0,wire_length_um,274396
+bfw_top.b0,wire_length_um,274409
 qr_slice,bench_burst_cycles,11913
 qr_slice,bench_subband_cycles,2211
 qr_slice,cell_area_um2,8007.82
