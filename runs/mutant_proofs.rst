@@ -78,6 +78,16 @@ whole sequencer, before the test pins were held, were undecided as well. Lines o
    mutant 12 at vector_partition (csi_rx job_table table_regs normalizer cut out): PROVED by dprove from zero in 628.9 s
    MUTANT PROOFS PASS: 2 of 2 proved
 
+Run ``mutant_proofs_final`` repeated ``make mutant-proofs`` on commit ba82e3f, the commit of the release build
+``a0_b0_final`` (9.7 min, nothing else running)::
+
+   mutant 6 at qr_rsqrt: PROVED by dprove from zero in 3.6 s
+   mutant 12 at vector_partition (csi_rx job_table table_regs normalizer cut out): PROVED by dprove from zero in 580.0 s
+   MUTANT PROOFS PASS: 2 of 2 proved
+
+These proofs stand in for sign-off's own proofs of the top's survivors, whose CPU limit of 20 s its
+``patience`` setting does not raise (``signoff/pending``, rows ``bfw_top:mutants`` and ``bfw_top.b0:mutants``).
+
 Mutant 6 sets ``zero`` in product steps 2 and 5, where it is already set from the idle state, and the
 module's own outputs do not change. Mutant 12 reads an SRAM on every feed beat instead of on vector beats
 only. The stacker's ``read_req`` and the SRAM outputs change, so the scope is the vector partition. The

@@ -75,7 +75,8 @@ Open
 
 - Top mutant score 25 of 30 (83.3%, at least 85%). Two survivors are proved by our own proofs to change no
   output, three are undecided, and sign-off's own proofs run under a CPU limit that its patience setting does
-  not raise (``signoff/pending``).
+  not raise, although its manual says it does; the rows are marked ``tool:`` with our own proofs standing in
+  (``signoff/pending``, run ``mutant_proofs_final``). The top stays not signed off.
 - Bench time: 34 to 43 s in this run's sign-off checks, 70 s under full load in one CI run, against 40 s.
 - Sign-off's DRC checks a sample of each die's windows (266 of 1,326 on the top).
 - The top's drop leaves 0.04% of its VDD share in hand.

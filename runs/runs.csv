@@ -62,3 +62,4 @@ release_bars,qr_slice,release,ba82e3f,,,,,,,,runs/release_1.0.rst
 release_bars,vector_partition,release,ba82e3f,,,,,,,,runs/release_1.0.rst
 release_bars,qr_slice,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst
 release_bars,vector_partition,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst
+mutant_proofs_final,bfw_top,mutant_proofs,ba82e3f,,,,,,,,runs/mutant_proofs.rst
