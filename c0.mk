@@ -22,3 +22,20 @@ $(C0_SRC)/applied: build/c0/source.sum
 	@ls $(C0_PATCHES) > $@
 
 c0-source: $(C0_SRC)/applied
+
+# Synthesis of the patched RTL: the netlist that the C0 layout is proved against, and sign-off's files.synth
+C0_SYNTH_FILES = $(patsubst rtl/%,$(C0_SRC)/rtl/%,$(RTL_$(LEVEL))) \
+	$(if $(filter vector_partition,$(LEVEL)),$(addprefix $(C0_SRC)/,$(C0_NEW_RTL)))
+C0_NEW_RTL := $(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' eco/c0/rtl.patch | xargs -r -n1 sh -c '[ -e "$$0" ] || echo "$$0"')
+
+$(C0)/synth.sum: $(C0_SRC)/applied FORCE
+	@mkdir -p $(C0)
+	$(call inputs_sum,$@,$(C0_SYNTH_FILES) tools/synth.tcl $(FLOW_SDC) $(MACRO_LIBS_$(LEVEL)))
+
+$(C0)/synth.v: $(C0)/synth.sum
+	@printf '%s\n' $(C0_SYNTH_FILES) > $(C0)/rtl.f
+	@rm -rf $(C0)/stages
+	$(call synthesize,$(LEVEL),$(C0)/rtl.f,$(FLOW_SDC),$(C0),$(MACRO_LIBS_$(LEVEL)),$(BLACK_BOXES_$(LEVEL)))
+
+.PHONY: c0-synth
+c0-synth: $(C0)/synth.v
