@@ -39,3 +39,5 @@ $(C0)/synth.v: $(C0)/synth.sum
 
 .PHONY: c0-synth
 c0-synth: $(C0)/synth.v
+
+include c0_layout.mk
