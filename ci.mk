@@ -10,6 +10,7 @@ include checks.mk
 # Bench and mutants run once, on the top: its design holds every module of both partitions.
 ci-signoff:
 	python3 scripts/mkdesign.py --check
+	python3 scripts/mkdesign.py --revision c0 --check
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/bfw_top.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/qr_slice.toml --only lock,design,bench

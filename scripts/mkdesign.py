@@ -4,6 +4,9 @@
 The files are generated: run `python3 scripts/mkdesign.py` after adding or
 removing an RTL or testbench file, and commit the result with this script.
 `--check` fails if a committed description differs from what it would write.
+`--revision c0` writes designs/c0/LEVEL.json, which name the patched copy that
+`make c0-source` writes under build/c0/src: the released files, and those that
+eco/c0/rtl.patch adds.
 """
 import argparse
 import glob
@@ -23,15 +26,29 @@ RUNS = ["workload", "slices", "back_pressure", "csi_order", "decisions", "config
 BENCH_FILES = ["tb/bfw_tb_pkg.sv", "tb/bfw_tb.sv"]
 
 
-def rtl(folder):
-    return sorted(os.path.relpath(p, ROOT) for p in glob.glob(os.path.join(ROOT, "rtl", folder, "*.sv")))
+C0_SRC = "build/c0/src"
 
 
-def level_files():
+def patch_adds(patch):
+    """RTL files that a patch creates"""
+    added = []
+    lines = open(os.path.join(ROOT, patch)).read().splitlines()
+    for old, new in zip(lines, lines[1:]):
+        if old.startswith("--- ") and new.startswith("+++ b/rtl/") and not os.path.exists(os.path.join(ROOT, new[6:])):
+            added.append(new[6:])
+    return added
+
+
+def rtl(folder, extra=()):
+    found = [os.path.relpath(p, ROOT) for p in glob.glob(os.path.join(ROOT, "rtl", folder, "*.sv"))]
+    return sorted(set(found) | {f for f in extra if f.startswith(f"rtl/{folder}/")})
+
+
+def level_files(extra=()):
     pkg = ["rtl/common/bfw_pkg.sv"]
-    slice_files = ["rtl/common/sram_2p_128x64.sv"] + rtl("qr_slice")
-    vector_files = ["rtl/common/sram_sp_256x128.sv", "rtl/common/sram_sp_64x256.sv"] + rtl("vector")
-    top_files = rtl("top")
+    slice_files = ["rtl/common/sram_2p_128x64.sv"] + rtl("qr_slice", extra)
+    vector_files = ["rtl/common/sram_sp_256x128.sv", "rtl/common/sram_sp_64x256.sv"] + rtl("vector", extra)
+    top_files = rtl("top", extra)
     common = ["rtl/common/clock_gate.sv", "rtl/common/sync_cell.sv"]
     return {
         "qr_slice": pkg + ["rtl/common/clock_gate.sv"] + slice_files,
@@ -74,26 +91,43 @@ def describe(level, files):
     return design
 
 
+def in_copy(design):
+    """The same description with every source, bench file, case folder and model in the patched copy"""
+    def moved(path):
+        return f"{C0_SRC}/{path}" if path.split("/")[0] in ("rtl", "tb", "tests", "model") else path
+    design["files"] = [moved(f) for f in design["files"]]
+    design["bench"]["files"] = [moved(f) for f in design["bench"]["files"]]
+    design["bench"]["data"] = [moved(f) for f in design["bench"]["data"]]
+    design["model"] = moved(design["model"])
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
-    parser.add_argument("--designs", default=os.path.join(ROOT, "designs"), help="folder of the descriptions")
+    parser.add_argument("--designs", help="folder of the descriptions (default designs, or designs/c0)")
+    parser.add_argument("--revision", choices=["a0", "c0"], default="a0",
+                        help="a0 for the released sources (A0 and B0), c0 for the patched copy")
     args = parser.parse_args()
-    files = level_files()
+    c0 = args.revision == "c0"
+    folder = args.designs or os.path.join(ROOT, "designs", "c0" if c0 else "")
+    files = level_files(patch_adds("eco/c0/rtl.patch") if c0 else ())
     status = 0
     for level in ("bfw_top", "qr_slice", "vector_partition"):
-        text = json.dumps(describe(level, files), indent=2) + "\n"
-        path = os.path.join(args.designs, level + ".json")
+        design = describe(level, files)
+        text = json.dumps(in_copy(design) if c0 else design, indent=2) + "\n"
+        path = os.path.join(folder, level + ".json")
         if args.check:
             old = open(path).read() if os.path.exists(path) else ""
             if json.loads(old or "null") != json.loads(text):
                 print(f"DESIGN FAIL {level}: {path} is not what scripts/mkdesign.py writes")
                 status = 1
         else:
+            os.makedirs(folder, exist_ok=True)
             with open(path, "w") as out:
                 out.write(text)
     if args.check and status == 0:
-        print("DESIGN PASS: the three design descriptions match the source tree")
+        print(f"DESIGN PASS: the three {args.revision.upper()} design descriptions match the source tree")
     return status
 
 

@@ -1,5 +1,6 @@
 include = ["signoff/bfw_top.limits.toml", "signoff/bfw_top.common.toml", "signoff/bfw_top.supply.toml"]
 patience = 4
+design = "designs/bfw_top.json"
 
 # B0 layout from the ECO on the routed A0 database. The ECO changes no logic, so synthesis is A0's.
 [files]

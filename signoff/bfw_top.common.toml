@@ -1,5 +1,4 @@
-# Top level: settings of both revisions, A0 and B0
-design = "designs/bfw_top.json"
+# Top level: settings of every revision; each revision's own file names its design description
 
 [[macro]]
 name = "fakeregfile_128x64"

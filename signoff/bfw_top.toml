@@ -1,5 +1,6 @@
 include = ["signoff/bfw_top.limits.toml", "signoff/bfw_top.common.toml", "signoff/bfw_top.supply.toml"]
 patience = 4
+design = "designs/bfw_top.json"
 
 [files]
 synth = "build/bfw_top/synth.v"

@@ -1,4 +1,5 @@
 include = ["signoff/qr_slice.limits.toml", "signoff/qr_slice.common.toml"]
+design = "designs/qr_slice.json"
 
 # B0 layout from the ECO on the routed A0 database. The ECO changes no logic, so synthesis is A0's.
 [files]

@@ -1,5 +1,4 @@
-# QR slice partition: settings of both revisions, A0 and B0
-design = "designs/qr_slice.json"
+# QR slice partition: settings of every revision; each revision's own file names its design description
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,4 +1,5 @@
 include = ["signoff/qr_slice.limits.toml", "signoff/qr_slice.common.toml"]
+design = "designs/qr_slice.json"
 
 [files]
 synth = "build/qr_slice/synth.v"

@@ -1,4 +1,5 @@
 include = ["signoff/vector_partition.limits.toml", "signoff/vector_partition.common.toml"]
+design = "designs/vector_partition.json"
 
 # B0 layout from the ECO on the routed A0 database. The ECO changes no logic, so synthesis is A0's.
 [files]

@@ -1,5 +1,4 @@
-# Vector partition: settings of both revisions, A0 and B0
-design = "designs/vector_partition.json"
+# Vector partition: settings of every revision; each revision's own file names its design description
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,4 +1,5 @@
 include = ["signoff/vector_partition.limits.toml", "signoff/vector_partition.common.toml"]
+design = "designs/vector_partition.json"
 
 [files]
 synth = "build/vector_partition/synth.v"
