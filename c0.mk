@@ -40,4 +40,50 @@ $(C0)/synth.v: $(C0)/synth.sum
 .PHONY: c0-synth
 c0-synth: $(C0)/synth.v
 
+# Slices: C0 changes nothing in them, so their C0 folder holds copies of the B0 layout, views and chains.
+C0_COPIED_qr_slice := final.def final.v final.odb final.spef final.sdc final.gds qr_slice.lef \
+	qr_slice.slow.lib qr_slice.typical.lib qr_slice.fast.lib
+# The top: B0's layout, merged with the slices' and the vector partition's C0 layouts, and timing views
+# written again on the partitions' C0 views
+C0_COPIED_bfw_top := final.def final.v final.odb final.spef final.sdc
+C0_SETUP := flow/c0/setup.tcl tools/eco_steps.tcl $(SETUP) constraints/b0_stepping.sdc $(B0_SDC)
+C0_TOP_VIEWS := $(foreach level,$(B0_PARTITIONS),build/$(level)/c0/$(level).lef \
+	build/$(level)/c0/$(level).slow.lib build/$(level)/c0/$(level).typical.lib build/$(level)/c0/$(level).fast.lib)
+C0_GDS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/c0/final.gds)
+C0_LIBS := $(foreach corner,slow typical fast,$(C0)/$(LEVEL).$(corner).lib)
+
+.PHONY: c0-copy c0-top c0-all
+
+C0_FROM_B0_qr_slice := $(B0)/final.gds $(B0)/qr_slice.lef $(B0_LIBS)
+$(C0)/copied: $(B0)/final.odb $(C0_FROM_B0_$(LEVEL)) $(BUILD)/scan_stitch.chains
+	@mkdir -p $(C0)
+	cp $(addprefix $(B0)/,$(C0_COPIED_$(LEVEL))) $(C0)/
+	cp $(BUILD)/scan_stitch.chains $(C0)/scan_stitch.chains
+	cd $(C0) && sha256sum $(C0_COPIED_$(LEVEL)) scan_stitch.chains > copied
+
+c0-copy: $(C0)/copied
+
+$(C0)/final.gds: $(C0)/copied scripts/merge_gds.py $(C0_GDS_bfw_top)
+	$(call merge_gds,$(C0)/final.def,$(foreach level,$(B0_PARTITIONS),build/$(level)/c0/$(level).lef),$(C0_GDS_bfw_top),$@)
+
+$(C0)/views.sum: $(C0)/copied $(C0_TOP_VIEWS) FORCE
+	$(call inputs_sum,$@,flow/c0/views.tcl $(C0_SETUP) $(C0_TOP_VIEWS) $(C0)/final.odb)
+
+$(C0_LIBS): $(C0)/$(LEVEL).%.lib: $(C0)/views.sum
+	$(call layout,flow/c0/views.tcl,$(C0)/final.odb,$(C0)/$(LEVEL).$*)
+
+$(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
+
+$(C0)/bfw_top.lef: $(B0)/bfw_top.lef
+	cp $< $@
+
+c0-top: $(C0)/copied $(C0)/final.gds $(C0_LIBS) $(C0)/bfw_top.lef
+
+# The slices' copies, the vector partition's ECO, then the top on their C0 views
+C0_BUILD_qr_slice := c0-copy
+C0_BUILD_vector_partition := c0-views
+C0_BUILD_bfw_top := c0-top
+c0-all: b0-all c0-source
+	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) $(C0_BUILD_$(level)) &&) true
+
 include c0_layout.mk

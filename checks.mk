@@ -39,15 +39,19 @@ define scan_shift
 	@$(PYTHON) scripts/scan_shift/scan_shift.py judge $(1) $(2)
 endef
 
-# A0 shifts the stitched netlist as placed, B0 the ECO's routed one, whose chains are A0's.
+# A0 shifts the stitched netlist as placed, B0 the ECO's routed one, whose chains are A0's. C0's ECO stitches
+# its new registers into a chain, so C0 has a chains file of its own at every level.
 SCAN_NETLISTS_a0 := detail.v global.v
 SCAN_NETLISTS_b0 := b0/final.v
+SCAN_NETLISTS_c0 := c0/final.v
 SCAN_NETLISTS = $(SCAN_NETLISTS_$(REV))
+SCAN_CHAIN_FILE_c0 := c0/
+SCAN_CHAIN_FILE = $(SCAN_CHAIN_FILE_$(REV))scan_stitch.chains
 SCAN_OUT = $(CHECK_OUT)/scan_shift$(if $(REV_SUFFIX),/$(REV))
 
 scan-shift:
 	$(call scan_shift,$(LEVEL),$(SCAN_OUT)/$(LEVEL),$(addprefix build/$(LEVEL)/,$(SCAN_NETLISTS)),\
-		build/$(LEVEL)/scan_stitch.chains,$(SCAN_MACROS_$(LEVEL)),$(SCAN_HOLD_$(LEVEL)),$(SCAN_CHAINS_$(LEVEL)),--after-chains)
+		build/$(LEVEL)/$(SCAN_CHAIN_FILE),$(SCAN_MACROS_$(LEVEL)),$(SCAN_HOLD_$(LEVEL)),$(SCAN_CHAINS_$(LEVEL)),--after-chains)
 
 # The top with the partitions' netlists, so that their chains are shifted through the top's scan ports
 SCAN_PARTITIONS := $(foreach slice,0 1 2 3,u_slice$(slice)=qr_slice:SLICE_SCAN_CHAINS) \
@@ -55,7 +59,7 @@ SCAN_PARTITIONS := $(foreach slice,0 1 2 3,u_slice$(slice)=qr_slice:SLICE_SCAN_C
 
 scan-shift-top:
 	$(call scan_shift,bfw_top,$(SCAN_OUT)/bfw_top_full,$(addprefix build/bfw_top/,$(SCAN_NETLISTS)),\
-		build/bfw_top/scan_stitch.chains,$(SCAN_MACROS_qr_slice) $(SCAN_MACROS_vector_partition),\
+		build/bfw_top/$(SCAN_CHAIN_FILE),$(SCAN_MACROS_qr_slice) $(SCAN_MACROS_vector_partition),\
 		$(SCAN_HOLD_bfw_top),$(SCAN_CHAINS_bfw_top),--after-chains --partition $(SCAN_PARTITIONS) \
 		--partition-netlist $(SCAN_NETLISTS))
 
@@ -89,12 +93,18 @@ define reset_x
 	@$(PYTHON) scripts/reset_x/reset_x.py judge $(1) $(2)
 endef
 
-reset-x:
-	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x,$(RESET_RTL),$(RESET_MODELS),$(RESET_OUTPUTS),$(RESET_TOP_OUTPUTS))
+# C0 simulates the patched copy that make c0-source writes
+RESET_RTL_c0 = $(addprefix build/c0/src/,$(RESET_RTL)) \
+	$(addprefix build/c0/src/,$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' eco/c0/rtl.patch | xargs -r -n1 sh -c '[ -e "$$0" ] || echo "$$0"'))
 
-# The same on the netlists of the three levels: A0's synthesized ones, and B0's routed ones after the ECO
+reset-x:
+	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x$(if $(filter c0,$(REV)),_c0),$(or $(RESET_RTL_$(REV)),$(RESET_RTL)),\
+		$(RESET_MODELS),$(RESET_OUTPUTS),$(RESET_TOP_OUTPUTS))
+
+# The same on the netlists of the three levels: A0's synthesized ones, and the ECOs' routed ones
 RESET_NETLIST_a0 := synth.v
 RESET_NETLIST_b0 := b0/final.v
+RESET_NETLIST_c0 := c0/final.v
 
 reset-x-netlist:
 	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x_netlist$(if $(REV_SUFFIX),_$(REV)),\

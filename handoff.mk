@@ -1,4 +1,4 @@
-# Hand-off views of both revisions of every level
+# Hand-off views of every revision of every level
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -8,10 +8,11 @@ HANDOFF_FROM = $(call rev_build,$(LEVEL))
 
 .PHONY: handoff handoff-build handoff-views
 
-# Every level's views in both revisions, the partitions first, as the top is built on theirs
+# Every level's views in every revision, the partitions first, as the top is built on theirs
 handoff-build:
 	$(foreach level,$(PARTITION_LEVELS),$(SUBMAKE) LEVEL=$(level) views &&) $(SUBMAKE) LEVEL=bfw_top views
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) b0-views &&) true
+	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) $(C0_BUILD_$(level)) &&) true
 
 handoff: handoff-build
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),\

@@ -3,24 +3,30 @@
 SIGNOFF_LEVELS := qr_slice vector_partition bfw_top
 PARTITION_LEVELS := qr_slice vector_partition
 
-# Revision: a0 is the routed flow's layout in build/LEVEL, b0 the ECO's in build/LEVEL/b0, with its own mode
-# constraints and sign-off configurations. REV=b0 runs the targets below on B0.
+# Revision: a0 is the routed flow's layout in build/LEVEL, b0 the hold and transition ECO's in build/LEVEL/b0,
+# c0 the port-muting ECO's in build/LEVEL/c0, each with its sign-off configurations. C0 keeps B0's mode
+# constraints. REV=b0 or REV=c0 runs the targets below on that revision.
 REV ?= a0
-SIGNOFF_REVISIONS ?= a0 b0
-ifeq ($(filter $(REV),a0 b0),)
-$(error REV is a0 or b0, not $(REV))
+SIGNOFF_REVISIONS ?= a0 b0 c0
+ifeq ($(filter $(REV),a0 b0 c0),)
+$(error REV is a0, b0 or c0, not $(REV))
 endif
 REV_SUFFIX_b0 := .b0
+REV_SUFFIX_c0 := .c0
 REV_SUFFIX = $(REV_SUFFIX_$(REV))
+REV_SDC_SUFFIX_b0 := .b0
+REV_SDC_SUFFIX_c0 := .b0
 # $(call rev_build,LEVEL): folder of a level's routed files, with its slash
 rev_build = build/$(1)/$(if $(REV_SUFFIX),$(REV)/)
 # $(call rev_sdc,LEVEL,MODE)
-rev_sdc = constraints/$(1)$(REV_SUFFIX).$(2).sdc
-# The B0 sessions read the top's partitions by their B0 views.
+rev_sdc = constraints/$(1)$(REV_SDC_SUFFIX_$(REV)).$(2).sdc
+# The B0 and C0 sessions read the top's partitions by their own revision's views.
 REV_SETUP_a0 := flow/setup.tcl
 REV_SETUP_b0 := flow/eco/common.tcl
+REV_SETUP_c0 := flow/c0/setup.tcl
 REV_BUILD_a0 := signoff-build
 REV_BUILD_b0 := b0-all
+REV_BUILD_c0 := c0-all
 
 OWN = build/checks/own$(if $(REV_SUFFIX),/$(REV))
 OWN_SUMMARY = $(OWN)/summary.txt
@@ -127,10 +133,15 @@ hold-share:
 ir-split:
 	@$(PYTHON) scripts/own_checks/ir_split.py build/signoff $(IR_SHARES)
 
-# Cells that B0's ECO added and moved against the level's A0 layout, within the caps of eco.mk
+# Cells that the revision's ECO added and moved against the layout it started from, within the caps of eco.mk
+# (B0 on A0) and c0.mk (C0 on B0)
+ECO_START_b0 := final.def
+ECO_START_c0 := b0/final.def
+ECO_LIMITS_b0 = --added-limit $(B0_ADDED_LIMIT_$(LEVEL)) --moved-limit $(B0_MOVED_LIMIT)
+ECO_LIMITS_c0 = $(C0_LIMITS_$(LEVEL))
 eco-changes:
-	@$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) build/$(LEVEL)/final.def build/$(LEVEL)/b0/final.def \
-		--blocks $(BLOCKS_$(LEVEL)) --added-limit $(B0_ADDED_LIMIT_$(LEVEL)) --moved-limit $(B0_MOVED_LIMIT)
+	@$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) build/$(LEVEL)/$(ECO_START_$(REV)) $(call rev_build,$(LEVEL))final.def \
+		--blocks $(BLOCKS_$(LEVEL)) $(ECO_LIMITS_$(REV))
 
 # Supply sources of the top's drop analysis: the bump pads of the integration notes (section Supply), each
 # fed over the M9 straps of its net under it. The file is committed and included by the top's configuration,
