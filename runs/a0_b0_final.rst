@@ -25,7 +25,9 @@ Each revision's verdict per level, as ``make signoff`` prints it at the end (``b
 The slice and the vector partition pass in both revisions. The top fails only its mutant score in both (25 of
 30 caught against 26, listed in ``signoff/pending``), so it is SIGNOFF OPEN and not signed off. Every own
 check passes in both revisions; B0's count includes the ECO counts, which appear twice in its summary (once
-from the build, once from the own checks). ``make`` ends with exit 1 because a level is OPEN.
+from the build, once from the own checks). ``make signoff`` ends with exit status 2, as GNU make gives for
+any failed recipe: the recipe itself exits 1 (``make: *** [signoff.mk:173: signoff] Error 1``) because the
+summary's closing step fails every revision in which a level is not SIGNOFF PASS, and OPEN is not PASS.
 
 Figures
 -------
