@@ -489,8 +489,9 @@ Open items for integration
 ==========================
 
 * The top is not signed off. It passes every sign-off check in A0 and B0 but
-  its mutant score (25 of 30 caught against 26), which concerns the
-  testbench, not the delivered views.
+  its mutant score (24 to 25 of 30 caught against 26 over the clean runs of
+  the release commit, as sign-off's set-aside proof depends on the
+  machine's speed), which concerns the testbench, not the delivered views.
 * The top's drop at the stated bump pads is 2.46% on VDD against its 2.5%
   share. A bump plan that moves the pads off the columns given above, or
   leaves some out, must be checked with the block's grid.

@@ -85,8 +85,23 @@ Run ``mutant_proofs_final`` repeated ``make mutant-proofs`` on commit ba82e3f, t
    mutant 12 at vector_partition (csi_rx job_table table_regs normalizer cut out): PROVED by dprove from zero in 580.0 s
    MUTANT PROOFS PASS: 2 of 2 proved
 
+Run ``mutant_proofs_errata`` added mutant 20 (``cfg_decoder.sv:190``, ``~commit_wait`` held at 1 in the
+discard of a packet that meets a payload-less word), which a clean check of the release commit left as a
+survivor (``runs/release_1.0_errata.rst``), and ran ``make mutant-proofs`` on the commit that added it
+(01ef476, 10.7 min, beside other work)::
+
+   mutant 6 at qr_rsqrt: PROVED by dprove from zero in 3.4 s
+   mutant 12 at vector_partition (csi_rx job_table table_regs normalizer cut out): PROVED by dprove from zero in 636.6 s
+   mutant 20 at cfg_decoder: PROVED by dprove from zero in 0.8 s
+   MUTANT PROOFS PASS: 3 of 3 proved
+
 These proofs stand in for sign-off's own proofs of the top's survivors, whose CPU limit of 20 s its
 ``patience`` setting does not raise (``signoff/pending``, rows ``bfw_top:mutants`` and ``bfw_top.b0:mutants``).
+
+Mutant 20 drops ``~commit_wait`` from one term of ``cfg_discard``. ``packet_done`` clears ``packet_open`` and
+sets ``commit_wait`` in the same cycle, and no header is taken while ``commit_wait`` is set, so
+``packet_open`` is 0 whenever ``commit_wait`` is 1 and the term never depends on it. The proof at
+``cfg_decoder`` closes at once because that invariant holds from the zero start.
 
 Mutant 6 sets ``zero`` in product steps 2 and 5, where it is already set from the idle state, and the
 module's own outputs do not change. Mutant 12 reads an SRAM on every feed beat instead of on vector beats

@@ -44,8 +44,9 @@ their ``.b0`` files) in the checkout and build of run ``a0_b0_final``, at three 
    SIGNOFF PASS vector_partition.b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The top passes 28 of its sign-off checks in A0 and 29 in B0, and fails only the mutant score of its
-testbench (25 of 30 caught against 26). The top is therefore not signed off, and the release bars were not
-run on it. Every own check passes on both revisions of every level (27 in A0, 30 in B0).
+testbench (25 of 30 caught against 26 in this run, 24 to 25 over the clean runs at the release commit).
+The top is therefore not signed off, and the release bars were not run on it. Every own check passes on
+both revisions of every level (27 in A0, 30 in B0).
 
 Delivered
 ---------
@@ -73,10 +74,15 @@ Closed in this release
 Open
 ----
 
-- Top mutant score 25 of 30 (83.3%, at least 85%). Two survivors are proved by our own proofs to change no
+- Top mutant score 24 to 25 of 30 (80.0% to 83.3%, at least 85%) over the clean runs at the release
+  commit: 25 in this run and in ``top_mutants_r1`` and ``top_mutants_r2``, 24 in the release check of 89eea65,
+  where sign-off's set-aside proof of mutant 20 did not close within its fixed 67 s of CPU
+  (``runs/release_1.0_errata.rst``). Three survivors (6, 12 and 20) are proved by our own proofs to change no
   output, three are undecided, and sign-off's own proofs run under a CPU limit that its patience setting does
   not raise, although its manual says it does; the rows are marked ``tool:`` with our own proofs standing in
-  (``signoff/pending``, run ``mutant_proofs_final``). The top stays not signed off.
-- Bench time: 34 to 43 s in this run's sign-off checks, 70 s under full load in one CI run, against 40 s.
+  (``signoff/pending``, runs ``mutant_proofs_final`` and ``mutant_proofs_errata``). The top stays not signed
+  off.
+- Bench time: 34 to 43 s in this run's sign-off checks, 37 to 44 s in run ``bench_times_r1``, 60 to 73 s in
+  the release check of 89eea65 and 70 s under full load in one CI run, against 40 s.
 - Sign-off's DRC checks a sample of each die's windows (266 of 1,326 on the top).
 - The top's drop leaves 0.04% of its VDD share in hand.

@@ -63,3 +63,7 @@ release_bars,vector_partition,release,ba82e3f,,,,,,,,runs/release_1.0.rst
 release_bars,qr_slice,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst
 release_bars,vector_partition,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst
 mutant_proofs_final,bfw_top,mutant_proofs,ba82e3f,,,,,,,,runs/mutant_proofs.rst
+top_mutants_r1,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst
+top_mutants_r2,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst
+bench_times_r1,bfw_top,bench,89eea65,,,,,,,,runs/release_1.0_errata.rst
+mutant_proofs_errata,bfw_top,mutant_proofs,01ef476,,,,,,,,runs/mutant_proofs.rst
