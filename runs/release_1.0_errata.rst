@@ -75,6 +75,10 @@ Other observations from the two runs:
 
 - The other proofs behave as before: each ``proofN.log.cmd`` still starts ``prlimit --cpu=20`` and each
   ``proofN.log`` is empty, so sign-off's equivalence proofs still decide none of the top's survivors.
+  Run ``top_mutants_p30`` tried the ``tool:`` row again on sign-off 1.6d with ``patience = 30`` in a copy of
+  the top's configuration outside the tree (683 s): 25 of 30 with the same survivors, mutant 20 set aside
+  after 18.0 s, and still ``prlimit --cpu=20`` on every proof and ``--cpu=67`` on every set-aside proof.
+  Sign-off's note names the rule: "set aside by rule, without proof, and redrawn: 20".
 - The two runs drew one different control mutant as a replacement (``qr_sequencer.sv:1052`` in
   ``top_mutants_r1`` where ``top_mutants_r2`` and ``a0_b0_final`` have ``normalizer.sv:293``), and the
   control mutant proved equivalent took number 104 in one run and 103 in the other. Both runs caught 17 of
