@@ -37,8 +37,12 @@ $(C0)/synth.v: $(C0)/synth.sum
 	@rm -rf $(C0)/stages
 	$(call synthesize,$(LEVEL),$(C0)/rtl.f,$(FLOW_SDC),$(C0),$(MACRO_LIBS_$(LEVEL)),$(BLACK_BOXES_$(LEVEL)))
 
-.PHONY: c0-synth
+.PHONY: c0-synth c0-unit
 c0-synth: $(C0)/synth.v
+
+# Unit testbenches of the two changed units on the patched copy
+c0-unit:
+	FLOW_HOME=$(FLOW_HOME) sh eco/c0/unit/run.sh
 
 # Slices: C0 changes nothing in them, so their C0 folder holds copies of the B0 layout, views and chains.
 C0_COPIED_qr_slice := final.def final.v final.odb final.spef final.sdc final.gds qr_slice.lef \

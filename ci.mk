@@ -57,5 +57,10 @@ build/checks/selftest/unmatched.checks: FORCE
 	@mkdir -p $(dir $@)
 	$(call layout_check,flow/checks.tcl,build/qr_slice/global.odb,$@)
 
-ci: ci-checks ci-selftest
+# C0: the unit testbenches of the changed units on the patched copy
+.PHONY: ci-c0
+ci-c0:
+	$(MAKE) c0-unit
+
+ci: ci-checks ci-selftest ci-c0
 include signoff.mk
