@@ -40,6 +40,19 @@ $(C0)/synth.v: $(C0)/synth.sum
 .PHONY: c0-synth c0-unit
 c0-synth: $(C0)/synth.v
 
+# The committed cases patch must be what the patched generator writes. C0_CASES names the patch to compare,
+# so that the selftest can hand it a stale one.
+C0_CASES ?= eco/c0/cases.patch
+.PHONY: c0-cases-check
+c0-cases-check:
+	@mkdir -p build/c0
+	@cp $(C0_CASES) build/c0/cases.compared
+	@cp eco/c0/cases.patch build/c0/cases.committed
+	@bash eco/c0/make_cases_patch.sh > build/c0/cases.log 2>&1 || { echo "C0 CASES FAIL: the generator failed, see build/c0/cases.log"; exit 1; }
+	@cp eco/c0/cases.patch build/c0/cases.fresh && cp build/c0/cases.committed eco/c0/cases.patch
+	@if cmp -s build/c0/cases.fresh build/c0/cases.compared; then echo "C0 CASES PASS: $(C0_CASES) is what the patched generator writes"; \
+	else echo "C0 CASES FAIL: $(C0_CASES) differs from what the patched generator writes"; exit 1; fi
+
 # Unit testbenches of the two changed units on the patched copy
 c0-unit:
 	FLOW_HOME=$(FLOW_HOME) sh eco/c0/unit/run.sh

@@ -57,10 +57,13 @@ build/checks/selftest/unmatched.checks: FORCE
 	@mkdir -p $(dir $@)
 	$(call layout_check,flow/checks.tcl,build/qr_slice/global.odb,$@)
 
-# C0: the unit testbenches of the changed units on the patched copy
+# C0: the committed cases against the patched generator, and the unit testbenches of the changed units
 .PHONY: ci-c0
 ci-c0:
+	$(MAKE) c0-cases-check
 	$(MAKE) c0-unit
+	@sed '$$s/$$/0/' eco/c0/cases.patch > build/c0/cases.stale
+	$(call must_fail,c0_cases,C0 CASES FAIL: build/c0/cases.stale differs,$(MAKE) --no-print-directory c0-cases-check C0_CASES=build/c0/cases.stale)
 
 ci: ci-checks ci-selftest ci-c0
 include signoff.mk
