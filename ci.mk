@@ -57,11 +57,13 @@ build/checks/selftest/unmatched.checks: FORCE
 	@mkdir -p $(dir $@)
 	$(call layout_check,flow/checks.tcl,build/qr_slice/global.odb,$@)
 
-# C0: the committed cases against the patched generator, and the unit testbenches of the changed units
+# C0: the committed cases against the patched generator, the unit testbenches of the changed units, and the
+# top bench on the patched copy
 .PHONY: ci-c0
 ci-c0:
 	$(MAKE) c0-cases-check
 	$(MAKE) c0-unit
+	$(SIGNOFF) run signoff/bfw_top.c0.toml --only lock,design,bench
 	@sed '$$s/$$/0/' eco/c0/cases.patch > build/c0/cases.stale
 	$(call must_fail,c0_cases,C0 CASES FAIL: build/c0/cases.stale differs,$(MAKE) --no-print-directory c0-cases-check C0_CASES=build/c0/cases.stale)
 
