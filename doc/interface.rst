@@ -325,11 +325,28 @@ contents.
      - Layer power of UE-layer ``u``
    * - 32 to 63
      - ``PA[p]``
-     - PA limit of port ``p``
+     - PA limit of port ``p``. In C0 a limit of 0 mutes the port.
 
 A core reset loads the reset values into the active tables and discards every
 staged entry. A fronthaul reset leaves the active tables unchanged, and discards
 the staged entries only of a packet that is still open.
+
+Muted ports
+-----------
+
+In A0 and B0 a PA limit of 0 is a limit like any other. If that port has any
+power in a job's weights, the normalizer's port factor is 0 and the whole job
+leaves as zero weights.
+
+In C0 a port whose ``PA[p]`` is 0 in the active tables is muted. The job is
+computed as if the port were absent: the stacker feeds the slice zero in place
+of the port's element of every vector, the port's weights come out zero, and the
+other ports get the zero-forcing weights over the live ports (see `Weights
+out`_). Muting follows the active tables only, so it changes only when a packet
+that writes the port's entry commits. A commit waits until no job is in flight,
+so a job keeps the mute state of the table set that it uses from its decision to
+its last weight beat. Staged entries, a dropped packet and a payload word outside
+a packet mute nothing, and a limit of 1 or more is an ordinary limit.
 
 
 Jobs
@@ -421,6 +438,41 @@ factor so that no port exceeds its PA limit, and ports whose weights are all zer
 are left out of that step. *Arithmetic*, section Normalizer, defines both steps
 exactly.
 
+A muted port's weights are zero in every layer. In C0 the weights of the live
+ports are the zero-forcing solution over the live ports alone,
+``V_L (V_L^H V_L + Lambda)^-1``, where ``V_L`` holds the job's vectors with the
+muted ports' elements set to zero, and they are scaled by the same two steps. A
+muted port has no power, so it never sets the port factor. In A0 and B0 the same
+tables give a job of zeros whenever a port with a PA limit of 0 has power. In
+every revision a job leaves as 64 beats with the same timing.
+
+As an example, take n = 2 with lambda 0 and the reset layer powers, ``v_0`` at
+0.125 (I = 4096, Q = 0) on every port, and ``v_1`` at 0.125 on ports 0 to 15 and
+at -0.125 on ports 16 to 31. With no port muted, both layers get 2048 on every
+port, negated for layer 1 on ports 16 to 31. With ``PA[0] = 0``, C0 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Layer 0
+     - Layer 1
+   * - 0
+     - 0
+     - 0
+   * - 1 to 15
+     - 2149
+     - 2149
+   * - 16 to 31
+     - 2015
+     - -2015
+
+Over the 31 live ports the two vectors are no longer orthogonal, and the weights
+of ports 1 to 15 are 16/15 of those of ports 16 to 31, so that layer 0's weights
+still put nothing on ``v_1`` (15 x 2149 - 16 x 2015 = -5, which is rounding).
+B0 gives the same job as 64 beats of zeros.
+
 
 Latency and rate
 ================
@@ -432,7 +484,8 @@ not depend on its data. The figures hold with ``wgt_ready`` high. They count
 ``core_clk`` cycles from the ``fh_clk`` edge that accepts the decision to the
 ``core_clk`` edge that transfers the beat, so a latency of 751 means the 751st
 core edge after that fronthaul edge. The clocks are asynchronous, so a check
-allows one cycle more on the first two figures (752 and 815).
+allows one cycle more on the first two figures (752 and 815). The figures are the
+same in every revision, whatever ports are muted.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +664,9 @@ beats of two jobs never interleave.
 Rows 0 to 7 are the regularization rows. They carry I = 16'h4000 on the diagonal
 (row equal to column) and zero elsewhere, with a regularization exponent of +1,
 so the diagonal element is 1.0. Rows 8 to 39 carry port ``row - 8`` of the vector
-of slot ``c`` with exponent 0. Columns at or above n are all zero.
+of slot ``c`` with exponent 0. Columns at or above n are all zero. In C0 the
+row of a muted port (see `Muted ports`_) is zero in every column, and the rest of
+the feed is as in B0.
 
 A slice raises ``ret_req`` when a job has finished and holds it until
 ``ret_grant``. The return then follows as 65 contiguous beats (``ret_valid`` high
