@@ -128,6 +128,17 @@ after every update. A CSI element of -32768 gives a peak of 32768, and every
 value that the slice writes lies within -32767 .. 32767. The peak of the fed
 vector rows is also kept unchanged as the column's *fed peak* ``P0_k``.
 
+In C0 the stacker feeds zero for every vector row of a muted port, a port whose
+``PA`` entry is 0 in the job's tables (*Interface specification*, section Muted
+ports). The slice does not know. Its peaks, ``P0_k`` included, are those of the
+zeroed rows, and modified Gram-Schmidt keeps such a row exactly zero: an update
+writes ``round(shift(0, a) - shift(t * 0, b), 4) = 0``, and the weight product
+sums ``g_kl * 0``. The muted port's returned weights are therefore exactly zero,
+and every other result is that of the same problem over the live ports. When all
+32 ports are muted, every vector part is zero. A column with lambda 0 then has a
+zero norm and is flagged, and a column with lambda above 0 has a zero vector part
+and returns zero weights (case ``mute_all``).
+
 Step k
 ~~~~~~
 
@@ -384,8 +395,10 @@ Port step
 5. Otherwise ``(s, sigma) = ratio(PA_p*, Q_p*, -14)``. Every column gets one
    factor ``h_l = f_l * s``, rounded to 24 bits by the round16 rule widened to
    24 bits (scale ``phi_l + sigma`` plus the rounding shift), and the output is
-   ``o = round(w * h_l, -scale(h_l))``. A limit of ``PA = 0`` on a port that
-   has power gives ``s = 0`` and an all-zero job.
+   ``o = round(w * h_l, -scale(h_l))``. In A0 and B0 a limit of ``PA = 0`` on
+   a port that has power gives ``s = 0`` and an all-zero job. In C0 a port with
+   ``PA = 0`` is muted at the feed (see `Intake`_), so its ``Q_p`` is 0, step 2
+   leaves it out, and ``s`` comes from the live ports.
 
 The comparison in step 4 is exact, so a job whose ports are all within their
 limits is rounded only once, and so is a job that the port step scales. Because
@@ -483,9 +496,10 @@ what a value does.
 
 A lambda of 0 gives plain zero forcing, and then a zero vector or dependent
 vectors give zero-norm columns and zero weights (see `Step k`_). A layer power
-of 0 gives a zero column. The slice receives the lambda of each slot in the
-feed, and the normalizer uses ``P`` of each slot's UE-layer and ``PA`` of every
-port as they stood when the job's decision was accepted.
+of 0 gives a zero column. A PA limit of 0 mutes the port in C0 (see `Intake`_).
+The slice receives the lambda of each slot in the feed, and the normalizer uses
+``P`` of each slot's UE-layer and ``PA`` of every port as they stood when the
+job's decision was accepted. In C0 the stacker mutes ports from the same tables.
 
 Accuracy
 --------
@@ -500,22 +514,39 @@ difference over the norm of the reference. It is made by
 
 ``python3 model/accuracy.py``
 
+For C0 the measurement runs again on 1000 jobs drawn in the same way (seed 2025),
+each with 1 to 16 ports muted at random. The reference is the double-precision
+result over the live ports, with the muted ports' elements set to zero and the
+PA step taken over the live ports, and the error is taken over the live ports.
+The run also checks that every muted port's output weights are exactly zero. The
+patched model makes both sets of figures with
+
+``make c0-source && python3 build/c0/src/model/accuracy.py``
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
    * - Weights
-     - Worst
-     - Median
+     - Worst, no port muted
+     - Median, no port muted
+     - Worst, 1 to 16 muted (C0)
+     - Median, 1 to 16 muted (C0)
    * - Returned by the slice (mantissa and column exponent)
      - -74.9 dB
      - -81.1 dB
+     - -74.1 dB
+     - -81.4 dB
    * - Normalized output (Q1.15)
      - -56.8 dB
      - -70.0 dB
+     - -52.5 dB
+     - -70.6 dB
    * - Reference rounded to Q1.15
      - -62.9 dB
      - -71.3 dB
+     - -63.0 dB
+     - -72.5 dB
 
 The median of the normalized output is within about 1 dB of the reference
 rounded to the output format, which no implementation can beat. The worst jobs
@@ -527,4 +558,11 @@ about -50 dB while the others stay near -75 dB. Outside random channels the
 error grows with the condition number of ``V^H V + Lambda``. Dependent vectors
 with lambda 1 (condition number about 4000) give about -20 dB, and with lambda 0
 they give zero-norm columns instead (case ``dependent``). The generator prints
-the worst slice error of every case against double precision.
+the worst slice error of every case against double precision, over the live
+ports where the case mutes some.
+
+The worst muted job is of the same kind, with n = 8, one lambda of 65366 beside
+others down to 0, and 16 ports muted. With only 16 live ports for eight layers
+the condition number of ``V^H V + Lambda`` is 76, against 34 with every port
+live, and the job ends at -52.5 dB. With ports muted the medians stay within
+2 dB of the rounded reference.
