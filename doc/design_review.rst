@@ -8,7 +8,8 @@ recomputed its budgets, and each finding below comes with the case that fails.
 The plan was then fixed, and *Design specification* and *Interface
 specification* hold the result. Findings R1 to R29 came from that review. S1 to
 S6 are further cases found later by reading the plan, and S7 was found while the
-top was designed. They were handled in the same way.
+top was designed. They were handled in the same way. C1 to C3 came from the
+review of revision C0.
 
 The last column names the testbench run, unit test, check or run record that
 shows each case. Bench runs are the top-level testbench's runs (``+test=NAME``),
@@ -493,3 +494,68 @@ against the requirements and the design specification only.
      - Sign-off's ``slack`` and ``electrical`` checks of the routed vector
        partition, which pass (setup +54.1 ps, hold +3.0 ps, run
        ``final_signoff``)
+
+
+Revision C0
+===========
+
+C0 mutes every port whose PA limit is 0 (*Interface specification*, section
+Muted ports). Its plan was read across the change, in operation, at limits,
+errors and mode changes, and against the ECO's budgets, and the plan carries
+each fix below. The bench cases are the C0 model's, which the bench reads from
+the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Muting at the normalizer leaves the live ports without zero-forcing
+       weights. With n = 8, lambda 0 and ``PA[0] = 0``, zeroing port 0's weights
+       after a QR over all 32 ports leaves cross terms of about 1/32 of the
+       diagonal. An arithmetic check over 2,000 random channel sets gave a median
+       SIR of 22 dB a layer (12.7 dB at 1%), and 14 dB with four ports muted,
+       against the block's own accuracy of -57 dB.
+     - Serious
+     - The stacker zeroes the muted ports' elements of every vector it feeds, so
+       the QR solves over the live ports, and the normalizer's rule for ports
+       without power does the rest.
+     - Bench run ``numerics`` on cases ``mute_one``, ``mute_headroom``,
+       ``mute_several``, ``mute_all``, ``mute_lone_port`` and the regenerated
+       ``power_limits``, and bench run ``config`` on cases ``mute_commit`` and
+       ``mute_dropped``, bit for bit against the C0 model. The weight error of
+       muted jobs over the live ports, -52.5 dB worst and -70.6 dB median
+       (*Arithmetic*, section Accuracy). The bench check of the C0 sign-off (run
+       ``c0_signoff``) has not been run yet
+   * - C2
+     - Sign-off and the bench would never read the patched copy. The common
+       configurations name the released design descriptions, which an including
+       file cannot set again, the bench reads ``tests/cases`` by a fixed path,
+       and the top's description lists the released normalizer, so the released
+       cases expect an all-zero job where the C0 netlist gives weights.
+     - Serious
+     - C0 design descriptions that list the copy's RTL, bench and cases, written
+       as real files, the design key moved out of the common configurations, a
+       C0 bench that reads the copy's cases, ``files.synth`` from a synthesis of
+       the patched RTL, and a C0 top configuration that runs the whole sign-off on
+       the C0 vector partition.
+     - C0 sign-off of every level from one clean build (run ``c0_signoff``),
+       which has not been run yet
+   * - C3
+     - New cells placed by the buffer path would pull 512 PA register nets across
+       the partition, and the plan had no repair round. Each zero detect taps 16
+       register outputs that also feed scan inputs, the vector partition's B0
+       hold margin is +2.1 ps at FF and its worst data slew 105.3 ps against 110,
+       and in B0 rerouting 60 nets put nine hold ends under the margin.
+     - Serious
+     - Zero detects beside the PA registers, so that only 32 mute bits travel,
+       then B0's repair loop (slew with 5% in hand, hold with a 4 ps margin, route
+       and extract until clean), with the repair cells inside the 1,000-cell cap
+       and the rerouted nets counted.
+     - The ECO record of the vector partition (run ``c0_eco``) and its timing in
+       the C0 sign-off (run ``c0_signoff``). Neither has been run yet
