@@ -128,8 +128,9 @@ column stays zero. Then the whole subband is scaled by
    s = \min\Bigl(1, \; \min_p \sqrt{PA_p \, / \, \textstyle\sum_l |w_{pl}|^2}\Bigr)
 
 so that no port exceeds its PA limit. Ports whose power is zero are left out of
-the minimum. The layer power is limited to just below full scale and the factor
-``s`` never exceeds 1, so no output weight clips for any table contents.
+the minimum, and in C0 that includes every muted port. The layer power is limited
+to just below full scale and the factor ``s`` never exceeds 1, so no output
+weight clips for any table contents.
 *Arithmetic*, section Normalizer, gives both steps and the proof.
 
 
@@ -305,8 +306,11 @@ subband pair's macro in eight consecutive cycles, and keeps the complete bits an
 ``retired_count``. ``job_table`` holds the jobs in order and decides when the
 head job is ready. ``stacker`` reads the job's n vectors, adds the regularization
 rows and the lambdas, and drives the feed bus. ``table_regs`` holds the active
-tables and the staging copy. ``normalizer`` takes each return into one of its two
-buffers, computes the column and port scales and sends the weights.
+tables and the staging copy. In C0 ``table_regs`` also detects each active PA
+entry of 0, and ``stacker`` feeds zero for the element of every port so muted
+(*Interface specification*, section Muted ports). ``normalizer`` takes each
+return into one of its two buffers, computes the column and port scales and
+sends the weights.
 
 QR slice units
 --------------
