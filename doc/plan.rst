@@ -1014,6 +1014,72 @@ does the following:
   every bin, so that the ECO has room.
 
 
+Late change C0
+==============
+
+C0 mutes a port whose PA limit is 0, so that the radio can switch one transmit
+branch off and still serve the other 31 ports. The rule is given in the
+*Interface specification*, sections Muted ports and Weights out, and
+its arithmetic in *Arithmetic*, section Normalizer. The logic is a functional
+ECO on each level's routed B0 database, and RTL, model, bench and cases change
+only as patches in ``eco/c0/`` that ``make c0-source`` applies to a copy under
+``build/c0/src``. The released files stay as they are, so make still rebuilds
+A0 and B0.
+
+Only the vector partition's logic changes:
+
+* ``port_mute`` in ``table_regs`` compares each of the 32 active PA limits with
+  zero. The active table changes only at a commit, and a packet commits only
+  while no job is in flight, so the 32 mute bits hold for a job's whole life
+  and need no register.
+* The stacker carries the row of each beat along its three-stage read pipeline
+  next to the beat's token (``row_a_q`` to ``row_c_q``). Synthesis keeps bits
+  0 to 2, because a vector beat's word index is the row less 2, so the ECO adds
+  nine flops.
+* ``feed_mute`` sits between the stacker's beat mux and the 128 feed
+  registers. In a vector beat of word w it zeroes element e when port 4w + e is
+  muted. Header, lambda, regularization and zero beats pass unchanged.
+
+No cycle is added, so every latency and rate of the interface stays as in B0.
+The slices, the normalizer and the top's own RTL do not change.
+
+The ECO takes its cells from a synthesis of the two new modules alone, joined
+to the database at standing nets: the PA registers' outputs, the token's kind
+registers, the new row registers, and each feed register's present data net.
+Copying the changed registers' whole fan-in cones from the flat synthesis of
+the patched RTL would have replaced the standing read-data mux, which that
+synthesis restructures, and so broken both the cell cap and the rule that every
+standing cell is kept. The layout netlist is proved equal to the flat
+synthesis of the patched RTL, which is also sign-off's reference.
+
+.. list-table:: C0 caps, repair cells included
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Start
+     - Added at most
+     - Moved at most
+   * - ``qr_slice``
+     - B0 layout
+     - none
+     - none
+   * - ``vector_partition``
+     - B0 layout
+     - 1,000 cells
+     - 1%
+   * - ``bfw_top``
+     - B0 layout
+     - 1%
+     - 1%
+
+Macros, pins, pin order and outlines are frozen, and so is the clock tree but
+for the nine new sinks, which take the clock leaf of the standing register
+beside them. Every B0 target holds on C0. The vector partition's B0 margins are
+small (hold +2.1 ps at FF, worst data slew 105.3 ps against 110 ps), so B0's
+repair loop runs again after the logic is placed.
+
+
 RTL freeze and outlines
 =======================
 
