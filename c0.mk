@@ -63,7 +63,7 @@ C0_COPIED_qr_slice := final.def final.v final.odb final.spef final.sdc final.gds
 # The top: B0's layout, merged with the slices' and the vector partition's C0 layouts, and timing views
 # written again on the partitions' C0 views
 C0_COPIED_bfw_top := final.def final.v final.odb final.spef final.sdc
-C0_SETUP := flow/c0/setup.tcl tools/eco_steps.tcl $(SETUP) constraints/b0_stepping.sdc $(B0_SDC)
+C0_TOP_SETUP := flow/c0/setup.tcl tools/eco_steps.tcl $(SETUP) constraints/b0_stepping.sdc $(B0_SDC)
 C0_TOP_VIEWS := $(foreach level,$(B0_PARTITIONS),build/$(level)/c0/$(level).lef \
 	build/$(level)/c0/$(level).slow.lib build/$(level)/c0/$(level).typical.lib build/$(level)/c0/$(level).fast.lib)
 C0_GDS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/c0/final.gds)
@@ -80,11 +80,13 @@ $(C0)/copied: $(B0)/final.odb $(C0_FROM_B0_$(LEVEL)) $(BUILD)/scan_stitch.chains
 
 c0-copy: $(C0)/copied
 
+# The top's own rules; the vector partition's of the same names are in c0_layout.mk
+ifeq ($(LEVEL),bfw_top)
 $(C0)/final.gds: $(C0)/copied scripts/merge_gds.py $(C0_GDS_bfw_top)
 	$(call merge_gds,$(C0)/final.def,$(foreach level,$(B0_PARTITIONS),build/$(level)/c0/$(level).lef),$(C0_GDS_bfw_top),$@)
 
 $(C0)/views.sum: $(C0)/copied $(C0_TOP_VIEWS) FORCE
-	$(call inputs_sum,$@,flow/c0/views.tcl $(C0_SETUP) $(C0_TOP_VIEWS) $(C0)/final.odb)
+	$(call inputs_sum,$@,flow/c0/views.tcl $(C0_TOP_SETUP) $(C0_TOP_VIEWS) $(C0)/final.odb)
 
 $(C0_LIBS): $(C0)/$(LEVEL).%.lib: $(C0)/views.sum
 	$(call layout,flow/c0/views.tcl,$(C0)/final.odb,$(C0)/$(LEVEL).$*)
@@ -93,6 +95,8 @@ $(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
 
 $(C0)/bfw_top.lef: $(B0)/bfw_top.lef
 	cp $< $@
+
+endif
 
 c0-top: $(C0)/copied $(C0)/final.gds $(C0_LIBS) $(C0)/bfw_top.lef
 
@@ -104,3 +108,8 @@ c0-all: b0-all c0-source
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) $(C0_BUILD_$(level)) &&) true
 
 include c0_layout.mk
+
+# Caps of the own ECO count (make eco-changes REV=c0) against each level's B0 layout
+C0_LIMITS_qr_slice := --added-limit 0 --moved-limit 0
+C0_LIMITS_vector_partition = --added-limit $(C0_ADDED_LIMIT) --added-most $(C0_ADDED_MOST) --moved-limit $(C0_MOVED_LIMIT)
+C0_LIMITS_bfw_top := --added-limit 1 --moved-limit 1

@@ -61,7 +61,7 @@ scan-shift-top:
 	$(call scan_shift,bfw_top,$(SCAN_OUT)/bfw_top_full,$(addprefix build/bfw_top/,$(SCAN_NETLISTS)),\
 		build/bfw_top/$(SCAN_CHAIN_FILE),$(SCAN_MACROS_qr_slice) $(SCAN_MACROS_vector_partition),\
 		$(SCAN_HOLD_bfw_top),$(SCAN_CHAINS_bfw_top),--after-chains --partition $(SCAN_PARTITIONS) \
-		--partition-netlist $(SCAN_NETLISTS))
+		--partition-netlist $(SCAN_NETLISTS) --partition-chains $(SCAN_CHAIN_FILE))
 
 # Every level, each in a make of its own so that one failure stops none of the others
 scan-shift-all:

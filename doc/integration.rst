@@ -383,8 +383,8 @@ block holds its SRAM chip enables low.
 Delivered views
 ===============
 
-Every level is delivered in two revisions, A0 on the base targets and B0 after
-the hold and transition ECO. The chip uses the top's views. The partitions' views
+Every level is delivered in three revisions: A0 on the base targets, B0 after
+the hold and transition ECO, and C0 after the port-muting ECO on B0. The chip uses the top's views. The partitions' views
 are delivered for flat timing and for debug. The README names each file of the
 hand-off folder.
 
@@ -453,6 +453,49 @@ chip with the same abstract. What differs is below.
    * - SDC
      - base figures
      - A0's with the hold uncertainty and data transition above
+
+C0
+--
+
+C0 is B0's routed layout with one functional change in the vector partition: a
+port whose PA limit is 0 is muted, and the weights are the zero-forcing solution
+over the other ports (*Interface specification*, section Muted ports;
+*Design specification*, Late change C0). No port, pin, latency or rate changes,
+so C0 drops into B0's place in the chip with the same abstract. The slices'
+views are B0's, copied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - B0
+     - C0
+   * - Behaviour at a PA limit of 0
+     - the subband's weights are all zero
+     - the port is muted, the other ports are served
+   * - Constraints, uncertainties and transitions
+     - as above
+     - B0's
+   * - LEF
+     - A0's
+     - A0's
+   * - Vector partition: Liberty, GDS, netlist, SPEF
+     - from the B0 layout
+     - from the C0 layout (zero detects, nine row registers, the feed's masking
+       gates and their repair)
+   * - Slices: every view
+     - from the B0 layout
+     - B0's
+   * - Top: GDS and Liberty
+     - on the partitions' B0 views
+     - B0's layout with the vector partition's C0 GDS, and Liberty written on
+       the partitions' C0 views
+   * - Scan
+     - A0's chains
+     - A0's chains, with the nine row registers added to one chain of the
+       vector partition
+
 
 Timing views
 ------------

@@ -380,7 +380,7 @@ def prepare(args):
             raise CheckError(f"{args.level} has no instance {instance} of {level}")
         if level not in loaded:
             build = os.path.join(args.partition_dir, level)
-            chains_path = f"{build}/scan_stitch.chains"
+            chains_path = f"{build}/{args.partition_chains}"
             if not os.path.isfile(chains_path):
                 raise CheckError(f"missing file {chains_path}")
             path = stitched_netlist([f"{build}/{name}" for name in args.partition_netlist], chains_path, True)
@@ -508,6 +508,8 @@ def main():
     first.add_argument("--scan-cells", default=r"SDF")
     first.add_argument("--partition", nargs="*", default=[])
     first.add_argument("--partition-dir", default="build")
+    first.add_argument("--partition-chains", default="scan_stitch.chains",
+                       help="each partition's chains file in its build folder")
     first.add_argument("--partition-netlist", nargs="+", default=["detail.v", "global.v"],
                        help="each partition's stitched netlist in its build folder, the first that exists")
     second = commands.add_parser("judge")
