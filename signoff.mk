@@ -247,6 +247,9 @@ signoff-selftest:
 	$(call must_fail,eco_changes,ECO CHANGES FAIL moved: 5.00% of the cells moved over 3%,\
 		$(PYTHON) scripts/own_checks/eco_changes.py moved $(FIXTURES)/eco_changes/a0.def $(FIXTURES)/eco_changes/b0.def \
 		--blocks $(BLOCKS_qr_slice) --added-limit 4 --moved-limit 3)
+	$(call must_fail,eco_changes_count,ECO CHANGES FAIL added: 1 cells added over 0,\
+		$(PYTHON) scripts/own_checks/eco_changes.py added $(FIXTURES)/eco_changes/a0.def $(FIXTURES)/eco_changes/b0.def \
+		--blocks $(BLOCKS_qr_slice) --added-limit 4 --added-most 0 --moved-limit 10)
 	$(call must_fail,vt_share,VT SHARE FAIL fast_heavy: SLVT share 50.0% is over 25%,\
 		$(PYTHON) scripts/vt_share.py $(FIXTURES)/vt_share/fast_heavy.v $(SLVT_LIMIT_PCT) --level fast_heavy --blocks)
 	$(call must_fail,ir_split_share,IR SPLIT FAIL .*bfw_top drops 2.70%.* over its share of 2.5%,\

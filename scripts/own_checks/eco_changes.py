@@ -44,6 +44,7 @@ def main():
     parser.add_argument("after", metavar="B0_DEF")
     parser.add_argument("--blocks", nargs="*", default=[], help="macro and partition masters, not counted as cells")
     parser.add_argument("--added-limit", type=float, required=True, help="most cells added, percent of the cells before")
+    parser.add_argument("--added-most", type=int, help="most cells added, as a count")
     parser.add_argument("--moved-limit", type=float, required=True, help="most cells moved, percent of the cells before")
     arguments = parser.parse_args()
 
@@ -66,8 +67,11 @@ def main():
     def share(names):
         return 100.0 * len(names) / cells
 
+    added_limits = f"limit {arguments.added_limit:g}%"
+    if arguments.added_most is not None:
+        added_limits += f" and {arguments.added_most} cells"
     figures = [f"{cells} cells before",
-               f"added {len(added)} ({share(added):.2f}%, limit {arguments.added_limit:g}%)",
+               f"added {len(added)} ({share(added):.2f}%, {added_limits})",
                f"removed {len(removed)} ({share(removed):.2f}%)",
                f"resized {len(resized)} ({share(resized):.2f}%)",
                f"moved {len(moved)} ({share(moved):.2f}%, limit {arguments.moved_limit:g}%)"]
@@ -76,6 +80,8 @@ def main():
     failures = []
     if share(added) > arguments.added_limit:
         failures.append(f"{share(added):.2f}% of the cells added over {arguments.added_limit:g}%")
+    if arguments.added_most is not None and len(added) > arguments.added_most:
+        failures.append(f"{len(added)} cells added over {arguments.added_most}")
     if share(moved) > arguments.moved_limit:
         failures.append(f"{share(moved):.2f}% of the cells moved over {arguments.moved_limit:g}%")
     if frozen_moved:
