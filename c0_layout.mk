@@ -43,3 +43,58 @@ $(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb: private FLOW_SDC :=
 c0-scan-shift: $(C0)/final.odb
 	$(call scan_shift,$(LEVEL),$(CHECK_OUT)/scan_shift/c0/$(LEVEL),$(C0)/final.v,$(C0)/eco.chains,\
 		$(SCAN_MACROS_$(LEVEL)),$(SCAN_HOLD_$(LEVEL)),$(SCAN_CHAINS_$(LEVEL)),--after-chains)
+
+# Cells added, removed, resized and moved against B0, within the caps: 1,000 added, which is 2.09% of B0's
+# 47,840 cells, and 1% moved
+C0_ADDED_MOST := 1000
+C0_ADDED_LIMIT := 2.09
+C0_MOVED_LIMIT := 1
+
+$(C0)/changes.txt: $(C0)/final.odb scripts/own_checks/eco_changes.py
+	$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) $(B0)/final.def $(C0)/final.def --blocks $(BLOCKS_$(LEVEL)) \
+		--added-limit $(C0_ADDED_LIMIT) --added-most $(C0_ADDED_MOST) --moved-limit $(C0_MOVED_LIMIT) > $@.new; \
+		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# Views for the top: B0's abstract, as pins and outline are frozen, and each corner's Liberty in a session of its own
+C0_LIBS := $(foreach corner,slow typical fast,$(C0)/$(LEVEL).$(corner).lib)
+
+$(C0)/$(LEVEL).lef: $(B0)/$(LEVEL).lef
+	cp $< $@
+
+$(C0)/views.sum: $(C0)/final.odb FORCE
+	$(call inputs_sum,$@,flow/eco/views.tcl $(B0_SETUP) $(C0)/final.odb)
+
+$(C0_LIBS): $(C0)/$(LEVEL).%.lib: $(C0)/views.sum
+	$(call layout,flow/eco/views.tcl,$(C0)/final.odb,$(C0)/$(LEVEL).$*)
+
+$(C0)/views.sum $(C0_LIBS): private THREADS := $(C0_THREADS)
+$(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
+
+$(C0)/final.gds: $(C0)/final.odb scripts/merge_gds.py
+	$(call merge_gds,$(C0)/final.def,$(MACRO_LEFS_$(LEVEL)),,$@)
+
+c0: $(C0)/final.odb $(C0)/changes.txt
+c0-gds: c0 $(C0)/final.gds
+c0-views: c0-gds $(C0)/$(LEVEL).lef $(C0_LIBS)
+
+# Figures of the run record: B0's and C0's timing and slew in each mode and corner with the B0 constraints, side
+# by side, and the hold cells' share, the SLVT share, the changes and the rerouted nets of C0
+c0-report: b0-report $(C0)/final.odb $(C0)/changes.txt
+	@rm -f $(C0)/timing.*.rpt
+	@for mode in $(B0_MODES); do for corner in $(B0_CORNERS); do \
+		LEVEL=$(LEVEL) CORNER=$$corner MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/$(LEVEL).b0.$$mode.sdc \
+		DATABASE=$(C0)/final.odb SPEF=$(C0)/final.spef REPORT=$(C0)/timing.$$mode.$$corner.rpt \
+		$(call time_session,scripts/b0_timing.tcl,$(C0)/timing.$$mode.$$corner.log) || exit 1; \
+	done; done
+	@{ cat $(C0)/changes.txt; \
+		echo "nets routed again: $$(grep -c . $(C0)/eco.rerouted)"; \
+		$(PYTHON) scripts/own_checks/hold_share.py $(LEVEL) $(C0)/final.def --lef $(OWN_LEFS) --limit $(HOLD_SHARE_$(LEVEL)); \
+		$(PYTHON) scripts/vt_share.py $(C0)/final.v $(SLVT_LIMIT_PCT) --level $(LEVEL) --blocks $(BLOCKS_$(LEVEL)); \
+		echo "mode corner check b0 c0 c0_pin"; \
+		for mode in $(B0_MODES); do for corner in $(B0_CORNERS); do \
+			grep -E '^(setup|hold|data_slew|clock_slew) ' $(B0)/timing.$$mode.$$corner.rpt | \
+			while read check slack pin rest; do \
+				set -- $$(grep -E "^$$check " $(C0)/timing.$$mode.$$corner.rpt); \
+				echo "$$mode $$corner $$check $$slack $$2 $$3"; \
+			done; \
+		done; done; } | tee $(C0)/summary.txt
