@@ -55,6 +55,8 @@ $(C0)/changes.txt: $(C0)/final.odb scripts/own_checks/eco_changes.py
 		--added-limit $(C0_ADDED_LIMIT) --added-most $(C0_ADDED_MOST) --moved-limit $(C0_MOVED_LIMIT) > $@.new; \
 		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
+# The vector partition's own rules; the top's of the same names are in c0.mk
+ifeq ($(LEVEL),vector_partition)
 # Views for the top: B0's abstract, as pins and outline are frozen, and each corner's Liberty in a session of its own
 C0_LIBS := $(foreach corner,slow typical fast,$(C0)/$(LEVEL).$(corner).lib)
 
@@ -72,6 +74,7 @@ $(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
 
 $(C0)/final.gds: $(C0)/final.odb scripts/merge_gds.py
 	$(call merge_gds,$(C0)/final.def,$(MACRO_LEFS_$(LEVEL)),,$@)
+endif
 
 c0: $(C0)/final.odb $(C0)/changes.txt
 c0-gds: c0 $(C0)/final.gds
