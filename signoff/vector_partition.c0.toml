@@ -26,7 +26,7 @@ uncertainty_ns = [0.010, 0.035]
 [frozen]
 start = "build/vector_partition/b0/final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_stacker.row_?_q*"]
+except = ["u_stacker.row_a_q*", "u_stacker.row_b_q*", "u_stacker.row_c_q*"]
 reason = "the stacker's row registers are new in C0; each is clocked from the leaf of the standing register beside it"
 
 # ECO caps against the routed B0 level: 1,000 cells added, repairs included, and 1% moved
