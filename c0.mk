@@ -57,7 +57,8 @@ c0-cases-check:
 c0-unit:
 	FLOW_HOME=$(FLOW_HOME) sh eco/c0/unit/run.sh
 
-# Slices: C0 changes nothing in them, so their C0 folder holds copies of the B0 layout, views and chains.
+# Slices: C0 changes nothing in them, so their C0 folder holds copies of the B0 layout, views and chains. The
+# chains go first, because the scan shift check takes only a netlist written after its chains.
 C0_COPIED_qr_slice := final.def final.v final.odb final.spef final.sdc final.gds qr_slice.lef \
 	qr_slice.slow.lib qr_slice.typical.lib qr_slice.fast.lib
 # The top: B0's layout, merged with the slices' and the vector partition's C0 layouts, and timing views
@@ -74,8 +75,8 @@ C0_LIBS := $(foreach corner,slow typical fast,$(C0)/$(LEVEL).$(corner).lib)
 C0_FROM_B0_qr_slice := $(B0)/final.gds $(B0)/qr_slice.lef $(B0_LIBS)
 $(C0)/copied: $(B0)/final.odb $(C0_FROM_B0_$(LEVEL)) $(BUILD)/scan_stitch.chains
 	@mkdir -p $(C0)
-	cp $(addprefix $(B0)/,$(C0_COPIED_$(LEVEL))) $(C0)/
 	cp $(BUILD)/scan_stitch.chains $(C0)/scan_stitch.chains
+	cp $(addprefix $(B0)/,$(C0_COPIED_$(LEVEL))) $(C0)/
 	cd $(C0) && sha256sum $(C0_COPIED_$(LEVEL)) scan_stitch.chains > copied
 
 c0-copy: $(C0)/copied
