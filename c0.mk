@@ -110,7 +110,3 @@ c0-all: b0-all c0-source
 
 include c0_layout.mk
 
-# Caps of the own ECO count (make eco-changes REV=c0) against each level's B0 layout
-C0_LIMITS_qr_slice := --added-limit 0 --moved-limit 0
-C0_LIMITS_vector_partition = --added-limit $(C0_ADDED_LIMIT) --added-most $(C0_ADDED_MOST) --moved-limit $(C0_MOVED_LIMIT)
-C0_LIMITS_bfw_top := --added-limit 1 --moved-limit 1

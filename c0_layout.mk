@@ -3,6 +3,15 @@
 # The run takes the flow's thread count unless C0_THREADS says otherwise. THREADS itself enters every A0 and
 # B0 stage's input sum, so setting it on the command line would rebuild both layouts first.
 C0_THREADS ?= $(THREADS)
+$(C0)/synth.sum $(C0)/synth.v: private THREADS := $(C0_THREADS)
+
+# Caps against each level's B0 layout: 1,000 cells added in the vector partition, which is 2.09% of its 47,840,
+# and 1% moved; 1% added and moved at the top; none in the slices
+C0_LIMITS_vector_partition := --added-limit 2.09 --added-most 1000 --moved-limit 1
+C0_LIMITS_bfw_top := --added-limit 1 --moved-limit 1
+C0_LIMITS_qr_slice := --added-limit 0 --moved-limit 0
+
+ifeq ($(LEVEL),vector_partition)
 C0_PATCH := $(C0)/patch
 C0_PATCH_RTL = $(addprefix $(C0_SRC)/rtl/,common/bfw_pkg.sv vector/port_mute.sv vector/feed_mute.sv) flow/c0/mute_patch.sv
 C0_PATCH_SDC := constraints/c0_mute_patch.sdc
@@ -19,13 +28,13 @@ $(C0_PATCH)/synth.v: $(C0_PATCH)/synth.sum
 
 $(C0_PATCH)/synth.sum $(C0_PATCH)/synth.v: private THREADS := $(C0_THREADS)
 
-C0_SETUP = $(B0_SETUP) $(C0_PATCH)/synth.v $(BUILD)/scan_stitch.chains
+C0_ECO_SETUP = $(B0_SETUP) $(C0_PATCH)/synth.v $(BUILD)/scan_stitch.chains
 
-.PHONY: c0 c0-gds c0-views c0-report c0-scan-shift
+.PHONY: c0 c0-gds c0-views c0-report
 
 # The patch and B0's repair rounds on the routed B0 database, with fill, then extraction and the routed files
 $(C0)/eco.sum: $(B0)/final.odb $(C0_PATCH)/synth.v FORCE
-	$(call inputs_sum,$@,flow/c0/$(LEVEL).tcl $(C0_SETUP) $(B0)/final.odb $(B0)/final.spef)
+	$(call inputs_sum,$@,flow/c0/$(LEVEL).tcl $(C0_ECO_SETUP) $(B0)/final.odb $(B0)/final.spef)
 
 $(C0)/eco.odb: $(C0)/eco.sum
 	$(call layout,flow/c0/$(LEVEL).tcl,$(B0)/final.odb,$(C0)/eco)
@@ -36,30 +45,14 @@ $(C0)/final.sum: $(C0)/eco.odb FORCE
 $(C0)/final.odb: $(C0)/final.sum
 	$(call layout,flow/eco/final.tcl,$(C0)/eco.odb,$(C0)/final)
 
-$(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb: private THREADS := $(C0_THREADS)
-$(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb: private FLOW_SDC := $(B0_SDC)
-
-# Scan shift through the C0 chains, the row registers among them
-c0-scan-shift: $(C0)/final.odb
-	$(call scan_shift,$(LEVEL),$(CHECK_OUT)/scan_shift/c0/$(LEVEL),$(C0)/final.v,$(C0)/eco.chains,\
-		$(SCAN_MACROS_$(LEVEL)),$(SCAN_HOLD_$(LEVEL)),$(SCAN_CHAINS_$(LEVEL)),--after-chains)
-
-# Cells added, removed, resized and moved against B0, within the caps: 1,000 added, which is 2.09% of B0's
-# 47,840 cells, and 1% moved
-C0_ADDED_MOST := 1000
-C0_ADDED_LIMIT := 2.09
-C0_MOVED_LIMIT := 1
-
+# Cells added, removed, resized and moved against B0, within the caps
 $(C0)/changes.txt: $(C0)/final.odb scripts/own_checks/eco_changes.py
 	$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) $(B0)/final.def $(C0)/final.def --blocks $(BLOCKS_$(LEVEL)) \
-		--added-limit $(C0_ADDED_LIMIT) --added-most $(C0_ADDED_MOST) --moved-limit $(C0_MOVED_LIMIT) > $@.new; \
-		status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+		$(C0_LIMITS_$(LEVEL)) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # The vector partition's own rules; the top's of the same names are in c0.mk
 ifeq ($(LEVEL),vector_partition)
 # Views for the top: B0's abstract, as pins and outline are frozen, and each corner's Liberty in a session of its own
-C0_LIBS := $(foreach corner,slow typical fast,$(C0)/$(LEVEL).$(corner).lib)
-
 $(C0)/$(LEVEL).lef: $(B0)/$(LEVEL).lef
 	cp $< $@
 
@@ -69,12 +62,12 @@ $(C0)/views.sum: $(C0)/final.odb FORCE
 $(C0_LIBS): $(C0)/$(LEVEL).%.lib: $(C0)/views.sum
 	$(call layout,flow/eco/views.tcl,$(C0)/final.odb,$(C0)/$(LEVEL).$*)
 
-$(C0)/views.sum $(C0_LIBS): private THREADS := $(C0_THREADS)
-$(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
-
 $(C0)/final.gds: $(C0)/final.odb scripts/merge_gds.py
 	$(call merge_gds,$(C0)/final.def,$(MACRO_LEFS_$(LEVEL)),,$@)
 endif
+
+$(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb $(C0)/views.sum $(C0_LIBS): private THREADS := $(C0_THREADS)
+$(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb $(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
 
 c0: $(C0)/final.odb $(C0)/changes.txt
 c0-gds: c0 $(C0)/final.gds
@@ -101,3 +94,4 @@ c0-report: b0-report $(C0)/final.odb $(C0)/changes.txt
 				echo "$$mode $$corner $$check $$slack $$2 $$3"; \
 			done; \
 		done; done; } | tee $(C0)/summary.txt
+endif

@@ -242,7 +242,7 @@ foreach flop $order {
 dict set members $chain [linsert $names $position {*}[lmap flop $order { $flop getName }]]
 puts "scan: [llength $order] registers into chain $chain before [$after getName]"
 
-set channel [open $out.chains w]
+set channel [open [file join [file dirname $out] scan_stitch.chains] w]
 foreach line $chain_lines {
   if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> chain scan_in scan_out clock length]} {
     set names [dict get $members $chain]
