@@ -134,7 +134,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  class Case:
-@@ -374,8 +375,101 @@
+@@ -374,8 +375,116 @@
      return case
  
  
@@ -172,15 +172,29 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
++# One muted port in every word, at each element position twice
++SEVERAL_MUTED = [4 * word + word % 4 for word in range(8)]
++
++
 +def mute_several():
-+    # One muted port in every word, at each element position twice, and a low
-+    # limit on live port 7 so that the port step scales the job
++    # A low limit on live port 7, so that the port step scales the job
 +    case = Case("mute_several", 119)
-+    muted = [4 * word + word % 4 for word in range(8)]
 +    for layer in range(2):
 +        case.vector(16, layer, case.random_vector())
-+    case.packet(limits_muting(muted, 0xFFFF) + [(PA_BASE + 7, 0x0100)])
++    case.packet(limits_muting(SEVERAL_MUTED, 0xFFFF) + [(PA_BASE + 7, 0x0100)])
 +    case.decision(16, 2, [0, 1])
++    return case
++
++
++def mute_most():
++    # The 24 ports that mute_several leaves live, muted beside its eight. Between
++    # the two, every port is muted once with power on it and live ports beside
++    # it, so a mute bit that the feed ignores always changes a job's weights.
++    case = Case("mute_most", 124)
++    muted = [port for port in range(32) if port not in SEVERAL_MUTED]
++    case.vector(10, 0, case.random_vector())
++    case.packet(limits_muting(muted, 0xFFFF))
++    case.decision(10, 1, [0])
 +    return case
 +
 +
@@ -233,11 +247,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = [burst, layers, lambda_zero, lambda_range, zero_vector, dependent, growth, bad_decisions,
 -         power_limits, config, mid_vector, same_subband, csi_rules, held_decisions, random_case, bound]
 +         power_limits, config, mid_vector, same_subband, csi_rules, held_decisions, random_case, bound,
-+         mute_one, mute_headroom, mute_several, mute_all, mute_lone_port, mute_commit, mute_dropped]
++         mute_one, mute_headroom, mute_several, mute_all, mute_lone_port, mute_commit, mute_dropped,
++         mute_most]
  
  
  def write(path, width, values):
-@@ -404,7 +498,10 @@
+@@ -404,7 +513,10 @@
  
  
  def worst_error(jobs):
@@ -249,7 +264,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      worst = None
      for job in jobs:
          fields, weights = decode_return(job["ret"])
-@@ -412,6 +509,7 @@
+@@ -412,6 +524,7 @@
              continue
          n = job["n"]
          vectors = np.array([[complex(*port) for port in vector] for vector in job["vectors"]]).T / 32768.0
@@ -257,7 +272,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          lambdas = np.diag([job["tables"][LAMBDA_BASE + layer] / 4096.0 for layer in job["layers"]])
          ideal = vectors @ np.linalg.inv(vectors.conj().T @ vectors + lambdas)
          error = 20 * np.log10(np.linalg.norm(weights[:, :n] - ideal) / np.linalg.norm(ideal))
-@@ -441,7 +539,7 @@
+@@ -441,7 +554,7 @@
          print(f"{case.name:14s} csi {counts[0]:5d}  grp {counts[1]:4d}  jobs {counts[2]:3d}"
                f"  dropped at stacking {counts[3]}{error}")
      with open(os.path.join(OUTPUT, "cases.txt"), "w") as handle:
