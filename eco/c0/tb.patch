@@ -17,7 +17,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
    // one set.
    task automatic test_numerics();
 -    string names [6];
-+    string names [11];
++    string names [12];
      int jobs [$];
      int subband;
      logic [15:0] tables [TABLE_ENTRIES];
@@ -25,7 +25,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
      bench::require_cases = 1'b1;
 -    names = '{"lambda_zero", "lambda_range", "zero_vector", "dependent", "growth", "power_limits"};
 +    names = '{"lambda_zero", "lambda_range", "zero_vector", "dependent", "growth", "power_limits", "mute_one",
-+              "mute_headroom", "mute_several", "mute_all", "mute_lone_port"};
++              "mute_headroom", "mute_several", "mute_all", "mute_lone_port", "mute_most"};
  
      // The bound case's job comes first, once for each slice. Nothing is in
      // flight yet, so the dispatcher gives the first four jobs to slices 0 to 3.
@@ -37,21 +37,22 @@ diff -ruN a/tb/bfw_tb_pkg.sv b/tb/bfw_tb_pkg.sv
  
    // Model cases
 -  localparam int MODEL_CASES = 16;
-+  localparam int MODEL_CASES = 23;
++  localparam int MODEL_CASES = 24;
    localparam int MAX_CASES = 160;
    localparam int MAX_CSI_LINES = 4096;
    localparam int MAX_GROUP_LINES = 512;
-@@ -213,7 +213,8 @@
+@@ -213,7 +213,9 @@
      static string model_cases [MODEL_CASES] = '{"burst", "layers", "lambda_zero", "lambda_range", "zero_vector",
                                                  "dependent", "growth", "bad_decisions", "power_limits", "config",
                                                  "mid_vector", "same_subband", "csi_rules", "held_decisions", "random",
 -                                                "bound"};
 +                                                "bound", "mute_one", "mute_headroom", "mute_several", "mute_all",
-+                                                "mute_lone_port", "mute_commit", "mute_dropped"};
++                                                "mute_lone_port", "mute_commit", "mute_dropped",
++                                                "mute_most"};
  
      // Files of one case
      static logic [31:0] manifest [4];
-@@ -226,7 +227,8 @@
+@@ -226,7 +228,8 @@
  
      static function bit read_case(string name);
        string folder;
