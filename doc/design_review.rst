@@ -526,10 +526,13 @@ the patched copy.
        the QR solves over the live ports, and the normalizer's rule for ports
        without power does the rest.
      - Bench run ``numerics`` on cases ``mute_one``, ``mute_headroom``,
-       ``mute_several``, ``mute_all``, ``mute_lone_port`` and the regenerated
-       ``power_limits``, and bench run ``config`` on cases ``mute_commit`` and
-       ``mute_dropped``, bit for bit against the C0 model. The weight error of
-       muted jobs over the live ports, -52.5 dB worst and -70.6 dB median
+       ``mute_several``, ``mute_all``, ``mute_lone_port``, ``mute_most`` and the
+       regenerated ``power_limits``, and bench run ``config`` on cases
+       ``mute_commit`` and ``mute_dropped``, bit for bit against the C0 model.
+       Case ``mute_most`` mutes the 24 ports that ``mute_several`` leaves live,
+       so every port is muted with power on it beside live ports, and the bench
+       fails when any one port's mute bit is ignored by the feed. The weight
+       error of muted jobs over the live ports, -52.5 dB worst and -70.6 dB median
        (*Arithmetic*, section Accuracy). The bench check of the C0 sign-off (run
        ``c0_signoff``) has not been run yet
    * - C2
