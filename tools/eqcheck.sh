@@ -26,6 +26,8 @@ text = re.sub(r"\(\s*scan_out\s*,", "(", text, count=1)
 text = re.sub(r",\s*scan_out\s*,", ",", text, count=1)
 text = re.sub(r"^\s*output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
 text = re.sub(r"^\s*assign scan_out\[\d+\] = .*;\n", "", text, flags=re.M)
+# Routed netlists drive scan_out through port buffers: their outputs are left open.
+text = re.sub(r"\.(\w+)\(\s*scan_out\[\d+\]\s*\)", r".\1()", text)
 text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \(\);\n", "", text, flags=re.M)
 text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \([^;]*\);\n", "", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
