@@ -30,7 +30,7 @@ $(C0_PATCH)/synth.sum $(C0_PATCH)/synth.v: private THREADS := $(C0_THREADS)
 
 C0_ECO_SETUP = $(B0_SETUP) $(C0_PATCH)/synth.v $(BUILD)/scan_stitch.chains
 
-.PHONY: c0 c0-gds c0-views c0-report
+.PHONY: c0 c0-gds c0-views c0-report c0-equivalence
 
 # The patch and B0's repair rounds on the routed B0 database, with fill, then extraction and the routed files
 $(C0)/eco.sum: $(B0)/final.odb $(C0_PATCH)/synth.v FORCE
@@ -94,4 +94,14 @@ c0-report: b0-report $(C0)/final.odb $(C0)/changes.txt
 				echo "$$mode $$corner $$check $$slack $$2 $$3"; \
 			done; \
 		done; done; } | tee $(C0)/summary.txt
+
+# The C0 netlist proved equal to the patched RTL, scan_en held low, with C0's synthesis stages as hints; the
+# pass file is written on a proof alone
+$(C0)/equivalence.pass: $(C0)/final.odb $(C0)/synth.v
+	$(call prove_equal,$(C0),final.v)
+	touch $@
+
+$(C0)/equivalence.pass: private THREADS := $(C0_THREADS)
+
+c0-equivalence: $(C0)/equivalence.pass
 endif
