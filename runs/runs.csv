@@ -68,3 +68,4 @@ top_mutants_r2,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst
 bench_times_r1,bfw_top,bench,89eea65,,,,,,,,runs/release_1.0_errata.rst
 mutant_proofs_errata,bfw_top,mutant_proofs,01ef476,,,,,,,,runs/mutant_proofs.rst
 top_mutants_p30,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst
+c0_eco,vector_partition,c0_final,5308bc7,0.040,0.000,0.004,,0,48219,7367,runs/c0_eco.rst
