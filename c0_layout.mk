@@ -69,7 +69,13 @@ endif
 $(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb $(C0)/views.sum $(C0_LIBS): private THREADS := $(C0_THREADS)
 $(C0)/eco.sum $(C0)/eco.odb $(C0)/final.sum $(C0)/final.odb $(C0)/views.sum $(C0_LIBS): private FLOW_SDC := $(B0_SDC)
 
-c0: $(C0)/final.odb $(C0)/changes.txt
+# Sign-off's reference netlist: A0's synthesis with the patch joined as the ECO joins it. A fresh flat synthesis
+# of the patched RTL builds the normalizer's unchanged multipliers other than A0 did, and sign-off's equivalence
+# check then leaves 72 of their registers undecided.
+$(C0)/eco_synth.v: $(BUILD)/synth.v $(C0_PATCH)/synth.v scripts/c0_patch_netlist.py
+	$(PYTHON) scripts/c0_patch_netlist.py $(BUILD)/synth.v $(C0_PATCH)/synth.v $@
+
+c0: $(C0)/final.odb $(C0)/changes.txt $(C0)/eco_synth.v
 c0-gds: c0 $(C0)/final.gds
 c0-views: c0-gds $(C0)/$(LEVEL).lef $(C0_LIBS)
 

@@ -1049,8 +1049,12 @@ registers, the new row registers, and each feed register's present data net.
 Copying the changed registers' whole fan-in cones from the flat synthesis of
 the patched RTL would have replaced the standing read-data mux, which that
 synthesis restructures, and so broken both the cell cap and the rule that every
-standing cell is kept. The layout netlist is proved equal to the flat
-synthesis of the patched RTL, which is also sign-off's reference.
+standing cell is kept. Sign-off's reference netlist is built the same way: A0's
+synthesis with the patch's gates joined at the same nets. A fresh flat synthesis
+of the patched RTL builds the normalizer's multipliers, which C0 does not touch,
+differently from A0, and no equivalence check closes across that difference in
+the time it has. Sign-off compares the layout with the reference netlist and,
+separately, with the patched RTL.
 
 .. list-table:: C0 caps, repair cells included
    :header-rows: 1

@@ -1,9 +1,13 @@
 include = ["signoff/vector_partition.limits.toml", "signoff/vector_partition.common.toml"]
 design = "designs/c0/vector_partition.json"
 
-# C0 layout from the port-muting ECO on the routed B0 database, proved against a synthesis of the patched RTL
+# C0 layout from the port-muting ECO on the routed B0 database. The reference netlist is A0's synthesis with the
+# patch's own synthesis joined as the ECO joins it (scripts/c0_patch_netlist.py): a fresh flat synthesis of the
+# patched RTL builds the normalizer's unchanged multipliers differently, and the equivalence check then leaves
+# 72 of their registers undecided (59 when built like A0's, 72 at patience 4). The rtl check compares the layout
+# with the patched RTL itself.
 [files]
-synth = "build/vector_partition/c0/synth.v"
+synth = "build/vector_partition/c0/eco_synth.v"
 def = "build/vector_partition/c0/final.def"
 gds = "build/vector_partition/c0/final.gds"
 
