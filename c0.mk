@@ -101,6 +101,20 @@ endif
 
 c0-top: $(C0)/copied $(C0)/final.gds $(C0_LIBS) $(C0)/bfw_top.lef
 
+# The slices' C0 netlists and layouts are B0's, file for file, and so are the top's DEF and netlist while its
+# timing asks for no repair. C0_KEPT lists the B0 and C0 files in pairs.
+C0_KEPT ?= $(foreach file,final.v final.def final.gds,build/qr_slice/b0/$(file) build/qr_slice/c0/$(file)) \
+	$(foreach file,final.v final.def,build/bfw_top/b0/$(file) build/bfw_top/c0/$(file))
+.PHONY: c0-kept
+c0-kept:
+	@set -- $(C0_KEPT); status=0; count=0; \
+	while [ $$# -ge 2 ]; do \
+		if [ ! -f "$$1" ] || [ ! -f "$$2" ]; then echo "C0 KEPT FAIL: $$1 or $$2 is missing"; exit 1; fi; \
+		if ! cmp -s "$$1" "$$2"; then echo "C0 KEPT FAIL: $$2 differs from $$1"; status=1; fi; \
+		count=$$((count + 1)); shift 2; \
+	done; \
+	[ $$status -eq 0 ] && echo "C0 KEPT PASS: $$count C0 files equal to B0's"; exit $$status
+
 # The slices' copies, the vector partition's ECO, then the top on their C0 views
 C0_BUILD_qr_slice := c0-copy
 C0_BUILD_vector_partition := c0-views

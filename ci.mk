@@ -64,6 +64,8 @@ ci-c0:
 	$(MAKE) c0-cases-check
 	$(MAKE) c0-unit
 	$(SIGNOFF) run signoff/bfw_top.c0.toml --only lock,design,bench
+	$(call must_fail,c0_kept,C0 KEPT FAIL: tests/fixtures/eco_changes/b0.def differs,\
+		$(MAKE) --no-print-directory c0-kept C0_KEPT="tests/fixtures/eco_changes/a0.def tests/fixtures/eco_changes/b0.def")
 	@sed '$$s/$$/0/' eco/c0/cases.patch > build/c0/cases.stale
 	$(call must_fail,c0_cases,C0 CASES FAIL: build/c0/cases.stale differs,$(MAKE) --no-print-directory c0-cases-check C0_CASES=build/c0/cases.stale)
 

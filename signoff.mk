@@ -173,6 +173,9 @@ signoff-own:
 	@$(RECORD) ir_split $(OWN)/ir_split.log -- $(SUBMAKE) ir-split
 	@$(if $(REV_SUFFIX),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) eco_changes $(OWN)/eco_changes_$(level).log -- \
 		$(SUBMAKE) eco-changes LEVEL=$(level);))
+	@$(if $(filter c0,$(REV)),$(RECORD) c0_kept $(OWN)/c0_kept.log -- $(SUBMAKE) c0-kept;)
+	@$(if $(filter c0,$(REV)),$(RECORD) c0_equivalence $(OWN)/c0_equivalence.log -- \
+		$(SUBMAKE) LEVEL=vector_partition c0-equivalence;)
 	@$(RECORD) supply_points $(OWN)/supply_points.log -- $(SUBMAKE) supply-points-check
 	@$(RECORD) scan_shift $(OWN)/scan_shift_all.log -- $(SUBMAKE) scan-shift-all
 	@$(RECORD) scan_shift_top $(OWN)/scan_shift_top.log -- $(SUBMAKE) scan-shift-top
