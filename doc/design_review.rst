@@ -533,8 +533,8 @@ the patched copy.
        so every port is muted with power on it beside live ports, and the bench
        fails when any one port's mute bit is ignored by the feed. The weight
        error of muted jobs over the live ports, -52.5 dB worst and -70.6 dB median
-       (*Arithmetic*, section Accuracy). The bench check of the C0 sign-off (run
-       ``c0_signoff``) has not been run yet
+       (*Arithmetic*, section Accuracy). The bench check of every level's C0
+       sign-off passes (run ``c0_signoff``)
    * - C2
      - Sign-off and the bench would never read the patched copy. The common
        configurations name the released design descriptions, which an including
@@ -544,11 +544,12 @@ the patched copy.
      - Serious
      - C0 design descriptions that list the copy's RTL, bench and cases, written
        as real files, the design key moved out of the common configurations, a
-       C0 bench that reads the copy's cases, ``files.synth`` from a synthesis of
-       the patched RTL, and a C0 top configuration that runs the whole sign-off on
-       the C0 vector partition.
-     - C0 sign-off of every level from one clean build (run ``c0_signoff``),
-       which has not been run yet
+       C0 bench that reads the copy's cases, a reference netlist from synthesis
+       (A0's, with the patch's own synthesis joined as the ECO joins it, since a
+       fresh flat synthesis leaves the equivalence check undecided in the
+       unchanged multipliers), and a C0 top configuration that runs the whole
+       sign-off on the C0 vector partition.
+     - C0 sign-off of every level from one clean build (run ``c0_signoff``)
    * - C3
      - New cells placed by the buffer path would pull 512 PA register nets across
        the partition, and the plan had no repair round. Each zero detect taps 16
@@ -560,5 +561,7 @@ the patched copy.
        then B0's repair loop (slew with 5% in hand, hold with a 4 ps margin, route
        and extract until clean), with the repair cells inside the 1,000-cell cap
        and the rerouted nets counted.
-     - The ECO record of the vector partition (run ``c0_eco``) and its timing in
-       the C0 sign-off (run ``c0_signoff``). Neither has been run yet
+     - The ECO record of the vector partition (run ``c0_eco``: 318 patch cells
+       and 61 repair cells, 1,057 nets routed again) and its timing in the C0
+       sign-off (run ``c0_signoff``: hold +1.6 ps at FF, worst data slew
+       103.3 ps)
