@@ -182,13 +182,13 @@ signoff-own:
 	@$(RECORD) reset_x $(OWN)/reset_x.log -- $(SUBMAKE) reset-x
 	@$(RECORD) reset_x_netlist $(OWN)/reset_x_netlist.log -- $(SUBMAKE) reset-x-netlist
 
-# Both revisions, each with a summary of its own. B0's build starts from A0's routed databases.
+# Every revision, each with a summary of its own. B0 starts from A0's routed databases and C0 from B0's.
 signoff:
 	@status=0; for rev in $(SIGNOFF_REVISIONS); do $(SUBMAKE) signoff-revision REV=$$rev || status=1; done; \
 	for rev in $(SIGNOFF_REVISIONS); do \
 		summary=build/checks/own$$([ $$rev = a0 ] || echo /$$rev)/summary.txt; \
 		grep -E '^SIGNOFF ' $$summary | sed "s/^/$$rev /"; \
-		echo "$$rev own checks: $$(grep -v '^SIGNOFF' $$summary | grep -c ' PASS ') passed, $$(grep -v '^SIGNOFF' $$summary | grep -c ' FAIL ') failed"; \
+		echo "$$rev own checks: $$(grep -vE '^(SIGNOFF|BUILD) ' $$summary | grep -cE ' PASS( |:)') passed, $$(grep -vE '^(SIGNOFF|BUILD) ' $$summary | grep -cE ' FAIL( |:)') failed"; \
 	done | tee build/checks/revisions.txt; exit $$status
 
 # Whole sign-off runs take up to 36 GB each, so they run one after another. A failed build stops here.
