@@ -22,7 +22,8 @@ Each revision's verdict per level, as ``make signoff`` prints it at the end (``b
    b0 SIGNOFF OPEN bfw_top.b0 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record (bfw_top.b0)
    b0 own checks: 30 passed, 0 failed
 
-The slice and the vector partition pass in both revisions. The top fails only its mutant score in both (25 of
+The own-check counts above leave out the supply-points check, whose verdict line ends in a colon; it passed
+in both revisions, so the counts are 28 and 31 (the counter was fixed after run ``c0_signoff``). The slice and the vector partition pass in both revisions. The top fails only its mutant score in both (25 of
 30 caught against 26, listed in ``signoff/pending``), so it is SIGNOFF OPEN and not signed off. Every own
 check passes in both revisions; B0's count includes the ECO counts, which appear twice in its summary (once
 from the build, once from the own checks). ``make signoff`` ends with exit status 2, as GNU make gives for

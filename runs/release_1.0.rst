@@ -46,7 +46,7 @@ their ``.b0`` files) in the checkout and build of run ``a0_b0_final``, at three 
 The top passes 28 of its sign-off checks in A0 and 29 in B0, and fails only the mutant score of its
 testbench (25 of 30 caught against 26 in this run, 24 to 25 over the clean runs at the release commit).
 The top is therefore not signed off, and the release bars were not run on it. Every own check passes on
-both revisions of every level (27 in A0, 30 in B0).
+both revisions of every level (28 in A0, 31 in B0, counted again in ``runs/c0_signoff.rst``).
 
 Delivered
 ---------
