@@ -31,6 +31,22 @@ bfw_top.b0,setup_slack_ns,0.105233
 bfw_top.b0,synth_cells,7038
 bfw_top.b0,timed_endpoints,15672
 bfw_top.b0,wire_length_um,274409
+bfw_top.c0,bench_burst_cycles,11913
+bfw_top.c0,bench_subband_cycles,2211
+bfw_top.c0,cell_area_um2,2405.96
+bfw_top.c0,core_area_um2,128665
+bfw_top.c0,die_area_um2,129684
+bfw_top.c0,eco_added_pct,0
+bfw_top.c0,excepted_endpoints,1016
+bfw_top.c0,exceptions,10
+bfw_top.c0,hold_slack_ns,0.002257
+bfw_top.c0,max_delays_ns,0.588
+bfw_top.c0,period_ns,1.176
+bfw_top.c0,power_mw,216.79
+bfw_top.c0,setup_slack_ns,0.105513
+bfw_top.c0,synth_cells,7038
+bfw_top.c0,timed_endpoints,15672
+bfw_top.c0,wire_length_um,274409
 qr_slice,bench_burst_cycles,11913
 qr_slice,bench_subband_cycles,2211
 qr_slice,cell_area_um2,8007.82
@@ -61,6 +77,21 @@ qr_slice.b0,setup_slack_ns,0.062596
 qr_slice.b0,synth_cells,42421
 qr_slice.b0,timed_endpoints,41176
 qr_slice.b0,wire_length_um,417191
+qr_slice.c0,bench_burst_cycles,11913
+qr_slice.c0,bench_subband_cycles,2211
+qr_slice.c0,cell_area_um2,8049.68
+qr_slice.c0,core_area_um2,16092.8
+qr_slice.c0,die_area_um2,16368.7
+qr_slice.c0,eco_added_cells,0
+qr_slice.c0,excepted_endpoints,0
+qr_slice.c0,exceptions,4
+qr_slice.c0,hold_slack_ns,0.001193
+qr_slice.c0,period_ns,1.176
+qr_slice.c0,power_mw,36.5972
+qr_slice.c0,setup_slack_ns,0.062596
+qr_slice.c0,synth_cells,42421
+qr_slice.c0,timed_endpoints,41176
+qr_slice.c0,wire_length_um,417191
 vector_partition,bench_burst_cycles,11913
 vector_partition,bench_subband_cycles,2211
 vector_partition,cell_area_um2,7243.59
@@ -91,3 +122,19 @@ vector_partition.b0,setup_slack_ns,0.048861
 vector_partition.b0,synth_cells,33687
 vector_partition.b0,timed_endpoints,41941
 vector_partition.b0,wire_length_um,489427
+vector_partition.c0,bench_burst_cycles,11913
+vector_partition.c0,bench_subband_cycles,2211
+vector_partition.c0,cell_area_um2,7366.79
+vector_partition.c0,core_area_um2,30801.8
+vector_partition.c0,die_area_um2,31215.7
+vector_partition.c0,eco_added_cells,379
+vector_partition.c0,eco_moved_pct,0.0020903
+vector_partition.c0,excepted_endpoints,0
+vector_partition.c0,exceptions,4
+vector_partition.c0,hold_slack_ns,0.001632
+vector_partition.c0,period_ns,1.176
+vector_partition.c0,power_mw,68.0583
+vector_partition.c0,setup_slack_ns,0.048861
+vector_partition.c0,synth_cells,34005
+vector_partition.c0,timed_endpoints,41977
+vector_partition.c0,wire_length_um,497010
