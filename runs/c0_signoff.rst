@@ -56,8 +56,9 @@ DRC windows checked                               36 of 168 / 65 of 324 / 266 of
 Earlier C0 runs
 ---------------
 
-The first sign-off of each C0 configuration ran in a working build that held the released layouts, on the
-commits of the day before the fixes below.
+The first sign-off of each C0 configuration (run ``c0_first_signoff``) ran in a working build that held the
+released layouts, on commits de7d497 (slice), 9ac6313 (vector partition) and 00726ff (top), before the fixes
+below.
 
 .. list-table::
    :header-rows: 1

@@ -69,9 +69,9 @@ bench_times_r1,bfw_top,bench,89eea65,,,,,,,,runs/release_1.0_errata.rst
 mutant_proofs_errata,bfw_top,mutant_proofs,01ef476,,,,,,,,runs/mutant_proofs.rst
 top_mutants_p30,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst
 c0_eco,vector_partition,c0_final,5308bc7,0.040,0.000,0.004,,0,48219,7367,runs/c0_eco.rst
-c0_first_signoff,qr_slice,signoff_c0,a2a76ce,0.0626,0.000,0.0012,,0,52164,8050,runs/c0_signoff.rst
-c0_first_signoff,vector_partition,signoff_c0,1ccadda,0.0489,0.000,0.0016,,0,48219,7367,runs/c0_signoff.rst
-c0_first_signoff,bfw_top,signoff_c0,1ccadda,0.1055,0.000,0.0023,,0,15584,2406,runs/c0_signoff.rst
+c0_first_signoff,qr_slice,signoff_c0,de7d497,0.0626,0.000,0.0012,,0,52164,8050,runs/c0_signoff.rst
+c0_first_signoff,vector_partition,signoff_c0,9ac6313,0.0489,0.000,0.0016,,0,48219,7367,runs/c0_signoff.rst
+c0_first_signoff,bfw_top,signoff_c0,00726ff,0.1055,0.000,0.0023,,0,15584,2406,runs/c0_signoff.rst
 c0_signoff,qr_slice,signoff_c0,e5474f2,0.0626,0.000,0.0012,,0,52164,8050,runs/c0_signoff.rst
 c0_signoff,vector_partition,signoff_c0,e5474f2,0.0489,0.000,0.0016,,0,48219,7367,runs/c0_signoff.rst
 c0_signoff,bfw_top,signoff_c0,e5474f2,0.1055,0.000,0.0023,,0,15584,2406,runs/c0_signoff.rst
