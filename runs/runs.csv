@@ -75,3 +75,5 @@ c0_first_signoff,bfw_top,signoff_c0,00726ff,0.1055,0.000,0.0023,,0,15584,2406,ru
 c0_signoff,qr_slice,signoff_c0,e5474f2,0.0626,0.000,0.0012,,0,52164,8050,runs/c0_signoff.rst
 c0_signoff,vector_partition,signoff_c0,e5474f2,0.0489,0.000,0.0016,,0,48219,7367,runs/c0_signoff.rst
 c0_signoff,bfw_top,signoff_c0,e5474f2,0.1055,0.000,0.0023,,0,15584,2406,runs/c0_signoff.rst
+release_bars_c0,qr_slice,release_c0,e5474f2,,,,,,,,runs/release_1.1.rst
+release_bars_c0,vector_partition,release_c0,e5474f2,,,,,,,,runs/release_1.1.rst
