@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Proof of a layout netlist against the RTL: eqcheck.sh LEVEL BUILD NETLIST FILELIST "MACRO_LIBS" CLOCKS
+# Proof of a layout netlist against the RTL: eqcheck.sh LEVEL BUILD NETLIST FILELIST "MACRO_LIBS" CLOCKS [HINTS]
+# HINTS is the folder of synthesis stages that guides the search, BUILD/stages unless given.
 set -euo pipefail
 level=$1 build=$(realpath "$2") netlist=$3 file_list=$4 macro_libs=$5 clocks=$6
+hints=$(realpath "${7:-$build/stages}")
 lib_dir=$PLATFORM_DIR/lib/NLDM
 work=$build/eqcheck
 rm -rf "$work"
@@ -33,7 +35,7 @@ text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \([^;]*\);\n", "", text, flags
 open(sys.argv[2], "w").write(text)
 PYTHON
 
-cp -r "$build/stages" "$work/in/stages"
+cp -r "$hints" "$work/in/stages"
 
 # Job
 # Keys that eqcheck marks as letting something off, and why each is used:
