@@ -101,10 +101,16 @@ c0-report: b0-report $(C0)/final.odb $(C0)/changes.txt
 			done; \
 		done; done; } | tee $(C0)/summary.txt
 
-# The C0 netlist proved equal to the patched RTL, scan_en held low, with C0's synthesis stages as hints; the
-# pass file is written on a proof alone
-$(C0)/equivalence.pass: $(C0)/final.odb $(C0)/synth.v
-	$(call prove_equal,$(C0),final.v)
+# The hints: A0's synthesis stages, which the layout's standing gates come from, with the mute logic written
+# into each. C0's own stages end in other multipliers in the normalizer, and the search then leaves 49 of
+# their points undecided.
+$(C0)/hints/ladder.txt: $(BUILD)/synth.v scripts/c0_patch_stages.py
+	rm -rf $(C0)/hints
+	$(PYTHON) scripts/c0_patch_stages.py $(BUILD)/stages $(C0)/hints
+
+# The C0 netlist proved equal to the patched RTL, scan_en held low; the pass file is written on a proof alone
+$(C0)/equivalence.pass: $(C0)/final.odb $(C0)/synth.v $(C0)/hints/ladder.txt
+	$(call prove_equal,$(C0),final.v,$(C0)/hints)
 	touch $@
 
 $(C0)/equivalence.pass: private THREADS := $(C0_THREADS)
