@@ -105,8 +105,9 @@ chains, and it fails as it should on a chains file with one row register left ou
 Failures and open points
 ------------------------
 
-The equivalence proof (``make c0-equivalence``) does not pass. The equivalence tool ends with no answer
-(exit 2) after 600 s, with 49 compare points undecided, all in ``u_normalizer.u_wide_multiply.g_split.high_q``.
+The equivalence proof (``make c0-equivalence``) did not pass in this run; it passes since commit 29ae4da,
+with A0's synthesis stages, patched, as its hints (``runs/c0_equivalence.rst``). The equivalence tool ended
+with no answer (exit 2) after 600 s, with 49 compare points undecided, all in ``u_normalizer.u_wide_multiply.g_split.high_q``.
 The layout keeps A0's gates there, and C0's flat synthesis, whose stages are the hints, built the multipliers
 differently. These attempts did not close it:
 

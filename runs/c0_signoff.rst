@@ -98,5 +98,6 @@ What was not run
 ----------------
 
 A0 and B0 were not signed off again in this run. The equivalence tool's proof of the C0 netlist against the
-patched RTL ends with no answer (``signoff/pending``, ``own:vector_partition:c0_equivalence``). DRC ran on
+patched RTL ends with no answer (``signoff/pending``, ``own:vector_partition:c0_equivalence``; it passes since
+commit 29ae4da, ``runs/c0_equivalence.rst``). DRC ran on
 sign-off's sample of windows only.
