@@ -76,3 +76,13 @@ Open
 - A0 and B0 were not signed off again in the C0 run; one clean ``make signoff`` of all three revisions is
   still to be recorded.
 - Sign-off's DRC checks a sample of each die's windows.
+
+Closed after the release
+------------------------
+
+- Our equivalence proof of the vector partition's C0 netlist against the patched RTL passes since commit
+  29ae4da (runs ``c0_equiv_make`` and ``c0_own_final``, ``runs/c0_equivalence.rst``); the delivered
+  netlist is unchanged.
+- One clean ``make signoff`` of commit 38755fc built and signed off A0, B0 and C0 (run ``signoff_full``,
+  ``runs/signoff_full.rst``): both partitions SIGNOFF PASS in every revision, the top OPEN on its mutants
+  (25 of 30) in every revision, with the same layouts and figures as the runs above.
