@@ -16,3 +16,7 @@ CHECK_TIMER_THREADS := 3
 
 # $(call time_session,SCRIPT,LOG): the script takes its inputs from the environment
 time_session = $(CHECK_TIMER) -threads $(CHECK_TIMER_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Four-state run of a unit testbench: $(FOUR_STATE_SIM) -f FILELIST --top TOP PLUSARGS. It runs from X.
+FOUR_STATE_SIM = timeout $(CHECK_TIMEOUT_S) $(CHECK_SIMULATOR) sim --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) --seed 1
