@@ -1,47 +1,19 @@
 diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
 --- a/tb/bfw_tb.sv
 +++ b/tb/bfw_tb.sv
-@@ -540,15 +540,21 @@
-   //--------------------------------------------------------------------------
- 
-   task automatic test_workload();
-+    bench::require_cases = 1'b1;
-+    burst_figures("burst", "");
-+    step("The burst with two idle words ahead of every group word");
-+    burst_figures("idle_burst", "idle_");
-+  endtask
-+
-+  task automatic burst_figures(string name, string prefix);
-     int first;
+@@ -544,7 +544,10 @@
      real burst_cycles;
      real subband_cycles;
--    bench::require_cases = 1'b1;
+     bench::require_cases = 1'b1;
 -    replay("burst");
-+    replay(name);
++
++    // The burst with two idle words ahead of every group word, as the fronthaul
++    // processor sends them. Its jobs are the burst's.
++    replay("idle_burst");
      first = bench::completion_ns.size();
      drain(60000.0);
      if (bench::completion_ns.size() - first != SUBBANDS) begin
--      bench::fail($sformatf("burst gave %0d subbands instead of %0d", bench::completion_ns.size() - first, SUBBANDS));
-+      bench::fail($sformatf("%s gave %0d subbands instead of %0d", name, bench::completion_ns.size() - first, SUBBANDS));
-       return;
-     end
- 
-@@ -561,10 +567,10 @@
-     subband_cycles = 0.0;
-     for (int i = 4; i < SUBBANDS - 4; i++) subband_cycles += bench::completion_ns[first + i + 4] - bench::completion_ns[first + i];
-     subband_cycles = subband_cycles / real'(SUBBANDS - 8) / core_period_ns;
--    $display("FIGURE burst_cycles %0d", int'($ceil(burst_cycles)));
--    $display("FIGURE subband_cycles %0d", int'($ceil(subband_cycles)));
--    if (burst_cycles > 14000.0) bench::fail($sformatf("burst took %0.0f core cycles, over the 14,000 of the specification", burst_cycles));
--    if (subband_cycles > 2800.0) bench::fail($sformatf("a slice took %0.0f core cycles a subband, over the 2,800 of the specification", subband_cycles));
-+    $display("FIGURE %sburst_cycles %0d", prefix, int'($ceil(burst_cycles)));
-+    $display("FIGURE %ssubband_cycles %0d", prefix, int'($ceil(subband_cycles)));
-+    if (burst_cycles > 14000.0) bench::fail($sformatf("%s took %0.0f core cycles, over the 14,000 of the specification", name, burst_cycles));
-+    if (subband_cycles > 2800.0) bench::fail($sformatf("a slice took %0.0f core cycles a subband in %s, over the 2,800 of the specification", subband_cycles, name));
-   endtask
- 
-   //--------------------------------------------------------------------------
-@@ -890,6 +896,9 @@
+@@ -890,6 +893,9 @@
      drain(30000.0);
  
      held_decisions();
@@ -51,7 +23,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
    endtask
  
    // Another single-layer vector for the UE-layer of job c
-@@ -1027,6 +1036,11 @@
+@@ -1027,6 +1033,11 @@
      replay_and_drain("mute_commit", 20000.0);
      replay_and_drain("mute_dropped", 20000.0);
  
@@ -63,7 +35,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
      // Two jobs on the same vectors with other tables: the growth case's first
      // job, and the one after its packet with the layers swapped
      first = bench::pick("growth", 0);
-@@ -1272,12 +1286,17 @@
+@@ -1272,12 +1283,17 @@
    // Fronthaul reset alone
    //--------------------------------------------------------------------------
  
@@ -81,7 +53,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
      logic [31:0] slots;
      bench::require_cases = 1'b1;
  
-@@ -1347,6 +1366,30 @@
+@@ -1347,6 +1363,30 @@
      bench::send_case_decision(old_case, 12);
      drain(20000.0);
  
@@ -112,7 +84,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
      step("A complete packet that waits to commit is kept");
      ready_mode = READY_HELD;
      ready_hold_low = 1'b1;
-@@ -1509,6 +1552,7 @@
+@@ -1509,6 +1549,7 @@
      bench::csi_gap_max = 4;
      bench::group_gap_percent = 25;
      bench::group_gap_max = 8;
