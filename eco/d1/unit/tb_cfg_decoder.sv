@@ -107,12 +107,17 @@ module tb_cfg_decoder;
     return word;
   endfunction
 
-  // Slots with distinct UE-layers, and slots that repeat one in the first n
+  // Distinct UE-layers in the first n slots, and slots that repeat one there.
+  // Slots from n on are ignored, so they may repeat any other.
   function automatic logic [31:0] good_slots(input int n);
     logic [31:0] slots;
     int start;
     start = random_below(UE_LAYERS);
-    for (int slot = 0; slot < MAX_LAYERS; slot++) slots[4*slot +: 4] = 4'(start + slot);
+    for (int slot = 0; slot < MAX_LAYERS; slot++) begin
+      if (slot < n) slots[4*slot +: 4] = 4'(start + slot);
+      else if (random_below(2) == 0) slots[4*slot +: 4] = slots[4*random_below(slot) +: 4];
+      else slots[4*slot +: 4] = 4'(random_below(UE_LAYERS));
+    end
     return slots;
   endfunction
 
@@ -442,24 +447,27 @@ module tb_cfg_decoder;
     end
   endtask
 
-  task automatic flush_with_idle_held(input bit packet);
+  // Sends a word and flushes in the cycle after its pop, in which it is held
+  task automatic flush_while_held(input logic [63:0] word);
     int waited;
-    start_case(packet ? "flush while an idle word is held in a packet" : "flush while an idle word is held, no packet");
-    if (packet) begin
-      send(header_word(3));
-      send(payload_word(5, 16'h1234));
-    end
-    send(idle_word());
-
-    // The idle word is held in the cycle after it is popped
+    send(word);
     waited = 0;
     while (queue.size() > 0 && waited < 50) begin
       tick();
       waited++;
     end
-    check("idle word popped", queue.size() == 0);
-    check("idle word held as the flush comes", model_held && model_word[63:60] == IDLE);
+    check("word popped before the flush", queue.size() == 0);
+    check("word held as the flush comes", model_held && model_word == word);
     tick(1'b1);
+  endtask
+
+  task automatic flush_with_idle_held(input bit packet);
+    start_case(packet ? "flush while an idle word is held in a packet" : "flush while an idle word is held, no packet");
+    if (packet) begin
+      send(header_word(3));
+      send(payload_word(5, 16'h1234));
+    end
+    flush_while_held(idle_word());
     send(payload_word(6, 16'h5678));
     send(payload_word(7, 16'h9ABC));
     settle();
@@ -470,6 +478,7 @@ module tb_cfg_decoder;
 
   task automatic directed();
     logic [63:0] decision;
+    int odd_counts [3] = '{0, 65, 127};
 
     start_case("idle words outside packets");
     repeat (3) send(idle_word());
@@ -517,6 +526,15 @@ module tb_cfg_decoder;
 
     flush_with_idle_held(1'b1);
     flush_with_idle_held(1'b0);
+
+    start_case("flush while a payload word is held in a packet");
+    send(header_word(3));
+    send(payload_word(8, 16'h0008));
+    flush_while_held(payload_word(9, 16'h0009));
+    send(idle_word());
+    send(payload_word(10, 16'h000A));
+    settle();
+    expect_counts("the held payload word is not written, the packet is dropped", 1, 0, 2, 4, 0);
 
     start_case("a flush with a packet open and no word held");
     send(header_word(2));
@@ -620,6 +638,27 @@ module tb_cfg_decoder;
     settle();
     expect_counts("the waiting decision drops the packet and is then taken", 1, 0, 2, 5, 1);
 
+    start_case("headers that open no packet, with idle words after them");
+    foreach (odd_counts[k]) begin
+      send(header_word(odd_counts[k]));
+      send(idle_word());
+      send(payload_word(k, 16'(k)));
+    end
+    settle();
+    expect_counts("no packet opens, so the payload words are stray", 0, 0, 3, 9, 0);
+
+    start_case("flush while a decision waits for a job id, then an idle word");
+    free_id = 1'b0;
+    send(good_decision());
+    repeat (4) tick();
+    check("the decision waits", model_held && seen_decisions == 0);
+    tick(1'b1);
+    send(idle_word());
+    repeat (4) tick();
+    free_id = 1'b1;
+    settle();
+    expect_counts("the decision is taken with stamp 0 and no grp_done, the idle word gives one", 0, 0, 0, 1, 1);
+
     start_case("core reset with an idle word in an open packet");
     send(header_word(2));
     send(payload_word(1, 16'h0001));
@@ -654,9 +693,9 @@ module tb_cfg_decoder;
         else send(other_word(4'(4 + random_below(11))));
         sent++;
       end
-      free_id = random_below(4) != 0;
+      if (random_below(8) == 0) free_id = !free_id;
       free_pool = random_below(3) != 0;
-      tick(random_below(300) == 0);
+      tick(random_below(100) == 0);
       if (random_below(3000) == 0) core_reset();
     end
     free_id = 1'b1;
