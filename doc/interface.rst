@@ -215,8 +215,8 @@ before its ``word = 7`` beat has been finished, that is when
 word is finished as follows:
 
 * a decision in the cycle of its ``job_valid`` or later,
-* a dropped decision, a configuration word or an ignored word when it is
-  discarded or applied,
+* a dropped decision, a configuration word, an idle word or an ignored word
+  when it is discarded or applied,
 * the word that completes a configuration packet when the packet is committed.
 
 Both ``csi_order`` and ``done_count`` start at 0 after every FIFO clear.
@@ -258,6 +258,10 @@ or a reset.
    * - 4'h3
      - Configuration payload
      - [53:48] table index, [15:0] value
+   * - 4'hF
+     - Idle word
+     - None. Discarded. In D1 it leaves an open packet open (see
+       `Configuration packets`_).
    * - any other
      - none
      - Discarded
@@ -288,9 +292,57 @@ which writes one table entry. The decoder follows these rules:
 * A payload word while no packet is open is discarded.
 * Any word other than a payload word (a decision, a header or a word of another
   type) drops an open packet and is then handled as if no packet had been open.
+  In D1 the idle word is the one exception.
+* In D1 an idle word is discarded and leaves an open packet open. It is not
+  counted among the packet's ``count`` payload words.
 * When ``count`` payload words have arrived, the packet is complete. The
   decoder stops reading the group FIFO until no job is in flight, and then
   commits the packet in one cycle.
+* A fronthaul reset drops an open packet, whatever word the decoder holds.
+
+D1 differs from the earlier revisions in the idle word alone. In A0 to D0 an
+idle word is a word of another type, so it drops an open packet. The fronthaul
+processor sends idle words to keep the link busy, also between the payload words
+of a packet, and D1 keeps such a packet. An idle word outside a packet is
+discarded in every revision, and every latency and rate is the same in D1 as in
+C0.
+
+The table gives what the word that the decoder holds does to an open packet.
+Every word gives one ``grp_done`` when it is finished, at the times given in
+`Vector counts`_, an idle word included.
+
+.. list-table:: Words held while a packet is open
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Word held
+     - A0 to D0
+     - D1
+     - ``grp_done``
+   * - 4'h1 decision
+     - Packet dropped, then the decision is handled
+     - As A0 to D0
+     - One
+   * - 4'h2 header
+     - Packet dropped, and a count of 1 to 64 opens a new one
+     - As A0 to D0
+     - One
+   * - 4'h3 payload
+     - Entry staged and counted. The last one completes the packet.
+     - As A0 to D0
+     - One
+   * - 4'hF idle
+     - Packet dropped, word discarded
+     - Packet kept open, word discarded and not counted
+     - One
+   * - 4'h0, 4'h4 to 4'hE
+     - Packet dropped, word discarded
+     - As A0 to D0
+     - One
+   * - Any word, at the clear of a fronthaul reset
+     - Packet dropped
+     - As A0 to D0
+     - None for a word read before the clear
 
 A commit changes only the entries that the packet wrote. If a packet writes one
 index twice, the later value is kept. A dropped packet changes no entry, neither
