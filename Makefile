@@ -157,6 +157,7 @@ early: ci-flow
 include ci.mk
 include eco.mk
 include c0.mk
+include d1.mk
 
 ci: ci-signoff ci-flow ci-equivalence ci-early
 
