@@ -6,7 +6,9 @@ removing an RTL or testbench file, and commit the result with this script.
 `--check` fails if a committed description differs from what it would write.
 `--revision c0` writes designs/c0/LEVEL.json, which name the patched copy that
 `make c0-source` writes under build/c0/src: the released files, and those that
-eco/c0/rtl.patch adds.
+eco/c0/rtl.patch adds. `--revision d1` writes designs/d1/bfw_top.json alone,
+since D1 changes only the top; it names the copy under build/d1/src, which is
+C0's copy with the eco/d1 patches applied.
 """
 import argparse
 import glob
@@ -26,7 +28,12 @@ RUNS = ["workload", "slices", "back_pressure", "csi_order", "decisions", "config
 BENCH_FILES = ["tb/bfw_tb_pkg.sv", "tb/bfw_tb.sv"]
 
 
-C0_SRC = "build/c0/src"
+# Patched copy of each revision, the patches that may add RTL files, and the levels it describes
+COPIES = {"c0": "build/c0/src", "d1": "build/d1/src"}
+RTL_PATCHES = {"a0": [], "c0": ["eco/c0/rtl.patch"], "d1": ["eco/c0/rtl.patch", "eco/d1/rtl.patch"]}
+LEVELS = {"a0": ("bfw_top", "qr_slice", "vector_partition"),
+          "c0": ("bfw_top", "qr_slice", "vector_partition"),
+          "d1": ("bfw_top",)}
 
 
 def patch_adds(patch):
@@ -91,10 +98,10 @@ def describe(level, files):
     return design
 
 
-def in_copy(design):
+def in_copy(design, copy):
     """The same description with every source, bench file, case folder and model in the patched copy"""
     def moved(path):
-        return f"{C0_SRC}/{path}" if path.split("/")[0] in ("rtl", "tb", "tests", "model") else path
+        return f"{copy}/{path}" if path.split("/")[0] in ("rtl", "tb", "tests", "model") else path
     design["files"] = [moved(f) for f in design["files"]]
     design["bench"]["files"] = [moved(f) for f in design["bench"]["files"]]
     design["bench"]["data"] = [moved(f) for f in design["bench"]["data"]]
@@ -105,17 +112,18 @@ def in_copy(design):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
-    parser.add_argument("--designs", help="folder of the descriptions (default designs, or designs/c0)")
-    parser.add_argument("--revision", choices=["a0", "c0"], default="a0",
-                        help="a0 for the released sources (A0 and B0), c0 for the patched copy")
+    parser.add_argument("--designs", help="folder of the descriptions (default designs, or designs/REVISION)")
+    parser.add_argument("--revision", choices=["a0", "c0", "d1"], default="a0",
+                        help="a0 for the released sources (A0 and B0), c0 or d1 for that revision's patched copy")
     args = parser.parse_args()
-    c0 = args.revision == "c0"
-    folder = args.designs or os.path.join(ROOT, "designs", "c0" if c0 else "")
-    files = level_files(patch_adds("eco/c0/rtl.patch") if c0 else ())
+    copy = COPIES.get(args.revision)
+    folder = args.designs or os.path.join(ROOT, "designs", args.revision if copy else "")
+    files = level_files([added for patch in RTL_PATCHES[args.revision] for added in patch_adds(patch)])
+    levels = LEVELS[args.revision]
     status = 0
-    for level in ("bfw_top", "qr_slice", "vector_partition"):
+    for level in levels:
         design = describe(level, files)
-        text = json.dumps(in_copy(design) if c0 else design, indent=2) + "\n"
+        text = json.dumps(in_copy(design, copy) if copy else design, indent=2) + "\n"
         path = os.path.join(folder, level + ".json")
         if args.check:
             old = open(path).read() if os.path.exists(path) else ""
@@ -127,7 +135,7 @@ def main():
             with open(path, "w") as out:
                 out.write(text)
     if args.check and status == 0:
-        print(f"DESIGN PASS: the three {args.revision.upper()} design descriptions match the source tree")
+        print(f"DESIGN PASS: the {args.revision.upper()} design descriptions of {', '.join(levels)} match the source tree")
     return status
 
 
