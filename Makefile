@@ -158,6 +158,7 @@ include ci.mk
 include eco.mk
 include c0.mk
 include d0.mk
+include d1.mk
 
 ci: ci-signoff ci-flow ci-equivalence ci-early
 
