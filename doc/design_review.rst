@@ -9,7 +9,9 @@ The plan was then fixed, and *Design specification* and *Interface
 specification* hold the result. Findings R1 to R29 came from that review. S1 to
 S6 are further cases found later by reading the plan, and S7 was found while the
 top was designed. They were handled in the same way. C1 to C3 came from the
-review of revision C0.
+review of revision C0, and S1 to S5 of section Revisions D0 and D1 from the
+review of those revisions. The latter keep that review's numbers, so they are
+cited with their section to keep them apart from the further cases S1 to S7.
 
 The last column names the testbench run, unit test, check or run record that
 shows each case. Bench runs are the top-level testbench's runs (``+test=NAME``),
@@ -565,3 +567,78 @@ the patched copy.
        and 61 repair cells, 1,057 nets routed again) and its timing in the C0
        sign-off (run ``c0_signoff``: hold +1.6 ps at FF, worst data slew
        103.3 ps)
+
+
+Revisions D0 and D1
+===================
+
+D0 adds groups of spare cells to every level, and D1 is a metal-only ECO on
+D0's layout (*Design specification*, section Revisions D0 and D1). Their plan
+was read across the change, in operation, at limits, errors and mode changes,
+and against the budgets, and the plan carries each fix below. Both revisions
+are in progress, so the last column names the test or run that will cover each
+case, and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop joined to a clock leaf breaks the metal-only masks. The top
+       routes its clock nets on M4 to M7 (flow setup), so a leaf that serves
+       several rows already has V4 vias and M5 wires. A new sink makes it a
+       changed net, routing it again redraws or deletes those shapes, and the
+       layers check of V4 and M5 fails. Every flop on that leaf also gets a new
+       arrival against +2.3 ps of hold at FF.
+     - Serious
+     - The idle flag shares a standing register whose value is unused for
+       non-decision words, so the clock tree is untouched. The nets that the
+       patch joins are chosen on D0's DEF so that none needs new wiring on V4
+       or above.
+     - D1 sign-off of the top, run ``d1_signoff``, with the layers from V4 up
+       frozen (to come)
+   * - S2
+     - At the top, a spare cap of 5% cannot give every cell a group within
+       20 um. The top's cells sit in a 16.2 um south band along the 777 um
+       core, 12.15 um north bands over the slices and a 32.7 x 268 um area
+       above the vector partition. The 20 um reach needs about 71 groups of 13
+       cells (923 cells, 5.9% of 15,584), while 5% allows 60 groups.
+     - Serious
+     - The top's cap is 8% of its own cells.
+     - Own check ``spare_reach`` on the spare count and reach at every level
+       in D0 sign-off (run ``d0_signoff``, to come)
+   * - S3
+     - The partitions' D1 sign-off cannot run. Their D1 layouts are their D0
+       files, and sign-off refuses a frozen start that is the final layout
+       itself. A netlist start allows only logical keeps, so ``base_layers``
+       and ``layers`` cannot be judged.
+     - Serious
+     - The partitions have no D1 configuration. The top's D1 sign-off reads
+       their D0 views and reports.
+     - D1 sign-off of the top on the partitions' D0 views (run
+       ``d1_signoff``, to come)
+   * - S4
+     - A spare flop used as the idle flag would sit outside every scan chain.
+       Shift never loads it, so ``packet_open`` and ``cfg_discard`` capture an
+       unknown in any pattern with a valid non-payload word, and the idle logic
+       goes untested while the scan check lists the flop as an unused spare.
+     - Serious
+     - The idle flag is the standing register of S1, a scan flop already in
+       its chain.
+     - Scan shift on the D1 netlist, and the D1 bench cases in which a failing
+       decision and an idle word follow each other, in both orders (to come)
+   * - S5
+     - Running sign-off runs in parallel cannot keep ``make signoff`` within
+       five hours. A whole run takes up to 36 GB on a machine of 47 GB, and at
+       the 67 minutes a revision of run ``signoff_full``, five revisions take
+       5.3 to 5.6 hours.
+     - Serious
+     - A layout that is file for file one already signed off is not signed off
+       again (the partitions in D1). The record gives the wall time with each
+       run's length and memory peak.
+     - The release run of 1.2 (run ``release_1.2``, to come)
