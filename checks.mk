@@ -16,7 +16,7 @@ CHECK_NLDM := $(PLATFORM_DIR)/lib/NLDM
 CHECK_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT RVT,\
 	$(wildcard $(CHECK_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
-.PHONY: scan-shift scan-shift-top scan-shift-all scan-shift-bad reset-x reset-x-netlist reset-x-bad mutant-proofs
+.PHONY: scan-shift scan-shift-top scan-shift-all scan-shift-bad scan-shift-spare scan-shift-loose reset-x reset-x-netlist reset-x-bad reset-x-spare reset-x-loose mutant-proofs
 
 # Scan shift
 SCAN_CHAINS_qr_slice := SLICE_SCAN_CHAINS
@@ -73,6 +73,12 @@ scan-shift-bad:
 	$(call scan_shift,scan_toy,$(CHECK_OUT)/scan_shift_bad,tests/fixtures/scan_shift_bad/scan_toy.v,\
 		tests/fixtures/scan_shift_bad/scan_toy.chains,,$(SCAN_HOLD),2)
 
+# Spare flops outside the chains: listed when every input is tied and the output is open, refused otherwise
+SPARE_FIXTURE := tests/fixtures/scan_shift_spare
+scan-shift-spare scan-shift-loose: scan-shift-%:
+	$(call scan_shift,scan_$*,$(CHECK_OUT)/scan_shift_$*,$(SPARE_FIXTURE)/scan_$*.v,$(SPARE_FIXTURE)/scan_spare.chains,,\
+		$(SCAN_HOLD),2)
+
 # Reset from X
 RESET_RTL := rtl/common/bfw_pkg.sv $(filter-out rtl/common/bfw_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/qr_slice/*.sv rtl/vector/*.sv rtl/top/*.sv))
@@ -115,6 +121,12 @@ reset-x-netlist:
 reset-x-bad:
 	$(call reset_x,reset_toy,$(CHECK_OUT)/reset_x_bad,tests/fixtures/reset_x_bad/reset_toy.sv,,\
 		$(RESET_TOP_OUTPUTS),$(RESET_TOP_OUTPUTS))
+
+# Netlist fixtures with a spare flop whose clock is tied: listed when its output is open, refused when it
+# drives a port
+reset-x-spare reset-x-loose: reset-x-%:
+	$(call reset_x,reset_$*,$(CHECK_OUT)/reset_x_$*,tests/fixtures/reset_x_spare/reset_$*.v,,\
+		$(RESET_TOP_OUTPUTS),$(RESET_TOP_OUTPUTS),--liberty $(CHECK_LIBERTY))
 
 # Survivors of the mutants check that change no output, each proved on a mutated copy of the RTL
 MUTANT_PROOFS := tests/mutants/proofs.txt

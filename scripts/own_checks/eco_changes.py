@@ -3,6 +3,7 @@
 import argparse
 import re
 
+from spares import is_spare
 from verdict import CheckError, finish, refuse
 
 NAME = "ECO CHANGES"
@@ -43,8 +44,10 @@ def main():
     parser.add_argument("before", metavar="A0_DEF")
     parser.add_argument("after", metavar="B0_DEF")
     parser.add_argument("--blocks", nargs="*", default=[], help="macro and partition masters, not counted as cells")
-    parser.add_argument("--added-limit", type=float, required=True, help="most cells added, percent of the cells before")
+    parser.add_argument("--added-limit", type=float, help="most cells added, percent of the cells before")
     parser.add_argument("--added-most", type=int, help="most cells added, as a count")
+    parser.add_argument("--spare-limit", type=float, help="most spare_* cells added, percent of the cells before")
+    parser.add_argument("--repair-limit", type=float, help="most other cells added, percent of the cells before")
     parser.add_argument("--moved-limit", type=float, required=True, help="most cells moved, percent of the cells before")
     arguments = parser.parse_args()
 
@@ -53,6 +56,8 @@ def main():
         after = read_components(arguments.after)
     except CheckError as error:
         refuse(NAME, arguments.level, str(error))
+    if arguments.added_limit is None and arguments.repair_limit is None:
+        refuse(NAME, arguments.level, "no cap on added cells (--added-limit or --repair-limit)")
     cells = sum(1 for master, *_ in before.values() if master not in arguments.blocks and not master.startswith(TAP))
     if cells == 0:
         refuse(NAME, arguments.level, f"{arguments.before}: no standard cells")
@@ -67,19 +72,34 @@ def main():
     def share(names):
         return 100.0 * len(names) / cells
 
-    added_limits = f"limit {arguments.added_limit:g}%"
+    spares = [name for name in added if is_spare(name)]
+    repairs = [name for name in added if not is_spare(name)]
+    if spares and arguments.spare_limit is None and arguments.added_limit is None:
+        refuse(NAME, arguments.level, f"{len(spares)} spare cells added and no cap on them (--spare-limit)")
+
+    added_limits = [f"limit {arguments.added_limit:g}%"] if arguments.added_limit is not None else []
     if arguments.added_most is not None:
-        added_limits += f" and {arguments.added_most} cells"
+        added_limits.append(f"{arguments.added_most} cells")
+    added_figure = f"added {len(added)} ({share(added):.2f}%{', ' if added_limits else ''}{' and '.join(added_limits)})"
+    if spares or arguments.spare_limit is not None or arguments.repair_limit is not None:
+        spare_cap = f", limit {arguments.spare_limit:g}%" if arguments.spare_limit is not None else ""
+        repair_cap = f", limit {arguments.repair_limit:g}%" if arguments.repair_limit is not None else ""
+        added_figure += (f" of which {len(spares)} spare cells ({share(spares):.2f}%{spare_cap}) and "
+                         f"{len(repairs)} others ({share(repairs):.2f}%{repair_cap})")
     figures = [f"{cells} cells before",
-               f"added {len(added)} ({share(added):.2f}%, {added_limits})",
+               added_figure,
                f"removed {len(removed)} ({share(removed):.2f}%)",
                f"resized {len(resized)} ({share(resized):.2f}%)",
                f"moved {len(moved)} ({share(moved):.2f}%, limit {arguments.moved_limit:g}%)"]
     if moved:
         figures.append("first moved " + ", ".join(sorted(moved)[:3]))
     failures = []
-    if share(added) > arguments.added_limit:
+    if arguments.added_limit is not None and share(added) > arguments.added_limit:
         failures.append(f"{share(added):.2f}% of the cells added over {arguments.added_limit:g}%")
+    if arguments.spare_limit is not None and share(spares) > arguments.spare_limit:
+        failures.append(f"{share(spares):.2f}% of the cells added as spares over {arguments.spare_limit:g}%")
+    if arguments.repair_limit is not None and share(repairs) > arguments.repair_limit:
+        failures.append(f"{share(repairs):.2f}% of the cells added besides spares over {arguments.repair_limit:g}%")
     if arguments.added_most is not None and len(added) > arguments.added_most:
         failures.append(f"{len(added)} cells added over {arguments.added_most}")
     if share(moved) > arguments.moved_limit:

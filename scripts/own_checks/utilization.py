@@ -3,6 +3,7 @@
 import argparse
 import re
 
+from spares import UNUSED_RULE, unused_spares
 from verdict import CheckError, finish, refuse
 
 NAME = "UTILIZATION"
@@ -125,7 +126,9 @@ def main():
         core, components, blockages = read_def(arguments.def_file)
         cells = 0.0
         count = 0
+        spare_area = 0.0
         macros = []
+        unused = unused_spares(arguments.def_file, components, arguments.lef)
         for name, master, x, y, orient in components:
             if master not in masters:
                 raise CheckError(f"no LEF size for {master} ({name})")
@@ -137,6 +140,8 @@ def main():
             elif not master.startswith(PHYSICAL):
                 cells += width * height
                 count += 1
+                if name in unused:
+                    spare_area += width * height
     except (CheckError, OSError) as error:
         refuse(NAME, arguments.level, str(error))
 
@@ -148,14 +153,19 @@ def main():
     free = core_area - taken
     if free <= 0:
         refuse(NAME, arguments.level, f"no free area: core {core_area:.0f} um2, {taken:.0f} um2 under macros and blockages")
-    utilization = 100.0 * cells / free
+    utilization = 100.0 * (cells - spare_area) / free
     figures = [f"{utilization:.1f}% against the target of {arguments.target:.0f}%",
-               f"{count} cells and taps, {cells:.0f} um2 over {free:.0f} um2 free",
+               f"{count - len(unused)} cells and taps, {cells - spare_area:.0f} um2 over {free:.0f} um2 free",
                f"core {core_area:.0f} um2 less {under_macros:.0f} under {len(macros)} macros with {halo} um halos "
                f"and {taken - under_macros:.0f} more under {len(blockages)} placement blockages"]
+    # The floor is judged without the unused spares, which the D0 ECO put into free sites.
+    if unused:
+        figures[0] += (f", judged without the {len(unused)} unused spare cells ({UNUSED_RULE}), "
+                       f"{100.0 * cells / free:.1f}% with their {spare_area:.0f} um2")
     failures = []
     if round(utilization, 1) < arguments.target:
-        failures.append(f"{utilization:.1f}% is under the target of {arguments.target:.0f}%")
+        failures.append(f"{utilization:.1f}% is under the target of {arguments.target:.0f}%" +
+                        (" without the spares" if unused else ""))
     finish(NAME, arguments.level, failures, figures)
 
 

@@ -8,6 +8,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "own_checks"))
+from spares import is_spare, unused_in_module  # noqa: E402
+
 SETTLE_CYCLES = 100
 WINDOW_CYCLES = 50
 SHOWN = 60
@@ -144,11 +147,20 @@ def read_netlists(paths):
     return modules
 
 
+# Spare flops of the D0 ECO have their clock on a tie cell, so their state stays unknown; with the output
+# open that is harmless, and they are listed. One that drives a net is refused.
+SPARE_REASON = "spare flop: clock tied, state stays unknown, output open"
+
+
 def netlist_gated_flops(modules, top, gate_cells):
-    names, gates = [], []
+    names, gates, spares = [], [], []
 
     def visit(module, path):
         instances = modules[module]["instances"]
+        tie_nets = {pins.get(pin) for cell, pins in instances.values() for prefix, pin in (("TIELO", "L"), ("TIEHI", "H"))
+                    if cell.startswith(prefix)} - {None}
+        outputs = {name for name, (kind, _) in modules[module]["ports"].items() if kind != "input"}
+        open_spares = unused_in_module(instances, outputs)
         gated_nets = {pins.get("GCLK") for cell, pins in instances.values() if cell in gate_cells}
         # In a routed netlist the gated clock reaches its flops through the clock tree's buffers and inverters.
         repeaters = [pins for cell, pins in instances.values() if REPEATER.match(cell)]
@@ -164,11 +176,15 @@ def netlist_gated_flops(modules, top, gate_cells):
                 gates.append(step[:-1])
             elif cell in modules:
                 visit(cell, step)
+            elif FLOP.match(cell) and is_spare(instance) and pins.get("CLK") in tie_nets:
+                if instance not in open_spares:
+                    raise CheckError(f"spare flop {step[:-1]} has its clock tied and drives a net")
+                spares.append(step + ("Q" if "Q" in pins else "QN"))
             elif FLOP.match(cell) and pins.get("CLK") in gated_nets:
                 names.append(step + ("QN" if "QN" in pins else "Q"))
 
     visit(top, "")
-    return names, gates
+    return names, gates, spares
 
 
 def netlist_models(out, liberty):
@@ -192,7 +208,7 @@ def netlist_models(out, liberty):
 
 # Testbench
 
-def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gated, gates):
+def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gated, gates, spares):
     lines = ["`timescale 1ns/1ps", "module reset_x_tb;", ""]
     for name, _ in clocks:
         lines.append(f"  logic {name} = 1'b0;")
@@ -244,6 +260,9 @@ def write_testbench(out, top, ports, clocks, resets, outputs, low_in_reset, gate
     lines.append("      check_outputs();")
     lines.append("    end")
     lines.append("    check_gated();")
+    for name in spares:
+        label = name.replace("\\", "").replace(" ", "")
+        lines.append(f'    $display("RESETX SPARE {label} %b", dut.{name});')
     lines.append(f'    $display("RESETX CHECKED outputs {len(outputs)} gates {len(gates)} gated {len(gated)} '
                  f'unknown %0d", unknown);')
     lines.append('    $display("RESETX DONE");')
@@ -356,27 +375,29 @@ def prepare(args):
             raise CheckError(f"no model for {len(missing)} cells, first {missing[0]}")
         with open(f"{out}/empty_cells.v", "w") as file:
             file.write("".join(f"module {cell};\nendmodule\n" for cell in empty))
-        gated, gates = netlist_gated_flops(modules, args.top, gate_cells)
+        gated, gates, spares = netlist_gated_flops(modules, args.top, gate_cells)
         sources = [f"{out}/cells.v", f"{out}/clock_gate_cells.v", f"{out}/empty_cells.v"]
     else:
         ports = top_ports(args.rtl, args.top)
         gated, gates = gated_flops(out, args.top, args.rtl, args.models, gate_cells)
+        spares = []
         sources = [f"{out}/clock_gate_cells.v"]
     for name, _ in clocks + resets:
         if ports.get(name, ("",))[0] != "input":
             raise CheckError(f"{name} is not an input of {args.top}")
-    write_testbench(out, args.top, ports, clocks, resets, args.outputs, args.low_in_reset, gated, gates)
+    write_testbench(out, args.top, ports, clocks, resets, args.outputs, args.low_in_reset, gated, gates, spares)
 
     with open(f"{out}/files.f", "w") as file:
         for path in sources + args.rtl + args.models + [f"{out}/reset_x_tb.sv"]:
             file.write(os.path.abspath(path) + "\n")
     with open(f"{out}/expect.json", "w") as file:
-        json.dump({"outputs": len(args.outputs), "gates": len(gates), "gated": len(gated)}, file)
+        json.dump({"outputs": len(args.outputs), "gates": len(gates), "gated": len(gated), "spares": len(spares)}, file)
     with open(f"{out}/gated.txt", "w") as file:
         file.write("\n".join(gated) + "\n")
     kind = "flops" if args.liberty else "registers"
     print(f"reset from X {args.top}: {len(args.outputs)} control outputs, {len(gated)} {kind} behind "
-          f"{len(gates)} clock gates, resets " + ", ".join(f"{name} {length} ns" for name, length in resets))
+          f"{len(gates)} clock gates, resets " + ", ".join(f"{name} {length} ns" for name, length in resets) +
+          (f", {len(spares)} spare flops" if spares else ""))
 
 
 # Verdict from the simulation log
@@ -384,6 +405,7 @@ def prepare(args):
 REPORT = re.compile(r"^RESETX (UNKNOWN OUTPUT|UNKNOWN GATED|NOT LOW IN RESET|GATE OFF IN RESET) (\S+) "
                     r"([01xzXZ]+)( at [\d.]+ ns)?$")
 CHECKED = re.compile(r"^RESETX CHECKED outputs (\d+) gates (\d+) gated (\d+) unknown (\d+)$")
+SPARE = re.compile(r"^RESETX SPARE (\S+) ([01xzXZ])$")
 
 
 def judge(args):
@@ -398,13 +420,15 @@ def judge(args):
     except (OSError, ValueError) as error:
         raise CheckError(f"no complete simulation result ({error})")
 
-    reports, checked, done = [], None, False
+    reports, spares, checked, done = [], [], None, False
     for line in log:
         if not line.startswith("RESETX "):
             continue
-        report, count = REPORT.match(line), CHECKED.match(line)
+        report, count, spare = REPORT.match(line), CHECKED.match(line), SPARE.match(line)
         if report:
             reports.append(report.groups())
+        elif spare:
+            spares.append(spare.groups())
         elif count:
             checked = tuple(int(value) for value in count.groups())
         elif line == "RESETX DONE":
@@ -420,6 +444,8 @@ def judge(args):
                          f"{expect['outputs']}, {expect['gates']} and {expect['gated']} expected")
     if checked[3] != len(reports):
         raise CheckError(f"simulation counted {checked[3]} faults and reported {len(reports)}")
+    if len(spares) != expect.get("spares", 0):
+        raise CheckError(f"simulation reported {len(spares)} spare flops, {expect.get('spares', 0)} expected")
 
     # Netlist flops are grouped by register, and the full list goes to a file
     groups = {}
@@ -437,6 +463,8 @@ def judge(args):
         shown = value if len(value) <= 32 else value[:32] + "..."
         count = f" ({bits} flops)" if bits > 1 else ""
         print(f"  {kind.lower()}: {register}{count} = {shown}{when or ''}")
+    for name, value in spares:
+        print(f"  {name} = {value}: {SPARE_REASON}")
     if status != 0:
         raise CheckError(f"simulation ended with status {status}, see {out}/sim.log")
     # A register behind a gate may still hold X when its own reset is only a qualifying flop elsewhere,
@@ -445,9 +473,12 @@ def judge(args):
     listed = len(reports) - len(faults)
     if faults:
         fail(args.top, f"{len(faults)} faults (output X after reset, output not low or gate off in reset)")
+    unknown_spares = sum(value not in "01" for _, value in spares)
+    outside = (f"; {len(spares)} spare flops listed, {unknown_spares} of them unknown ({SPARE_REASON})"
+               if spares else "")
     print(f"RESET X PASS {args.top}: {expect['outputs']} control outputs known, {expect['gates']} clock gates "
           f"enabled in reset; {listed} of {expect['gated']} reset registers behind them still X, "
-          f"listed in {out}/unknown.txt")
+          f"listed in {out}/unknown.txt{outside}")
 
 
 def main():

@@ -8,6 +8,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "own_checks"))
+from spares import is_spare, unused_in_module  # noqa: E402
+
 PERIOD_NS = 10
 EXTRA_BITS = 32
 TIMEOUT_S = 300
@@ -85,6 +88,24 @@ def read_netlist(path, top):
         instances[name] = (cell, dict(PIN.findall(pins)))
     other_modules = set(re.findall(r"^module\s+(\S+)\s*\(", text, re.M)) - {top}
     return ports, instances, other_modules
+
+
+# Spare flops of the D0 ECO stand outside every chain, with every input on a tie cell and the output open.
+SPARE_REASON = "spare flop: inputs tied, not in any chain"
+TIE_OUTPUTS = {"L", "H"}
+
+
+def spare_flops(names, instances, ports):
+    tie_nets = {net for cell, pins in instances.values() if cell.startswith(("TIELO", "TIEHI"))
+                for pin, net in pins.items() if pin in TIE_OUTPUTS}
+    open_spares = unused_in_module(instances, {name for name, (kind, *_) in ports.items() if kind != "input"})
+    found = []
+    for name in names:
+        cell, pins = instances[name]
+        inputs = [net for pin, net in pins.items() if pin not in ("Q", "QN")]
+        if is_spare(name) and name in open_spares and inputs and all(net in tie_nets for net in inputs):
+            found.append(name)
+    return found
 
 
 # Cell models
@@ -346,10 +367,13 @@ def load_level(level, netlist, chains_path, copy_name, wanted, scan_cells):
         raise CheckError(f"{len(chains)} chains listed for {level}, it has {wanted}")
     scan_flops = {name for name, (cell, _) in instances.items() if re.match(scan_cells, cell)}
     unchained = sorted(scan_flops - seen_flops)
+    spares = spare_flops(unchained, instances, ports)
+    unchained = [name for name in unchained if name not in spares]
     if unchained:
-        raise CheckError(f"{len(unchained)} scan flops of {level} are on no chain, first {unchained[0]}")
+        why = " (a spare, but an input is not tied or its output drives a net)" if is_spare(unchained[0]) else ""
+        raise CheckError(f"{len(unchained)} scan flops of {level} are on no chain, first {unchained[0]}{why}")
     return {"ports": ports, "instances": instances, "modules": modules, "chains": chains,
-            "netlist": netlist, "flops": len(seen_flops)}
+            "netlist": netlist, "flops": len(seen_flops), "spares": [f"{level}/{name}" for name in spares]}
 
 
 def prepare(args):
@@ -365,7 +389,7 @@ def prepare(args):
     netlist = stitched_netlist(args.netlist, args.chains, args.after_chains)
     top = load_level(args.level, netlist, args.chains, f"{out}/netlist", chain_count(args.expect_chains, args.package),
                      args.scan_cells)
-    ports, chains, flops = top["ports"], top["chains"], top["flops"]
+    ports, chains, flops, spares = top["ports"], top["chains"], top["flops"], list(top["spares"])
     sources = [f"{out}/netlist.v"]
     cells_used = {cell for cell, _ in top["instances"].values()}
     defined = set(top["modules"])
@@ -387,6 +411,7 @@ def prepare(args):
             loaded[level] = load_level(level, path, chains_path, f"{out}/partition_{level}",
                                        chain_count(wanted, args.package), args.scan_cells)
             sources.append(f"{out}/partition_{level}.v")
+            spares += loaded[level]["spares"]
             cells_used |= {cell for cell, _ in loaded[level]["instances"].values()}
             defined |= set(loaded[level]["modules"]) | {level}
             print(f"  {level}: netlist {path}")
@@ -424,7 +449,7 @@ def prepare(args):
                "compared": cycles[c["clock"]] - c["length"] + 1, "through": c.get("through", "")}
               for c in chains]
     with open(f"{out}/expect.json", "w") as file:
-        json.dump({"netlist": netlist, "chains": expect}, file, indent=1)
+        json.dump({"netlist": netlist, "chains": expect, "spares": spares}, file, indent=1)
     print(f"scan shift {args.level}: {len(chains)} chains, {flops} flops, netlist {netlist}")
 
 
@@ -439,7 +464,8 @@ def judge(args):
     out = args.out
     try:
         with open(f"{out}/expect.json") as file:
-            expect = json.load(file)["chains"]
+            expected = json.load(file)
+        expect, spares = expected["chains"], expected.get("spares", [])
         with open(f"{out}/sim.log") as file:
             log = file.read().splitlines()
         with open(f"{out}/sim.log.status") as file:
@@ -485,10 +511,14 @@ def judge(args):
               f"{verdict}")
         if number in first_bad:
             print(f"    first: {first_bad[number]}")
+    for name in spares:
+        print(f"  {name}: {SPARE_REASON}")
+    outside = f"; {len(spares)} spare flops outside every chain ({SPARE_REASON})" if spares else ""
     flops = sum(c["length"] for c in expect)
     if failed:
-        fail(args.level, f"{failed} of {len(expect)} chains shift wrong")
-    print(f"SCAN SHIFT PASS {args.level}: {len(expect)} chains, {flops} flops, every bit out after its chain length")
+        fail(args.level, f"{failed} of {len(expect)} chains shift wrong{outside}")
+    print(f"SCAN SHIFT PASS {args.level}: {len(expect)} chains, {flops} flops, every bit out after its chain length"
+          f"{outside}")
 
 
 def main():
