@@ -58,7 +58,7 @@ OWN_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MA
 corner_spef = $$(f=$(call rev_build,$(1))final.$(2).spef; [ -f $$f ] || f=$(call rev_build,$(1))final.spef; echo $$f)
 
 .PHONY: signoff signoff-revision signoff-build signoff-own flat-timing clock-tree utilization vt-share hold-share ir-split \
-	eco-changes signoff-selftest
+	eco-changes spare-reach spare-selftest signoff-selftest
 
 # Flat timing of the top, one session for each mode and corner
 flat-timing:
@@ -134,14 +134,38 @@ ir-split:
 	@$(PYTHON) scripts/own_checks/ir_split.py build/signoff $(IR_SHARES)
 
 # Cells that the revision's ECO added and moved against the layout it started from, within the caps of eco.mk
-# (B0 on A0) and c0.mk (C0 on B0)
+# (B0 on A0) and c0.mk (C0 on B0). D0 on C0 counts its spare cells apart from its repair cells. ECO_REV,
+# ECO_BEFORE and ECO_AFTER can be set to judge any pair of DEFs under a revision's caps.
 ECO_START_b0 := final.def
 ECO_START_c0 := b0/final.def
+ECO_START_d0 := c0/final.def
 ECO_LIMITS_b0 = --added-limit $(B0_ADDED_LIMIT_$(LEVEL)) --moved-limit $(B0_MOVED_LIMIT)
 ECO_LIMITS_c0 = $(C0_LIMITS_$(LEVEL))
+D0_REPAIR_LIMIT_PCT := 0.2
+ECO_LIMITS_d0 = --spare-limit $(SPARE_MAX_PCT_$(LEVEL)) --repair-limit $(D0_REPAIR_LIMIT_PCT) --moved-limit 0
+ECO_REV ?= $(REV)
+ECO_BEFORE ?= build/$(LEVEL)/$(ECO_START_$(ECO_REV))
+ECO_AFTER ?= $(call rev_build,$(LEVEL))final.def
 eco-changes:
-	@$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) build/$(LEVEL)/$(ECO_START_$(REV)) $(call rev_build,$(LEVEL))final.def \
-		--blocks $(BLOCKS_$(LEVEL)) $(ECO_LIMITS_$(REV))
+	@$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) $(ECO_BEFORE) $(ECO_AFTER) \
+		--blocks $(BLOCKS_$(LEVEL)) $(ECO_LIMITS_$(ECO_REV))
+
+# Spare cells of the D0 ECO: every standing cell within reach of a whole spare group, each group complete and
+# tied, and the spare share of the level's own cells. SPARE_DEF can name any routed DEF of the level.
+SPARE_REACH_UM := 20
+SPARE_MIN_PCT_qr_slice := 0.5
+SPARE_MAX_PCT_qr_slice := 2
+SPARE_MIN_PCT_vector_partition := 0.5
+SPARE_MAX_PCT_vector_partition := 2
+SPARE_MIN_PCT_bfw_top := 0
+SPARE_MAX_PCT_bfw_top := 8
+SPARE_DEF ?= $(call rev_build,$(LEVEL))final.def
+# D0 leaves every spare open; a metal-only revision that wires some in runs without --unused.
+SPARE_FLAGS ?= --unused
+spare_halo = $(shell sed -n 's/^set macro_halo \([0-9.]*\) *$$/\1/p' flow/$(1)/macros.tcl)
+spare-reach:
+	@$(PYTHON) scripts/own_checks/spare_reach.py $(LEVEL) $(SPARE_DEF) --lef $(OWN_LEFS) --halo $(call spare_halo,$(LEVEL)) \
+		--reach $(SPARE_REACH_UM) --min-pct $(SPARE_MIN_PCT_$(LEVEL)) --max-pct $(SPARE_MAX_PCT_$(LEVEL)) $(SPARE_FLAGS)
 
 # Supply sources of the top's drop analysis: the bump pads of the integration notes (section Supply), each
 # fed over the M9 straps of its net under it. The file is committed and included by the top's configuration,
@@ -173,6 +197,8 @@ signoff-own:
 	@$(RECORD) ir_split $(OWN)/ir_split.log -- $(SUBMAKE) ir-split
 	@$(if $(REV_SUFFIX),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) eco_changes $(OWN)/eco_changes_$(level).log -- \
 		$(SUBMAKE) eco-changes LEVEL=$(level);))
+	@$(if $(filter d0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) spare_reach $(OWN)/spare_reach_$(level).log -- \
+		$(SUBMAKE) spare-reach LEVEL=$(level);))
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_kept $(OWN)/c0_kept.log -- $(SUBMAKE) c0-kept;)
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_equivalence $(OWN)/c0_equivalence.log -- \
 		$(SUBMAKE) LEVEL=vector_partition c0-equivalence;)
@@ -236,7 +262,58 @@ CLOCK_BALANCE_BAD = rm -rf $(SELFTEST)/clock_balance && mkdir -p $(SELFTEST)/clo
 	$(PYTHON) scripts/own_checks/clock_balance.py balance_top $(SELFTEST)/clock_balance --modes func --corners slow \
 		--clock clk --levels top u_a u_b --limit $(CLOCK_BALANCE_LIMIT_PS)
 
-signoff-selftest:
+SPARE_FIXTURES := $(FIXTURES)/spare_reach
+SPARE_REACH_FIXTURE = $(PYTHON) scripts/own_checks/spare_reach.py $(1) $(SPARE_FIXTURES)/$(1).def --lef $(SELFTEST_LEFS) \
+	--halo $(call spare_halo,qr_slice) --reach $(SPARE_REACH_UM) --max-pct $(2) $(3)
+
+# $(call must_pass,NAME,FINDING,COMMAND): a good input passes with the finding that the fixture's README gives
+define must_pass
+	@mkdir -p $(CHECK_OUT)/selftest
+	@if ! ( $(3) ) > $(CHECK_OUT)/selftest/$(1).log 2>&1; then \
+		echo "SELFTEST FAIL $(1): the check failed its good input"; exit 1; \
+	elif ! grep -q -- '$(2)' $(CHECK_OUT)/selftest/$(1).log; then \
+		echo "SELFTEST FAIL $(1): the check passed without the expected finding '$(2)'"; exit 1; \
+	else \
+		echo "selftest $(1): good input passed ($(2))"; \
+	fi
+endef
+
+# The spare-aware checks, also on their own: make spare-selftest
+spare-selftest:
+	$(call must_pass,spare_reach_good,SPARE REACH PASS good: 2 groups,$(call SPARE_REACH_FIXTURE,good,600,--unused))
+	$(call must_fail,spare_reach_far,SPARE REACH FAIL far: 1 cells without a group within 20 um.* worst far_0 at 25.0 um,\
+		$(call SPARE_REACH_FIXTURE,far,600,--unused))
+	$(call must_fail,spare_reach_incomplete,SPARE REACH FAIL incomplete: 1 groups incomplete (spare_g001 lacks xor2),\
+		$(call SPARE_REACH_FIXTURE,incomplete,600,--unused))
+	$(call must_fail,spare_reach_halo,SPARE REACH FAIL halo: 13 spare cells inside halos,\
+		$(call SPARE_REACH_FIXTURE,halo,600,--unused))
+	$(call must_fail,spare_reach_used,SPARE REACH FAIL used: 1 spare cells drive nets (spare_g000_buf),\
+		$(call SPARE_REACH_FIXTURE,used,600,--unused))
+	$(call must_fail,spare_reach_share,SPARE REACH FAIL good: spare share 520.00% over 2%,\
+		$(call SPARE_REACH_FIXTURE,good,$(SPARE_MAX_PCT_qr_slice),--unused))
+	$(call must_fail,utilization_spares,UTILIZATION FAIL spares: 45.0% is under the target of 54% without the spares,\
+		$(PYTHON) scripts/own_checks/utilization.py spares $(FIXTURES)/utilization/spares.def --lef $(SELFTEST_LEFS) \
+		--macros-script flow/qr_slice/macros.tcl --target $(UTILIZATION_qr_slice))
+	$(call must_fail,hold_share_spares,HOLD SHARE FAIL spares: 11.11% is over 8%,\
+		$(PYTHON) scripts/own_checks/hold_share.py spares $(FIXTURES)/hold_share/spares.def --lef $(SELFTEST_LEFS) \
+		--limit $(HOLD_SHARE_qr_slice))
+	$(call must_fail,vt_share_spares,VT SHARE FAIL spares: SLVT share 33.3% is over 25%,\
+		$(PYTHON) scripts/vt_share.py $(FIXTURES)/vt_share/spares.v $(SLVT_LIMIT_PCT) --level spares --blocks)
+	$(call must_fail,eco_changes_spares,ECO CHANGES FAIL spares: 31.71% of the cells added as spares over 2%,\
+		$(PYTHON) scripts/own_checks/eco_changes.py spares $(FIXTURES)/eco_changes/b0.def $(FIXTURES)/eco_changes/d0.def \
+		--blocks $(BLOCKS_qr_slice) --spare-limit $(SPARE_MAX_PCT_qr_slice) --repair-limit 5 --moved-limit 0)
+	$(call must_fail,eco_changes_repairs,ECO CHANGES FAIL repairs: 2.44% of the cells added besides spares over 0.2%,\
+		$(PYTHON) scripts/own_checks/eco_changes.py repairs $(FIXTURES)/eco_changes/b0.def $(FIXTURES)/eco_changes/d0.def \
+		--blocks $(BLOCKS_qr_slice) --spare-limit 40 --repair-limit $(D0_REPAIR_LIMIT_PCT) --moved-limit 0)
+	$(call must_pass,scan_shift_spare,SCAN SHIFT PASS scan_spare: .*1 spare flops outside every chain,\
+		$(MAKE) --no-print-directory scan-shift-spare)
+	$(call must_fail,scan_shift_loose,SCAN SHIFT FAIL scan_loose: 1 scan flops of scan_loose are on no chain.* spare_g000_flop,\
+		$(MAKE) --no-print-directory scan-shift-loose)
+	$(call must_pass,reset_x_spare,RESET X PASS reset_spare: .*1 spare flops listed,$(MAKE) --no-print-directory reset-x-spare)
+	$(call must_fail,reset_x_loose,RESET X FAIL reset_loose: spare flop spare_g000_flop has its clock tied and drives a net,\
+		$(MAKE) --no-print-directory reset-x-loose)
+
+signoff-selftest: spare-selftest
 	$(call must_fail,flat_timing,FLAT TIMING FAIL toy_top: hold -85,$(FLAT_TIMING_BAD))
 	$(call must_fail,clock_slew,CLOCK SLEW FAIL qr_slice: 1 pins over 80 ps in func at slow,$(CLOCK_SLEW_BAD))
 	$(call must_fail,clock_latency,CLOCK LATENCY FAIL qr_slice: .* latency line not understood,\
