@@ -157,8 +157,8 @@ def netlist_gated_flops(modules, top, gate_cells):
 
     def visit(module, path):
         instances = modules[module]["instances"]
-        tie_nets = {pins.get(pin) for cell, pins in instances.values() for prefix, pin in (("TIELO", "L"), ("TIEHI", "H"))
-                    if cell.startswith(prefix)} - {None}
+        tie_nets = {pins.get(pin) for cell, pins in instances.values()
+                    for prefix, pin in (("TIELO", "L"), ("TIEHI", "H")) if cell.startswith(prefix)} - {None}
         outputs = {name for name, (kind, _) in modules[module]["ports"].items() if kind != "input"}
         open_spares = unused_in_module(instances, outputs)
         gated_nets = {pins.get("GCLK") for cell, pins in instances.values() if cell in gate_cells}
@@ -463,7 +463,12 @@ def judge(args):
         shown = value if len(value) <= 32 else value[:32] + "..."
         count = f" ({bits} flops)" if bits > 1 else ""
         print(f"  {kind.lower()}: {register}{count} = {shown}{when or ''}")
-    for name, value in spares:
+    with open(f"{out}/spares.txt", "w") as file:
+        file.write("".join(f"{name} {value}\n" for name, value in spares))
+    for number, (name, value) in enumerate(spares):
+        if number == SHOWN:
+            print(f"  ... {len(spares) - SHOWN} more spare flops, every one in {out}/spares.txt")
+            break
         print(f"  {name} = {value}: {SPARE_REASON}")
     if status != 0:
         raise CheckError(f"simulation ended with status {status}, see {out}/sim.log")
@@ -474,8 +479,8 @@ def judge(args):
     if faults:
         fail(args.top, f"{len(faults)} faults (output X after reset, output not low or gate off in reset)")
     unknown_spares = sum(value not in "01" for _, value in spares)
-    outside = (f"; {len(spares)} spare flops listed, {unknown_spares} of them unknown ({SPARE_REASON})"
-               if spares else "")
+    outside = (f"; {len(spares)} spare flops listed in {out}/spares.txt, {unknown_spares} of them unknown "
+               f"({SPARE_REASON})" if spares else "")
     print(f"RESET X PASS {args.top}: {expect['outputs']} control outputs known, {expect['gates']} clock gates "
           f"enabled in reset; {listed} of {expect['gated']} reset registers behind them still X, "
           f"listed in {out}/unknown.txt{outside}")

@@ -14,6 +14,7 @@ from spares import is_spare, unused_in_module  # noqa: E402
 PERIOD_NS = 10
 EXTRA_BITS = 32
 TIMEOUT_S = 300
+SHOWN = 60
 
 
 class CheckError(Exception):
@@ -511,7 +512,12 @@ def judge(args):
               f"{verdict}")
         if number in first_bad:
             print(f"    first: {first_bad[number]}")
-    for name in spares:
+    with open(f"{out}/spares.txt", "w") as file:
+        file.write("".join(f"{name}\n" for name in spares))
+    for number, name in enumerate(spares):
+        if number == SHOWN:
+            print(f"  ... {len(spares) - SHOWN} more, every one in {out}/spares.txt")
+            break
         print(f"  {name}: {SPARE_REASON}")
     outside = f"; {len(spares)} spare flops outside every chain ({SPARE_REASON})" if spares else ""
     flops = sum(c["length"] for c in expect)
