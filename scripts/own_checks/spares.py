@@ -7,16 +7,16 @@ SPARE_PREFIX = "spare_"
 SPARE_NAME = re.compile(r"^spare_g(\d{3,})_([a-z0-9]+)$")
 KINDS = {
     "flop": "SDFHx1_ASAP7_75t_L",
-    "nand2a": "NAND2xp5_ASAP7_75t_L",
-    "nand2b": "NAND2xp5_ASAP7_75t_L",
-    "nor2a": "NOR2xp33_ASAP7_75t_L",
-    "nor2b": "NOR2xp33_ASAP7_75t_L",
+    "nand2a": "NAND2x1_ASAP7_75t_L",
+    "nand2b": "NAND2x1_ASAP7_75t_L",
+    "nor2a": "NOR2x1_ASAP7_75t_L",
+    "nor2b": "NOR2x1_ASAP7_75t_L",
     "inva": "INVx1_ASAP7_75t_L",
     "invb": "INVx1_ASAP7_75t_L",
     "buf": "BUFx2_ASAP7_75t_L",
-    "aoi22": "AOI22xp5_ASAP7_75t_L",
-    "oai22": "OAI22xp5_ASAP7_75t_L",
-    "xor2": "XOR2xp5_ASAP7_75t_L",
+    "aoi22": "AOI22x1_ASAP7_75t_L",
+    "oai22": "OAI22x1_ASAP7_75t_L",
+    "xor2": "XOR2x1_ASAP7_75t_L",
     "delay": "HB1xp67_ASAP7_75t_L",
 }
 TIES = {"tielo": ("TIELOx1_ASAP7_75t_L", "lo"), "tiehi": ("TIEHIx1_ASAP7_75t_L", "hi")}
