@@ -27,3 +27,5 @@ ci-d1: c0-source
 		$(MAKE) --no-print-directory d1-unit D1_RTL=$(CURDIR)/$(C0_SRC)/rtl)
 	$(MAKE) d1-cases-check
 	$(MAKE) d1-unit
+
+ci: ci-d1
