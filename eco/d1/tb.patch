@@ -35,7 +35,7 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
      // Two jobs on the same vectors with other tables: the growth case's first
      // job, and the one after its packet with the layers swapped
      first = bench::pick("growth", 0);
-@@ -1272,12 +1283,17 @@
+@@ -1272,15 +1283,55 @@
    // Fronthaul reset alone
    //--------------------------------------------------------------------------
  
@@ -48,20 +48,26 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
      int old_case;
      int new_case;
 +    int count;
++    int checked;
 +    int index [];
 +    logic [15:0] value [];
      logic [31:0] slots;
      bench::require_cases = 1'b1;
  
-@@ -1347,6 +1363,30 @@
-     bench::send_case_decision(old_case, 12);
-     drain(20000.0);
- 
 +    // The idle word reaches the decoder about two fronthaul cycles after the
 +    // edge that accepts it, and the flush follows the pin by about as much. The
 +    // pin therefore falls 0.05 to 3.35 ns after that edge, in steps of 0.3 ns,
 +    // so that the flush meets the one cycle in which the decoder holds the word.
++    // This step comes first, while the reference knows the tables: the next
++    // step's reset falls within the group window of a commit, and from then on
++    // jobs are checked for format only.
 +    step("An open packet is dropped by the flush while an idle word is held");
++    old_case = bench::pick("config", 0);
++    new_case = bench::pick("config", 1);
++    checked = bench::jobs_checked;
++
++    // The reference takes the reset at the start of the run for a commit
++    #(GROUP_WINDOW_NS * 1.0ns);
 +    count = bench::table_changes(new_case, index, value);
 +    for (int offset = 0; offset < IDLE_FLUSH_OFFSETS; offset++) begin
 +      start = bench::group_pushed;
@@ -80,11 +86,12 @@ diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
 +    bench::send_case_vectors(old_case, 12);
 +    bench::send_case_decision(old_case, 12);
 +    drain(20000.0);
++    if (bench::jobs_checked == checked) bench::fail("the job after the flush sweep was not checked against the model");
 +
-     step("A complete packet that waits to commit is kept");
-     ready_mode = READY_HELD;
-     ready_hold_low = 1'b1;
-@@ -1509,6 +1549,7 @@
+     step("Jobs in flight go on, and a partly sent vector is dropped");
+     bench::ensure_tables(bench::pick("layers", 0));
+     for (int s = 0; s < 4; s++) bench::send_case_vectors(bench::pick("layers", 3 - s), s);
+@@ -1509,6 +1560,7 @@
      bench::csi_gap_max = 4;
      bench::group_gap_percent = 25;
      bench::group_gap_max = 8;
