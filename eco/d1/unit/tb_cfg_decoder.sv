@@ -183,9 +183,7 @@ module tb_cfg_decoder;
   bit          model_grp_done;
 
   // This cycle's decisions, which the directed checks read
-  bit          now_consume;
   bit          now_idle_finished;
-  bit          now_pop;
   bit          now_decision;
 
   function automatic void model_reset();
@@ -241,9 +239,7 @@ module tb_cfg_decoder;
       check($sformatf("decision_stamp %h, expected %h", decision_stamp, flush ? 16'h0 : model_stamp),
             decision_stamp === (flush ? 16'h0 : model_stamp));
     end
-    now_consume = consume;
     now_idle_finished = consume && is_idle;
-    now_pop = pop;
     now_decision = decision;
 
     // Registered outputs of the next cycle
@@ -311,7 +307,6 @@ module tb_cfg_decoder;
   bit free_id = 1'b1;
   bit free_pool = 1'b1;
   int hidden = 0;
-  bit drop_idle_next = 1'b0;
   bit offered = 1'b0;
   logic [15:0] offered_stamp;
 
