@@ -20,3 +20,8 @@ layout_check = LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) 
 # synthesis stages in HINTS (BUILD/stages unless given) guiding the search
 prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(1) $(1)/$(2) $(1)/rtl.f \
 	"$(MACRO_LIBS_$(LEVEL))" "$(CLOCKS_$(LEVEL))" $(3) > $(1)/eqcheck.log 2>&1
+
+# $(call prove_netlists_equal,WORK,GOLDEN,CANDIDATE,BLOCK_LIBS): two layout netlists of a level, register by
+# register
+prove_netlists_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_netlists.sh $(LEVEL) $(1) $(2) $(3) \
+	"$(4)" "$(CLOCKS_$(LEVEL))" > $(1).log 2>&1

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Proof of one layout netlist against another of the same level, register by register:
+# eqcheck_netlists.sh LEVEL WORK GOLDEN CANDIDATE "BLOCK_LIBS" CLOCKS
+# BLOCK_LIBS are the views of the macros or partitions, which both netlists hold as boxes.
+set -euo pipefail
+level=$1 work=$2 golden=$3 candidate=$4 block_libs=$5 clocks=$6
+lib_dir=$PLATFORM_DIR/lib/NLDM
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(realpath "$work")
+
+libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib* | sort -u)
+
+# Copies without the physical cells, which have no function
+for side in golden candidate; do
+  python3 - "${!side}" "$work/in/$side.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \([^;]*\);\n", "", text, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PYTHON
+done
+
+# Job. Both netlists carry the same scan chains, so nothing is held, and every register must have its
+# partner of the same name with equal inputs (registers: paired), which is the strict claim. The only key
+# that eqcheck marks as letting something off is control_rule, off for the top alone, which has two clocks;
+# glitches and crossings are then unchecked.
+quote() { printf "'%s'" "$1"; }
+{
+  echo "input_paths: ['in/golden.v', 'in/candidate.v']"
+  echo "verilog_design1_top: '$level'"
+  echo "verilog_design2_top: '$level'"
+  echo "liberty_files: [$(for lib in $libs $block_libs; do quote "$lib"; echo -n ', '; done | sed 's/, $//')]"
+  echo "registers: paired"
+  echo "clock: [$(for clock in $clocks; do quote "$clock"; echo -n ', '; done | sed 's/, $//')]"
+  echo "budget_wall_s: 1200"
+  echo "threads: ${THREADS:-8}"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  [ "$(echo $clocks | wc -w)" -gt 1 ] && echo "control_rule: off"
+  true
+} > "$work/job.yaml"
+
+# Only exit 0 passes: a difference (1), no answer (2), a refused input (3, 4) or a failed run (5) fails.
+cd "$work"
+eqcheck --config job.yaml
+
+# Registers without a partner may only be the candidate's spare flops, which drive nothing.
+python3 - report.json in/candidate.v <<'PYTHON'
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+golden_alone, candidate_alone = report["registers"]["unpaired"]
+spares = len(re.findall(r"^\s*SDF\w+\s+\\?spare_g\d+_flop\b", open(sys.argv[2]).read(), re.M))
+paired = report["registers"]["paired"]
+if golden_alone or candidate_alone != spares:
+    print(f"NETLIST EQUIVALENCE FAIL: {golden_alone} golden and {candidate_alone} candidate registers unpaired, "
+          f"where only the {spares} spare flops may be")
+    sys.exit(1)
+print(f"NETLIST EQUIVALENCE PASS: {report['verdict']}, {paired} registers paired, the {spares} spare flops of the "
+      f"candidate alone unpaired; {report['comparison']['compare_points_compared']} compare points")
+PYTHON
