@@ -10,12 +10,12 @@ D0_GDS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/d0/final.gds)
 D0_MACRO_LEFS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/d0/$(level).lef)
 D0_LIBS := $(foreach corner,slow typical fast,$(D0)/$(LEVEL).$(corner).lib)
 
-# Spare groups: an 18 um reach over the level, 13 um over its control logic, which leaves about 2 um for a
+# Spare groups: a 17.5 um reach over the level, 12.5 um over its control logic, which leaves 2.5 um for a
 # group's own width inside the 20 um that every standing cell must have. Caps: 2% of a partition's cells
 # and 8% of the top's own.
 D0_GROUP_CELLS := 13
-D0_REACH := 18
-D0_CONTROL_REACH := 13
+D0_REACH := 17.5
+D0_CONTROL_REACH := 12.5
 D0_SPARE_MOST_qr_slice := 2
 D0_SPARE_MOST_vector_partition := 2
 D0_SPARE_MOST_bfw_top := 8
@@ -26,11 +26,21 @@ D0_LEFS = $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MAC
 
 .PHONY: d0 d0-gds d0-views d0-all
 
-$(D0)/sites.txt: $(C0)/final.def scripts/spare_sites.py
-	@mkdir -p $(D0)
-	$(PYTHON) scripts/spare_sites.py $(LEVEL) $(C0)/final.def --lef $(D0_LEFS) --blocks $(BLOCKS_$(LEVEL)) \
-		--reach $(D0_REACH) --control-reach $(D0_CONTROL_REACH) --control $(D0_CONTROL_$(LEVEL)) \
-		--group-cells $(D0_GROUP_CELLS) --most-pct $(D0_SPARE_MOST_$(LEVEL)) --out $@.new && mv $@.new $@
+$(D0)/:
+	mkdir -p $@
+
+D0_SITES_ARGS = $(LEVEL) $(C0)/final.def --lef $(D0_LEFS) --blocks $(BLOCKS_$(LEVEL)) --reach $(D0_REACH) \
+	--control-reach $(D0_CONTROL_REACH) --control $(D0_CONTROL_$(LEVEL)) --group-cells $(D0_GROUP_CELLS) \
+	--most-pct $(D0_SPARE_MOST_$(LEVEL))
+
+# The sites are chosen again when the C0 layout, the script or its settings change.
+$(D0)/sites.sum: $(C0)/final.def FORCE | $(D0)/
+	$(file >$@.new,$(D0_SITES_ARGS))
+	@sha256sum scripts/spare_sites.py $(C0)/final.def >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(D0)/sites.txt: $(D0)/sites.sum
+	$(PYTHON) scripts/spare_sites.py $(D0_SITES_ARGS) --out $@.new && mv $@.new $@
 
 $(D0)/eco.sum: $(C0)/final.odb $(D0)/sites.txt $(D0_VIEWS_$(LEVEL)) FORCE
 	$(call inputs_sum,$@,flow/d0/spares.tcl $(D0_SETUP) $(D0_VIEWS_$(LEVEL)) $(D0)/sites.txt $(C0)/final.odb $(C0)/final.spef)
@@ -72,3 +82,17 @@ d0-views: d0-gds $(D0)/$(LEVEL).lef $(D0_LIBS)
 # Partitions first, as the top's ECO times them by their D0 views
 d0-all: c0-all
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) d0-views &&) true
+
+# Each level's D0 netlist proved equal to its C0 netlist, register by register; the pass file is written on a
+# proof alone
+D0_BLOCK_LIBS_qr_slice = $(MACRO_LIBS_qr_slice)
+D0_BLOCK_LIBS_vector_partition = $(MACRO_LIBS_vector_partition)
+D0_BLOCK_LIBS_bfw_top = $(foreach level,$(B0_PARTITIONS),build/$(level)/d0/$(level).slow.lib)
+$(D0)/equivalence.pass: $(D0)/final.odb $(C0)/final.v
+	$(call prove_netlists_equal,$(D0)/eqcheck,$(C0)/final.v,$(D0)/final.v,$(D0_BLOCK_LIBS_$(LEVEL)))
+	touch $@
+
+$(D0)/equivalence.pass: private THREADS := $(D0_THREADS)
+
+.PHONY: d0-equivalence
+d0-equivalence: $(D0)/equivalence.pass

@@ -4,18 +4,21 @@ SIGNOFF_LEVELS := qr_slice vector_partition bfw_top
 PARTITION_LEVELS := qr_slice vector_partition
 
 # Revision: a0 is the routed flow's layout in build/LEVEL, b0 the hold and transition ECO's in build/LEVEL/b0,
-# c0 the port-muting ECO's in build/LEVEL/c0, each with its sign-off configurations. C0 keeps B0's mode
-# constraints. REV=b0 or REV=c0 runs the targets below on that revision.
+# c0 the port-muting ECO's in build/LEVEL/c0, d0 the spare cells' in build/LEVEL/d0, each with its sign-off
+# configurations. C0 and D0 keep B0's mode constraints. REV=b0, c0 or d0 runs the targets below on that
+# revision.
 REV ?= a0
-SIGNOFF_REVISIONS ?= a0 b0 c0
-ifeq ($(filter $(REV),a0 b0 c0),)
-$(error REV is a0, b0 or c0, not $(REV))
+SIGNOFF_REVISIONS ?= a0 b0 c0 d0
+ifeq ($(filter $(REV),a0 b0 c0 d0),)
+$(error REV is a0, b0, c0 or d0, not $(REV))
 endif
 REV_SUFFIX_b0 := .b0
 REV_SUFFIX_c0 := .c0
+REV_SUFFIX_d0 := .d0
 REV_SUFFIX = $(REV_SUFFIX_$(REV))
 REV_SDC_SUFFIX_b0 := .b0
 REV_SDC_SUFFIX_c0 := .b0
+REV_SDC_SUFFIX_d0 := .b0
 # $(call rev_build,LEVEL): folder of a level's routed files, with its slash
 rev_build = build/$(1)/$(if $(REV_SUFFIX),$(REV)/)
 # $(call rev_sdc,LEVEL,MODE)
@@ -24,9 +27,11 @@ rev_sdc = constraints/$(1)$(REV_SDC_SUFFIX_$(REV)).$(2).sdc
 REV_SETUP_a0 := flow/setup.tcl
 REV_SETUP_b0 := flow/eco/common.tcl
 REV_SETUP_c0 := flow/c0/setup.tcl
+REV_SETUP_d0 := flow/d0/setup.tcl
 REV_BUILD_a0 := signoff-build
 REV_BUILD_b0 := b0-all
 REV_BUILD_c0 := c0-all
+REV_BUILD_d0 := d0-all
 
 OWN = build/checks/own$(if $(REV_SUFFIX),/$(REV))
 OWN_SUMMARY = $(OWN)/summary.txt
@@ -199,6 +204,8 @@ signoff-own:
 		$(SUBMAKE) eco-changes LEVEL=$(level);))
 	@$(if $(filter d0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) spare_reach $(OWN)/spare_reach_$(level).log -- \
 		$(SUBMAKE) spare-reach LEVEL=$(level);))
+	@$(if $(filter d0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) d0_equivalence $(OWN)/d0_equivalence_$(level).log -- \
+		$(SUBMAKE) d0-equivalence LEVEL=$(level);))
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_kept $(OWN)/c0_kept.log -- $(SUBMAKE) c0-kept;)
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_equivalence $(OWN)/c0_equivalence.log -- \
 		$(SUBMAKE) LEVEL=vector_partition c0-equivalence;)
