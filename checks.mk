@@ -44,8 +44,12 @@ endef
 SCAN_NETLISTS_a0 := detail.v global.v
 SCAN_NETLISTS_b0 := b0/final.v
 SCAN_NETLISTS_c0 := c0/final.v
+SCAN_NETLISTS_d0 := d0/final.v
+SCAN_NETLISTS_d1 := d1/final.v
 SCAN_NETLISTS = $(SCAN_NETLISTS_$(REV))
 SCAN_CHAIN_FILE_c0 := c0/
+SCAN_CHAIN_FILE_d0 := d0/
+SCAN_CHAIN_FILE_d1 := d1/
 SCAN_CHAIN_FILE = $(SCAN_CHAIN_FILE_$(REV))scan_stitch.chains
 SCAN_OUT = $(CHECK_OUT)/scan_shift$(if $(REV_SUFFIX),/$(REV))
 
@@ -99,18 +103,22 @@ define reset_x
 	@$(PYTHON) scripts/reset_x/reset_x.py judge $(1) $(2)
 endef
 
-# C0 simulates the patched copy that make c0-source writes
+# C0 simulates the patched copy that make c0-source writes, D0 the same RTL, and D1 the copy of make d1-source
 RESET_RTL_c0 = $(addprefix build/c0/src/,$(RESET_RTL)) \
 	$(addprefix build/c0/src/,$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' eco/c0/rtl.patch | xargs -r -n1 sh -c '[ -e "$$0" ] || echo "$$0"'))
+RESET_RTL_d0 = $(RESET_RTL_c0)
+RESET_RTL_d1 = $(subst build/c0/src/,build/d1/src/,$(RESET_RTL_c0))
 
 reset-x:
-	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x$(if $(filter c0,$(REV)),_c0),$(or $(RESET_RTL_$(REV)),$(RESET_RTL)),\
+	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x$(if $(filter c0 d0 d1,$(REV)),_$(REV)),$(or $(RESET_RTL_$(REV)),$(RESET_RTL)),\
 		$(RESET_MODELS),$(RESET_OUTPUTS),$(RESET_TOP_OUTPUTS))
 
 # The same on the netlists of the three levels: A0's synthesized ones, and the ECOs' routed ones
 RESET_NETLIST_a0 := synth.v
 RESET_NETLIST_b0 := b0/final.v
 RESET_NETLIST_c0 := c0/final.v
+RESET_NETLIST_d0 := d0/final.v
+RESET_NETLIST_d1 := d1/final.v
 
 reset-x-netlist:
 	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x_netlist$(if $(REV_SUFFIX),_$(REV)),\

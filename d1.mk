@@ -42,3 +42,77 @@ d1-synth:
 endif
 
 -include d1_tests.mk
+
+# D1 layout of the top: the idle word built from spare cells on the routed D0 database, metal only. The
+# partitions' D1 files are their D0 files, copied, and are not signed off again.
+D1_HELD_LAYERS := V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+D1_LIBS := $(foreach corner,slow typical fast,$(D1)/$(LEVEL).$(corner).lib)
+D1_COPIED := final.def final.v final.odb final.spef final.sdc final.gds scan_stitch.chains $(LEVEL).lef \
+	$(LEVEL).slow.lib $(LEVEL).typical.lib $(LEVEL).fast.lib
+
+.PHONY: d1 d1-gds d1-views d1-copy d1-all d1-equivalence d1-metal-only
+
+ifeq ($(LEVEL),bfw_top)
+$(D1)/eco.sum: $(D0)/final.odb $(D0_VIEWS_bfw_top) FORCE
+	$(call inputs_sum,$@,flow/d1/idle_word.tcl $(D0_SETUP) $(D0_VIEWS_bfw_top) $(D0)/final.odb $(D0)/final.spef)
+
+$(D1)/eco.odb: $(D1)/eco.sum
+	$(call layout,flow/d1/idle_word.tcl,$(D0)/final.odb,$(D1)/eco)
+
+$(D1)/final.sum: $(D1)/eco.odb FORCE
+	$(call inputs_sum,$@,flow/d0/final.tcl flow/eco/final.tcl $(D0_SETUP) $(D0_VIEWS_bfw_top) $(D1)/eco.odb)
+
+$(D1)/final.odb: $(D1)/final.sum
+	$(call layout,flow/d0/final.tcl,$(D1)/eco.odb,$(D1)/final)
+
+$(D1)/scan_stitch.chains: $(D0)/scan_stitch.chains
+	cp $< $@
+
+$(D1)/$(LEVEL).lef: $(D0)/$(LEVEL).lef
+	cp $< $@
+
+$(D1)/views.sum: $(D1)/final.odb FORCE
+	$(call inputs_sum,$@,flow/d0/views.tcl flow/eco/views.tcl $(D0_SETUP) $(D0_VIEWS_bfw_top) $(D1)/final.odb)
+
+$(D1_LIBS): $(D1)/$(LEVEL).%.lib: $(D1)/views.sum
+	$(call layout,flow/d0/views.tcl,$(D1)/final.odb,$(D1)/$(LEVEL).$*)
+
+$(D1)/final.gds: $(D1)/final.odb scripts/merge_gds.py $(D0_GDS_bfw_top)
+	$(call merge_gds,$(D1)/final.def,$(D0_MACRO_LEFS_bfw_top),$(D0_GDS_bfw_top),$@)
+
+$(D1)/eco.sum $(D1)/eco.odb $(D1)/final.sum $(D1)/final.odb $(D1)/views.sum $(D1_LIBS): private THREADS := $(D0_THREADS)
+$(D1)/eco.sum $(D1)/eco.odb $(D1)/final.sum $(D1)/final.odb $(D1)/views.sum $(D1_LIBS): private FLOW_SDC := $(B0_SDC)
+
+# Every cell of D0 in its place, fill included, nothing changed from V4 up, and the standing wiring of each
+# net that only gained pins kept
+d1-metal-only: $(D1)/final.odb
+	@$(PYTHON) scripts/own_checks/metal_only.py $(LEVEL) $(D0)/final.def $(D1)/final.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --held $(D1_HELD_LAYERS) --nets $(D1)/eco.nets
+
+# The D1 netlist proved equal to the D1 patched RTL, scan_en held low, with A0's synthesis stages as hints
+$(D1)/rtl.f: $(D1_SRC)/applied
+	@mkdir -p $(D1)
+	printf '%s\n' $(D1_SYNTH_FILES) > $@
+
+$(D1)/equivalence.pass: $(D1)/final.odb $(D1)/rtl.f
+	$(call prove_equal,$(D1),final.v,$(BUILD)/stages)
+	touch $@
+
+$(D1)/equivalence.pass: private THREADS := $(D0_THREADS)
+
+d1: $(D1)/final.odb $(D1)/scan_stitch.chains
+d1-gds: d1 $(D1)/final.gds
+d1-views: d1-gds $(D1)/$(LEVEL).lef $(D1_LIBS)
+d1-equivalence: $(D1)/equivalence.pass
+else
+$(D1)/copied: $(D0)/final.odb $(D0)/final.gds $(D0)/$(LEVEL).lef $(D0_LIBS) $(D0)/scan_stitch.chains
+	@mkdir -p $(D1)
+	cp $(addprefix $(D0)/,$(D1_COPIED)) $(D1)/
+	cd $(D1) && sha256sum $(D1_COPIED) > copied
+
+d1-copy: $(D1)/copied
+endif
+
+# The partitions' copies, then the top
+d1-all: d0-all d1-source
+	$(SUBMAKE) LEVEL=qr_slice d1-copy && $(SUBMAKE) LEVEL=vector_partition d1-copy && $(SUBMAKE) LEVEL=bfw_top d1-views

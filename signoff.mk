@@ -4,21 +4,26 @@ SIGNOFF_LEVELS := qr_slice vector_partition bfw_top
 PARTITION_LEVELS := qr_slice vector_partition
 
 # Revision: a0 is the routed flow's layout in build/LEVEL, b0 the hold and transition ECO's in build/LEVEL/b0,
-# c0 the port-muting ECO's in build/LEVEL/c0, d0 the spare cells' in build/LEVEL/d0, each with its sign-off
-# configurations. C0 and D0 keep B0's mode constraints. REV=b0, c0 or d0 runs the targets below on that
-# revision.
+# c0 the port-muting ECO's in build/LEVEL/c0, d0 the spare cells' in build/LEVEL/d0 and d1 the top's metal-only
+# idle word in build/bfw_top/d1, each with its sign-off configurations. C0, D0 and D1 keep B0's mode
+# constraints. REV=b0, c0, d0 or d1 runs the targets below on that revision. In D1 the partitions' folders hold
+# copies of their D0 files, which are not signed off again: the sign-off command runs on the top alone.
 REV ?= a0
-SIGNOFF_REVISIONS ?= a0 b0 c0 d0
-ifeq ($(filter $(REV),a0 b0 c0 d0),)
-$(error REV is a0, b0, c0 or d0, not $(REV))
+SIGNOFF_REVISIONS ?= a0 b0 c0 d0 d1
+ifeq ($(filter $(REV),a0 b0 c0 d0 d1),)
+$(error REV is a0, b0, c0, d0 or d1, not $(REV))
 endif
+REV_LEVELS = $(or $(REV_LEVELS_$(REV)),$(SIGNOFF_LEVELS))
+REV_LEVELS_d1 := bfw_top
 REV_SUFFIX_b0 := .b0
 REV_SUFFIX_c0 := .c0
 REV_SUFFIX_d0 := .d0
+REV_SUFFIX_d1 := .d1
 REV_SUFFIX = $(REV_SUFFIX_$(REV))
 REV_SDC_SUFFIX_b0 := .b0
 REV_SDC_SUFFIX_c0 := .b0
 REV_SDC_SUFFIX_d0 := .b0
+REV_SDC_SUFFIX_d1 := .b0
 # $(call rev_build,LEVEL): folder of a level's routed files, with its slash
 rev_build = build/$(1)/$(if $(REV_SUFFIX),$(REV)/)
 # $(call rev_sdc,LEVEL,MODE)
@@ -28,10 +33,12 @@ REV_SETUP_a0 := flow/setup.tcl
 REV_SETUP_b0 := flow/eco/common.tcl
 REV_SETUP_c0 := flow/c0/setup.tcl
 REV_SETUP_d0 := flow/d0/setup.tcl
+REV_SETUP_d1 := flow/d0/setup.tcl
 REV_BUILD_a0 := signoff-build
 REV_BUILD_b0 := b0-all
 REV_BUILD_c0 := c0-all
 REV_BUILD_d0 := d0-all
+REV_BUILD_d1 := d1-all
 
 OWN = build/checks/own$(if $(REV_SUFFIX),/$(REV))
 OWN_SUMMARY = $(OWN)/summary.txt
@@ -50,7 +57,9 @@ HOLD_SHARE_qr_slice := 8
 HOLD_SHARE_vector_partition := 10
 HOLD_SHARE_bfw_top := 8
 # The top first
-IR_SHARES = bfw_top$(REV_SUFFIX)=2.5 qr_slice$(REV_SUFFIX)=0.5 vector_partition$(REV_SUFFIX)=0.5
+# D1's partitions are their D0 runs.
+IR_PARTITION_SUFFIX = $(if $(filter d1,$(REV)),.d0,$(REV_SUFFIX))
+IR_SHARES = bfw_top$(REV_SUFFIX)=2.5 qr_slice$(IR_PARTITION_SUFFIX)=0.5 vector_partition$(IR_PARTITION_SUFFIX)=0.5
 BLOCKS_qr_slice := fakeregfile_128x64
 BLOCKS_vector_partition := fakeram_256x128 fakeram7_64x256
 BLOCKS_bfw_top := qr_slice vector_partition
@@ -144,10 +153,12 @@ ir-split:
 ECO_START_b0 := final.def
 ECO_START_c0 := b0/final.def
 ECO_START_d0 := c0/final.def
+ECO_START_d1 := d0/final.def
 ECO_LIMITS_b0 = --added-limit $(B0_ADDED_LIMIT_$(LEVEL)) --moved-limit $(B0_MOVED_LIMIT)
 ECO_LIMITS_c0 = $(C0_LIMITS_$(LEVEL))
 D0_REPAIR_LIMIT_PCT := 0.2
 ECO_LIMITS_d0 = --spare-limit $(SPARE_MAX_PCT_$(LEVEL)) --repair-limit $(D0_REPAIR_LIMIT_PCT) --moved-limit 0
+ECO_LIMITS_d1 = --added-limit 0 --added-most 0 --moved-limit 0
 ECO_REV ?= $(REV)
 ECO_BEFORE ?= build/$(LEVEL)/$(ECO_START_$(ECO_REV))
 ECO_AFTER ?= $(call rev_build,$(LEVEL))final.def
@@ -202,8 +213,10 @@ signoff-own:
 	@$(RECORD) ir_split $(OWN)/ir_split.log -- $(SUBMAKE) ir-split
 	@$(if $(REV_SUFFIX),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) eco_changes $(OWN)/eco_changes_$(level).log -- \
 		$(SUBMAKE) eco-changes LEVEL=$(level);))
-	@$(if $(filter d0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) spare_reach $(OWN)/spare_reach_$(level).log -- \
-		$(SUBMAKE) spare-reach LEVEL=$(level);))
+	@$(if $(filter d0 d1,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) spare_reach $(OWN)/spare_reach_$(level).log -- \
+		$(SUBMAKE) spare-reach LEVEL=$(level) $(if $(filter d1,$(REV)),$(if $(filter bfw_top,$(level)),SPARE_FLAGS=));))
+	@$(if $(filter d1,$(REV)),$(RECORD) metal_only $(OWN)/metal_only.log -- $(SUBMAKE) LEVEL=bfw_top d1-metal-only;)
+	@$(if $(filter d1,$(REV)),$(RECORD) d1_equivalence $(OWN)/d1_equivalence.log -- $(SUBMAKE) LEVEL=bfw_top d1-equivalence;)
 	@$(if $(filter d0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) d0_equivalence $(OWN)/d0_equivalence_$(level).log -- \
 		$(SUBMAKE) d0-equivalence LEVEL=$(level);))
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_kept $(OWN)/c0_kept.log -- $(SUBMAKE) c0-kept;)
@@ -231,7 +244,7 @@ signoff-revision:
 	@rm -f $(OWN_SUMMARY)
 	@$(RECORD) build $(OWN)/build.log -- $(SUBMAKE) $(REV_BUILD_$(REV)) || true
 	@if grep -q '^BUILD FAIL' $(OWN_SUMMARY); then $(RECORD) --close; fi
-	@$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) $(level)$(REV_SUFFIX) $(OWN)/signoff_$(level).log --only SIGNOFF -- \
+	@$(foreach level,$(REV_LEVELS),$(RECORD) $(level)$(REV_SUFFIX) $(OWN)/signoff_$(level).log --only SIGNOFF -- \
 		$(SIGNOFF) run signoff/$(level)$(REV_SUFFIX).toml $(SIGNOFF_FLAGS);)
 	@$(SUBMAKE) signoff-own
 	@$(RECORD) --close
