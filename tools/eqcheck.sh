@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Proof of a layout netlist against the RTL: eqcheck.sh LEVEL BUILD NETLIST FILELIST "MACRO_LIBS" CLOCKS [HINTS]
-# HINTS is the folder of synthesis stages that guides the search, BUILD/stages unless given.
+# ["BLACK_BOXES"]. HINTS is the folder of synthesis stages that guides the search, BUILD/stages unless given or
+# empty. BLACK_BOXES are the modules kept as boxes, as in synthesis: the top's partitions.
 set -euo pipefail
 level=$1 build=$(realpath "$2") netlist=$3 file_list=$4 macro_libs=$5 clocks=$6
 hints=$(realpath "${7:-$build/stages}")
+box_flags=$(for box in ${8:-}; do printf -- '--blackbox %s ' "$box"; done)
 lib_dir=$PLATFORM_DIR/lib/NLDM
 work=$build/eqcheck
 rm -rf "$work"
@@ -13,7 +15,7 @@ libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.li
 lib_flags=$(for lib in $libs $macro_libs; do printf -- '--lib %s ' "$lib"; done)
 
 # Reference without the scan outputs, which only the layout drives
-gatesyn ref --top "$level" $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --top "$level" $lib_flags $box_flags --remove-port scan_out --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $(grep -v '^#' "$file_list") > "$work/ref.log" 2>&1
 
 # What the reference leaves open, which golden_x below lets pass

@@ -3,7 +3,8 @@
 # eqcheck_netlists.sh LEVEL WORK GOLDEN CANDIDATE "BLOCK_LIBS" CLOCKS
 # BLOCK_LIBS are the views of the macros or partitions, which both netlists hold as boxes.
 set -euo pipefail
-level=$1 work=$2 golden=$3 candidate=$4 block_libs=$5 clocks=$6
+level=$1 work=$2 golden=$3 candidate=$4 clocks=$6
+block_libs=$(for lib in $5; do realpath "$lib"; done)
 lib_dir=$PLATFORM_DIR/lib/NLDM
 rm -rf "$work"
 mkdir -p "$work/in"
