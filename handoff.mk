@@ -13,6 +13,7 @@ handoff-build:
 	$(foreach level,$(PARTITION_LEVELS),$(SUBMAKE) LEVEL=$(level) views &&) $(SUBMAKE) LEVEL=bfw_top views
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) b0-views &&) true
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) $(C0_BUILD_$(level)) &&) true
+	$(SUBMAKE) d1-all
 
 handoff: handoff-build
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),\

@@ -298,8 +298,16 @@ define must_pass
 	fi
 endef
 
+# D0's netlist proof: a spare group with open outputs passes, a gate fed one input twice fails
+NETLIST_FIXTURES := $(FIXTURES)/netlist_equivalence
+NETLIST_PROOF = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=2 tools/eqcheck_netlists.sh pair $(SELFTEST)/netlist_$(1) \
+	$(NETLIST_FIXTURES)/golden.v $(NETLIST_FIXTURES)/$(1).v "" clk
+
 # The spare-aware checks, also on their own: make spare-selftest
 spare-selftest:
+	$(call must_pass,netlist_equivalence_spares,NETLIST EQUIVALENCE PASS: EQUIVALENT.* 3 registers paired.* 1 spare flops,\
+		$(call NETLIST_PROOF,spares))
+	$(call must_fail,netlist_equivalence_swapped,Verdict: NOT-EQUIVALENT,$(call NETLIST_PROOF,swapped))
 	$(call must_pass,spare_reach_good,SPARE REACH PASS good: 2 groups,$(call SPARE_REACH_FIXTURE,good,600,--unused))
 	$(call must_fail,spare_reach_far,SPARE REACH FAIL far: 1 cells without a group within 20 um.* worst far_0 at 25.0 um,\
 		$(call SPARE_REACH_FIXTURE,far,600,--unused))
