@@ -17,7 +17,7 @@ d1-unit:
 	@FOUR_STATE_SIM="$(FOUR_STATE_SIM)" D1_RTL="$(D1_RTL)" sh eco/d1/unit/run.sh
 
 # The unit testbench must reject the C0 decoder, which drops a packet at an idle word. The selftests go first,
-# so that build/d1/unit keeps the logs of the patched copy.
+# so that build/d1/unit keeps the logs of the patched copy. Then the top bench on the patched copy.
 ci-d1: c0-source
 	@mkdir -p build/d1
 	@sed '$$s/$$/0/' eco/d1/cases.patch > build/d1/cases.stale
@@ -27,5 +27,6 @@ ci-d1: c0-source
 		$(MAKE) --no-print-directory d1-unit D1_RTL=$(CURDIR)/$(C0_SRC)/rtl)
 	$(MAKE) d1-cases-check
 	$(MAKE) d1-unit
+	$(SIGNOFF) run signoff/bfw_top.d1.toml --only lock,design,bench
 
 ci: ci-d1
