@@ -23,7 +23,7 @@ set group_cells {
   tielo TIELOx1_ASAP7_75t_L
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_width [expr {round(2.4 * $units)}]
+set row_width [expr {round(1.7 * $units)}]
 
 # Sites from scripts/spare_sites.py: number, x and y in um, and why the site was chosen
 set channel [open [file join [file dirname $out] sites.txt]]
@@ -40,7 +40,7 @@ foreach site $sites {
   set prefix [format spare_g%03d $number]
   set tie [odb::dbNet_create $block ${prefix}_lo]
 
-  # The group's cells in short rows, so that it stays about 2.4 um wide and a few rows tall
+  # The group's cells in short rows, so that it stays about 1.7 um wide and a few rows tall
   set placed {}
   set column 0
   set row 0
