@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Proof of one layout netlist against another of the same level, register by register:
-# eqcheck_netlists.sh LEVEL WORK GOLDEN CANDIDATE "BLOCK_LIBS" CLOCKS
-# BLOCK_LIBS are the views of the macros or partitions, which both netlists hold as boxes.
+# eqcheck_netlists.sh LEVEL WORK GOLDEN CANDIDATE "BLOCK_LIBS" CLOCKS [scan]
+# BLOCK_LIBS are the views of the macros or partitions, which both netlists hold as boxes. With "scan", the
+# golden is a netlist without the layout's chains: scan_en is held low and scan_out is compared on neither.
 set -euo pipefail
-level=$1 work=$2 golden=$3 candidate=$4 clocks=$6
+level=$1 work=$2 golden=$3 candidate=$4 clocks=$6 scan=${7:-}
 block_libs=$(for lib in $5; do realpath "$lib"; done)
 lib_dir=$PLATFORM_DIR/lib/NLDM
 rm -rf "$work"
@@ -12,20 +13,27 @@ work=$(realpath "$work")
 
 libs=$(ls $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_SS_nldm_*.lib* $lib_dir/asap7sc7p5t_{INVBUF,SEQ}_RVT_SS_nldm_*.lib* | sort -u)
 
-# Copies without the physical cells, which have no function
+# Copies without the physical cells, which have no function, and with scan, scan_out as an inner wire
 for side in golden candidate; do
-  python3 - "${!side}" "$work/in/$side.v" <<'PYTHON'
+  python3 - "${!side}" "$work/in/$side.v" "$scan" "$level" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w* \S+ \([^;]*\);\n", "", text, flags=re.M)
+if sys.argv[3] == "scan":
+    header = re.search(rf"^module\s+{sys.argv[4]}\s*\((.*?)\);", text, re.M | re.S)
+    ports = ", ".join(port.strip() for port in header.group(1).split(",") if port.strip() != "scan_out")
+    text = text[:header.start(1)] + ports + text[header.end(1):]
+    body = re.compile(r"^(\s*)output(\s+\[\d+:0\]\s+scan_out;)", re.M)
+    found = body.search(text, header.end())
+    text = text[:found.start()] + found.group(1) + "wire" + found.group(2) + text[found.end():]
 open(sys.argv[2], "w").write(text)
 PYTHON
 done
 
 # Job. Both netlists carry the same scan chains, so nothing is held, and every register must have its
-# partner of the same name with equal inputs (registers: paired), which is the strict claim. The only key
-# that eqcheck marks as letting something off is control_rule, off for the top alone, which has two clocks;
-# glitches and crossings are then unchecked.
+# partner of the same name with equal inputs (registers: paired), which is the strict claim. Keys that
+# eqcheck marks as letting something off: control_rule, off for the top alone, which has two clocks, so that
+# glitches and crossings are unchecked; and with scan, constants, which holds scan_en low.
 quote() { printf "'%s'" "$1"; }
 {
   echo "input_paths: ['in/golden.v', 'in/candidate.v']"
@@ -33,6 +41,7 @@ quote() { printf "'%s'" "$1"; }
   echo "verilog_design2_top: '$level'"
   echo "liberty_files: [$(for lib in $libs $block_libs; do quote "$lib"; echo -n ', '; done | sed 's/, $//')]"
   echo "registers: paired"
+  [ "$scan" = scan ] && echo "constants: {scan_en: 0}"
   echo "clock: [$(for clock in $clocks; do quote "$clock"; echo -n ', '; done | sed 's/, $//')]"
   echo "budget_wall_s: 1200"
   echo "threads: ${THREADS:-8}"
