@@ -116,3 +116,13 @@ endif
 # The partitions' copies, then the top
 d1-all: d0-all d1-source
 	$(SUBMAKE) LEVEL=qr_slice d1-copy && $(SUBMAKE) LEVEL=vector_partition d1-copy && $(SUBMAKE) LEVEL=bfw_top d1-views
+
+# The worst setup and hold paths into the registers that the change feeds, D0 and D1 side by side
+.PHONY: d1-paths
+d1-paths:
+	@for rev in d0 d1; do for corner in slow fast; do \
+		LEVEL=bfw_top CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/bfw_top.b0.func.sdc FLOW_SDC=$(B0_SDC) \
+		DATABASE=build/bfw_top/$$rev/final.odb SPEF=build/bfw_top/$$rev/final.spef REPORT=build/bfw_top/d1/paths.$$rev.$$corner.rpt \
+		$(call time_session,scripts/d1_paths.tcl,build/bfw_top/d1/paths.$$rev.$$corner.log) || exit 1; \
+		grep -E '^(setup|hold) ' build/bfw_top/d1/paths.$$rev.$$corner.rpt | sed "s/^/$$rev $$corner /"; \
+	done; done
