@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Proof of a layout netlist against the RTL: eqcheck.sh LEVEL BUILD NETLIST FILELIST "MACRO_LIBS" CLOCKS [HINTS]
-# ["BLACK_BOXES"]. HINTS is the folder of synthesis stages that guides the search, BUILD/stages unless given or
-# empty. BLACK_BOXES are the modules kept as boxes, as in synthesis: the top's partitions.
+# ["BLACK_BOXES"] ["RESETS"]. HINTS is the folder of synthesis stages that guides the search, BUILD/stages
+# unless given or empty. BLACK_BOXES are the modules kept as boxes, as in synthesis: the top's partitions.
+# RESETS, such as "core_rst_n=0 fh_rst_n=0", start both designs from a reset held for eight ticks.
 set -euo pipefail
 level=$1 build=$(realpath "$2") netlist=$3 file_list=$4 macro_libs=$5 clocks=$6
 hints=$(realpath "${7:-$build/stages}")
 box_flags=$(for box in ${8:-}; do printf -- '--blackbox %s ' "$box"; done)
+resets=${9:-}
 lib_dir=$PLATFORM_DIR/lib/NLDM
 work=$build/eqcheck
 rm -rf "$work"
@@ -28,7 +30,8 @@ text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
 text = re.sub(r"\(\s*scan_out\s*,", "(", text, count=1)
 text = re.sub(r",\s*scan_out\s*,", ",", text, count=1)
-text = re.sub(r"^\s*output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
+# A synthesized netlist also joins the partitions' scan outputs to it, so it stays as an inner wire.
+text = re.sub(r"^(\s*)output (\[\d+:0\] scan_out;\n)", r"\1wire \2", text, flags=re.M)
 text = re.sub(r"^\s*assign scan_out\[\d+\] = .*;\n", "", text, flags=re.M)
 # Routed netlists drive scan_out through port buffers: their outputs are left open.
 text = re.sub(r"\.(\w+)\(\s*scan_out\[\d+\]\s*\)", r".\1()", text)
@@ -51,6 +54,8 @@ cp -r "$hints" "$work/in/stages"
 #                    any value there. Under free the netlist would have to match every value of such an
 #                    x, which no relation between the registers meets, and the search runs out of budget.
 #   control_rule     Off only with several clocks; glitches and crossings are then unchecked.
+#   reset            Given for the top, whose FIFO pointers and synchronizers relate to the RTL's only from
+#   reset_cycles     a reset; without it the search finds no relation between the registers.
 quote() { printf "'%s'" "$1"; }
 {
   echo "input_paths:"
@@ -70,6 +75,10 @@ quote() { printf "'%s'" "$1"; }
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
   [ "$(echo $clocks | wc -w)" -gt 1 ] && echo "control_rule: off"
+  if [ -n "$resets" ]; then
+    echo "reset: {$(for reset in $resets; do echo -n "${reset%%=*}: ${reset#*=}, "; done | sed 's/, $//')}"
+    echo "reset_cycles: 8"
+  fi
   true
 } > "$work/job.yaml"
 

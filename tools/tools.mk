@@ -16,12 +16,13 @@ layout = LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) IN=$(2
 layout_check = LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_SDC) IN=$(2) REPORT=$(3) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(3).log 2>&1
 
-# $(call prove_equal,BUILD,NETLIST[,HINTS]): the layout netlist against the RTL, scan_en held low, with the
-# synthesis stages in HINTS (BUILD/stages unless given) guiding the search and the level's black boxes as boxes
+# $(call prove_equal,BUILD,NETLIST[,HINTS[,RESETS]]): the layout netlist against the RTL, scan_en held low, with
+# the synthesis stages in HINTS (BUILD/stages unless given) guiding the search, the level's black boxes as boxes
+# and both designs started from RESETS where given
 prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh $(LEVEL) $(1) $(1)/$(2) $(1)/rtl.f \
-	"$(MACRO_LIBS_$(LEVEL))" "$(CLOCKS_$(LEVEL))" "$(3)" "$(BLACK_BOXES_$(LEVEL))" > $(1)/eqcheck.log 2>&1
+	"$(MACRO_LIBS_$(LEVEL))" "$(CLOCKS_$(LEVEL))" "$(3)" "$(BLACK_BOXES_$(LEVEL))" "$(4)" > $(1)/eqcheck.log 2>&1
 
-# $(call prove_netlists_equal,WORK,GOLDEN,CANDIDATE,BLOCK_LIBS): two layout netlists of a level, register by
-# register
+# $(call prove_netlists_equal,WORK,GOLDEN,CANDIDATE,BLOCK_LIBS[,scan]): two netlists of a level, register by
+# register; with scan the golden has no chains
 prove_netlists_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_netlists.sh $(LEVEL) $(1) $(2) $(3) \
-	"$(4)" "$(CLOCKS_$(LEVEL))" > $(1).log 2>&1
+	"$(4)" "$(CLOCKS_$(LEVEL))" $(5) > $(1).log 2>&1
