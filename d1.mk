@@ -89,16 +89,20 @@ d1-metal-only: $(D1)/final.odb
 	@$(PYTHON) scripts/own_checks/metal_only.py $(LEVEL) $(D0)/final.def $(D1)/final.def \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --held $(D1_HELD_LAYERS) --nets $(D1)/eco.nets
 
-# The D1 netlist proved equal to the D1 patched RTL, scan_en held low, with A0's synthesis stages as hints
-$(D1)/rtl.f: $(D1_SRC)/applied
-	@mkdir -p $(D1)
-	printf '%s\n' $(D1_SYNTH_FILES) > $@
-
-$(D1)/equivalence.pass: $(D1)/final.odb $(D1)/rtl.f
-	$(call prove_equal,$(D1),final.v,$(BUILD)/stages)
+# The D1 netlist proved equal to the D1 patched RTL in two steps, scan_en held low: the synthesis of the patched
+# RTL against the RTL, from the resets, with its own stages as hints; then the layout netlist against that
+# synthesis, register by register. The layout against the RTL in one proof ends with no answer in the CSI
+# path, which D1 does not touch (runs/d1_eco.rst).
+D1_RESETS := core_rst_n=0 fh_rst_n=0
+$(D1)/synth_equivalence.pass: $(D1)/synth.v
+	$(call prove_equal,$(D1),synth.v,$(D1)/stages,$(D1_RESETS))
 	touch $@
 
-$(D1)/equivalence.pass: private THREADS := $(D0_THREADS)
+$(D1)/equivalence.pass: $(D1)/final.odb $(D1)/synth_equivalence.pass
+	$(call prove_netlists_equal,$(D1)/eqcheck_layout,$(D1)/synth.v,$(D1)/final.v,$(D0_BLOCK_LIBS_bfw_top),scan)
+	touch $@
+
+$(D1)/equivalence.pass $(D1)/synth_equivalence.pass: private THREADS := $(D0_THREADS)
 
 d1: $(D1)/final.odb $(D1)/scan_stitch.chains
 d1-gds: d1 $(D1)/final.gds
