@@ -308,6 +308,9 @@ spare-selftest:
 	$(call must_pass,netlist_equivalence_spares,NETLIST EQUIVALENCE PASS: EQUIVALENT.* 3 registers paired.* 1 spare flops,\
 		$(call NETLIST_PROOF,spares))
 	$(call must_fail,netlist_equivalence_swapped,Verdict: NOT-EQUIVALENT,$(call NETLIST_PROOF,swapped))
+	$(call must_fail,metal_only,METAL ONLY FAIL toy: 2 wires or vias changed on the held layers.* high: wire on M5,\
+		$(PYTHON) scripts/own_checks/metal_only.py toy $(FIXTURES)/metal_only/before.def $(FIXTURES)/metal_only/after.def \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --held V4 M5 --nets $(FIXTURES)/metal_only/nets.txt)
 	$(call must_pass,spare_reach_good,SPARE REACH PASS good: 2 groups,$(call SPARE_REACH_FIXTURE,good,600,--unused))
 	$(call must_fail,spare_reach_far,SPARE REACH FAIL far: 1 cells without a group within 20 um.* worst far_0 at 25.0 um,\
 		$(call SPARE_REACH_FIXTURE,far,600,--unused))

@@ -164,6 +164,7 @@ def main():
         findings.append(f"{len(held_changes)} wires or vias changed on the held layers, first {held_changes[0]}")
 
     branched = 0
+    redrawn = 0
     if args.nets:
         with open(args.nets) as text:
             for line in text:
@@ -174,11 +175,13 @@ def main():
                 after = wiring_after.get(("NETS", name), set())
                 lost = [shape for shape in wiring_before[("NETS", name)] if not covered(shape, after)]
                 if lost:
+                    redrawn += 1
                     findings.append(f"standing net {name} lost {len(lost)} of its wires, though it only gained pins")
 
     summary = (f"{len(cells_after)} cells in place; {changed_nets} nets rewired on "
                f"{', '.join(sorted(touched_layers)) or 'no layer'}; held {', '.join(sorted(held))}"
-               + (f"; {branched} standing nets branched with their wiring kept" if args.nets else ""))
+               + (f"; {branched - redrawn} of {branched} standing nets that only gained pins kept all their wiring"
+                  if args.nets else ""))
     finish(NAME, args.level, findings, [summary])
 
 
