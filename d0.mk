@@ -57,11 +57,11 @@ $(D0)/final.odb: $(D0)/final.sum
 # Chains: the spares join none, so C0's stand
 $(D0)/scan_stitch.chains: $(C0)/scan_stitch.chains
 	@mkdir -p $(D0)
-	cp $< $@
+	cp -p $< $@
 
 # Views: C0's abstract, as pins and outline are frozen, and each corner's Liberty in a session of its own
 $(D0)/$(LEVEL).lef: $(C0)/$(LEVEL).lef
-	cp $< $@
+	cp -p $< $@
 
 $(D0)/views.sum: $(D0)/final.odb FORCE
 	$(call inputs_sum,$@,flow/d0/views.tcl flow/eco/views.tcl $(D0_SETUP) $(D0_VIEWS_$(LEVEL)) $(D0)/final.odb)

@@ -66,10 +66,10 @@ $(D1)/final.odb: $(D1)/final.sum
 	$(call layout,flow/d0/final.tcl,$(D1)/eco.odb,$(D1)/final)
 
 $(D1)/scan_stitch.chains: $(D0)/scan_stitch.chains
-	cp $< $@
+	cp -p $< $@
 
 $(D1)/$(LEVEL).lef: $(D0)/$(LEVEL).lef
-	cp $< $@
+	cp -p $< $@
 
 $(D1)/views.sum: $(D1)/final.odb FORCE
 	$(call inputs_sum,$@,flow/d0/views.tcl flow/eco/views.tcl $(D0_SETUP) $(D0_VIEWS_bfw_top) $(D1)/final.odb)
@@ -111,7 +111,7 @@ d1-equivalence: $(D1)/equivalence.pass
 else
 $(D1)/copied: $(D0)/final.odb $(D0)/final.gds $(D0)/$(LEVEL).lef $(D0_LIBS) $(D0)/scan_stitch.chains
 	@mkdir -p $(D1)
-	cp $(addprefix $(D0)/,$(D1_COPIED)) $(D1)/
+	cp -p $(addprefix $(D0)/,$(D1_COPIED)) $(D1)/
 	cd $(D1) && sha256sum $(D1_COPIED) > copied
 
 d1-copy: $(D1)/copied
