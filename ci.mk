@@ -70,5 +70,5 @@ ci-c0:
 	@sed '$$s/$$/0/' eco/c0/cases.patch > build/c0/cases.stale
 	$(call must_fail,c0_cases,C0 CASES FAIL: build/c0/cases.stale differs,$(MAKE) --no-print-directory c0-cases-check C0_CASES=build/c0/cases.stale)
 
-ci: ci-checks ci-selftest ci-c0
+ci: ci-checks ci-selftest ci-c0 spare-selftest
 include signoff.mk

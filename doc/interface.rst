@@ -298,7 +298,9 @@ which writes one table entry. The decoder follows these rules:
 * When ``count`` payload words have arrived, the packet is complete. The
   decoder stops reading the group FIFO until no job is in flight, and then
   commits the packet in one cycle.
-* A fronthaul reset drops an open packet, whatever word the decoder holds.
+* A fronthaul reset drops an open packet, whatever word the decoder holds. A
+  header held in the cycle of the clear is still handled, so its count of 1 to
+  64 opens a new packet.
 
 D1 differs from the earlier revisions in the idle word alone. In A0 to D0 an
 idle word is a word of another type, so it drops an open packet. The fronthaul
@@ -340,7 +342,7 @@ Every word gives one ``grp_done`` when it is finished, at the times given in
      - As A0 to D0
      - One
    * - Any word, at the clear of a fronthaul reset
-     - Packet dropped
+     - Packet dropped. A header held then still opens a new one.
      - As A0 to D0
      - None for a word read before the clear
 

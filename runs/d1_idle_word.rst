@@ -1,0 +1,116 @@
+D1 idle word, a metal-only ECO of the top
+=========================================
+
+D1 teaches the top's decoder the idle word (type 4'hF, *Interface specification*, sections Group and
+configuration words and Configuration packets) as a change of metal alone on the routed D0 top. The RTL patch
+``eco/d1/rtl.patch`` keeps the idle flag in the standing register ``word_decision_ok``: for a decision it holds
+the decision check as before, for any other word it holds "type is 4'hF", decoded as the word is loaded. The
+held word is then idle when the flag is set and it is not a decision, and the held word's drop term (valid, no
+commit pending, not payload), which feeds both ``cfg_discard`` and the clear of ``packet_open``, gains "and
+not idle". No register is added, so the clock tree and the scan chains stay as D0 has them.
+
+Run ``d1_eco`` is ``make LEVEL=bfw_top d1-views`` on ``flow/d1/idle_word.tcl`` of commit 238f9e8, in the
+build that holds the routed D0 layouts of run ``d0_eco``. The ECO stage took 6 s.
+
+The patch in gates
+------------------
+
+The script finds the standing gates from the registers and stops unless the D0 netlist is as the patch
+expects: ``cfg_discard`` fed by an AO32 whose first input is the drop term, the drop term an AO32 with
+``is_payload``'s QN on its A3, ``word_decision_ok`` loaded by an AO32 that takes the check on A2 and A3 and the
+held flag (its own QN inverted) on B1, and ``is_decision`` loaded from bit 62 and an AND3 of bits 63, 61 and 60.
+The nine spare cells come from the two unused groups nearest those gates, ``spare_g043`` (5.2 um away) and
+``spare_g051`` (11.9 um):
+
+============================ ===================================== ======================================
+Spare cell                   Inputs                                Output net
+============================ ===================================== ======================================
+``spare_g043_nor2a``         QN of ``head_data[63]``, ``[62]``     ``d1_type_high``
+``spare_g043_nor2b``         QN of ``head_data[61]``, ``[60]``     ``d1_type_low``
+``spare_g043_aoi22``         both of those; QN of bit 62, the AND3 ``d1_decision_or_idle_n``
+``spare_g043_inva``          ``d1_decision_or_idle_n``             ``d1_decision_or_idle``
+``spare_g051_aoi22``         ``d1_type_high``, ``d1_type_low``;    ``d1_check_or_idle_n``
+                             the decision check twice
+``spare_g051_inva``          ``d1_check_or_idle_n``                ``d1_check_or_idle``
+``spare_g043_nand2a``        held flag, ``is_decision`` QN         ``d1_not_idle``
+``spare_g043_nand2b``        ``is_payload`` QN, ``d1_not_idle``    ``d1_payload_or_idle``
+``spare_g043_invb``          ``d1_payload_or_idle``                ``d1_neither_payload_nor_idle``
+============================ ===================================== ======================================
+
+Three standing pins change net: the load gate's A2 and A3 take ``d1_check_or_idle`` and
+``d1_decision_or_idle``, whose product is "check or idle" and "decision or idle", that is the new value, and
+the drop term's A3 takes ``d1_neither_payload_nor_idle``. So 22 nets change: 9 new ones, 7 standing nets that
+only gain a pin (the four type bits, the AND3 output, the held flag and ``is_decision``'s QN), 2 that lose one
+(``is_payload``'s QN and the decision check) and the two groups' tie nets. No cell is added, removed or moved,
+and the fill stays.
+
+Routing and the held layers
+---------------------------
+
+The changed nets are routed on M2 to M4 only. Nets that lost a pin give up their wires and are routed again
+whole; the others keep theirs for the router to branch from. Detailed routing ended with no violation and
+every held layer as D0 drew it. ``make LEVEL=bfw_top d1-metal-only`` compares the D1 DEF with D0's::
+
+   METAL ONLY FAIL bfw_top: standing net _01627_ lost 7 of its wires, though it only gained pins; standing net
+   _01628_ lost 12 of its wires, though it only gained pins; standing net _01629_ lost 4 of its wires, though it
+   only gained pins (110698 cells in place; 22 nets rewired on M1, M2, M3, M4, V1, V2, V3; held M5, M6, M7, M8,
+   M9, Pad, V4, V5, V6, V7, V8, V9; 4 of 7 standing nets that only gained pins kept all their wiring)
+
+Every cell is in place and nothing changed from V4 up, so D1 costs the masks of M1 to M4 and V1 to V3 alone.
+The miss is the rule that a branched net keeps its standing wiring: the router redrew 1.28 of 1.48 um of
+``head_data[60]``'s QN net, 3.03 of 3.12 um of bit 61's and 0.94 of 3.29 um of bit 62's, all on M1 to M4. The
+router routes a net as a whole once a pin joins it, and we found no way to make it add only a branch. Four
+attempts, each on the same D0 database:
+
+================================================== =============== ===========================================
+Attempt                                            Nets kept whole Held layers
+================================================== =============== ===========================================
+Changed nets routed together (the flow)            4 of 7          unchanged
+The other nets first, then the seven branches      4 of 7          unchanged (bit 61 lost 3 wires, not 12)
+The two groups' roles swapped                      6 of 7          17 clock wires and vias redrawn on M5: fails
+Scratch session, standing wiring as special wiring not finished    a fresh session routed 5,594 nets again
+================================================== =============== ===========================================
+
+The second and third were variants of the ECO script and the fourth a script of its own, none kept in the
+repository. The fourth is the method of sign-off's closing notes: it needs every other net made special in the
+scratch session, and the branch to end on a pin shape over the standing wiring, which a special net cannot
+take, since the router leaves special nets alone. The item stays open in ``signoff/pending``.
+
+Timing
+------
+
+``make d1-paths`` times the worst paths into the three registers that the change feeds, with the B0
+functional constraints on each layout's own extraction (ps):
+
+=========================== ============= ============= ============= =============
+Register (D pin)            Setup SS, D0  Setup SS, D1  Hold FF, D0   Hold FF, D1
+=========================== ============= ============= ============= =============
+``word_decision_ok``        +580.0        +576.3        +35.2         +39.3
+``packet_open``             +578.2        +578.0        +36.3         +36.2
+``cfg_discard``             +545.8        +544.7        +31.1         +31.1
+=========================== ============= ============= ============= =============
+
+D1's worst setup path into ``word_decision_ok`` now starts at the group FIFO's head register (bit 12), through
+the spare gates. The level's flow figures are D0's: setup +87.3 ps at SS, hold +2.8 ps at FF.
+
+Equivalence
+-----------
+
+The D1 netlist is proved equal to the D1 patched RTL in two steps (``make LEVEL=bfw_top d1-equivalence``, run
+``d1_equivalence``):
+
+- The synthesis of the patched RTL (``build/bfw_top/d1/synth.v``, 3,361 registers, the same names as A0's)
+  against the RTL, scan_en held low, both started from ``core_rst_n`` and ``fh_rst_n`` held low for eight ticks,
+  with that synthesis's own stages as hints: EQUIVALENT in a few seconds.
+- The D1 layout netlist against that synthesis, register by register, scan_en held low and scan_out left out:
+  EQUIVALENT, 3,384 registers paired and the 85 spare flops alone without a partner, 7,908 compare points.
+
+The layout netlist against the RTL in one proof ended with no answer after 814 s with the resets named (and
+after 600 s without them): the points that the search could not relate lie in the CSI path
+(``u_csi_head``, ``u_vector.csi_*``), which D1 does not touch. The same two-step proof fails on the D0
+netlist, which lacks the change (run ``d1_equiv_bad``)::
+
+   diagnosis: points that differ, with registers paired by name or behaviour (3):
+   u_cfg_decoder.cfg_discard$_DFF_P_:data, u_cfg_decoder.packet_open$_DFFE_PP_:data,
+   u_cfg_decoder.word_decision_ok$_DFFE_PP_:data
+   Verdict: NOT-EQUIVALENT (exit 1)
