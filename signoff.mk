@@ -230,18 +230,22 @@ signoff-own:
 
 # Every revision, each with a summary of its own. B0 starts from A0's routed databases and C0 from B0's.
 signoff:
-	@status=0; for rev in $(SIGNOFF_REVISIONS); do $(SUBMAKE) signoff-revision REV=$$rev || status=1; done; \
+	@start=$$(date +%s); status=0; \
+	for rev in $(SIGNOFF_REVISIONS); do $(SUBMAKE) signoff-revision REV=$$rev || status=1; done; \
 	for rev in $(SIGNOFF_REVISIONS); do \
-		summary=build/checks/own$$([ $$rev = a0 ] || echo /$$rev)/summary.txt; \
-		grep -E '^SIGNOFF ' $$summary | sed "s/^/$$rev /"; \
-		echo "$$rev own checks: $$(grep -vE '^(SIGNOFF|BUILD) ' $$summary | grep -cE ' PASS( |:)') passed, $$(grep -vE '^(SIGNOFF|BUILD) ' $$summary | grep -cE ' FAIL( |:)') failed"; \
-	done | tee build/checks/revisions.txt; exit $$status
+		own=build/checks/own$$([ $$rev = a0 ] || echo /$$rev); \
+		grep -E '^SIGNOFF ' $$own/summary.txt | sed "s/^/$$rev /"; \
+		echo "$$rev own checks: $$(grep -vE '^(SIGNOFF|BUILD) ' $$own/summary.txt | grep -cE ' PASS( |:)') passed, $$(grep -vE '^(SIGNOFF|BUILD) ' $$own/summary.txt | grep -cE ' FAIL( |:)') failed"; \
+		grep -E '^(build|bfw_top|qr_slice|vector_partition)' $$own/times.txt | sed "s/^/$$rev time /"; \
+	done | tee build/checks/revisions.txt; \
+	echo "wall time $$(( ($$(date +%s) - start) / 60 )) min" | tee -a build/checks/revisions.txt; exit $$status
 
-# Whole sign-off runs take up to 36 GB each, so they run one after another. A failed build stops here.
+# Whole sign-off runs take up to 36 GB each, so they run one after another. A failed build stops here. Each
+# step's wall time and memory peak go to times.txt beside the summary.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, to be committed.
 signoff-revision:
 	@mkdir -p $(OWN)
-	@rm -f $(OWN_SUMMARY)
+	@rm -f $(OWN_SUMMARY) $(OWN)/times.txt
 	@$(RECORD) build $(OWN)/build.log -- $(SUBMAKE) $(REV_BUILD_$(REV)) || true
 	@if grep -q '^BUILD FAIL' $(OWN_SUMMARY); then $(RECORD) --close; fi
 	@$(foreach level,$(REV_LEVELS),$(RECORD) $(level)$(REV_SUFFIX) $(OWN)/signoff_$(level).log --only SIGNOFF -- \

@@ -105,9 +105,10 @@ The D1 netlist is proved equal to the D1 patched RTL in two steps (``make LEVEL=
 - The D1 layout netlist against that synthesis, register by register, scan_en held low and scan_out left out:
   EQUIVALENT, 3,384 registers paired and the 85 spare flops alone without a partner, 7,908 compare points.
 
-The layout netlist against the RTL in one proof ended with no answer after 814 s with the resets named (and
-after 600 s without them): the points that the search could not relate lie in the CSI path
-(``u_csi_head``, ``u_vector.csi_*``), which D1 does not touch. The same two-step proof fails on the D0
+The layout netlist against the RTL in one proof, with A0's stages as hints, ended with no answer: without the
+resets the search found no relation between the registers, with them it used up its 900 s budget at 814 s,
+and in mode settled it again found none. The points that it could not relate lie in the CSI path
+(``u_csi_head``, ``u_vector.csi_*``), which D1 does not touch; the top had no such proof in any revision. The same two-step proof fails on the D0
 netlist, which lacks the change (run ``d1_equiv_bad``)::
 
    diagnosis: points that differ, with registers paired by name or behaviour (3):

@@ -4,18 +4,52 @@
 usage: record.py SUMMARY NAME LOG [--only WORD] -- COMMAND ...
        record.py SUMMARY --close
 
-With --only, just the verdict lines that begin with WORD count, and each is marked with NAME.
+With --only, just the verdict lines that begin with WORD count, and each is marked with NAME. Each step's
+wall time and the peak of its processes' summed resident memory, sampled every 2 s, go to times.txt beside
+the summary.
 """
+import os
 import re
 import subprocess
 import sys
+import time
+
+try:
+    import psutil
+except ImportError:
+    psutil = None
 
 VERDICT = re.compile(r"^([A-Z][A-Z0-9 ]*?) (PASS|FAIL|OPEN|PARTIAL|ERROR)\b")
 
 
+def resident_mb(process):
+    """Summed resident memory of a process and all its descendants, in MB."""
+    total = 0
+    try:
+        for member in [process, *process.children(recursive=True)]:
+            try:
+                total += member.memory_info().rss
+            except psutil.Error:
+                pass
+    except psutil.Error:
+        pass
+    return total / 1e6
+
+
 def record(summary, name, log, only, command):
+    start = time.time()
+    peak = 0.0
     with open(log, "w") as output:
-        status = subprocess.call(command, stdout=output, stderr=subprocess.STDOUT)
+        child = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT)
+        watched = psutil.Process(child.pid) if psutil else None
+        while child.poll() is None:
+            if watched:
+                peak = max(peak, resident_mb(watched))
+            time.sleep(2)
+        status = child.returncode
+    with open(os.path.join(os.path.dirname(summary), "times.txt"), "a") as times:
+        memory = f"{peak / 1000:.1f} GB" if psutil else "not measured (no psutil)"
+        times.write(f"{name} {time.time() - start:.0f} s, peak {memory}\n")
     with open(log) as output:
         verdicts = [line.rstrip() for line in output if VERDICT.match(line)]
     if only:
