@@ -1084,6 +1084,70 @@ small (hold +2.1 ps at FF, worst data slew 105.3 ps against 110 ps), so B0's
 repair loop runs again after the logic is placed.
 
 
+Revisions D0 and D1
+===================
+
+A production base carries spare cells, so that a fix found once the base masks
+exist costs metal masks only. D0 adds them to every level as an ECO on the
+routed C0 database, and D1 is the first metal-only change on D0: the top's
+decoder learns the idle word (*Interface specification*, sections Group and
+configuration words and Configuration packets).
+
+A spare group holds one SDFHx1 scan flop, two NAND2x1, two NOR2x1, two INVx1,
+a BUFx2, an AOI22x1, an OAI22x1, an XOR2x1 and an HB1xp67 delay cell, the sizes
+and the LVT flavour that the design itself uses, and a TIELOx1 of its own that
+holds every input low. Outputs are open and every spare cell is dont_touch.
+The flop's clock pin is tied as well, so the clock tree does not change, and it
+joins no scan chain. Names run ``spare_gNNN_KIND`` and the tie net
+``spare_gNNN_lo``.
+
+Every standing cell must have a whole group within 20 um, Manhattan distance
+between cell centres. The sites are chosen on the C0 DEF at a reach of 17.5 um,
+and again at 12.5 um over the control logic, where late changes are likeliest:
+the top's decoder, dispatcher and output merge, the vector partition's job
+table and stacker control, and the slice sequencer's state and counters. The
+2.5 um left covers a group's own extent, which is laid out 1.7 um wide. The
+groups go into free sites with every standing cell locked, and only the tie
+nets are routed.
+
+.. list-table:: D0 caps
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Spare cells at most
+     - Repair cells at most
+     - Moved
+   * - ``qr_slice``
+     - 2% of its cells
+     - 0.2%
+     - none
+   * - ``vector_partition``
+     - 2% of its cells
+     - 0.2%
+     - none
+   * - ``bfw_top``
+     - 8% of its own cells
+     - 0.2%
+     - none
+
+The top's cap is higher because its cells sit in bands 12 to 16 um tall along
+a 777 um core, where the 20 um reach alone needs about 6% of its cells. Spares
+that drive nothing are left out of the utilization, hold-buffer and SLVT
+figures, which are given with and without them. Each level's D0 netlist is
+proved equal to its C0 netlist.
+
+D1 adds no register. The idle flag shares ``word_decision_ok``, which is read
+only for a decision, so for any other word it holds "type is 4'hF", decoded as
+the word is loaded. A spare flop would need a new sink on a ``core_clk`` leaf,
+whose M4 to M7 wiring would have to change, and a place in a scan chain. D1
+uses spare cells only, adds, removes and moves no cell, keeps the fill, and
+holds every layer from V4 up, so it costs the masks of M1 to M4 and V1 to V3.
+The nets that it joins are chosen on D0's DEF so that none needs wiring above
+M4. Only the top changes: the partitions' D1 files are their D0 files, which are
+not signed off again, and the top's D1 sign-off reads their D0 views and runs.
+
+
 RTL freeze and outlines
 =======================
 

@@ -124,3 +124,12 @@ c0_equiv_make,vector_partition,equivalence,29ae4da,,,,,,,,runs/c0_equivalence.rs
 c0_equiv_bad,vector_partition,equivalence_bad,29ae4da,,,,,,,,runs/c0_equivalence.rst,"bad netlist with row_b_q[0] fed from row_a_q[1], no answer after 562 s (exit 2), so the check fails"
 c0_own_final,all,own_checks_c0,29ae4da,,,,,,,,runs/signoff_full.rst,"make signoff-own REV=c0 in the build of signoff_full, all 30 C0 own checks pass, equivalence 2,695 compare points in 12 s"
 vp_c0_equiv_final,vector_partition,signoff_c0,29ae4da,,,,,,,,runs/signoff_full.rst,"sign-off equiv 6 of 6 in 32 s and gatesim 24 of 24 in 211 s on the new reference netlist, SIGNOFF PARTIAL as --only gives"
+d0_eco,qr_slice,eco_d0,5b37c96,0.0497,0.000,0.0028,,0,52983,8141,runs/d0_spares.rst,"flow report of the D0 ECO on C0: 63 spare groups, 819 spare cells (1.57%), reach 19.1 um, 63 tie nets routed, no repair"
+d0_eco,vector_partition,eco_d0,5b37c96,0.0403,0.000,0.0040,,0,49025,7456,runs/d0_spares.rst,"flow report of the D0 ECO on C0: 62 spare groups, 806 spare cells (1.67%), reach 18.6 um, 62 tie nets routed, no repair"
+d0_eco,bfw_top,eco_d0,5b37c96,0.0873,0.000,0.0028,,0,16689,2529,runs/d0_spares.rst,"flow report of the D0 ECO on C0: 85 spare groups, 1,105 spare cells (7.09%), reach 19.2 um, 85 tie nets routed, no repair"
+d0_own,all,own_checks_d0,413d868,,,,,,,,runs/d0_spares.rst,"make signoff-own REV=d0 before the sign-off runs: spare reach, ECO changes and D0 netlist proofs pass at every level (the top's proof again after 98d11ab), the top's scan shift again after the chains-file fix; drop split waited for the sign-off runs"
+d1_eco,bfw_top,eco_d1,238f9e8,0.0873,0.000,0.0028,,0,16689,2529,runs/d1_idle_word.rst,"flow report of the D1 metal-only ECO on D0: 9 spare cells of groups 43 and 51, 22 nets rewired on M1 to M4, held layers from V4 up unchanged, 3 of 7 branched nets partly redrawn (open)"
+d1_route_trials,bfw_top,eco_d1,238f9e8,,,,,0,,,runs/d1_idle_word.rst,"three other routings of the D1 change on the same D0 database (two-pass, groups swapped, scratch session with special wiring); none kept every branched net's wiring with the held layers intact"
+d1_paths,bfw_top,timing,24a937a,,,,,,,,runs/d1_idle_word.rst,"make d1-paths: worst setup into the changed registers +576.3 to +580.0 ps at SS, hold +31.1 to +39.3 ps at FF, D0 and D1"
+d1_equivalence,bfw_top,equivalence,3a0f7bd,,,,,,,,runs/d1_idle_word.rst,"make LEVEL=bfw_top d1-equivalence: D1 synthesis against the D1 patched RTL EQUIVALENT from the resets, layout against that synthesis EQUIVALENT with 3,384 registers paired"
+d1_equiv_bad,bfw_top,equivalence_bad,3a0f7bd,,,,,,,,runs/d1_idle_word.rst,"D0 netlist against the D1 synthesis: NOT-EQUIVALENT on the three changed registers, so the check fails"
