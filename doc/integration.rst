@@ -383,8 +383,10 @@ block holds its SRAM chip enables low.
 Delivered views
 ===============
 
-Every level is delivered in three revisions: A0 on the base targets, B0 after
-the hold and transition ECO, and C0 after the port-muting ECO on B0. The chip uses the top's views. The partitions' views
+Every level is delivered in five revisions: A0 on the base targets, B0 after
+the hold and transition ECO, C0 after the port-muting ECO on B0, D0 with spare
+cells added to C0, and D1, the idle word as a metal-only change of the top on
+D0. The chip uses the top's views. The partitions' views
 are delivered for flat timing and for debug. The README names each file of the
 hand-off folder.
 
@@ -495,6 +497,50 @@ views are B0's, copied.
      - A0's chains
      - A0's chains, with the nine row registers added to one chain of the
        vector partition
+
+
+D0 and D1
+---------
+
+D0 is C0's routed layout with groups of spare cells in free sites of every
+level (*Design specification*, section Revisions D0 and D1). No standing cell
+moves and the logic is C0's, so D0 drops into C0's place with the same abstract.
+Each spare group is tied low by its own TIELOx1, its outputs are open, and its
+flop has its clock tied and is in no chain, so a chip-level scan or X check
+sees the spare flops as unknown registers that drive nothing. Names begin with
+``spare_``.
+
+D1 is D0's top with one change of behaviour: a group word of type 4'hF is an
+idle word, discarded without dropping an open configuration packet
+(*Interface specification*, section Configuration packets). It is built from
+nine spare cells beside the decoder and changes the masks of M1 to M4 and V1 to
+V3 alone. The partitions' D1 views are their D0 views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - D0
+     - D1
+   * - Behaviour
+     - C0's
+     - idle words keep an open packet open
+   * - Constraints, uncertainties and transitions
+     - B0's
+     - B0's
+   * - LEF
+     - A0's
+     - A0's
+   * - Partitions: every view
+     - from the D0 layouts (spare groups added)
+     - D0's
+   * - Top: GDS, netlist, SPEF, Liberty
+     - from the D0 layout, on the partitions' D0 views
+     - from the D1 layout, on the partitions' D0 views
+   * - Scan
+     - C0's chains, spare flops in none
+     - D0's
 
 
 Timing views

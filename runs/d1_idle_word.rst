@@ -44,6 +44,74 @@ only gain a pin (the four type bits, the AND3 output, the held flag and ``is_dec
 (``is_payload``'s QN and the decision check) and the two groups' tie nets. No cell is added, removed or moved,
 and the fill stays.
 
+Model, bench and cases
+----------------------
+
+The model, the bench and the cases change as patches in ``eco/d1/``, applied after ``eco/c0/`` to the copy
+under ``build/d1/src`` (``make d1-source``). The cases were written from the specification, independently of
+the RTL patch, and are checked bit for bit against the patched model; ``make d1-cases-check`` fails on a stale
+cases patch. The twelve bench runs all pass on the D1 RTL (``make ci-d1``, which also runs the decoder's unit
+bench, ``eco/d1/unit``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 8 10 18
+
+   * - Case
+     - Bench run
+     - Jobs
+     - Cycles
+     - On the C0 RTL
+   * - ``idle_packet``: idle word after the header, between payload words, before the last one, around every one
+     - config
+     - 5
+     - 4,515
+     - all 5 jobs differ
+   * - ``idle_commit``: idle words while a complete packet waits to commit
+     - config
+     - 2
+     - 2,066
+     - job 1 differs
+   * - ``idle_types``: 4'hE beside an idle word, and types 0 and 4 to D, each dropping the packet
+     - config
+     - 2
+     - 1,885
+     - job 1 differs
+   * - ``idle_decisions``: idle words between decisions and outside packets, a failing decision next to an idle word in both orders
+     - decisions
+     - 9
+     - 4,685
+     - job 8 differs
+   * - ``idle_burst``: two idle words ahead of every group word of the 18-subband burst (``burst_cycles`` 11,855 of 14,000)
+     - workload
+     - 18
+     - 16,374
+     - all 18 differ
+   * - Flush over a held idle word inside a packet, at 12 offsets
+     - reset_fh
+     - 1
+     - 2,389
+     - passes
+   * - Idle words inside the random run's packets
+     - random
+     - 
+     - 
+     - fails
+
+The unit bench checks every decoder output each cycle against a cycle model with the idle rule, and its
+directed cases assert that each idle word gives ``grp_done`` one cycle after it is finished, that an idle word
+never raises ``cfg_discard`` while a packet is open, and that idle words are not counted as payload. Three
+seeds of 20,000 random words and one four-state run gave 208,882 to 213,137 checks each and no failure. On the
+C0 decoder it fails, as it must; of 15 hand mutants of the C0 decoder it caught 13, and the other two change no
+output. The bench's coverage on the D1 copy: lines 98.83%, branches 97.62%, ``cfg_decoder`` in full.
+
+Weaknesses of the bench that predate D1 and that writing these cases showed: in run ``reset_fh`` the first
+step's fronthaul reset falls within 300 ns of a commit, after which the reference no longer knows the tables,
+so 10 of the run's 15 jobs are checked for format only; and its step "open packet dropped by a fronthaul
+reset" accepts the packet's last payload word before the reset, so it tests a complete packet, not an open
+one. The D1 flush sweep was put first in that run so that its job is checked in full. The D1 workload replays
+the idle burst alone.
+
 Routing and the held layers
 ---------------------------
 
