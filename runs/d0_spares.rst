@@ -45,9 +45,9 @@ SS; the top's +88.5 ps in C0 moved to +87.3 ps with the partitions' D0 views).
 Own checks
 ----------
 
-Run ``d0_own`` is ``make signoff-own REV=d0`` on commit 413d868 with the D0 netlist proof of the top run again
-after the fix in commit 98d11ab (the tool was given the partitions' views by a relative path and refused
-them). Every check of C0 gives C0's figure, and the new ones pass:
+Run ``d0_own`` is ``make signoff-own REV=d0`` at commit 8a7e745, after the sign-off runs of
+``runs/d0_d1_signoff.rst``: 34 checks passed and none failed. Every check of C0 gives C0's figure, and the new
+ones pass:
 
 - Spare reach (``scripts/own_checks/spare_reach.py``): every standing cell has a whole group, every cell of it,
   within 20 um centre to centre; groups complete, inputs tied, outputs open, no spare in a halo or blockage.
@@ -60,5 +60,15 @@ them). Every check of C0 gives C0's figure, and the new ones pass:
 - Scan shift lists the spare flops as outside every chain (inputs tied, in no chain); the reset from X lists
   them as unknown for ever, their clock being tied.
 
-Flat timing, clock balance, top data slew, clock slew and latency at every level, the supply points and the
-reset from X gave C0's figures. The drop split needs the sign-off runs below.
+Flat timing, clock balance, top data slew, clock slew and latency at every level, the supply points, the
+reset from X and the drop split (2.46%, 0.33% and 0.28% of 2.5%, 0.5% and 0.5%) gave C0's figures. Two
+faults were found and mended on the way: the top's netlist proof was given the partitions' views by a relative
+path, which the tool refused (commit 98d11ab), and the chains file was copied after the top's netlist, which
+the scan shift check refuses (commit a41c247).
+
+.. image:: vector_partition_d0_spares.png
+   :width: 600
+   :alt: vector partition D0: spare cells in red between the SRAM columns and over the logic above them
+
+The pictures ``qr_slice_d0_spares.png``, ``vector_partition_d0_spares.png`` and ``bfw_top_d0_spares.png`` show
+the spread of every level's groups (``scripts/spare_map.py``).

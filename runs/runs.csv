@@ -127,9 +127,13 @@ vp_c0_equiv_final,vector_partition,signoff_c0,29ae4da,,,,,,,,runs/signoff_full.r
 d0_eco,qr_slice,eco_d0,5b37c96,0.0497,0.000,0.0028,,0,52983,8141,runs/d0_spares.rst,"flow report of the D0 ECO on C0: 63 spare groups, 819 spare cells (1.57%), reach 19.1 um, 63 tie nets routed, no repair"
 d0_eco,vector_partition,eco_d0,5b37c96,0.0403,0.000,0.0040,,0,49025,7456,runs/d0_spares.rst,"flow report of the D0 ECO on C0: 62 spare groups, 806 spare cells (1.67%), reach 18.6 um, 62 tie nets routed, no repair"
 d0_eco,bfw_top,eco_d0,5b37c96,0.0873,0.000,0.0028,,0,16689,2529,runs/d0_spares.rst,"flow report of the D0 ECO on C0: 85 spare groups, 1,105 spare cells (7.09%), reach 19.2 um, 85 tie nets routed, no repair"
-d0_own,all,own_checks_d0,413d868,,,,,,,,runs/d0_spares.rst,"make signoff-own REV=d0 before the sign-off runs: spare reach, ECO changes and D0 netlist proofs pass at every level (the top's proof again after 98d11ab), the top's scan shift again after the chains-file fix; drop split waited for the sign-off runs"
+d0_own,all,own_checks_d0,8a7e745,,,,,,,,runs/d0_spares.rst,"make signoff-own REV=d0 after the sign-off runs: 34 passed, 0 failed; spare reach 19.1 / 18.6 / 19.2 um, D0 netlists proved equal to C0's at every level"
 d1_eco,bfw_top,eco_d1,238f9e8,0.0873,0.000,0.0028,,0,16689,2529,runs/d1_idle_word.rst,"flow report of the D1 metal-only ECO on D0: 9 spare cells of groups 43 and 51, 22 nets rewired on M1 to M4, held layers from V4 up unchanged, 3 of 7 branched nets partly redrawn (open)"
 d1_route_trials,bfw_top,eco_d1,238f9e8,,,,,0,,,runs/d1_idle_word.rst,"three other routings of the D1 change on the same D0 database (two-pass, groups swapped, scratch session with special wiring); none kept every branched net's wiring with the held layers intact"
 d1_paths,bfw_top,timing,24a937a,,,,,,,,runs/d1_idle_word.rst,"make d1-paths: worst setup into the changed registers +576.3 to +580.0 ps at SS, hold +31.1 to +39.3 ps at FF, D0 and D1"
 d1_equivalence,bfw_top,equivalence,3a0f7bd,,,,,,,,runs/d1_idle_word.rst,"make LEVEL=bfw_top d1-equivalence: D1 synthesis against the D1 patched RTL EQUIVALENT from the resets, layout against that synthesis EQUIVALENT with 3,384 registers paired"
 d1_equiv_bad,bfw_top,equivalence_bad,3a0f7bd,,,,,,,,runs/d1_idle_word.rst,"D0 netlist against the D1 synthesis: NOT-EQUIVALENT on the three changed registers, so the check fails"
+d0_signoff,vector_partition,signoff_d0,5b37c96,0.0489,0.000,0.0016,,0,49025,7456,runs/d0_d1_signoff.rst,"sign-off, D0 SIGNOFF PASS with 29 checks, 17 min 26, largest process 8.6 GB"
+d0_signoff,qr_slice,signoff_d0,7cf818e,0.0626,0.000,0.0012,,0,52983,8141,runs/d0_d1_signoff.rst,"sign-off, D0 SIGNOFF PASS with 29 checks, 16 min 8, largest process 8.6 GB"
+d0_signoff,bfw_top,signoff_d0,3824a22,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off, D0 SIGNOFF FAIL on mutants alone (25 of 30), its pending row written during the run; 29 passed, 32 min 9, largest process 8.9 GB"
+d1_signoff,bfw_top,signoff_d1,8a7e745,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off, D1 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, frozen base layers and layers from V4 up held, 30 min 27, largest process 9.6 GB"

@@ -47,6 +47,41 @@ bfw_top.c0,setup_slack_ns,0.105513
 bfw_top.c0,synth_cells,7038
 bfw_top.c0,timed_endpoints,15672
 bfw_top.c0,wire_length_um,274409
+bfw_top.d0,bench_burst_cycles,11913
+bfw_top.d0,bench_subband_cycles,2211
+bfw_top.d0,cell_area_um2,2528.65
+bfw_top.d0,core_area_um2,128665
+bfw_top.d0,die_area_um2,129684
+bfw_top.d0,eco_added_pct,7.09061
+bfw_top.d0,eco_moved_cells,0
+bfw_top.d0,excepted_endpoints,1016
+bfw_top.d0,exceptions,10
+bfw_top.d0,hold_slack_ns,0.002211
+bfw_top.d0,max_delays_ns,0.588
+bfw_top.d0,period_ns,1.176
+bfw_top.d0,power_mw,216.798
+bfw_top.d0,setup_slack_ns,0.105443
+bfw_top.d0,synth_cells,7038
+bfw_top.d0,timed_endpoints,15672
+bfw_top.d0,wire_length_um,275095
+bfw_top.d1,bench_burst_cycles,11855
+bfw_top.d1,bench_subband_cycles,2211
+bfw_top.d1,cell_area_um2,2528.65
+bfw_top.d1,core_area_um2,128665
+bfw_top.d1,die_area_um2,129684
+bfw_top.d1,eco_added_cells,0
+bfw_top.d1,eco_moved_cells,0
+bfw_top.d1,eco_removed_cells,0
+bfw_top.d1,excepted_endpoints,1016
+bfw_top.d1,exceptions,10
+bfw_top.d1,hold_slack_ns,0.002211
+bfw_top.d1,max_delays_ns,0.588
+bfw_top.d1,period_ns,1.176
+bfw_top.d1,power_mw,216.795
+bfw_top.d1,setup_slack_ns,0.105443
+bfw_top.d1,synth_cells,7046
+bfw_top.d1,timed_endpoints,15672
+bfw_top.d1,wire_length_um,275194
 qr_slice,bench_burst_cycles,11913
 qr_slice,bench_subband_cycles,2211
 qr_slice,cell_area_um2,8007.82
@@ -92,6 +127,22 @@ qr_slice.c0,setup_slack_ns,0.062596
 qr_slice.c0,synth_cells,42421
 qr_slice.c0,timed_endpoints,41176
 qr_slice.c0,wire_length_um,417191
+qr_slice.d0,bench_burst_cycles,11913
+qr_slice.d0,bench_subband_cycles,2211
+qr_slice.d0,cell_area_um2,8140.61
+qr_slice.d0,core_area_um2,16092.8
+qr_slice.d0,die_area_um2,16368.7
+qr_slice.d0,eco_added_pct,1.57005
+qr_slice.d0,eco_moved_cells,0
+qr_slice.d0,excepted_endpoints,0
+qr_slice.d0,exceptions,4
+qr_slice.d0,hold_slack_ns,0.001194
+qr_slice.d0,period_ns,1.176
+qr_slice.d0,power_mw,36.5987
+qr_slice.d0,setup_slack_ns,0.062588
+qr_slice.d0,synth_cells,42421
+qr_slice.d0,timed_endpoints,41176
+qr_slice.d0,wire_length_um,417669
 vector_partition,bench_burst_cycles,11913
 vector_partition,bench_subband_cycles,2211
 vector_partition,cell_area_um2,7243.59
@@ -138,3 +189,19 @@ vector_partition.c0,setup_slack_ns,0.048861
 vector_partition.c0,synth_cells,34005
 vector_partition.c0,timed_endpoints,41977
 vector_partition.c0,wire_length_um,497010
+vector_partition.d0,bench_burst_cycles,11913
+vector_partition.d0,bench_subband_cycles,2211
+vector_partition.d0,cell_area_um2,7456.28
+vector_partition.d0,core_area_um2,30801.8
+vector_partition.d0,die_area_um2,31215.7
+vector_partition.d0,eco_added_pct,1.67154
+vector_partition.d0,eco_moved_cells,0
+vector_partition.d0,excepted_endpoints,0
+vector_partition.d0,exceptions,4
+vector_partition.d0,hold_slack_ns,0.001638
+vector_partition.d0,period_ns,1.176
+vector_partition.d0,power_mw,68.0595
+vector_partition.d0,setup_slack_ns,0.048861
+vector_partition.d0,synth_cells,34005
+vector_partition.d0,timed_endpoints,41977
+vector_partition.d0,wire_length_um,497449
