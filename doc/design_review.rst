@@ -576,8 +576,7 @@ D0 adds groups of spare cells to every level, and D1 is a metal-only ECO on
 D0's layout (*Design specification*, section Revisions D0 and D1). Their plan
 was read across the change, in operation, at limits, errors and mode changes,
 and against the budgets, and the plan carries each fix below. Both revisions
-are in progress, so the last column names the test or run that will cover each
-case, and none of them has run yet.
+have been signed off level by level; the release run of 1.2 has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +599,10 @@ case, and none of them has run yet.
        non-decision words, so the clock tree is untouched. The nets that the
        patch joins are chosen on D0's DEF so that none needs new wiring on V4
        or above.
-     - D1 sign-off of the top, run ``d1_signoff``, with the layers from V4 up
-       frozen (to come)
+     - D1 sign-off of the top, run ``d1_signoff``: frozen base layers and
+       layers V4 to Pad pass, 0 cells added or moved, 22 nets rewired on M1 to
+       M4. Own check ``metal_only`` fails on 3 of 7 branched nets partly
+       redrawn on M1 to M4 (``runs/d1_idle_word.rst``)
    * - S2
      - At the top, a spare cap of 5% cannot give every cell a group within
        20 um. The top's cells sit in a 16.2 um south band along the 777 um
@@ -610,8 +611,8 @@ case, and none of them has run yet.
        cells (923 cells, 5.9% of 15,584), while 5% allows 60 groups.
      - Serious
      - The top's cap is 8% of its own cells.
-     - Own check ``spare_reach`` on the spare count and reach at every level
-       in D0 sign-off (run ``d0_signoff``, to come)
+     - Own check ``spare_reach`` in run ``d0_own``: 85 groups, 7.09% of the
+       top's cells, worst reach 19.2 um; 1.57% and 1.67% in the partitions
    * - S3
      - The partitions' D1 sign-off cannot run. Their D1 layouts are their D0
        files, and sign-off refuses a frozen start that is the final layout
@@ -620,8 +621,8 @@ case, and none of them has run yet.
      - Serious
      - The partitions have no D1 configuration. The top's D1 sign-off reads
        their D0 views and reports.
-     - D1 sign-off of the top on the partitions' D0 views (run
-       ``d1_signoff``, to come)
+     - D1 sign-off of the top on the partitions' D0 views and runs (run
+       ``d1_signoff``, levels check passed)
    * - S4
      - A spare flop used as the idle flag would sit outside every scan chain.
        Shift never loads it, so ``packet_open`` and ``cfg_discard`` capture an
@@ -630,8 +631,9 @@ case, and none of them has run yet.
      - Serious
      - The idle flag is the standing register of S1, a scan flop already in
        its chain.
-     - Scan shift on the D1 netlist, and the D1 bench cases in which a failing
-       decision and an idle word follow each other, in both orders (to come)
+     - Scan shift on the D1 netlist, 44 chains (run ``d1_own``), and case
+       ``idle_decisions`` of bench run ``decisions``, in which a failing
+       decision and an idle word follow each other in both orders
    * - S5
      - Running sign-off runs in parallel cannot keep ``make signoff`` within
        five hours. A whole run takes up to 36 GB on a machine of 47 GB, and at
@@ -641,4 +643,6 @@ case, and none of them has run yet.
      - A layout that is file for file one already signed off is not signed off
        again (the partitions in D1). The record gives the wall time with each
        run's length and memory peak.
-     - The release run of 1.2 (run ``release_1.2``, to come)
+     - ``make signoff`` records each step's time and summed memory peak; the
+       release run of 1.2 (run ``release_1.2``) has not run. Runs
+       ``d0_signoff`` and ``d1_signoff`` took 16 to 32 minutes each
