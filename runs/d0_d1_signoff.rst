@@ -56,13 +56,14 @@ Own checks
 ----------
 
 ``make signoff-own REV=d0`` (run ``d0_own``, after the sign-off runs): 34 passed, 0 failed. ``make
-signoff-own REV=d1`` (run ``d1_own``) gives D0's figures for the levels that D1 does not change, and for the
-top:
+signoff-own REV=d1`` (run ``d1_own``, at commit cab7643): 32 passed and 1 failed, the metal-only check. It
+gives D0's figures for the levels that D1 does not change, and for the top (the first line is what ``make
+LEVEL=bfw_top d1-equivalence`` printed when it last ran the proofs; in this run the proofs were up to date):
 
 ::
 
-   D1_EQUIVALENCE: D1 EQUIVALENCE PASS bfw_top: layout against the synthesis of the patched RTL, EQUIVALENT,
-   3384 registers paired, the 85 spare flops of the candidate alone unpaired; 7908 compare points
+   D1 EQUIVALENCE PASS bfw_top: layout against the synthesis of the patched RTL, EQUIVALENT, 3384 registers
+   paired, the 85 spare flops of the candidate alone unpaired; 7908 compare points
    SPARE REACH PASS bfw_top: 85 groups, 1105 spare cells (9 driving nets); 7.09% of 15584 standing cells
    SCAN SHIFT PASS bfw_top: 44 chains, 52860 flops, every bit out after its chain length; 210 spare flops
    outside every chain (spare flop: inputs tied, not in any chain)
