@@ -14,11 +14,14 @@ Configuration       Commit    Verdict                Wall time  Largest process 
 vector_partition.d0 5b37c96   SIGNOFF PASS, 29       17 min 26  8.6 GB              34.7 s
 qr_slice.d0         7cf818e   SIGNOFF PASS, 29       16 min 8   8.6 GB              37.2 s
 bfw_top.d0          3824a22   SIGNOFF FAIL (mutants) 32 min 9   8.9 GB              42.2 s
+bfw_top.d0, again   64ad935   SIGNOFF OPEN (mutants) 30 min 6   8.9 GB              33.7 s
 bfw_top.d1          8a7e745   SIGNOFF OPEN (mutants) 30 min 27  9.6 GB              36.5 s
 =================== ========= ====================== ========== =================== ====================
 
 The top's D0 run failed on its mutant score alone: its row in ``signoff/pending`` was written while the run
-was going, and sign-off reads that file as it starts. The run was repeated with the row in place (below). An
+was going, and sign-off reads that file as it starts. Repeated with the row in place, it gave SIGNOFF OPEN
+on the same layout, with the same 25 of 30 mutants and every other check passed, and wrote the same figures to
+``runs/signoff.csv``. An
 earlier slice run without ``--record`` passed every check but ``record``, which wants the configuration's
 figures in ``runs/signoff.csv``.
 

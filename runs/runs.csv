@@ -138,3 +138,4 @@ d0_signoff,qr_slice,signoff_d0,7cf818e,0.0626,0.000,0.0012,,0,52983,8141,runs/d0
 d0_signoff,bfw_top,signoff_d0,3824a22,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off, D0 SIGNOFF FAIL on mutants alone (25 of 30), its pending row written during the run; 29 passed, 32 min 9, largest process 8.9 GB"
 d1_signoff,bfw_top,signoff_d1,8a7e745,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off, D1 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, frozen base layers and layers from V4 up held, 30 min 27, largest process 9.6 GB"
 d1_own,all,own_checks_d1,cab7643,,,,,,,,runs/d0_d1_signoff.rst,"make signoff-own REV=d1 after run d1_signoff: 32 passed, 1 failed (metal_only: 3 of 7 branched nets partly redrawn on M1 to M4); D1 netlist proved equal to the synthesis of the patched RTL, scan shift through 44 chains"
+d0_signoff,bfw_top,signoff_d0,64ad935,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off again with the pending row in place: D0 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, 30 min 6, largest process 8.9 GB, same figures"
