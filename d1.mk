@@ -132,3 +132,9 @@ d1-paths:
 		$(call time_session,scripts/d1_paths.tcl,build/bfw_top/d1/paths.$$rev.$$corner.log) || exit 1; \
 		grep -E '^(setup|hold) ' build/bfw_top/d1/paths.$$rev.$$corner.rpt | sed "s/^/$$rev $$corner /"; \
 	done; done
+
+# Own proofs of the top's survivors that the D1 patch touches, on the D1 copy
+.PHONY: d1-mutant-proofs
+d1-mutant-proofs: $(D1_SRC)/applied
+	@$(PYTHON) scripts/mutant_proofs/prove.py --out $(CHECK_OUT)/mutant_proofs_d1 --list tests/mutants/d1_proofs.txt \
+		--source $(D1_SRC) --limit $(MUTANT_PROOF_LIMIT_S)

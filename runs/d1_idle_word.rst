@@ -183,3 +183,16 @@ netlist, which lacks the change (run ``d1_equiv_bad``)::
    u_cfg_decoder.cfg_discard$_DFF_P_:data, u_cfg_decoder.packet_open$_DFFE_PP_:data,
    u_cfg_decoder.word_decision_ok$_DFFE_PP_:data
    Verdict: NOT-EQUIVALENT (exit 1)
+
+Mutants
+-------
+
+Run ``d1_signoff`` caught 25 of the top's 30 mutants, drawn on the D1 copy, with C0's survivors. One of them
+is in the decoder that D1 changes: ``cfg_decoder.sv:199`` (line 190 before the patch) holds ``~commit_wait``
+at 1 in the drop term of ``cfg_discard``. Our own proof of it on the D1 copy (``make d1-mutant-proofs``,
+``tests/mutants/d1_proofs.txt``) passes as A0's did::
+
+   mutant 21 at cfg_decoder: PROVED by dprove from zero in 0.8 s
+
+``packet_open`` is 0 whenever ``commit_wait`` is 1, because ``packet_done`` clears the one and sets the other
+and no header is taken while a commit waits; an idle word changes neither.

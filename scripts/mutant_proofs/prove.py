@@ -47,9 +47,9 @@ def sources(root):
     return [package] + sorted(path for path in files if path != package)
 
 
-def copy_rtl(destination):
+def copy_rtl(destination, source):
     os.makedirs(destination)
-    shutil.copytree("rtl", os.path.join(destination, "rtl"))
+    shutil.copytree(os.path.join(source, "rtl"), os.path.join(destination, "rtl"))
 
 
 def run(command, log, cwd=None, env=None, timeout=None):
@@ -208,11 +208,11 @@ def decide(work, limit):
     return "undecided", None, None
 
 
-def prove(number, scope, patch, cut, out, limit):
+def prove(number, scope, patch, cut, out, limit, source):
     work = os.path.abspath(os.path.join(out, number))
     shutil.rmtree(work, ignore_errors=True)
-    copy_rtl(f"{work}/original")
-    copy_rtl(f"{work}/mutated")
+    copy_rtl(f"{work}/original", source)
+    copy_rtl(f"{work}/mutated", source)
     if run(["patch", "-p1", "-s", "-d", f"{work}/mutated", "-i", os.path.abspath(patch)],
            f"{work}/patch.log") != 0:
         raise ProofError(f"{patch} does not apply, see {work}/patch.log")
@@ -236,6 +236,7 @@ def main():
     parser.add_argument("--list", help="NUMBER SCOPE PATCH a line")
     parser.add_argument("--mutant", nargs=3, metavar=("NUMBER", "SCOPE", "PATCH"))
     parser.add_argument("--limit", type=float, default=1800, help="seconds a mutant, elaboration included")
+    parser.add_argument("--source", default=".", help="folder that holds the rtl/ to mutate, such as a patched copy")
     args = parser.parse_args()
 
     try:
@@ -255,7 +256,7 @@ def main():
     for number, scope, patch, cut in mutants:
         place = f"{scope} ({' '.join(cut)} cut out)" if cut else scope
         try:
-            verdict, engine, frame, seconds = prove(number, scope, patch, cut, args.out, args.limit)
+            verdict, engine, frame, seconds = prove(number, scope, patch, cut, args.out, args.limit, args.source)
         except ProofError as error:
             print(f"mutant {number} at {place}: NOT PROVED, {error}", flush=True)
             failed += 1
