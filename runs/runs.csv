@@ -139,3 +139,4 @@ d0_signoff,bfw_top,signoff_d0,3824a22,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_
 d1_signoff,bfw_top,signoff_d1,8a7e745,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off, D1 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, frozen base layers and layers from V4 up held, 30 min 27, largest process 9.6 GB"
 d1_own,all,own_checks_d1,cab7643,,,,,,,,runs/d0_d1_signoff.rst,"make signoff-own REV=d1 after run d1_signoff: 32 passed, 1 failed (metal_only: 3 of 7 branched nets partly redrawn on M1 to M4); D1 netlist proved equal to the synthesis of the patched RTL, scan shift through 44 chains"
 d0_signoff,bfw_top,signoff_d0,64ad935,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off again with the pending row in place: D0 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, 30 min 6, largest process 8.9 GB, same figures"
+d1_mutant_proofs,bfw_top,mutant_proofs,dc0e2a6,,,,,,,,runs/d1_idle_word.rst,"make d1-mutant-proofs: survivor cfg_decoder.sv:199 of the D1 copy PROVED to change no output in 0.8 s"
