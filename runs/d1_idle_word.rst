@@ -127,7 +127,7 @@ every held layer as D0 drew it. ``make LEVEL=bfw_top d1-metal-only`` compares th
 Every cell is in place and nothing changed from V4 up, so D1 costs the masks of M1 to M4 and V1 to V3 alone.
 The miss is the rule that a branched net keeps its standing wiring: the router redrew 1.28 of 1.48 um of
 ``head_data[60]``'s QN net, 3.03 of 3.12 um of bit 61's and 0.94 of 3.29 um of bit 62's, all on M1 to M4. The
-router routes a net as a whole once a pin joins it, and we found no way to make it add only a branch. Four
+router routes a net as a whole once a pin joins it, and we found no way to make it add only a branch. Five
 attempts, each on the same D0 database:
 
 ================================================== =============== ===========================================
@@ -135,12 +135,14 @@ Attempt                                            Nets kept whole Held layers
 ================================================== =============== ===========================================
 Changed nets routed together (the flow)            4 of 7          unchanged
 The other nets first, then the seven branches      4 of 7          unchanged (bit 61 lost 3 wires, not 12)
+The seven branches first, then the other nets      4 of 7          unchanged (the same three nets redrawn)
 The two groups' roles swapped                      6 of 7          17 clock wires and vias redrawn on M5: fails
 Scratch session, standing wiring as special wiring not finished    a fresh session routed 5,594 nets again
 ================================================== =============== ===========================================
 
-The second and third were variants of the ECO script and the fourth a script of its own, none kept in the
-repository. The fourth is the method of sign-off's closing notes: it needs every other net made special in the
+The second, third and fourth were variants of the ECO script and the fifth a script of its own, none kept in
+the repository. Routing the branches before anything else redrew the same three nets, so their redrawing does
+not come from the other changed nets but from the router's handling of the nets themselves. The fifth is the method of sign-off's closing notes: it needs every other net made special in the
 scratch session, and the branch to end on a pin shape over the standing wiring, which a special net cannot
 take, since the router leaves special nets alone. The item stays open in ``signoff/pending``.
 
