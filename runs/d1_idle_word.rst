@@ -142,9 +142,10 @@ Scratch session, standing wiring as special wiring not finished    a fresh sessi
 
 The second, third and fourth were variants of the ECO script and the fifth a script of its own, none kept in
 the repository. Routing the branches before anything else redrew the same three nets, so their redrawing does
-not come from the other changed nets but from the router's handling of the nets themselves. The fifth is the method of sign-off's closing notes: it needs every other net made special in the
-scratch session, and the branch to end on a pin shape over the standing wiring, which a special net cannot
-take, since the router leaves special nets alone. The item stays open in ``signoff/pending``.
+not come from the other changed nets but from the router's handling of the nets themselves. The fifth is
+the method of sign-off's closing notes: it needs every other net made special in the scratch session, and the
+branch to end on a pin shape over the standing wiring, which a special net cannot take, since the router
+leaves special nets alone. The item stays open in ``signoff/pending``.
 
 Timing
 ------
