@@ -24,5 +24,8 @@ prove_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh $
 
 # $(call prove_netlists_equal,WORK,GOLDEN,CANDIDATE,BLOCK_LIBS[,scan]): two netlists of a level, register by
 # register; with scan the golden has no chains
-prove_netlists_equal = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_netlists.sh $(LEVEL) $(1) $(2) $(3) \
-	"$(4)" "$(CLOCKS_$(LEVEL))" $(5) > $(1).log 2>&1
+prove_netlists_equal = $(call netlist_proof,$(LEVEL),$(1),$(2),$(3),$(4),$(CLOCKS_$(LEVEL)),$(5)) > $(1).log 2>&1
+
+# $(call netlist_proof,TOP,WORK,GOLDEN,CANDIDATE,BLOCK_LIBS,CLOCKS[,scan]): the same for any design, on stdout
+netlist_proof = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck_netlists.sh $(1) $(2) $(3) $(4) "$(5)" \
+	"$(6)" $(7)
