@@ -53,7 +53,12 @@ quote() { printf "'%s'" "$1"; }
 
 # Only exit 0 passes: a difference (1), no answer (2), a refused input (3, 4) or a failed run (5) fails.
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+if [ $status -ne 0 ]; then
+  echo "NETLIST EQUIVALENCE FAIL: the proof ended with exit $status (1 a difference, 2 no answer, 3 to 5 refused)"
+  exit $status
+fi
 
 # Registers without a partner may only be the candidate's spare flops, which drive nothing.
 python3 - report.json in/candidate.v <<'PYTHON'
