@@ -89,9 +89,9 @@ D0_BLOCK_LIBS_qr_slice = $(MACRO_LIBS_qr_slice)
 D0_BLOCK_LIBS_vector_partition = $(MACRO_LIBS_vector_partition)
 D0_BLOCK_LIBS_bfw_top = $(foreach level,$(B0_PARTITIONS),build/$(level)/d0/$(level).slow.lib)
 $(D0)/equivalence.pass: $(D0)/final.odb $(C0)/final.v
-	$(call prove_netlists_equal,$(D0)/eqcheck,$(C0)/final.v,$(D0)/final.v,$(D0_BLOCK_LIBS_$(LEVEL))) || \
-		{ tail -1 $(D0)/eqcheck.log; exit 1; }
-	@tail -1 $(D0)/eqcheck.log | sed 's/^NETLIST EQUIVALENCE \([A-Z]*\):/D0 EQUIVALENCE \1 $(LEVEL):/'
+	$(call prove_netlists_equal,$(D0)/netlist_proof,$(C0)/final.v,$(D0)/final.v,$(D0_BLOCK_LIBS_$(LEVEL))) || \
+		{ tail -1 $(D0)/netlist_proof.log; exit 1; }
+	@tail -1 $(D0)/netlist_proof.log | sed 's/^NETLIST EQUIVALENCE \([A-Z]*\):/D0 EQUIVALENCE \1 $(LEVEL):/'
 	touch $@
 
 $(D0)/equivalence.pass: private THREADS := $(D0_THREADS)

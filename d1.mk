@@ -99,9 +99,9 @@ $(D1)/synth_equivalence.pass: $(D1)/synth.v
 	touch $@
 
 $(D1)/equivalence.pass: $(D1)/final.odb $(D1)/synth_equivalence.pass
-	$(call prove_netlists_equal,$(D1)/eqcheck_layout,$(D1)/synth.v,$(D1)/final.v,$(D0_BLOCK_LIBS_bfw_top),scan) || \
-		{ tail -1 $(D1)/eqcheck_layout.log; exit 1; }
-	@tail -1 $(D1)/eqcheck_layout.log | sed 's/^NETLIST EQUIVALENCE \([A-Z]*\):/D1 EQUIVALENCE \1 bfw_top: layout against the synthesis of the patched RTL,/'
+	$(call prove_netlists_equal,$(D1)/layout_proof,$(D1)/synth.v,$(D1)/final.v,$(D0_BLOCK_LIBS_bfw_top),scan) || \
+		{ tail -1 $(D1)/layout_proof.log; exit 1; }
+	@tail -1 $(D1)/layout_proof.log | sed 's/^NETLIST EQUIVALENCE \([A-Z]*\):/D1 EQUIVALENCE \1 bfw_top: layout against the synthesis of the patched RTL,/'
 	touch $@
 
 $(D1)/equivalence.pass $(D1)/synth_equivalence.pass: private THREADS := $(D0_THREADS)

@@ -179,13 +179,11 @@ The D1 netlist is proved equal to the D1 patched RTL in two steps (``make LEVEL=
 The layout netlist against the RTL in one proof, with A0's stages as hints, ended with no answer: without the
 resets the search found no relation between the registers, with them it used up its 900 s budget at 814 s,
 and in mode settled it again found none. The points that it could not relate lie in the CSI path
-(``u_csi_head``, ``u_vector.csi_*``), which D1 does not touch; the top had no such proof in any revision. The same two-step proof fails on the D0
-netlist, which lacks the change (run ``d1_equiv_bad``)::
+(``u_csi_head``, ``u_vector.csi_*``), which D1 does not touch; the top had no such proof in any revision.
 
-   diagnosis: points that differ, with registers paired by name or behaviour (3):
-   u_cfg_decoder.cfg_discard$_DFF_P_:data, u_cfg_decoder.packet_open$_DFFE_PP_:data,
-   u_cfg_decoder.word_decision_ok$_DFFE_PP_:data
-   Verdict: NOT-EQUIVALENT (exit 1)
+The second proof fails on the D0 netlist, which lacks the change (run ``d1_equiv_bad``): the tool stops with a
+difference (exit 1) and names as the points that differ exactly the next states of the three registers that
+D1 feeds, ``cfg_discard``, ``packet_open`` and ``word_decision_ok``.
 
 Mutants
 -------
