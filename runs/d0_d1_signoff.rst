@@ -77,10 +77,23 @@ of the review), and the reset from X passes on the D1 RTL and netlists. Flat tim
 hold +2.8 ps at SS and FF in both modes for D0 and D1, and clock balance 15.7 ps at SS and 19.7 ps at FF. The
 flat timing counts 5,122 drivers without parasitics against C0's 334: the spare outputs, which drive nothing.
 
+Release bars on the partitions
+------------------------------
+
+Run ``d0_release`` is ``signoff run signoff/LEVEL.d0.toml --release -j 8 --out build/signoff_release/LEVEL.d0``
+on both partitions at commit 57cef4a, in the same build, after the runs above: ``qr_slice.d0`` SIGNOFF PASS
+(30 passed, the record check among them, 15 min 53, largest process 7.2 GB) and ``vector_partition.d0``
+SIGNOFF PASS (30 passed, 15 min 5, largest process 9.0 GB). This is not yet the release of 1.2, which is to come from a clean checkout.
+
 Not run
 -------
 
 - One ``make signoff`` of A0, B0, C0, D0 and D1 from a clean checkout (release run of 1.2). At the times above
   D0 and D1 add about 1 h 40 min of sign-off to the 3 h 21 min of run ``signoff_full``.
-- ``signoff run --release`` on the configurations that pass.
+- ``signoff run --release`` on the configurations of that run; the top's cannot pass while its mutant rows
+  stand.
 - Sign-off's DRC on every window: it samples 36 of 168, 65 of 324 and 266 of 1,326.
+
+CI (``.ci/run``) from a clean clone with an empty HOME passed at commit b3f9c51 in 19 min 14 (run
+``ci_final``): the D1 cases check, the decoder's unit bench and sign-off's bench on the D1 copy, and the spare,
+netlist-proof and metal-only checks on their fixtures are part of it.

@@ -93,8 +93,8 @@ a0_b0_final,vector_partition,b0,ba82e3f,0.049,0.000,0.002,0,0,47840,7329,runs/a0
 a0_b0_final,bfw_top,b0,ba82e3f,0.105,0.000,0.002,0,0,15584,2406,runs/a0_b0_final.rst,"sign-off, B0 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, own checks 31 passed"
 release_bars,qr_slice,release,ba82e3f,,,,,,,,runs/release_1.0.rst,"release bars on A0, SIGNOFF PASS with 29 checks"
 release_bars,vector_partition,release,ba82e3f,,,,,,,,runs/release_1.0.rst,"release bars on A0, SIGNOFF PASS with 29 checks"
-release_bars,qr_slice,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst,"release bars on B0, SIGNOFF PASS with 30 checks"
-release_bars,vector_partition,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst,"release bars on B0, SIGNOFF PASS with 30 checks"
+release_bars,qr_slice,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst,"release bars on B0, SIGNOFF PASS with 30 checks, 15 min 5"
+release_bars,vector_partition,release_b0,ba82e3f,,,,,,,,runs/release_1.0.rst,"release bars on B0, SIGNOFF PASS with 30 checks, 15 min 5"
 mutant_proofs_final,bfw_top,mutant_proofs,ba82e3f,,,,,,,,runs/mutant_proofs.rst,"own mutant proofs, 2 of 2 proved, 9.7 min"
 top_mutants_r1,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst,"mutants check alone, 25 of 30 caught, mutant 20 set aside, 705 s"
 top_mutants_r2,bfw_top,mutants,89eea65,,,,,,,,runs/release_1.0_errata.rst,"mutants check alone, 25 of 30 caught, mutant 20 set aside, 679 s"
@@ -108,8 +108,8 @@ c0_first_signoff,bfw_top,signoff_c0,00726ff,0.1055,0.000,0.0023,,0,15584,2406,ru
 c0_signoff,qr_slice,signoff_c0,e5474f2,0.0626,0.000,0.0012,,0,52164,8050,runs/c0_signoff.rst,"sign-off, C0 SIGNOFF PASS with 29 checks"
 c0_signoff,vector_partition,signoff_c0,e5474f2,0.0489,0.000,0.0016,,0,48219,7367,runs/c0_signoff.rst,"sign-off, C0 SIGNOFF PASS with 29 checks"
 c0_signoff,bfw_top,signoff_c0,e5474f2,0.1055,0.000,0.0023,,0,15584,2406,runs/c0_signoff.rst,"sign-off, C0 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, own checks 36 passed and 1 failed (C0 equivalence)"
-release_bars_c0,qr_slice,release_c0,e5474f2,,,,,,,,runs/release_1.1.rst,"release bars on C0, SIGNOFF PASS with 30 checks"
-release_bars_c0,vector_partition,release_c0,e5474f2,,,,,,,,runs/release_1.1.rst,"release bars on C0, SIGNOFF PASS with 30 checks"
+release_bars_c0,qr_slice,release_c0,e5474f2,,,,,,,,runs/release_1.1.rst,"release bars on C0, SIGNOFF PASS with 30 checks, 15 min 5"
+release_bars_c0,vector_partition,release_c0,e5474f2,,,,,,,,runs/release_1.1.rst,"release bars on C0, SIGNOFF PASS with 30 checks, 15 min 5"
 signoff_full,qr_slice,final,38755fc,0.0626,0.000,0.0037,,,,8008,runs/signoff_full.rst,"sign-off, A0 SIGNOFF PASS with 28 checks, layouts bit for bit those of a0_b0_final"
 signoff_full,vector_partition,final,38755fc,0.0489,0.000,0.0029,,,,7244,runs/signoff_full.rst,"sign-off, A0 SIGNOFF PASS with 28 checks, layouts bit for bit those of a0_b0_final"
 signoff_full,bfw_top,final,38755fc,0.1052,0.000,0.0042,,,,2388,runs/signoff_full.rst,"sign-off, A0 SIGNOFF OPEN on mutants (25 of 30) with 28 checks passed, own checks 28 passed"
@@ -140,3 +140,6 @@ d1_signoff,bfw_top,signoff_d1,8a7e745,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_
 d1_own,all,own_checks_d1,cab7643,,,,,,,,runs/d0_d1_signoff.rst,"make signoff-own REV=d1 after run d1_signoff: 32 passed, 1 failed (metal_only: 3 of 7 branched nets partly redrawn on M1 to M4); D1 netlist proved equal to the synthesis of the patched RTL, scan shift through 44 chains"
 d0_signoff,bfw_top,signoff_d0,64ad935,0.1054,0.000,0.0022,,0,16689,2529,runs/d0_d1_signoff.rst,"sign-off again with the pending row in place: D0 SIGNOFF OPEN on mutants (25 of 30) with 29 checks passed, 30 min 6, largest process 8.9 GB, same figures"
 d1_mutant_proofs,bfw_top,mutant_proofs,dc0e2a6,,,,,,,,runs/d1_idle_word.rst,"make d1-mutant-proofs: survivor cfg_decoder.sv:199 of the D1 copy PROVED to change no output in 0.8 s"
+d0_release,qr_slice,release_d0,57cef4a,0.0626,0.000,0.0012,,0,52983,8141,runs/d0_d1_signoff.rst,"signoff --release on qr_slice.d0 in the d0_signoff build: SIGNOFF PASS with 30 checks, 15 min 53"
+d0_release,vector_partition,release_d0,57cef4a,0.0489,0.000,0.0016,,0,49025,7456,runs/d0_d1_signoff.rst,"signoff --release on vector_partition.d0 in the d0_signoff build: SIGNOFF PASS with 30 checks, 15 min 5"
+ci_final,all,ci,b3f9c51,,,,,,,,runs/d0_d1_signoff.rst,".ci/run from a clean clone with an empty HOME: passed in 19 min 14 (cab7643 passed in 18 min 46 before the last tool and selftest changes)"
