@@ -108,6 +108,15 @@ proc rewire {iterm net} {
   foreach {object held} $holds { $object setDoNotTouch $held }
 }
 
+proc unwire {iterm} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set holds [list $inst [$inst isDoNotTouch] $net [$net isDoNotTouch]]
+  foreach {object held} $holds { $object setDoNotTouch 0 }
+  $iterm disconnect
+  foreach {object held} $holds { $object setDoNotTouch $held }
+}
+
 proc join_pin {inst pin net} {
   rewire [$inst findITerm $pin] $net
   lappend ::used [$inst getName]
@@ -176,8 +185,8 @@ rewire [$load_gate findITerm A3] $decision_or_idle
 set used [lsort -unique $used]
 puts "spare cells used: [llength $used]\n  [join $used "\n  "]"
 
-# Routes: nets that lost a pin give up their wires, nets that only gained one keep theirs for the router to
-# branch from, and new wiring stays on M2 to M4, under the layers that D1 holds.
+# Routes: nets that lost a pin give up their wires and are routed again whole; nets that only gained pins keep
+# theirs, and new wiring stays on M2 to M4, under the layers that D1 holds.
 set lost {}
 set gained {}
 lassign $start cells nets_before
@@ -203,8 +212,25 @@ foreach name [lsort $lost] { puts $channel "rerouted $name" }
 foreach name [lsort $gained] { puts $channel "branched $name" }
 close $channel
 
+# A net whose global route is updated is drawn again whole by the detailed router. The new pins of nets that
+# only gained pins are therefore joined once the global route is updated: those nets get no new guide, and the
+# detailed router keeps their standing wiring and adds only the branch to each new pin.
+set branches {}
+foreach name $gained {
+  if {![dict exists $nets_before $name]} continue
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set pin [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    if {$pin ni [dict get $nets_before $name]} { lappend branches [list $iterm $net] }
+  }
+}
+foreach branch $branches { unwire [lindex $branch 0] }
+
 set_routing_layers -signal M2-M4
 global_route -end_incremental
+foreach branch $branches { rewire {*}$branch }
+puts "branches joined after the global route: [llength $branches] pins on\
+  [llength [lsort -unique [lmap branch $branches { [lindex $branch 1] getName }]]] standing nets"
 detailed_route -output_drc $out.drc.rpt -verbose 1
 extract_routes $out.spef
 lassign [hold_and_slew] hold over
