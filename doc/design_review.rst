@@ -601,8 +601,8 @@ have been signed off level by level; the release run of 1.2 has not run yet.
        or above.
      - D1 sign-off of the top, run ``d1_signoff``: frozen base layers and
        layers V4 to Pad pass, 0 cells added or moved, 22 nets rewired on M1 to
-       M4. Own check ``metal_only`` fails on 3 of 7 branched nets partly
-       redrawn on M1 to M4 (``runs/d1_idle_word.rst``)
+       M4. Own check ``metal_only`` passes on run ``d1_eco_branch``: all 7
+       branched nets keep their D0 wiring (``runs/d1_idle_word.rst``)
    * - S2
      - At the top, a spare cap of 5% cannot give every cell a group within
        20 um. The top's cells sit in a 16.2 um south band along the 777 um

@@ -59,7 +59,8 @@ Own checks
 ----------
 
 ``make signoff-own REV=d0`` (run ``d0_own``, after the sign-off runs): 34 passed, 0 failed. ``make
-signoff-own REV=d1`` (run ``d1_own``, at commit cab7643): 32 passed and 1 failed, the metal-only check. It
+signoff-own REV=d1`` (run ``d1_own``, at commit cab7643): 32 passed and 1 failed, the metal-only check, which
+passes since run ``d1_eco_branch`` (``runs/d1_idle_word.rst``). It
 gives D0's figures for the levels that D1 does not change, and for the top (the first line is what ``make
 LEVEL=bfw_top d1-equivalence`` printed when it last ran the proofs; in this run the proofs were up to date):
 

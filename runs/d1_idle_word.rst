@@ -10,7 +10,8 @@ commit pending, not payload), which feeds both ``cfg_discard`` and the clear of 
 not idle". No register is added, so the clock tree and the scan chains stay as D0 has them.
 
 Run ``d1_eco`` is ``make LEVEL=bfw_top d1-views`` on ``flow/d1/idle_word.tcl`` of commit 238f9e8, in the
-build that holds the routed D0 layouts of run ``d0_eco``. The ECO stage took 6 s.
+build that holds the routed D0 layouts of run ``d0_eco``. The ECO stage took 6 s. Run ``d1_eco_branch``
+(commit af7de29) routes the branches as described below; the rest of the change is the same.
 
 The patch in gates
 ------------------
@@ -116,53 +117,63 @@ Routing and the held layers
 ---------------------------
 
 The changed nets are routed on M2 to M4 only. Nets that lost a pin give up their wires and are routed again
-whole; the others keep theirs for the router to branch from. Detailed routing ended with no violation and
-every held layer as D0 drew it. ``make LEVEL=bfw_top d1-metal-only`` compares the D1 DEF with D0's::
+whole. Nets that only gain pins keep theirs: the script joins their new pins only after the incremental
+global route has been updated, so those nets get no new guide, and the detailed router keeps their standing
+wiring and adds a branch to each new pin (8 pins on 7 nets). Detailed routing ended with no violation.
 
-   METAL ONLY FAIL bfw_top: standing net _01627_ lost 7 of its wires, though it only gained pins; standing net
-   _01628_ lost 12 of its wires, though it only gained pins; standing net _01629_ lost 4 of its wires, though it
-   only gained pins (110698 cells in place; 22 nets rewired on M1, M2, M3, M4, V1, V2, V3; held M5, M6, M7, M8,
-   M9, Pad, V4, V5, V6, V7, V8, V9; 4 of 7 standing nets that only gained pins kept all their wiring)
+Run ``d1_eco_branch`` is ``make LEVEL=bfw_top d1-views`` on commit af7de29, in the same build as run
+``d1_eco``. ``make LEVEL=bfw_top d1-metal-only`` compares its D1 DEF with D0's::
 
-Every cell is in place and nothing changed from V4 up, so D1 costs the masks of M1 to M4 and V1 to V3 alone.
-The miss is the rule that a branched net keeps its standing wiring: the router redrew 1.28 of 1.48 um of
-``head_data[60]``'s QN net, 3.03 of 3.12 um of bit 61's and 0.94 of 3.29 um of bit 62's, all on M1 to M4. The
-router routes a net as a whole once a pin joins it, and we found no way to make it add only a branch. Five
-attempts, each on the same D0 database:
+   METAL ONLY PASS bfw_top: 110698 cells in place; 22 nets rewired on M1, M2, M3, M4, V1, V2, V3; held M5, M6,
+   M7, M8, M9, Pad, V4, V5, V6, V7, V8, V9; 7 of 7 standing nets that only gained pins kept all their wiring
+
+Every cell and fill cell is in place, nothing changed from V4 up, and every branched net keeps its D0 wiring,
+so D1 costs the masks of M1 to M4 and V1 to V3 alone. The 22 nets are the 20 of the change and two nets that
+the change does not touch, ``net2792`` and ``net5667``, whose wiring the router moved in part on M2 to M4 to
+make way for the new branches (3 wires each); they keep their pins, and the masks are those of the rule. The
+first D1 layout, run ``d1_eco`` at commit 238f9e8, routed the branched nets in the same incremental global
+route as the rest, and the router then redrew three of them in part (``head_data[60]``, ``[61]`` and ``[62]``'s
+QN nets, 1.28 of 1.48, 3.03 of 3.12 and 0.94 of 3.29 um of wire). The attempts before the fix, each on the
+same D0 database:
 
 ================================================== =============== ===========================================
 Attempt                                            Nets kept whole Held layers
 ================================================== =============== ===========================================
-Changed nets routed together (the flow)            4 of 7          unchanged
+Changed nets routed together (run ``d1_eco``)      4 of 7          unchanged
 The other nets first, then the seven branches      4 of 7          unchanged (bit 61 lost 3 wires, not 12)
 The seven branches first, then the other nets      4 of 7          unchanged (the same three nets redrawn)
 The two groups' roles swapped                      6 of 7          17 clock wires and vias redrawn on M5: fails
 Scratch session, standing wiring as special wiring not finished    a fresh session routed 5,594 nets again
+Branch pins joined after the global route (now)    7 of 7          unchanged
 ================================================== =============== ===========================================
 
-The second, third and fourth were variants of the ECO script and the fifth a script of its own, none kept in
-the repository. Routing the branches before anything else redrew the same three nets, so their redrawing does
-not come from the other changed nets but from the router's handling of the nets themselves. The fifth is
-the method of sign-off's closing notes: it needs every other net made special in the scratch session, and the
-branch to end on a pin shape over the standing wiring, which a special net cannot take, since the router
-leaves special nets alone. The item stays open in ``signoff/pending``.
+The second to fifth were variants of the ECO script or scripts of their own, none kept in the repository. The
+third showed that the redrawing came from the nets' own new guides, not from the other changed nets, which is
+what the sixth removes. Two trial runs of the sixth beside it, one with every untouched net also held by
+dont_touch, gave the same result, the two untouched nets moved as well.
+
+On the layout of run ``d1_eco_branch``, ``signoff run signoff/bfw_top.d1.toml --only`` placement, structure,
+frozen, equiv, electrical, slack, rtl, routing, lvs, drc and goals passed every check it ran: frozen 18 of 18,
+setup +105.4 ps and hold +2.2 ps, DRC clean on its 266 sampled windows, and none added, removed or moved. Of the
+goals only the two bench-cycle figures did not pass, since they come from the bench check that the partial run
+left out (run ``d1_branch_checks``). The whole D1 sign-off of this layout is part of the release run of 1.2.
 
 Timing
 ------
 
 ``make d1-paths`` times the worst paths into the three registers that the change feeds, with the B0
-functional constraints on each layout's own extraction (ps):
+functional constraints on each layout's own extraction (ps), D1 as run ``d1_eco_branch`` drew it:
 
 =========================== ============= ============= ============= =============
 Register (D pin)            Setup SS, D0  Setup SS, D1  Hold FF, D0   Hold FF, D1
 =========================== ============= ============= ============= =============
-``word_decision_ok``        +580.0        +576.3        +35.2         +39.3
-``packet_open``             +578.2        +578.0        +36.3         +36.2
-``cfg_discard``             +545.8        +544.7        +31.1         +31.1
+``word_decision_ok``        +580.0        +576.3        +35.2         +39.4
+``packet_open``             +578.2        +578.0        +36.3         +36.3
+``cfg_discard``             +545.8        +544.8        +31.1         +31.2
 =========================== ============= ============= ============= =============
 
 D1's worst setup path into ``word_decision_ok`` now starts at the group FIFO's head register (bit 12), through
-the spare gates. The level's flow figures are D0's: setup +87.3 ps at SS, hold +2.8 ps at FF.
+the spare gates. Run ``d1_eco`` gave the same figures within 0.1 ps. The level's flow figures are D0's: setup +87.3 ps at SS, hold +2.8 ps at FF.
 
 Equivalence
 -----------
@@ -175,6 +186,7 @@ The D1 netlist is proved equal to the D1 patched RTL in two steps (``make LEVEL=
   with that synthesis's own stages as hints: EQUIVALENT in a few seconds.
 - The D1 layout netlist against that synthesis, register by register, scan_en held low and scan_out left out:
   EQUIVALENT, 3,384 registers paired and the 85 spare flops alone without a partner, 7,908 compare points.
+  The same on the layout of run ``d1_eco_branch``.
 
 The layout netlist against the RTL in one proof, with A0's stages as hints, ended with no answer: without the
 resets the search found no relation between the registers, with them it used up its 900 s budget at 814 s,

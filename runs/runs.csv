@@ -143,3 +143,6 @@ d1_mutant_proofs,bfw_top,mutant_proofs,dc0e2a6,,,,,,,,runs/d1_idle_word.rst,"mak
 d0_release,qr_slice,release_d0,57cef4a,0.0626,0.000,0.0012,,0,52983,8141,runs/d0_d1_signoff.rst,"signoff --release on qr_slice.d0 in the d0_signoff build: SIGNOFF PASS with 30 checks, 15 min 53"
 d0_release,vector_partition,release_d0,57cef4a,0.0489,0.000,0.0016,,0,49025,7456,runs/d0_d1_signoff.rst,"signoff --release on vector_partition.d0 in the d0_signoff build: SIGNOFF PASS with 30 checks, 15 min 5"
 ci_final,all,ci,b3f9c51,,,,,,,,runs/d0_d1_signoff.rst,".ci/run from a clean clone with an empty HOME: passed in 19 min 14 (cab7643 passed in 18 min 46 before the last tool and selftest changes)"
+d1_eco_branch,bfw_top,eco_d1,af7de29,0.0873,0.000,0.0028,,0,16689,2529,runs/d1_idle_word.rst,"flow report of the D1 metal-only ECO on D0 with the branch pins joined after the incremental global route: 9 spare cells, 22 nets rewired on M1 to M4 (two untouched nets moved in part to make way), held layers from V4 up unchanged, 7 of 7 branched nets keep their D0 wiring (make LEVEL=bfw_top d1-metal-only: METAL ONLY PASS); router violations 0"
+d1_branch_trials,bfw_top,eco_d1,6b820cb,,,,,0,,,runs/d1_idle_word.rst,"two trial routings of the D1 change at three threads beside run d1_eco_branch, branch pins joined after the global route, one with every untouched net also dont_touch: both 7 of 7 branched nets kept, held layers unchanged, the same two untouched nets moved"
+d1_branch_checks,bfw_top,signoff_partial_d1,af7de29,,,,,,,,runs/d1_idle_word.rst,"on the layout of d1_eco_branch: make LEVEL=bfw_top d1-equivalence EQUIVALENT (3,384 registers paired, 7,908 compare points), make d1-paths within 0.1 ps of d1_eco, signoff run signoff/bfw_top.d1.toml --only placement,structure,frozen,equiv,electrical,slack,rtl,routing,lvs,drc,goals: all pass (setup +105.4 ps, hold +2.2 ps, DRC on 266 of 1,326 windows, frozen 18 of 18, cells added/removed/moved 0/0/0) but the two bench-cycle goals, which read the bench check that --only left out (SIGNOFF FAIL as a partial run)"
