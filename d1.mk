@@ -119,9 +119,11 @@ $(D1)/copied: $(D0)/final.odb $(D0)/final.gds $(D0)/$(LEVEL).lef $(D0_LIBS) $(D0
 d1-copy: $(D1)/copied
 endif
 
-# The partitions' copies, then the top
+# The partitions' copies, then the top, and the synthesis of the patched top, which the D1 sign-off reads as
+# its synthesized netlist
 d1-all: d0-all d1-source
 	$(SUBMAKE) LEVEL=qr_slice d1-copy && $(SUBMAKE) LEVEL=vector_partition d1-copy && $(SUBMAKE) LEVEL=bfw_top d1-views
+	$(SUBMAKE) LEVEL=bfw_top d1-synth
 
 # The worst setup and hold paths into the registers that the change feeds, D0 and D1 side by side
 .PHONY: d1-paths
