@@ -146,3 +146,18 @@ ci_final,all,ci,b3f9c51,,,,,,,,runs/d0_d1_signoff.rst,".ci/run from a clean clon
 d1_eco_branch,bfw_top,eco_d1,af7de29,0.0873,0.000,0.0028,,0,16689,2529,runs/d1_idle_word.rst,"flow report of the D1 metal-only ECO on D0 with the branch pins joined after the incremental global route: 9 spare cells, 22 nets rewired on M1 to M4 (two untouched nets moved in part to make way), held layers from V4 up unchanged, 7 of 7 branched nets keep their D0 wiring (make LEVEL=bfw_top d1-metal-only: METAL ONLY PASS); router violations 0"
 d1_branch_trials,bfw_top,eco_d1,6b820cb,,,,,0,,,runs/d1_idle_word.rst,"two trial routings of the D1 change at three threads beside run d1_eco_branch, branch pins joined after the global route, one with every untouched net also dont_touch: both 7 of 7 branched nets kept, held layers unchanged, the same two untouched nets moved"
 d1_branch_checks,bfw_top,signoff_partial_d1,af7de29,,,,,,,,runs/d1_idle_word.rst,"on the layout of d1_eco_branch: make LEVEL=bfw_top d1-equivalence EQUIVALENT (3,384 registers paired, 7,908 compare points), make d1-paths within 0.1 ps of d1_eco, signoff run signoff/bfw_top.d1.toml --only placement,structure,frozen,equiv,electrical,slack,rtl,routing,lvs,drc,goals: all pass (setup +105.4 ps, hold +2.2 ps, DRC on 266 of 1,326 windows, frozen 18 of 18, cells added/removed/moved 0/0/0) but the two bench-cycle goals, which read the bench check that --only left out (SIGNOFF FAIL as a partial run)"
+signoff_full_1.2,qr_slice,final,af7de29,0.0626,0.000,0.0037,,,,8008,runs/release_1.2.rst,"sign-off, A0 SIGNOFF PASS, bench 25.4 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,vector_partition,final,af7de29,0.0489,0.000,0.0029,,,,7244,runs/release_1.2.rst,"sign-off, A0 SIGNOFF PASS, bench 27.0 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,bfw_top,final,af7de29,0.1052,0.000,0.0042,,,,2388,runs/release_1.2.rst,"sign-off, A0 SIGNOFF OPEN on mutants (25 of 30), bench 25.8 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,qr_slice,b0,af7de29,0.0626,0.000,0.0012,,,,8050,runs/release_1.2.rst,"sign-off, B0 SIGNOFF PASS, bench 34.8 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,vector_partition,b0,af7de29,0.0489,0.000,0.0021,,,,7329,runs/release_1.2.rst,"sign-off, B0 SIGNOFF PASS, bench 27.7 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,bfw_top,b0,af7de29,0.1052,0.000,0.0023,,,,2406,runs/release_1.2.rst,"sign-off, B0 SIGNOFF OPEN on mutants (25 of 30), bench 25.6 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,qr_slice,signoff_c0,af7de29,0.0626,0.000,0.0012,,,,8050,runs/release_1.2.rst,"sign-off, C0 SIGNOFF PASS, bench 28.0 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,vector_partition,signoff_c0,af7de29,0.0489,0.000,0.0016,,,,7367,runs/release_1.2.rst,"sign-off, C0 SIGNOFF PASS, bench 31.2 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,bfw_top,signoff_c0,af7de29,0.1055,0.000,0.0023,,,,2406,runs/release_1.2.rst,"sign-off, C0 SIGNOFF OPEN on mutants (25 of 30), bench 26.9 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,qr_slice,signoff_d0,af7de29,0.0626,0.000,0.0012,,,,8141,runs/release_1.2.rst,"sign-off, D0 SIGNOFF PASS, bench 27.2 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,vector_partition,signoff_d0,af7de29,0.0489,0.000,0.0016,,,,7456,runs/release_1.2.rst,"sign-off, D0 SIGNOFF PASS, bench 26.1 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,bfw_top,signoff_d0,af7de29,0.1054,0.000,0.0022,,,,2529,runs/release_1.2.rst,"sign-off, D0 SIGNOFF OPEN on mutants (25 of 30), bench 26.0 s, layout bit for bit that of the earlier runs"
+signoff_full_1.2,bfw_top,signoff_d1,af7de29,0.1054,0.000,0.0022,,,,2529,runs/release_1.2.rst,"sign-off, D1 SIGNOFF FAIL: size, equiv and gatesim found no synthesized netlist, which make d1-all did not build (fixed in 9dd17f0); mutants 25 of 30; every other check passed"
+signoff_d1_1.2,bfw_top,signoff_d1,9dd17f0,0.1054,0.000,0.0022,,,,2529,runs/release_1.2.rst,"make signoff SIGNOFF_REVISIONS=d1 in the release run's checkout after 9dd17f0, the D1 synthesis deleted and rebuilt by make d1-all: D1 SIGNOFF OPEN on mutants (25 of 30), 29 passed, own checks 33 passed 0 failed, 19 min"
+own_1.2,all,own_checks,af7de29,,,,,,,,runs/release_1.2.rst,"own checks of the release run: A0 28, B0 31, C0 31, D0 37 and D1 33 passed, none failed"

@@ -81,7 +81,7 @@ bfw_top.d1,power_mw,216.795
 bfw_top.d1,setup_slack_ns,0.105443
 bfw_top.d1,synth_cells,7046
 bfw_top.d1,timed_endpoints,15672
-bfw_top.d1,wire_length_um,275194
+bfw_top.d1,wire_length_um,275195
 qr_slice,bench_burst_cycles,11913
 qr_slice,bench_subband_cycles,2211
 qr_slice,cell_area_um2,8007.82
