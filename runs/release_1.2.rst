@@ -163,11 +163,16 @@ Delivered
 ---------
 
 - Revisions D0 of every level and D1 of the top: GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF
-  and the SDC of the functional and shift modes.
+  and the SDC of the functional and shift modes. ``make handoff`` wrote them in the release run's checkout and
+  build (``build/handoff/REV/LEVEL``, 9 files each, 135 in all for A0 to D1 of every level; the partitions' D1
+  views are their D0 views).
 - The D1 patches to RTL, model, bench and cases and the decoder's unit bench (``eco/d1/``), the D0 and D1 ECO
   scripts (``flow/d0/``, ``flow/d1/``) and the spare site script (``scripts/spare_sites.py``).
 - The idle word in the interface specification, the design specification's section Revisions D0 and D1, the
   design review's findings S1 to S5 and the integration notes for D0 and D1.
+
+CI (``.ci/run``) from a clean clone of 9dd17f0 with an empty HOME passed in 18 min 27 (run ``ci_1.2``), beside
+the release bars.
 
 Open
 ----

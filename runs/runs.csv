@@ -161,3 +161,4 @@ signoff_full_1.2,bfw_top,signoff_d0,af7de29,0.1054,0.000,0.0022,,,,2529,runs/rel
 signoff_full_1.2,bfw_top,signoff_d1,af7de29,0.1054,0.000,0.0022,,,,2529,runs/release_1.2.rst,"sign-off, D1 SIGNOFF FAIL: size, equiv and gatesim found no synthesized netlist, which make d1-all did not build (fixed in 9dd17f0); mutants 25 of 30; every other check passed"
 signoff_d1_1.2,bfw_top,signoff_d1,9dd17f0,0.1054,0.000,0.0022,,,,2529,runs/release_1.2.rst,"make signoff SIGNOFF_REVISIONS=d1 in the release run's checkout after 9dd17f0, the D1 synthesis deleted and rebuilt by make d1-all: D1 SIGNOFF OPEN on mutants (25 of 30), 29 passed, own checks 33 passed 0 failed, 19 min"
 own_1.2,all,own_checks,af7de29,,,,,,,,runs/release_1.2.rst,"own checks of the release run: A0 28, B0 31, C0 31, D0 37 and D1 33 passed, none failed"
+ci_1.2,all,ci,9dd17f0,,,,,,,,runs/release_1.2.rst,".ci/run from a clean clone with an empty HOME beside the release bars: passed (exit 0) in 18 min 27"
