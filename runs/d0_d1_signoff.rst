@@ -84,15 +84,14 @@ Release bars on the partitions
 Run ``d0_release`` is ``signoff run signoff/LEVEL.d0.toml --release -j 8 --out build/signoff_release/LEVEL.d0``
 on both partitions at commit 57cef4a, in the same build, after the runs above: ``qr_slice.d0`` SIGNOFF PASS
 (30 passed, the record check among them, 15 min 53, largest process 7.2 GB) and ``vector_partition.d0``
-SIGNOFF PASS (30 passed, 15 min 5, largest process 9.0 GB). This is not yet the release of 1.2, which is to come from a clean checkout.
+SIGNOFF PASS (30 passed, 15 min 5, largest process 9.0 GB). This was not yet the release of 1.2, which came from a clean checkout since
+(``runs/release_1.2.rst``).
 
-Not run
--------
+Not run here
+------------
 
-- One ``make signoff`` of A0, B0, C0, D0 and D1 from a clean checkout (release run of 1.2). At the times above
-  D0 and D1 add about 1 h 40 min of sign-off to the 3 h 21 min of run ``signoff_full``.
-- ``signoff run --release`` on the configurations of that run; the top's cannot pass while its mutant rows
-  stand.
+- One ``make signoff`` of A0, B0, C0, D0 and D1 from a clean checkout and the release bars on its
+  configurations: run since as the release run of 1.2 (``runs/release_1.2.rst``).
 - Sign-off's DRC on every window: it samples 36 of 168, 65 of 324 and 266 of 1,326.
 
 CI (``.ci/run``) from a clean clone with an empty HOME passed at commit b3f9c51 in 19 min 14 (run

@@ -156,7 +156,8 @@ On the layout of run ``d1_eco_branch``, ``signoff run signoff/bfw_top.d1.toml --
 frozen, equiv, electrical, slack, rtl, routing, lvs, drc and goals passed every check it ran: frozen 18 of 18,
 setup +105.4 ps and hold +2.2 ps, DRC clean on its 266 sampled windows, and none added, removed or moved. Of the
 goals only the two bench-cycle figures did not pass, since they come from the bench check that the partial run
-left out (run ``d1_branch_checks``). The whole D1 sign-off of this layout is part of the release run of 1.2.
+left out (run ``d1_branch_checks``). The whole D1 sign-off of this layout, in the release run of 1.2 (run ``signoff_d1_1.2``,
+``runs/release_1.2.rst``), is SIGNOFF OPEN on the top's mutants alone, with 29 checks passed.
 
 Timing
 ------
