@@ -81,8 +81,25 @@ of run ``d1_eco_branch``. ``--record`` left ``runs/signoff.csv`` as it was for A
 Release bars
 ------------
 
-``signoff run signoff/LEVEL.toml --release`` on the partitions' configurations of every revision, one after
-another in the release run's checkout and build (run ``release_bars_1.2``), is in progress.
+Run ``release_bars_1.2`` is ``signoff run signoff/CONFIG.toml --release --out build/signoff_release_1.2/CONFIG``
+on the partitions' configurations of every revision, one after another in the release run's checkout (at
+9dd17f0) and build, from 22:35 to 23:59 UTC, with CI and ``make handoff`` beside the first ones. Each passed the
+release bars:
+
+=========================== ==================================================== =========== ===========
+Configuration               Verdict                                              Wall time   Largest
+=========================== ==================================================== =========== ===========
+``qr_slice.d0``             SIGNOFF PASS qr_slice.d0: 30 passed                  10 min 53   8.7 GB
+``vector_partition.d0``     SIGNOFF PASS vector_partition.d0: 30 passed          10 min 34   9.2 GB
+``qr_slice.c0``             SIGNOFF PASS qr_slice.c0: 30 passed                  9 min 23    7.6 GB
+``vector_partition.c0``     SIGNOFF PASS vector_partition.c0: 30 passed          11 min 7    8.9 GB
+``qr_slice.b0``             SIGNOFF PASS qr_slice.b0: 30 passed                  11 min 4    9.0 GB
+``vector_partition.b0``     SIGNOFF PASS vector_partition.b0: 30 passed          11 min 10   9.4 GB
+``qr_slice``                SIGNOFF PASS qr_slice: 29 passed                     9 min 7     7.2 GB
+``vector_partition``        SIGNOFF PASS vector_partition: 29 passed             10 min 13   7.9 GB
+=========================== ==================================================== =========== ===========
+
+Largest is the largest single process (``/usr/bin/time -v``). A0 has no frozen table, hence 29 checks.
 
 The top is OPEN on its mutant score in every revision and was not put to the release bars.
 

@@ -162,3 +162,11 @@ signoff_full_1.2,bfw_top,signoff_d1,af7de29,0.1054,0.000,0.0022,,,,2529,runs/rel
 signoff_d1_1.2,bfw_top,signoff_d1,9dd17f0,0.1054,0.000,0.0022,,,,2529,runs/release_1.2.rst,"make signoff SIGNOFF_REVISIONS=d1 in the release run's checkout after 9dd17f0, the D1 synthesis deleted and rebuilt by make d1-all: D1 SIGNOFF OPEN on mutants (25 of 30), 29 passed, own checks 33 passed 0 failed, 19 min"
 own_1.2,all,own_checks,af7de29,,,,,,,,runs/release_1.2.rst,"own checks of the release run: A0 28, B0 31, C0 31, D0 37 and D1 33 passed, none failed"
 ci_1.2,all,ci,9dd17f0,,,,,,,,runs/release_1.2.rst,".ci/run from a clean clone with an empty HOME beside the release bars: passed (exit 0) in 18 min 27"
+release_bars_1.2,qr_slice,release_d0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/qr_slice.d0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS qr_slice.d0: 30 passed, 10 min 53"
+release_bars_1.2,vector_partition,release_d0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/vector_partition.d0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS vector_partition.d0: 30 passed, 10 min 34"
+release_bars_1.2,qr_slice,release_c0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/qr_slice.c0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS qr_slice.c0: 30 passed, 9 min 23"
+release_bars_1.2,vector_partition,release_c0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/vector_partition.c0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS vector_partition.c0: 30 passed, 11 min 7"
+release_bars_1.2,qr_slice,release_b0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/qr_slice.b0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS qr_slice.b0: 30 passed, 11 min 4"
+release_bars_1.2,vector_partition,release_b0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/vector_partition.b0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS vector_partition.b0: 30 passed, 11 min 10"
+release_bars_1.2,qr_slice,release,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/qr_slice.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS qr_slice: 29 passed, 9 min 7"
+release_bars_1.2,vector_partition,release,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/vector_partition.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS vector_partition: 29 passed, 10 min 13"
