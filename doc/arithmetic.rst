@@ -360,8 +360,9 @@ shared operation, built on the reciprocal square root:
 
 ``ratio(A, X, q) = sqrt(A / (X * 2^q))``, computed as ``A * rsqrt(A * X, q)``.
 The product ``A * X`` is exact, the rsqrt input step truncates it to 24 bits,
-and ``A * Y`` is rounded to a 24-bit unsigned mantissa by the round16 rule
-widened to 24 bits. ``ratio(0, X, q)`` is 0.
+and ``A * Y`` is rounded to a 24-bit unsigned mantissa with the shift ``a =
+max(0, bitlen(x) - 24)``, plus one when ``round(x, a)`` exceeds 2^24 - 1, where
+``x = A * Y``. ``ratio(0, X, q)`` is 0.
 
 Output units
 ~~~~~~~~~~~~
@@ -393,8 +394,9 @@ Port step
 4. When no port is left, or ``Q_p* <= PA_p* * 2^14``, the factor is 1 and the
    output is ``o = u``.
 5. Otherwise ``(s, sigma) = ratio(PA_p*, Q_p*, -14)``. Every column gets one
-   factor ``h_l = f_l * s``, rounded to 24 bits by the round16 rule widened to
-   24 bits (scale ``phi_l + sigma`` plus the rounding shift), and the output is
+   factor ``h_l = f_l * s``, rounded to 24 bits with the shift ``a = max(0,
+   bitlen(x) - 24)``, plus one when ``round(x, a)`` exceeds 2^24 - 1, where
+   ``x = f_l * s`` (scale ``phi_l + sigma + a``), and the output is
    ``o = round(w * h_l, -scale(h_l))``. In A0 and B0 a limit of ``PA = 0`` on
    a port that has power gives ``s = 0`` and an all-zero job. In C0 a port with
    ``PA = 0`` is muted at the feed (see `Intake`_), so its ``Q_p`` is 0, step 2

@@ -15,7 +15,8 @@ Clocks and resets
 
 The block needs two clocks, ``core_clk`` at 850 MHz and ``fh_clk`` at
 491.52 MHz, asynchronous to each other. Both clocks must run while either reset
-is asserted. Each reset clears the input FIFOs by a handshake between the two
+is asserted. While neither reset is asserted, either clock may stop and restart,
+and the block finishes its jobs and loses nothing. Each reset clears the input FIFOs by a handshake between the two
 clock domains, and a reset applied with one clock stopped leaves entries that can
 be read twice once the clock returns.
 

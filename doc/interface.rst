@@ -298,9 +298,11 @@ which writes one table entry. The decoder follows these rules:
 * When ``count`` payload words have arrived, the packet is complete. The
   decoder stops reading the group FIFO until no job is in flight, and then
   commits the packet in one cycle.
-* A fronthaul reset drops an open packet, whatever word the decoder holds. A
-  header held in the cycle of the clear is still handled, so its count of 1 to
-  64 opens a new packet.
+* A fronthaul reset drops an open packet, whatever word the decoder holds. The
+  decoder holds a header for one ``core_clk`` cycle after reading it. A header
+  that it handles in the cycle of the clear opens a packet that outlives the
+  clear when its count is 1 to 64. A header handled earlier opens a packet that
+  the clear drops.
 
 D1 differs from the earlier revisions in the idle word alone. In A0 to D0 an
 idle word is a word of another type, so it drops an open packet. The fronthaul
@@ -342,7 +344,8 @@ Every word gives one ``grp_done`` when it is finished, at the times given in
      - As A0 to D0
      - One
    * - Any word, at the clear of a fronthaul reset
-     - Packet dropped. A header held then still opens a new one.
+     - Packet dropped. A header handled in the cycle of the clear still opens a
+       new one. A header handled earlier opens one that the clear drops.
      - As A0 to D0
      - None for a word read before the clear
 
@@ -498,7 +501,9 @@ ports are the zero-forcing solution over the live ports alone,
 muted ports' elements set to zero, and they are scaled by the same two steps. A
 muted port has no power, so it never sets the port factor. In A0 and B0 the same
 tables give a job of zeros whenever a port with a PA limit of 0 has power. In
-every revision a job leaves as 64 beats with the same timing.
+every revision a job leaves as 64 beats. Its timing is the same in every revision
+unless a column's norm counts as zero, as when C0 and later mute every port of a
+job at lambda 0 (see `Latency and rate`_).
 
 As an example, take n = 2 with lambda 0 and the reset layer powers, ``v_0`` at
 0.125 (I = 4096, Q = 0) on every port, and ``v_1`` at 0.125 on ports 0 to 15 and
@@ -532,14 +537,20 @@ Latency and rate
 ================
 
 A subband passes the dispatcher, one feed to a slice, the slice's computation, a
-return to the normalizer and the normalizer's schedule. The slice's schedule
-depends on n alone and the normalizer's is fixed, so the timing of a subband does
-not depend on its data. The figures hold with ``wgt_ready`` high. They count
+return to the normalizer and the normalizer's schedule. The normalizer's schedule
+is fixed. The slice's schedule depends on n, and it is shorter for each column
+whose norm counts as zero (*Arithmetic*, section Step k), because the slice then
+skips the 23 cycles of that column's Newton steps. The figures below are those of
+subbands without such a column. A one-layer subband of a zero vector at lambda 0,
+for example, sends its first beat 728 cycles after its decision on an idle
+engine. The figures hold with ``wgt_ready`` high. They count
 ``core_clk`` cycles from the ``fh_clk`` edge that accepts the decision to the
 ``core_clk`` edge that transfers the beat, so a latency of 751 means the 751st
 core edge after that fronthaul edge. The clocks are asynchronous, so a check
 allows one cycle more on the first two figures (752 and 815). The figures are the
-same in every revision, whatever ports are muted.
+same in every revision and whatever ports are muted, as long as no column's norm
+counts as zero. In C0 and later, muting every port gives such columns wherever
+lambda is 0.
 
 .. list-table::
    :header-rows: 1
@@ -558,10 +569,15 @@ same in every revision, whatever ports are muted.
        beat of the next
      - 345
      - The normalizer, 344 cycles a subband and one to start the next buffer
-   * - One-layer subband on a free slice, decision to the cycle in which its
-       bank is free again
+   * - One-layer subband on a free slice with no earlier feed waiting, decision
+       to the cycle in which its bank is free again
      - 466
      - The stages in the next table, up to the last return beat
+   * - Eight-layer subbands in a burst of 18, first beat of subband k to the
+       first beat of subband k + 4, which the dispatcher gives the same slice
+     - 2,211
+     - The slice's computation, against the requirement's 2,800 cycles a
+       subband per slice
 
 An idle engine has no job in flight. Its latency is the sum of these stages.
 They were read at the partition ports in a simulation of the testbench's
@@ -618,8 +634,9 @@ a slice with both banks free whenever there is one (see `Partition ports`_), and
 that job is computed at once. It has the idle-engine latency as long as the
 normalizer has finished the earlier subbands by the time its return ends. As an
 example, let a six-layer job hold each of ``u_slice0``, ``u_slice2`` and
-``u_slice3`` while a one-layer job runs alone on ``u_slice1``. That slice is
-free 466 cycles after the one-layer decision. A second one-layer job whose feed
+``u_slice3`` while a one-layer job runs alone on ``u_slice1``, decided after the
+six-layer jobs' feeds have been sent, so that no earlier feed is waiting. That
+slice is free 466 cycles after the one-layer decision. A second one-layer job whose feed
 grant comes later (decided at least 447 cycles after the first, because a grant
 takes 21) goes to ``u_slice1`` and sends its first beat 751 cycles after its
 decision. One whose grant comes earlier finds one free bank in every slice, goes
@@ -1005,6 +1022,8 @@ Resets
 Each reset port goes to a reset synchronizer in its own clock domain. The
 synchronized core reset is pipelined to every partition. Both clocks must run
 while either reset is asserted, because the FIFO clear needs edges of both.
+While neither reset is asserted, either clock may stop and restart, and the
+block then finishes its jobs and loses nothing.
 
 Either reset clears both sides of both input FIFOs by request and acknowledge.
 The read side stays empty until it has seen the cleared write pointer, so no
