@@ -13,14 +13,14 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # Test control
 # The flow leaves scan_en and test_mode free so that shift paths behind the clock gates get hold repair.
 if {$mode eq "func"} {
-  # Functional mode: no shift, and the reset synchronizers are in use.
+  # Functional mode: no shift, and the partitions' SRAM chip enables follow the logic.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: synchronizer bypass and SRAM enable override off.
+  # Functional mode: the reset synchronizers are in use.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode: every scan flop takes its scan input.
+  # Shift mode: every scan flop takes its scan input, and scan_en holds the partitions' SRAM chip enables low.
   set_case_analysis 1 [get_ports scan_en]
-  # Shift mode: resets bypass their synchronizers and SRAM chip enables are held low.
+  # Shift mode: resets bypass their synchronizers.
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -11,14 +11,13 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # Test control
 # The flow leaves scan_en and test_mode free so that shift paths behind the clock gates get hold repair.
 if {$mode eq "func"} {
-  # Functional mode: no shift and no SRAM enable override.
+  # Functional mode: no shift, and the SRAM chip enables follow the logic.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: SRAM chip enables follow the logic.
+  # test_mode is unread in a partition and held as the top holds it.
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode: every scan flop takes its scan input.
+  # Shift mode: every scan flop takes its scan input, and scan_en holds the SRAM chip enables low.
   set_case_analysis 1 [get_ports scan_en]
-  # Shift mode: SRAM chip enables held low.
   set_case_analysis 1 [get_ports test_mode]
 }
 

@@ -15,10 +15,8 @@ set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_64x256.lib]
 
 set placement_density 0.60
-# Setup repair gives the scan outputs the budget of a partition port (800 ps of output delay, 341 ps from
-# the clock pin) rather than the SDC's 470.4, because they cross the top to its own scan ports. With 470.4 the
-# slice's last flop of a chain, its reset register, reached its port through the reset net's ten buffers, 696
-# ps after the clock pin, and the top's 150 ps of wire to scan_out[17] then missed by 38 ps.
+# Setup repair gives the scan outputs the budget of a partition port (800 ps of output delay) rather than the
+# SDC's 470.4, because they cross the top to its own scan ports, as the slice's do.
 set setup_output_delays {core_clk 800 {^scan_out}}
 set scan_ports {core_clk all}
 set test_edge left
