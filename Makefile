@@ -159,6 +159,7 @@ include eco.mk
 include c0.mk
 include d0.mk
 include d1.mk
+include e0.mk
 
 ci: ci-signoff ci-flow ci-equivalence ci-early
 

@@ -1,0 +1,85 @@
+# E0: the repairs of the decoder's held decision and of the weight product's rounding, laid out anew
+
+E0_SRC := build/e0/src
+# Applied in this order after C0's and D1's patches
+E0_PATCHES := $(wildcard $(foreach part,rtl model tb cases,eco/e0/$(part).patch))
+
+.PHONY: e0-source
+
+# The copy is D1's copy with the E0 patches on top, so its sum is D1's with theirs added.
+build/e0/source.sum: $(D1_SRC)/applied FORCE
+	@mkdir -p build/e0
+	@cp build/d1/source.sum $@.new
+	@$(if $(E0_PATCHES),sha256sum $(E0_PATCHES) >> $@.new,true)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E0_SRC)/applied: build/e0/source.sum
+	rm -rf $(E0_SRC) && mkdir -p $(E0_SRC)/tests
+	cp -r $(addprefix $(D1_SRC)/,rtl model tb) $(E0_SRC)/ && cp -r $(D1_SRC)/tests/cases $(E0_SRC)/tests/
+	@for patch in $(E0_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(E0_SRC) < $$patch || exit 1; done
+	@printf '%s\n' $(E0_PATCHES) > $@
+
+e0-source: $(E0_SRC)/applied
+
+# E0 layout: the routed flow, B0's hold and transition ECO and D0's spare groups, run on the E0 copy in a work
+# tree of its own. The tree links the project's flow files and holds a real copy of the E0 RTL, because the
+# equivalence tool refuses inputs behind a link. Its build folder is its own.
+E0_TREE := build/e0/tree
+E0_LINKED := Makefile $(wildcard *.mk) constraints designs eco flow model scripts signoff sim tb tests tools
+E0_LEVELS := qr_slice vector_partition bfw_top
+
+.PHONY: e0-tree e0-layout e0-collect e0-all
+
+$(E0_TREE)/rtl.sum: $(E0_SRC)/applied FORCE
+	@mkdir -p $(E0_TREE)
+	@cd $(E0_SRC) && find rtl -type f | sort | xargs sha256sum > $(CURDIR)/$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E0_TREE)/ready: $(E0_TREE)/rtl.sum
+	rm -rf $(E0_TREE)/rtl && cp -r $(E0_SRC)/rtl $(E0_TREE)/rtl
+	@for name in $(E0_LINKED); do ln -sfn $(CURDIR)/$$name $(E0_TREE)/$$name; done
+	@mkdir -p $(E0_TREE)/build
+	@touch $@
+
+e0-tree: $(E0_TREE)/ready
+
+# The whole chain in the tree, partitions first; stages are redone only where their inputs changed. The top's
+# routed and hold ECO layouts are not merged to GDS, as only the spare stage's is delivered.
+E0_MAKE = $(MAKE) --no-print-directory -C $(E0_TREE) D0_BASE_REV=b0
+e0-layout: e0-tree
+	$(foreach level,$(B0_PARTITIONS),$(E0_MAKE) LEVEL=$(level) b0-views &&) $(E0_MAKE) LEVEL=bfw_top b0
+	$(foreach level,$(E0_LEVELS),$(E0_MAKE) LEVEL=$(level) d0-views &&) true
+
+# Each level's files for sign-off and the own checks, copied into build/LEVEL/e0: the spare stage's layout,
+# views and netlist, the routed layout and the hold ECO's as the ECO counts' starts, and the synthesis
+E0_FROM_D0 := final.def final.v final.odb final.spef final.gds scan_stitch.chains
+e0-collect:
+	@set -e; for level in $(E0_LEVELS); do \
+		from=$(E0_TREE)/build/$$level; to=build/$$level/e0; mkdir -p $$to; \
+		for file in $(E0_FROM_D0) $$level.lef $$level.slow.lib $$level.typical.lib $$level.fast.lib; do \
+			cp -p $$from/d0/$$file $$to/$$file; done; \
+		cp -p $$from/final.def $$to/a0.def; cp -p $$from/b0/final.def $$to/b0.def; cp -p $$from/b0/final.v $$to/b0.v; \
+		cp -p $$from/synth.v $$to/synth.v; \
+		cp -p $$from/b0/changes.txt $$to/b0_changes.txt; \
+	done
+	@echo "E0 files of $(E0_LEVELS) copied from $(E0_TREE)"
+
+e0-all: e0-layout
+	$(SUBMAKE) e0-collect
+
+# Each level's E0 netlist proved equal to its netlist after the hold ECO, register by register: the spare
+# stage adds only spares. The pass file is written on a proof alone.
+E0_BLOCK_LIBS_qr_slice = $(MACRO_LIBS_qr_slice)
+E0_BLOCK_LIBS_vector_partition = $(MACRO_LIBS_vector_partition)
+E0_BLOCK_LIBS_bfw_top = $(foreach level,$(B0_PARTITIONS),build/$(level)/e0/$(level).slow.lib)
+E0_OWN := build/$(LEVEL)/e0
+
+.PHONY: e0-equivalence
+$(E0_OWN)/equivalence.pass: $(E0_OWN)/final.v $(E0_OWN)/b0.v
+	$(call prove_netlists_equal,$(E0_OWN)/netlist_proof,$(E0_OWN)/b0.v,$(E0_OWN)/final.v,$(E0_BLOCK_LIBS_$(LEVEL))) || \
+		{ tail -1 $(E0_OWN)/netlist_proof.log; exit 1; }
+	@tail -1 $(E0_OWN)/netlist_proof.log | sed 's/^NETLIST EQUIVALENCE \([A-Z]*\):/E0 EQUIVALENCE \1 $(LEVEL):/'
+	touch $@
+
+e0-equivalence: $(E0_OWN)/equivalence.pass
+-include e0_tests.mk
