@@ -12,6 +12,7 @@ ci-signoff:
 	python3 scripts/mkdesign.py --check
 	python3 scripts/mkdesign.py --revision c0 --check
 	python3 scripts/mkdesign.py --revision d1 --check
+	python3 scripts/mkdesign.py --revision e0 --check
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/bfw_top.toml --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/qr_slice.toml --only lock,design,bench

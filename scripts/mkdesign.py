@@ -8,7 +8,8 @@ removing an RTL or testbench file, and commit the result with this script.
 `make c0-source` writes under build/c0/src: the released files, and those that
 eco/c0/rtl.patch adds. `--revision d1` writes designs/d1/bfw_top.json alone,
 since D1 changes only the top; it names the copy under build/d1/src, which is
-C0's copy with the eco/d1 patches applied.
+C0's copy with the eco/d1 patches applied. `--revision e0` writes every level's
+description of the copy under build/e0/src, D1's copy with the eco/e0 patches.
 """
 import argparse
 import glob
@@ -29,16 +30,20 @@ BENCH_FILES = ["tb/bfw_tb_pkg.sv", "tb/bfw_tb.sv"]
 
 
 # Patched copy of each revision, the patches that may add RTL files, and the levels it describes
-COPIES = {"c0": "build/c0/src", "d1": "build/d1/src"}
-RTL_PATCHES = {"a0": [], "c0": ["eco/c0/rtl.patch"], "d1": ["eco/c0/rtl.patch", "eco/d1/rtl.patch"]}
+COPIES = {"c0": "build/c0/src", "d1": "build/d1/src", "e0": "build/e0/src"}
+RTL_PATCHES = {"a0": [], "c0": ["eco/c0/rtl.patch"], "d1": ["eco/c0/rtl.patch", "eco/d1/rtl.patch"],
+               "e0": ["eco/c0/rtl.patch", "eco/d1/rtl.patch", "eco/e0/rtl.patch"]}
 LEVELS = {"a0": ("bfw_top", "qr_slice", "vector_partition"),
           "c0": ("bfw_top", "qr_slice", "vector_partition"),
-          "d1": ("bfw_top",)}
+          "d1": ("bfw_top",),
+          "e0": ("bfw_top", "qr_slice", "vector_partition")}
 
 
 def patch_adds(patch):
     """RTL files that a patch creates"""
     added = []
+    if not os.path.exists(os.path.join(ROOT, patch)):
+        return added
     lines = open(os.path.join(ROOT, patch)).read().splitlines()
     for old, new in zip(lines, lines[1:]):
         if old.startswith("--- ") and new.startswith("+++ b/rtl/") and not os.path.exists(os.path.join(ROOT, new[6:])):
@@ -113,8 +118,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed files instead of writing")
     parser.add_argument("--designs", help="folder of the descriptions (default designs, or designs/REVISION)")
-    parser.add_argument("--revision", choices=["a0", "c0", "d1"], default="a0",
-                        help="a0 for the released sources (A0 and B0), c0 or d1 for that revision's patched copy")
+    parser.add_argument("--revision", choices=["a0", "c0", "d1", "e0"], default="a0",
+                        help="a0 for the released sources (A0 and B0), c0, d1 or e0 for that revision's patched copy")
     args = parser.parse_args()
     copy = COPIES.get(args.revision)
     folder = args.designs or os.path.join(ROOT, "designs", args.revision if copy else "")
