@@ -61,6 +61,11 @@ synth: $(BUILD)/synth.v
 
 # Layout stages, each from the checkpoint of the one before
 STAGE_INPUTS_detail_route := flow/clock_balance.tcl
+# A later revision's own layout keeps the ports of an earlier one: KEPT_PINS_ROOT names that build folder.
+KEPT_PINS := $(if $(KEPT_PINS_ROOT),$(KEPT_PINS_ROOT)/$(LEVEL)/final.def)
+export KEPT_PINS
+STAGE_INPUTS_pins := flow/pins_kept.tcl $(KEPT_PINS)
+STAGE_INPUTS_scan_stitch := flow/pins_kept.tcl $(KEPT_PINS)
 define stage_rule
 $(BUILD)/$(2).sum: $(BUILD)/$(1) FORCE
 	$$(call inputs_sum,$$@,flow/$(2).tcl $$(STAGE_INPUTS_$(2)) $(SETUP) $(FLOW_SDC) $(BUILD)/$(1))

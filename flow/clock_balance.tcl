@@ -49,6 +49,13 @@ proc branch_pads {pin_iterm} {
 
 proc pin_of {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
+# A leaf is sized within its own Vt flavour, as the tree builder may give it any of them.
+proc cell_base {inst} { regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "" }
+proc leaf_master {leaf leaf_cell} {
+  regexp {_ASAP7_75t_[A-Z]+$} [[$leaf getMaster] getName] flavour
+  [ord::get_db] findMaster ${leaf_cell}$flavour
+}
+
 proc level_time {branch scene} {
   lassign $branch inst iterm master
   expr {[rise_arrival [pin_of $iterm] $scene] + [inner_insertion [dict get $::block_arrivals $master] core_clk $scene]}
@@ -92,7 +99,7 @@ proc set_branch {branch leaf_cell chain} {
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $output
   }
-  set leaf_master [[ord::get_db] findMaster ${leaf_cell}_ASAP7_75t_L]
+  set leaf_master [leaf_master $leaf $leaf_cell]
   if {[[$leaf getMaster] getName] ne [$leaf_master getName]} { $leaf swapMaster $leaf_master }
   set spot [pad_spot $iterm $leaf]
   foreach pad_cell $chain {
@@ -119,7 +126,7 @@ proc try_branch {branch leaf_cell chain measured estimated} {
     $iterm disconnect
     $iterm connect $leaf_net
   }
-  $leaf swapMaster [[ord::get_db] findMaster ${leaf_cell}_ASAP7_75t_L]
+  $leaf swapMaster [leaf_master $leaf $leaf_cell]
   set spot [pad_spot $iterm $leaf]
   set trial {}
   foreach pad_cell $chain {
@@ -179,8 +186,7 @@ proc leaf_input_slews {branches} {
 
 proc branch_cells {branch} {
   lassign [branch_pads [lindex $branch 1]] pads leaf
-  list [string map {_ASAP7_75t_L ""} [[$leaf getMaster] getName]] \
-    [lreverse [lmap pad $pads { string map {_ASAP7_75t_L ""} [[$pad getMaster] getName] }]]
+  list [cell_base $leaf] [lreverse [lmap pad $pads { cell_base $pad }]]
 }
 
 proc branch_nets {branch} {

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(IN)
 read_constraints
+source [file join [file dirname [info script]] pins_kept.tcl]
 
 set block [ord::get_db_block]
 set band_height 5.4
@@ -136,10 +137,15 @@ dict for {clock wanted} $scan_ports {
       if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
 
-    # The chain's ports move along their edge to the height of its first and last flop.
-    set edge_x [expr {$west ? [microns [[$block getDieArea] xMin]] : [microns [[$block getDieArea] xMax]]}]
-    place_on_edge scan_in\[$index\] $edge_x [lindex [centre [lindex $members 0]] 1]
-    place_on_edge scan_out\[$index\] $edge_x [lindex [centre [lindex $members end]] 1]
+    # The chain's ports move along their edge to the height of its first and last flop, unless the pins are
+    # kept from an earlier layout.
+    if {[info exists ::env(KEPT_PINS)] && $::env(KEPT_PINS) ne ""} {
+      keep_pins $::env(KEPT_PINS) [list scan_in\[$index\] scan_out\[$index\]]
+    } else {
+      set edge_x [expr {$west ? [microns [[$block getDieArea] xMin]] : [microns [[$block getDieArea] xMax]]}]
+      place_on_edge scan_in\[$index\] $edge_x [lindex [centre [lindex $members 0]] 1]
+      place_on_edge scan_out\[$index\] $edge_x [lindex [centre [lindex $members end]] 1]
+    }
 
     puts $chain_file "chain $chain scan_in\[$index\] scan_out\[$index\] $clock [llength $members]"
     foreach inst $members { puts $chain_file "  [$inst getName]" }
