@@ -24,7 +24,7 @@ SCAN_CHAINS_vector_partition := VECTOR_SCAN_CHAINS
 SCAN_CHAINS_bfw_top := TOP_SCAN_CHAINS
 SCAN_MACROS_qr_slice := $(CHECK_NLDM)/fakeregfile_128x64.lib
 SCAN_MACROS_vector_partition := $(CHECK_NLDM)/fakeram_256x128.lib $(CHECK_NLDM)/fakeram7_64x256.lib
-SCAN_MACROS_bfw_top := build/qr_slice/qr_slice.slow.lib build/vector_partition/vector_partition.slow.lib
+SCAN_MACROS_bfw_top = $(foreach level,qr_slice vector_partition,build/$(level)/$(if $(filter e0,$(REV)),e0/)$(level).slow.lib)
 SCAN_HOLD := scan_en=1 test_mode=1
 SCAN_HOLD_qr_slice := $(SCAN_HOLD) core_rst_n=1
 SCAN_HOLD_vector_partition := $(SCAN_HOLD) core_rst_n=1
@@ -46,10 +46,12 @@ SCAN_NETLISTS_b0 := b0/final.v
 SCAN_NETLISTS_c0 := c0/final.v
 SCAN_NETLISTS_d0 := d0/final.v
 SCAN_NETLISTS_d1 := d1/final.v
+SCAN_NETLISTS_e0 := e0/final.v
 SCAN_NETLISTS = $(SCAN_NETLISTS_$(REV))
 SCAN_CHAIN_FILE_c0 := c0/
 SCAN_CHAIN_FILE_d0 := d0/
 SCAN_CHAIN_FILE_d1 := d1/
+SCAN_CHAIN_FILE_e0 := e0/
 SCAN_CHAIN_FILE = $(SCAN_CHAIN_FILE_$(REV))scan_stitch.chains
 SCAN_OUT = $(CHECK_OUT)/scan_shift$(if $(REV_SUFFIX),/$(REV))
 
@@ -103,14 +105,17 @@ define reset_x
 	@$(PYTHON) scripts/reset_x/reset_x.py judge $(1) $(2)
 endef
 
-# C0 simulates the patched copy that make c0-source writes, D0 the same RTL, and D1 the copy of make d1-source
+# C0 simulates the patched copy that make c0-source writes, D0 the same RTL, D1 the copy of make d1-source and
+# E0 that of make e0-source
 RESET_RTL_c0 = $(addprefix build/c0/src/,$(RESET_RTL)) \
 	$(addprefix build/c0/src/,$(shell sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' eco/c0/rtl.patch | xargs -r -n1 sh -c '[ -e "$$0" ] || echo "$$0"'))
 RESET_RTL_d0 = $(RESET_RTL_c0)
 RESET_RTL_d1 = $(subst build/c0/src/,build/d1/src/,$(RESET_RTL_c0))
+RESET_RTL_e0 = $(subst build/c0/src/,build/e0/src/,$(RESET_RTL_c0)) \
+	$(addprefix build/e0/src/,$(shell [ -f eco/e0/rtl.patch ] && sed -n 's|^+++ b/\(rtl/.*\.sv\)$$|\1|p' eco/e0/rtl.patch | xargs -r -n1 sh -c '[ -e "build/d1/src/$$0" ] || echo "$$0"'))
 
 reset-x:
-	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x$(if $(filter c0 d0 d1,$(REV)),_$(REV)),$(or $(RESET_RTL_$(REV)),$(RESET_RTL)),\
+	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x$(if $(filter c0 d0 d1 e0,$(REV)),_$(REV)),$(or $(RESET_RTL_$(REV)),$(RESET_RTL)),\
 		$(RESET_MODELS),$(RESET_OUTPUTS),$(RESET_TOP_OUTPUTS))
 
 # The same on the netlists of the three levels: A0's synthesized ones, and the ECOs' routed ones
@@ -119,6 +124,7 @@ RESET_NETLIST_b0 := b0/final.v
 RESET_NETLIST_c0 := c0/final.v
 RESET_NETLIST_d0 := d0/final.v
 RESET_NETLIST_d1 := d1/final.v
+RESET_NETLIST_e0 := e0/final.v
 
 reset-x-netlist:
 	$(call reset_x,bfw_top,$(CHECK_OUT)/reset_x_netlist$(if $(REV_SUFFIX),_$(REV)),\

@@ -15,8 +15,9 @@ e0-cases-check:
 	else echo "E0 CASES FAIL: $(E0_CASES) differs from what the patched generator writes"; exit 1; fi
 
 # Each repair's test must fail on the delivered D1 RTL, with the finding of its fault: the held decision's job
-# carries the weights of the vectors sent after the reset, and the large-shift case is one ulp off. Then the
-# whole E0 bench on the repaired copy.
+# carries the weights of the vectors sent after the reset, the large-shift case is one ulp off, and the
+# coefficient-wrap case takes the wrong sign in a QR step. The kept-pin check must refuse a moved port. Then
+# the whole E0 bench on the repaired copy.
 ci-e0: d1-source e0-source
 	@sed '$$s/$$/0/' eco/e0/cases.patch > build/e0/cases.stale
 	$(call must_fail,e0_cases,E0 CASES FAIL: build/e0/cases.stale differs,\
@@ -25,6 +26,10 @@ ci-e0: d1-source e0-source
 		bash eco/e0/bench_on.sh build/d1/src/rtl +test=reset_fh +seed=9)
 	$(call must_fail,e0_large_shift,layer 2 (-1437$(E0_COMMA)591) against (-1436$(E0_COMMA)591),\
 		bash eco/e0/bench_on.sh build/d1/src/rtl +test=numerics +seed=7)
+	$(call must_fail,e0_coefficient_wrap,layer 0 (1169$(E0_COMMA)100) against (860$(E0_COMMA)113),\
+		bash eco/e0/bench_on.sh build/d1/src/rtl +test=numerics +seed=7)
+	$(call must_fail,pins_kept,PINS KEPT FAIL toy: 1 ports moved or reshaped (b),\
+		$(PYTHON) scripts/own_checks/pins_kept.py toy tests/fixtures/pins_kept/earlier.def tests/fixtures/pins_kept/moved.def)
 	$(MAKE) e0-cases-check
 	$(SIGNOFF) run signoff/bfw_top.e0.toml --only lock,design,bench --out build/signoff_ci/bfw_top.e0
 

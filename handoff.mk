@@ -14,6 +14,7 @@ handoff-build:
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) b0-views &&) true
 	$(foreach level,$(SIGNOFF_LEVELS),$(SUBMAKE) LEVEL=$(level) $(C0_BUILD_$(level)) &&) true
 	$(SUBMAKE) d1-all
+	$(SUBMAKE) e0-all
 
 handoff: handoff-build
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_LEVELS),\

@@ -7,11 +7,12 @@ PARTITION_LEVELS := qr_slice vector_partition
 # c0 the port-muting ECO's in build/LEVEL/c0, d0 the spare cells' in build/LEVEL/d0 and d1 the top's metal-only
 # idle word in build/bfw_top/d1, each with its sign-off configurations. C0, D0 and D1 keep B0's mode
 # constraints. REV=b0, c0, d0 or d1 runs the targets below on that revision. In D1 the partitions' folders hold
-# copies of their D0 files, which are not signed off again: the sign-off command runs on the top alone.
+# copies of their D0 files, which are not signed off again: the sign-off command runs on the top alone. E0 is
+# the repaired RTL laid out anew in its own work tree (e0.mk), whose files are copied into build/LEVEL/e0.
 REV ?= a0
-SIGNOFF_REVISIONS ?= a0 b0 c0 d0 d1
-ifeq ($(filter $(REV),a0 b0 c0 d0 d1),)
-$(error REV is a0, b0, c0, d0 or d1, not $(REV))
+SIGNOFF_REVISIONS ?= a0 b0 c0 d0 d1 e0
+ifeq ($(filter $(REV),a0 b0 c0 d0 d1 e0),)
+$(error REV is a0, b0, c0, d0, d1 or e0, not $(REV))
 endif
 REV_LEVELS = $(or $(REV_LEVELS_$(REV)),$(SIGNOFF_LEVELS))
 REV_LEVELS_d1 := bfw_top
@@ -19,11 +20,13 @@ REV_SUFFIX_b0 := .b0
 REV_SUFFIX_c0 := .c0
 REV_SUFFIX_d0 := .d0
 REV_SUFFIX_d1 := .d1
+REV_SUFFIX_e0 := .e0
 REV_SUFFIX = $(REV_SUFFIX_$(REV))
 REV_SDC_SUFFIX_b0 := .b0
 REV_SDC_SUFFIX_c0 := .b0
 REV_SDC_SUFFIX_d0 := .b0
 REV_SDC_SUFFIX_d1 := .b0
+REV_SDC_SUFFIX_e0 := .b0
 # $(call rev_build,LEVEL): folder of a level's routed files, with its slash
 rev_build = build/$(1)/$(if $(REV_SUFFIX),$(REV)/)
 # $(call rev_sdc,LEVEL,MODE)
@@ -34,11 +37,13 @@ REV_SETUP_b0 := flow/eco/common.tcl
 REV_SETUP_c0 := flow/c0/setup.tcl
 REV_SETUP_d0 := flow/d0/setup.tcl
 REV_SETUP_d1 := flow/d0/setup.tcl
+REV_SETUP_e0 := flow/e0/setup.tcl
 REV_BUILD_a0 := signoff-build
 REV_BUILD_b0 := b0-all
 REV_BUILD_c0 := c0-all
 REV_BUILD_d0 := d0-all
 REV_BUILD_d1 := d1-all
+REV_BUILD_e0 := e0-all
 
 OWN = build/checks/own$(if $(REV_SUFFIX),/$(REV))
 OWN_SUMMARY = $(OWN)/summary.txt
@@ -148,23 +153,31 @@ ir-split:
 	@$(PYTHON) scripts/own_checks/ir_split.py build/signoff $(IR_SHARES)
 
 # Cells that the revision's ECO added and moved against the layout it started from, within the caps of eco.mk
-# (B0 on A0) and c0.mk (C0 on B0). D0 on C0 counts its spare cells apart from its repair cells. ECO_REV,
+# (B0 on A0) and c0.mk (C0 on B0). D0 on C0 counts its spare cells apart from its repair cells, and so does E0's
+# spare stage on its hold ECO, whose own count against E0's routed layout takes B0's caps. ECO_REV,
 # ECO_BEFORE and ECO_AFTER can be set to judge any pair of DEFs under a revision's caps.
 ECO_START_b0 := final.def
 ECO_START_c0 := b0/final.def
 ECO_START_d0 := c0/final.def
 ECO_START_d1 := d0/final.def
+ECO_START_e0 := e0/b0.def
 ECO_LIMITS_b0 = --added-limit $(B0_ADDED_LIMIT_$(LEVEL)) --moved-limit $(B0_MOVED_LIMIT)
 ECO_LIMITS_c0 = $(C0_LIMITS_$(LEVEL))
 D0_REPAIR_LIMIT_PCT := 0.2
 ECO_LIMITS_d0 = --spare-limit $(SPARE_MAX_PCT_$(LEVEL)) --repair-limit $(D0_REPAIR_LIMIT_PCT) --moved-limit 0
 ECO_LIMITS_d1 = --added-limit 0 --added-most 0 --moved-limit 0
+ECO_LIMITS_e0 = $(ECO_LIMITS_d0)
 ECO_REV ?= $(REV)
 ECO_BEFORE ?= build/$(LEVEL)/$(ECO_START_$(ECO_REV))
 ECO_AFTER ?= $(call rev_build,$(LEVEL))final.def
 eco-changes:
 	@$(PYTHON) scripts/own_checks/eco_changes.py $(LEVEL) $(ECO_BEFORE) $(ECO_AFTER) \
 		--blocks $(BLOCKS_$(LEVEL)) $(ECO_LIMITS_$(ECO_REV))
+
+# Ports of a revision laid out anew where A0 places them (E0)
+.PHONY: pins-kept
+pins-kept:
+	@$(PYTHON) scripts/own_checks/pins_kept.py $(LEVEL) build/$(LEVEL)/final.def $(call rev_build,$(LEVEL))final.def
 
 # Spare cells of the D0 ECO: every standing cell within reach of a whole spare group, each group complete and
 # tied, and the spare share of the level's own cells. SPARE_DEF can name any routed DEF of the level.
@@ -213,12 +226,18 @@ signoff-own:
 	@$(RECORD) ir_split $(OWN)/ir_split.log -- $(SUBMAKE) ir-split
 	@$(if $(REV_SUFFIX),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) eco_changes $(OWN)/eco_changes_$(level).log -- \
 		$(SUBMAKE) eco-changes LEVEL=$(level);))
-	@$(if $(filter d0 d1,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) spare_reach $(OWN)/spare_reach_$(level).log -- \
+	@$(if $(filter e0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) eco_changes_hold $(OWN)/eco_changes_hold_$(level).log -- \
+		$(SUBMAKE) eco-changes LEVEL=$(level) ECO_REV=b0 ECO_BEFORE=build/$(level)/e0/a0.def ECO_AFTER=build/$(level)/e0/b0.def;))
+	@$(if $(filter d0 d1 e0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) spare_reach $(OWN)/spare_reach_$(level).log -- \
 		$(SUBMAKE) spare-reach LEVEL=$(level) $(if $(filter d1,$(REV)),$(if $(filter bfw_top,$(level)),SPARE_FLAGS=));))
 	@$(if $(filter d1,$(REV)),$(RECORD) metal_only $(OWN)/metal_only.log -- $(SUBMAKE) LEVEL=bfw_top d1-metal-only;)
 	@$(if $(filter d1,$(REV)),$(RECORD) d1_equivalence $(OWN)/d1_equivalence.log -- $(SUBMAKE) LEVEL=bfw_top d1-equivalence;)
 	@$(if $(filter d0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) d0_equivalence $(OWN)/d0_equivalence_$(level).log -- \
 		$(SUBMAKE) d0-equivalence LEVEL=$(level);))
+	@$(if $(filter e0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) pins_kept $(OWN)/pins_kept_$(level).log -- \
+		$(SUBMAKE) pins-kept LEVEL=$(level);))
+	@$(if $(filter e0,$(REV)),$(foreach level,$(SIGNOFF_LEVELS),$(RECORD) e0_equivalence $(OWN)/e0_equivalence_$(level).log -- \
+		$(SUBMAKE) e0-equivalence LEVEL=$(level);))
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_kept $(OWN)/c0_kept.log -- $(SUBMAKE) c0-kept;)
 	@$(if $(filter c0,$(REV)),$(RECORD) c0_equivalence $(OWN)/c0_equivalence.log -- \
 		$(SUBMAKE) LEVEL=vector_partition c0-equivalence;)
