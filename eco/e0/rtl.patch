@@ -1,3 +1,23 @@
+diff -ruN a/rtl/qr_slice/qr_coefficient.sv b/rtl/qr_slice/qr_coefficient.sv
+--- a/rtl/qr_slice/qr_coefficient.sv
++++ b/rtl/qr_slice/qr_coefficient.sv
+@@ -145,11 +145,15 @@
+   // coefficient rounded half up, one component a cycle
+   logic [47:0] half;
+   logic [47:0] round_in;
++  logic [48:0] round_sum;
+   logic [47:0] rounded;
+   logic [5:0]  final_amount;
+   assign final_amount = base_amount + 6'(peak_top[15:0] == 16'hFFFF);
+   assign round_in = (count == 5'd7) ? wide_im : wide_re;
+-  assign rounded = 48'($signed(round_in + half) >>> round_amount);
++  // One guard bit: a positive product within 2^32 of 2^47 would wrap to the
++  // wrong sign when the half is added in 48 bits.
++  assign round_sum = {round_in[47], round_in} + {1'b0, half};
++  assign rounded = 48'($signed(round_sum) >>> round_amount);
+ 
+   // growth bound, one part a cycle in four stages: terms (counts 13 and 14), order
+   // (14 and 15), bound (15 and 16) and exponent (16 and 17)
 diff -ruN a/rtl/qr_slice/qr_weight_scale.sv b/rtl/qr_slice/qr_weight_scale.sv
 --- a/rtl/qr_slice/qr_weight_scale.sv
 +++ b/rtl/qr_slice/qr_weight_scale.sv

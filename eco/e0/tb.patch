@@ -23,19 +23,22 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Every wait has a limit, and fails when no port has moved for 8 us, so a hung
  design ends within a few microseconds of simulated time. A run stops after 12
-@@ -141,7 +147,10 @@
+@@ -141,7 +147,13 @@
         fit on the 16 UE-layers, which are remapped for that, so the 27 jobs
         need seven packets. Then the power-limit job that has one PA
         limit on every port, with its ports rotated by 1 to 31, so that the
 -       port that sets its scale meets every other PA entry
 +       port that sets its scale meets every other PA entry. Last, the model's
-+       large-shift case as generated, in which a lambda of 14967 against small
++       large-shift and coefficient-wrap cases as generated, one after the
++       other without a reset. In the first, a lambda of 14967 against small
 +       vectors gives terms of the weight product that are shifted by more
-+       than 43 bits, so that a negative one must round to 0
++       than 43 bits, so that a negative one must round to 0. In the second, a
++       three-layer job has a coefficient product R * C_k within 2^32 of 2^47,
++       which must keep its sign when the rounding half is added
       - R7, R11, R12, R17, S1
     * - ``reset_core``
       - Core reset alone in the CSI stream, while jobs compute, during the
-@@ -155,7 +164,12 @@
+@@ -155,7 +167,12 @@
         flowing (``wgt_ready`` high), of which at least 20 of the reset's 27
         core cycles must take one; with a packet open and with one waiting to
         commit; with a job waiting for its stamp behind held CSI, followed by
@@ -49,16 +52,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - R8, R9, R10, S4, S5
     * - ``reset_sweep``
       - Fronthaul, core and both resets at the minimum length, asserted 0 to 3
-@@ -213,7 +227,7 @@
+@@ -213,7 +230,7 @@
  Run time
  ========
  
 -All twelve runs together simulate 232 us. The cost is job latency, not
-+All twelve runs together simulate 275 us. The cost is job latency, not
++All twelve runs together simulate 276 us. The cost is job latency, not
  traffic: a job holds a slice for 0.5 us (n = 1) to 2.8 us (n = 8), and jobs
  for one subband, or on either side of a packet, run one after another. Verilator
  managed 4 to 10 us a second on the shared machine, depending on its load. In
-@@ -223,7 +237,11 @@
+@@ -223,7 +240,13 @@
  runs do. The one-layer figures added 6 us to ``slices``. With them the check
  took 37.8 s on the top, 37.1 s on the slice and 29.2 s on the vector partition,
  run one after another with three threads on a machine with a load of about 8
@@ -67,20 +70,22 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +held across a fronthaul reset added 13 us to ``reset_fh``, and the large-shift
 +case 2 us to ``numerics``. With them the top's check took 34.6 and 36.5 s in two
 +runs, against 29.4 and 43.0 s without them on the same machine, and no run took
-+more than 7.3 s.
++more than 7.3 s. The coefficient-wrap case shares the large-shift case's drain,
++so it added only about 1.5 us to ``numerics``. The top's check then took
++38.7 s with four threads, of which 7.1 s were ``numerics``.
  
  .. list-table::
     :header-rows: 1
-@@ -236,7 +254,7 @@
+@@ -236,7 +259,7 @@
     * - ``workload``
       - 19 us
       - ``numerics``
 -     - 39 us
-+     - 46 us
++     - 47 us
     * - ``slices``
       - 20 us
       - ``reset_core``
-@@ -244,17 +262,17 @@
+@@ -244,17 +267,17 @@
     * - ``back_pressure``
       - 12 us
       - ``reset_fh``
@@ -104,17 +109,24 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/bfw_tb.sv b/tb/bfw_tb.sv
 --- a/tb/bfw_tb.sv
 +++ b/tb/bfw_tb.sv
-@@ -1129,6 +1129,9 @@
+@@ -1129,6 +1129,16 @@
      end
      drain(60000.0);
      rotated_ports();
 +
-+    step("As generated: terms of the weight product that differ in scale by 2^44 and more");
-+    replay_and_drain("large_shift", 20000.0);
++    // The two cases share one drain so that both are checked on a design that
++    // fails the first. A job whose weights differ stays expected, and the drain
++    // then ends the run. The second case needs no reset before it, because
++    // large_shift's packet writes only UE-layer 3, which its job does not use.
++    step("As generated: weight product terms 2^44 and more apart in scale, and a coefficient product near 2^47");
++    replay("large_shift");
++    replay("coefficient_wrap", 1'b0);
++    drain(20000.0);
++    bench::sync_queue_tables();
    endtask
  
    // A power-limit job under one PA limit on every port, with its ports rotated
-@@ -1449,6 +1452,96 @@
+@@ -1449,6 +1459,96 @@
      ready_hold_low = 1'b0;
      drain(40000.0);
      ready_mode = READY_HIGH;
@@ -219,20 +231,21 @@ diff -ruN a/tb/bfw_tb_pkg.sv b/tb/bfw_tb_pkg.sv
  
    // Model cases
 -  localparam int MODEL_CASES = 29;
-+  localparam int MODEL_CASES = 30;
++  localparam int MODEL_CASES = 31;
    localparam int MAX_CASES = 200;
    localparam int MAX_CSI_LINES = 4096;
    localparam int MAX_GROUP_LINES = 512;
-@@ -222,7 +222,7 @@
+@@ -222,7 +222,8 @@
                                                  "bound", "mute_one", "mute_headroom", "mute_several", "mute_all",
                                                  "mute_lone_port", "mute_commit", "mute_dropped",
                                                  "mute_most", "idle_packet", "idle_commit", "idle_decisions",
 -                                                "idle_types", "idle_burst"};
-+                                                "idle_types", "idle_burst", "large_shift"};
++                                                "idle_types", "idle_burst", "large_shift",
++                                                "coefficient_wrap"};
  
      // Files of one case
      static logic [31:0] manifest [4];
-@@ -235,8 +235,8 @@
+@@ -235,8 +236,8 @@
  
      static function bit read_case(string name);
        string folder;
@@ -243,7 +256,7 @@ diff -ruN a/tb/bfw_tb_pkg.sv b/tb/bfw_tb_pkg.sv
        for (int i = 0; i < 4; i++) manifest[i] = 'x;
        $readmemh({folder, "manifest.hex"}, manifest);
        if ($isunknown(manifest[0]) || $isunknown(manifest[1]) || $isunknown(manifest[2])) begin
-@@ -828,6 +828,18 @@
+@@ -828,6 +829,18 @@
      static real output_first_ns;
      static finish_t finished [$];
  
@@ -262,7 +275,7 @@ diff -ruN a/tb/bfw_tb_pkg.sv b/tb/bfw_tb_pkg.sv
      static function bit weights_match(job_t job, output string reason);
        int c;
        reason = "";
-@@ -845,8 +857,9 @@
+@@ -845,8 +858,9 @@
        c = job.case_index;
        for (int beat = 0; beat < WEIGHT_BEATS; beat++) begin
          if (output_data[beat] !== case_weight[c][beat]) begin
