@@ -43,7 +43,7 @@ all: place
 define inputs_sum
 	@mkdir -p $(dir $(1))
 	@sha256sum $(2) > $(1).new
-	@echo "$(LEVEL) $(THREADS)" >> $(1).new
+	@echo "$(LEVEL) $(THREADS)$(if $(filter-out a0,$(LAYOUT_REVISION)), $(LAYOUT_REVISION))" >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -61,7 +61,10 @@ synth: $(BUILD)/synth.v
 
 # Layout stages, each from the checkpoint of the one before
 STAGE_INPUTS_detail_route := flow/clock_balance.tcl
-# A later revision's own layout keeps the ports of an earlier one: KEPT_PINS_ROOT names that build folder.
+# A revision laid out anew (LAYOUT_REVISION, a0 by default) keeps the ports of an earlier one: KEPT_PINS_ROOT
+# names that build folder.
+LAYOUT_REVISION ?= a0
+export LAYOUT_REVISION
 KEPT_PINS := $(if $(KEPT_PINS_ROOT),$(KEPT_PINS_ROOT)/$(LEVEL)/final.def)
 export KEPT_PINS
 STAGE_INPUTS_pins := flow/pins_kept.tcl $(KEPT_PINS)

@@ -46,7 +46,7 @@ e0-tree: $(E0_TREE)/ready
 # The whole chain in the tree, partitions first; stages are redone only where their inputs changed. Every port
 # of every level is placed as A0 places it, so A0 is routed first. The top's routed and hold ECO layouts are not
 # merged to GDS, as only the spare stage's is delivered.
-E0_MAKE = $(MAKE) --no-print-directory -C $(E0_TREE) D0_BASE_REV=b0 KEPT_PINS_ROOT=$(CURDIR)/build
+E0_MAKE = $(MAKE) --no-print-directory -C $(E0_TREE) LAYOUT_REVISION=e0 D0_BASE_REV=b0 KEPT_PINS_ROOT=$(CURDIR)/build
 e0-layout: e0-tree
 	$(foreach level,$(E0_LEVELS),$(SUBMAKE) LEVEL=$(level) build/$(level)/final.odb &&) true
 	$(foreach level,$(B0_PARTITIONS),$(E0_MAKE) LEVEL=$(level) b0-views &&) $(E0_MAKE) LEVEL=bfw_top b0

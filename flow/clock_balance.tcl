@@ -14,6 +14,7 @@ set balance_slew_aim 68.0
 set balance_leaf_cells {BUFx4f BUFx8 BUFx12f BUFx24}
 set balance_leaf_inverters {INVx3 INVx5 INVx8 INVx11 INVx13}
 set balance_pad_chains {{} BUFx2 BUFx4f {BUFx4f BUFx4f} {BUFx4f BUFx4f BUFx4f}}
+set balance_tries_present [expr {[info exists ::env(LAYOUT_REVISION)] && $::env(LAYOUT_REVISION) ni {"" a0}}]
 
 proc balance_extract {path} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -229,8 +230,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set leaf_cells $balance_leaf_cells
     if {[string match *INV* [lindex $present 0]]} { set leaf_cells $balance_leaf_inverters }
     set leaf_cells [lsort -unique [concat $leaf_cells [lindex $present 0]]]
+    # The tree stage can leave more pads than the chains tried here. From E0 on, the present chain is tried
+    # too, so that a branch is never changed for a worse one. A0 was built without it and is kept so.
+    set chains $balance_pad_chains
+    if {$balance_tries_present} { set chains [lsort -unique [concat $chains [list [lindex $present 1]]]] }
     foreach leaf_cell $leaf_cells {
-      foreach chain $balance_pad_chains {
+      foreach chain $chains {
         lassign [try_branch $branch $leaf_cell $chain $measured $estimated] miss slew
         if {$slew > $balance_slew_aim} continue
         # A change must gain a few ps over the present branch to be worth routing again.
