@@ -187,7 +187,10 @@ from ``n - 1`` down to ``k + 1``, so that the next pivot is written last.
 
 5. **Coefficient.** ``t = round16(R * C_k)`` (exact 48-bit product, then one
    rounding) with scale ``q_R + scale(c_k) + a_t``, where ``a_t`` is the
-   round16 shift. A zero-norm pivot gives ``t = 0``.
+   round16 shift. A zero-norm pivot gives ``t = 0``. The product can lie
+   within 2^32 of 2^47, where adding the rounding half in 48 bits would wrap.
+   A0 to D1 add it so and then give ``t`` the wrong sign (for example
+   -16384 for +16384), and E0 adds it with a guard bit.
 
 6. **Growth bound.** For each of the two parts of column ``j`` separately,
    with peaks ``M_j`` of the column and ``M_k`` of the pivot:
@@ -249,7 +252,9 @@ After step ``n - 1`` the slice forms the weights column by column.
 
 2. The column's product scale is ``Phi_l = max over k of (phi_kl + a_kl)``. Each
    ``G_kl`` is rounded to 16 bits at it, ``g_kl = round(G_kl, Phi_l - phi_kl)``,
-   so the largest term keeps full precision and all terms line up.
+   so the largest term keeps full precision and all terms line up. ``G_kl`` has
+   at most 42 bits, so ``g_kl`` is 0 for a shift of 43 or more. A0 to D1 give
+   -1 there for a negative ``G_kl``, one output ulp at most, and E0 gives 0.
 
 3. ``acc[p] = sum over k of g_kl * (a_vec_k[p] << lift_k)`` is exact (at most 8
    terms, 36-bit signed components).

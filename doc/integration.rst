@@ -384,10 +384,11 @@ block holds its SRAM chip enables low.
 Delivered views
 ===============
 
-Every level is delivered in five revisions: A0 on the base targets, B0 after
+Every level is delivered in six revisions: A0 on the base targets, B0 after
 the hold and transition ECO, C0 after the port-muting ECO on B0, D0 with spare
-cells added to C0, and D1, the idle word as a metal-only change of the top on
-D0. The chip uses the top's views. The partitions' views
+cells added to C0, D1, the idle word as a metal-only change of the top on D0,
+and E0, three repairs laid out anew on every level. The chip uses the top's
+views. The partitions' views
 are delivered for flat timing and for debug. The README names each file of the
 hand-off folder.
 
@@ -542,6 +543,53 @@ V3 alone. The partitions' D1 views are their D0 views.
    * - Scan
      - C0's chains, spare flops in none
      - D0's
+
+
+E0
+--
+
+E0 is D1's behaviour with three repairs, two in the slice and one in the top's
+decoder (*Design specification*, section Revision E0). Every level is laid out
+anew by the routed flow, then B0's hold and transition ECO and D0's spare
+groups, so every view and every mask of every level changes. Every port of
+every level is placed exactly where A0 places it and the outlines are A0's, so
+E0 drops into D1's place in the chip with the same pins. The vector
+partition's logic is C0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - D1
+     - E0
+   * - Decision that waits for a job id at a fronthaul reset
+     - can be stacked from a vector of its subband sent after the reset
+     - uses the vectors accepted before it. The CSI sent after the reset
+       waits in the CSI FIFO until the decision is dispatched, so
+       ``csi_ready`` can fall meanwhile.
+   * - Weight product, a negative term shifted by more than 43 bits
+     - rounded to -1, at most one output ulp off
+     - rounded to 0
+   * - Coefficient within 2^32 of 2^47 in a QR step
+     - wraps to the wrong sign
+     - exact rounding
+   * - Latency and rate
+     - C0's
+     - C0's
+   * - Constraints, uncertainties and transitions
+     - B0's
+     - B0's
+   * - LEF
+     - A0's
+     - from the E0 layout, with A0's pins and outline
+   * - Every other view of every level
+     - D0's, and the top's from the D1 layout
+     - from the E0 layouts
+   * - Scan
+     - D0's chains
+     - 44 chains on A0's scan ports, stitched again on the E0 layouts, spare
+       flops in none
 
 
 Timing views

@@ -15,6 +15,13 @@ number formats of the vectors, the table entries and the weights, and the
 arithmetic that connects them, are defined in *Arithmetic* and in the reference
 model. The function and the budgets are in *Design specification*.
 
+The block is delivered in revisions A0, B0, C0, D0, D1 and E0. A rule that is
+given for one revision holds in every later one: C0's port muting in D0, D1 and
+E0, and D1's idle word in E0. E0 differs from D1 in three places only: a
+decision that waits for a job id at a fronthaul reset (section Resets), and two
+roundings of the slice (*Arithmetic*, section Step k, step 5, and section
+Weight product).
+
 
 Top-level ports
 ===============
@@ -260,7 +267,7 @@ or a reset.
      - [53:48] table index, [15:0] value
    * - 4'hF
      - Idle word
-     - None. Discarded. In D1 it leaves an open packet open (see
+     - None. Discarded. In D1 and E0 it leaves an open packet open (see
        `Configuration packets`_).
    * - any other
      - none
@@ -292,8 +299,8 @@ which writes one table entry. The decoder follows these rules:
 * A payload word while no packet is open is discarded.
 * Any word other than a payload word (a decision, a header or a word of another
   type) drops an open packet and is then handled as if no packet had been open.
-  In D1 the idle word is the one exception.
-* In D1 an idle word is discarded and leaves an open packet open. It is not
+  In D1 and E0 the idle word is the one exception.
+* In D1 and E0 an idle word is discarded and leaves an open packet open. It is not
   counted among the packet's ``count`` payload words.
 * When ``count`` payload words have arrived, the packet is complete. The
   decoder stops reading the group FIFO until no job is in flight, and then
@@ -321,7 +328,7 @@ Every word gives one ``grp_done`` when it is finished, at the times given in
 
    * - Word held
      - A0 to D0
-     - D1
+     - D1 and E0
      - ``grp_done``
    * - 4'h1 decision
      - Packet dropped, then the decision is handled
@@ -1076,7 +1083,13 @@ already stored, or dropped if one is missing. A decision that the decoder has
 read before the clear reaches the job table no later than the ``csi_flush`` of
 that clear, so the flush covers it. The one exception is a decision that still
 waits for a free job id. It is sent later with a stamp of 0, which is met at
-once, so its outcome is the same. New decisions are stamped with the restarted
+once. Until it has been dispatched, the decoder keeps every CSI beat sent after
+the reset in the CSI FIFO, so ``csi_ready`` can fall meanwhile. Once its job is
+in the job table, later vectors of its subband wait for the job as usual, so it
+uses the vectors stored before the reset and its outcome is the same. This is
+E0's behaviour. In A0 to D1 the CSI is not held, so a vector of the decision's
+subband that was sent after the reset can be stored before the decision is
+dispatched and be used by its job. New decisions are stamped with the restarted
 vector count and so wait only for CSI sent after the reset.
 
 Ports during and after reset

@@ -1148,6 +1148,46 @@ M4. Only the top changes: the partitions' D1 files are their D0 files, which are
 not signed off again, and the top's D1 sign-off reads their D0 views and runs.
 
 
+Revision E0
+===========
+
+E0 mends three faults of A0 to D1 that tests at the top's ports found.
+
+* A decision that the decoder has read before a fronthaul clear, and that still
+  waits for a free job id, could be stacked from a vector of its subband sent
+  after the reset. The clear zeroes the group count that orders the CSI behind
+  the decision, and the job table's hold on later vectors covers only the jobs
+  that are already in it. In E0 the decoder keeps the CSI sent after the reset
+  in the CSI FIFO until that decision is dispatched (*Interface
+  specification*, section Resets). This adds one register to the top's decoder.
+* The slice's weight product rounded a negative term ``G_kl`` to -1 where its
+  shift is above 43, because the shift saturates at 44 and the half is then 0.
+  E0 rounds such a term to 0, as *Arithmetic*, section Weight product, defines.
+  The error was at most one output ulp, in jobs whose terms differ in scale by
+  2^44 or more. The other round-half-up steps of the slice and the normalizer
+  were checked for the same fault: none clamps its shift where a legal value
+  would need more.
+* That check found a third fault. The coefficient ``t = round16(R * C_k)``
+  adds its rounding half in 48 bits, so a positive product within 2^32 of
+  2^47 wrapped to the wrong sign. A three-layer job of legal vectors at lambda
+  values of 1.0 and 2.94 reaches it in step 1, and the slice then updates the
+  next column with ``t = -16384`` where the model gives +16384. E0 adds one guard
+  bit. Random jobs rarely come near it: over 2,000 of them the largest product
+  reached about 80% of the threshold.
+
+The vector partition's logic is C0's. The new register needs a clock sink and a
+place in a scan chain, so the top's repair does not fit a metal-only change, and
+E0 is laid out anew. Every level runs the routed flow on the E0 copy of the RTL
+(the released RTL with the C0, D1 and E0 patches), then B0's hold and transition
+ECO with B0's caps, then D0's spare groups with D0's caps, so E0 meets B0's
+targets and carries spares as D0 does. Floorplans, constraints and settings are
+those of every revision before. The pin placer would place the ports afresh on
+a changed netlist, so E0 places every port of every level exactly where A0's
+routed DEF places it, scan ports included, and the top keeps A0's pins for the
+chip. The flow runs in a work tree of its own under ``build/e0``, and the
+delivered files are copied to ``build/LEVEL/e0``.
+
+
 RTL freeze and outlines
 =======================
 
