@@ -23,11 +23,11 @@ ci-e0: d1-source e0-source
 	$(call must_fail,e0_cases,E0 CASES FAIL: build/e0/cases.stale differs,\
 		$(MAKE) --no-print-directory e0-cases-check E0_CASES=build/e0/cases.stale)
 	$(call must_fail,e0_held_decision,weights of subband 0 match no expected job,\
-		bash eco/e0/bench_on.sh build/d1/src/rtl +test=reset_fh +seed=9)
+		FLOW_HOME=$(FLOW_HOME) bash eco/e0/bench_on.sh build/d1/src/rtl +test=reset_fh +seed=9)
 	$(call must_fail,e0_large_shift,layer 2 (-1437$(E0_COMMA)591) against (-1436$(E0_COMMA)591),\
-		bash eco/e0/bench_on.sh build/d1/src/rtl +test=numerics +seed=7)
+		FLOW_HOME=$(FLOW_HOME) bash eco/e0/bench_on.sh build/d1/src/rtl +test=numerics +seed=7)
 	$(call must_fail,e0_coefficient_wrap,layer 0 (1169$(E0_COMMA)100) against (860$(E0_COMMA)113),\
-		bash eco/e0/bench_on.sh build/d1/src/rtl +test=numerics +seed=7)
+		FLOW_HOME=$(FLOW_HOME) bash eco/e0/bench_on.sh build/d1/src/rtl +test=numerics +seed=7)
 	$(call must_fail,pins_kept,PINS KEPT FAIL toy: 1 ports moved or reshaped (b),\
 		$(PYTHON) scripts/own_checks/pins_kept.py toy tests/fixtures/pins_kept/earlier.def tests/fixtures/pins_kept/moved.def)
 	$(MAKE) e0-cases-check
