@@ -21,9 +21,9 @@ $(E0_SRC)/applied: build/e0/source.sum
 
 e0-source: $(E0_SRC)/applied
 
-# E0 layout: the routed flow, B0's hold and transition ECO and D0's spare groups, run on the E0 copy in a work
-# tree of its own. The tree links the project's flow files and holds a real copy of the E0 RTL, because the
-# equivalence tool refuses inputs behind a link. Its build folder is its own.
+# E0 layout: the routed flow, B0's hold and transition ECO, D0's spare groups and a last hold stage, run on the
+# E0 copy in a work tree of its own. The tree links the project's flow files and holds a real copy of the E0
+# RTL, because the equivalence tool refuses inputs behind a link. Its build folder is its own.
 E0_TREE := build/e0/tree
 E0_LINKED := Makefile $(wildcard *.mk) constraints designs eco flow model scripts signoff sim tb tests tools
 E0_LEVELS := qr_slice vector_partition bfw_top
@@ -50,16 +50,68 @@ E0_MAKE = $(MAKE) --no-print-directory -C $(E0_TREE) LAYOUT_REVISION=e0 D0_BASE_
 e0-layout: e0-tree
 	$(foreach level,$(E0_LEVELS),$(SUBMAKE) LEVEL=$(level) build/$(level)/final.odb &&) true
 	$(foreach level,$(B0_PARTITIONS),$(E0_MAKE) LEVEL=$(level) b0-views &&) $(E0_MAKE) LEVEL=bfw_top b0
-	$(foreach level,$(E0_LEVELS),$(E0_MAKE) LEVEL=$(level) d0-views &&) true
+	$(foreach level,$(B0_PARTITIONS),$(E0_MAKE) LEVEL=$(level) d0-timing-views &&) $(E0_MAKE) LEVEL=bfw_top d0
+	$(foreach level,$(E0_LEVELS),$(E0_MAKE) LEVEL=$(level) e0-hold-views &&) true
 
-# Each level's files for sign-off and the own checks, copied into build/LEVEL/e0: the spare stage's layout,
+# In the tree, the last ECO: hold on the spare stage's layout, with the partitions' inputs led by 5 ps
+# (flow/e0/hold.tcl), then its views and GDS. The top is timed on the partitions' views of this stage.
+E0_HOLD := $(BUILD)/e0_hold
+E0_HOLD_SETUP := flow/e0/views_hold.tcl flow/eco/common.tcl tools/eco_steps.tcl $(SETUP) $(FLOW_SDC) \
+	constraints/b0_stepping.sdc $(B0_SDC)
+E0_HOLD_VIEWS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/e0_hold/$(level).lef \
+	build/$(level)/e0_hold/$(level).slow.lib build/$(level)/e0_hold/$(level).typical.lib \
+	build/$(level)/e0_hold/$(level).fast.lib)
+E0_HOLD_GDS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/e0_hold/final.gds)
+E0_HOLD_MACRO_LEFS_bfw_top := $(foreach level,$(B0_PARTITIONS),build/$(level)/e0_hold/$(level).lef)
+E0_HOLD_LIBS := $(foreach corner,slow typical fast,$(E0_HOLD)/$(LEVEL).$(corner).lib)
+
+.PHONY: d0-timing-views e0-hold-views
+
+# A partition's D0 abstract and Liberty without its GDS, for the top's spare stage
+d0-timing-views: d0 $(D0)/$(LEVEL).lef $(D0_LIBS)
+
+$(E0_HOLD)/eco.sum: $(D0)/final.odb $(E0_HOLD_VIEWS_$(LEVEL)) FORCE
+	$(call inputs_sum,$@,flow/e0/hold.tcl $(E0_HOLD_SETUP) $(E0_HOLD_VIEWS_$(LEVEL)) $(D0)/final.odb $(D0)/final.spef)
+
+$(E0_HOLD)/eco.odb: $(E0_HOLD)/eco.sum
+	$(call layout,flow/e0/hold.tcl,$(D0)/final.odb,$(E0_HOLD)/eco)
+
+$(E0_HOLD)/final.sum: $(E0_HOLD)/eco.odb FORCE
+	$(call inputs_sum,$@,flow/e0/hold_final.tcl flow/eco/final.tcl $(E0_HOLD_SETUP) $(E0_HOLD_VIEWS_$(LEVEL)) \
+		$(E0_HOLD)/eco.odb)
+
+$(E0_HOLD)/final.odb: $(E0_HOLD)/final.sum
+	$(call layout,flow/e0/hold_final.tcl,$(E0_HOLD)/eco.odb,$(E0_HOLD)/final)
+
+$(E0_HOLD)/scan_stitch.chains: $(D0)/scan_stitch.chains
+	cp -p $< $@
+
+$(E0_HOLD)/$(LEVEL).lef: $(D0)/$(LEVEL).lef
+	cp -p $< $@
+
+$(E0_HOLD)/views.sum: $(E0_HOLD)/final.odb FORCE
+	$(call inputs_sum,$@,flow/e0/hold_views.tcl flow/eco/views.tcl $(E0_HOLD_SETUP) $(E0_HOLD_VIEWS_$(LEVEL)) \
+		$(E0_HOLD)/final.odb)
+
+$(E0_HOLD_LIBS): $(E0_HOLD)/$(LEVEL).%.lib: $(E0_HOLD)/views.sum
+	$(call layout,flow/e0/hold_views.tcl,$(E0_HOLD)/final.odb,$(E0_HOLD)/$(LEVEL).$*)
+
+$(E0_HOLD)/final.gds: $(E0_HOLD)/final.odb scripts/merge_gds.py $(E0_HOLD_GDS_$(LEVEL))
+	$(call merge_gds,$(E0_HOLD)/final.def,$(or $(E0_HOLD_MACRO_LEFS_$(LEVEL)),$(MACRO_LEFS_$(LEVEL))),$(E0_HOLD_GDS_$(LEVEL)),$@)
+
+$(E0_HOLD)/eco.sum $(E0_HOLD)/eco.odb $(E0_HOLD)/final.sum $(E0_HOLD)/final.odb $(E0_HOLD)/views.sum $(E0_HOLD_LIBS): \
+	private FLOW_SDC := $(B0_SDC)
+
+e0-hold-views: $(E0_HOLD)/final.odb $(E0_HOLD)/scan_stitch.chains $(E0_HOLD)/final.gds $(E0_HOLD)/$(LEVEL).lef $(E0_HOLD_LIBS)
+
+# Each level's files for sign-off and the own checks, copied into build/LEVEL/e0: the hold stage's layout,
 # views and netlist, the routed layout and the hold ECO's as the ECO counts' starts, and the synthesis
-E0_FROM_D0 := final.def final.v final.odb final.spef final.gds scan_stitch.chains
+E0_FROM_HOLD := final.def final.v final.odb final.spef final.gds scan_stitch.chains
 e0-collect:
 	@set -e; for level in $(E0_LEVELS); do \
 		from=$(E0_TREE)/build/$$level; to=build/$$level/e0; mkdir -p $$to; \
-		for file in $(E0_FROM_D0) $$level.lef $$level.slow.lib $$level.typical.lib $$level.fast.lib; do \
-			cp -p $$from/d0/$$file $$to/$$file; done; \
+		for file in $(E0_FROM_HOLD) $$level.lef $$level.slow.lib $$level.typical.lib $$level.fast.lib; do \
+			cp -p $$from/e0_hold/$$file $$to/$$file; done; \
 		cp -p $$from/final.def $$to/a0.def; cp -p $$from/b0/final.def $$to/b0.def; cp -p $$from/b0/final.v $$to/b0.v; \
 		cp -p $$from/synth.v $$to/synth.v; \
 		cp -p $$from/b0/changes.txt $$to/b0_changes.txt; \
@@ -85,3 +137,9 @@ $(E0_OWN)/equivalence.pass: $(E0_OWN)/final.v $(E0_OWN)/b0.v
 
 e0-equivalence: $(E0_OWN)/equivalence.pass
 -include e0_tests.mk
+
+# Own proofs of the top's survivors on the E0 copy
+.PHONY: e0-mutant-proofs
+e0-mutant-proofs: $(E0_SRC)/applied
+	@$(PYTHON) scripts/mutant_proofs/prove.py --out $(CHECK_OUT)/mutant_proofs_e0 --list tests/mutants/e0_proofs.txt \
+		--source $(E0_SRC) --limit $(MUTANT_PROOF_LIMIT_S)
