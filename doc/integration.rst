@@ -630,7 +630,8 @@ Open items for integration
   its mutant score (24 to 25 of 30 caught against 26 over the clean runs of
   the release commit, as sign-off's set-aside proof depends on the
   machine's speed), which concerns the testbench, not the delivered views.
-* In C0 the top is likewise not signed off on its mutant score (25 of 30).
+* In C0, D0, D1 and E0 the top is likewise not signed off on its mutant score
+  (25 of 30).
   The vector partition's C0 netlist is proved equal to its reference netlist
   by sign-off and to the patched RTL by the equivalence tool.
 * The top's drop at the stated bump pads is 2.46% on VDD against its 2.5%

@@ -170,3 +170,14 @@ release_bars_1.2,qr_slice,release_b0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signof
 release_bars_1.2,vector_partition,release_b0,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/vector_partition.b0.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS vector_partition.b0: 30 passed, 11 min 10"
 release_bars_1.2,qr_slice,release,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/qr_slice.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS qr_slice: 29 passed, 9 min 7"
 release_bars_1.2,vector_partition,release,9dd17f0,,,,,,,,runs/release_1.2.rst,"signoff run signoff/vector_partition.toml --release in the checkout and build of signoff_full_1.2: SIGNOFF PASS vector_partition: 29 passed, 10 min 13"
+e0_layout_trial,all,e0_layout,8f237a0,,,,,,,,runs/e0.rst,"make e0-all on the first E0 copy (D1 RTL, then the first repair patch): the chain runs; pins placed afresh (279 of the slice's 283 and 354 of the top's 446 moved against A0), which led to the kept pins"
+e0_coefficient_search,qr_slice,model,3757e4a,,,,,,,,runs/e0.rst,"search on the bit-accurate model for R * C_k within 2^32 of 2^47: 2000 random jobs reach about 80% of it; a three-layer job at lambda 4096 and 12043 reaches it in step 1 (R_I = 2^23 - 71, C_1 = 2^24 - 50), model t = (16384, 5575), D1 (-16384, 5575)"
+ci_e0,all,ci,4f14e42,,,,,,,,runs/e0.rst,".ci/run from a clean clone with an empty HOME beside signoff_e0_first: passed in 26 min 30, ci-e0 included"
+signoff_e0_first,qr_slice,signoff_e0,9af22d3,0.0611,0.000,0.0012,,0,,8188,runs/e0.rst,"make signoff SIGNOFF_REVISIONS=e0 before the last hold stage: SIGNOFF PASS qr_slice.e0, 29 passed"
+signoff_e0_first,vector_partition,signoff_e0,9af22d3,0.0567,0.000,-0.0005,,0,,7453,runs/e0.rst,"SIGNOFF FAIL vector_partition.e0 on slack alone: hold -0.5 ps at FF, job_stamp[10] to u_jobs.in_fields_q[51], the flow read +4.0 ps; 28 passed"
+signoff_e0_first,bfw_top,signoff_e0,9af22d3,,,,,,,,runs/e0.rst,"the top's checks on the layout before the last hold stage: every check that finished passed but mutants (OPEN, 25 of 30); stopped during DRC once the vector partition's miss was known"
+signoff_e0,qr_slice,signoff_e0,f9e24ae,0.0611,0.000,0.0012,,0,53265,8188,runs/e0.rst,"make signoff SIGNOFF_REVISIONS=e0 SIGNOFF_FLAGS=--record: SIGNOFF PASS qr_slice.e0, 29 passed, 768 s, 23.8 GB"
+signoff_e0,vector_partition,signoff_e0,f9e24ae,0.0567,0.000,0.0014,,0,49150,7453,runs/e0.rst,"SIGNOFF PASS vector_partition.e0, 29 passed, 722 s, 20.2 GB"
+signoff_e0,bfw_top,signoff_e0,f9e24ae,0.1106,0.000,0.0012,,0,17058,2539,runs/e0.rst,"SIGNOFF OPEN bfw_top.e0 on mutants alone (25 of 30), 29 passed, 1256 s, 17.2 GB; bench 51.9 s beside the run's other checks"
+signoff_e0,all,own_checks,f9e24ae,,,,,,,,runs/e0.rst,"own checks of E0: 40 passed, 0 failed (flat timing +45.7 / +3.1 ps, clock balance 19.0 / 15.3 ps, pins kept 281 / 687 / 444, E0 netlists equal to the hold ECO's)"
+e0_mutant_proofs,bfw_top,mutant_proofs,f9e24ae,,,,,,,,runs/e0.rst,"make e0-mutant-proofs: cfg_decoder.sv:216 on the E0 copy PROVED in 1.2 s"

@@ -82,6 +82,23 @@ bfw_top.d1,setup_slack_ns,0.105443
 bfw_top.d1,synth_cells,7046
 bfw_top.d1,timed_endpoints,15672
 bfw_top.d1,wire_length_um,275195
+bfw_top.e0,bench_burst_cycles,11855
+bfw_top.e0,bench_subband_cycles,2211
+bfw_top.e0,cell_area_um2,2538.98
+bfw_top.e0,core_area_um2,128665
+bfw_top.e0,die_area_um2,129684
+bfw_top.e0,eco_added_pct,6.70587
+bfw_top.e0,eco_moved_cells,0
+bfw_top.e0,excepted_endpoints,1016
+bfw_top.e0,exceptions,10
+bfw_top.e0,hold_slack_ns,0.001246
+bfw_top.e0,max_delays_ns,0.588
+bfw_top.e0,period_ns,1.176
+bfw_top.e0,power_mw,217.057
+bfw_top.e0,setup_slack_ns,0.110565
+bfw_top.e0,synth_cells,6900
+bfw_top.e0,timed_endpoints,15676
+bfw_top.e0,wire_length_um,273870
 qr_slice,bench_burst_cycles,11913
 qr_slice,bench_subband_cycles,2211
 qr_slice,cell_area_um2,8007.82
@@ -143,6 +160,22 @@ qr_slice.d0,setup_slack_ns,0.062588
 qr_slice.d0,synth_cells,42421
 qr_slice.d0,timed_endpoints,41176
 qr_slice.d0,wire_length_um,417669
+qr_slice.e0,bench_burst_cycles,11855
+qr_slice.e0,bench_subband_cycles,2211
+qr_slice.e0,cell_area_um2,8188.41
+qr_slice.e0,core_area_um2,16092.8
+qr_slice.e0,die_area_um2,16368.7
+qr_slice.e0,eco_added_pct,1.70511
+qr_slice.e0,eco_moved_cells,0
+qr_slice.e0,excepted_endpoints,0
+qr_slice.e0,exceptions,4
+qr_slice.e0,hold_slack_ns,0.001245
+qr_slice.e0,period_ns,1.176
+qr_slice.e0,power_mw,36.7073
+qr_slice.e0,setup_slack_ns,0.061054
+qr_slice.e0,synth_cells,42646
+qr_slice.e0,timed_endpoints,41176
+qr_slice.e0,wire_length_um,423691
 vector_partition,bench_burst_cycles,11913
 vector_partition,bench_subband_cycles,2211
 vector_partition,cell_area_um2,7243.59
@@ -205,3 +238,19 @@ vector_partition.d0,setup_slack_ns,0.048861
 vector_partition.d0,synth_cells,34005
 vector_partition.d0,timed_endpoints,41977
 vector_partition.d0,wire_length_um,497449
+vector_partition.e0,bench_burst_cycles,11855
+vector_partition.e0,bench_subband_cycles,2211
+vector_partition.e0,cell_area_um2,7452.63
+vector_partition.e0,core_area_um2,30801.8
+vector_partition.e0,die_area_um2,31215.7
+vector_partition.e0,eco_added_pct,1.75773
+vector_partition.e0,eco_moved_cells,0
+vector_partition.e0,excepted_endpoints,0
+vector_partition.e0,exceptions,4
+vector_partition.e0,hold_slack_ns,0.001363
+vector_partition.e0,period_ns,1.176
+vector_partition.e0,power_mw,67.8778
+vector_partition.e0,setup_slack_ns,0.056693
+vector_partition.e0,synth_cells,34155
+vector_partition.e0,timed_endpoints,41977
+vector_partition.e0,wire_length_um,484551
