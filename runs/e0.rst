@@ -159,8 +159,9 @@ sign-off's bench on the E0 copy).
 Not done
 --------
 
-- E0 has not been through the release bars or ``make handoff``; ``make handoff`` builds its views with the
-  other revisions'.
+- E0 has not been through the release bars. Its hand-off views were written from the build of run
+  ``signoff_e0`` by ``make handoff-views REV=e0 LEVEL=...`` for each level, nine files a level; the whole
+  ``make handoff``, which builds them with the other revisions', was not run.
 - A0 to D1 were not signed off again this time. Their flows are unchanged but for the kept-pin and balance
   switches, which are off for them; the A0 stages that these touch were rebuilt and came out byte for byte as
   before.
