@@ -181,3 +181,4 @@ signoff_e0,vector_partition,signoff_e0,f9e24ae,0.0567,0.000,0.0014,,0,49150,7453
 signoff_e0,bfw_top,signoff_e0,f9e24ae,0.1106,0.000,0.0012,,0,17058,2539,runs/e0.rst,"SIGNOFF OPEN bfw_top.e0 on mutants alone (25 of 30), 29 passed, 1256 s, 17.2 GB; bench 51.9 s beside the run's other checks"
 signoff_e0,all,own_checks,f9e24ae,,,,,,,,runs/e0.rst,"own checks of E0: 40 passed, 0 failed (flat timing +45.7 / +3.1 ps, clock balance 19.0 / 15.3 ps, pins kept 281 / 687 / 444, E0 netlists equal to the hold ECO's)"
 e0_mutant_proofs,bfw_top,mutant_proofs,f9e24ae,,,,,,,,runs/e0.rst,"make e0-mutant-proofs: cfg_decoder.sv:216 on the E0 copy PROVED in 1.2 s"
+e0_handoff,all,handoff,6659938,,,,,,,,runs/e0.rst,"make handoff-views REV=e0 LEVEL=... for each level in the build of signoff_e0: 9 files a level"
