@@ -182,3 +182,4 @@ signoff_e0,bfw_top,signoff_e0,f9e24ae,0.1106,0.000,0.0012,,0,17058,2539,runs/e0.
 signoff_e0,all,own_checks,f9e24ae,,,,,,,,runs/e0.rst,"own checks of E0: 40 passed, 0 failed (flat timing +45.7 / +3.1 ps, clock balance 19.0 / 15.3 ps, pins kept 281 / 687 / 444, E0 netlists equal to the hold ECO's)"
 e0_mutant_proofs,bfw_top,mutant_proofs,f9e24ae,,,,,,,,runs/e0.rst,"make e0-mutant-proofs: cfg_decoder.sv:216 on the E0 copy PROVED in 1.2 s"
 e0_handoff,all,handoff,6659938,,,,,,,,runs/e0.rst,"make handoff-views REV=e0 LEVEL=... for each level in the build of signoff_e0: 9 files a level"
+ci_e0_final,all,ci,e703691,,,,,,,,runs/e0.rst,".ci/run from a clean clone with an empty HOME after run signoff_e0: passed (exit 0) in 22 min 27"
