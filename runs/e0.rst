@@ -159,7 +159,9 @@ sign-off's bench on the E0 copy).
 Not done
 --------
 
-- E0 has not been through the release bars. Its hand-off views were written from the build of run
+- Run ``release_bars_e0`` is ``signoff run signoff/LEVEL.e0.toml --release`` on both partitions in the build
+  of run ``signoff_e0``, one after the other: SIGNOFF PASS with 30 checks passed on each (12 and 16 minutes).
+  The top is OPEN on mutants and was not put to the bars. E0 has not been released. Its hand-off views were written from the build of run
   ``signoff_e0`` by ``make handoff-views REV=e0 LEVEL=...`` for each level, nine files a level; the whole
   ``make handoff``, which builds them with the other revisions', was not run.
 - A0 to D1 were not signed off again this time. Their flows are unchanged but for the kept-pin and balance

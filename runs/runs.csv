@@ -183,3 +183,5 @@ signoff_e0,all,own_checks,f9e24ae,,,,,,,,runs/e0.rst,"own checks of E0: 40 passe
 e0_mutant_proofs,bfw_top,mutant_proofs,f9e24ae,,,,,,,,runs/e0.rst,"make e0-mutant-proofs: cfg_decoder.sv:216 on the E0 copy PROVED in 1.2 s"
 e0_handoff,all,handoff,6659938,,,,,,,,runs/e0.rst,"make handoff-views REV=e0 LEVEL=... for each level in the build of signoff_e0: 9 files a level"
 ci_e0_final,all,ci,e703691,,,,,,,,runs/e0.rst,".ci/run from a clean clone with an empty HOME after run signoff_e0: passed (exit 0) in 22 min 27"
+release_bars_e0,qr_slice,release_e0,5da0b4c,,,,,,,,runs/e0.rst,"signoff run signoff/qr_slice.e0.toml --release in the build of signoff_e0: SIGNOFF PASS qr_slice.e0, 30 passed, 12 min"
+release_bars_e0,vector_partition,release_e0,5da0b4c,,,,,,,,runs/e0.rst,"signoff run signoff/vector_partition.e0.toml --release in the build of signoff_e0: SIGNOFF PASS vector_partition.e0, 30 passed, 16 min"
